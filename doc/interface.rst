@@ -1,0 +1,265 @@
+fde_engine interface
+====================
+
+The engine has three interfaces. Windows arrive on a 32-bit bus and symbols
+leave on a 40-bit bus, both on the core clock ``clk``. Configuration and
+readback travel on a serial register ring that runs on its own clock
+``ring_clk`` and passes through every engine of the array. Every input is
+registered at the port before use, and every output comes from a register.
+The arithmetic behind the ports is given in the fde_engine specification.
+
+
+Ports
+-----
+
+=============== ===== ======= ========== ============= =============================================
+port            dir   width   clock      reset value   meaning
+=============== ===== ======= ========== ============= =============================================
+clk             in    1                                core clock, 1.0 ns
+rst_n           in    1       async                    core reset, active low
+ring_clk        in    1                                ring clock, 10 ns, asynchronous to ``clk``
+ring_rst_n      in    1       async                    ring reset, active low
+win_data        in    32      clk                      ``{YQ, YI, XQ, XI}``, 8 bits each, XI in 7:0
+win_valid       in    1       clk                      sample valid
+win_start       in    1       clk                      first sample of a window
+sym_data        out   40      clk        0             ``{YQ, YI, XQ, XI}``, 10 bits each, XI in 9:0
+sym_valid       out   1       clk        0             symbol pair valid
+ring_in_data    in    1       ring_clk                 ring serial data
+ring_in_cmd     in    2       ring_clk                 ring command
+ring_out_data   out   1       ring_clk   0             ring serial data to the next engine
+ring_out_cmd    out   2       ring_clk   0 (idle)      ring command to the next engine
+scan_en         in    1                                scan shift enable
+test_mode       in    1                                test mode, bypasses the reset synchronizers
+scan_in         in    16                               scan chain inputs
+scan_out        out   16                 see below     scan chain outputs
+=============== ===== ======= ========== ============= =============================================
+
+The output reset values apply from the first rising edge of the output's
+clock after its domain's reset is asserted, and hold until the first transfer
+after the release. ``scan_out`` is tied to zero in the RTL and driven by the
+last flop of each chain once scan is inserted. In the functional mode
+``scan_en`` and ``test_mode`` must be low.
+
+
+Window input
+------------
+
+A window is 64 samples, each presented for one cycle with ``win_valid`` high,
+the first of them with ``win_start`` high. Sample ``n`` carries both
+polarizations as 8-bit I/Q. The window ends (cycle ``E``) with its 64th
+sample, and its processing starts there. The window period ``P`` is the
+shortest start-to-start spacing that the engine accepts without gaps. Its
+target is 256 cycles at four lanes, and the schedule run record gives the
+measured figure.
+
+A ``win_start`` in cycle ``t`` is accepted when the engine is ready and
+``t >= E_prev + P - 63``, where ``E_prev`` is the end of the previous complete
+window since the last core reset. A window that is not accepted is dropped
+whole: its samples are ignored up to the next ``win_start``. The engine has
+no ready output and no back-pressure, so the distributor must keep to the
+spacing.
+
+======================================================== ==================================================
+case                                                     outcome
+======================================================== ==================================================
+``win_valid`` low inside a window                        the window pauses, samples keep their order
+``win_valid`` high with no window in progress            the sample is ignored
+``win_start`` with ``win_valid`` low                     ignored
+``win_start`` inside a window (samples 1 to 63 taken)    the partial window is dropped, and a new window
+                                                         starts with this sample, which is accepted
+                                                         whenever the engine is ready
+``win_start`` earlier than ``E_prev + P - 63``           the start and its whole window are dropped
+``win_start`` while the engine is not ready              the start and its whole window are dropped
+window during an adaptation                              accepted by the rule above, and the adaptation
+                                                         goes on
+======================================================== ==================================================
+
+The engine is not ready during a core reset, nor after it until the reset
+filter has been written (about 100 cycles) and a configuration has arrived
+from the ring side (a few ``ring_clk`` cycles). The target for the whole
+interval is 200 cycles of ``clk`` from the release of ``rst_n``, with
+``ring_clk`` running and the ring side out of reset. A window that starts in
+the first cycle after a core reset is therefore dropped. A ring reset has no
+effect on the window input.
+
+
+Symbol output
+-------------
+
+Every accepted window gives 16 beats with ``sym_valid`` high, for the kept
+symbols ``m = 16`` to ``31`` in that order, each beat carrying the X and Y
+symbol of one ``m``. The beats need not be in consecutive cycles. The symbols
+of one window all leave before those of the next. The last symbol of a window
+leaves at most 512 cycles after the window's last sample (target), whether or
+not another window follows. The port has no back-pressure.
+
+While ``sym_valid`` is low, ``sym_data`` holds the last symbol sent. It is
+zero after a core reset until the first symbol. A core reset drops every
+symbol not yet sent, and ``sym_valid`` stays low until a window accepted
+after the reset has been filtered. A ring reset has no effect on the symbol
+output.
+
+
+Configuration ring
+------------------
+
+The ring is a daisy chain through all engines. Each engine holds a 64-bit
+shift register and registers ``ring_in_cmd`` onto ``ring_out_cmd`` one
+``ring_clk`` cycle later, so every command reaches the next engine together
+with the data that goes with it.
+
+==== ========= =====================================================================
+code command   action
+==== ========= =====================================================================
+0    idle      nothing
+1    shift     ``sr <= {sr[62:0], ring_in_data}``, and the bit that leaves
+               (``sr[63]``) goes out on ``ring_out_data``
+2    update    the held fields ``mu``, ``R2`` and ``T`` are loaded from the shift
+               register, and a transfer to the core is requested
+3    capture   ``sr <= {8'b0, L, T, R2, mu}`` from the held fields and the ring-side
+               copy of ``L``
+==== ========= =====================================================================
+
+The bit shifted in first ends in bit 63, so a word is sent and returned most
+significant bit first. To write ``N`` engines, the controller sends ``64N``
+shift commands, with the word of the last engine in the chain first, and
+then one update, which reaches each engine right after its last shift. To
+read them, it sends a capture and ``64N`` shifts, and the words return with
+the last engine's first. ``ring_out_data`` carries ``sr[63]`` with every
+command, and only its value with a shift is meaningful.
+
+Register map
+^^^^^^^^^^^^
+
+======== ========== =============== ========================================================
+field    bits       reset value     access
+======== ========== =============== ========================================================
+``mu``   15:0       0               written by update, read by capture
+``R2``   33:16      0               written by update, read by capture
+``T``    49:34      0               written by update, read by capture
+``L``    55:50      0, see below    read by capture, ignored by update
+zero     63:56      0               read as zero by capture, ignored by update
+======== ========== =============== ========================================================
+
+``mu`` is the unsigned step size in units of 2^-16, ``R2`` the unsigned
+radius squared in symbol LSB squared, ``T`` the unsigned energy threshold and
+``L`` the active length (8 to 32). The reset value is that of the ring side
+after a ring reset. ``L`` is read from the ring-side copy, which the core
+refreshes.
+
+Crossings
+^^^^^^^^^
+
+An update starts a four-phase transfer to the core. The request is a level in
+the ring domain and the acknowledge a level in the core domain, each taken
+through a two-flop synchronizer. The held fields stay stable while the
+request is high. The core copies them into its staging registers and
+acknowledges at once, whether or not it is busy, and the staging copy becomes
+the configuration in force at the start of the next adapting window. Because
+the request is a level, a reset of either side can never be taken for a new
+update.
+
+The active length travels the other way by the same scheme, with its value
+held in the core until it is acknowledged. The core pushes it whenever it
+changes, after every core reset and after every ring reset.
+
+A transfer takes about two ``ring_clk`` cycles and four ``clk`` cycles from
+the update at the port to the staging registers (estimate).
+
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests can meet on one register
+or resource. Where the outcome depends on the crossing, both outcomes are
+allowed and the order is free, and the testbench must accept either.
+
+================================================== ===============================================================
+case                                               outcome
+================================================== ===============================================================
+update while an earlier transfer is in flight      a pending flag is set and the request is raised again when the
+                                                   current transfer ends, so the core always ends with the fields
+                                                   of the last update; an update between the two may never reach it
+shift or capture while a transfer is in flight     the shift register changes, the held fields and the transfer do
+                                                   not
+update while the core adapts                       the fields wait in staging, and the running adaptation keeps the
+                                                   configuration it started with
+update near the start of an adapting window        the new fields apply to that period or to the next, order free
+update during a core reset                         held and requested, and delivered once the core is out of
+                                                   reset; the core ends with the fields of the last update
+capture during a core reset                        returns the held fields and the ring-side ``L``, which is the
+                                                   value before the reset until the core pushes 32
+capture in the cycle that an ``L`` push lands      returns the old or the new ``L``, order free
+core reset during an ``L`` push                    the push is abandoned, and the core pushes 32 after the reset
+ring reset during an unacknowledged transfer       the transfer is withdrawn or completes whole, order free; the
+                                                   core never receives cleared or partial fields
+ring reset after the core acknowledged             the core keeps the fields, and applies them as usual
+ring reset during a shift sequence                 the shift register is cleared and the sequence is lost; the
+                                                   controller must send it again to the whole chain
+any command during a ring reset                    ignored, and passed on as idle with ``ring_out_data`` zero
+================================================== ===============================================================
+
+An engine in ring reset breaks the chain for the engines behind it, which
+see idle commands until it is released.
+
+Readback after a reset
+^^^^^^^^^^^^^^^^^^^^^^
+
+After a core reset the held fields are unchanged, and ``L`` reads as the
+value before the reset until the core has pushed 32. After a ring reset the
+held fields read as zero until the next update, although the core goes on
+with the configuration it holds, and ``L`` reads as zero until the core has
+pushed its current value.
+
+
+Resets
+------
+
+Each reset is asynchronous, active low and synchronized into its own domain,
+where it releases at the second rising edge of the domain's clock after the
+deassertion. Each clock must run during its reset, because the flops behind
+the synchronizer reset synchronously. No port accepts a transfer while the
+logic behind it is in reset.
+
+=================================================== ====================================================
+case                                                outcome
+=================================================== ====================================================
+window input during a core reset                    ignored
+window start in the first cycle after a core reset  dropped, because the engine is not yet ready
+symbol output during a core reset                   ``sym_valid`` low, ``sym_data`` zero
+ring command during a ring reset                    ignored
+ring command in the first cycle after a ring reset  executed
+ring output during a ring reset                     ``ring_out_cmd`` idle, ``ring_out_data`` zero
+core reset alone                                    the ring side goes on, see the specification
+ring reset alone                                    the core goes on, see the specification
+=================================================== ====================================================
+
+The first cycle after a reset is the first rising edge of the domain's clock
+at which the synchronized reset is released. A command or sample presented
+at that edge is treated as in any later cycle.
+
+
+Test
+----
+
+In the shift mode ``test_mode`` is high, which bypasses both reset
+synchronizers so that the reset pins reach the flops directly, and
+``scan_en`` selects shift. Scan runs at 100 MHz on both clocks through 16
+chains. Chain 15 holds the flops of ``ring_clk`` and chains 0 to 14 those of
+``clk``.
+
+
+Timing
+------
+
+================ ======================== ============================
+ports            clock                    delay outside the block
+================ ======================== ============================
+``win_*``        clk                      500 ps input
+``sym_*``        clk                      400 ps output
+``ring_in_*``    ring_clk                 4 ns input
+``ring_out_*``   ring_clk                 4 ns output
+================ ======================== ============================
+
+Every port is driven by a BUFx4 cell and loaded with 10 fF in the
+constraints. The internal budgets are derived in the specification.

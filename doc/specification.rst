@@ -1,0 +1,610 @@
+fde_engine specification
+========================
+
+The engine is one adaptive 2x2 frequency-domain equalizer of a 100G coherent
+receiver for 32 GBd dual-polarization QPSK sampled at two samples per symbol.
+It takes one 50% overlap-save window of 64 samples per polarization, filters
+it with four frequency-domain filters (Hxx, Hxy, Hyx, Hyy), folds the spectrum
+for twofold decimation and returns 16 symbols per polarization. On one window
+in eight it also adapts the filters by the constant-modulus algorithm with a
+constrained gradient. The receiver carries 512 engines and a distributor
+deals each of them every 512th window, so every engine adapts on a sparse
+subset of the signal and its update is block-delayed.
+
+The block is hardened flat on ASAP7 at 1.0 GHz, with about 52,000 placed cells
+and four SRAM macros. The overlap-save framing and the decimation ahead of the
+half-length inverse transform follow the training-aided 6x6 MIMO
+frequency-domain equalizer paper (section II), and the constant-modulus
+adaptation of a 64-point overlap-save equalizer follows the real-time 6x6
+coupled-core fiber transmission paper (section II). Unlike that equalizer,
+this one constrains its gradient to a window of taps.
+
+All arithmetic in this document is bit-exact. The RTL must give the same
+symbols, accumulators, active coefficients, energies and active lengths as the
+NumPy model in ``model/``. The ports, the ring and the outcome of requests
+that meet are specified in the fde_engine interface manual.
+
+
+Number formats
+--------------
+
+Every value is a two's complement integer unless it is marked unsigned. A
+complex value is packed with its real part in the low half, so a 12-bit value
+is ``{Q[11:0], I[11:0]}``.
+
+========================== ======== ========== ===================================
+quantity                   width    kind       scale
+========================== ======== ========== ===================================
+input sample x             8 I/Q    signed     integer
+transform data             12 I/Q   signed     integer, one scale per stage
+twiddle W                  16 I/Q   signed     Q14 (1.0 = 16384)
+active coefficient H       12 I/Q   signed     Q10 (1.0 = 1024)
+accumulator A              16 I/Q   signed     Q14 (1.0 = 16384)
+symbol                     10 I/Q   signed     integer
+modulus distance d         16       signed     16 symbol LSB^2
+error e                    12 I/Q   signed     integer
+gradient G and G'          12 I/Q   signed     integer
+tap energy En              16       unsigned   64 tap LSB^2
+energy sum S               18       unsigned   as En
+step size mu               16       unsigned   2^-16 per LSB
+radius squared R2          18       unsigned   symbol LSB^2
+energy threshold T         16       unsigned   as En
+active length L            6        unsigned   even, 8 to 32
+========================== ======== ========== ===================================
+
+Two operators define every rounding and saturation point:
+
+- ``rnd(v, s)`` divides the integer ``v`` by ``2^s`` and rounds to nearest
+  with ties away from zero. For ``s = 0`` it returns ``v``, and for ``s > 0``
+  it returns ``sign(v) * ((|v| + 2^(s-1)) >> s)``.
+- ``sat(v, b)`` clamps ``v`` to ``[-2^(b-1), 2^(b-1) - 1]``, and ``satu(v, b)``
+  clamps it to ``[0, 2^b - 1]``.
+
+On a complex value both operators act on each component. A complex product
+``a*b = (aI bI - aQ bQ, aI bQ + aQ bI)`` is formed exactly, and only then
+rounded and saturated. Intermediate sums are exact wherever no operator is
+written.
+
+
+Transforms
+----------
+
+The forward transform is ``X[k] = sum_n x[n] W_N^(nk)`` with
+``W_N = exp(-j 2 pi / N)``. The inverse uses ``conj(W)`` and carries no
+``1/N`` factor other than the stage scales below.
+
+Twiddles
+^^^^^^^^
+
+The twiddle ``W64^m`` for ``m = 0..63`` has ``I = round(16384 cos(2 pi m/64))``
+and ``Q = round(-16384 sin(2 pi m/64))``, each rounded half away from zero.
+``W64^0 = (16384, 0)``. A 32-point twiddle ``W32^m`` is ``W64^(2m)``. An inverse
+transform multiplies by ``conj(W)``. A 12-bit value ``a`` is twiddled as
+``b = sat(rnd(a * W, 14), 12)``.
+
+Butterfly
+^^^^^^^^^
+
+A radix-4 butterfly takes four twiddled 12-bit inputs ``b0..b3`` and forms,
+in the forward direction::
+
+    c0 = b0 +   b1 + b2 +   b3
+    c1 = b0 - j b1 - b2 + j b3
+    c2 = b0 -   b1 + b2 -   b3
+    c3 = b0 + j b1 - b2 - j b3
+
+The inverse direction replaces ``j`` by ``-j``, where ``j (I, Q) = (-Q, I)``.
+The radix-2 pair mode forms ``c0 = b0 + b1``, ``c1 = b0 - b1``,
+``c2 = b2 + b3`` and ``c3 = b2 - b3``. Every output is ``sat(rnd(c, s), 12)``
+with the stage shift ``s`` in {0, 1, 2}.
+
+Transform structure
+^^^^^^^^^^^^^^^^^^^
+
+Both transforms are decimation in time with the twiddle applied to the
+inputs of each butterfly. Inputs 1 to 3 of every butterfly are multiplied by
+their twiddle even where it is ``W^0``, which leaves a 12-bit value unchanged.
+
+The 64-point transform indexes ``n = 16a + 4b + c`` and
+``k = k0 + 4 k1 + 16 k2``, with every index in 0 to 3:
+
+======= ================================ ========================= ========================
+stage   butterfly inputs                 twiddle                   output
+======= ================================ ========================= ========================
+1       ``x[16a + 4b + c]``, a = 0..3    ``W64^0``                 ``A[k0; b, c]``
+2       ``A[k0; b, c]``, b = 0..3        ``W64^(4 b k0)``          ``B[k0, k1; c]``
+3       ``B[k0, k1; c]``, c = 0..3       ``W64^(c (k0 + 4 k1))``   ``X[k0 + 4k1 + 16k2]``
+======= ================================ ========================= ========================
+
+The 16 stage-1 outputs of one ``k0`` form a 16-point sub-transform whose
+stages 2 and 3 need no other values. Bins ``k`` and ``k + 32`` fall in the same
+sub-transform.
+
+The 32-point transform indexes ``n = 16a + 4b + c`` with ``a`` in 0 to 1, and
+``k = k0 + 2 k1 + 8 k2`` with ``k0`` in 0 to 1:
+
+======= ===================================== ========================= ========================
+stage   butterfly inputs                      twiddle                   output
+======= ===================================== ========================= ========================
+1       ``x[4b + c]`` and ``x[16 + 4b + c]``  ``W32^0``                 ``A[k0; b, c]``
+2       ``A[k0; b, c]``, b = 0..3             ``W32^(4 b k0)``          ``B[k0, k1; c]``
+3       ``B[k0, k1; c]``, c = 0..3            ``W32^(c (k0 + 2 k1))``   ``X[k0 + 2k1 + 8k2]``
+======= ===================================== ========================= ========================
+
+Stage 1 of the 32-point transform runs in the radix-2 pair mode, two pairs
+per butterfly.
+
+Stage scales
+^^^^^^^^^^^^
+
+=================================== ============ ==============
+use                                 transform    shifts s1, s2, s3
+=================================== ============ ==============
+window spectrum, X and Y            FFT64        0, 1, 1
+inverse after the fold              IFFT32       0, 1, 1
+error spectrum                      FFT32        0, 1, 1
+gradient constraint, inverse        IFFT64       1, 1, 0
+gradient constraint, forward        FFT64        1, 1, 1
+tap energies                        IFFT64       2, 2, 2
+=================================== ============ ==============
+
+
+Filtering path
+--------------
+
+Every accepted window is filtered with the active set in force when its bin
+stage runs.
+
+1. Sample ``n`` (0 to 63, in arrival order) of polarization ``p`` is the
+   8-bit I/Q pair from ``win_data``, sign-extended to 12 bits.
+2. ``X_p = FFT64(x_p)`` with shifts (0, 1, 1).
+3. For each filter ``ij`` (output ``i``, input ``j``) and bin ``k``,
+   ``q_ij[k] = rnd(H_ij[k] * X_j[k], 10)``, kept at full width.
+4. For ``k = 0..31``,
+   ``Z_i[k] = sat(rnd(q_ix[k] + q_iy[k] + q_ix[k+32] + q_iy[k+32], 1), 12)``.
+5. ``z_i = IFFT32(Z_i)`` with shifts (0, 1, 1).
+6. The kept symbols are ``m = 16..31``, sent in that order as
+   ``sat(z_i[m], 10)``. The X and Y symbols of one ``m`` leave in one beat.
+
+A filter tap at lag ``l`` (0 to 31) acts as ``y[n] = sum_l h[l] x[(n - l) mod 64]``
+before the decimation ``v[m] = y[2m]``. The reset filter has a unit tap at lag
+16 in Hxx and Hyy, so its kept symbols are ``2 x[16], 2 x[18], .., 2 x[46]``
+of the same polarization, up to rounding.
+
+
+Adaptation
+----------
+
+Cadence
+^^^^^^^
+
+Windows are numbered 0, 1, 2 and onward in the order in which they are
+accepted and completed after a core reset. A dropped or abandoned window gets
+no number. Period ``p`` holds windows ``8p`` to ``8p + 7``, and window ``8p`` is
+its adapting window. The adaptation of period ``p`` uses the configuration in
+force at the start of window ``8p`` and the spectra and symbols of that window.
+Its new active set is used from the bin stage of window ``8p + 8`` on, and
+windows ``8p + 1`` to ``8p + 7`` use the set in force before. This holds at any
+window spacing, and an adaptation completes even if no further window arrives.
+
+The update
+^^^^^^^^^^
+
+The steps below run for each polarization ``i`` and each filter ``ij`` in the
+order given. ``y`` is the 10-bit kept symbol as sent.
+
+1. Distance ``d = sat(rnd(yI^2 + yQ^2 - R2, 4), 16)``, a real value.
+2. Error ``e = sat(rnd(y * d, 8), 12)``. Note that the step size is
+   subtracted below, because the error carries the sign of
+   ``y (|y|^2 - R^2)``.
+3. ``e32[m] = 0`` for ``m = 0..15`` and ``e32[m]`` is the error of symbol ``m``
+   for ``m = 16..31``. ``E_i = FFT32(e32_i)`` with shifts (0, 1, 1), and the
+   64-bin error spectrum is ``E64_i[k] = E_i[k mod 32]``.
+4. Gradient ``G_ij[k] = sat(rnd(E64_i[k] * conj(X_j[k]), 10), 12)``, with
+   ``X_j`` the spectrum of window ``8p``.
+5. Constraint: ``g = IFFT64(G_ij)`` with shifts (1, 1, 0). Every ``g[l]``
+   outside the active window of lags ``16 - L/2`` to ``16 + L/2 - 1`` is set
+   to zero, which includes lags 32 to 63. ``G'_ij = FFT64(g)`` with shifts
+   (1, 1, 1).
+6. Accumulators: ``A_ij[k] = sat(A_ij[k] - rnd(mu * G'_ij[k], 16), 16)``.
+7. Once all four filters are updated, every active coefficient becomes
+   ``H_ij[k] = sat(rnd(A_ij[k], 4), 12)``.
+
+Taps outside the active window receive no gradient and keep their values.
+
+Tap energy and active length
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each adaptation measures one filter, ``f = p mod 4`` in the order xx, xy, yx,
+yy. It transforms the active set of that filter in force during period ``p``,
+before this adaptation's update, as ``h = IFFT64(H_f)`` with shifts (2, 2, 2).
+Its energies ``En_f[l] = satu(rnd(hI[l]^2 + hQ[l]^2, 6), 16)`` for
+``l = 0..31`` replace the stored profile of that filter.
+
+The energy sum ``S[l]`` is the sum of the four stored profiles. Every lag with
+``S[l] >= T`` needs a half-length of ``max(18 - l, l - 13)``, which covers it
+with a guard of two lags on each side. The new active length is twice the
+largest need, clamped to 8 to 32, and is 8 when no lag reaches ``T``. It is
+used by the adaptation of period ``p + 1`` and pushed to the ring side when it
+changes.
+
+Reset state
+^^^^^^^^^^^
+
+A core reset leaves:
+
+- ``A_xx[k] = A_yy[k] = 16384 (-j)^k`` and ``A_xy[k] = A_yx[k] = 0``, a unit
+  tap at lag 16;
+- ``H = sat(rnd(A, 4), 12)``, that is ``1024 (-j)^k`` in Hxx and Hyy;
+- every energy profile at zero;
+- ``L = 32``;
+- no configuration in force.
+
+Configuration
+^^^^^^^^^^^^^
+
+The step size ``mu``, the radius squared ``R2`` and the threshold ``T`` are
+written over the ring. A new configuration is copied into the core's staging
+registers as soon as it crosses, and becomes the configuration in force at
+the start of the next adapting window, so one adaptation always uses one
+configuration. After a core reset the engine accepts no window until a
+configuration has arrived from the ring side, so every period adapts.
+A ring side that has never received an update delivers zeros, which leave the
+coefficients unchanged (``mu = 0``) and give ``L = 32`` (``T = 0``).
+
+
+Schedule
+--------
+
+The sequencer runs a fixed program of macro operations. Each macro operation
+names a unit and a pass, and address generators expand it into per-cycle
+register file addresses, SRAM addresses and lane and butterfly controls. The
+program starts at the end of each accepted window, and the adapting branch
+runs on windows ``8p``. The units it drives are listed below.
+
+=============================== =============================================
+unit                            function
+=============================== =============================================
+fde_butterfly                   radix-4 butterfly or two radix-2 pairs, 2 stages
+fde_lane (LANES, default 4)     12x16 complex multiply, square or scale, 3 stages
+fde_regfile                     32 entries of 12-bit I/Q, 8 read and 4 write ports
+fde_twiddle_rom                 ``W64^m`` for the 64- and 32-point transforms
+fde_input_buffer                window capture into the ping-pong banks
+fde_spectrum_store              the two spectrum SRAMs
+fde_coef_store                  accumulators, active set and energy profiles
+fde_tap_energy                  energy sum, threshold compare, active length
+fde_output                      kept symbols, 10-bit saturation, X buffer
+=============================== =============================================
+
+A 64-point transform runs as a stage-1 pass that streams from the input
+buffer or a spectrum SRAM into a spectrum SRAM, followed by four 16-point
+sub-transforms, each loaded into the register file, run for stages 2 and 3
+and written back. Three lanes twiddle the butterfly inputs 1 to 3 and feed
+the butterfly directly. The register file is read without a pipeline,
+because a value written in one cycle is read in the next.
+
+Per window the program runs the forward transforms of X and Y, the bin
+products with the fold, and the inverse transforms of Z_x and Z_y in the
+register file. The bin products can be taken straight from the register file
+as the sub-transforms of X and Y finish, because bins ``k`` and ``k + 32`` lie
+in one sub-transform. The folded Y spectrum waits in memory while Z_x is
+transformed, and fde_output holds the 16 X symbols until their Y symbols are
+ready. On an adapting window the kept Y values are also parked for the error.
+The adaptation (error, error spectrum, four gradients, four constraint
+transform pairs, step-size products, active set rounding and one energy
+transform) runs under the bin stage and the inverse transforms of later
+windows. It may cross window boundaries, but the symbols of a window never
+wait for a later window.
+
+The read bank of the input buffer is free for about 190 cycles per period
+and serves as scratch. Scratch writes share the write port with the next
+window's samples, so they must end before the earliest cycle at which the
+next window can start.
+
+The window period ``P`` has a target of 256 cycles at four lanes, and the
+latency from a window's last sample to its last symbol has a target of 512
+cycles. Both figures are measured by the schedule checker in ``model/``, which
+steps every cycle and checks the butterfly, the lanes, the register file
+ports, every SRAM port and the order of read-modify-writes on each
+coefficient word. The checker's figures and the program listing are recorded
+in the schedule run record in ``runs/``. The testbench measures both figures
+again on the RTL in its sustained workload. Until those runs exist, ``P`` and
+the latency are targets.
+
+
+Memories
+--------
+
+======================= =================== ============================================
+instance                macro               contents
+======================= =================== ============================================
+u_input_sram            fakeregfile_64x64   ping-pong input windows, then scratch
+u_spec_sram_a           fakeram7_128x64     spectra, transform passes, error and gradients
+u_spec_sram_b           fakeram7_128x64     as u_spec_sram_a
+u_coef_sram             fakeram7_64x256     accumulators, active set, energy profiles
+======================= =================== ============================================
+
+The input buffer macro has two clock pins, both tied to ``clk``, and a write
+mask. The fakeram7 macros have no write mask, so every partial update of a
+coefficient word is a read-modify-write, and two read-modify-writes of one
+word are never interleaved. Every SRAM read is captured by a register placed
+at the macro's output pins, one cycle after the address.
+
+Input buffer word
+^^^^^^^^^^^^^^^^^
+
+Words 0 to 31 form bank 0 and words 32 to 63 bank 1. Samples ``2w`` and
+``2w + 1`` of a window go to word ``32 b + w`` of its bank ``b``, each written
+alone through the mask. Banks alternate with every accepted window.
+
+========= ================================================
+bits      field
+========= ================================================
+31:0      sample ``2w``, laid out as ``win_data``
+63:32     sample ``2w + 1``, laid out as ``win_data``
+========= ================================================
+
+Spectrum word
+^^^^^^^^^^^^^
+
+A spectrum word holds two complex 12-bit values. The address map of each
+pass belongs to the schedule program.
+
+========= ================================================
+bits      field
+========= ================================================
+23:0      value 0, ``{Q, I}``
+47:24     value 1, ``{Q, I}``
+63:48     zero
+========= ================================================
+
+Coefficient words
+^^^^^^^^^^^^^^^^^
+
+Word ``w`` (0 to 31) holds the accumulators of bins ``w`` and ``w + 32`` for
+all four filters, the two bins that the fold combines. Word ``32 + w`` holds
+the active coefficients of the same two bins and, in its top 64 bits, the
+stored energies of lag ``w``. Filter index ``f`` is 0 to 3 for xx, xy, yx,
+yy.
+
+An accumulator word ``w`` is laid out as follows.
+
+================================ =========================================
+bits                             field
+================================ =========================================
+``32f + 31 : 32f``               ``A_f[w]``, ``{Q[15:0], I[15:0]}``
+``128 + 32f + 31 : 128 + 32f``   ``A_f[w + 32]``
+================================ =========================================
+
+An active word ``32 + w`` is laid out as follows.
+
+================================ =========================================
+bits                             field
+================================ =========================================
+``24f + 23 : 24f``               ``H_f[w]``, ``{Q[11:0], I[11:0]}``
+``96 + 24f + 23 : 96 + 24f``     ``H_f[w + 32]``
+``192 + 16f + 15 : 192 + 16f``   ``En_f[w]``, unsigned
+================================ =========================================
+
+
+Clocks, resets and modes
+------------------------
+
+========== ========== =========== ============ =================================================
+clock      func       shift       uncertainty  domain
+========== ========== =========== ============ =================================================
+clk        1.0 ns     10 ns       30 ps        everything but the ring side
+ring_clk   10 ns      10 ns       0.3 ns       ring shift register, holding registers, ring ports
+========== ========== =========== ============ =================================================
+
+The clocks are asynchronous to each other. The uncertainty in the table is
+for setup, and hold uncertainty is 8 ps on both.
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation.
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters its
+own domain through fde_reset_sync, which asserts at once and releases after
+two rising edges of its clock. Every other flop has a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one, so each clock must run
+while its reset is asserted. The synchronized reset is ORed into the enable
+of every clock gate, so gated registers also see the edge that clears them.
+With ``test_mode`` high the synchronizers are bypassed and the reset pins
+reach the flops directly.
+
+Core reset alone
+^^^^^^^^^^^^^^^^
+
+A core reset clears the sequencer, the window capture state, the output
+stage, an adaptation in progress, and the staging and in-force
+configuration. Symbols not yet sent are lost, ``sym_valid`` goes low and
+``sym_data`` returns to zero. After release the core writes the reset filter
+into the accumulators and the active set, clears the energy profiles and sets
+``L`` to 32, which takes about 100 cycles. It then asks the ring side for its
+held configuration, and the ring side answers with a new transfer of the held
+fields. The engine accepts windows only after that transfer has arrived, and
+it pushes ``L = 32`` to the ring side. Window numbering restarts at 0. The ring
+side is untouched: its shift register, held fields and commands go on, and an
+update during the core reset is delivered once the core is out of reset.
+
+Ring reset alone
+^^^^^^^^^^^^^^^^
+
+A ring reset clears the shift register, the held fields, the request and
+pending flags and the ring-side copy of ``L``. It withdraws a request that the
+core has not acknowledged, drives ``ring_out_cmd`` to idle and
+``ring_out_data`` to zero, and ignores ``ring_in_cmd`` until it is released. The
+core keeps running on its current configuration, with its staging copy, its
+windows and its adaptation unchanged. After the release the core pushes the
+current ``L`` to the ring side again.
+
+Modes
+^^^^^
+
+======== ======================================= ======================================
+mode     case analysis                           use
+======== ======================================= ======================================
+func     ``scan_en = 0``, ``test_mode = 0``      functional timing
+shift    ``test_mode = 1``                       scan shift at 100 MHz on both clocks
+======== ======================================= ======================================
+
+``scan_en`` is left free in shift mode so that it is timed as an input and
+the shift paths through the clock gates get hold repair. Scan has 16 chains.
+Chain 15 holds the ring clock's flops and chains 0 to 14 the core clock's, so
+no chain crosses a domain, and no chain ends on the first stage of a
+synchronizer.
+
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as wide as it is tall, sized for 46%
+utilization (standard cells, taps and macros over the core) at the first
+placement after scan insertion, and fixed at RTL freeze. The derivation is
+given under Outline below.
+
+Data flows west to east. The input buffer SRAM stands against the west edge
+at mid-height, beside the window pins, mirrored so that its pins face east.
+The register file sits at the centre with the lanes and the butterfly around
+it, because its eight read ports fan out to every lane. The coefficient SRAM
+stands in the north-east corner against the east edge, unmirrored, with its
+pins facing west onto the lanes. The two spectrum SRAMs stand against the
+south edge below the register file, one mirrored, with their pin edges facing
+each other across a channel that holds their address and data registers. The
+output unit and the symbol pins take the east edge south of the coefficient
+SRAM. The sequencer and the ring logic sit below the north edge beside the
+clock, ring and scan pins. Macros are placed flush with the core edges with
+halos, and never rotated by 90 degrees.
+
+======================= ======= ====================================
+pins                    count   edge
+======================= ======= ====================================
+window input            34      west
+symbol output           41      east
+clocks, resets, ring    10      north
+scan and test           34      north
+======================= ======= ====================================
+
+Signals route on M1 to M7. A third of the M7 tracks is kept free for the chip
+spine by routing blockages in evenly pitched vertical bands over the whole
+block, and the block's own M7 wires and straps use the other two thirds. The
+power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry
+the supply pins where the chip's M8 and M9 grid lands. The clock enters on
+the north edge, the SRAM clock pins hang on the register tree, and the root
+nets have a double-width, double-spacing rule. Clock gates with their test
+enable on ``scan_en`` cover every enabled register group. SLVT cells are at
+most 32% of all cells and LVT is the base flavour.
+
+
+Sizes and margins
+-----------------
+
+The figures in this section are derived from the specification's targets and
+the kit's macro and technology views. None has been measured yet. Each will be
+replaced by the figure of the run that measures it.
+
+Outline
+^^^^^^^
+
+=============================== ============= ======================================
+item                            area (um^2)   basis
+=============================== ============= ======================================
+fakeram7_64x256, 1 off          1,556         33.25 x 46.80 um, LEF
+fakeram7_128x64, 2 off          722           16.72 x 21.60 um each, LEF
+fakeregfile_64x64, 1 off        234           8.36 x 28.00 um, LEF
+standard cells and taps         6,550         52,000 cells at 0.126 um^2, estimate
+total placed                    9,060
+core at 46%                     19,700
+=============================== ============= ======================================
+
+With the width 1.3 times the height, ``H = sqrt(19,700 / 1.3) = 123 um`` and
+``W = 160 um``. The mean cell area is an estimate. The first synthesis with
+scan gives the real cell area, and the first placement gives the
+utilization, and the outline is set from those before RTL freeze. At 160 um
+the block has about 2,500 vertical M7 tracks at the 64 nm pitch, of which
+about 830 are reserved for the spine.
+
+Cycle budget
+^^^^^^^^^^^^
+
+The demand below is per window at four lanes, with the adaptation spread
+over the eight windows of its period, against the capacity of one 256-cycle
+period. A butterfly cycle is one radix-4 butterfly, or two radix-2 pairs, and
+takes three lanes for its twiddles.
+
+============================ =========== ====================== ========
+resource                     capacity    demand per window      load
+============================ =========== ====================== ========
+butterfly                    256         204                    80%
+lanes (lane-cycles)          1,024       944                    92%
+spectrum SRAM accesses       512         about 433              85%
+coefficient SRAM accesses    256         about 90               35%
+input buffer writes          256         64 samples             25%
+input buffer reads           256         32 words and scratch   13% and up
+============================ =========== ====================== ========
+
+The butterfly demand is 96 cycles for the two forward 64-point transforms, 48
+for the two inverse 32-point transforms and 60 for the adaptation (an error
+transform pair, four constraint transform pairs and one energy transform,
+480 cycles per period). The lane demand is three lanes in each of the 204
+butterfly cycles and all four in 83 lane-only cycles (64 for the bin
+products, 19 for the error, gradient, step-size and energy products). Work in
+window order takes about 290 cycles with pipeline fill. The fourth lane can
+take 204 lane-cycles of the lane-only work under the butterfly, which leaves
+128 lane-cycles, or 32 cycles at four lanes, so no schedule at four lanes is
+shorter than about 236 cycles before pipeline fill and memory conflicts. The
+coefficient figure counts 32 active-word reads for the bin stage and about
+450 accesses per period for the accumulator read-modify-writes, the rounding
+into the active set and the energy profile. The schedule run record gives
+the measured figures.
+
+Timing budgets
+^^^^^^^^^^^^^^
+
+Every port has a register behind it, so the port paths carry only the pin's
+wire and buffer. Input delays are referred to the clock at its source, so the
+port register's clock insertion adds to the setup budget and counts against
+hold, where the minimum input delay is 0 ps.
+
+============== ======== ========== ============ ================================
+port group     period   external   uncertainty  internal budget
+============== ======== ========== ============ ================================
+``win_*``      1.0 ns   500 ps in  30 ps        470 ps, pin to port register D
+``sym_*``      1.0 ns   400 ps out 30 ps        570 ps, clock source to pin
+``ring_in_*``  10 ns    4.0 ns in  0.3 ns       5.7 ns, pin to port register D
+``ring_out_*`` 10 ns    4.0 ns out 0.3 ns       5.7 ns, clock source to pin
+============== ======== ========== ============ ================================
+
+On the window bus the 470 ps covers the pin wire, an input buffer and the
+port register's setup, so the slack target there is about 400 ps with the
+register placed at the pin. On the symbol bus the 570 ps covers the clock
+insertion to the output register, its clock-to-output delay, the wire and
+the output buffer. Hold at every input port requires the path from the pin
+to exceed the port register's clock insertion plus its hold time and 8 ps at
+FF.
+
+The SRAMs have only a typical timing view, which is derated by 10%, so the
+following figures are estimates. A read takes about 240 ps from the macro's
+clock pin (218 ps in the view) and an input needs about 55 ps of setup
+(50 ps in the view) and about 50 ps of hold at every corner. The read path
+into the capture register at the pins therefore has about 700 ps for its
+wire, the register's setup and the clock skew between macro and register.
+The next cycle is left whole for carrying the captured 256-bit coefficient
+word to every lane. The 552 macro input pins each need hold buffering, and
+the halos and channels leave room for it.
+
+The register file's reads and writes each complete in one cycle from a
+registered address, and are reported as the path groups ``rf_read`` and
+``rf_write``. Long paths are fixed in the RTL until placed timing at SS,
+with scan flops, clock gates, OCV and uncertainty, is within about 5% of the
+period.
+
+IR budget
+^^^^^^^^^
+
+The specification allows a static drop of 2% on each rail, or 14 mV at the
+0.7 V typical supply. The chip's M8 and M9 grid adds its own drop above the
+block, so the block's grid aims at about 1% (7 mV), with its sources where
+the chip's M8 straps cross the block's M7 straps. Each SRAM macro is taken at
+3 mW, or about 4.3 mA, 17 mA for the four. The standard-cell power comes from
+the sign-off power run on the sustained workload, and the measured drop per
+rail is given to the chip's budget in the integration notes.
