@@ -102,8 +102,11 @@ Transform structure
 ^^^^^^^^^^^^^^^^^^^
 
 Both transforms are decimation in time with the twiddle applied to the
-inputs of each butterfly. Inputs 1 to 3 of every butterfly are multiplied by
-their twiddle even where it is ``W^0``, which leaves a 12-bit value unchanged.
+inputs of each butterfly. In each stage the summed index (``a``, ``b`` or
+``c``) numbers the butterfly inputs 0 to 3, and the butterfly output ``q``
+gives the new index (``k0``, ``k1`` or ``k2``). Inputs 1 to 3 of every
+butterfly are multiplied by their twiddle even where it is ``W^0``, which
+leaves a 12-bit value unchanged.
 
 The 64-point transform indexes ``n = 16a + 4b + c`` and
 ``k = k0 + 4 k1 + 16 k2``, with every index in 0 to 3:
@@ -516,12 +519,18 @@ total placed                    9,060
 core at 46%                     19,700
 =============================== ============= ======================================
 
-With the width 1.3 times the height, ``H = sqrt(19,700 / 1.3) = 123 um`` and
-``W = 160 um``. The mean cell area is an estimate. The first synthesis with
-scan gives the real cell area, and the first placement gives the
-utilization, and the outline is set from those before RTL freeze. At 160 um
-the block has about 2,500 vertical M7 tracks at the 64 nm pitch, of which
-about 830 are reserved for the spine.
+The die is 1.3 times as wide as it is tall, and the core is inset from it by
+a margin of 2.16 um on every side. A core of 19,700 um^2 in such a die gives
+a core about 161 um by 123 um and a die about 166 um by 127 um, once the core
+height is rounded to the 2.16 um step where the rows and the macro pin grid
+meet. The mean cell area is an estimate. The first synthesis with scan gives
+the real cell area and the first placement the utilization, and the outline
+is set from those before RTL freeze.
+
+Each macro has a 2.16 um halo, and the channel between the two spectrum
+SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
+9.6 um, which blocks 50 of every 150 M7 tracks at the 64 nm pitch, or about
+17 bands over the die.
 
 Cycle budget
 ^^^^^^^^^^^^
@@ -554,33 +563,38 @@ take 204 lane-cycles of the lane-only work under the butterfly, which leaves
 shorter than about 236 cycles before pipeline fill and memory conflicts. The
 coefficient figure counts 32 active-word reads for the bin stage and about
 450 accesses per period for the accumulator read-modify-writes, the rounding
-into the active set and the energy profile. The schedule run record gives
-the measured figures.
+into the active set and the energy profile. The register file's ports (eight
+reads and four writes in every cycle) are not budgeted here, because their
+load depends on where each operation is placed, and the schedule checker
+counts them cycle by cycle. The schedule run record gives the measured
+figures.
 
 Timing budgets
 ^^^^^^^^^^^^^^
 
 Every port has a register behind it, so the port paths carry only the pin's
-wire and buffer. Input delays are referred to the clock at its source, so the
-port register's clock insertion adds to the setup budget and counts against
-hold, where the minimum input delay is 0 ps.
+wire and buffer. The external delays count from the mean clock arrival at
+the block's registers, so the clock insertion delay drops out and only the
+skew of a port register from that mean enters the budget.
 
-============== ======== ========== ============ ================================
+============== ======== ========== ============ ==================================
 port group     period   external   uncertainty  internal budget
-============== ======== ========== ============ ================================
+============== ======== ========== ============ ==================================
 ``win_*``      1.0 ns   500 ps in  30 ps        470 ps, pin to port register D
-``sym_*``      1.0 ns   400 ps out 30 ps        570 ps, clock source to pin
+``sym_*``      1.0 ns   400 ps out 30 ps        570 ps, port register clock to pin
 ``ring_in_*``  10 ns    4.0 ns in  0.3 ns       5.7 ns, pin to port register D
-``ring_out_*`` 10 ns    4.0 ns out 0.3 ns       5.7 ns, clock source to pin
-============== ======== ========== ============ ================================
+``ring_out_*`` 10 ns    4.0 ns out 0.3 ns       5.7 ns, port register clock to pin
+============== ======== ========== ============ ==================================
 
-On the window bus the 470 ps covers the pin wire, an input buffer and the
-port register's setup, so the slack target there is about 400 ps with the
-register placed at the pin. On the symbol bus the 570 ps covers the clock
-insertion to the output register, its clock-to-output delay, the wire and
-the output buffer. Hold at every input port requires the path from the pin
-to exceed the port register's clock insertion plus its hold time and 8 ps at
-FF.
+On the window bus the 470 ps covers the pin wire, an input buffer, the port
+register's setup and any lateness of its clock against the mean, so with the
+register placed at the pin the slack is estimated at about 400 ps. On the
+symbol bus the 570 ps covers the output register's clock-to-output delay,
+the wire, the output buffer and any lateness of its clock. The minimum
+external delay is 0 ps, so hold at every input port requires the path from
+the pin to exceed the port register's hold time, 8 ps and any lateness of
+its clock against the mean, at FF. Port registers are therefore kept on
+clock branches near the mean arrival.
 
 The SRAMs have only a typical timing view, which is derated by 10%, so the
 following figures are estimates. A read takes about 240 ps from the macro's
