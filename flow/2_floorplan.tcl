@@ -1,0 +1,175 @@
+set results $::env(RESULTS_DIR)
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+read_verilog $results/1_synth/netlist.v
+link_design fde_engine
+read_sdc constraints/fde_engine.func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# area to place: cells, macros, and what the scan swap adds to each flop
+set cell_area 0.0
+set macro_area 0.0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set twin [$db findMaster SDFHx${drive}_$flavour]
+    set scan_area [expr {$scan_area + double([$twin getWidth] - [$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts "area: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2, macros [format %.1f $macro_area] um2"
+
+set site [$db findMaster TAPCELL_ASAP7_75t_L]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# die of the given aspect whose core holds the area at the target utilization
+proc die_height {area aspect margin} {
+  set b [expr {2.0 * $margin * ($aspect + 1.0)}]
+  set c [expr {4.0 * $margin * $margin - $area}]
+  return [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
+}
+
+# macros by query, at their places in the data flow
+proc macro_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort $found]
+}
+set input_sram [macro_of $block fakeregfile_64x64]
+set coef_sram [macro_of $block fakeram7_64x256]
+set spectrum_srams [macro_of $block fakeram7_128x64]
+if {[llength $input_sram] != 1 || [llength $coef_sram] != 1 || [llength $spectrum_srams] != 2} {
+  error "expected one input, one coefficient and two spectrum SRAMs, found $input_sram / $coef_sram / $spectrum_srams"
+}
+
+proc macro_size {block name} {
+  set master [[$block findInst $name] getMaster]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# the taps are counted after a first pass, which is then cleared
+set tap_area 0.0
+foreach pass {1 2} {
+  set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_area) / $core_utilization}]
+  # core height in steps of 2.16 um, where rows and the macro pin grid meet
+  set core_h [expr {[die_height $core_area $die_aspect $core_margin] - 2.0 * $core_margin}]
+  set core_h [expr {round($core_h / 2.16) * 2.16}]
+  set die_h [expr {$core_h + 2.0 * $core_margin}]
+  set die_w [expr {round($die_h * $die_aspect * 1000.0) / 1000.0}]
+  set core_lx $core_margin
+  set core_ly $core_margin
+  set core_ux [expr {$die_w - $core_margin}]
+  set core_uy [expr {$die_h - $core_margin}]
+
+  foreach name [concat $input_sram $coef_sram $spectrum_srams] {
+    [$block findInst $name] setPlacementStatus NONE
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  initialize_floorplan -die_area [list 0 0 $die_w $die_h] -core_area [list $core_lx $core_ly $core_ux $core_uy] -site asap7sc7p5t
+  source $platform/openRoad/make_tracks.tcl
+  set core_box [$block getCoreArea]
+  set core_lx [expr {double([$core_box xMin]) / $dbu}]
+  set core_ly [expr {double([$core_box yMin]) / $dbu}]
+  set core_ux [expr {double([$core_box xMax]) / $dbu}]
+  set core_uy [expr {double([$core_box yMax]) / $dbu}]
+
+  # input buffer on the west edge at mid-height, pins facing east
+  lassign [macro_size $block $input_sram] width height
+  place_macro -macro_name $input_sram -location [list $core_lx [expr {($core_ly + $core_uy - $height) / 2.0}]] -orientation MY
+
+  # coefficient SRAM in the north-east corner, pins facing west
+  lassign [macro_size $block $coef_sram] width height
+  place_macro -macro_name $coef_sram -location [list [expr {$core_ux - $width}] [expr {$core_uy - $height}]] -orientation R0
+
+  # spectrum SRAMs on the south edge below the centre, pins facing each other across a channel
+  lassign [macro_size $block [lindex $spectrum_srams 0]] width height
+  set centre [expr {($core_lx + $core_ux) / 2.0}]
+  place_macro -macro_name [lindex $spectrum_srams 0] -location [list [expr {$centre - $spectrum_channel / 2.0 - $width}] $core_ly] -orientation MY
+  place_macro -macro_name [lindex $spectrum_srams 1] -location [list [expr {$centre + $spectrum_channel / 2.0}] $core_ly] -orientation R0
+
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+  set taps 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      set taps [expr {$taps + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set tap_area $taps
+}
+puts "die [format %.3f $die_w] x [format %.3f $die_h] um, taps [format %.1f $tap_area] um2"
+
+# halos: keep-outs round the macros, inside the core
+foreach name [concat $input_sram $coef_sram $spectrum_srams] {
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set lx [expr {max($core_lx, double([$box xMin]) / $dbu - $macro_halo)}]
+  set ly [expr {max($core_ly, double([$box yMin]) / $dbu - $macro_halo)}]
+  set ux [expr {min($core_ux, double([$box xMax]) / $dbu + $macro_halo)}]
+  set uy [expr {min($core_uy, double([$box yMax]) / $dbu + $macro_halo)}]
+  create_blockage -region [list $lx $ly $ux $uy] -inst $name
+}
+
+# pins by edge, kept clear of the macros that stand on an edge
+set input_box [[$block findInst $input_sram] getBBox]
+set coef_box [[$block findInst $coef_sram] getBBox]
+set west_skip [format "left:%.3f-%.3f" [expr {double([$input_box yMin]) / $dbu - $macro_halo}] [expr {double([$input_box yMax]) / $dbu + $macro_halo}]]
+set east_skip [format "right:%.3f-%.3f" [expr {double([$coef_box yMin]) / $dbu - $macro_halo}] $die_h]
+set north_skip [format "top:%.3f-%.3f" [expr {double([$coef_box xMin]) / $dbu - $macro_halo}] $die_w]
+
+set west_pins {}
+set east_pins {}
+set north_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  switch -glob -- $name {
+    win_* { lappend west_pins $name }
+    sym_* { lappend east_pins $name }
+    default { lappend north_pins $name }
+  }
+}
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary $west_pins]
+set_io_pin_constraint -group -order -pin_names [lsort -dictionary $east_pins]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 -exclude $west_skip -exclude $east_skip -exclude $north_skip
+
+# chip spine: every third of M7 blocked in vertical bands
+set m7 [[$db getTech] findLayer M7]
+set bands 0
+for {set x [expr {$spine_band_pitch / 3.0}]} {$x < $die_w} {set x [expr {$x + $spine_band_pitch}]} {
+  set ux [expr {min($die_w, $x + $spine_band_width)}]
+  odb::dbObstruction_create $block $m7 [expr {round($x * $dbu)}] 0 [expr {round($ux * $dbu)}] [expr {round($die_h * $dbu)}]
+  incr bands
+}
+puts "M7 spine bands: $bands of [format %.2f $spine_band_width] um at a pitch of [format %.2f $spine_band_pitch] um"
+
+set placed [expr {$cell_area + $scan_area + $macro_area + $tap_area}]
+set core [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+puts "utilization [format %.2f [expr {100.0 * $placed / $core}]] % of a [format %.1f $core] um2 core"
+
+write_db $results/2_floorplan.odb
