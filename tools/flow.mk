@@ -1,0 +1,57 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACROS := fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
+EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_LIBS)/asap7sc7p5t_$(lib))) \
+           $(foreach macro,$(MACROS),$(PLATFORM_LIBS)/$(macro).lib)
+
+# laypnr runs one stage script from the repository root
+define run_stage
+	@mkdir -p $(FLOW_DIR)/logs
+	RESULTS_DIR=$(FLOW_DIR) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(FLOW_DIR)/logs/$(2).log 2>&1 || (tail -20 $(FLOW_DIR)/logs/$(2).log; exit 1)
+endef
+
+$(FLOW_DIR)/1_synth/netlist.v: $(FLOW_DIR)/1_synth.inputs
+	@mkdir -p $(FLOW_DIR)/logs $(@D)
+	rm -rf $(@D)/hints
+	SYNTH_DIR=$(@D) MACROS="$(MACROS)" THREADS=$(THREADS) TOP=$(TOP) LANES=$(LANES) RTL_FILES="$(RTL)" \
+	  SYNTH_SDC=constraints/fde_engine.func.sdc \
+	  $(GATESYN) tools/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1)
+	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(FLOW_DIR)/logs/1_synth.log
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.inputs
+	$(call run_stage,flow/2_floorplan.tcl,2_floorplan)
+
+$(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/3_scan_swap.inputs
+	$(call run_stage,flow/3_scan_swap.tcl,3_scan_swap)
+
+$(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.inputs
+	$(call run_stage,flow/4_pdn.tcl,4_pdn)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.inputs
+	$(call run_stage,flow/5_place.tcl,5_place)
+	cat $(FLOW_DIR)/reports/5_place_cells.txt $(FLOW_DIR)/reports/5_place_timing.txt
+
+# equivalence of the placed netlist with the RTL, scan held off and scan outputs left out
+$(FLOW_DIR)/equivalence.inputs: FORCE | $(FLOW_DIR)/5_place.odb
+	$(call hash_inputs,$(FLOW_DIR)/5_place.odb $(RTL) tools/eqcheck.yaml tools/flow.mk scripts/netlist_without_scan_out.tcl)
+
+EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
+$(FLOW_DIR)/equivalence.pass: $(FLOW_DIR)/equivalence.inputs
+	rm -rf $(FLOW_DIR)/eqcheck $@
+	mkdir -p $(FLOW_DIR)/eqcheck/in
+	$(GATESYN) ref --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(FLOW_DIR)/logs/eqcheck_ref.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/eqcheck_ref.log; exit 1)
+	RESULTS_DIR=$(FLOW_DIR) NETLIST=$(EQ_DIR)/in/net.v $(LAYPNR) -exit scripts/netlist_without_scan_out.tcl > $(FLOW_DIR)/logs/eqcheck_netlist.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/logs/eqcheck_netlist.log; exit 1)
+	cp -r $(FLOW_DIR)/1_synth/hints $(EQ_DIR)/in/hints
+	sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' -e 's|@TOP@|$(TOP)|g' tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > ../logs/eqcheck.log 2>&1 || (tail -30 ../logs/eqcheck.log; exit 1)
+	tail -5 $(FLOW_DIR)/logs/eqcheck.log
+	touch $@
+
+comma := ,
+space := $(subst ,, )

@@ -1,0 +1,49 @@
+set out $::env(SYNTH_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+file mkdir $out
+
+# slow corner: LVT base, SLVT where timing needs it, macros last for the ps time unit
+foreach vt {LVT SLVT} {
+  read_liberty [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+foreach macro $::env(MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_lef [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+foreach macro $::env(MACROS) {
+  read_lef $lef_dir/$macro.lef
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# DFFHQx4 has no scan twin, and scan flops come in by the scan swap after the floorplan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
+set_thread_count $::env(THREADS)
+
+# registers as written, for the register-by-register proofs
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+set params {}
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+  set params [list -parameter LANES=$::env(LANES)]
+}
+read_rtl -top $::env(TOP) {*}$params $::env(RTL_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+write_hints $out/hints
+write_netlist $out/netlist.v
+report_results > $out/results.txt
+report_cell_usage -flat > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
