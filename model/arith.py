@@ -142,7 +142,7 @@ def _check_input(x, size):
 
 
 def _radix4_stage(data, axis, exponents, inverse, shift):
-    # data has three index axes before (I, Q); axis picks the butterfly inputs
+    # data has three index axes before (I, Q), and axis picks the butterfly inputs
     twiddled = twiddle_multiply(data, TWIDDLES[np.asarray(exponents) % 64], inverse)
     moved = np.moveaxis(twiddled, axis - 4, -2)
     mode = BFLY_R4_INV if inverse else BFLY_R4_FWD

@@ -74,7 +74,7 @@ def to_samples(samples):
 
 
 def bin_stage(active, spectra):
-    # spectra[j] is X (j = 0) or Y (j = 1); returns the folded Z_x, Z_y
+    # spectra holds X then Y, and the result holds Z_x then Z_y
     products = np.stack([
         rnd(cmul(active[FILTER_INDEX[name]], spectra[0 if name[1] == "x" else 1]), 10)
         for name in FILTERS
@@ -304,6 +304,15 @@ class Engine:
         self.lengths.append(self.L)
         self.count += 1
         return symbol_tuples(symbols)
+
+    def load_accumulators(self, accum):
+        # test access: writes both sets as the reset sequence does
+        accum = np.array(accum, dtype=np.int64)
+        if accum.shape != (4, WINDOW_SIZE, 2) or not fits(accum, ACCUM_WIDTH):
+            raise ValueError("accumulators are 4 x 64 complex values of 16 bits")
+        self.accum = accum
+        self.active = active_from_accumulators(accum)
+        self.pending_active = None
 
     def readback(self, window_number):
         # L once the adaptation of that window's period has completed

@@ -1,7 +1,7 @@
 import numpy as np
 import pytest
 
-from model.arith import ifft32, rnd, sat
+from model.arith import TWIDDLES, rnd, sat
 from model.fde_model import (
     Engine,
     active_from_accumulators,
@@ -10,6 +10,7 @@ from model.fde_model import (
     pack_symbol_word,
     pack_window_word,
     reset_accumulators,
+    tap_energies,
     unpack_ring_word,
     unpack_symbol_word,
 )
@@ -66,6 +67,18 @@ def test_window_input_checked():
     with pytest.raises(ValueError):
         engine.window(np.full((64, 2), 128), good)
     assert engine.count == 0
+
+
+def test_cross_filters_route_other_polarization():
+    rng = np.random.default_rng(14)
+    unit = active_from_accumulators(reset_accumulators())[0]
+    active = np.zeros((4, 64, 2), dtype=np.int64)
+    active[1] = unit
+    active[2] = unit
+    x, y = random_window(rng, 64)
+    symbols, _ = filter_window(active, x, y)
+    assert np.abs(symbols[0] - 2 * y[16:47:2]).max() <= 6
+    assert np.abs(symbols[1] - 2 * x[16:47:2]).max() <= 6
 
 
 def test_output_saturates_to_ten_bits():
@@ -131,6 +144,10 @@ def test_updated_set_used_from_window_after_period():
         assert np.array_equal(np.array(symbols), np.concatenate([expected[0], expected[1]], axis=1))
         assert np.array_equal(engine.active, before)
 
+    # the energy transform of period 0 reads the set in force, not the updated one
+    assert np.array_equal(engine.profiles[0], tap_energies(before[0])[1])
+    assert not np.array_equal(engine.profiles[0], tap_energies(updated[0])[1])
+
     symbols = engine.window(*windows[8])
     expected, _ = filter_window(updated, *windows[8])
     assert np.array_equal(np.array(symbols), np.concatenate([expected[0], expected[1]], axis=1))
@@ -182,3 +199,24 @@ def test_word_packing():
     word = pack_ring_word(0xABCD, 0x3FFFF, 0x1234, 32)
     assert unpack_ring_word(word) == {"mu": 0xABCD, "r2": 0x3FFFF, "threshold": 0x1234, "length": 32}
     assert word >> 56 == 0
+
+
+def test_energy_transform_rotates_over_filters():
+    accum = reset_accumulators()
+    k = np.arange(64)
+    for index, lag in ((1, 10), (2, 20)):
+        w = TWIDDLES[(lag * k) % 64]
+        accum[index] = w // 4
+    engine = Engine()
+    engine.load_accumulators(accum)
+    engine.set_config(0, 0, 0)
+    zero = np.zeros((64, 2), dtype=np.int64)
+    expected = [tap_energies(engine.active[f])[1] for f in range(4)]
+    for period in range(5):
+        before = engine.profiles.copy()
+        for _ in range(8):
+            engine.window(zero, zero)
+        changed = [f for f in range(4) if not np.array_equal(engine.profiles[f], before[f])]
+        assert changed == ([period] if period < 4 else [])
+        assert np.array_equal(engine.profiles[period % 4], expected[period % 4])
+    assert engine.profiles[1, 10] > 0 and engine.profiles[2, 20] > 0
