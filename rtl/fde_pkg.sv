@@ -27,12 +27,53 @@ package fde_pkg;
     LANE_SCALE = 2'd3
   } lane_op_t;
 
+  // lane control word
+  parameter int LANE_B_W = 16;
+  parameter int LANE_RESULT_W = 16;
+  parameter int LANE_PRODUCT_W = 29;
+
+  typedef enum logic [2:0] {
+    LANE_SHIFT_4  = 3'd0,
+    LANE_SHIFT_6  = 3'd1,
+    LANE_SHIFT_8  = 3'd2,
+    LANE_SHIFT_10 = 3'd3,
+    LANE_SHIFT_14 = 3'd4,
+    LANE_SHIFT_16 = 3'd5
+  } lane_shift_t;
+
+  typedef enum logic [1:0] {
+    LANE_SAT_S16 = 2'd0,
+    LANE_SAT_S12 = 2'd1,
+    LANE_SAT_U16 = 2'd2
+  } lane_sat_t;
+
+  typedef struct packed {
+    lane_op_t op;
+    logic b_unsigned;
+    lane_shift_t shift;
+    lane_sat_t sat;
+  } lane_ctrl_t;
+
+  // lane control words by use
+  parameter lane_ctrl_t LANE_TWIDDLE = '{LANE_MUL, 1'b0, LANE_SHIFT_14, LANE_SAT_S12};
+  parameter lane_ctrl_t LANE_TWIDDLE_CONJ = '{LANE_MULC, 1'b0, LANE_SHIFT_14, LANE_SAT_S12};
+  parameter lane_ctrl_t LANE_BIN = '{LANE_MUL, 1'b0, LANE_SHIFT_10, LANE_SAT_S16};
+  parameter lane_ctrl_t LANE_GRADIENT = '{LANE_MULC, 1'b0, LANE_SHIFT_10, LANE_SAT_S12};
+  parameter lane_ctrl_t LANE_STEP = '{LANE_SCALE, 1'b1, LANE_SHIFT_16, LANE_SAT_S16};
+  parameter lane_ctrl_t LANE_ENERGY = '{LANE_SQR, 1'b0, LANE_SHIFT_6, LANE_SAT_U16};
+  parameter lane_ctrl_t LANE_ERROR_D = '{LANE_SQR, 1'b0, LANE_SHIFT_4, LANE_SAT_S16};
+  parameter lane_ctrl_t LANE_ERROR_E = '{LANE_SCALE, 1'b0, LANE_SHIFT_8, LANE_SAT_S12};
+
   // butterfly modes
   typedef enum logic [1:0] {
     BFLY_R4_FWD = 2'd0,
     BFLY_R4_INV = 2'd1,
     BFLY_R2_PAIR = 2'd2
   } bfly_mode_t;
+
+  // tap energy
+  parameter int LAG_W = 5;
+  parameter int ENERGY_SUM_W = 18;
 
   // ring commands
   typedef enum logic [1:0] {
