@@ -38,4 +38,14 @@ for unit in $units; do
   fi
 done
 
+if [ $# -eq 0 ]; then
+  echo "== model"
+  python3 tests/units/core/check_model.py > $build/model.log 2>&1
+  code=$?
+  tail -1 $build/model.log
+  if [ $code -ne 0 ]; then
+    status=1
+  fi
+fi
+
 exit $status
