@@ -66,7 +66,7 @@ def vector(valid, op, b_unsigned, shift, kind, a, b):
 def main():
     rng = random.Random(7)
     a_corner = [-2048, 2047, 0, 1, -1, -1024, 1023]
-    b_corner = [-32768, 32767, 16384, -16384, 0, 1, -1]
+    b_corner = [-32768, 32767, 16384, -16384, -2048, 2047, 0, 1, -1]
     words = []
 
     def add(op, b_unsigned, shift, kind, a, b):
@@ -85,6 +85,9 @@ def main():
         for b_i in b_corner:
             for b_q in b_corner:
                 add(op, b_unsigned, shift, kind, (rng.choice(a_corner), rng.choice(a_corner)), (b_i, b_q))
+
+    # the largest bin product, which needs 15 bits
+    add("MUL", 0, 10, "S16", (-2048, -2048), (-2048, -2048))
 
     # ties at every shift, both signs, on both components
     for shift in SHIFTS:
