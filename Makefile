@@ -5,7 +5,8 @@ FLOW_DIR := build/flow
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-RTL := rtl/fde_pkg.sv $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PACKAGE := $(if $(LANES),$(FLOW_DIR)/lanes_$(LANES)/fde_pkg.sv,rtl/fde_pkg.sv)
+RTL := $(PACKAGE) $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
@@ -18,6 +19,12 @@ place: $(FLOW_DIR)/5_place.odb
 equivalence: $(FLOW_DIR)/equivalence.pass
 ci-flow: place check-floorplan check-floorplan-fails equivalence
 
+# another lane count builds from a copy of the package
+$(FLOW_DIR)/lanes_%/fde_pkg.sv: rtl/fde_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(parameter int LANES = )[0-9]+;/\1$*;/' $< > $@
+	grep -q 'parameter int LANES = $*;' $@
+
 # a stage runs again only when the contents of its inputs change
 define hash_inputs
 	@mkdir -p $(@D)
@@ -25,7 +32,7 @@ define hash_inputs
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/1_synth.inputs: FORCE
+$(FLOW_DIR)/1_synth.inputs: FORCE | $(PACKAGE)
 	$(call hash_inputs,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk)
 
 $(FLOW_DIR)/2_floorplan.inputs: FORCE | $(FLOW_DIR)/1_synth/netlist.v

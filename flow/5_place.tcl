@@ -58,19 +58,31 @@ if {[llength $unclocked]} {
   error "scan: [llength $unclocked] flops reach no clock port, such as [[lindex $unclocked 0] getName]"
 }
 
+# flops that a net reaches at D, past buffers and inverters
+proc data_loads {net domain} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      if {[dict exists $domain $inst] && [[$load getMTerm] getName] eq "D"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 # a synchronizer's first stage is followed in its chain by the second stage, so that no chain ends on it
 set second_of {}
 dict for {inst clock} $domain {
   if {![string match $sync_first_stage [$inst getName]]} continue
-  set stages {}
-  set qn [[$inst findITerm QN] getNet]
-  if {$qn ne "NULL"} {
-    foreach load [$qn getITerms] {
-      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D" && [dict exists $domain [$load getInst]]} {
-        lappend stages [$load getInst]
-      }
-    }
-  }
+  set stages [data_loads [[$inst findITerm QN] getNet] $domain]
   if {[llength $stages] != 1} {
     error "scan: synchronizer stage [$inst getName] feeds [llength $stages] flops"
   }
@@ -204,6 +216,17 @@ global_connect
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  error "power: $floating supply pins on no net"
+}
 
 # every endpoint constrained
 with_output_to_variable setup_log { check_setup -verbose }
@@ -263,11 +286,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# scan_en buffer tree
+set tree_buffers 0
+set tree_loads 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} continue
+    set inst [$load getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr tree_buffers
+      lappend nets [[$inst findITerm Y] getNet]
+    } else {
+      incr tree_loads
+    }
+  }
+}
+
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open $reports/5_place_cells.txt w]
 puts $summary "placed_cells $cells"
 puts $summary "sequential_cells $flops"
+puts $summary "scan_en_loads $tree_loads"
+puts $summary "scan_en_buffers $tree_buffers"
 puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "tap_area_um2 [format %.1f $tap_area]"

@@ -14,4 +14,4 @@ set spine_band_width 3.2
 # scan
 set scan_chains 16
 set ring_chain 15
-set sync_first_stage {*u_sync*.stage_q[0]*}
+set sync_first_stage {*_sync.stage1_q*}
