@@ -16,7 +16,7 @@ endef
 $(FLOW_DIR)/1_synth/netlist.v: $(FLOW_DIR)/1_synth.inputs
 	@mkdir -p $(FLOW_DIR)/logs $(@D)
 	rm -rf $(@D)/hints
-	SYNTH_DIR=$(@D) MACROS="$(MACROS)" THREADS=$(THREADS) TOP=$(TOP) LANES=$(LANES) RTL_FILES="$(RTL)" \
+	SYNTH_DIR=$(@D) MACROS="$(MACROS)" THREADS=$(THREADS) TOP=$(TOP) RTL_FILES="$(RTL)" \
 	  SYNTH_SDC=constraints/fde_engine.func.sdc \
 	  $(GATESYN) tools/synth.tcl > $(FLOW_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1)
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(FLOW_DIR)/logs/1_synth.log
@@ -42,7 +42,7 @@ EQ_DIR = $(realpath $(FLOW_DIR))/eqcheck
 $(FLOW_DIR)/equivalence.pass: $(FLOW_DIR)/equivalence.inputs
 	rm -rf $(FLOW_DIR)/eqcheck $@
 	mkdir -p $(FLOW_DIR)/eqcheck/in
-	$(GATESYN) ref --top $(TOP) $(if $(LANES),-G LANES=$(LANES)) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(FLOW_DIR)/logs/eqcheck_ref.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/logs/eqcheck_ref.log; exit 1)
 	RESULTS_DIR=$(FLOW_DIR) NETLIST=$(EQ_DIR)/in/net.v $(LAYPNR) -exit scripts/netlist_without_scan_out.tcl > $(FLOW_DIR)/logs/eqcheck_netlist.log 2>&1 \

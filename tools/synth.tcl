@@ -33,11 +33,7 @@ set_keep_registers
 set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L
 
-set params {}
-if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
-  set params [list -parameter LANES=$::env(LANES)]
-}
-read_rtl -top $::env(TOP) {*}$params $::env(RTL_FILES)
+read_rtl -top $::env(TOP) $::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
