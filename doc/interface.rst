@@ -190,6 +190,9 @@ update during a core reset                         held and requested, and deliv
 capture during a core reset                        returns the held fields and the ring-side ``L``, which is the
                                                    value before the reset until the core pushes 32
 capture in the cycle that an ``L`` push lands      returns the old or the new ``L``, order free
+capture while an adaptation is running             returns the ``L`` from before that adaptation until its
+                                                   new ``L`` has been pushed, so a capture near an adapting
+                                                   window may return either value
 core reset during an ``L`` push                    the push is abandoned, and the core pushes 32 after the reset
 ring reset during an unacknowledged transfer       the transfer is withdrawn or completes whole, order free; the
                                                    core never receives cleared or partial fields

@@ -172,7 +172,9 @@ stage runs.
 A filter tap at lag ``l`` (0 to 31) acts as ``y[n] = sum_l h[l] x[(n - l) mod 64]``
 before the decimation ``v[m] = y[2m]``. The reset filter has a unit tap at lag
 16 in Hxx and Hyy, so its kept symbols are ``2 x[16], 2 x[18], .., 2 x[46]``
-of the same polarization, up to rounding.
+of the same polarization. The rounding in the three transforms moves them by
+a few LSB from those values, so tests compare against the model and never
+against the ideal filter.
 
 
 Adaptation
