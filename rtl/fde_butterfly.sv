@@ -101,7 +101,7 @@ module fde_butterfly
     end
   end
 
-  // second layer: c1 = t1 - j t3 and c3 = t1 + j t3 forward, with j and -j swapped for the inverse
+  // second layer, with j and -j swapped for the inverse
   second_t [3:0] second;
 
   always_comb begin

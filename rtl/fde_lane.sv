@@ -142,7 +142,7 @@ module fde_lane
     endcase
   end
 
-  // rounding bias 2^(s-1) - 1; the sign correction follows the final add
+  // rounding bias 2^(s-1) - 1, completed after the final add
   row_t bias;
 
   always_comb begin
@@ -238,7 +238,7 @@ module fde_lane
   end
 
   // final add, round half away from zero, saturate
-  // the biased sum is v + 2^(s-1) - 1; one more is added unless it is negative
+  // the sum is v + 2^(s-1) - 1, and one more is added unless it is negative
   function automatic logic [LANE_RESULT_W-1:0] finish(
     input redundant_t product,
     input lane_shift_t shift,

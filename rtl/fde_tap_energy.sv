@@ -75,7 +75,7 @@ module fde_tap_energy
     end
   end
 
-  // L = 2 max(reach), clamped to 8..32; no lag at or above the threshold gives 8
+  // L = 2 max(reach) clamped to 8..32, which gives 8 when no lag reaches the threshold
   logic [NEED_W-1:0] clamped;
 
   assign clamped = widest < NEED_W'(4) ? NEED_W'(4) : widest > NEED_W'(16) ? NEED_W'(16) : widest;
