@@ -1,0 +1,746 @@
+import argparse
+import math
+from pathlib import Path
+
+import numpy as np
+
+from model.fde_model import Engine, pack_symbol_word, pack_window_word
+
+OUTPUT = Path("tests/cases/bench")
+
+# interface rules
+PERIOD = 256
+READY = 200
+CLOCK_NS = 1.0
+RING_NS = 10.0
+
+# the testbench's clocking and reset sequences
+RING_PHASE_NS = 3.37
+RING_RELEASE_EDGES = 2
+CORE_RESET_RELEASE = 40
+
+# margins of the schedules
+DROPPED_AFTER_RELEASE = 10
+TRANSFER_NS = 40.0
+LENGTH_SETTLE = 3000
+PUSH_SETTLE = 300
+NEAR = 100
+RESET_GUARD = 10
+
+SHIFT, UPDATE, CAPTURE, IDLE, RESET = 1, 2, 3, 4, 5
+AFTER_WINDOWS = 1 << 31
+MASK64 = (1 << 64) - 1
+
+
+class ScheduleError(Exception):
+    pass
+
+
+def cycle_at(time_ns):
+    return math.floor(time_ns / CLOCK_NS + 0.5)
+
+
+def posedge_time(cycle):
+    return (cycle - 0.5) * CLOCK_NS
+
+
+def ring_edge_time(edge):
+    return RING_PHASE_NS + RING_NS * edge
+
+
+def ring_cycle_after(time_ns):
+    # the ring cycle whose falling edge, where the testbench drives, comes next
+    return math.floor((time_ns - RING_PHASE_NS - RING_NS / 2) / RING_NS) + 1
+
+
+def config_word(config, rng):
+    mu, r2, threshold = config
+    spare = int(rng.integers(0, 1 << 14))
+    return mu | (r2 << 16) | (threshold << 34) | (spare << 50)
+
+
+def config_fields(word):
+    return (word & 0xFFFF, (word >> 16) & 0x3FFFF, (word >> 34) & 0xFFFF)
+
+
+def signed8(value):
+    return ((value & 0xFF) ^ 0x80) - 0x80
+
+
+def unpack_samples(words):
+    x = [(signed8(word), signed8(word >> 8)) for word in words]
+    y = [(signed8(word >> 16), signed8(word >> 24)) for word in words]
+    return x, y
+
+
+# test signals
+
+def raised_cosine(rolloff, span):
+    time = np.arange(-span, span + 1) / 2.0
+    edge = np.isclose(np.abs(2.0 * rolloff * time), 1.0)
+    denominator = np.where(edge, 1.0, 1.0 - (2.0 * rolloff * time) ** 2)
+    shape = np.where(edge, np.pi / 4.0, np.cos(np.pi * rolloff * time) / denominator)
+    return np.sinc(time) * shape
+
+
+def qpsk_signal(rng, samples, amplitude, rotation=0.3, skew=0.4, noise=0.03):
+    count = samples // 2 + 16
+    symbols = (rng.choice([-1.0, 1.0], (2, count)) + 1j * rng.choice([-1.0, 1.0], (2, count))) / np.sqrt(2.0)
+    upsampled = np.zeros((2, 2 * count), dtype=complex)
+    upsampled[:, ::2] = symbols
+    pulse = raised_cosine(0.25, 12)
+    shaped = np.stack([np.convolve(row, pulse, mode="same") for row in upsampled])
+
+    # mild polarization rotation with a phase skew, an echo on each path
+    cosine, sine = np.cos(rotation), np.sin(rotation)
+    mixed = np.stack([
+        cosine * shaped[0] - sine * np.exp(1j * skew) * shaped[1],
+        sine * np.exp(-1j * skew) * shaped[0] + cosine * shaped[1],
+    ])
+    echo = np.array([0.06j, 1.0, -0.09 + 0.03j])
+    mixed = np.stack([np.convolve(row, echo, mode="same") for row in mixed])
+    mixed += noise * (rng.standard_normal(mixed.shape) + 1j * rng.standard_normal(mixed.shape))
+
+    mixed = mixed[:, 16:16 + samples]
+    peak = np.max(np.abs(np.concatenate([mixed.real, mixed.imag])))
+    scaled = mixed * amplitude / peak
+    quantized = np.clip(np.round(np.stack([scaled.real, scaled.imag], axis=-1)), -128, 127)
+    return quantized[0].astype(np.int64), quantized[1].astype(np.int64)
+
+
+def stream_windows(x, y, count):
+    # consecutive overlap-save windows, half of each one new
+    return [(x[32 * k:32 * k + 64], y[32 * k:32 * k + 64]) for k in range(count)]
+
+
+def full_scale_windows(rng, count):
+    windows = []
+    for _ in range(count):
+        values = np.where(rng.integers(0, 2, (2, 64, 2)) == 1, 127, -128).astype(np.int64)
+        windows.append((values[0], values[1]))
+    return windows
+
+
+def kept_power(windows):
+    # mean squared modulus of the reset filter's symbols, 2 x[2m]
+    power = []
+    for x, y in windows:
+        for samples in (x, y):
+            kept = 2 * samples[16:48:2]
+            power.append(np.mean(kept[:, 0] ** 2 + kept[:, 1] ** 2))
+    return int(np.mean(power))
+
+
+# timeline
+
+class Segment:
+    def __init__(self, start, words, relative):
+        self.start = start
+        self.words = words
+        self.relative = relative
+
+
+class RingOp:
+    def __init__(self, kind, count=1, at=0, data=0):
+        self.kind = kind
+        self.count = count
+        self.at = at
+        self.data = data
+        self.expected_length = 0
+
+
+class Timeline:
+    def __init__(self, name, seed, figures=False):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.figures = figures
+        self.segments = []
+        self.ring_ops = [RingOp(RESET, count=3)]
+        self.core_resets = [(0, CORE_RESET_RELEASE)]
+        self.require = None
+
+    # window port
+
+    def window(self, start, x, y, gaps=(), length=64, relative=False):
+        pauses = {index: (cycles, start_high) for index, cycles, start_high in gaps}
+        words = []
+        for n in range(length):
+            words.append((1, 1 if n == 0 else 0, pack_window_word(x[n], y[n])))
+            if n in pauses and n < length - 1:
+                cycles, start_high = pauses[n]
+                words += [(0, 1 if start_high else 0, self.noise()) for _ in range(cycles)]
+        self.segments.append(Segment(start, words, relative))
+        return self.segment_end(start, relative, len(words))
+
+    def stray_samples(self, start, count):
+        words = [(1, 0, self.noise()) for _ in range(count)]
+        self.segments.append(Segment(start, words, False))
+        return start + count - 1
+
+    def restarts(self, start, starts, x, y):
+        # a win_start in each of the first cycles, the last one opening a whole window
+        words = [(1, 1, self.noise()) for _ in range(starts - 1)]
+        words += [(1, 1 if n == 0 else 0, pack_window_word(x[n], y[n])) for n in range(64)]
+        self.segments.append(Segment(start, words, False))
+        return start + len(words) - 1
+
+    def segment_end(self, start, relative, count):
+        if not relative:
+            return start + count - 1
+        begin = self.segment_start(len(self.segments) - 2) + PERIOD + start
+        return begin + count - 1
+
+    def segment_start(self, index):
+        segment = self.segments[index]
+        if segment.relative:
+            return self.segment_start(index - 1) + PERIOD + segment.start
+        return segment.start
+
+    def noise(self):
+        return int(self.rng.integers(0, 1 << 32))
+
+    # ring
+
+    def configure(self, at, config):
+        self.shift(config_word(config, self.rng), at=at)
+        self.update()
+
+    def readback(self, at=0, refill=None):
+        self.ring_ops.append(RingOp(CAPTURE, at=at))
+        data = config_word(refill, self.rng) if refill else int(self.rng.integers(0, 1 << 63))
+        self.shift(data)
+        if refill:
+            self.update()
+
+    def shift(self, bits, count=64, at=0):
+        self.ring_ops.append(RingOp(SHIFT, count=count, at=at, data=bits))
+
+    def update(self, at=0):
+        self.ring_ops.append(RingOp(UPDATE, at=at))
+
+    def idle(self, count, at=0):
+        self.ring_ops.append(RingOp(IDLE, count=count, at=at))
+
+    def ring_reset(self, count, at=0):
+        self.ring_ops.append(RingOp(RESET, count=count, at=at))
+
+    # core reset
+
+    def core_reset(self, at, cycles):
+        self.core_resets.append((at, at + cycles))
+        return at + cycles
+
+    # ring thread of the testbench, at 1.0 ns
+
+    def schedule_ring(self):
+        last_edge = -1
+        register = 0
+        self.updates = []
+        self.captures = []
+        self.ring_resets = []
+        self.held_changes = []
+        for op in self.ring_ops:
+            # a command with a start time follows an idle edge
+            if op.at & AFTER_WINDOWS:
+                edge = ring_cycle_after(posedge_time(self.windows_end + (op.at & ~AFTER_WINDOWS)))
+            elif op.at:
+                edge = ring_cycle_after(posedge_time(op.at))
+            else:
+                edge = last_edge + 1
+            if op.at and edge < last_edge + 2:
+                raise ScheduleError("ring command at cycle %d overruns the one before" % (op.at & ~AFTER_WINDOWS))
+            op.edge = edge
+            last_edge = edge
+
+            if op.kind in (SHIFT, IDLE):
+                if op.kind == SHIFT:
+                    for bit in range(op.count - 1, -1, -1):
+                        register = ((register << 1) | ((op.data >> bit) & 1)) & MASK64
+                last_edge = edge + op.count - 1
+            elif op.kind == UPDATE:
+                held = config_fields(register)
+                low, high = ring_edge_time(edge + 1), ring_edge_time(edge + 2)
+                self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held})
+                self.held_changes.append((cycle_at(low), held, len(self.updates) - 1))
+            elif op.kind == CAPTURE:
+                self.captures.append((op, cycle_at(ring_edge_time(edge + 1)), cycle_at(ring_edge_time(edge + 2))))
+            elif op.kind == RESET:
+                register = 0
+                acting = cycle_at(ring_edge_time(edge + 1))
+                released = cycle_at(ring_edge_time(edge + op.count + RING_RELEASE_EDGES + 1))
+                self.ring_resets.append((acting, released))
+                self.held_changes.append((acting, (0, 0, 0), None))
+                last_edge = edge + op.count + RING_RELEASE_EDGES - 1
+        self.ring_end = cycle_at(ring_edge_time(last_edge + 1))
+
+    def held_at(self, cycle, skip_update=None):
+        value = (0, 0, 0)
+        for when, held, update in self.held_changes:
+            if when <= cycle and (update is None or update != skip_update):
+                value = held
+        return value
+
+    # window acceptance by the rules of the interface manual
+
+    def place_segments(self):
+        cycles = {}
+        previous = None
+        for index, segment in enumerate(self.segments):
+            segment.cycle = self.segment_start(index)
+            if previous is not None and segment.cycle <= previous:
+                raise ScheduleError("segments out of order at cycle %d" % segment.cycle)
+            previous = segment.cycle
+            for offset, word in enumerate(segment.words):
+                if segment.cycle + offset in cycles:
+                    raise ScheduleError("two segments drive cycle %d" % (segment.cycle + offset))
+                cycles[segment.cycle + offset] = (segment, offset)
+        self.windows_end = max(cycles)
+        return cycles
+
+    def accept(self):
+        cycles = self.place_segments()
+        resets = sorted(self.core_resets)
+        self.accepted = []
+        self.dropped = 0
+        collecting = None
+        end_previous = None
+        release = ready = None
+        epoch = 0
+        for cycle in sorted(cycles):
+            while epoch < len(resets) and resets[epoch][0] <= cycle:
+                if collecting is not None:
+                    self.dropped += 1
+                collecting = None
+                end_previous = None
+                release = resets[epoch][1]
+                ready = release + READY
+                epoch += 1
+            segment, offset = cycles[cycle]
+            valid, start, data = segment.words[offset]
+
+            if valid and start:
+                if collecting is not None:
+                    self.dropped += 1
+                collecting = None
+                if cycle < ready:
+                    if cycle > release + DROPPED_AFTER_RELEASE:
+                        raise ScheduleError("window start at cycle %d before the readiness target" % cycle)
+                    self.dropped += 1
+                elif end_previous is not None and cycle < end_previous + PERIOD - 63:
+                    self.dropped += 1
+                else:
+                    collecting = {"start": cycle, "first": (segment, offset), "samples": [data], "epoch": epoch}
+            elif valid and collecting is not None:
+                collecting["samples"].append(data)
+                if len(collecting["samples"]) == 64:
+                    if epoch < len(resets) and cycle >= resets[epoch][0] - RESET_GUARD:
+                        raise ScheduleError("window ends at cycle %d next to a core reset" % cycle)
+                    collecting["end"] = cycle
+                    collecting["last"] = (segment, offset)
+                    self.accepted.append(collecting)
+                    end_previous = cycle
+                    collecting = None
+
+        count = {}
+        for window in self.accepted:
+            window["number"] = count.get(window["epoch"], 0)
+            count[window["epoch"]] = window["number"] + 1
+            window["adapting"] = window["number"] % 8 == 0
+            window["x"], window["y"] = unpack_samples(window["samples"])
+
+    def during_reload(self, low, high):
+        return any(a <= high and low <= r + READY for a, r in self.core_resets)
+
+    def check_updates(self):
+        for update in self.updates:
+            if self.during_reload(update["low"], update["high"]):
+                continue
+            for window in self.accepted:
+                if window["adapting"] and window["start"] - NEAR <= update["high"] and update["low"] <= window["end"] + NEAR:
+                    raise ScheduleError("update at cycle %d is near the start of adapting window %d" % (update["low"], window["number"]))
+        for _, release in self.core_resets:
+            for when, _, _ in self.held_changes[1:]:
+                if release - 50 <= when <= release + READY + PUSH_SETTLE:
+                    raise ScheduleError("held fields change at cycle %d during the reload after %d" % (when, release))
+
+    # model, in time order
+
+    def run_model(self, skip_update=None, reload_none=None):
+        events = [(window["end"], 1, "window", window) for window in self.accepted]
+        for index, update in enumerate(self.updates):
+            if index != skip_update and not self.during_reload(update["low"], update["high"]):
+                events.append((update["low"], 0, "config", update))
+        for index, reset in enumerate(sorted(self.core_resets)):
+            events.append((reset[0], 2, "reset", (index, reset)))
+        events.sort(key=lambda event: (event[0], event[1]))
+
+        engine = Engine()
+        blocks = []
+        history = []
+        for _, _, kind, item in events:
+            if kind == "reset":
+                index, (assert_cycle, release) = item
+                config = None if index == reload_none else self.held_at(release + READY, skip_update)
+                engine.core_reset(config)
+                history.append(("reset", assert_cycle, release))
+            elif kind == "config":
+                engine.set_config(*item["config"])
+            else:
+                before = engine.L
+                symbols = engine.window(item["x"], item["y"])
+                blocks.append([pack_symbol_word(symbol) for symbol in symbols])
+                if item["adapting"]:
+                    history.append(("adapt", item["end"], before, engine.L))
+                if skip_update is None and reload_none is None:
+                    item["in_force"] = engine.config
+                    item["length"] = engine.L
+                    item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
+        return blocks, history
+
+    def ring_length(self, cycle, history):
+        # values that the ring-side copy of L may hold in a cycle
+        for acting, released in self.ring_resets:
+            if acting <= cycle <= released + PUSH_SETTLE:
+                return {0, -1}
+        resets = [(item[1], item[2]) for item in history if item[0] == "reset"]
+        last = max((reset for reset in resets if reset[0] < cycle), default=None)
+        if last is not None and cycle <= last[1] + READY + PUSH_SETTLE:
+            if last[0] == 0:
+                return {0, 32}
+            before = self.ring_length(last[0] - 1, history)
+            return before if cycle <= last[1] else before | {32}
+
+        possible = set()
+        length = 32
+        for kind, start, *rest in history:
+            if start >= cycle:
+                break
+            if kind == "reset":
+                length = 32
+                continue
+            before, after = rest
+            length = after
+            end = start + LENGTH_SETTLE
+            for a, _ in resets:
+                if start < a < end:
+                    end = a
+            if cycle <= end:
+                possible |= {before, after}
+        return possible | {length}
+
+    def build(self):
+        self.accept()
+        self.schedule_ring()
+        self.check_updates()
+        self.blocks, history = self.run_model()
+        for op, low, high in self.captures:
+            possible = self.ring_length(low - 1, history) | self.ring_length(high + 1, history)
+            if len(possible) != 1:
+                raise ScheduleError("capture at cycle %d may read L as any of %s" % (low, sorted(possible)))
+            op.expected_length = possible.pop()
+            op.capture_cycle = low
+
+        # every update that reaches an adaptation, and every reload, must show in the symbols
+        for index, update in enumerate(self.updates):
+            if self.during_reload(update["low"], update["high"]):
+                continue
+            following = [w for w in self.accepted if w["adapting"] and w["start"] > update["high"]]
+            if not following or following[0]["in_force"] != update["config"]:
+                continue
+            if self.run_model(skip_update=index)[0] == self.blocks:
+                raise ScheduleError("update at cycle %d leaves the symbols unchanged" % update["low"])
+        for index in range(1, len(self.core_resets)):
+            if self.run_model(reload_none=index)[0] == self.blocks:
+                raise ScheduleError("the reload after core reset %d leaves the symbols unchanged" % index)
+
+    # data file
+
+    def write(self, folder):
+        # stream words carry win_data in 31:0, win_valid in 32 and win_start in 33,
+        # and mark the first (35) and last (34) sample of every accepted window
+        segments = []
+        stream = []
+        offsets = {}
+        for segment in self.segments:
+            offsets[id(segment)] = len(stream)
+            start = (1 << 63) | (segment.start & 0xFFFFFFFF) if segment.relative else segment.start
+            segments += [start, (len(stream) << 32) | len(segment.words)]
+            stream += [(valid << 32) | (start_high << 33) | data for valid, start_high, data in segment.words]
+        for window in self.accepted:
+            segment, offset = window["first"]
+            stream[offsets[id(segment)] + offset] |= 1 << 35
+            segment, offset = window["last"]
+            stream[offsets[id(segment)] + offset] |= 1 << 34
+
+        ring = []
+        for op in self.ring_ops:
+            data = op.expected_length if op.kind == CAPTURE else op.data & MASK64
+            ring += [(op.kind << 56) | (op.count << 32) | op.at, data]
+        resets = [(a << 32) | r for a, r in self.core_resets]
+        symbols = [word for block in self.blocks for word in block]
+
+        limit = max(self.windows_end, self.ring_end, max(r for _, r in self.core_resets)) + 8000
+        sections = [("segments", segments), ("stream", stream), ("ring", ring), ("resets", resets), ("symbols", symbols)]
+        bases = []
+        base = 16
+        for _, section in sections:
+            bases.append(base)
+            base += len(section)
+        header = [
+            0x46444531, PERIOD, 1 if self.figures else 0, limit,
+            bases[0], len(segments) // 2, bases[1], len(stream), bases[2], len(ring) // 2,
+            bases[3], len(resets), bases[4], len(self.blocks), 0, 0,
+        ]
+        lines = ["// generated by model/gen_vectors.py from the engine model; do not edit"]
+        for (name, section), at in [(("header", header), 0)] + list(zip(sections, bases)):
+            lines.append("// %s" % name)
+            lines.append("@%x" % at)
+            lines += ["%x" % word for word in section]
+        path = folder / ("%s.hex" % self.name)
+        path.write_text("\n".join(lines) + "\n")
+        return path
+
+    def saturated(self):
+        return sum(1 for block in self.blocks for word in block for field in range(4)
+                   if (word >> (10 * field)) & 0x3FF in (0x1FF, 0x200))
+
+    def summary(self):
+        adapting = [w for w in self.accepted if w["adapting"]]
+        saturated = self.saturated()
+        return ("%d windows accepted, %d dropped, %d updates, %d core resets, %d ring resets; "
+                "L used %s, L after %s; readbacks L %s; %d saturated symbol fields; last cycle %d" % (
+                    len(self.accepted), self.dropped, len(self.updates), len(self.core_resets) - 1,
+                    len(self.ring_resets) - 1, [w["length_used"] for w in adapting], [w["length"] for w in adapting],
+                    [op.expected_length for op, _, _ in self.captures], saturated,
+                    max(self.windows_end, self.ring_end)))
+
+
+# runs
+
+def workload():
+    rng = np.random.default_rng(11)
+    windows = stream_windows(*qpsk_signal(rng, 32 * 26 + 64, 100), 26)
+    run = Timeline("workload", 1, figures=True)
+    run.configure(300, (49152, kept_power(windows), 600))
+    run.window(1200, *windows[0])
+    for k in range(1, 24):
+        run.window(0, *windows[k], relative=True)
+    run.window(2000, *windows[24], relative=True)
+    run.readback(AFTER_WINDOWS | (LENGTH_SETTLE + 100))
+    return run
+
+
+def core_reset_run():
+    rng = np.random.default_rng(12)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 60 + 64, 100, rotation=0.5), 60))
+    radius = 10000
+    run = Timeline("core_reset", 2)
+    run.configure(300, (65535, radius, 1000))
+
+    def traffic(start, count):
+        end = run.window(start, *next(windows)) if start else run.window(0, *next(windows), relative=True)
+        for _ in range(count - 1):
+            end = run.window(0, *next(windows), relative=True)
+        return end
+
+    # period 0, and L = 8 read back in a pause
+    end = traffic(1200, 8)
+    run.readback(end + LENGTH_SETTLE)
+
+    # first reset, after one update, in the middle of a window; a capture while it is asserted
+    end = traffic(end + LENGTH_SETTLE + 1000, 5)
+    assert_cycle = end - 40
+    release = run.core_reset(assert_cycle, 50)
+    run.readback(assert_cycle + 5)
+    run.restarts(release + 1, 4, *next(windows))
+    run.readback(release + 700)
+    start = release + 1500
+    traffic(start, 1)
+    run.configure(start + 2 * PERIOD, (40000, radius // 2, 0))
+    end = traffic(0, 10)
+
+    # second reset, after a second update; windows resume at the readiness target
+    assert_cycle = end - 20
+    release = run.core_reset(assert_cycle, 30)
+    run.restarts(release + 1, 2, *next(windows))
+    start = release + READY
+    traffic(start, 1)
+    run.configure(start + 100, (20000, 2 * radius, 1500))
+    run.configure(start + 800, (65535, 3 * radius // 2, 2500))
+    run.readback(start + 1500)
+    end = traffic(0, 17)
+
+    # third reset, after two more updates, with an update while it is asserted
+    assert_cycle = end - 50
+    release = run.core_reset(assert_cycle, 900)
+    run.configure(assert_cycle + 20, (60000, radius // 3, 0))
+    run.restarts(release + 1, 1, *next(windows))
+    run.readback(release + 700)
+    traffic(release + 1500, 9)
+    return run
+
+
+def ring_reset_run():
+    rng = np.random.default_rng(13)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 60 + 64, 100, rotation=0.2, skew=1.0), 60))
+    radius = 10000
+    run = Timeline("ring_reset", 3)
+    run.configure(300, (65535, radius, 1000))
+    run.window(1200, *next(windows))
+    for _ in range(49):
+        run.window(0, *next(windows), relative=True)
+    period = [1200 + 8 * PERIOD * p for p in range(7)]
+
+    # ring reset in the middle of a shift sequence, after one update
+    run.shift(int(run.rng.integers(0, 1 << 63)), at=2000)
+    run.shift(int(run.rng.integers(0, 1 << 63)), count=30)
+    run.ring_reset(4)
+    # The first command after the release shifts in a one, which the next shifts
+    # push out. A zero would look the same as a shift that was lost.
+    run.shift(int(run.rng.integers(0, 1 << 63)) | (1 << 63))
+    run.shift(int(run.rng.integers(0, 1 << 63)))
+    run.readback(refill=(30000, radius // 2, 1000))
+
+    # ring reset after a second update
+    run.configure(period[2] + 2 * PERIOD, (65535, 2 * radius, 1000))
+    run.idle(20)
+    run.ring_reset(3)
+    run.idle(40)
+    run.readback()
+
+    # ring reset while the transfer of an update is in flight, after the core acknowledged it
+    run.configure(period[3] + 2 * PERIOD, (50000, radius // 3, 1000))
+    run.idle(3)
+    run.ring_reset(2)
+    run.idle(40)
+    run.readback()
+
+    # two updates back to back; the core must end with the second
+    second = config_word((65535, 3 * radius // 2, 1000), run.rng)
+    run.shift(second >> 1, at=period[4] + 2 * PERIOD)
+    run.update()
+    run.shift(second & 1, count=1)
+    run.update()
+    run.idle(30)
+    run.readback()
+    return run
+
+
+def window_errors_run():
+    rng = np.random.default_rng(14)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 40 + 64, 110, rotation=0.4), 40))
+    run = Timeline("window_errors", 4)
+    run.configure(300, (65535, 12100, 1000))
+
+    end = run.window(1200, *next(windows))
+    gaps = [(int(n), int(rng.integers(1, 6)), False) for n in sorted(rng.choice(63, 12, replace=False))]
+    end = run.window(end + PERIOD - 63, *next(windows), gaps=gaps)
+    run.stray_samples(end + 20, 30)
+
+    # a whole window one cycle early, then one on time
+    early = run.window(end + PERIOD - 64, *next(windows))
+    end = run.window(early + 1, *next(windows))
+
+    # one cycle early again, and a start on time inside the dropped window
+    run.window(end + PERIOD - 64, *next(windows), length=1)
+    end = run.window(end + PERIOD - 63, *next(windows))
+
+    # restarts after 40 and after 63 samples; starts with win_valid low are ignored
+    partial = run.window(end + PERIOD - 58, *next(windows), length=40)
+    end = run.window(partial + 1, *next(windows))
+    partial = run.window(end + PERIOD, *next(windows), length=63, gaps=[(30, 4, False)])
+    end = run.window(partial + 1, *next(windows), gaps=[(10, 3, True), (50, 1, True)])
+
+    # far too early, then a window with a long pause in it
+    run.window(end + 30, *next(windows))
+    end = run.window(end + PERIOD - 63, *next(windows), gaps=[(20, 400, False)])
+
+    for _ in range(4):
+        end = run.window(end + PERIOD - 63, *next(windows))
+    run.window(end + PERIOD - 100, *next(windows))
+    for _ in range(5):
+        run.window(0, *next(windows), relative=True)
+    return run
+
+
+def saturation_run():
+    # full-scale windows, and on the adapting windows a real constant that the
+    # constant-modulus update pushes up to a radius of 512, past the 10-bit range
+    rng = np.random.default_rng(15)
+    windows = full_scale_windows(rng, 50)
+    high = np.zeros((64, 2), dtype=np.int64)
+    high[:, 0] = 127
+    low = np.zeros((64, 2), dtype=np.int64)
+    low[:, 0] = -128
+    for k in range(0, len(windows), 8):
+        windows[k] = (high, low)
+        if k + 4 < len(windows):
+            windows[k + 4] = (low, high)
+    pattern = np.array([[127 if (n // 4) % 2 == 0 else -128, -128 if n % 3 == 0 else 127] for n in range(64)], dtype=np.int64)
+    windows[5] = (pattern, pattern[::-1].copy())
+
+    run = Timeline("saturation", 5)
+    run.configure(300, (65535, (1 << 18) - 1, 0))
+    run.window(1200, *windows[0])
+    for k in range(1, len(windows)):
+        run.window(0, *windows[k], relative=True)
+    run.require = lambda: run.saturated() >= 64
+    return run
+
+
+def active_length_run():
+    rng = np.random.default_rng(16)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 40 + 64, 100, rotation=0.6, skew=0.9, noise=0.05), 40))
+    radius = 10000
+    run = Timeline("active_length", 6)
+    run.configure(300, (65535, radius, 1000))
+
+    def traffic(start, count):
+        end = run.window(start, *next(windows))
+        for _ in range(count - 1):
+            end = run.window(0, *next(windows), relative=True)
+        return end
+
+    end = traffic(1200, 8)
+    run.readback(end + LENGTH_SETTLE)
+    start = end + LENGTH_SETTLE + 1200
+
+    # threshold to zero and a new step size while period 1 adapts
+    run.configure(start + 63 - 480, (30000, radius // 2, 0))
+    end = traffic(start, 16)
+    run.readback(end + LENGTH_SETTLE)
+    traffic(end + LENGTH_SETTLE + 1000, 9)
+    return run
+
+
+RUNS = {
+    "workload": workload,
+    "core_reset": core_reset_run,
+    "ring_reset": ring_reset_run,
+    "window_errors": window_errors_run,
+    "saturation": saturation_run,
+    "active_length": active_length_run,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="write the testbench data files; run from the repository root as python3 -m model.gen_vectors")
+    parser.add_argument("--out", type=Path, default=OUTPUT)
+    parser.add_argument("runs", nargs="*", default=list(RUNS))
+    arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    for name in arguments.runs:
+        run = RUNS[name]()
+        try:
+            run.build()
+        except ScheduleError as error:
+            raise SystemExit("%s: %s" % (name, error))
+        if run.require and not run.require():
+            raise SystemExit("%s: the run does not reach what it is for: %s" % (name, run.summary()))
+        path = run.write(arguments.out)
+        print("%s: %s" % (path, run.summary()))
+
+
+if __name__ == "__main__":
+    main()
