@@ -689,27 +689,45 @@ def saturation_run():
 
 
 def active_length_run():
+    # Adapting windows carry two impulses six samples apart, whose errors grow
+    # taps at lags 10 and 22; a threshold of 2 then gives L = 8 and later 18.
     rng = np.random.default_rng(16)
-    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 40 + 64, 100, rotation=0.6, skew=0.9, noise=0.05), 40))
-    radius = 10000
-    run = Timeline("active_length", 6)
-    run.configure(300, (65535, radius, 1000))
+    stream = iter(stream_windows(*qpsk_signal(rng, 32 * 60 + 64, 100, rotation=0.6, skew=0.9, noise=0.05), 60))
+    impulses = np.zeros((64, 2), dtype=np.int64)
+    impulses[32, 0] = 127
+    impulses[38, 0] = 127
+    count = [0]
 
-    def traffic(start, count):
-        end = run.window(start, *next(windows))
-        for _ in range(count - 1):
-            end = run.window(0, *next(windows), relative=True)
+    def next_window():
+        count[0] += 1
+        if (count[0] - 1) % 8 == 0:
+            return impulses, impulses.copy()
+        return next(stream)
+
+    run = Timeline("active_length", 6)
+    run.configure(300, (65535, (1 << 18) - 1, 0))
+
+    def traffic(start, windows):
+        if start:
+            end = run.window(start, *next_window())
+        else:
+            end = run.window(0, *next_window(), relative=True)
+        for _ in range(windows - 1):
+            end = run.window(0, *next_window(), relative=True)
         return end
 
-    end = traffic(1200, 8)
+    # periods 0 to 3 at L = 32; the threshold and step size change while period 2 adapts
+    start = 1200
+    end = traffic(start, 17)
+    run.configure(end + 165 - 660, (60000, (1 << 18) - 1, 2))
+    end = traffic(0, 15)
     run.readback(end + LENGTH_SETTLE)
-    start = end + LENGTH_SETTLE + 1200
 
-    # threshold to zero and a new step size while period 1 adapts
-    run.configure(start + 63 - 480, (30000, radius // 2, 0))
-    end = traffic(start, 16)
+    # period 4 at L = 8, then period 5 at L = 18
+    end = traffic(end + LENGTH_SETTLE + 1000, 8)
     run.readback(end + LENGTH_SETTLE)
     traffic(end + LENGTH_SETTLE + 1000, 9)
+    run.require = lambda: [w["length_used"] for w in run.accepted if w["adapting"]] == [32, 32, 32, 32, 8, 18, 18]
     return run
 
 
