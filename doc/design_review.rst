@@ -12,7 +12,9 @@ gets the same review.
 
 The last column says whether the covering test or run has been carried out.
 A row stays "planned" until its test exists, and "not yet run" until it has
-run on the design. Paths are those of the repository.
+run on the design. Paths are those of the repository. The bench runs are
+played by ``tb/fde_tb.sv`` from the data files in ``tests/cases/bench/`` and
+started by ``tests/run_bench.sh``, and each is named here by its run.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +35,8 @@ run on the design. Paths are those of the repository.
      - The step size times the constrained gradient is subtracted from the
        accumulators, with ``e = y (|y|^2 - R^2)``.
      - ``tests/model/test_model_findings.py``
-       (``test_cma_converges_from_perturbed_centre_tap``). Bench adaptation
-       run in ``tb/``, bit-exact against the model.
+       (``test_cma_converges_from_perturbed_centre_tap``). Bench runs
+       ``workload`` and ``active_length``, bit-exact against the model.
      - not yet run
    * - 2
      - The active length counted from lag 0 while the main tap sits at lag
@@ -47,8 +49,8 @@ run on the design. Paths are those of the repository.
        both sides with a guard of two lags, and resets to 32.
      - ``tests/model/test_model_findings.py`` (``test_window_lags``,
        ``test_active_length_rule``,
-       ``test_engine_length_from_taps_and_next_constraint``). Bench runs in
-       ``tb/`` at ``L = 8``, at ``L = 32`` and with a change of ``L``
+       ``test_engine_length_from_taps_and_next_constraint``). Bench run
+       ``active_length``, where ``L`` goes from 32 to 8 and then to 18
        between adaptations.
      - not yet run
    * - 3
@@ -66,8 +68,8 @@ run on the design. Paths are those of the repository.
      - ``tests/model/test_model_findings.py``
        (``test_constrained_update_hand_case``,
        ``test_inverse_constraint_rounds_at_every_stage``,
-       ``test_engine_adaptation_hand_case``). Bench adaptation run in
-       ``tb/`` over two adaptation periods, bit-exact.
+       ``test_engine_adaptation_hand_case``). Bench run ``workload``, with
+       four adaptation periods bit-exact against the model.
      - not yet run
    * - 4
      - The register file cannot hold both polarizations for the inverse
@@ -79,7 +81,8 @@ run on the design. Paths are those of the repository.
        symbols while Y is transformed, and the kept Y values of an adapting
        window are parked for the error. All of it is in the cycle budget.
      - Schedule checker ``model/schedule.py`` with ``tests/schedule/``.
-       Bench workload in ``tb/`` checks symbol order and pairing.
+       Bench run ``workload`` checks the order and pairing of every
+       symbol.
      - planned
    * - 5
      - The cycle budget did not close. In window order the work is about 290
@@ -95,7 +98,7 @@ run on the design. Paths are those of the repository.
        symbols wait for a later window. If 256 cycles is out of reach at four
        lanes, the best period and its binding resource are reported first.
      - Schedule checker ``model/schedule.py`` with ``tests/schedule/``.
-       Bench workload in ``tb/`` at the shortest spacing (window cycles) and
+       Bench run ``workload`` at the shortest spacing (window cycles) and
        with an isolated last window (latency cycles).
      - planned
    * - 6
@@ -111,10 +114,13 @@ run on the design. Paths are those of the repository.
        unacknowledged request. After a core reset the core asks for the held
        fields again, and the active length is pushed after either reset and
        whenever it changes.
-     - Bench runs in ``tb/``: each reset alone after one update and after
-       two, an update during a core reset, a ring reset during an update,
-       readback after each reset. The crossings are listed as qualified in
-       the sign-off crossings check.
+     - Bench runs ``core_reset`` (resets after one update and after two,
+       an update during a reset, a capture during a reset) and
+       ``ring_reset`` (a reset in a shift sequence, after a second update
+       and during a transfer, two updates back to back), with readback after
+       each reset. Crossing unit test ``tests/units/periph/tb_ring_cdc.sv``.
+       The crossings are listed as qualified in the sign-off crossings
+       check.
      - planned
    * - 7
      - ``scan_en`` was held constant in both modes, so no mode timed it, and
@@ -133,8 +139,9 @@ run on the design. Paths are those of the repository.
        old values, and the four-state simulation kept them unknown.
      - serious
      - The synchronized reset is ORed into every clock-gate enable.
-     - Four-state reset check (no control output unknown after reset). Bench
-       run in ``tb/`` with a core reset in mid-traffic.
+     - Four-state runs of the bench in the simulator, started by
+       ``tests/run_bench.sh`` (no control output unknown after reset). Bench
+       run ``core_reset`` with resets in mid-traffic.
      - planned
    * - 9
      - The block used the whole 2% IR limit although the chip's M8 and M9
@@ -154,8 +161,8 @@ run on the design. Paths are those of the repository.
      - minor
      - Step size, radius and threshold change only at the start of an
        adaptation period.
-     - Bench run in ``tb/`` with an update in mid-adaptation, bit-exact
-       against the model.
+     - Bench run ``active_length``, with the threshold and step size changed
+       while period 2 adapts, bit-exact against the model.
      - planned
    * - 11
      - The tap energy of 16-bit taps needs a 16x16 product, but the lanes

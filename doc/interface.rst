@@ -4,8 +4,9 @@ fde_engine interface
 The engine has three interfaces. Windows arrive on a 32-bit bus and symbols
 leave on a 40-bit bus, both on the core clock ``clk``. Configuration and
 readback travel on a serial register ring that runs on its own clock
-``ring_clk`` and passes through every engine of the array. Every input is
-registered at the port before use, and every output comes from a register.
+``ring_clk`` and passes through every engine of the array. The window inputs
+are registered at the port before use, the ring inputs feed the ring's own
+registers directly, and every output comes from a register.
 The arithmetic behind the ports is given in the fde_engine specification.
 
 
@@ -76,7 +77,8 @@ window during an adaptation                              accepted by the rule ab
 
 The engine is not ready during a core reset, nor after it until the reset
 filter has been written (about 100 cycles) and a configuration has arrived
-from the ring side (a few ``ring_clk`` cycles). The target for the whole
+from the ring side. The core asks for the configuration as soon as the reset
+is released, so the two overlap. The target for the whole
 interval is 200 cycles of ``clk`` from the release of ``rst_n``, with
 ``ring_clk`` running and the ring side out of reset. A window that starts in
 the first cycle after a core reset is therefore dropped. A ring reset has no
@@ -163,8 +165,17 @@ The active length travels the other way by the same scheme, with its value
 held in the core until it is acknowledged. The core pushes it whenever it
 changes, after every core reset and after every ring reset.
 
-A transfer takes about two ``ring_clk`` cycles and four ``clk`` cycles from
-the update at the port to the staging registers (estimate).
+After a core reset the core raises a reload request as soon as the reset is
+released, and the ring side answers it with a transfer of its held fields,
+as for an update. The core makes no push for 63 ``clk`` cycles after the
+release and then pushes ``L = 32``. The wait keeps the pushed value stable
+while the ring side may still be taking a request from before the reset.
+
+The crossing's unit test (``tests/units/periph/run.sh``) measured 12.4 ns and
+12.8 ns from the update edge to the staging registers at two phases of the
+clocks, and a whole four-phase cycle takes five to six ``ring_clk`` cycles.
+The scheme needs ``clk`` at least four times as fast as ``ring_clk``. In the
+shift mode both clocks run at 10 ns and the crossings are not functional.
 
 
 Requests that meet
@@ -174,55 +185,84 @@ The table gives the outcome wherever two requests can meet on one register
 or resource. Where the outcome depends on the crossing, both outcomes are
 allowed and the order is free, and the testbench must accept either.
 
-================================================== ===============================================================
-case                                               outcome
-================================================== ===============================================================
-update while an earlier transfer is in flight      a pending flag is set and the request is raised again when the
-                                                   current transfer ends, so the core always ends with the fields
-                                                   of the last update; an update between the two may never reach it
-shift or capture while a transfer is in flight     the shift register changes, the held fields and the transfer do
-                                                   not
-update while the core adapts                       the fields wait in staging, and the running adaptation keeps the
-                                                   configuration it started with
-update near the start of an adapting window        the new fields apply to that period or to the next, order free
-update during a core reset                         held and requested, and delivered once the core is out of
-                                                   reset; the core ends with the fields of the last update
-capture during a core reset                        returns the held fields and the ring-side ``L``, which is the
-                                                   value before the reset until the core pushes 32
-capture in the cycle that an ``L`` push lands      returns the old or the new ``L``, order free
-capture while an adaptation is running             returns the ``L`` from before that adaptation until its
-                                                   new ``L`` has been pushed, so a capture near an adapting
-                                                   window may return either value
-core reset during an ``L`` push                    the push is abandoned, and the core pushes 32 after the reset
-ring reset during an unacknowledged transfer       the transfer is withdrawn or completes whole, order free; the
-                                                   core never receives cleared or partial fields
-ring reset after the core acknowledged             the core keeps the fields, and applies them as usual
-ring reset during a shift sequence                 the shift register is cleared and the sequence is lost; the
-                                                   controller must send it again to the whole chain
-any command during a ring reset                    ignored, and passed on as idle with ``ring_out_data`` zero
-================================================== ===============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
 
-An engine in ring reset breaks the chain for the engines behind it, which
-see idle commands until it is released.
+   * - case
+     - outcome
+   * - update while an earlier transfer is in flight
+     - A pending flag is set, and the request is raised again when the
+       current transfer ends. The core always ends with the fields of the
+       last update, and an update between the two may never reach it.
+   * - shift or capture while a transfer is in flight
+     - The shift register changes. The held fields and the transfer do not.
+   * - update while the core adapts
+     - The fields wait in staging, and the running adaptation keeps the
+       configuration that it started with.
+   * - update near the start of an adapting window
+     - The new fields apply to that period or to the next. The order is free.
+   * - update during a core reset
+     - The request stays up without an acknowledge, and the core takes it in
+       the first cycles after the release in place of the reload. The core
+       ends with the fields of the last update.
+   * - capture during a core reset
+     - Returns the held fields and the ring-side ``L``, which keeps its value
+       from before the reset until the core has pushed 32.
+   * - capture in the ring edge at which an ``L`` push lands
+     - Returns the old ``L``.
+   * - capture while an adaptation is running
+     - Returns the ``L`` from before that adaptation until its new ``L`` has
+       been pushed, so a capture near an adapting window may return either
+       value.
+   * - core reset during an ``L`` push
+     - The push is withdrawn, but the ring side may still take the withdrawn
+       value, which is held stable. Either way ``L`` reads 32 once the core
+       has pushed it after the reset. The order is free.
+   * - ring reset right after an update
+     - Nothing is sent if the reset reaches the ring side before the ring
+       edge that follows the update. Otherwise the request is already up, and
+       a running core takes it whole within three ``clk`` cycles.
+   * - ring reset during an unacknowledged transfer to a core in reset
+     - The core never sees the withdrawn request, and after its own reset it
+       reloads the cleared fields (zeros).
+   * - ring reset after the core acknowledged
+     - The core keeps the fields and applies them as usual.
+   * - ring reset during a shift sequence
+     - The shift register is cleared and the sequence is lost. The controller
+       must send it again to the whole chain.
+   * - any command during a ring reset
+     - Ignored, and passed on as idle with ``ring_out_data`` at zero.
+
+The core never takes cleared or mixed fields. An update loads the held
+fields, and a transfer copies them onto the crossing only when it starts, and
+that copy is kept through a ring reset. An engine in ring reset breaks the
+chain for the engines behind it, which see idle commands until it is
+released.
 
 Readback after a reset
 ^^^^^^^^^^^^^^^^^^^^^^
 
 After a core reset the held fields are unchanged, and ``L`` reads as the
-value before the reset until the core has pushed 32. After a ring reset the
+value before the reset until the push of 32 has landed, two to three
+``ring_clk`` cycles after the core's 63-cycle wait. After a ring reset the
 held fields read as zero until the next update, although the core goes on
-with the configuration it holds, and ``L`` reads as zero until the core has
-pushed its current value.
+with the configuration it holds. The core sees the ring side's copy of ``L``
+become invalid and pushes its current value at once. A capture at the first
+functional ring edge reads ``L = 0``, and so can one at the second after a
+reset of minimal length. From the third functional edge on a capture reads
+the core's ``L``.
 
 
 Resets
 ------
 
-Each reset is asynchronous, active low and synchronized into its own domain,
-where it releases at the second rising edge of the domain's clock after the
-deassertion. Each clock must run during its reset, because the flops behind
-the synchronizer reset synchronously. No port accepts a transfer while the
-logic behind it is in reset.
+Each reset is asynchronous, active low and synchronized into its own domain.
+The flops behind the synchronizer reset synchronously, so they clear at the
+first rising edge of the domain's clock after the reset pin falls, and each
+clock must run during its reset. The first functional edge, called the first
+cycle after the reset, is the third rising edge after the pin rises. No port
+accepts a transfer while the logic behind it is in reset.
 
 =================================================== ====================================================
 case                                                outcome
@@ -237,9 +277,9 @@ core reset alone                                    the ring side goes on, see t
 ring reset alone                                    the core goes on, see the specification
 =================================================== ====================================================
 
-The first cycle after a reset is the first rising edge of the domain's clock
-at which the synchronized reset is released. A command or sample presented
-at that edge is treated as in any later cycle.
+A ring command presented at the first functional edge is executed as in any
+later cycle. A window that starts there is dropped only because the engine
+is not ready.
 
 
 Test

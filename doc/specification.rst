@@ -333,7 +333,9 @@ The input buffer macro has two clock pins, both tied to ``clk``, and a write
 mask. The fakeram7 macros have no write mask, so every partial update of a
 coefficient word is a read-modify-write, and two read-modify-writes of one
 word are never interleaved. Every SRAM read is captured by a register placed
-at the macro's output pins, one cycle after the address.
+at the macro's output pins, one cycle after the address. A write to a
+fakeram7 macro also reads the old word of its address, and a read of the
+input buffer in the cycle of a write to the same word returns the old word.
 
 Input buffer word
 ^^^^^^^^^^^^^^^^^
@@ -411,10 +413,17 @@ variation.
 own domain through fde_reset_sync, which asserts at once and releases after
 two rising edges of its clock. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one, so each clock must run
-while its reset is asserted. The synchronized reset is ORed into the enable
-of every clock gate, so gated registers also see the edge that clears them.
-With ``test_mode`` high the synchronizers are bypassed and the reset pins
-reach the flops directly.
+while its reset is asserted. Those flops clear at the first rising edge after
+the reset pin falls, and the first functional edge is the third rising edge
+after it rises. Clock gates are inferred by synthesis on the enabled register
+groups, with the synchronized reset ORed into their enable so that gated
+registers also see the edge that clears them, and with their test enable on
+``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
+reset pins reach the flops directly.
+
+The configuration and readback crossings need ``clk`` at least four times as
+fast as ``ring_clk``. They are not functional in the shift mode, where both
+clocks run at 10 ns.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -424,12 +433,13 @@ stage, an adaptation in progress, and the staging and in-force
 configuration. Symbols not yet sent are lost, ``sym_valid`` goes low and
 ``sym_data`` returns to zero. After release the core writes the reset filter
 into the accumulators and the active set, clears the energy profiles and sets
-``L`` to 32, which takes about 100 cycles. It then asks the ring side for its
-held configuration, and the ring side answers with a new transfer of the held
-fields. The engine accepts windows only after that transfer has arrived, and
-it pushes ``L = 32`` to the ring side. Window numbering restarts at 0. The ring
-side is untouched: its shift register, held fields and commands go on, and an
-update during the core reset is delivered once the core is out of reset.
+``L`` to 32, which takes about 100 cycles. At the same time it asks the ring
+side for its held configuration, and the ring side answers with a transfer of
+the held fields. The engine accepts windows only when both are done. It
+pushes ``L = 32`` to the ring side 63 cycles after the release. Window
+numbering restarts at 0. The ring side is untouched. Its shift register,
+held fields and commands go on, and an update during the core reset is
+taken by the core once it is out of reset.
 
 Ring reset alone
 ^^^^^^^^^^^^^^^^
@@ -437,10 +447,12 @@ Ring reset alone
 A ring reset clears the shift register, the held fields, the request and
 pending flags and the ring-side copy of ``L``. It withdraws a request that the
 core has not acknowledged, drives ``ring_out_cmd`` to idle and
-``ring_out_data`` to zero, and ignores ``ring_in_cmd`` until it is released. The
-core keeps running on its current configuration, with its staging copy, its
-windows and its adaptation unchanged. After the release the core pushes the
-current ``L`` to the ring side again.
+``ring_out_data`` to zero, and ignores ``ring_in_cmd`` until it is released.
+The copy of the fields on the crossing is kept, so a core that takes a
+request raised before the reset never sees cleared fields. The core keeps
+running on its current configuration, with its staging copy, its windows and
+its adaptation unchanged. It sees the ring side's copy of ``L`` become
+invalid and pushes the current ``L`` again at once.
 
 Modes
 ^^^^^
@@ -495,9 +507,8 @@ block, and the block's own M7 wires and straps use the other two thirds. The
 power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry
 the supply pins where the chip's M8 and M9 grid lands. The clock enters on
 the north edge, the SRAM clock pins hang on the register tree, and the root
-nets have a double-width, double-spacing rule. Clock gates with their test
-enable on ``scan_en`` cover every enabled register group. SLVT cells are at
-most 32% of all cells and LVT is the base flavour.
+nets have a double-width, double-spacing rule. SLVT cells are at most 32% of
+all cells and LVT is the base flavour.
 
 
 Sizes and margins
