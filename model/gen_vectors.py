@@ -238,6 +238,7 @@ class Timeline:
         self.updates = []
         self.captures = []
         self.ring_resets = []
+        self.first_functional_edges = []
         self.held_changes = []
         for op in self.ring_ops:
             # a command with a start time follows an idle edge
@@ -263,12 +264,14 @@ class Timeline:
                 self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held})
                 self.held_changes.append((cycle_at(low), held, len(self.updates) - 1))
             elif op.kind == CAPTURE:
+                op.sampled_edge = edge + 1
                 self.captures.append((op, cycle_at(ring_edge_time(edge + 1)), cycle_at(ring_edge_time(edge + 2))))
             elif op.kind == RESET:
                 register = 0
                 acting = cycle_at(ring_edge_time(edge + 1))
                 released = cycle_at(ring_edge_time(edge + op.count + RING_RELEASE_EDGES + 1))
                 self.ring_resets.append((acting, released))
+                self.first_functional_edges.append(edge + op.count + RING_RELEASE_EDGES + 1)
                 self.held_changes.append((acting, (0, 0, 0), None))
                 last_edge = edge + op.count + RING_RELEASE_EDGES - 1
         self.ring_end = cycle_at(ring_edge_time(last_edge + 1))
@@ -434,6 +437,11 @@ class Timeline:
         self.check_updates()
         self.blocks, history = self.run_model()
         for op, low, high in self.captures:
+            # the ring-side copy of L is still clear at the first functional edge
+            if op.sampled_edge in self.first_functional_edges:
+                op.expected_length = 0
+                op.capture_cycle = low
+                continue
             possible = self.ring_length(low - 1, history) | self.ring_length(high + 1, history)
             if len(possible) != 1:
                 raise ScheduleError("capture at cycle %d may read L as any of %s" % (low, sorted(possible)))
@@ -609,15 +617,17 @@ def ring_reset_run():
     run.readback()
 
     # ring reset while the transfer of an update is in flight, after the core acknowledged it
+    # and a capture at its first functional edge, before the core has pushed L again
     run.configure(period[3] + 2 * PERIOD, (50000, radius // 3, 1000))
     run.idle(3)
     run.ring_reset(2)
-    run.idle(40)
+    run.readback()
+    run.idle(20)
     run.readback()
 
     # two updates back to back; the core must end with the second
     second = config_word((65535, 3 * radius // 2, 1000), run.rng)
-    run.shift(second >> 1, at=period[4] + 2 * PERIOD)
+    run.shift(second >> 1, at=period[4] + 3 * PERIOD)
     run.update()
     run.shift(second & 1, count=1)
     run.update()
