@@ -80,10 +80,11 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - The folded Y spectrum is parked in memory, fde_output holds the 16 X
        symbols while Y is transformed, and the kept Y values of an adapting
        window are parked for the error. All of it is in the cycle budget.
-     - Schedule checker ``model/schedule.py`` with ``tests/schedule/``.
-       Bench run ``workload`` checks the order and pairing of every
-       symbol.
-     - planned
+     - Schedule checker ``model/schedule.py``, which moves the data through
+       the program and compares every symbol with the model. Bench run
+       ``workload`` checks the order and pairing of every symbol.
+     - Checker run at three to six lanes, conflict-free and bit-exact over
+       16 windows (Schedule run record). Bench not yet run.
    * - 5
      - The cycle budget did not close. In window order the work is about 290
        cycles at four lanes, the forward transform holds both spectrum ports
@@ -97,10 +98,12 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        the SRAM ports and the order of read-modify-writes. No window's
        symbols wait for a later window. If 256 cycles is out of reach at four
        lanes, the best period and its binding resource are reported first.
-     - Schedule checker ``model/schedule.py`` with ``tests/schedule/``.
-       Bench run ``workload`` at the shortest spacing (window cycles) and
-       with an isolated last window (latency cycles).
-     - planned
+     - Schedule checker ``model/schedule.py``. Bench run ``workload`` at
+       the shortest spacing (window cycles) and with an isolated last window
+       (latency cycles).
+     - Checker run (Schedule run record): P = 372 at four lanes, so the
+       256-cycle target is missed, with the spectrum SRAMs and the lanes
+       binding. Latency 259 cycles, 273 at worst. Bench not yet run.
    * - 6
      - The configuration and readback crossings failed on a reset of one
        domain. With a toggle request, a ring reset after one update loaded
@@ -195,6 +198,8 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - minor
      - The schedule checker forbids interleaved read-modify-writes on a
        word.
-     - Schedule checker ``model/schedule.py``, seen to fail once on an
-       interleaved case in ``tests/schedule/``.
-     - planned
+     - Schedule checker ``model/schedule.py``, with the interleaved case in
+       ``tests/schedule/test_schedule.py``
+       (``test_interleaved_read_modify_write_is_caught``).
+     - Program checked clean (Schedule run record). Interleaved case not
+       yet run.

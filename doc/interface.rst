@@ -49,9 +49,9 @@ A window is 64 samples, each presented for one cycle with ``win_valid`` high,
 the first of them with ``win_start`` high. Sample ``n`` carries both
 polarizations as 8-bit I/Q. The window ends (cycle ``E``) with its 64th
 sample, and its processing starts there. The window period ``P`` is the
-shortest start-to-start spacing that the engine accepts without gaps. Its
-target is 256 cycles at four lanes, and the schedule run record gives the
-measured figure.
+shortest start-to-start spacing that the engine accepts without gaps. It is
+the period of the schedule program, which the specification gives with its
+target under Window period and latency.
 
 A ``win_start`` in cycle ``t`` is accepted when the engine is ready and
 ``t >= E_prev + P - 63``, where ``E_prev`` is the end of the previous complete
@@ -92,8 +92,9 @@ Every accepted window gives 16 beats with ``sym_valid`` high, for the kept
 symbols ``m = 16`` to ``31`` in that order, each beat carrying the X and Y
 symbol of one ``m``. The beats need not be in consecutive cycles. The symbols
 of one window all leave before those of the next. The last symbol of a window
-leaves at most 512 cycles after the window's last sample (target), whether or
-not another window follows. The port has no back-pressure.
+leaves within the latency given in the specification, 512 cycles after the
+window's last sample at most, whether or not another window follows. The
+port has no back-pressure.
 
 While ``sym_valid`` is low, ``sym_data`` holds the last symbol sent. It is
 zero after a core reset until the first symbol. A core reset drops every

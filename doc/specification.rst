@@ -288,33 +288,57 @@ and written back. Three lanes twiddle the butterfly inputs 1 to 3 and feed
 the butterfly directly. The register file is read without a pipeline,
 because a value written in one cycle is read in the next.
 
-Per window the program runs the forward transforms of X and Y, the bin
-products with the fold, and the inverse transforms of Z_x and Z_y in the
-register file. The bin products can be taken straight from the register file
-as the sub-transforms of X and Y finish, because bins ``k`` and ``k + 32`` lie
-in one sub-transform. The folded Y spectrum waits in memory while Z_x is
-transformed, and fde_output holds the 16 X symbols until their Y symbols are
-ready. On an adapting window the kept Y values are also parked for the error.
-The adaptation (error, error spectrum, four gradients, four constraint
-transform pairs, step-size products, active set rounding and one energy
-transform) runs under the bin stage and the inverse transforms of later
-windows. It may cross window boundaries, but the symbols of a window never
-wait for a later window.
+Each accepted window is processed in a slot of the program that starts
+shortly after its last sample. Slots start ``P`` cycles apart, or, when a
+window arrives later, as soon as the previous slot has ended. Every slot
+runs the filtering path at fixed offsets in this order:
 
-The read bank of the input buffer is free for about 190 cycles per period
-and serves as scratch. Scratch writes share the write port with the next
-window's samples, so they must end before the earliest cycle at which the
-next window can start.
+1. the first pass, stage 1 of both forward transforms from the input buffer;
+2. the forward sub-transforms, eight 16-point jobs through the register
+   file;
+3. the bin stage, with the products, the fold and the radix-2 first stage of
+   the inverse transform;
+4. the inverse sub-transforms, four jobs, with the symbols going to the
+   output unit.
+
+The folded Y spectrum waits in memory while Z_x is transformed, and
+fde_output holds the 16 X symbols until their Y symbols are ready, so a
+window's symbols never wait for a later window. The adaptation of period
+``p`` is split into eight chunks, and chunk ``c`` runs in the tail of slot
+``8p + c``. Chunk 0 forms the error and its transform, chunks 1 to 5 the
+gradients, constraints and accumulator updates of the four filters, chunk 6
+the energy transform and the new ``L``, and chunk 7 the rounding into the
+active set, which lands between the bin stages of windows ``8p + 7`` and
+``8p + 8``. When windows stop, the engine runs slots without a window until
+the accumulator update is complete. The rounding into the active set waits
+for window ``8p + 7``, which is the last window that still uses the old set.
+
+Window period and latency
+^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The window period ``P`` has a target of 256 cycles at four lanes, and the
-latency from a window's last sample to its last symbol has a target of 512
-cycles. Both figures are measured by the schedule checker in ``model/``, which
-steps every cycle and checks the butterfly, the lanes, the register file
-ports, every SRAM port and the order of read-modify-writes on each
-coefficient word. The checker's figures and the program listing are recorded
-in the schedule run record in ``runs/``. The testbench measures both figures
-again on the RTL in its sustained workload. Until those runs exist, ``P`` and
-the latency are targets.
+latency from a window's last sample to its last symbol a target of 512
+cycles. The schedule checker (``model/schedule.py``) steps every cycle of the
+program, checks every unit, port and read-modify-write order, and moves the
+data through the same timeline against the model. The Schedule run record
+gives its figures, which are the following.
+
+====== ============ ============================
+lanes  P (cycles)   latency (cycles), worst
+====== ============ ============================
+3      440          290, 307
+4      372          259, 273
+5      372          259, 273
+6      372          259, 273
+====== ============ ============================
+
+At four lanes the period misses its target by 116 cycles, and the latency
+meets its target. The worst latency is that of a window that arrives after
+``P`` but before the previous slot has ended. The program in the RTL uses
+the period of the lane count that it is built for, and the testbench
+measures both figures again on the RTL in its workload run. The Schedule run
+record gives the binding resource, which is the two spectrum SRAMs together
+with the lanes.
 
 
 Memories
@@ -323,7 +347,7 @@ Memories
 ======================= =================== ============================================
 instance                macro               contents
 ======================= =================== ============================================
-u_input_sram            fakeregfile_64x64   ping-pong input windows, then scratch
+u_input_sram            fakeregfile_64x64   ping-pong input windows
 u_spec_sram_a           fakeram7_128x64     spectra, transform passes, error and gradients
 u_spec_sram_b           fakeram7_128x64     as u_spec_sram_a
 u_coef_sram             fakeram7_64x256     accumulators, active set, energy profiles
@@ -340,15 +364,17 @@ input buffer in the cycle of a write to the same word returns the old word.
 Input buffer word
 ^^^^^^^^^^^^^^^^^
 
-Words 0 to 31 form bank 0 and words 32 to 63 bank 1. Samples ``2w`` and
-``2w + 1`` of a window go to word ``32 b + w`` of its bank ``b``, each written
-alone through the mask. Banks alternate with every accepted window.
+Words 0 to 31 form bank 0 and words 32 to 63 bank 1, and window ``w`` of the
+count since reset uses bank ``w mod 2``. Word ``j`` of a bank holds the two
+samples ``n`` and ``n + 16`` with ``n = (j mod 16) + 32 floor(j / 16)``, which
+are two inputs of one first-pass butterfly. Each sample is written alone
+through the mask.
 
 ========= ================================================
 bits      field
 ========= ================================================
-31:0      sample ``2w``, laid out as ``win_data``
-63:32     sample ``2w + 1``, laid out as ``win_data``
+31:0      sample ``n``, laid out as ``win_data``
+63:32     sample ``n + 16``, laid out as ``win_data``
 ========= ================================================
 
 Spectrum word
@@ -548,10 +574,11 @@ SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
 Cycle budget
 ^^^^^^^^^^^^
 
-The demand below is per window at four lanes, with the adaptation spread
-over the eight windows of its period, against the capacity of one 256-cycle
-period. A butterfly cycle is one radix-4 butterfly, or two radix-2 pairs, and
-takes three lanes for its twiddles.
+The demand below is counted per window at four lanes, with the adaptation
+spread over the eight windows of its period, against the capacity of one
+period at the 256-cycle target. It is an estimate from operation counts. A
+butterfly cycle is one radix-4 butterfly, or two radix-2 pairs, and takes
+three lanes for its twiddles.
 
 ============================ =========== ====================== ========
 resource                     capacity    demand per window      load
@@ -561,7 +588,7 @@ lanes (lane-cycles)          1,024       944                    92%
 spectrum SRAM accesses       512         about 433              85%
 coefficient SRAM accesses    256         about 90               35%
 input buffer writes          256         64 samples             25%
-input buffer reads           256         32 words and scratch   13% and up
+input buffer reads           256         32 words               13%
 ============================ =========== ====================== ========
 
 The butterfly demand is 96 cycles for the two forward 64-point transforms, 48
@@ -579,8 +606,14 @@ coefficient figure counts 32 active-word reads for the bin stage and about
 into the active set and the energy profile. The register file's ports (eight
 reads and four writes in every cycle) are not budgeted here, because their
 load depends on where each operation is placed, and the schedule checker
-counts them cycle by cycle. The schedule run record gives the measured
-figures.
+counts them cycle by cycle.
+
+The counts leave room at 256 cycles, but the order of the work does not. The
+first pass and the forward sub-transforms hold both spectrum SRAMs in every
+cycle, the bin stage holds all four lanes while the butterfly idles, and
+every adaptation job needs the spectrum SRAMs together with the twiddle
+lanes or the butterfly. The Schedule run record gives the busy cycles of
+every unit and port at the measured period.
 
 Timing budgets
 ^^^^^^^^^^^^^^
