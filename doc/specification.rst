@@ -334,9 +334,10 @@ lanes  P (cycles)   latency (cycles), worst
 
 At four lanes the period misses its target by 116 cycles, and the latency
 meets its target. The worst latency is that of a window that arrives after
-``P`` but before the previous slot has ended. The program in the RTL uses
-the period of the lane count that it is built for, and the testbench
-measures both figures again on the RTL in its workload run. The Schedule run
+``P`` but before the previous slot has ended. The sequencer must run the
+checked program, so the design's ``P`` is the figure of the lane count that
+it is built for. The testbench measures both figures again on the RTL in its
+workload run. The Schedule run
 record gives the binding resource, which is the two spectrum SRAMs together
 with the lanes.
 
