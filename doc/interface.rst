@@ -155,8 +155,10 @@ Crossings
 
 An update starts a four-phase transfer to the core. The request is a level in
 the ring domain and the acknowledge a level in the core domain, each taken
-through a two-flop synchronizer. The held fields stay stable while the
-request is high. The core copies them into its staging registers and
+through a two-flop synchronizer. The held fields are copied onto the
+crossing when the transfer starts, and that copy stays stable while the
+request is high, even if a later update changes the held fields. The core
+copies it into its staging registers and
 acknowledges at once, whether or not it is busy, and the staging copy becomes
 the configuration in force at the start of the next adapting window. Because
 the request is a level, a reset of either side can never be taken for a new
