@@ -8,8 +8,10 @@ from model.fde_model import Engine, pack_symbol_word, pack_window_word
 
 OUTPUT = Path("tests/cases/bench")
 
-# interface rules
-PERIOD = 256
+# interface rules; the window period is the schedule's for each lane count
+PERIODS = {3: 440, 4: 372, 5: 372, 6: 372}
+LANES = 4
+PERIOD = PERIODS[LANES]
 READY = 200
 CLOCK_NS = 1.0
 RING_NS = 10.0
@@ -22,8 +24,8 @@ CORE_RESET_RELEASE = 40
 # margins of the schedules
 DROPPED_AFTER_RELEASE = 10
 TRANSFER_NS = 40.0
-LENGTH_SETTLE = 3000
 PUSH_SETTLE = 300
+PAUSE = PERIOD + 2 * PUSH_SETTLE
 NEAR = 100
 RESET_GUARD = 10
 
@@ -377,6 +379,7 @@ class Timeline:
             events.append((reset[0], 2, "reset", (index, reset)))
         events.sort(key=lambda event: (event[0], event[1]))
 
+        ends = {(window["epoch"], window["number"]): window["end"] for window in self.accepted}
         engine = Engine()
         blocks = []
         history = []
@@ -393,7 +396,10 @@ class Timeline:
                 symbols = engine.window(item["x"], item["y"])
                 blocks.append([pack_symbol_word(symbol) for symbol in symbols])
                 if item["adapting"]:
-                    history.append(("adapt", item["end"], before, engine.L))
+                    # the new L is formed in the slot of window 8p + 6, which may never come
+                    sixth = ends.get((item["epoch"], item["number"] + 6))
+                    settled = None if sixth is None else sixth + PERIOD + PUSH_SETTLE
+                    history.append(("adapt", item["end"], before, engine.L, settled))
                 if skip_update is None and reload_none is None:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
@@ -421,9 +427,9 @@ class Timeline:
             if kind == "reset":
                 length = 32
                 continue
-            before, after = rest
+            before, after, settled = rest
             length = after
-            end = start + LENGTH_SETTLE
+            end = settled if settled is not None else math.inf
             for a, _ in resets:
                 if start < a < end:
                     end = a
@@ -527,14 +533,19 @@ class Timeline:
 
 def workload():
     rng = np.random.default_rng(11)
-    windows = stream_windows(*qpsk_signal(rng, 32 * 26 + 64, 100), 26)
+    windows = stream_windows(*qpsk_signal(rng, 32 * 28 + 64, 100), 28)
     run = Timeline("workload", 1, figures=True)
     run.configure(300, (49152, kept_power(windows), 600))
+
+    # sustained at the window period, then two windows that arrive while the
+    # slot before is still running, then one that nothing follows
     run.window(1200, *windows[0])
     for k in range(1, 24):
         run.window(0, *windows[k], relative=True)
-    run.window(2000, *windows[24], relative=True)
-    run.readback(AFTER_WINDOWS | (LENGTH_SETTLE + 100))
+    run.window(20, *windows[24], relative=True)
+    run.window(60, *windows[25], relative=True)
+    run.window(2000, *windows[26], relative=True)
+    run.readback(AFTER_WINDOWS | (PAUSE + 100))
     return run
 
 
@@ -553,10 +564,10 @@ def core_reset_run():
 
     # period 0, and L = 8 read back in a pause
     end = traffic(1200, 8)
-    run.readback(end + LENGTH_SETTLE)
+    run.readback(end + PAUSE)
 
     # first reset, after one update, in the middle of a window; a capture while it is asserted
-    end = traffic(end + LENGTH_SETTLE + 1000, 5)
+    end = traffic(end + PAUSE + 1000, 5)
     assert_cycle = end - 40
     release = run.core_reset(assert_cycle, 50)
     run.readback(assert_cycle + 5)
@@ -731,12 +742,12 @@ def active_length_run():
     end = traffic(start, 17)
     run.configure(end + 165 - 660, (60000, (1 << 18) - 1, 2))
     end = traffic(0, 15)
-    run.readback(end + LENGTH_SETTLE)
+    run.readback(end + PAUSE)
 
     # period 4 at L = 8, then period 5 at L = 18
-    end = traffic(end + LENGTH_SETTLE + 1000, 8)
-    run.readback(end + LENGTH_SETTLE)
-    traffic(end + LENGTH_SETTLE + 1000, 9)
+    end = traffic(end + PAUSE + 1000, 8)
+    run.readback(end + PAUSE)
+    traffic(end + PAUSE + 1000, 9)
     run.require = lambda: [w["length_used"] for w in run.accepted if w["adapting"]] == [32, 32, 32, 32, 8, 18, 18]
     return run
 
