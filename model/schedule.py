@@ -11,7 +11,7 @@ BUTTERFLY_LATENCY = 2
 BUTTERFLY_SPAN = LANE_LATENCY + BUTTERFLY_LATENCY
 SRAM_LATENCY = 2
 HISTORY_DEPTH = 8
-SLOT_DELAY = 6
+SLOT_DELAY = 7
 
 # spectrum memory regions, in words of each of the two memories
 REGION_WINDOW = (0, 32)
@@ -167,6 +167,7 @@ class Operation:
 def op_first_pass(lanes, window, bank, region):
     # forward stage 1 of x and y from the input buffer into the spectrum memories
     op = Operation("first_pass w%d" % window, "first")
+    op.claim(0, ("start", "first"))
     for group in range(8):
         c, h = divmod(group, 2)
         ctx = {}
@@ -207,6 +208,7 @@ def op_subtransforms(name, jobs, block=0, first=0):
     # register file and stage 3 out to a spectrum region or the output unit
     op = Operation(name, "sub")
     for j, job in enumerate(jobs):
+        op.claim(8 * j, ("start", "transform"))
         odd = (first + j) & 1
         k0 = job["k0"]
         size = job["size"]
@@ -216,6 +218,7 @@ def op_subtransforms(name, jobs, block=0, first=0):
         for m in range(4):
             t = 8 * j + m
             c = m
+            op.claim(t, "swap")
             for h in range(2):
                 sram = (k0 & 1) ^ h
                 op.sp_read(t - SRAM_LATENCY, sram, job["source"] + 4 * k0 + c, job["source_tag"](k0, c, h), ctx, ("w", c, h))
@@ -348,6 +351,7 @@ def bin_write_offsets(lanes):
 def op_bin(lanes, window, region, coef_set):
     # bin products and fold, then the first (radix-2) stage of the 32-point inverse
     op = Operation("bin w%d" % window, "bin")
+    op.claim(0, ("start", "bin"))
     per_word = bin_cycles(lanes)
     writes = bin_write_offsets(lanes)
     for group in range(8):
@@ -373,6 +377,7 @@ def op_bin(lanes, window, region, coef_set):
                         continue
                     op.claim(u, ("lane", lane))
                     op.compute(u, ctx, lambda cx, k=k, p=p: cx.__setitem__(("q", k, p), bin_product(cx, k, p)))
+                op.claim(u, "swap")
             last = r + SRAM_LATENCY + per_word - 1 + LANE_LATENCY
             op.claim(last, "fold")
             op.compute(last, ctx, lambda cx, k=k: cx.__setitem__(("Z", k), fold_sum(cx, k)))
@@ -420,6 +425,7 @@ def op_error(period, r2, pol):
     # constant-modulus error of the kept symbols, written as the first stage of the
     # error transform: (0, e) pairs give e and -e
     op = Operation("error p%d y%d" % (period, pol), "error")
+    op.claim(0, ("start", "error"))
     for it in range(16):
         j = it
         pair, second = divmod(j, 2)
@@ -453,6 +459,7 @@ def op_gradient_pass(period, filt, region, group):
     # gradient E_i conj(X_j) through two lanes into a ring of register entries, then
     # stage 1 of the constraint inverse transform into the scratch region
     op = Operation("gradient p%d f%d g%d" % (period, filt, group), "gradient")
+    op.claim(0, ("start", "gradient"))
     out_pol, in_pol = divmod(filt, 2)
     kept = REGION_WINDOW[1]
     for second in range(2):
@@ -468,6 +475,7 @@ def op_gradient_pass(period, filt, region, group):
             sram = half ^ in_pol
             op.sp_read(r, sram, address, ("X", 8 * period, in_pol, n + 16 * half), ctx, ("X", b, half))
             op.read(r + SRAM_LATENCY, ("cap", sram), ("X", 8 * period, in_pol, n + 16 * half), ctx, ("Xc", b, half))
+            op.claim(r + SRAM_LATENCY, ("hold", sram))
             op.write(r + SRAM_LATENCY, ("hold", sram), ("X", 8 * period, in_pol, n + 16 * half), ctx,
                      lambda cx, b=b, half=half: cx[("Xc", b, half)])
         e_sram = (1 if n >= 8 else 0) ^ out_pol
@@ -481,6 +489,8 @@ def op_gradient_pass(period, filt, region, group):
                 op.read(u, ("hold", sram), ("X", 8 * period, in_pol, n + 16 * lane), ctx, ("Xh", b, step, lane))
                 a = lane + 2 * step
                 op.claim(u, ("lane", lane))
+                if lane == 0:
+                    op.claim(u, "swap")
                 op.compute(u, ctx, lambda cx, b=b, step=step, lane=lane, a=a: cx.__setitem__(
                     ("G", b, a), lane_mul(cx[("Ec", b, step)][lane], cx[("Xh", b, step, lane)][step], 10, 12, conjugate=True)))
                 entry = 16 + 4 * second + a
@@ -517,6 +527,7 @@ def op_constraint(period, filt, length, source, dest, k0):
     # inverse sub-transform with the lag mask and the first forward stage; length is
     # a number or a table of lengths by period, filled in by the energy jobs
     op = Operation("constraint p%d f%d j%d" % (period, filt, k0), "constraint")
+    op.claim(0, ("start", "constraint"))
     for k0 in (k0,):
         J = 0
         block = 16 * (k0 & 1)
@@ -524,6 +535,7 @@ def op_constraint(period, filt, length, source, dest, k0):
         tag = ("csub", period, filt, k0)
         for m in range(4):
             t = J + m
+            op.claim(t, "swap")
             keys = []
             for h in range(2):
                 sram = (k0 & 1) ^ h
@@ -577,6 +589,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
     # read-modify-writes of the coefficient memory
     energy = kind == "energy"
     op = Operation("%s p%d f%d j%d" % (kind, period, filt, k0), "drain")
+    op.claim(0, ("start", "drain"))
     mode = MODE_INV if energy else MODE_FWD
     scales = (2, 2) if energy else (1, 1)
     lag_energy = sweep if sweep is not None else {}
@@ -588,6 +601,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
         tag = (kind, period, filt, k0)
         for m in range(4):
             t = J + m
+            op.claim(t, "swap")
             keys = []
             for h in range(2):
                 sram = (k0 & 1) ^ h
@@ -627,6 +641,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
                 op.read(r, ("coefE", lag), tags["E_old"], ctx, ("Ew", lag))
                 op.write(r + 1, ("ccap",), None, ctx, None)
                 op.write(r + 2, ("cdist",), None, ctx, None)
+                op.claim(r + 2, "coef_din")
                 op.claim(r + 3, "coef")
                 op.write(r + 3, ("coefH", lag), tags["H"], ctx, lambda cx, lag=lag: cx[("Hw", lag)])
                 op.rmw(ACTIVE_BASE + lag, r, r + 3)
@@ -643,6 +658,8 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
                 op.read(r, ("coefA", k), tags["A_old"], ctx, ("Aw", k))
                 op.write(r + 1, ("ccap",), None, ctx, None)
                 op.write(r + 2, ("cdist",), None, ctx, None)
+                op.claim(r + 1, "step_hold")
+                op.claim(r + 2, "coef_din")
                 op.claim(r + 3, "coef")
                 op.rmw(k, r, r + 3)
                 op.write(r + 3, ("coefA", k), tags["A_new"], ctx, lambda cx, k=k, e=e: accumulate(cx, k, e, filt))
@@ -675,6 +692,7 @@ def energy_update(ctx, lag, filt, sweep):
 def op_energy_pass(period, filt, coef_set, region, group):
     # stage 1 of the energy transform straight from the active words
     op = Operation("energy_pass p%d g%d" % (period, group), "epass")
+    op.claim(0, ("start", "epass"))
     for second in range(2):
         it = 2 * group + second
         c, h = divmod(group, 2)
@@ -687,6 +705,7 @@ def op_energy_pass(period, filt, coef_set, region, group):
         low = op.coef_read(r, "coefH", n, tag, ctx, ("Hn", b))
         high = op.coef_read(r + 1, "coefH", n + 16, tag, ctx, ("Hm", b))
         op.read(r + 3, ("cdist",), low, ctx, ("Hd", b))
+        op.claim(r + 3, "chold")
         op.write(r + 3, ("chold",), low, ctx, lambda cx, b=b: cx[("Hd", b)])
         t = r + 4
         op.read(t, ("chold",), low, ctx, ("low", b))
@@ -713,6 +732,7 @@ def op_energy_pass(period, filt, coef_set, region, group):
 def op_round(period, tags, group):
     # active set from the accumulators, keeping the energy bits of each active word
     op = Operation("round p%d g%d" % (period, group), "round")
+    op.claim(0, ("start", "round"))
     for w in range(4 * group, 4 * group + 4):
         a = 3 * (w - 4 * group)
         ctx = {}
@@ -725,6 +745,9 @@ def op_round(period, tags, group):
         op.read(a + 1, ("coefE", w), None, ctx, ("E", w))
         op.write(a + 2, ("ccap",), None, ctx, None)
         op.write(a + 3, ("cdist",), None, ctx, None)
+        op.claim(a + 2, "round_hold")
+        op.claim(a + 3, "round_word")
+        op.claim(a + 4, "coef_din")
         op.claim(a + 5, "coef")
         op.rmw(ACTIVE_BASE + w, a + 1, a + 5)
         op.write(a + 5, ("coefH", w), tags["H_new"], ctx,
@@ -1133,7 +1156,8 @@ class Scheduler:
             if start is None:
                 raise ScheduleError("no place for %s within its chunks" % name)
             program.adaptation[job] = start
-            previous = start
+            # the sequencer starts one job per cycle
+            previous = start + 1
         self.timeline = self.rebuild(program)
         self.timeline.run()
         return program
@@ -1342,13 +1366,98 @@ def search(lanes, low, high, step, out=sys.stdout):
     return None
 
 
+JOB_CODES = {"error": 0, "error_sub": 1, "gradient": 2, "constraint": 3, "step": 4,
+             "energy_pass": 5, "energy": 6, "round": 7}
+
+
+def emit_package(programs, path):
+    # the sequencer's program: slot timing, filtering offsets and the adaptation jobs
+    lines = ["// generated by model/schedule.py --emit; do not edit",
+             "package fde_program_pkg;",
+             "",
+             "  import fde_pkg::*;",
+             ""]
+    sizes = {lanes: len(program.adaptation) for lanes, program in programs.items()}
+    count = max(sizes.values())
+    lines.append("  parameter int JOBS = %d;" % count)
+    for name, value in (("PERIOD", lambda p: p.period), ("SLOT_LENGTH", lambda p: p.slot_length()),
+                        ("OFFSET_FIRST", lambda p: p.filtering["first_pass"]),
+                        ("OFFSET_FORWARD", lambda p: p.filtering["forward_sub"]),
+                        ("OFFSET_BIN", lambda p: p.filtering["bin"]),
+                        ("OFFSET_INVERSE", lambda p: p.filtering["inverse_sub"])):
+        choices = " : ".join("LANES == %d ? %d" % (lanes, value(program)) for lanes, program in sorted(programs.items()))
+        lines.append("  parameter int %s = %s : 0;" % (name, choices))
+    lines.append("")
+    lines.append("  typedef struct packed {")
+    lines.append("    logic [2:0] chunk;")
+    lines.append("    logic [8:0] offset;")
+    lines.append("    logic [2:0] kind;")
+    lines.append("    logic [1:0] filter;")
+    lines.append("    logic [2:0] index;")
+    lines.append("  } job_t;")
+    lines.append("")
+    for code, name in sorted((v, k) for k, v in JOB_CODES.items()):
+        lines.append("  parameter logic [2:0] JOB_%s = 3'd%d;" % (name.upper(), code))
+    lines.append("")
+    lines.append("  function automatic job_t job(input int lanes, input int number);")
+    lines.append("    job_t entry;")
+    lines.append("    entry = '0;")
+    lines.append("    unique case (lanes)")
+    for lanes, program in sorted(programs.items()):
+        lines.append("      %d: begin" % lanes)
+        lines.append("        unique case (number)")
+        ordered = sorted(program.adaptation.items(), key=lambda item: item[1])
+        for number, (job, start) in enumerate(ordered):
+            chunk, offset = divmod(start, program.period)
+            kind = job[0]
+            filt = job[1] if kind in ("gradient", "constraint", "step") else 0
+            index = job[-1]
+            lines.append("          %d: entry = '{3'd%d, 9'd%d, JOB_%s, 2'd%d, 3'd%d};" % (number, chunk, offset, kind.upper(), filt, index))
+        lines.append("          default: entry = '0;")
+        lines.append("        endcase")
+        lines.append("      end")
+    lines.append("      default: entry = '0;")
+    lines.append("    endcase")
+    lines.append("    return entry;")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // first job of each chunk")
+    lines.append("  function automatic int chunk_first(input int lanes, input int chunk);")
+    lines.append("    unique case (lanes)")
+    for lanes, program in sorted(programs.items()):
+        ordered = sorted(program.adaptation.values())
+        firsts = []
+        for c in range(8):
+            first = next((n for n, start in enumerate(ordered) if start // program.period >= c), len(ordered))
+            firsts.append(first)
+        lines.append("      %d: begin" % lanes)
+        lines.append("        unique case (chunk)")
+        for c, first in enumerate(firsts):
+            lines.append("          %d: return %d;" % (c, first))
+        lines.append("          default: return %d;" % len(ordered))
+        lines.append("        endcase")
+        lines.append("      end")
+    lines.append("      default: return 0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("endpackage")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="cycle-level schedule of the equalizer engine")
     parser.add_argument("--lanes", type=int, default=4, choices=(3, 4, 5, 6))
     parser.add_argument("--period", type=int)
     parser.add_argument("--check", action="store_true", help="also move the data and compare with the reference model")
     parser.add_argument("--search", nargs=3, type=int, metavar=("LOW", "HIGH", "STEP"))
+    parser.add_argument("--emit", metavar="PATH", help="write the sequencer's program package for every lane count")
     args = parser.parse_args(argv)
+    if args.emit:
+        programs = {lanes: Scheduler(lanes, PERIODS[lanes]).schedule() for lanes in sorted(PERIODS)}
+        emit_package(programs, args.emit)
+        return 0
     if args.search:
         found = search(args.lanes, *args.search)
         return 0 if found else 1
