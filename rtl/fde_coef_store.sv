@@ -1,0 +1,164 @@
+module fde_coef_store
+  import fde_pkg::*;
+  import fde_control_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  control_t control,
+  input  logic [2*LANE_RESULT_W-1:0] lane_result,
+
+  output logic [255:0] distributed,
+  output logic [255:0] kept,
+  output logic [3:0][ENERGY_W-1:0] energy
+);
+
+  // accumulator word k: filter f, bin k + 32 h at bits 32 (2 f + h), 16-bit I/Q
+  // active word 32 + k: the same at 24 (2 f + h), 12-bit I/Q, energies of lag k at 192 + 16 f
+  localparam int ACC_FIELD = 2 * ACC_W;
+  localparam int COEF_FIELD = 2 * COEF_W;
+  localparam int ENERGY_BASE = 8 * COEF_FIELD;
+
+  logic [255:0] read_data;
+  logic [255:0] captured;
+  logic [255:0] write_data;
+  logic was_read;
+
+  fde_sram_1p_64x256 u_coef_sram (
+    .clk          (clk),
+    .enable       (control.coef_enable),
+    .write_enable (control.coef_write),
+    .address      (control.coef_address),
+    .write_data   (write_data),
+    .read_data    (read_data)
+  );
+
+  // capture at the pins, then one cycle to carry the word to the lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      was_read <= 1'b0;
+    end else begin
+      was_read <= control.coef_enable && !control.coef_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (was_read) begin
+      captured <= read_data;
+    end
+    distributed <= captured;
+    if (control.coef_keep) begin
+      kept <= distributed;
+    end
+  end
+
+  // accumulator update A - step, saturated to 16 bits
+  function automatic logic [ACC_W-1:0] subtract(input logic [ACC_W-1:0] a, input logic [LANE_RESULT_W-1:0] b);
+    logic signed [ACC_W:0] difference;
+    difference = $signed({a[ACC_W-1], a}) - $signed({b[LANE_RESULT_W-1], b});
+    if (difference > (ACC_W+1)'(32767)) begin
+      return ACC_W'(32767);
+    end
+    if (difference < -(ACC_W+1)'(32768)) begin
+      return ACC_W'(-32768);
+    end
+    return difference[ACC_W-1:0];
+  endfunction
+
+  // active value sat(rnd(A, 4), 12)
+  function automatic logic [COEF_W-1:0] round_part(input logic [ACC_W-1:0] a);
+    logic [ACC_W-1:0] magnitude;
+    logic [ACC_W-1:0] rounded;
+    logic signed [ACC_W-1:0] value;
+    magnitude = a[ACC_W-1] ? -a : a;
+    rounded = (magnitude + ACC_W'(8)) >> 4;
+    value = a[ACC_W-1] ? -$signed(rounded) : $signed(rounded);
+    if (value > ACC_W'(2047)) begin
+      return COEF_W'(2047);
+    end
+    if (value < -ACC_W'(2048)) begin
+      return COEF_W'(-2048);
+    end
+    return value[COEF_W-1:0];
+  endfunction
+
+  logic [LANE_RESULT_W*2-1:0] step_kept;
+  logic [8*COEF_FIELD-1:0] rounded;
+  logic [255:0] round_word;
+
+  always_ff @(posedge clk) begin
+    if (control.step_keep) begin
+      step_kept <= lane_result;
+    end
+    if (control.round_keep_active) begin
+      for (int field = 0; field < 8; field++) begin
+        rounded[COEF_FIELD*field +: COEF_FIELD] <= {round_part(captured[ACC_FIELD*field+ACC_W +: ACC_W]),
+                                                    round_part(captured[ACC_FIELD*field +: ACC_W])};
+      end
+    end
+    if (control.round_keep_word) begin
+      round_word <= {captured[255:ENERGY_BASE], rounded};
+    end
+  end
+
+  // reset filter: 16384 (-j)^k in Hxx and Hyy, the active set 1024 (-j)^k, energies zero
+  function automatic logic [255:0] reset_word(input logic [1:0] rotation, input logic active);
+    logic [255:0] word;
+    logic signed [ACC_W-1:0] unit_i;
+    logic signed [ACC_W-1:0] unit_q;
+    unique case (rotation)
+      2'd0: begin unit_i = ACC_W'(16384); unit_q = '0; end
+      2'd1: begin unit_i = '0; unit_q = -ACC_W'(16384); end
+      2'd2: begin unit_i = -ACC_W'(16384); unit_q = '0; end
+      default: begin unit_i = '0; unit_q = ACC_W'(16384); end
+    endcase
+    word = '0;
+    for (int half = 0; half < 2; half++) begin
+      for (int f = 0; f < 4; f += 3) begin
+        if (active) begin
+          word[COEF_FIELD*(2*f+half) +: COEF_FIELD] = {round_part(unit_q), round_part(unit_i)};
+        end else begin
+          word[ACC_FIELD*(2*f+half) +: ACC_FIELD] = {unit_q, unit_i};
+        end
+      end
+    end
+    return word;
+  endfunction
+
+  // write data, loaded in the cycle before each write
+  always_ff @(posedge clk) begin
+    if (control.coef_load) begin
+      unique case (control.coef_kind)
+        COEF_STEP: begin
+          write_data <= captured;
+          for (int half = 0; half < 2; half++) begin
+            int base;
+            logic [2*LANE_RESULT_W-1:0] step;
+            base = ACC_FIELD * (2 * int'(control.coef_filter) + half);
+            step = half == 0 ? step_kept : lane_result;
+            write_data[base +: ACC_W] <= subtract(captured[base +: ACC_W], step[LANE_RESULT_W-1:0]);
+            write_data[base+ACC_W +: ACC_W] <= subtract(captured[base+ACC_W +: ACC_W], step[2*LANE_RESULT_W-1:LANE_RESULT_W]);
+          end
+        end
+        COEF_ENERGY: begin
+          write_data <= captured;
+          write_data[ENERGY_BASE+ENERGY_W*int'(control.coef_filter) +: ENERGY_W] <= lane_result[ENERGY_W-1:0];
+        end
+        COEF_ROUND: begin
+          write_data <= round_word;
+        end
+        default: begin
+          write_data <= reset_word(control.coef_filter, control.coef_active);
+        end
+      endcase
+    end
+  end
+
+  // the energies of the word being written, for the active-length sweep
+  always_comb begin
+    for (int f = 0; f < 4; f++) begin
+      energy[f] = write_data[ENERGY_BASE+ENERGY_W*f +: ENERGY_W];
+    end
+  end
+
+endmodule
