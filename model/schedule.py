@@ -12,6 +12,9 @@ BUTTERFLY_SPAN = LANE_LATENCY + BUTTERFLY_LATENCY
 SRAM_LATENCY = 2
 HISTORY_DEPTH = 8
 SLOT_DELAY = 7
+# a window that arrives while a slot without a window runs waits for that slot's
+# period, so adaptation jobs start no earlier than this many cycles before it
+EMPTY_WAIT = 240
 
 # spectrum memory regions, in words of each of the two memories
 REGION_WINDOW = (0, 32)
@@ -1152,6 +1155,12 @@ class Scheduler:
                     return None
             else:
                 low, high = previous, 7 * self.period
+
+                def extra(start, period=self.period):
+                    # a slot without a window runs only the late part of its chunk
+                    if start % period < period - EMPTY_WAIT:
+                        return "before the part of the slot that a slot without a window runs"
+                    return None
             start = self.place(name, copies, max(low, previous), high, extra)
             if start is None:
                 raise ScheduleError("no place for %s within its chunks" % name)
@@ -1267,7 +1276,7 @@ def compare(program, windows, config, starts=None):
 
 # figures
 
-PERIODS = {3: 440, 4: 372, 5: 372, 6: 372}
+PERIODS = {3: 440, 4: 376, 5: 376, 6: 376}
 
 
 def runs(program):
@@ -1381,6 +1390,7 @@ def emit_package(programs, path):
     count = max(sizes.values())
     lines.append("  parameter int JOBS = %d;" % count)
     for name, value in (("PERIOD", lambda p: p.period), ("SLOT_LENGTH", lambda p: p.slot_length()),
+                        ("EMPTY_START", lambda p: p.period - EMPTY_WAIT),
                         ("OFFSET_FIRST", lambda p: p.filtering["first_pass"]),
                         ("OFFSET_FORWARD", lambda p: p.filtering["forward_sub"]),
                         ("OFFSET_BIN", lambda p: p.filtering["bin"]),

@@ -62,8 +62,10 @@ module fde_sequencer
       pending <= 1'b0;
       pending_bank <= 1'b0;
     end else begin
-      if (start) begin
+      if (start_window) begin
         count <= '0;
+      end else if (start) begin
+        count <= 9'(EMPTY_START);
       end else if (count != '1) begin
         count <= count + 9'd1;
       end
