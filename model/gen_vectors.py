@@ -537,13 +537,13 @@ def workload():
     run = Timeline("workload", 1, figures=True)
     run.configure(300, (49152, kept_power(windows), 600))
 
-    # sustained at the window period, then two windows that arrive while the
-    # slot before is still running, then one that nothing follows
+    # Sustained at the window period, then a window a little late, then one that
+    # nothing follows. The late window follows an adapting window, whose pending
+    # update may take a slot of its own before the late window's slot.
     run.window(1200, *windows[0])
-    for k in range(1, 24):
+    for k in range(1, 25):
         run.window(0, *windows[k], relative=True)
-    run.window(20, *windows[24], relative=True)
-    run.window(60, *windows[25], relative=True)
+    run.window(23, *windows[25], relative=True)
     run.window(2000, *windows[26], relative=True)
     run.readback(AFTER_WINDOWS | (PAUSE + 100))
     return run
