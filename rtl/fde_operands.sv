@@ -57,11 +57,11 @@ module fde_operands
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       int product;
-      int term;
-      int filter;
+      logic [1:0] term;
+      logic [1:0] filter;
       product = int'(control.bin_cycle) * LANES + lane;
-      term = product % 4;
-      filter = 2 * (product / 4) + term % 2;
+      term = 2'(product % 4);
+      filter = {1'((product / 4) % 2), term[0]};
       lane_a[lane] = '0;
       lane_b[lane] = '0;
       unique case (control.lane_source[lane])
@@ -73,8 +73,8 @@ module fde_operands
         end
         LANE_FROM_BIN: begin
           if (product < 8) begin
-            lane_a[lane] = captured[control.operand_swap ^ (term % 2 == 1)][term / 2];
-            lane_b[lane] = widen(coef_distributed[COEF_FIELD*(2*filter+term/2) +: COEF_FIELD]);
+            lane_a[lane] = captured[control.operand_swap ^ term[0]][term[1]];
+            lane_b[lane] = widen(coef_distributed[COEF_FIELD*int'({filter, term[1]}) +: COEF_FIELD]);
           end
         end
         LANE_FROM_GRADIENT: begin
