@@ -96,7 +96,10 @@ module fde_tb;
   int shortest_spacing = 0;
   int last_start = 0;
   bit have_start = 1'b0;
+  bit stimulus_start = 1'b0;
   bit windows_done = 1'b0;
+  bit ring_done = 1'b0;
+  bit resets_done = 1'b0;
   int windows_end = 0;
 
   // ring side as the interface manual defines it
@@ -478,11 +481,8 @@ module fde_tb;
     $display("run %s: window period %0d cycles, %0.3f ns clock, %0d windows expected",
              test_name, window_period, period_ns, block_count);
 
-    fork
-      play_windows();
-      play_ring();
-      play_resets();
-    join
+    stimulus_start = 1'b1;
+    wait (windows_done && ring_done && resets_done);
 
     for (int wait_cycle = 0; wait_cycle < DRAIN_CYCLES && pending_blocks.size() != 0; wait_cycle++)
       @(posedge clk);
@@ -493,6 +493,25 @@ module fde_tb;
     if (next_block != block_count)
       fail($sformatf("played %0d accepted windows of %0d", next_block, block_count));
     finish_run();
+  end
+
+  // Each player runs in its own initial block, because a fork in a task or
+  // initial block does not build in Verilator once its functions are split.
+  initial begin
+    wait (stimulus_start);
+    play_windows();
+  end
+
+  initial begin
+    wait (stimulus_start);
+    play_ring();
+    ring_done = 1'b1;
+  end
+
+  initial begin
+    wait (stimulus_start);
+    play_resets();
+    resets_done = 1'b1;
   end
 
   // watchdog
