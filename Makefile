@@ -6,7 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 PACKAGE := $(if $(LANES),$(FLOW_DIR)/lanes_$(LANES)/fde_pkg.sv,rtl/fde_pkg.sv)
-RTL := $(PACKAGE) $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+PACKAGES := $(filter-out rtl/fde_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv)))
+RTL := $(PACKAGE) $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv)))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
