@@ -4,6 +4,7 @@ from pathlib import Path
 
 import numpy as np
 
+from model.arith import rnd
 from model.fde_model import Engine, pack_symbol_word, pack_window_word
 
 OUTPUT = Path("tests/cases/bench")
@@ -380,6 +381,7 @@ class Timeline:
         events.sort(key=lambda event: (event[0], event[1]))
 
         ends = {(window["epoch"], window["number"]): window["end"] for window in self.accepted}
+        saturation = {"output": 0, "fold": 0, "accumulator": 0, "coefficient": 0}
         engine = Engine()
         blocks = []
         history = []
@@ -395,6 +397,7 @@ class Timeline:
                 before = engine.L
                 symbols = engine.window(item["x"], item["y"])
                 blocks.append([pack_symbol_word(symbol) for symbol in symbols])
+                self.count_saturation(engine, saturation)
                 if item["adapting"]:
                     # the new L is formed in the slot of window 8p + 6, which may never come
                     sixth = ends.get((item["epoch"], item["number"] + 6))
@@ -404,7 +407,22 @@ class Timeline:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
                     item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
+        if skip_update is None and reload_none is None:
+            self.saturation = saturation
         return blocks, history
+
+    @staticmethod
+    def count_saturation(engine, saturation):
+        # values that a saturation point clipped, from the model's own trace
+        trace = engine.last_window
+        kept = trace["outputs"][:, 16:32]
+        saturation["output"] += int(np.sum((kept > 511) | (kept < -512)))
+        products = trace["products"]
+        sums = products[0::2] + products[1::2]
+        folded = rnd(sums[:, :32] + sums[:, 32:], 1)
+        saturation["fold"] += int(np.sum((folded > 2047) | (folded < -2048)))
+        saturation["accumulator"] = max(saturation["accumulator"], int(np.sum(np.abs(engine.accum) >= 32767)))
+        saturation["coefficient"] = max(saturation["coefficient"], int(np.sum((engine.active == 2047) | (engine.active == -2048))))
 
     def ring_length(self, cycle, history):
         # values that the ring-side copy of L may hold in a cycle
@@ -514,18 +532,13 @@ class Timeline:
         path.write_text("\n".join(lines) + "\n")
         return path
 
-    def saturated(self):
-        return sum(1 for block in self.blocks for word in block for field in range(4)
-                   if (word >> (10 * field)) & 0x3FF in (0x1FF, 0x200))
-
     def summary(self):
         adapting = [w for w in self.accepted if w["adapting"]]
-        saturated = self.saturated()
         return ("%d windows accepted, %d dropped, %d updates, %d core resets, %d ring resets; "
-                "L used %s, L after %s; readbacks L %s; %d saturated symbol fields; last cycle %d" % (
+                "L used %s, L after %s; readbacks L %s; saturated %s; last cycle %d" % (
                     len(self.accepted), self.dropped, len(self.updates), len(self.core_resets) - 1,
                     len(self.ring_resets) - 1, [w["length_used"] for w in adapting], [w["length"] for w in adapting],
-                    [op.expected_length for op, _, _ in self.captures], saturated,
+                    [op.expected_length for op, _, _ in self.captures], self.saturation,
                     max(self.windows_end, self.ring_end)))
 
 
@@ -685,18 +698,18 @@ def window_errors_run():
 
 
 def saturation_run():
-    # full-scale windows, and on the adapting windows a real constant that the
-    # constant-modulus update pushes up to a radius of 512, past the 10-bit range
+    # Adapting windows alternate a real constant on both inputs, which grows the
+    # X filters until the output clips and the fold saturates, with a constant on
+    # Y alone, which drives Hyy to the accumulator limit and the 12-bit limit.
     rng = np.random.default_rng(15)
-    windows = full_scale_windows(rng, 50)
+    windows = full_scale_windows(rng, 81)
     high = np.zeros((64, 2), dtype=np.int64)
     high[:, 0] = 127
     low = np.zeros((64, 2), dtype=np.int64)
     low[:, 0] = -128
+    zero = np.zeros((64, 2), dtype=np.int64)
     for k in range(0, len(windows), 8):
-        windows[k] = (high, low)
-        if k + 4 < len(windows):
-            windows[k + 4] = (low, high)
+        windows[k] = (zero, high.copy()) if (k // 8) % 2 else (high, low)
     pattern = np.array([[127 if (n // 4) % 2 == 0 else -128, -128 if n % 3 == 0 else 127] for n in range(64)], dtype=np.int64)
     windows[5] = (pattern, pattern[::-1].copy())
 
@@ -705,7 +718,7 @@ def saturation_run():
     run.window(1200, *windows[0])
     for k in range(1, len(windows)):
         run.window(0, *windows[k], relative=True)
-    run.require = lambda: run.saturated() >= 64
+    run.require = lambda: all(run.saturation[name] for name in ("output", "fold", "accumulator", "coefficient"))
     return run
 
 
