@@ -9,10 +9,12 @@ cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 cd "$root" || exit 1
 mkdir -p "$out"
 
-# design order from design.json, then the clock gate cell and the testbench
+# SRAM models as the sign-off configuration names them, the RTL in design order,
+# then the clock gate cell and the testbench
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
 {
-  printf '%s\n' $rtl
+  printf '%s\n' $macros $rtl
   echo tests/units/periph/ICGx1_ASAP7_75t_L.sv
   echo "-v $cells"
   echo tb/fde_tb.sv
