@@ -29,8 +29,8 @@ foreach inst [$block getInsts] {
 }
 puts "area: cells [format %.1f $cell_area] um2, scan swap [format %.1f $scan_area] um2, macros [format %.1f $macro_area] um2"
 
-set site [$db findMaster TAPCELL_ASAP7_75t_L]
-set row_height [expr {double([$site getHeight]) / $dbu}]
+set tap [$db findMaster TAPCELL_ASAP7_75t_L]
+set row_height [expr {double([$tap getHeight]) / $dbu}]
 
 # die of the given aspect whose core holds the area at the target utilization
 proc die_height {area aspect margin} {
@@ -66,9 +66,8 @@ proc macro_size {block name} {
 set tap_area 0.0
 foreach pass {1 2} {
   set core_area [expr {($cell_area + $scan_area + $macro_area + $tap_area) / $core_utilization}]
-  # core height in steps of 2.16 um, where rows and the macro pin grid meet
   set core_h [expr {[die_height $core_area $die_aspect $core_margin] - 2.0 * $core_margin}]
-  set core_h [expr {round($core_h / 2.16) * 2.16}]
+  set core_h [expr {round($core_h / $row_height) * $row_height}]
   set die_h [expr {$core_h + 2.0 * $core_margin}]
   set die_w [expr {round($die_h * $die_aspect * 1000.0) / 1000.0}]
   set core_lx $core_margin
@@ -96,9 +95,10 @@ foreach pass {1 2} {
   lassign [macro_size $block $input_sram] width height
   place_macro -macro_name $input_sram -location [list $core_lx [expr {($core_ly + $core_uy - $height) / 2.0}]] -orientation MY
 
-  # coefficient SRAM in the north-east corner, pins facing west
+  # coefficient SRAM in the north-east corner, pins facing west; its pins meet the M4 tracks at a y on the 48 nm grid, so it stands up to one step below the core's top
   lassign [macro_size $block $coef_sram] width height
-  place_macro -macro_name $coef_sram -location [list [expr {$core_ux - $width}] [expr {$core_uy - $height}]] -orientation R0
+  set coef_y [expr {floor(($core_uy - $height) / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name $coef_sram -location [list [expr {$core_ux - $width}] $coef_y] -orientation R0
 
   # spectrum SRAMs on the south edge below the centre, pins facing each other across a channel
   lassign [macro_size $block [lindex $spectrum_srams 0]] width height
