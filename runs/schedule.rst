@@ -15,26 +15,29 @@ active set, the energy profiles and the active length. The figures below are fro
 Result
 ------
 
-=====  ===========  ===========  ===============  ================================
-lanes  period P     slot length  latency          data check
-=====  ===========  ===========  ===============  ================================
-3      440          457          290 (307 worst)  bit-exact
-4      372          386          259 (273 worst)  bit-exact
-5      372          386          259 (273 worst)  bit-exact
-6      372          386          259 (273 worst)  bit-exact
-=====  ===========  ===========  ===============  ================================
+=====  ===========  ===========  ===================  ==========
+lanes  period P     slot length  latency              data check
+=====  ===========  ===========  ===================  ==========
+3      440          457          291 (308, 531)       bit-exact
+4      376          398          260 (282, 500)       bit-exact
+5      376          398          260 (282, 500)       bit-exact
+6      376          398          260 (282, 500)       bit-exact
+=====  ===========  ===========  ===================  ==========
 
 The latency runs from a window's last sample to its last symbol on the port. It is the same at
 the shortest spacing and for an isolated window, because a slot always runs one fixed program.
-The worst figure is for a window that arrives after ``P`` but before the previous slot has ended,
-which waits for that end.
+The first figure in parentheses is for a window that arrives after ``P`` but before the previous
+slot has ended, which waits for that end. The second is the bound for a window that arrives just
+after the engine started a slot without a window (see below), which waits ``EMPTY_WAIT = 240``
+cycles at most. At three lanes that bound exceeds 512, so three lanes also need the wait shortened.
 
-The target of 256 cycles at four lanes is missed by 116 cycles. The latency target of 512 is met.
+The target of 256 cycles at four lanes is missed by 120 cycles. The latency target of 512 is met
+at four to six lanes.
 
 The program
 -----------
 
-A window is processed in a slot that starts 6 cycles after its last sample. Slots start exactly
+A window is processed in a slot that starts 7 cycles after its last sample. Slots start exactly
 ``P`` cycles apart or, when a window arrives later, once the previous slot has ended. Every slot
 runs the filtering operations at fixed offsets (four lanes):
 
@@ -47,9 +50,9 @@ offset  operation
 196     inverse sub-transforms: four jobs, symbols into the output unit
 ======  ===================================================================
 
-The adaptation of period ``p`` is split into jobs spread over the eight slots of the period
+The adaptation of period ``p`` is split into 90 jobs spread over the eight slots of the period
 (chunk ``c`` runs in slot ``8p + c``). Chunk 0 holds the error and the error transform, chunks 1
-to 5 the four filters (gradient and inverse stage 1, constraint jobs with the lag mask and the
+to 5 the four filters (gradient with the inverse stage 1, constraint jobs with the lag mask and the
 forward stage 1, forward sub-transforms drained into the accumulators), chunk 6 the energy
 transform and its energy read-modify-writes, and chunk 7 the rounding into the active set, which
 lands between the bin stages of windows ``8p + 7`` and ``8p + 8``. At four lanes:
@@ -59,13 +62,13 @@ chunk  offset  jobs                                spacing
 =====  ======  ==================================  ========
 0      236     error x, y                          16
 0      277     error transform 0-3                 7, 24
-0      337     gradient f0, pairs 0-3              6
-1      233     gradient f0, pairs 4-7              6
-1      274     constraint f0, jobs 0-3             4, 33
-1      329     gradient f1, pairs 0-3              18, 6
-2      233     gradient f1, pairs 4-7              6
-2      274     step f0, jobs 0-3                   16
-2      335     constraint f1, jobs 0-1             13
+0      337     gradient f0, pairs 0-4              6
+1      233     gradient f0, pairs 5-7              6
+1      268     constraint f0, jobs 0-3             4, 33
+1      323     gradient f1, pairs 0-4              18, 6
+2      233     gradient f1, pairs 5-7              6
+2      268     step f0, jobs 0-3                   16
+2      329     constraint f1, jobs 0-1             13
 3      228     constraint f1, jobs 2-3             13
 3      259     gradient f2, pairs 0-7              15, 6
 3      333     step f1, jobs 0-1                   16
@@ -75,35 +78,40 @@ chunk  offset  jobs                                spacing
 5      233     gradient f3, pair 7
 5      245     step f2, jobs 0-3                   16
 5      306     constraint f3, jobs 0-3             13
-5      354     energy pass, pairs 0-7              irregular
-6      239     step f3, jobs 0-3                   16
-6      303     energy, jobs 0-3                    16
+5      354     energy pass, pairs 0-2              11, 15
+6      187     energy pass, pairs 3-7              9, 37, 8, 12
+6      251     step f3, jobs 0-3                   16
+6      315     energy, jobs 0-3                    16
 7      183     rounding, groups 0-7                12
 =====  ======  ==================================  ========
 
+The same list, with the slot timing, is written for the sequencer by
+``python3 -m model.schedule --emit rtl/fde_program_pkg.sv`` for three to six lanes.
+
 Chunks 1 to 6 need no window of their own. When windows stop, the engine starts slots without a
-window to finish them, so an accumulator update completes. The rounding waits for window
-``8p + 7``.
+window to finish them, so an accumulator update completes; the rounding waits for window
+``8p + 7``. Such a slot runs only its chunk, whose jobs all start at least ``P - 240`` cycles into
+the slot, so its count starts there. A window that arrives while it runs waits at most 240 cycles.
 
 Cycle budget
 ------------
 
-Busy cycles per window at four lanes, over the second period of the run, against ``P = 372``:
+Busy cycles per window at four lanes, over the second period of the run, against ``P = 376``:
 
 ==========================  ===========  ===========
 resource                    busy cycles  utilization
 ==========================  ===========  ===========
-spectrum SRAM A             214          57.5%
-spectrum SRAM B             214          57.5%
-lanes 0 and 1               193          51.9%
-butterfly                   186          50.0%
-lane 2                      173          46.5%
-twiddle ROMs (3)            327          29.3%
-lane 3                      100          26.9%
-register-file write ports   376 of 1488  25.3%
-coefficient SRAM            88           23.7%
-register-file read ports    372 of 2976  12.5%
-input buffer reads          32           8.6%
+spectrum SRAM A             214          56.9%
+spectrum SRAM B             214          56.9%
+lanes 0 and 1               193          51.4%
+butterfly                   186          49.5%
+lane 2                      173          46.0%
+twiddle ROMs (3)            327          29.0%
+lane 3                      100          26.6%
+register-file write ports   376 of 1504  25.0%
+coefficient SRAM            88           23.4%
+register-file read ports    372 of 3008  12.4%
+input buffer reads          32           8.5%
 ==========================  ===========  ===========
 
 Binding resource
@@ -115,13 +123,37 @@ spectrum SRAMs busy in every cycle, the bin stage keeps all lanes busy for 64 cy
 butterfly idles, and the inverse sub-transforms take the butterfly again. Every adaptation job
 needs the spectrum SRAMs together with either the twiddle lanes or the butterfly, so none of them
 fits under the filtering path, and the adaptation (448 butterfly cycles and about 830 spectrum
-accesses per period) runs in the remaining 130 cycles of each slot. At 256 cycles the two spectrum
+accesses per period) runs in the remaining 136 cycles of each slot. At 256 cycles the two spectrum
 SRAMs alone would be 84% busy. More lanes shorten only the bin stage's second cycle per word and do
 not move ``P``. Three lanes stretch the bin stage to 96 cycles and need 440.
 
 Reaching 256 needs the bin products taken from the register file as the forward sub-transforms
 finish, which removes 128 spectrum accesses from every window that does not adapt, with a bin
-stage that runs on the lane the twiddles leave free. That was not attempted.
+stage that runs on the lanes the twiddles leave free. That was not attempted. Odd filters using the
+window region as a second scratch region, to overlap two filters in the tails, was tried and found
+no placement below 380, because a filter's chain outlives one tail.
+
+RTL against the schedule
+------------------------
+
+``tests/schedule/run_engine.sh`` builds the whole engine with Verilator and plays windows at the
+shortest spacing against the reference model: every symbol, the 64 coefficient words at the end
+(accumulators, active set and energies) and the active length. It passes for 8, 16 and 24 windows
+at four lanes and for 16 windows at three, five and six lanes, and it fails on a one-LSB change of
+the step size. The top-level testbench, with its data generated for ``P = 376``, passes all six of
+its runs on this RTL; its workload reports a latency of 464 cycles for a window that arrives
+while a slot without a window runs.
+
+Trial synthesis with the project's synthesis script (slow corner, estimate of the layout):
+
+=====  =======  =========  =============
+lanes  cells    registers  setup slack
+=====  =======  =========  =============
+3      37,745   7,279      5 ps
+4      40,989   7,510      2 ps
+5      44,589   7,741      15 ps
+6      46,031   7,972      24 ps
+=====  =======  =========  =============
 
 History
 -------
@@ -133,7 +165,10 @@ whole macro operations placed in slot order            400
 adaptation split into jobs and packed into slot tails  388
 next filter's gradient under the previous step, energy
 transform in the error spectrum region                 372
+one job start per cycle and claims on every shared
+control field                                          372
+chunk jobs no earlier than ``P - 240``, so a window
+never waits long for a slot without a window           376
 =====================================================  ==============
 
-Not checked here: the behaviour of late or irregular windows beyond the slot start rule, and the
-cycle behaviour of the RTL, which is compared against this model separately.
+Not checked here: placed timing, the four-state reset check and the scan shift.
