@@ -241,6 +241,7 @@ class Timeline:
         self.updates = []
         self.captures = []
         self.ring_resets = []
+        self.withdrawn = []
         self.first_functional_edges = []
         self.held_changes = []
         for op in self.ring_ops:
@@ -264,12 +265,16 @@ class Timeline:
             elif op.kind == UPDATE:
                 held = config_fields(register)
                 low, high = ring_edge_time(edge + 1), ring_edge_time(edge + 2)
-                self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held})
+                self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held,
+                                     "sampled_edge": edge + 1})
                 self.held_changes.append((cycle_at(low), held, len(self.updates) - 1))
             elif op.kind == CAPTURE:
                 op.sampled_edge = edge + 1
                 self.captures.append((op, cycle_at(ring_edge_time(edge + 1)), cycle_at(ring_edge_time(edge + 2))))
             elif op.kind == RESET:
+                # a reset that acts at the edge after an update stops its transfer
+                if self.updates and self.updates[-1]["sampled_edge"] == edge:
+                    self.withdrawn.append(self.updates.pop())
                 register = 0
                 acting = cycle_at(ring_edge_time(edge + 1))
                 released = cycle_at(ring_edge_time(edge + op.count + RING_RELEASE_EDGES + 1))
@@ -371,9 +376,9 @@ class Timeline:
 
     # model, in time order
 
-    def run_model(self, skip_update=None, reload_none=None):
+    def run_model(self, skip_update=None, reload_none=None, deliver=None):
         events = [(window["end"], 1, "window", window) for window in self.accepted]
-        for index, update in enumerate(self.updates):
+        for index, update in enumerate(self.updates + ([deliver] if deliver else [])):
             if index != skip_update and not self.during_reload(update["low"], update["high"]):
                 events.append((update["low"], 0, "config", update))
         for index, reset in enumerate(sorted(self.core_resets)):
@@ -403,11 +408,11 @@ class Timeline:
                     sixth = ends.get((item["epoch"], item["number"] + 6))
                     settled = None if sixth is None else sixth + PERIOD + PUSH_SETTLE
                     history.append(("adapt", item["end"], before, engine.L, settled))
-                if skip_update is None and reload_none is None:
+                if skip_update is None and reload_none is None and deliver is None:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
                     item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
-        if skip_update is None and reload_none is None:
+        if skip_update is None and reload_none is None and deliver is None:
             self.saturation = saturation
         return blocks, history
 
@@ -484,6 +489,9 @@ class Timeline:
         for index in range(1, len(self.core_resets)):
             if self.run_model(reload_none=index)[0] == self.blocks:
                 raise ScheduleError("the reload after core reset %d leaves the symbols unchanged" % index)
+        for update in self.withdrawn:
+            if self.run_model(deliver=update)[0] == self.blocks:
+                raise ScheduleError("the withdrawn update at cycle %d would leave the symbols unchanged" % update["low"])
 
     # data file
 
@@ -534,9 +542,9 @@ class Timeline:
 
     def summary(self):
         adapting = [w for w in self.accepted if w["adapting"]]
-        return ("%d windows accepted, %d dropped, %d updates, %d core resets, %d ring resets; "
+        return ("%d windows accepted, %d dropped, %d updates, %d withdrawn, %d core resets, %d ring resets; "
                 "L used %s, L after %s; readbacks L %s; saturated %s; last cycle %d" % (
-                    len(self.accepted), self.dropped, len(self.updates), len(self.core_resets) - 1,
+                    len(self.accepted), self.dropped, len(self.updates), len(self.withdrawn), len(self.core_resets) - 1,
                     len(self.ring_resets) - 1, [w["length_used"] for w in adapting], [w["length"] for w in adapting],
                     [op.expected_length for op, _, _ in self.captures], self.saturation,
                     max(self.windows_end, self.ring_end)))
@@ -619,9 +627,9 @@ def ring_reset_run():
     run = Timeline("ring_reset", 3)
     run.configure(300, (65535, radius, 1000))
     run.window(1200, *next(windows))
-    for _ in range(49):
+    for _ in range(57):
         run.window(0, *next(windows), relative=True)
-    period = [1200 + 8 * PERIOD * p for p in range(7)]
+    period = [1200 + 8 * PERIOD * p for p in range(8)]
 
     # ring reset in the middle of a shift sequence, after one update
     run.shift(int(run.rng.integers(0, 1 << 63)), at=2000)
@@ -656,6 +664,13 @@ def ring_reset_run():
     run.shift(second & 1, count=1)
     run.update()
     run.idle(30)
+    run.readback()
+
+    # a ring reset that reaches the ring side before the edge after an update:
+    # nothing is sent, and the core keeps the fields of the update before
+    run.configure(period[5] + 2 * PERIOD, (20000, 4 * radius, 1000))
+    run.ring_reset(2)
+    run.idle(40)
     run.readback()
     return run
 
