@@ -9,7 +9,7 @@ from model.fde_model import Engine, pack_symbol_word, pack_window_word
 
 OUTPUT = Path("tests/cases/bench")
 
-# interface rules; the window period is the schedule's for each lane count
+# interface rules, with the window period of the schedule for each lane count
 PERIODS = {3: 440, 4: 372, 5: 372, 6: 372}
 LANES = 4
 PERIOD = PERIODS[LANES]
@@ -291,7 +291,7 @@ class Timeline:
                 value = held
         return value
 
-    # window acceptance by the rules of the interface manual
+    # window acceptance
 
     def place_segments(self):
         cycles = {}
@@ -587,7 +587,7 @@ def core_reset_run():
     end = traffic(1200, 8)
     run.readback(end + PAUSE)
 
-    # first reset, after one update, in the middle of a window; a capture while it is asserted
+    # first reset after one update, in the middle of a window, with a capture while it is asserted
     end = traffic(end + PAUSE + 1000, 5)
     assert_cycle = end - 40
     release = run.core_reset(assert_cycle, 50)
@@ -599,7 +599,7 @@ def core_reset_run():
     run.configure(start + 2 * PERIOD, (40000, radius // 2, 0))
     end = traffic(0, 10)
 
-    # second reset, after a second update; windows resume at the readiness target
+    # second reset after a second update, and windows again from the readiness target
     assert_cycle = end - 20
     release = run.core_reset(assert_cycle, 30)
     run.restarts(release + 1, 2, *next(windows))

@@ -102,7 +102,7 @@ module fde_tb;
   bit resets_done = 1'b0;
   int windows_end = 0;
 
-  // ring side as the interface manual defines it
+  // expected ring side
   logic [63:0] ring_register = '0;
   logic [49:0] ring_held = '0;
   logic [5:0] capture_length = '0;
