@@ -6,11 +6,11 @@ import numpy as np
 
 from model.arith import rnd
 from model.fde_model import Engine, pack_symbol_word, pack_window_word
+from model.schedule import PERIODS
 
 OUTPUT = Path("tests/cases/bench")
 
-# interface rules, with the window period of the schedule for each lane count
-PERIODS = {3: 440, 4: 372, 5: 372, 6: 372}
+# interface rules; the window period is the checked schedule's for the lane count
 LANES = 4
 PERIOD = PERIODS[LANES]
 READY = 200
