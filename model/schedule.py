@@ -14,7 +14,7 @@ HISTORY_DEPTH = 8
 SLOT_DELAY = 7
 # a window that arrives while a slot without a window runs waits for that slot's
 # period, so adaptation jobs start no earlier than this many cycles before it
-EMPTY_WAIT = 240
+EMPTY_WAIT = {3: 200, 4: 240, 5: 240, 6: 240}
 
 # spectrum memory regions, in words of each of the two memories
 REGION_WINDOW = (0, 32)
@@ -1156,9 +1156,9 @@ class Scheduler:
             else:
                 low, high = previous, 7 * self.period
 
-                def extra(start, period=self.period):
+                def extra(start, period=self.period, wait=EMPTY_WAIT[self.lanes]):
                     # a slot without a window runs only the late part of its chunk
-                    if start % period < period - EMPTY_WAIT:
+                    if start % period < period - wait:
                         return "before the part of the slot that a slot without a window runs"
                     return None
             start = self.place(name, copies, max(low, previous), high, extra)
@@ -1333,6 +1333,7 @@ def report(lanes, period, check=False, out=sys.stdout):
     print("slot length %d cycles" % length, file=out)
     print("latency %d cycles at the shortest spacing and for an isolated window" % delay, file=out)
     print("latency %d cycles at most for a window that waits for the previous slot to end" % (delay + length - period), file=out)
+    print("latency %d cycles at most for a window that waits for a slot without a window" % (delay + EMPTY_WAIT[lanes]), file=out)
     print("filtering program (offset in the slot):", file=out)
     for name in FILTERING:
         print("  %4d  %s" % (program.filtering[name], name), file=out)
@@ -1390,7 +1391,7 @@ def emit_package(programs, path):
     count = max(sizes.values())
     lines.append("  parameter int JOBS = %d;" % count)
     for name, value in (("PERIOD", lambda p: p.period), ("SLOT_LENGTH", lambda p: p.slot_length()),
-                        ("EMPTY_START", lambda p: p.period - EMPTY_WAIT),
+                        ("EMPTY_START", lambda p: p.period - EMPTY_WAIT[p.lanes]),
                         ("OFFSET_FIRST", lambda p: p.filtering["first_pass"]),
                         ("OFFSET_FORWARD", lambda p: p.filtering["forward_sub"]),
                         ("OFFSET_BIN", lambda p: p.filtering["bin"]),

@@ -6,7 +6,7 @@ package fde_program_pkg;
   parameter int JOBS = 90;
   parameter int PERIOD = LANES == 3 ? 440 : LANES == 4 ? 376 : LANES == 5 ? 376 : LANES == 6 ? 376 : 0;
   parameter int SLOT_LENGTH = LANES == 3 ? 457 : LANES == 4 ? 398 : LANES == 5 ? 398 : LANES == 6 ? 398 : 0;
-  parameter int EMPTY_START = LANES == 3 ? 200 : LANES == 4 ? 136 : LANES == 5 ? 136 : LANES == 6 ? 136 : 0;
+  parameter int EMPTY_START = LANES == 3 ? 240 : LANES == 4 ? 136 : LANES == 5 ? 136 : LANES == 6 ? 136 : 0;
   parameter int OFFSET_FIRST = LANES == 3 ? 0 : LANES == 4 ? 0 : LANES == 5 ? 0 : LANES == 6 ? 0 : 0;
   parameter int OFFSET_FORWARD = LANES == 3 ? 42 : LANES == 4 ? 42 : LANES == 5 ? 42 : LANES == 6 ? 42 : 0;
   parameter int OFFSET_BIN = LANES == 3 ? 120 : LANES == 4 ? 120 : LANES == 5 ? 120 : LANES == 6 ? 120 : 0;

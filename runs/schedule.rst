@@ -18,7 +18,7 @@ Result
 =====  ===========  ===========  ===================  ==========
 lanes  period P     slot length  latency              data check
 =====  ===========  ===========  ===================  ==========
-3      440          457          291 (308, 531)       bit-exact
+3      440          457          291 (308, 491)       bit-exact
 4      376          398          260 (282, 500)       bit-exact
 5      376          398          260 (282, 500)       bit-exact
 6      376          398          260 (282, 500)       bit-exact
@@ -28,8 +28,8 @@ The latency runs from a window's last sample to its last symbol on the port. It 
 the shortest spacing and for an isolated window, because a slot always runs one fixed program.
 The first figure in parentheses is for a window that arrives after ``P`` but before the previous
 slot has ended, which waits for that end. The second is the bound for a window that arrives just
-after the engine started a slot without a window (see below), which waits ``EMPTY_WAIT = 240``
-cycles at most. At three lanes that bound exceeds 512, so three lanes also need the wait shortened.
+after the engine started a slot without a window (see below), which waits at most 240 cycles
+(200 at three lanes).
 
 The target of 256 cycles at four lanes is missed by 120 cycles. The latency target of 512 is met
 at four to six lanes.
@@ -91,7 +91,8 @@ The same list, with the slot timing, is written for the sequencer by
 Chunks 1 to 6 need no window of their own. When windows stop, the engine starts slots without a
 window to finish them, so an accumulator update completes; the rounding waits for window
 ``8p + 7``. Such a slot runs only its chunk, whose jobs all start at least ``P - 240`` cycles into
-the slot, so its count starts there. A window that arrives while it runs waits at most 240 cycles.
+the slot (``P - 200`` at three lanes), so its count starts there. A window that arrives while it
+runs waits at most that many cycles.
 
 Cycle budget
 ------------
