@@ -13,8 +13,7 @@ module fde_coef_store
   output logic [3:0][ENERGY_W-1:0] energy
 );
 
-  // accumulator word k: filter f, bin k + 32 h at bits 32 (2 f + h), 16-bit I/Q
-  // active word 32 + k: the same at 24 (2 f + h), 12-bit I/Q, energies of lag k at 192 + 16 f
+  // field widths
   localparam int ACC_FIELD = 2 * ACC_W;
   localparam int COEF_FIELD = 2 * COEF_W;
   localparam int ENERGY_BASE = 8 * COEF_FIELD;
@@ -33,7 +32,7 @@ module fde_coef_store
     .read_data    (read_data)
   );
 
-  // capture at the pins, then one cycle to carry the word to the lanes
+  // capture and distribution
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       was_read <= 1'b0;
@@ -52,7 +51,7 @@ module fde_coef_store
     end
   end
 
-  // accumulator update A - step, saturated to 16 bits
+  // accumulator update
   function automatic logic [ACC_W-1:0] subtract(input logic [ACC_W-1:0] a, input logic [LANE_RESULT_W-1:0] b);
     logic signed [ACC_W:0] difference;
     difference = $signed({a[ACC_W-1], a}) - $signed({b[LANE_RESULT_W-1], b});
@@ -65,7 +64,7 @@ module fde_coef_store
     return difference[ACC_W-1:0];
   endfunction
 
-  // active value sat(rnd(A, 4), 12)
+  // active value
   function automatic logic [COEF_W-1:0] round_part(input logic [ACC_W-1:0] a);
     logic [ACC_W-1:0] magnitude;
     logic [ACC_W-1:0] rounded;
@@ -101,7 +100,7 @@ module fde_coef_store
     end
   end
 
-  // reset filter: 16384 (-j)^k in Hxx and Hyy, the active set 1024 (-j)^k, energies zero
+  // reset filter
   function automatic logic [255:0] reset_word(input logic [1:0] rotation, input logic active);
     logic [255:0] word;
     logic signed [ACC_W-1:0] unit_i;
@@ -125,7 +124,7 @@ module fde_coef_store
     return word;
   endfunction
 
-  // write data, loaded in the cycle before each write
+  // write data
   always_ff @(posedge clk) begin
     if (control.coef_load) begin
       unique case (control.coef_kind)
@@ -154,7 +153,7 @@ module fde_coef_store
     end
   end
 
-  // the energies of the word being written, for the active-length sweep
+  // energies for the sweep
   always_comb begin
     for (int f = 0; f < 4; f++) begin
       energy[f] = write_data[ENERGY_BASE+ENERGY_W*f +: ENERGY_W];

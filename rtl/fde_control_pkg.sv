@@ -2,7 +2,7 @@ package fde_control_pkg;
 
   import fde_pkg::*;
 
-  // cycles between a job's fire and its reference cycle; the earliest event is 3 cycles ahead
+  // cycles from a job's fire to its reference cycle
   parameter int LEAD = 4;
 
   // spectrum SRAM regions, in words of each SRAM
@@ -46,14 +46,14 @@ package fde_control_pkg;
     COEF_RESET  = 2'd3
   } coef_write_t;
 
-  // one cycle of datapath control; every field is valid in the cycle it applies to
+  // datapath control of one cycle
   typedef struct packed {
-    // input buffer read port and its operand pairing
+    // input buffer
     logic ib_read;
     logic [5:0] ib_address;
     logic ib_second;
 
-    // spectrum SRAMs, index 0 is SRAM A
+    // spectrum SRAMs
     logic [1:0] sp_enable;
     logic [1:0] sp_write;
     logic [1:0][6:0] sp_address;
@@ -64,7 +64,7 @@ package fde_control_pkg;
     logic [1:0] sp_negate;
     logic [1:0] sp_hold;
 
-    // coefficient SRAM and its read-modify-write registers
+    // coefficient SRAM
     logic coef_enable;
     logic coef_write;
     logic [5:0] coef_address;
@@ -83,7 +83,7 @@ package fde_control_pkg;
     logic [3:0][RF_ADDR_W-1:0] rf_write_address;
     logic [1:0] rf_write_lane;
 
-    // butterfly operands in the issue cycle, twiddles one cycle ahead
+    // butterfly operands and twiddles
     operand_t [3:0] operand;
     logic operand_swap;
     logic [1:0] operand_filter;
@@ -104,7 +104,7 @@ package fde_control_pkg;
     logic gradient_step;
     logic gradient_pol;
 
-    // fold of the bin products and the radix-2 stage behind it
+    // bin fold
     logic fold_valid;
     logic [1:0] fold_cycle;
     logic fold_first;
@@ -148,7 +148,7 @@ package fde_control_pkg;
     return result;
   endfunction
 
-  // the three twiddle indices, read one cycle ahead of the butterfly
+  // twiddle indices
   function automatic control_t with_twiddle_index(input control_t c, input int e1, input int e2, input int e3);
     control_t result;
     result = c;

@@ -201,7 +201,7 @@ module fde_engine
     .energy      (energy)
   );
 
-  // register file: ports 0 to 3 feed the butterfly, port 4 the last lane
+  // register file
   logic [RF_READ_PORTS-1:0][RF_ADDR_W-1:0] rf_read_address;
   logic [RF_READ_PORTS-1:0][RF_WORD_W-1:0] rf_read_data;
   logic [RF_WRITE_PORTS-1:0][RF_WORD_W-1:0] rf_write_data;
@@ -311,7 +311,7 @@ module fde_engine
     .error_high     (error_high)
   );
 
-  // active length from the energy sweep
+  // active length
   fde_tap_energy u_tap_energy (
     .clk         (clk),
     .rst_n       (core_rst_n),

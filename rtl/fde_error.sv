@@ -12,8 +12,7 @@ module fde_error
   output logic [2*DATA_W-1:0] error_high
 );
 
-  // the symbol waits three cycles for its distance; the errors of a pair wait for
-  // the write of both words
+  // symbol and error delays
   logic [2:0][2*DATA_W-1:0] symbols;
   logic [1:0][2*DATA_W-1:0] errors;
 

@@ -11,8 +11,7 @@ module fde_fold
   output logic [1:0][1:0][2*DATA_W-1:0] fold_high
 );
 
-  // four bin products per output bin; lane l of cycle c carries product c LANES + l,
-  // products 0 to 3 fold into Z_x and 4 to 7 into Z_y
+  // product c LANES + l on lane l in cycle c, products 0 to 3 into Z_x, 4 to 7 into Z_y
   localparam int SUM_W = LANE_RESULT_W + 3;
 
   typedef logic signed [SUM_W-1:0] sum_t;
@@ -80,7 +79,7 @@ module fde_fold
     end
   end
 
-  // radix-2 stage 1 of the inverse: Z[n] + Z[n + 16] and Z[n] - Z[n + 16]
+  // inverse radix-2 stage
   always_ff @(posedge clk) begin
     for (int pol = 0; pol < 2; pol++) begin
       for (int k0 = 0; k0 < 2; k0++) begin

@@ -18,7 +18,7 @@ module fde_input_buffer
   output logic [3:0][2*DATA_W-1:0] operand
 );
 
-  // acceptance: a start needs the engine ready and P - 63 cycles since the last window end
+  // window acceptance
   localparam int SPACING = PERIOD - 63;
 
   logic collecting;
@@ -57,7 +57,7 @@ module fde_input_buffer
     end
   end
 
-  // sample n goes to word 32 bank + 16 (n / 32) + n % 16, half (n / 16) % 2
+  // sample writes
   logic write_enable;
   logic [5:0] write_address;
   logic [63:0] write_data;
@@ -82,7 +82,7 @@ module fde_input_buffer
     end
   end
 
-  // read port for the first pass: the capture register and two older captures
+  // first pass reads
   logic [63:0] read_data;
   logic [63:0] captured;
   logic [63:0] older;

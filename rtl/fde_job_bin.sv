@@ -11,11 +11,12 @@ module fde_job_bin
   output control_t control
 );
 
-  // products per coefficient word spread over the lanes, one word every PER_WORD cycles
+  // cycles per coefficient word
   localparam int PER_WORD = (8 + LANES - 1) / LANES;
   localparam int SPAN = 32 * PER_WORD + 40;
 
-  // the two write cycles of a group avoid the read cycles, which fall on multiples of PER_WORD
+  // write cycles of a group
+  // The reads fall on multiples of PER_WORD, so the two writes of a group take the next free cycles.
   function automatic int write_offset(input int which);
     int offset;
     int found;
@@ -56,7 +57,7 @@ module fde_job_bin
     end
   end
 
-  // bin k of word i of a group: n, n + 16, n + 4, n + 20 with n = 8h + c
+  // bin order n, n + 16, n + 4, n + 20
   function automatic int bin_of(input int word);
     int group;
     int n;
@@ -93,14 +94,14 @@ module fde_job_bin
     region = job_adapting ? REGION_ADAPTING : REGION_WINDOW;
 
     if (active) begin
-      // active word of bin pair k, one cycle before the spectrum words
+      // active word
       if (o + 1 >= 0 && (o + 1) % PER_WORD == 0 && (o + 1) / PER_WORD < 32) begin
         k = bin_of((o + 1) / PER_WORD);
         control.coef_enable = 1'b1;
         control.coef_address = 6'(32 + k);
       end
 
-      // pair words (X[k], X[k + 32]) of x and y
+      // spectrum pair words
       if (o >= 0 && o % PER_WORD == 0 && o / PER_WORD < 32) begin
         k = bin_of(o / PER_WORD);
         for (int pol = 0; pol < 2; pol++) begin
@@ -110,7 +111,7 @@ module fde_job_bin
         end
       end
 
-      // products on the lanes, two cycles after the reads
+      // bin products
       if (o - 2 >= 0 && (o - 2) / PER_WORD < 32) begin
         k = bin_of((o - 2) / PER_WORD);
         cycle = (o - 2) % PER_WORD;
@@ -125,7 +126,7 @@ module fde_job_bin
         end
       end
 
-      // fold of the lane results
+      // fold
       if (o - 5 >= 0 && (o - 5) / PER_WORD < 32) begin
         cycle = (o - 5) % PER_WORD;
         control.fold_valid = 1'b1;
@@ -134,7 +135,7 @@ module fde_job_bin
         control.fold_last = cycle == PER_WORD - 1;
       end
 
-      // Z of words 0 and 2 is kept, the radix-2 stage loads with words 1 and 3
+      // radix-2 loads
       if (o - PER_WORD - 5 >= 0 && (o - PER_WORD - 5) % PER_WORD == 0 && (o - PER_WORD - 5) / PER_WORD < 32) begin
         word = (o - PER_WORD - 5) / PER_WORD;
         unique case (word % 4)
@@ -144,7 +145,7 @@ module fde_job_bin
         endcase
       end
 
-      // four words of the inverse stage 1 per group
+      // inverse stage 1 words
       for (int pol = 0; pol < 2; pol++) begin
         base = o - (pol == 0 ? WRITE_X : WRITE_Y);
         if (base >= 0 && base % (4 * PER_WORD) == 0 && base / (4 * PER_WORD) < 8) begin

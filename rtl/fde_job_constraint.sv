@@ -67,7 +67,7 @@ module fde_job_constraint
         j = int'(token[p].k0);
         block = 16 * (j % 2);
 
-        // stage 2 from the scratch words, conjugate twiddles
+        // stage 2
         m = o + 2;
         if (m >= 0 && m < 4) begin
           for (int s = 0; s < 2; s++) begin
@@ -101,7 +101,7 @@ module fde_job_constraint
           end
         end
 
-        // stage 3 in place, no scaling
+        // stage 3 in place
         m = o + 1 - 9;
         twiddled = !(j == 0 && m == 0);
         if (m >= 0 && m < 4 && twiddled) begin
@@ -131,7 +131,7 @@ module fde_job_constraint
           end
         end
 
-        // lags k0 + 4 k1 + 16 a outside the active window enter as zero
+        // lag mask and forward stage 1
         m = o - 17;
         if (m >= 0 && m < 4) begin
           for (int a = 0; a < 4; a++) begin
@@ -145,7 +145,7 @@ module fde_job_constraint
           control = with_butterfly(control, 1'b0, BFLY_R4_FWD, 1);
         end
 
-        // words (k0', c = k0, h) of the forward stage 1
+        // forward stage 1 words
         if (o == 23 || o == 28 || o == 29 || o == 30) begin
           h = (o == 23 || o == 28) ? 0 : 1;
           for (int s = 0; s < 2; s++) begin

@@ -136,7 +136,7 @@ module fde_job_drain
           end
         end
 
-        // drain item i reads its word at 17 + 2i and writes it back 3 cycles later
+        // drain items
         if (!token[p].energy) begin
           for (int step = 0; step < 2; step++) begin
             item = o + 2 - step - 17;

@@ -45,7 +45,7 @@ module fde_job_error
       if (valid[p]) begin
         o = p + 1 - LEAD;
 
-        // distance on lane 0
+        // distance
         item = o;
         if (item >= 0 && item < 16) begin
           pair = item / 2;
@@ -57,7 +57,7 @@ module fde_job_error
           control.lane_ctrl[0] = LANE_ERROR_D;
         end
 
-        // error on lane 1 three cycles later
+        // error
         item = o - 3;
         if (item >= 0 && item < 16) begin
           control.lane_valid[1] = 1'b1;
@@ -65,7 +65,7 @@ module fde_job_error
           control.lane_ctrl[1] = LANE_ERROR_E;
         end
 
-        // both words of a pair two cycles after its second error
+        // error transform stage 1 words
         item = o - 8;
         if (item >= 0 && item < 16 && item % 2 == 0) begin
           pair = item / 2;

@@ -39,7 +39,7 @@ module fde_job_first
     end
   end
 
-  // events of the next cycle, at offset o from the first butterfly
+  // next cycle's events
   int o;
   int read_first;
   int read_second;
@@ -70,7 +70,7 @@ module fde_job_first
     o = int'(position) + 1 - LEAD;
 
     if (active) begin
-      // input buffer words n and 16 + n ahead of each x butterfly
+      // input buffer reads
       read_first = o + 3;
       read_second = o + 2;
       if (read_first >= 0 && read_first < 32 && read_first % 2 == 0) begin
@@ -85,7 +85,7 @@ module fde_job_first
         control.ib_address = {job_bank, 5'(16 + 4 * b + c)};
       end
 
-      // butterflies on the bypass path, x then y
+      // bypass butterflies
       issue = o;
       if (issue >= 0 && issue < 32) begin
         control.ib_second = issue[0];
@@ -99,7 +99,7 @@ module fde_job_first
         control.bfly_shift = 2'd0;
       end
 
-      // words (k0, c, h) from the outputs of b = 2h and 2h + 1
+      // stage 1 words
       write = o - 8;
       if (write >= 0 && write < 32) begin
         group = write / 4;

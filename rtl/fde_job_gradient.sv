@@ -68,7 +68,7 @@ module fde_job_gradient
           r = o - 3 * second;
           n = 4 * (2 * h + second) + c;
 
-          // pair words n and n + 16 of the adapting window's spectrum, then E
+          // spectrum and error reads
           if (r == 0) begin
             for (int s = 0; s < 2; s++) begin
               control.sp_enable[s] = 1'b1;
@@ -83,7 +83,7 @@ module fde_job_gradient
             control.sp_hold = 2'b11;
           end
 
-          // G[n + 16a] on lanes 0 and 1, a = lane + 2 step
+          // gradient products
           if (r == 3 || r == 4) begin
             control.gradient_step = r == 4;
             control.gradient_pol = 1'(in_pol);
@@ -102,7 +102,7 @@ module fde_job_gradient
             end
           end
 
-          // inverse stage 1 on the bypass path
+          // inverse stage 1
           if (r == 8) begin
             for (int a = 0; a < 4; a++) begin
               control.operand[a] = OPERAND_RF;
@@ -114,7 +114,7 @@ module fde_job_gradient
           end
         end
 
-        // words (k0, c, h) from both butterflies
+        // stage 1 words
         if (o == 17 || o == 20) begin
           for (int s = 0; s < 2; s++) begin
             k0 = (o == 17 ? 0 : 2) + (s ^ h);

@@ -77,7 +77,7 @@ module fde_job_transform
           default: source = REGION_ERROR + 7'(8 * int'(token[p].pol));
         endcase
 
-        // stage 2: words (k0, c, 0) and (k0, c, 1)
+        // stage 2
         m = o + 2;
         if (m >= 0 && m < 4) begin
           for (int s = 0; s < 2; s++) begin
@@ -112,7 +112,7 @@ module fde_job_transform
           end
         end
 
-        // stage 3: butterfly k1 = m over c
+        // stage 3
         m = o + 1 - 12;
         twiddled = !(token[p].k0 == 2'd0 && m == 0);
         if (m >= 0 && m < 4 && twiddled) begin

@@ -36,7 +36,7 @@ module fde_operands
     return {value[LANE_RESULT_W+DATA_W-1:LANE_RESULT_W], value[DATA_W-1:0]};
   endfunction
 
-  // butterfly operands in the issue cycle
+  // butterfly operands
   logic [3:0][2*DATA_W-1:0] operand;
 
   always_comb begin
@@ -100,7 +100,7 @@ module fde_operands
     end
   end
 
-  // three-cycle delays beside the lanes; twiddled inputs 1 to 3 come from lanes 0 to 2
+  // bypass delays
   logic [2:0][3:0][2*DATA_W-1:0] delayed;
 
   always_ff @(posedge clk) begin
@@ -116,7 +116,7 @@ module fde_operands
     end
   end
 
-  // butterfly outputs of the last eight cycles for the spectrum writes
+  // butterfly output history
   logic [7:1][3:0][2*DATA_W-1:0] older;
 
   always_ff @(posedge clk) begin

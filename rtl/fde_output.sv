@@ -24,7 +24,7 @@ module fde_output
     return value[SYMBOL_W-1:0];
   endfunction
 
-  // kept symbols of both polarizations, sent in order once both of one m are in
+  // symbol buffers
   logic [1:0][15:0][2*SYMBOL_W-1:0] buffer;
   logic [1:0][15:0] present;
   logic [4:0] next;
@@ -72,7 +72,7 @@ module fde_output
     end
   end
 
-  // the error unit reads kept symbols back
+  // error read port
   assign symbol = buffer[control.symbol_pol][control.symbol_index];
 
 endmodule

@@ -21,7 +21,7 @@ module fde_sequencer
   localparam logic [3:0] NO_CHUNK = 4'd8;
   localparam int RESET_WORDS = 64;
 
-  // reset filter: accumulators and active words, one write per cycle
+  // reset filter writes
   logic [6:0] reset_count;
   logic reset_done;
 
@@ -37,7 +37,9 @@ module fde_sequencer
 
   assign ready = reset_done && config_valid;
 
-  // slot start: exactly PERIOD after the previous one, or once it has ended
+  // slot start
+  // A slot starts exactly PERIOD after the previous one, or once that one has ended, because
+  // the program was checked for those two cases only.
   logic [8:0] count;
   logic pending;
   logic pending_bank;
@@ -78,7 +80,7 @@ module fde_sequencer
     end
   end
 
-  // jobs run up to LEAD + 1 cycles past the slot length
+  // busy window
   assign busy = start || int'(count) < SLOT_LENGTH + 8;
 
   // window and adaptation cadence
@@ -143,7 +145,7 @@ module fde_sequencer
     end
   end
 
-  // adaptation jobs of the slot's chunk, in start order
+  // adaptation jobs
   logic [6:0] pointer;
   job_t entry;
   logic fire_job;
@@ -162,7 +164,7 @@ module fde_sequencer
     end
   end
 
-  // filtering operations at fixed offsets of a window slot
+  // filtering operations
   int forward;
   int inverse;
   logic fire_first;
@@ -313,7 +315,7 @@ module fde_sequencer
     .control (round_control)
   );
 
-  // reset filter words: the din register loads a cycle ahead of each write
+  // reset filter words
   always_comb begin
     reset_control = '0;
     if (!reset_done && int'(reset_count) < RESET_WORDS) begin

@@ -16,7 +16,7 @@ module fde_spectrum_store
   output logic [1:0][1:0][2*DATA_W-1:0] held
 );
 
-  // a word holds two complex values, low half first; bits 63:48 are unused
+  // write data
   function automatic logic [2*DATA_W-1:0] negate(input logic [2*DATA_W-1:0] value);
     logic signed [DATA_W:0] real_part;
     logic signed [DATA_W:0] imag_part;
@@ -75,7 +75,8 @@ module fde_spectrum_store
     .read_data    (read_data[1])
   );
 
-  // capture registers at the pins load only behind a read
+  // capture registers
+  // A write also drives read_data with the old word, so the capture loads only after a read.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       was_read <= '0;
