@@ -101,7 +101,7 @@ proc serpentine {insts band_height} {
     set along [expr {$band % 2 ? -$x : $x}]
     lappend keyed [list $band $along [$inst getName] $inst]
   }
-  return [lmap item [lsort -integer -index 1 [lsort -integer -index 0 [lsort -index 2 $keyed]]] {lindex $item 3}]
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
 }
 
 # units of one flop, or a synchronizer's two stages
