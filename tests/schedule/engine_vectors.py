@@ -6,8 +6,9 @@ import numpy as np
 from model import fde_model
 
 
-def coef_words(engine):
-    active = engine.pending_active if engine.pending_active is not None else engine.active
+def coef_words(engine, complete):
+    # the new active set is written with window 8p + 7, so a run that stops earlier still holds the old one
+    active = engine.pending_active if complete and engine.pending_active is not None else engine.active
     words = []
     for k in range(32):
         word = 0
@@ -38,6 +39,7 @@ def main():
     parser.add_argument("--r2", type=int, default=30000)
     parser.add_argument("--threshold", type=int, default=200)
     parser.add_argument("--amplitude", type=int, default=100)
+    parser.add_argument("--gaps", default="", help="extra cycles between window starts, comma separated, repeated")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -59,9 +61,11 @@ def main():
 
     write("samples.hex", samples, 8)
     write("symbols.hex", symbols, 10)
-    write("coef.hex", coef_words(engine), 64)
+    write("coef.hex", coef_words(engine, args.windows % 8 == 0), 64)
     ring = fde_model.pack_ring_word(args.mu, args.r2, args.threshold)
     write("setup.hex", [ring, args.windows, engine.L], 16)
+    gaps = [int(g) for g in args.gaps.split(",") if g] or [0]
+    write("gaps.hex", [gaps[w % len(gaps)] for w in range(args.windows)], 8)
 
 
 if __name__ == "__main__":

@@ -48,6 +48,7 @@ module tb_engine;
   logic [39:0] symbols [16*MAX_WINDOWS];
   logic [255:0] coef [64];
   logic [63:0] setup [3];
+  logic [31:0] gaps [MAX_WINDOWS];
   string folder;
   int windows;
   int spacing;
@@ -110,6 +111,7 @@ module tb_engine;
     $readmemh({folder, "/symbols.hex"}, symbols);
     $readmemh({folder, "/coef.hex"}, coef);
     $readmemh({folder, "/setup.hex"}, setup);
+    $readmemh({folder, "/gaps.hex"}, gaps);
     windows = int'(setup[1]);
 
     repeat (20) @(posedge ring_clk);
@@ -130,7 +132,7 @@ module tb_engine;
       @(negedge clk);
       win_valid = 1'b0;
       win_start = 1'b0;
-      repeat (spacing - 65) @(negedge clk);
+      repeat (spacing - 65 + int'(gaps[w])) @(negedge clk);
     end
 
     repeat (9 * PERIOD) @(posedge clk);
@@ -160,7 +162,7 @@ module tb_engine;
   end
 
   initial begin
-    #2000000;
+    #20000000;
     $display("FAIL watchdog");
     $finish;
   end
