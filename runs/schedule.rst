@@ -132,7 +132,11 @@ Reaching 256 needs the bin products taken from the register file as the forward 
 finish, which removes 128 spectrum accesses from every window that does not adapt, with a bin
 stage that runs on the lanes the twiddles leave free. That was not attempted. Odd filters using the
 window region as a second scratch region, to overlap two filters in the tails, was tried and found
-no placement below 380, because a filter's chain outlives one tail.
+no placement below 380, because a filter's chain outlives one tail. A fused forward job that keeps
+the spectra of x and y in the register file and takes the bin products from there was also placed
+in the model: it frees 128 spectrum accesses per window, but it holds all 32 register entries for
+about 170 cycles, the adaptation jobs then find no register block, and no placement below 400
+was found.
 
 RTL against the schedule
 ------------------------
