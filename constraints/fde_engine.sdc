@@ -70,8 +70,8 @@ group_path -name rf_read -through [get_nets $read_bits]
 
 # synthesis reads the groups below as exceptions and would keep an enable multiplexer in place of a clock gate on every register they name
 if {![info exists synthesis]} {
-  # register file writes, into the storage
-  group_path -name rf_write -to [get_cells {u_regfile.entries*}]
+  # register file writes, into the data pins of the storage
+  group_path -name rf_write -to [get_pins {u_regfile.entries*/D}]
   # SRAM reads, which rest on the macros' typical view
   group_path -name sram_read -from [get_cells {*.u_macro}]
 }
