@@ -74,7 +74,7 @@ verdict [expr {[llength $macros] == 4 && [llength $input] == 1 && [llength $coef
   "macros: [llength $macros], one input buffer, one coefficient and two spectrum SRAMs"
 foreach inst $macros {
   set orient [$inst getOrient]
-  verdict [expr {$orient in {R0 MY MX R180}}] "macro [$inst getName] orientation $orient is not turned by 90 degrees"
+  verdict [expr {$orient in {R0 MY MX R180}}] "macro [$inst getName] orientation $orient, none turned by 90 degrees"
   verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro [$inst getName] is fixed"
 }
 if {[llength $input] == 1} {
