@@ -1,5 +1,3 @@
-set core_period [get_property [get_clocks clk] period]
-
 # drive and load at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -33,16 +31,17 @@ set_output_delay {*}$ring_edge -max 4000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[15]}]
 
 # resets
+set core_period [get_property [get_clocks clk] period]
 set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge -max 0 [get_ports ring_rst_n]
 set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n are asynchronous and each has its own synchronizer, so their delay is bounded to one core period and the hold (removal) check is dropped
+# rst_n and ring_rst_n are asynchronous and each has its own synchronizer, so their delay is bounded to one core period and the hold (removal) check is dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # asynchronous resets, hold dropped with the bound above
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# clk and ring_clk are asynchronous: each crossing is a two-flop synchronizer or data held stable under a synchronized handshake, so it is bounded to one core period
+# clk and ring_clk are asynchronous. Each crossing is a two-flop synchronizer or data held stable under a synchronized handshake, so it is bounded to one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # crossing into the core clock, bounded as above
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
