@@ -96,6 +96,29 @@ M4 to M5 vias of VDD removed              the grid check: parts of VDD cut off f
 The floorplan check rejects its own failing case in every run: a copy of the placed DEF with the
 input buffer turned by 90 degrees and ``win_data[0]`` moved to the north edge.
 
+Power grid estimate
+-------------------
+
+A static drop analysis was run on the placed design with 0.63 V on the M7 supply pins and the
+power of a uniform input activity of 0.1 at the slow corner (73.3 mW, 14.0 mW of it in the four
+macros). It is an estimate made before the workload's activity exists, and the sign-off check
+will use that activity and the chip's feed points instead.
+
+============================  ==========  ==========
+grid                          VDD worst   VSS worst
+============================  ==========  ==========
+as built (M5, M6 at 5.4 um)   24.3 mV     26.0 mV
+                              3.85%       4.13%
+============================  ==========  ==========
+
+The mean drop is 2 mV (0.3%). The worst drops lie in the north third of the core, over the
+sequencer, and fall to under 4 mV in the south half, so they follow where the power is dense.
+Four further runs on copies of the grid found the M5 straps, and the rail and via stacks between
+them, to be what limits it: M5 at a pitch of 2.7 um brought the worst VDD drop to 13.9 mV (2.21%),
+M6 at 2.7 um alone to 21.7 mV (3.45%), both to 11.7 mV (1.85%), and M5 straps of 0.216 um at the
+old pitch to 19.7 mV (3.13%). So more M5 straps help more than wider ones. The grid was left as it is until the workload's power is known, since a
+denser M5 mesh takes routing tracks that the register file needs.
+
 Not checked
 -----------
 
@@ -104,7 +127,7 @@ Not checked
   exceptions, and failed sdc: the specification's limits give no port budget for the scan ports
   in either mode, nor for any port in shift mode, so every delay that the constraints set there is
   unmatched. The constraints themselves were not changed for it.
-- Static IR drop of the grid was not analysed.
+- The static drop was only estimated, as above.
 - Figures on the SRAM paths rest on the macros' typical view and are estimates.
 - The equivalence proof compares functional mode only, with both clocks, so glitches and crossings
   are not judged by it. Scan shift through the chains was not simulated.
