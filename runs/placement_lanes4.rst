@@ -116,8 +116,9 @@ sequencer, and fall to under 4 mV in the south half, so they follow where the po
 Four further runs on copies of the grid found the M5 straps, and the rail and via stacks between
 them, to be what limits it: M5 at a pitch of 2.7 um brought the worst VDD drop to 13.9 mV (2.21%),
 M6 at 2.7 um alone to 21.7 mV (3.45%), both to 11.7 mV (1.85%), and M5 straps of 0.216 um at the
-old pitch to 19.7 mV (3.13%). So more M5 straps help more than wider ones. The grid was left as it is until the workload's power is known, since a
-denser M5 mesh takes routing tracks that the register file needs.
+old pitch to 19.7 mV (3.13%). So more M5 straps help more than wider ones. The grid was left as it
+is until the workload's power is known, since a denser M5 mesh takes routing tracks that the
+register file needs.
 
 Not checked
 -----------
