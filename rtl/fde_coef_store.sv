@@ -129,19 +129,27 @@ module fde_coef_store
     if (control.coef_load) begin
       unique case (control.coef_kind)
         COEF_STEP: begin
-          write_data <= captured;
-          for (int half = 0; half < 2; half++) begin
-            int base;
-            logic [2*LANE_RESULT_W-1:0] step;
-            base = ACC_FIELD * (2 * int'(control.coef_filter) + half);
-            step = half == 0 ? step_kept : lane_result;
-            write_data[base +: ACC_W] <= subtract(captured[base +: ACC_W], step[LANE_RESULT_W-1:0]);
-            write_data[base+ACC_W +: ACC_W] <= subtract(captured[base+ACC_W +: ACC_W], step[2*LANE_RESULT_W-1:LANE_RESULT_W]);
+          for (int field = 0; field < 8; field++) begin
+            if (field / 2 == int'(control.coef_filter)) begin
+              write_data[ACC_FIELD*field +: ACC_W] <=
+                subtract(captured[ACC_FIELD*field +: ACC_W], field % 2 == 0 ? step_kept[LANE_RESULT_W-1:0] : lane_result[LANE_RESULT_W-1:0]);
+              write_data[ACC_FIELD*field+ACC_W +: ACC_W] <=
+                subtract(captured[ACC_FIELD*field+ACC_W +: ACC_W],
+                         field % 2 == 0 ? step_kept[2*LANE_RESULT_W-1:LANE_RESULT_W] : lane_result[2*LANE_RESULT_W-1:LANE_RESULT_W]);
+            end else begin
+              write_data[ACC_FIELD*field +: ACC_FIELD] <= captured[ACC_FIELD*field +: ACC_FIELD];
+            end
           end
         end
         COEF_ENERGY: begin
-          write_data <= captured;
-          write_data[ENERGY_BASE+ENERGY_W*int'(control.coef_filter) +: ENERGY_W] <= lane_result[ENERGY_W-1:0];
+          write_data[ENERGY_BASE-1:0] <= captured[ENERGY_BASE-1:0];
+          for (int f = 0; f < 4; f++) begin
+            if (f == int'(control.coef_filter)) begin
+              write_data[ENERGY_BASE+ENERGY_W*f +: ENERGY_W] <= lane_result[ENERGY_W-1:0];
+            end else begin
+              write_data[ENERGY_BASE+ENERGY_W*f +: ENERGY_W] <= captured[ENERGY_BASE+ENERGY_W*f +: ENERGY_W];
+            end
+          end
         end
         COEF_ROUND: begin
           write_data <= round_word;
