@@ -1,4 +1,5 @@
-// the platform models only the RVT cell, whose function is the same
+// behavioural model of the kit's LVT clock gate for simulation: the enable is latched
+// while the clock is low and ANDed with it
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -6,11 +7,14 @@ module ICGx1_ASAP7_75t_L (
   output logic GCLK
 );
 
-  ICGx1_ASAP7_75t_R u_cell (
-    .CLK(CLK),
-    .ENA(ENA),
-    .SE(SE),
-    .GCLK(GCLK)
-  );
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
 
 endmodule
