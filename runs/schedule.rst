@@ -146,8 +146,16 @@ shortest spacing against the reference model: every symbol, the 64 coefficient w
 (accumulators, active set and energies) and the active length. It passes for 8, 16 and 24 windows
 at four lanes and for 16 windows at three, five and six lanes, and it fails on a one-LSB change of
 the step size. The top-level testbench, with its data generated for ``P = 376``, passes all six of
-its runs on this RTL; its workload reports a latency of 464 cycles for a window that arrives
-while a slot without a window runs.
+its runs on this RTL. ``signoff run signoff/fde_engine.toml --only design,bench`` passes both
+checks and reports::
+
+  figures: bench_window_cycles=376 bench_latency_cycles=499 bench_lanes=4
+
+The latency figure is the workload's worst case, a window that arrives just after a slot without a
+window has started. The sign-off goal of 256 on the window period is therefore missed, and the goal
+of 512 on the latency is met. The directed runs also pass with 40 and 48 windows, with gaps between
+windows of up to 1500 cycles and step sizes up to 20000, and they caught a lost Hyy update in one
+version of the coefficient store's write data.
 
 Trial synthesis with the project's synthesis script (slow corner, estimate of the layout):
 
