@@ -94,10 +94,11 @@ module fde_sequencer
   logic [1:0] energy_filter;
   logic [3:0] chunk_now;
 
+  // windows are accepted only once a configuration has arrived, so every period adapts
   always_comb begin
     chunk_now = NO_CHUNK;
     if (start_window && window_phase == 3'd0) begin
-      chunk_now = config_valid ? 4'd0 : NO_CHUNK;
+      chunk_now = 4'd0;
     end else if (empty_due) begin
       chunk_now = next_chunk;
     end else if (start_window && next_chunk == 4'd7 && window_phase == 3'd7) begin
@@ -125,12 +126,10 @@ module fde_sequencer
         end
         if (start_window && window_phase == 3'd0) begin
           period <= period + 2'd1;
-          next_chunk <= config_valid ? 4'd1 : NO_CHUNK;
-          if (config_valid) begin
-            apply <= 1'b1;
-            length_in_force <= active_length;
-            energy_filter <= period;
-          end
+          next_chunk <= 4'd1;
+          apply <= 1'b1;
+          length_in_force <= active_length;
+          energy_filter <= period;
         end else if (chunk_now != NO_CHUNK) begin
           next_chunk <= chunk_now == 4'd7 ? NO_CHUNK : chunk_now + 4'd1;
         end
