@@ -1313,8 +1313,8 @@ def utilization(program, timeline):
 
 
 def latency(program, timeline):
+    # a window of the second period, at the shortest spacing
     period = program.period
-    state = timeline.run(record=None)
     symbols = {}
     timeline.run(record=symbols)
     slot = 9
