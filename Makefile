@@ -61,3 +61,25 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	grep -q 'FAIL macro .*orientation R90' $(FLOW_DIR)/tests/bad_floorplan.log
 	grep -q 'FAIL pin win_data\[0\]' $(FLOW_DIR)/tests/bad_floorplan.log
 	@echo "check_floorplan rejects the bad floorplan"
+
+# the project's tests, as CI runs them
+.PHONY: test test-model test-units test-bench signoff-function signoff-early
+
+test: test-model test-units test-bench signoff-function ci-flow signoff-early
+
+test-model:
+	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
+
+test-units:
+	sh tests/units/core/run.sh
+	sh tests/units/periph/run.sh
+
+test-bench:
+	sh tests/run_bench.sh
+
+# bench and mutants on the RTL; each signoff run gets its own folder, which it empties
+signoff-function:
+	signoff run signoff/fde_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(FLOW_DIR)/5_place.odb
+	signoff run signoff/fde_engine.toml --early $(FLOW_DIR)/5_place.def --out build/signoff/early
