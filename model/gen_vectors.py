@@ -11,7 +11,7 @@ from model.schedule import PERIODS
 OUTPUT = Path("tests/cases/bench")
 
 # interface rules; the window period is the checked schedule's for the lane count
-LANES = 4
+LANES = 6
 PERIOD = PERIODS[LANES]
 READY = 200
 CLOCK_NS = 1.0

@@ -1,7 +1,7 @@
 package fde_pkg;
 
   // sizing
-  parameter int LANES = 4;
+  parameter int LANES = 6;
 
   // number formats
   parameter int SAMPLE_W = 8;

@@ -2,7 +2,7 @@
 
 module fde_tb;
 
-  localparam int LANES = 4;
+  localparam int LANES = 6;
   localparam int WORDS = 1 << 15;
   localparam logic [63:0] FORMAT = 64'h46444531;
   localparam int LATENCY_LIMIT = 512;
