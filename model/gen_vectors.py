@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from model.arith import rnd
-from model.fde_model import Engine, pack_symbol_word, pack_window_word
+from model.fde_model import Engine, active_length, pack_symbol_word, pack_window_word
 from model.schedule import PERIODS
 
 OUTPUT = Path("tests/cases/bench")
@@ -412,6 +412,8 @@ class Timeline:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
                     item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
+                    if engine.adapted[-1]:
+                        item["energy_sum"] = engine.last_adaptation["energy_sum"]
         if skip_update is None and reload_none is None and deliver is None:
             self.saturation = saturation
         return blocks, history
@@ -737,7 +739,7 @@ def saturation_run():
     return run
 
 
-def active_length_run():
+def active_length_run(thresholds=None):
     # Adapting windows carry two impulses six samples apart, whose errors grow
     # taps at lags 10 and 22; a threshold of 2 then gives L = 8 and later 18.
     rng = np.random.default_rng(16)
@@ -775,9 +777,49 @@ def active_length_run():
     # period 4 at L = 8, then period 5 at L = 18
     end = traffic(end + PAUSE + 1000, 8)
     run.readback(end + PAUSE)
-    traffic(end + PAUSE + 1000, 9)
-    run.require = lambda: [w["length_used"] for w in run.accepted if w["adapting"]] == [32, 32, 32, 32, 8, 18, 18]
+    start = end + PAUSE + 1000
+    traffic(start, 9)
+
+    def cycle_of(number):
+        return start + (number - 40) * PERIOD
+
+    # From period 7 one full-scale window adapts in every period, which grows the
+    # tails within the window. The threshold of period 10 is exactly the largest
+    # tail sum, and that of period 11 one above the largest tail sum there.
+    full = np.random.default_rng(19)
+    fixed = full_scale_windows(full, 1)[0]
+    others = iter(full_scale_windows(full, 56))
+    for number in range(49, 105):
+        run.window(0, *(fixed if number % 8 == 0 else next(others)), relative=True)
+    at_sum, above_sum = thresholds or (2, 2)
+    run.configure(cycle_of(74), (60000, (1 << 18) - 1, at_sum))
+    run.configure(cycle_of(82), (60000, (1 << 18) - 1, above_sum))
+    run.readback(cycle_of(88) + 20)
+    run.readback(cycle_of(96) + 20)
+
+    # The sums of a period come from the sets before its own threshold acts, so a
+    # first pass of the model with any threshold finds them.
+    if thresholds is None:
+        run.accept()
+        run.schedule_ring()
+        run.run_model()
+        at_sum = max(tail_sums(run.accepted[80]["energy_sum"]))
+        above_sum = max(tail_sums(run.accepted[88]["energy_sum"])) + 1
+        return active_length_run((at_sum, above_sum))
+
+    def boundaries():
+        at, above = run.accepted[80]["energy_sum"], run.accepted[88]["energy_sum"]
+        return (active_length(at, at_sum) != active_length(at, at_sum + 1)
+                and active_length(above, above_sum) != active_length(above, above_sum - 1))
+
+    run.require = lambda: ([w["length_used"] for w in run.accepted if w["adapting"]][:7] == [32, 32, 32, 32, 8, 18, 18]
+                           and boundaries())
     return run
+
+
+def tail_sums(energy_sum):
+    # lags whose need exceeds the shortest window of 8
+    return [int(value) for lag, value in enumerate(energy_sum) if max(18 - lag, lag - 13) > 4]
 
 
 RUNS = {
