@@ -618,7 +618,13 @@ def core_reset_run():
     run.configure(assert_cycle + 20, (60000, radius // 3, 0))
     run.restarts(release + 1, 1, *next(windows))
     run.readback(release + 700)
-    traffic(release + 1500, 9)
+    end = traffic(release + 1500, 9)
+
+    # fourth reset, one cycle on the pin, while the last adapting window forms its errors
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 10 + 64, 100, rotation=0.5), 10))
+    release = run.core_reset(end + 250, 1)
+    run.restarts(release + 1, 1, *next(windows))
+    traffic(release + READY, 9)
     return run
 
 
