@@ -12,11 +12,15 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place ci-flow equivalence check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan place cts global-route route gds picture signoff ci-flow equivalence check-floorplan check-floorplan-fails FORCE
 
 synth: $(FLOW_DIR)/1_synth/netlist.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(FLOW_DIR)/5_place.odb
+cts: $(FLOW_DIR)/6_cts.odb
+global-route: $(FLOW_DIR)/7_global_route.odb
+route: $(FLOW_DIR)/10_final.odb
+gds: $(FLOW_DIR)/10_final.gds
 equivalence: $(FLOW_DIR)/equivalence.pass
 ci-flow: place check-floorplan check-floorplan-fails equivalence
 
@@ -48,7 +52,37 @@ $(FLOW_DIR)/4_pdn.inputs: FORCE | $(FLOW_DIR)/3_scan_swap.odb
 $(FLOW_DIR)/5_place.inputs: FORCE | $(FLOW_DIR)/4_pdn.odb
 	$(call hash_inputs,$(FLOW_DIR)/4_pdn.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/5_place.tcl)
 
+FLOW_CLOCKED := $(FLOW_COMMON) flow/clocked_timing.tcl
+
+$(FLOW_DIR)/6_cts.inputs: FORCE | $(FLOW_DIR)/5_place.odb
+	$(call hash_inputs,$(FLOW_DIR)/5_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/6_cts.tcl)
+
+$(FLOW_DIR)/7_global_route.inputs: FORCE | $(FLOW_DIR)/6_cts.odb
+	$(call hash_inputs,$(FLOW_DIR)/6_cts.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/7_global_route.tcl)
+
+$(FLOW_DIR)/8_route.inputs: FORCE | $(FLOW_DIR)/7_global_route.odb
+	$(call hash_inputs,$(FLOW_DIR)/7_global_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/8_detail_route.tcl)
+
+$(FLOW_DIR)/9_eco.inputs: FORCE | $(FLOW_DIR)/8_route.odb
+	$(call hash_inputs,$(FLOW_DIR)/8_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/9_eco.tcl tools/hooks/routed_repair.tcl)
+
+$(FLOW_DIR)/10_final.inputs: FORCE | $(FLOW_DIR)/9_eco.odb
+	$(call hash_inputs,$(FLOW_DIR)/9_eco.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/10_final.tcl)
+
 include tools/flow.mk
+
+# stream: the kit's cell layouts merged into the routed DEF; the SRAM macros have no layout and stay empty cells
+$(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/10_final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
+	tail -3 $(FLOW_DIR)/logs/gds.log
+
+# layout picture of the routed block
+picture: $(FLOW_DIR)/10_final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
+
+# the whole sign-off on the routed block, outside CI; it can take 40 minutes and 36 GB
+signoff: gds
+	signoff run signoff/fde_engine.toml --out build/signoff/full --record
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/5_place.odb

@@ -8,13 +8,24 @@ foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only until the clock tree
-foreach vt {LVT SLVT} {
-  foreach lib [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                 OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$lib
-  }
+# slow corner only until the clock tree; from there on a stage sets corners to {slow fast}
+if {![info exists corners]} {
+  set corners {slow}
 }
-foreach macro $macros {
-  read_liberty $platform/lib/NLDM/$macro.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set pvt [dict get {slow SS fast FF} $corner]
+  set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT SLVT} {
+    foreach lib [list AO_${vt}_${pvt}_nldm_211120.lib.gz INVBUF_${vt}_${pvt}_nldm_220122.lib.gz \
+                   OA_${vt}_${pvt}_nldm_211120.lib.gz SIMPLE_${vt}_${pvt}_nldm_211120.lib.gz SEQ_${vt}_${pvt}_nldm_220123.lib] {
+      read_liberty {*}$option $platform/lib/NLDM/asap7sc7p5t_$lib
+    }
+  }
+  # the macros have a typical view only, which stands in at both corners
+  foreach macro $macros {
+    read_liberty {*}$option $platform/lib/NLDM/$macro.lib
+  }
 }

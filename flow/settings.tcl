@@ -15,3 +15,19 @@ set spine_band_width 3.2
 set scan_chains 16
 set ring_chain 15
 set sync_first_stage {*_sync.stage1_q*}
+
+# power grid analysis: the chip's M8 straps, SS supply, uniform activity until the workload's exists
+set chip_m8_pitch 20.0
+set ir_supply 0.63
+set ir_activity 0.1
+set ir_macro_power 0.003
+
+# clock tree and repair
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_root_levels 2
+set hold_margin 5
+

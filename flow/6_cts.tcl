@@ -1,0 +1,156 @@
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set corners {slow fast}
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+read_db $results/5_place.odb
+read_sdc constraints/fde_engine.func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# SRAM clock pins leave the tree while it is built, or the builder gives them a tree of their own
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in {clk ring_clk}} {
+        lappend macro_clock_pins [list $iterm [$bterm getName]]
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree"
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# nets of a clock's tree by depth, through buffers and inverters but not past clock gates
+proc tree_levels {block port} {
+  set levels {}
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    lappend levels $nets
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $levels
+}
+
+# each SRAM clock pin joins the nearest leaf of the register tree, so the macro is clocked with its neighbours
+foreach entry $macro_clock_pins {
+  lassign $entry iterm port
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e30
+  foreach level [tree_levels $block $port] {
+    foreach net $level {
+      set registers 0
+      set driver ""
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+        } elseif {[[[$load getInst] getMaster] isSequential]} {
+          incr registers
+        }
+      }
+      if {!$registers || $driver eq ""} continue
+      lassign [$driver getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no register leaf on $port for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# double width and spacing on the top of each tree
+create_ndr -name clock_root -width *2 -spacing *2
+set root_nets 0
+foreach port {clk ring_clk} {
+  foreach level [lrange [tree_levels $block $port] 0 [expr {$clock_root_levels - 1}]] {
+    foreach net $level {
+      assign_ndr -ndr clock_root -net [$net getName]
+      incr root_nets
+    }
+  }
+}
+puts "cts: clock_root rule on $root_nets nets"
+
+source [file join [file dirname [info script]] clocked_timing.tcl]
+estimate_parasitics -placement
+
+# tree figures at each corner
+proc tree_report {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach clock {clk ring_clk} {
+      puts $channel [format "%s %s mean_latency_ps %.1f" $corner $clock [mean_clock_arrival $clock $corner]]
+    }
+  }
+  close $channel
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $file
+    report_clock_skew -scenes $corner -digits 1 >> $file
+    report_clock_skew -hold -scenes $corner -digits 1 >> $file
+  }
+}
+tree_report $reports/6_cts_tree.txt
+
+# repair: setup at the slow corner, then hold with a margin at both
+repair_timing -setup
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+    incr hold_buffers
+  }
+}
+puts "cts: hold repair added $hold_buffers buffers"
+
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+tree_report $reports/6_cts_tree_repaired.txt
+
+timing_summary $reports/6_cts_timing.txt
+set channel [open $reports/6_cts_timing.txt a]
+puts $channel "hold_buffers $hold_buffers"
+close $channel
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup.txt
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/6_cts_hold.txt
+
+write_db $results/6_cts.odb

@@ -1,0 +1,37 @@
+# constraints again once the tree stands, so that port budgets count from its mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/fde_engine.func.sdc
+set_propagated_clock [all_clocks]
+
+# scan_en is left free here so that every scan hop gets hold repair; shift mode times the enable itself at sign-off
+unset_case_analysis [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+
+# worst slack of each group at each corner, and the total negative slack
+proc timing_summary {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach check {max min} {
+      with_output_to_variable slack { report_checks -scenes $corner -path_delay $check -format slack_only -digits 1 }
+      puts $channel "corner $corner $check"
+      puts $channel [string trim $slack]
+    }
+  }
+  foreach check {max min} {
+    with_output_to_variable tns { report_tns -$check -digits 1 }
+    puts $channel "tns $check [string trim $tns]"
+  }
+  close $channel
+}
+
+# extracted wires for timing: the SPEF is read back at each corner
+proc extracted_timing {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
