@@ -2,6 +2,9 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
+# the routed repair of the ECO stage is the router's own command
+export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACROS := fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
 EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_LIBS)/asap7sc7p5t_$(lib))) \
@@ -55,3 +58,22 @@ $(FLOW_DIR)/equivalence.pass: $(FLOW_DIR)/equivalence.inputs
 
 comma := ,
 space := $(subst ,, )
+
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/6_cts.inputs
+	$(call run_stage,flow/6_cts.tcl,6_cts)
+	cat $(FLOW_DIR)/reports/6_cts_timing.txt
+
+$(FLOW_DIR)/7_global_route.odb: $(FLOW_DIR)/7_global_route.inputs
+	$(call run_stage,flow/7_global_route.tcl,7_global_route)
+	cat $(FLOW_DIR)/reports/7_global_route_timing.txt
+
+$(FLOW_DIR)/8_route.odb: $(FLOW_DIR)/8_route.inputs
+	$(call run_stage,flow/8_detail_route.tcl,8_route)
+
+$(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.inputs
+	$(call run_stage,flow/9_eco.tcl,9_eco)
+	cat $(FLOW_DIR)/reports/9_eco_timing.txt
+
+$(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/10_final.inputs
+	$(call run_stage,flow/10_final.tcl,10_final)
+	cat $(FLOW_DIR)/reports/10_final_timing.txt
