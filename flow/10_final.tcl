@@ -45,6 +45,7 @@ write_verilog $results/10_final.v
 source [file join [file dirname [info script]] clocked_timing.tcl]
 extracted_timing $results/10_final.spef
 timing_summary $reports/10_final_timing.txt
+tree_report $reports/10_final_tree.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/10_final_setup.txt
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/10_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_final_electrical.txt

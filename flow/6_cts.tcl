@@ -108,21 +108,6 @@ puts "cts: clock_root rule on $root_nets nets"
 source [file join [file dirname [info script]] clocked_timing.tcl]
 estimate_parasitics -placement
 
-# tree figures at each corner
-proc tree_report {file} {
-  set channel [open $file w]
-  foreach corner {slow fast} {
-    foreach clock {clk ring_clk} {
-      puts $channel [format "%s %s mean_latency_ps %.1f" $corner $clock [mean_clock_arrival $clock $corner]]
-    }
-  }
-  close $channel
-  foreach corner {slow fast} {
-    report_clock_latency -scenes $corner -digits 1 >> $file
-    report_clock_skew -scenes $corner -digits 1 >> $file
-    report_clock_skew -hold -scenes $corner -digits 1 >> $file
-  }
-}
 tree_report $reports/6_cts_tree.txt
 
 # repair: setup at the slow corner, then hold with a margin at both

@@ -35,3 +35,19 @@ proc extracted_timing {spef} {
     read_spef -corner $corner $spef
   }
 }
+
+# tree figures at each corner
+proc tree_report {file} {
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach clock {clk ring_clk} {
+      puts $channel [format "%s %s mean_latency_ps %.1f" $corner $clock [mean_clock_arrival $clock $corner]]
+    }
+  }
+  close $channel
+  foreach corner {slow fast} {
+    report_clock_latency -scenes $corner -digits 1 >> $file
+    report_clock_skew -scenes $corner -digits 1 >> $file
+    report_clock_skew -hold -scenes $corner -digits 1 >> $file
+  }
+}
