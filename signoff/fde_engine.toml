@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth/netlist.v"
-def = "build/flow/5_place.def"
+def = "build/flow/10_final.def"
+gds = "build/flow/10_final.gds"
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -16,6 +17,12 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# each SRAM macro dissipates 3 mW for the drop analysis, as the requirements state
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram7_64x256 = 3.0
+macro_mw.fakeregfile_64x64 = 3.0
 
 [[mode]]
 name = "func"
