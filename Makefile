@@ -33,7 +33,7 @@ $(FLOW_DIR)/lanes_%/fde_pkg.sv: rtl/fde_pkg.sv
 # a stage runs again only when the contents of its inputs change
 define hash_inputs
 	@mkdir -p $(@D)
-	@(echo "LANES=$(LANES)"; sha256sum $(1)) > $@.new
+	@(echo "LANES=$(LANES)$(if $(2), $(2))"; sha256sum $(1)) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -55,7 +55,7 @@ $(FLOW_DIR)/5_place.inputs: FORCE | $(FLOW_DIR)/4_pdn.odb
 FLOW_CLOCKED := $(FLOW_COMMON) flow/clocked_timing.tcl
 
 $(FLOW_DIR)/6_cts.inputs: FORCE | $(FLOW_DIR)/5_place.odb
-	$(call hash_inputs,$(FLOW_DIR)/5_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/6_cts.tcl)
+	$(call hash_inputs,$(FLOW_DIR)/5_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/6_cts.tcl,CTS_ARGS=$(CTS_ARGS))
 
 $(FLOW_DIR)/7_global_route.inputs: FORCE | $(FLOW_DIR)/6_cts.odb
 	$(call hash_inputs,$(FLOW_DIR)/6_cts.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/7_global_route.tcl)

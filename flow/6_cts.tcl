@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree"
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+# CTS_ARGS carries the bounds on skew and slew, in the tree builder's own options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$::env(CTS_ARGS)
 
 # nets of a clock's tree by depth, through buffers and inverters but not past clock gates
 proc tree_levels {block port} {

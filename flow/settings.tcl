@@ -26,8 +26,6 @@ set ir_macro_power 0.003
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_max_skew 30
-set clock_max_slew 60
 set clock_root_levels 2
 set hold_margin 5
 
