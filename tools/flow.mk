@@ -5,6 +5,10 @@ EQCHECK ?= eqcheck
 # the routed repair of the ECO stage is the router's own command
 export ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 
+# laypnr's tree builder spends skew on timing unless it is bounded; the slew aim at the slow corner is
+# the 60 ps that clock pins may have at the typical one
+export CTS_ARGS := -max_skew 30 -max_slew 60
+
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACROS := fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64
 EQ_LIBS := $(foreach vt,LVT SLVT,$(foreach lib,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_LIBS)/asap7sc7p5t_$(lib))) \
