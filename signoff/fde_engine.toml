@@ -143,3 +143,39 @@ input_ns = [0.0, 4.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
+
+# reset and configuration crossings
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift mode, so the reset pins reach the flops directly while the resets are held inactive by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through the two-flop u_core_reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset, asserted at once and released through the two-flop u_ring_reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_cdc.config_ack", "u_config_cdc.length_req", "u_config_cdc.reload_req", "u_ring.config_req", "u_ring.length_ack", "u_ring.length_valid"]
+reason = "four-phase request and acknowledge levels of the configuration, reload and active-length handshakes, each into its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_data"]
+to = ["u_config_cdc.staging"]
+reason = "the configuration copy is held stable from the request until the acknowledge returns, and the core takes it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_cdc.length_data"]
+to = ["u_ring.length_copy"]
+reason = "the active length is held stable from the request until the acknowledge returns, and the ring side takes it only while its synchronized request is high"
