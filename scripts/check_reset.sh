@@ -1,0 +1,58 @@
+#!/bin/sh
+# usage: scripts/check_reset.sh rtl OUT [PATCH]
+#        scripts/check_reset.sh netlist OUT NETLIST CELLS
+set -u
+
+kind=$1
+out=$2
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root" || exit 1
+rm -rf "$out"
+mkdir -p "$out"
+
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+case $kind in
+  rtl)
+    rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
+    source="RTL"
+
+    # a patch goes onto a copy of the RTL
+    if [ $# -ge 3 ]; then
+      mkdir -p "$out/copy"
+      cp -r rtl "$out/copy/"
+      if ! patch -s -p1 -d "$out/copy" <"$3"; then
+        echo "FAIL reset: $3 does not apply"
+        exit 1
+      fi
+      rtl=$(printf '%s\n' $rtl | sed "s|^|$out/copy/|")
+      source="RTL with $(basename "$3")"
+    fi
+    printf '%s\n' $macros $rtl tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/reset/reset_tb.sv >"$out/files.f"
+    ;;
+  netlist)
+    for file in "$3" "$4"; do
+      if [ ! -s "$file" ]; then
+        echo "FAIL reset: $file is missing or empty"
+        exit 1
+      fi
+    done
+    source=$3
+    printf '%s\n' "$4" $macros "$3" tests/reset/reset_tb.sv >"$out/files.f"
+    ;;
+  *)
+    echo "FAIL reset: unknown kind $kind"
+    exit 1
+    ;;
+esac
+
+start=$(date +%s)
+tools/check_sim.sh "$out/files.f" reset_tb "$out/reset.log"
+status=$?
+seconds=$(($(date +%s) - start))
+
+grep -E '^(ERROR|ring word|symbol beats)' "$out/reset.log"
+if [ $status -ne 0 ] || [ "$(tail -n 1 "$out/reset.log")" != "RESET PASS" ]; then
+  echo "FAIL four-state reset on $source (exit $status, $seconds s), see $out/reset.log"
+  exit 1
+fi
+echo "PASS four-state reset on $source ($seconds s)"
