@@ -9,6 +9,15 @@ foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
+# stage: placed (the first placement, held to the starting utilization) or final (the routed and filled block)
+set stage placed
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+if {$stage ni {placed final}} {
+  error "STAGE is placed or final, not $stage"
+}
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set failures 0
@@ -56,7 +65,21 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $placed / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-verdict [expr {abs($utilization - 46.0) <= 1.0}] "utilization [format %.2f $utilization] % (46 +- 1 after placement repair)"
+if {$stage eq "placed"} {
+  verdict [expr {abs($utilization - 46.0) <= 1.0}] "utilization [format %.2f $utilization] % (46 +- 1 after placement repair)"
+} else {
+  puts "FIGURE utilization_final_pct [format %.2f $utilization]"
+}
+
+# threshold voltage: SLVT cells among all placed cells, taps and fill left out
+set slvt 0
+foreach inst $cells {
+  if {[string match *_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {100.0 * $slvt / max(1, [llength $cells])}]
+verdict [expr {[llength $cells] && $slvt_share <= 32.0}] "SLVT share [format %.2f $slvt_share] % of [llength $cells] cells (at most 32)"
 
 # macros: roles by master, edges, orientation
 proc macros_of {macros master} {
@@ -171,6 +194,24 @@ foreach bterm [$block getBTerms] {
   verdict [expr {$edge eq $want && [[$box getTechLayer] getRoutingLevel] <= 7}] "pin $name on the $edge edge ($want), layer $layer"
 }
 
+# pin order: each bus of the west and east edges in index order along its edge, south to north or north to south
+foreach {edge pattern} {west win_* east sym_*} {
+  set along {}
+  foreach bterm [$block getBTerms] {
+    set boxes [lmap bpin [$bterm getBPins] {lindex [$bpin getBoxes] 0}]
+    if {[string match $pattern [$bterm getName]] && [llength $boxes] == 1} {
+      lappend along [list [[lindex $boxes 0] yMin] [$bterm getName]]
+    }
+  }
+  set along [lmap item [lsort -integer -index 0 $along] {lindex $item 1}]
+  set wanted [lsort -dictionary $along]
+  set direction [expr {$along eq $wanted ? "south to north" : ($along eq [lreverse $wanted] ? "north to south" : "out of order")}]
+  verdict [expr {[llength $along] && $direction ne "out of order"}] "pin order on the $edge edge: [llength $along] pins from [lindex $wanted 0] to [lindex $wanted end], $direction"
+  if {$direction eq "out of order"} {
+    puts "  placed from south to north: [lrange $along 0 7] ..."
+  }
+}
+
 # routing layers: signals up to M7, a third of M7 blocked in even vertical bands
 verdict [expr {[lindex [split $signal_layers -] end] eq "M7" && [lindex [split $clock_layers -] end] eq "M7"}] "flow settings: signal layers $signal_layers, clock layers $clock_layers"
 set bands {}
@@ -201,20 +242,94 @@ foreach band $bands {
 set share [expr {double($covered) / [$die dx]}]
 verdict [expr {[llength $bands] >= 3 && $even}] "M7 spine bands: [llength $bands], full height, $spine_band_width um at a pitch of $spine_band_pitch um"
 verdict [expr {abs($share - 1.0 / 3.0) <= 0.03}] "M7 spine share [format %.1f [expr {100.0 * $share}]] % of the width (a third)"
-set crossing 0
-foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+verdict [expr {[llength $bands] && [lindex $bands 0 0] - [$die xMin] <= round($spine_band_pitch * $dbu) && [$die xMax] - [lindex $bands end 1] <= round($spine_band_pitch * $dbu)}] \
+  "M7 spine bands reach both the west and the east edge within one pitch"
+
+# M7 metal of the block: supply straps and their vias, pins, and the routed wires and vias once routed
+proc touches_m7 {via} {
+  return [expr {$via ne "NULL" && "M7" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+}
+set metal {}
+foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M7"} continue
-      foreach band $bands {
-        if {[$wire xMax] > [lindex $band 0] && [$wire xMin] < [lindex $band 1]} {
-          incr crossing
-        }
+      if {[$wire isVia] ? [touches_m7 [$wire getTechVia]] || [touches_m7 [$wire getBlockVia]] : [[$wire getTechLayer] getName] eq "M7"} {
+        lappend metal [list [$wire xMin] [$wire xMax] [$net getName]]
       }
     }
   }
 }
-verdict [expr {$crossing == 0}] "M7 supply straps inside the spine bands: $crossing"
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "M7"} {
+        lappend metal [list [$box xMin] [$box xMax] [$bterm getName]]
+      }
+    }
+  }
+}
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set routed 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia] ? [touches_m7 [$shape getTechVia]] || [touches_m7 [$shape getVia]] : [[$shape getTechLayer] getName] eq "M7"} {
+        lappend metal [list [$shape xMin] [$shape xMax] [$net getName]]
+        incr routed
+      }
+    }
+  }
+}
+
+# spine tracks: M7 tracks inside a band with no metal of the block over them
+set m7 [[[ord::get_db] getTech] findLayer M7]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set half [expr {[$m7 getWidth] / 2}]
+set taken {}
+set intruders {}
+foreach item $metal {
+  lassign $item lx ux name
+  set first [expr {int(ceil(double($lx - $half - [lindex $tracks 0]) / $track_pitch))}]
+  set last [expr {int(floor(double($ux + $half - [lindex $tracks 0]) / $track_pitch))}]
+  for {set index [expr {max(0, $first)}]} {$index <= $last} {incr index} {
+    dict set taken $index 1
+    foreach band $bands {
+      set x [expr {[lindex $tracks 0] + $index * $track_pitch}]
+      if {$x - $half >= [lindex $band 0] && $x + $half <= [lindex $band 1]} {
+        dict set intruders $name 1
+      }
+    }
+  }
+}
+set needed [expr {round($spine_band_pitch * $dbu / $track_pitch) / 3}]
+set free 0
+set short {}
+foreach band $bands {
+  lassign $band lx ux
+  set inside 0
+  set open 0
+  foreach x $tracks {
+    if {$x - $half < $lx || $x + $half > $ux} continue
+    incr inside
+    if {![dict exists $taken [expr {($x - [lindex $tracks 0]) / $track_pitch}]]} {
+      incr open
+    }
+  }
+  incr free $open
+  if {$ux < [$die xMax] && $open < $needed} {
+    lappend short "[format %.2f [expr {$lx / $dbu}]] um: $open of $inside"
+  }
+}
+verdict [expr {[llength $short] == 0}] "M7 spine bands with fewer than $needed free tracks of every [expr {3 * $needed}]: [llength $short] [lrange $short 0 3]"
+verdict [expr {[dict size $intruders] == 0}] "M7 nets inside the spine bands: [dict size $intruders] [lrange [dict keys $intruders] 0 4]"
+puts "FIGURE m7_spine_tracks_free $free of [llength $tracks] ([format %.1f [expr {100.0 * $free / [llength $tracks]}]] %), $routed routed M7 shapes"
 
 # scan: every scan flop in one of the chains, chain 15 on ring_clk, none ending on a synchronizer's first stage
 proc clock_port {iterm} {
@@ -258,7 +373,7 @@ proc scan_loads {net out_port} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found $iterm
-      } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
