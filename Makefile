@@ -117,3 +117,82 @@ signoff-function:
 
 signoff-early: $(FLOW_DIR)/5_place.odb
 	signoff run signoff/fde_engine.toml --early $(FLOW_DIR)/5_place.def --out build/signoff/early
+
+# the project's own checks of the final layout, beside the sign-off
+.PHONY: checks check-scan check-scan-fails check-reset check-reset-fails check-layout check-layout-fails
+
+CHECKS_DIR := build/checks
+FINAL ?= $(FLOW_DIR)/10_final
+PLACED ?= $(FLOW_DIR)/5_place
+CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+checks: check-scan check-scan-fails check-reset check-reset-fails check-layout check-layout-fails
+
+# the kit has models of its RVT cells only, so the LVT and SLVT cells, whose functions are the same, get renamed copies
+$(CHECKS_DIR)/cells.v:
+	@mkdir -p $(@D)
+	for flavour in L SL; do \
+	  for group in AO INVBUF OA SIMPLE SEQ; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/asap7sc7p5t_$${group}_RVT_TT_*.v || exit 1; \
+	  done; \
+	  sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $(CELL_MODELS)/empty.v || exit 1; \
+	done > $@
+
+# scan chains as the final database stitches them
+$(CHECKS_DIR)/scan/chains.txt: $(FINAL).odb scripts/check_scan.tcl
+	@mkdir -p $(@D)
+	DEF=$(FINAL).def CHAINS=$@ openroad -exit -no_init scripts/check_scan.tcl > $(@D)/chains.log 2>&1 || (grep -E '^(FAIL|Error)' $(@D)/chains.log; exit 1)
+	grep '^chain' $(@D)/chains.log
+
+check-scan: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
+	sh scripts/check_scan.sh $(FINAL).v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/final
+
+# the shift must reject two swapped scan inputs, a chain broken open and a chain left out of the table
+check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
+	python3 scripts/check_scan_faults.py swap $(FINAL).v $< $(CHECKS_DIR)/scan/swap.v
+	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/swap.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/swap > $(CHECKS_DIR)/scan/swap.log 2>&1
+	grep -Eq '^chain 3: .* [1-9][0-9]* mismatches' $(CHECKS_DIR)/scan/swap.log
+	python3 scripts/check_scan_faults.py break $(FINAL).v $< $(CHECKS_DIR)/scan/break.v
+	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/break.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/break > $(CHECKS_DIR)/scan/break.log 2>&1
+	grep -Eq '^chain 3: .* 256 mismatches' $(CHECKS_DIR)/scan/break.log
+	grep -v '^15 ' $< > $(CHECKS_DIR)/scan/missing.txt
+	! sh scripts/check_scan.sh $(FINAL).v $(CHECKS_DIR)/scan/missing.txt $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/missing > $(CHECKS_DIR)/scan/missing.log 2>&1
+	grep -q 'chain 15 is missing' $(CHECKS_DIR)/scan/missing/scan.log
+	@echo "check_scan rejects swapped scan inputs, a broken chain and a missing chain"
+
+check-reset: $(FINAL).odb $(CHECKS_DIR)/cells.v
+	sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/rtl
+	sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
+
+# the RTL with the symbol order state of the output unit left without its reset must fail
+check-reset-fails:
+	@mkdir -p $(CHECKS_DIR)/reset
+	! sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/bad tests/reset/output_order_without_reset.patch > $(CHECKS_DIR)/reset/bad.log 2>&1
+	grep -q 'sym_valid is unknown' $(CHECKS_DIR)/reset/bad.log
+	@echo "check_reset rejects the output unit without its reset"
+
+# floorplan targets at placement and on the final block, and the clocks of the port registers
+check-layout: $(PLACED).odb $(FINAL).odb
+	@mkdir -p $(CHECKS_DIR)/layout
+	DEF=$(PLACED).def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/layout/placed.log 2>&1 || (grep -E '^(FAIL|Error)' $(CHECKS_DIR)/layout/placed.log; exit 1)
+	STAGE=final DEF=$(FINAL).def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/layout/final.log 2>&1 || (grep -E '^(FAIL|Error)' $(CHECKS_DIR)/layout/final.log; exit 1)
+	grep -h -E '^(FIGURE|check_floorplan)|utilization|SLVT' $(CHECKS_DIR)/layout/placed.log $(CHECKS_DIR)/layout/final.log
+	DEF=$(FINAL).def SPEF=$(FINAL).spef REPORT=$(CHECKS_DIR)/layout/port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/port_clocks.log 2>&1 \
+	  || (grep -E '^(FAIL|Error)' $(CHECKS_DIR)/layout/port_clocks.log; exit 1)
+	cat $(CHECKS_DIR)/layout/port_clocks.txt
+
+# the final checks must reject an SLVT share of 40%, two window pins out of order, an M7 wire in a spine
+# band, a window pin without its register and missing parasitics
+check-layout-fails: $(FINAL).odb
+	@mkdir -p $(CHECKS_DIR)/layout
+	DEF=$(FINAL).def OUT=$(CHECKS_DIR)/layout/bad_final.def openroad -exit -no_init scripts/check_layout_faults.tcl > $(CHECKS_DIR)/layout/bad_final_make.log 2>&1
+	! STAGE=final DEF=$(CHECKS_DIR)/layout/bad_final.def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/layout/bad_final.log 2>&1
+	grep -q 'FAIL SLVT share' $(CHECKS_DIR)/layout/bad_final.log
+	grep -q 'FAIL pin order on the west edge' $(CHECKS_DIR)/layout/bad_final.log
+	grep -q 'FAIL M7 spine bands with fewer' $(CHECKS_DIR)/layout/bad_final.log
+	grep -q 'FAIL M7 nets inside the spine bands: 1 VSS' $(CHECKS_DIR)/layout/bad_final.log
+	! DEF=$(CHECKS_DIR)/layout/bad_final.def SPEF=$(FINAL).spef REPORT=$(CHECKS_DIR)/layout/bad_port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/bad_port_clocks.log 2>&1
+	grep -q 'FAIL window: no register behind win_data\[3\]' $(CHECKS_DIR)/layout/bad_port_clocks.log
+	! DEF=$(FINAL).def SPEF=$(CHECKS_DIR)/layout/missing.spef REPORT=$(CHECKS_DIR)/layout/bad_port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/missing_spef.log 2>&1
+	grep -q 'FAIL no parasitics' $(CHECKS_DIR)/layout/missing_spef.log
+	@echo "the layout checks reject the SLVT share, the pin order, the spine band, the unregistered pin and the missing parasitics"
