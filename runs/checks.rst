@@ -1,0 +1,156 @@
+Scan, reset and layout checks
+=============================
+
+These checks cover what the sign-off command does not measure: the scan chains by a shift
+simulation, the four-state reset, and the floorplan targets and port register clocks of the final
+block. ``make checks`` runs each of them on the final layout and then on its failing case, which
+must fail. They were run with the scripts of commit ``4519c69`` on the final database of the first
+layout pass (``10_final.def``, ``10_final.v`` and ``10_final.spef`` with the ``5_place.def`` of the
+same run, built at commit ``7d77746`` and recorded in runs/layout_first.rst). The layout stages
+were being run again in ``build/flow`` at the time, so the files were first copied to
+``build/checks/first_pass`` and named with ``FINAL`` and ``PLACED``. Every check passed, and every
+failing case failed.
+
+=====================  ============================================================  ========  =====
+target                 what it holds                                                 result    time
+=====================  ============================================================  ========  =====
+check-scan             a shift through all 16 chains of the final netlist            pass      8 s
+check-scan-fails       two swapped scan inputs, a broken chain, a missing chain      rejected  6 s
+check-reset            the four-state reset on the RTL and on the final netlist      pass      3 s
+check-reset-fails      the RTL with the output unit's symbol order left unreset      rejected  1 s
+check-layout           floorplan targets at placement and final, port clocks         pass      154 s
+check-layout-fails     SLVT share, pin order, spine band, port register, parasitics  rejected  96 s
+=====================  ============================================================  ========  =====
+
+Each target ran alone on one thread. No figure missed, so none of these checks stands in
+``signoff/pending``.
+
+
+Scan shift
+----------
+
+``scripts/check_scan.tcl`` traces each chain in the final DEF from ``scan_in`` to ``scan_out``,
+through the buffers and inverters that the repairs put on the scan hops, and writes the chain's
+length and its count of inversions. Every flop inverts, because the kit's scan flop has only a QN
+output, and so does every inverter. The testbench ``tests/scan/scan_tb.sv`` runs the final netlist
+in the simulator in four states, with the kit's cell models renamed at run time from RVT to LVT and
+SLVT. It holds ``test_mode`` and ``scan_en`` high, clocks both domains at 10 ns and shifts a
+random pattern into all 16 chains at once. Each ``scan_out`` must give the pattern delayed by
+exactly the chain's length and inverted by the chain's parity, for 256 bits after the chain has
+filled. A mismatch, an unknown bit or a chain missing from the table fails the check.
+
+============  ========  ===========  =========  ==================
+chains        clock     flops each   inverters  bits that differed
+============  ========  ===========  =========  ==================
+0 to 14       clk       519          0 to 10    0
+15            ring_clk  183          0          0
+============  ========  ===========  =========  ==================
+
+The inverters stand in pairs, so every chain's parity is that of its length. The failing case
+swaps the scan inputs of the first and the last flop of chain 3, which leaves a chain of one flop
+and a loop of the rest, and 134 of the 256 bits differed. With the last flop's scan input left
+open all 256 bits were unknown, and a chain table without chain 15 stopped the testbench with
+``chain 15 is missing from the chain table``.
+
+
+Four-state reset
+----------------
+
+``tests/reset/reset_tb.sv`` starts with every register and memory unknown, and fails if
+``sym_valid`` is already known then. It asserts ``ring_rst_n`` alone and then ``rst_n``, releases
+the ring reset and then the core reset, reads the ring word back by a capture, writes a
+configuration and sends one window. It then asserts ``rst_n`` in the middle of a second window,
+applies a ring reset alone and reads the ring word again. From the second rising edge of a
+domain's clock after its reset pin falls, the checks are:
+
+- ``sym_valid``, ``sym_data``, ``ring_out_cmd`` and ``ring_out_data`` are never unknown.
+- While the core reset is held ``sym_valid`` is low, and while the ring reset is held
+  ``ring_out_cmd`` is idle and ``ring_out_data`` zero.
+- After a core reset ``sym_data`` stays zero until the next symbol.
+- The first readback gives ``L`` = 32 and zero fields, and the window gives 16 symbol beats.
+
+The last item reaches the control state behind the ports: the length pushed by the core after
+its reset, the ring-side copy, the configuration crossing and the sequencer. The RTL and the final
+netlist both passed, with the word ``0080000000000000`` at both readbacks and 16 beats.
+
+The failing case applies ``tests/reset/output_order_without_reset.patch`` to a copy of the RTL,
+which removes the reset of ``present`` and ``next`` in ``fde_output``. ``sym_valid`` was unknown
+from 122 ns, the first functional edge after the core reset, to the end of the run (2,281
+errors).
+
+
+Layout
+------
+
+``scripts/check_floorplan.tcl`` now takes a stage. At placement it holds the starting utilization
+of 46% within one point, and on the final block it reports the utilization, which has no limit.
+At both stages it also holds the SLVT share to 32% of the cells (taps and fill left out), the
+window and symbol buses in index order along their edges, and the M7 reservation. For the
+reservation, every M7 track inside a spine band must be clear of all M7 metal of the block (supply
+straps, vias, pins and routed wires), every band not cut by the die edge must keep 50 free tracks
+of every 150, and the bands must reach both side edges within one pitch. Scan chains are now
+followed through inverters, which the repairs add after placement.
+
+========================================  ===================================  ===================================
+figure                                    placement                            final
+========================================  ===================================  ===================================
+utilization (cells, taps, macros)         45.95%                               47.71%
+SLVT share                                7.42% of 48,213 cells                4.82% of 52,117 cells
+M7 tracks free for the spine              900 of 2,698 (33.4%), 18 bands       900 of 2,698 (33.4%), 18 bands
+routed M7 shapes, inside a band           none                                 6,354, none inside a band
+west pins                                 win_data[0] to win_valid, south      the same
+                                          to north
+east pins                                 sym_data[0] to sym_valid, south      the same
+                                          to north
+scan flops in the 16 chains               7,968                                7,968
+========================================  ===================================  ===================================
+
+The outline, macro places and orientations, keep-outs, pin edges and supply pins passed at both
+stages as before.
+
+``scripts/check_port_clocks.tcl`` finds the registers behind every ``win_*`` and ``ring_in_*``
+input and ahead of every ``sym_*`` and ``ring_out_*`` output, clock gates left out, and reads
+their clock arrival at each corner from the final DEF and SPEF with the functional constraints.
+The arrival is taken midway between early and late, as the port budgets count from the mean
+arrival. It fails when a port has no register or an arrival can't be read, and records the
+figures without judging them.
+
+==========  ========  ======  =========  ========  =========  ========  ========
+ports       clock     corner  registers  min (ps)  mean (ps)  max (ps)  spread
+                                                                        (ps)
+==========  ========  ======  =========  ========  =========  ========  ========
+win_*       clk       SS      34         214.8     215.9      216.4     1.6
+win_*       clk       FF      34         119.0     119.7      120.1     1.1
+sym_*       clk       SS      41         211.7     212.7      213.4     1.7
+sym_*       clk       FF      41         117.3     118.2      118.8     1.5
+ring_in_*   ring_clk  SS      117        83.1      85.8       87.4      4.3
+ring_in_*   ring_clk  FF      117        46.5      49.2       51.5      5.0
+ring_out_*  ring_clk  SS      3          83.8      85.0       87.4      3.6
+ring_out_*  ring_clk  FF      3          47.1      48.3       50.7      3.6
+==========  ========  ======  =========  ========  =========  ========  ========
+
+The failing case, ``scripts/check_layout_faults.tcl``, writes a copy of the final DEF with 40% of
+the cells swapped to SLVT, ``win_data[0]`` and ``win_data[5]`` trading places, an M7 strap of VSS
+in the first spine band and no load on ``win_data[3]``. The floorplan check reported::
+
+  FAIL SLVT share 40.00 % of 52117 cells (at most 32)
+  FAIL pin order on the west edge: 34 pins from win_data[0] to win_valid, out of order
+  FAIL M7 spine bands with fewer than 50 free tracks of every 150: 1 {3.20 um: 49 of 50}
+  FAIL M7 nets inside the spine bands: 1 VSS
+
+and the port clock script ``FAIL window: no register behind win_data[3]`` on that copy and
+``FAIL no parasitics`` on the final DEF without its SPEF.
+
+
+Not checked
+-----------
+
+- The shift runs with zero-delay cells and both clocks from one source, so it shows the chains'
+  connection, length and inversion but not their shift timing, which the sign-off times in the
+  shift mode. A chain whose flops trade places keeps its length and inversions and passes.
+- In RTL simulation an unknown condition takes the else branch, so the RTL run can miss an
+  unknown that the netlist run shows. Both runs must pass. The failing case runs on the RTL only.
+- The port clock figures rest on the final stage's own extraction. The sign-off extracts afresh
+  and judges the arrival of the port registers against the mean in its clocks check.
+- The layout stages are being run again, and the checks must be repeated on the next final
+  database.
