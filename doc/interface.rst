@@ -48,10 +48,11 @@ Window input
 A window is 64 samples, each presented for one cycle with ``win_valid`` high,
 the first of them with ``win_start`` high. Sample ``n`` carries both
 polarizations as 8-bit I/Q. The window ends (cycle ``E``) with its 64th
-sample, and its processing starts there. The window period ``P`` is the
-shortest start-to-start spacing that the engine accepts without gaps. It is
-the period of the schedule program, which the specification gives with its
-target under Window period and latency.
+sample, and its slot in the schedule program starts 7 cycles later. The
+window period ``P`` is the shortest start-to-start spacing that the engine
+accepts without gaps. It is the period of the schedule program, 376 cycles
+in the six-lane design, and the specification gives it with its target under
+Window period and latency.
 
 A ``win_start`` in cycle ``t`` is accepted when the engine is ready and
 ``t >= E_prev + P - 63``, where ``E_prev`` is the end of the previous complete
@@ -76,13 +77,14 @@ window during an adaptation                              accepted by the rule ab
 ======================================================== ==================================================
 
 The engine is not ready during a core reset, nor after it until the reset
-filter has been written (about 100 cycles) and a configuration has arrived
-from the ring side. The core asks for the configuration as soon as the reset
-is released, so the two overlap. The target for the whole
-interval is 200 cycles of ``clk`` from the release of ``rst_n``, with
-``ring_clk`` running and the ring side out of reset. A window that starts in
-the first cycle after a core reset is therefore dropped. A ring reset has no
-effect on the window input.
+filter has been written and a configuration has arrived from the ring side.
+The write of its 64 coefficient words ends in the 65th cycle after the
+reset. The core asks for the configuration in the first cycle after the
+reset, so the two overlap. The whole interval must not exceed 200 cycles of
+``clk`` from the release of ``rst_n``, with ``ring_clk`` running and the ring
+side out of reset, and a window that starts 200 cycles after the release
+must be accepted. A window that starts in the first cycle after a core reset
+is dropped. A ring reset has no effect on the window input.
 
 
 Symbol output
@@ -174,11 +176,12 @@ as for an update. The core makes no push for 63 ``clk`` cycles after the
 release and then pushes ``L = 32``. The wait keeps the pushed value stable
 while the ring side may still be taking a request from before the reset.
 
-The crossing's unit test (``tests/units/periph/run.sh``) measured 12.4 ns and
-12.8 ns from the update edge to the staging registers at two phases of the
-clocks, and a whole four-phase cycle takes five to six ``ring_clk`` cycles.
-The scheme needs ``clk`` at least four times as fast as ``ring_clk``. In the
-shift mode both clocks run at 10 ns and the crossings are not functional.
+An update reaches the staging registers one ``ring_clk`` cycle after the
+update edge plus two to three ``clk`` cycles, and the crossing's unit test
+requires it within 15 ns at the functional clocks. A whole four-phase cycle
+takes five to six ``ring_clk`` cycles. The scheme needs ``clk`` at least four
+times as fast as ``ring_clk``. In the shift mode both clocks run at 10 ns and
+the crossings are not functional.
 
 
 Requests that meet
@@ -298,14 +301,27 @@ chains. Chain 15 holds the flops of ``ring_clk`` and chains 0 to 14 those of
 Timing
 ------
 
-================ ======================== ============================
-ports            clock                    delay outside the block
-================ ======================== ============================
-``win_*``        clk                      500 ps input
-``sym_*``        clk                      400 ps output
-``ring_in_*``    ring_clk                 4 ns input
-``ring_out_*``   ring_clk                 4 ns output
-================ ======================== ============================
+The external delays count from the mean arrival of the named clock at the
+block's registers.
 
-Every port is driven by a BUFx4 cell and loaded with 10 fF in the
-constraints. The internal budgets are derived in the specification.
+==================== ============ ========= ====================================
+ports                clock        mode      delay outside the block
+==================== ============ ========= ====================================
+``win_*``            clk          both      500 ps input
+``sym_*``            clk          both      400 ps output
+``ring_in_*``        ring_clk     both      4 ns input
+``ring_out_*``       ring_clk     both      4 ns output
+``scan_in[14:0]``    clk          both      500 ps input
+``scan_out[14:0]``   clk          both      400 ps output
+``scan_in[15]``      ring_clk     both      4 ns input
+``scan_out[15]``     ring_clk     both      4 ns output
+``scan_en``          both         shift     1 ns input
+``rst_n``            clk          both      0, bounded to one ``clk`` period
+``ring_rst_n``       ring_clk     both      0, bounded to one ``clk`` period
+==================== ============ ========= ====================================
+
+The minimum external delay is 0 on every port. The scan ports take the
+budgets of the interface whose clock they shift on, because the
+specification gives them none. Every port is driven by a BUFx4 cell and
+loaded with 10 fF in the constraints. The internal budgets are derived in the
+specification.
