@@ -7,17 +7,20 @@ It takes one 50% overlap-save window of 64 samples per polarization, filters
 it with four frequency-domain filters (Hxx, Hxy, Hyx, Hyy), folds the spectrum
 for twofold decimation and returns 16 symbols per polarization. On one window
 in eight it also adapts the filters by the constant-modulus algorithm with a
-constrained gradient. The receiver carries 512 engines and a distributor
-deals each of them every 512th window, so every engine adapts on a sparse
-subset of the signal and its update is block-delayed.
+constrained gradient. A distributor deals each engine one window in every
+``2P``, where ``P`` is the engine's window period in cycles, so every engine
+adapts on a sparse subset of the signal and its update is block-delayed. The
+receiver was planned for 512 engines at ``P = 256``. The engine as built has
+``P = 376``, so the receiver needs 752 engines.
 
-The block is hardened flat on ASAP7 at 1.0 GHz, with about 52,000 placed cells
-and four SRAM macros. The overlap-save framing and the decimation ahead of the
-half-length inverse transform follow the training-aided 6x6 MIMO
-frequency-domain equalizer paper (section II), and the constant-modulus
-adaptation of a 64-point overlap-save equalizer follows the real-time 6x6
-coupled-core fiber transmission paper (section II). Unlike that equalizer,
-this one constrains its gradient to a window of taps.
+The block is hardened flat on ASAP7 at 1.0 GHz with six multiply lanes and
+four SRAM macros, about 48,000 placed cells and 52,000 after routing. The
+overlap-save framing and the decimation ahead of the half-length inverse
+transform follow the training-aided 6x6 MIMO frequency-domain equalizer
+paper (section II), and the constant-modulus adaptation of a 64-point
+overlap-save equalizer follows the real-time 6x6 coupled-core fiber
+transmission paper (section II). Unlike that equalizer, this one constrains
+its gradient to a window of taps.
 
 All arithmetic in this document is bit-exact. The RTL must give the same
 symbols, accumulators, active coefficients, energies and active lengths as the
@@ -190,7 +193,8 @@ its adapting window. The adaptation of period ``p`` uses the configuration in
 force at the start of window ``8p`` and the spectra and symbols of that window.
 Its new active set is used from the bin stage of window ``8p + 8`` on, and
 windows ``8p + 1`` to ``8p + 7`` use the set in force before. This holds at any
-window spacing, and an adaptation completes even if no further window arrives.
+window spacing. The accumulators, the energy profile and ``L`` of an
+adaptation are complete even if no further window arrives.
 
 The update
 ^^^^^^^^^^
@@ -264,22 +268,22 @@ Schedule
 The sequencer runs a fixed program of macro operations. Each macro operation
 names a unit and a pass, and address generators expand it into per-cycle
 register file addresses, SRAM addresses and lane and butterfly controls. The
-program starts at the end of each accepted window, and the adapting branch
-runs on windows ``8p``. The units it drives are listed below.
+program is generated from the checked schedule in the model and is the same
+at four, five and six lanes. The units it drives are listed below.
 
-=============================== =============================================
+=============================== ==============================================
 unit                            function
-=============================== =============================================
+=============================== ==============================================
 fde_butterfly                   radix-4 butterfly or two radix-2 pairs, 2 stages
-fde_lane (LANES, default 4)     12x16 complex multiply, square or scale, 3 stages
+fde_lane (``LANES = 6``)        12x16 complex multiply, square or scale, 3 stages
 fde_regfile                     32 entries of 12-bit I/Q, 8 read and 4 write ports
-fde_twiddle_rom                 ``W64^m`` for the 64- and 32-point transforms
+fde_twiddle_rom (3 off)         ``W64^m`` for the 64- and 32-point transforms
 fde_input_buffer                window capture into the ping-pong banks
 fde_spectrum_store              the two spectrum SRAMs
 fde_coef_store                  accumulators, active set and energy profiles
 fde_tap_energy                  energy sum, threshold compare, active length
 fde_output                      kept symbols, 10-bit saturation, X buffer
-=============================== =============================================
+=============================== ==============================================
 
 A 64-point transform runs as a stage-1 pass that streams from the input
 buffer or a spectrum SRAM into a spectrum SRAM, followed by four 16-point
@@ -288,58 +292,103 @@ and written back. Three lanes twiddle the butterfly inputs 1 to 3 and feed
 the butterfly directly. The register file is read without a pipeline,
 because a value written in one cycle is read in the next.
 
-Each accepted window is processed in a slot of the program that starts
-shortly after its last sample. Slots start ``P`` cycles apart, or, when a
-window arrives later, as soon as the previous slot has ended. Every slot
-runs the filtering path at fixed offsets in this order:
+The program uses five of the register file's eight read ports. Ports 0 to 3
+feed the butterfly operands and port 4 feeds the lanes in the drain and
+energy jobs. The addresses of ports 5 to 7 are tied to zero and their data
+has no load, so synthesis removes their multiplexers, and the ``rf_read``
+path group covers ports 0 to 4 only. All four write ports are used. When
+two write ports address one entry in the same cycle the highest port wins,
+and the schedule checker rejects a program that does so.
 
-1. the first pass, stage 1 of both forward transforms from the input buffer;
-2. the forward sub-transforms, eight 16-point jobs through the register
-   file;
-3. the bin stage, with the products, the fold and the radix-2 first stage of
-   the inverse transform;
-4. the inverse sub-transforms, four jobs, with the symbols going to the
-   output unit.
+Slots
+^^^^^
+
+Each accepted window is processed in a slot that starts 7 cycles after its
+last sample. Slots start exactly ``P`` cycles apart or, when a window
+arrives later, once the previous slot has ended. Every slot runs the
+filtering path at fixed offsets from its start:
+
+======== ============= =========================================================
+offset   offset at     operation
+         three lanes
+======== ============= =========================================================
+0        0             first pass, stage 1 of both forward transforms from the
+                       input buffer
+42       42            forward sub-transforms, eight 16-point jobs through the
+                       register file
+120      120           bin stage, with the products, the fold and the radix-2
+                       first stage of the inverse transform
+196      227           inverse sub-transforms, four jobs, with the symbols
+                       going to the output unit
+======== ============= =========================================================
 
 The folded Y spectrum waits in memory while Z_x is transformed, and
 fde_output holds the 16 X symbols until their Y symbols are ready, so a
-window's symbols never wait for a later window. The adaptation of period
-``p`` is split into eight chunks, and chunk ``c`` runs in the tail of slot
-``8p + c``. Chunk 0 forms the error and its transform, chunks 1 to 5 the
-gradients, constraints and accumulator updates of the four filters, chunk 6
-the energy transform and the new ``L``, and chunk 7 the rounding into the
-active set, which lands between the bin stages of windows ``8p + 7`` and
-``8p + 8``. When windows stop, the engine runs slots without a window until
-the accumulator update is complete. The rounding into the active set waits
-for window ``8p + 7``, which is the last window that still uses the old set.
+window's symbols never wait for a later window. The input buffer holds only
+the windows, and no job uses the bank that has been read as scratch space.
+
+The adaptation of period ``p`` is split into 90 jobs in eight chunks, and
+chunk ``c`` runs in the tail of slot ``8p + c``. Chunk 0 forms the error and
+its transform. Chunks 1 to 5 hold the gradients, the constraint jobs with the
+lag mask and the accumulator updates of the four filters. Chunk 6 holds the
+energy transform and its energy read-modify-writes, and chunk 7 the rounding
+into the active set, which lands between the bin stages of windows ``8p + 7``
+and ``8p + 8``.
+
+Chunks 1 to 6 need no window of their own. When windows stop, the engine
+starts slots without a window to finish them, so an accumulator update
+always completes. Such a slot runs only its chunk. Every job of chunks 1 to
+6 starts at least ``P - 240`` cycles into its slot (``P - 200`` at three
+lanes), and a slot without a window starts its count there, so a window that
+arrives while it runs waits at most 240 cycles (200). The rounding waits for
+window ``8p + 7``, which is the last window that still uses the old set.
 
 Window period and latency
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The window period ``P`` has a target of 256 cycles at four lanes, and the
-latency from a window's last sample to its last symbol a target of 512
-cycles. The schedule checker (``model/schedule.py``) steps every cycle of the
-program, checks every unit, port and read-modify-write order, and moves the
-data through the same timeline against the model. The Schedule run record
-gives its figures, which are the following.
+latency from a window's last sample to its last symbol a limit of 512
+cycles. The schedule checker steps every cycle of the program, checks every
+unit, port and read-modify-write order, and moves the data through the same
+timeline against the model. Its figures are those of the Schedule run
+record:
 
-====== ============ ============================
-lanes  P (cycles)   latency (cycles), worst
-====== ============ ============================
-3      440          290, 307
-4      372          259, 273
-5      372          259, 273
-6      372          259, 273
-====== ============ ============================
+====== ========= ============ ============================================
+lanes  P         slot length  latency: shortest spacing and isolated
+                              window, late window, window behind a slot
+                              without a window
+====== ========= ============ ============================================
+3      440       457          291, 308, 491
+4      376       398          260, 282, 500
+5      376       398          260, 282, 500
+6      376       398          260, 282, 500
+====== ========= ============ ============================================
 
-At four lanes the period misses its target by 116 cycles, and the latency
-meets its target. The worst latency is that of a window that arrives after
-``P`` but before the previous slot has ended. The sequencer must run the
-checked program, so the design's ``P`` is the figure of the lane count that
-it is built for. The testbench measures both figures again on the RTL in its
-workload run. The Schedule run
-record gives the binding resource, which is the two spectrum SRAMs together
-with the lanes.
+The design is built at six lanes, so ``P = 376`` cycles. This misses the
+256-cycle target by 120 cycles. The testbench measures both figures again on
+the RTL in its workload run. In the bench check of the whole sign-off run at
+commit a7a8f2f it gave a window period of 376 cycles and a worst latency of
+499 cycles at six lanes. The worst case is a window that
+arrives just after the engine has started a slot without a window. The
+latency limit of 512 cycles is met, in that case by 13 cycles.
+
+Windows reach the receiver every 0.5 ns (32 new samples per polarization at
+64 GS/s), and each engine takes one every ``P`` cycles of 1 ns. The chip's
+engine count is therefore ``2P``, or 752 engines at ``P = 376`` against the
+512 planned.
+
+No single unit is full at ``P = 376``. The period is set by the filtering
+path, which holds about 240 cycles of every slot, and by what can run beside
+it. The first pass and the forward sub-transforms keep both spectrum SRAMs
+busy in every cycle, the bin stage holds the lanes for 64 cycles while the
+butterfly idles, and the inverse sub-transforms take the butterfly again.
+Every adaptation job needs the single-port spectrum SRAMs together
+with either the twiddle lanes or the butterfly, so none fits under the
+filtering path, and the adaptation runs in the remaining 136 cycles of each
+slot. The binding resource is therefore the pair of spectrum SRAMs with the
+twiddle lanes and the butterfly. More lanes shorten only the bin stage's
+second cycle per word and do not move ``P``, and three lanes stretch the bin
+stage to 96 cycles, which needs 440.
 
 
 Memories
@@ -357,10 +406,11 @@ u_coef_sram             fakeram7_64x256     accumulators, active set, energy pro
 The input buffer macro has two clock pins, both tied to ``clk``, and a write
 mask. The fakeram7 macros have no write mask, so every partial update of a
 coefficient word is a read-modify-write, and two read-modify-writes of one
-word are never interleaved. Every SRAM read is captured by a register placed
-at the macro's output pins, one cycle after the address. A write to a
-fakeram7 macro also reads the old word of its address, and a read of the
-input buffer in the cycle of a write to the same word returns the old word.
+word are never interleaved. Every SRAM read is captured in a register one
+cycle after the address, and the coefficient word is passed on to the lanes
+from a second register in the next cycle. A write to a fakeram7 macro also
+reads the old word of its address, and a read of the input buffer in the
+cycle of a write to the same word returns the old word.
 
 Input buffer word
 ^^^^^^^^^^^^^^^^^
@@ -401,13 +451,14 @@ the active coefficients of the same two bins and, in its top 64 bits, the
 stored energies of lag ``w``. Filter index ``f`` is 0 to 3 for xx, xy, yx,
 yy.
 
-An accumulator word ``w`` is laid out as follows.
+The fields of one filter are adjacent. An accumulator word ``w`` is laid
+out as follows.
 
 ================================ =========================================
 bits                             field
 ================================ =========================================
-``32f + 31 : 32f``               ``A_f[w]``, ``{Q[15:0], I[15:0]}``
-``128 + 32f + 31 : 128 + 32f``   ``A_f[w + 32]``
+``64f + 31 : 64f``               ``A_f[w]``, ``{Q[15:0], I[15:0]}``
+``64f + 63 : 64f + 32``          ``A_f[w + 32]``
 ================================ =========================================
 
 An active word ``32 + w`` is laid out as follows.
@@ -415,10 +466,15 @@ An active word ``32 + w`` is laid out as follows.
 ================================ =========================================
 bits                             field
 ================================ =========================================
-``24f + 23 : 24f``               ``H_f[w]``, ``{Q[11:0], I[11:0]}``
-``96 + 24f + 23 : 96 + 24f``     ``H_f[w + 32]``
+``48f + 23 : 48f``               ``H_f[w]``, ``{Q[11:0], I[11:0]}``
+``48f + 47 : 48f + 24``          ``H_f[w + 32]``
 ``192 + 16f + 15 : 192 + 16f``   ``En_f[w]``, unsigned
 ================================ =========================================
+
+A step writes the two accumulator fields of one filter and rewrites the
+other fields with the values it read. An energy write replaces one ``En_f``
+and keeps the rest of the word, and the rounding rewrites bits 191:0 and
+keeps the energies.
 
 
 Clocks, resets and modes
@@ -441,11 +497,11 @@ own domain through fde_reset_sync, which asserts at once and releases after
 two rising edges of its clock. Every other flop has a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one, so each clock must run
 while its reset is asserted. Those flops clear at the first rising edge after
-the reset pin falls, and the first functional edge is the third rising edge
-after it rises. Clock gates are inferred by synthesis on the enabled register
-groups, with the synchronized reset ORed into their enable so that gated
-registers also see the edge that clears them, and with their test enable on
-``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
+the reset pin falls, and the first functional edge, called the first cycle
+after the reset, is the third rising edge after it rises. Clock gates are
+inferred by synthesis on the enabled register groups, with the synchronized
+reset ORed into their enable so that gated registers also see the edge that
+clears them, and with their test enable on ``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
 reset pins reach the flops directly.
 
 The configuration and readback crossings need ``clk`` at least four times as
@@ -459,14 +515,16 @@ A core reset clears the sequencer, the window capture state, the output
 stage, an adaptation in progress, and the staging and in-force
 configuration. Symbols not yet sent are lost, ``sym_valid`` goes low and
 ``sym_data`` returns to zero. After release the core writes the reset filter
-into the accumulators and the active set, clears the energy profiles and sets
-``L`` to 32, which takes about 100 cycles. At the same time it asks the ring
-side for its held configuration, and the ring side answers with a transfer of
-the held fields. The engine accepts windows only when both are done. It
-pushes ``L = 32`` to the ring side 63 cycles after the release. Window
-numbering restarts at 0. The ring side is untouched. Its shift register,
-held fields and commands go on, and an update during the core reset is
-taken by the core once it is out of reset.
+into the 64 coefficient words, one word per cycle, which also clears the
+energy profiles, and sets ``L`` to 32. The write ends in the 65th cycle after
+the reset. In the first cycle after the reset the core also raises its
+reload request, and the ring side answers with a transfer of the held
+fields, which takes about three ``ring_clk`` cycles. The engine accepts
+windows only when both are done, and the interface manual gives the limit
+on that interval. The core pushes ``L = 32`` to the ring side 63 cycles after
+the reset. Window numbering restarts at 0. The ring side is untouched. Its
+shift register, held fields and commands go on, and an update during the
+core reset is taken by the core once it is out of reset.
 
 Ring reset alone
 ^^^^^^^^^^^^^^^^
@@ -503,8 +561,8 @@ Floorplan
 
 The outline is a rectangle 1.3 times as wide as it is tall, sized for 46%
 utilization (standard cells, taps and macros over the core) at the first
-placement after scan insertion, and fixed at RTL freeze. The derivation is
-given under Outline below.
+placement after scan insertion, and fixed at RTL freeze. The sizes are given
+under Outline below.
 
 Data flows west to east. The input buffer SRAM stands against the west edge
 at mid-height, beside the window pins, mirrored so that its pins face east.
@@ -533,88 +591,79 @@ spine by routing blockages in evenly pitched vertical bands over the whole
 block, and the block's own M7 wires and straps use the other two thirds. The
 power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry
 the supply pins where the chip's M8 and M9 grid lands. The clock enters on
-the north edge, the SRAM clock pins hang on the register tree, and the root
-nets have a double-width, double-spacing rule. SLVT cells are at most 32% of
-all cells and LVT is the base flavour.
+the north edge, and each SRAM clock pin hangs on the nearest leaf of the
+register tree. The root nets carry a double-width, double-spacing rule, but
+the router writes them at the least width, so the rule is not realised.
+SLVT cells are at most 32% of all cells and LVT is the base flavour.
 
 
 Sizes and margins
 -----------------
 
-The figures in this section are derived from the specification's targets and
-the kit's macro and technology views. None has been measured yet. Each will be
-replaced by the figure of the run that measures it.
-
 Outline
 ^^^^^^^
 
-=============================== ============= ======================================
-item                            area (um^2)   basis
-=============================== ============= ======================================
-fakeram7_64x256, 1 off          1,556         33.25 x 46.80 um, LEF
-fakeram7_128x64, 2 off          722           16.72 x 21.60 um each, LEF
-fakeregfile_64x64, 1 off        234           8.36 x 28.00 um, LEF
-standard cells and taps         6,550         52,000 cells at 0.126 um^2, estimate
-total placed                    9,060
-core at 46%                     19,700
-=============================== ============= ======================================
+The flow sizes the core from the synthesized cell area, the area that the
+scan swap adds to every flop, the macros and the taps, divided by the 46%
+utilization. The die is 1.3 times as wide as it is tall, the core is inset
+from it by 2.16 um on every side, and the core height is rounded to whole
+rows of 0.27 um. The figures below are those of the six-lane build, from the
+run records First placement at six lanes (commit 5d3f8d0) and First layout
+pass at six lanes (commit 7d77746).
 
-The die is 1.3 times as wide as it is tall, and the core is inset from it by
-a margin of 2.16 um on every side. A core of 19,700 um^2 in such a die gives
-a core about 161 um by 123 um and a die about 166 um by 127 um, once the core
-height is rounded to the 2.16 um step where the rows and the macro pin grid
-meet. The mean cell area is an estimate. The first synthesis with scan gives
-the real cell area and the first placement the utilization, and the outline
-is set from those before RTL freeze.
+=================================== =============================================
+item                                value
+=================================== =============================================
+die                                 172.692 x 132.840 um (1.30 : 1)
+core                                168.372 x 128.520 um, 21,639.2 um^2
+fakeram7_64x256, 1 off              33.25 x 46.80 um (LEF)
+fakeram7_128x64, 2 off              16.72 x 21.60 um each (LEF)
+fakeregfile_64x64, 1 off            8.36 x 28.00 um (LEF)
+macros                              2,512.5 um^2
+placed cells, without taps          48,213 cells, 7,355.2 um^2
+utilization at placement            45.95%
+routed cells, without fill          52,117 cells, 7,737.4 um^2
+utilization after routing           47.71%
+SLVT share after routing            4.8% of the cells
+=================================== =============================================
+
+The clock tree and 3,621 hold buffers, added from the clock tree stage on,
+account for most of the growth of about 3,900 cells after placement. No
+lane count reaches the planned 52,000 placed cells. Six lanes, the largest
+count allowed, comes nearest (run record Cell counts by lane count).
 
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
-9.6 um, which blocks 50 of every 150 M7 tracks at the 64 nm pitch, or about
-17 bands over the die.
+9.6 um, starting 3.2 um from the west edge, which blocks 50 of every 150 M7
+tracks at the 64 nm pitch. The die holds 18 bands.
 
 Cycle budget
 ^^^^^^^^^^^^
 
-The demand below is counted per window at four lanes, with the adaptation
-spread over the eight windows of its period, against the capacity of one
-period at the 256-cycle target. It is an estimate from operation counts. A
-butterfly cycle is one radix-4 butterfly, or two radix-2 pairs, and takes
-three lanes for its twiddles.
+The busy cycles per window below come from the schedule checker over the
+second adapting period of its run at four lanes (Schedule run record). The
+six-lane program has the same slots and jobs, and only spreads the bin
+products over more lanes.
 
-============================ =========== ====================== ========
-resource                     capacity    demand per window      load
-============================ =========== ====================== ========
-butterfly                    256         204                    80%
-lanes (lane-cycles)          1,024       944                    92%
-spectrum SRAM accesses       512         about 433              85%
-coefficient SRAM accesses    256         about 90               35%
-input buffer writes          256         64 samples             25%
-input buffer reads           256         32 words               13%
-============================ =========== ====================== ========
+============================ ============== ============
+resource                     busy cycles    of P = 376
+============================ ============== ============
+spectrum SRAM A              214            56.9%
+spectrum SRAM B              214            56.9%
+lanes 0 and 1                193            51.4%
+butterfly                    186            49.5%
+lane 2                       173            46.0%
+lane 3                       100            26.6%
+coefficient SRAM             88             23.4%
+register file writes         376 of 1,504   25.0%
+register file reads          372 of 3,008   12.4%
+input buffer reads           32             8.5%
+============================ ============== ============
 
-The butterfly demand is 96 cycles for the two forward 64-point transforms, 48
-for the two inverse 32-point transforms and 60 for the adaptation (an error
-transform pair, four constraint transform pairs and one energy transform,
-480 cycles per period). The lane demand is three lanes in each of the 204
-butterfly cycles and all four in 83 lane-only cycles (64 for the bin
-products, 19 for the error, gradient, step-size and energy products). Work in
-window order takes about 290 cycles with pipeline fill. The fourth lane can
-take 204 lane-cycles of the lane-only work under the butterfly, which leaves
-128 lane-cycles, or 32 cycles at four lanes, so no schedule at four lanes is
-shorter than about 236 cycles before pipeline fill and memory conflicts. The
-coefficient figure counts 32 active-word reads for the bin stage and about
-450 accesses per period for the accumulator read-modify-writes, the rounding
-into the active set and the energy profile. The register file's ports (eight
-reads and four writes in every cycle) are not budgeted here, because their
-load depends on where each operation is placed, and the schedule checker
-counts them cycle by cycle.
-
-The counts leave room at 256 cycles, but the order of the work does not. The
-first pass and the forward sub-transforms hold both spectrum SRAMs in every
-cycle, the bin stage holds all four lanes while the butterfly idles, and
-every adaptation job needs the spectrum SRAMs together with the twiddle
-lanes or the butterfly. The Schedule run record gives the busy cycles of
-every unit and port at the measured period.
+At 256 cycles the two spectrum SRAMs alone would be 84% busy, and the order
+of the work leaves no place for the adaptation jobs beside the filtering
+path, as given under Window period and latency. The register file read
+figure counts all eight ports, of which the program uses five.
 
 Timing budgets
 ^^^^^^^^^^^^^^
@@ -634,24 +683,26 @@ port group     period   external   uncertainty  internal budget
 ============== ======== ========== ============ ==================================
 
 On the window bus the 470 ps covers the pin wire, an input buffer, the port
-register's setup and any lateness of its clock against the mean, so with the
-register placed at the pin the slack is estimated at about 400 ps. On the
+register's setup and any lateness of its clock against the mean, so the
+slack is estimated at about 400 ps for a register near the pin. On the
 symbol bus the 570 ps covers the output register's clock-to-output delay,
 the wire, the output buffer and any lateness of its clock. The minimum
 external delay is 0 ps, so hold at every input port requires the path from
 the pin to exceed the port register's hold time, 8 ps and any lateness of
-its clock against the mean, at FF. Port registers are therefore kept on
-clock branches near the mean arrival.
+its clock against the mean, at FF. The clock tree gives port registers no
+branch of their own, so hold at the ports rests on the hold check of the
+routed block at FF.
 
 The SRAMs have only a typical timing view, which is derated by 10%, so the
 following figures are estimates. A read takes about 240 ps from the macro's
 clock pin (218 ps in the view) and an input needs about 55 ps of setup
 (50 ps in the view) and about 50 ps of hold at every corner. The read path
-into the capture register at the pins therefore has about 700 ps for its
-wire, the register's setup and the clock skew between macro and register.
-The next cycle is left whole for carrying the captured 256-bit coefficient
-word to every lane. The 552 macro input pins each need hold buffering, and
-the halos and channels leave room for it.
+into the capture register therefore has about 700 ps for its wire, the
+register's setup and the clock skew between macro and register. The next
+cycle is left whole for carrying the captured 256-bit coefficient word to
+every lane. The 552 macro input pins need hold buffering at every corner.
+In the routed block 115 hold buffers stand in the chains that feed them, far
+fewer than the five per pin planned (First layout pass at six lanes).
 
 The register file's reads and writes each complete in one cycle from a
 registered address, and are reported as the path groups ``rf_read`` and
@@ -667,5 +718,25 @@ The specification allows a static drop of 2% on each rail, or 14 mV at the
 block, so the block's grid aims at about 1% (7 mV), with its sources where
 the chip's M8 straps cross the block's M7 straps. Each SRAM macro is taken at
 3 mW, or about 4.3 mA, 17 mA for the four. The standard-cell power comes from
-the sign-off power run on the sustained workload, and the measured drop per
-rail is given to the chip's budget in the integration notes.
+the sign-off power run on the sustained workload.
+
+The grid has M5 straps at a pitch of 2.16 um, because the drop along the M2
+rails between straps grows with the square of their spacing (run record
+Power grid: M5 strap pitch). The whole sign-off run on the routed block at
+commit a7a8f2f, fed at 119 VDD and 102 VSS points of an assumed 20 um chip M8
+pitch, measured the following.
+
+======== ================ ================ ===========================
+rail     worst drop       mean drop        worst point
+======== ================ ================ ===========================
+VDD      14.8 mV, 2.12%   0.58 mV          input buffer SRAM
+VSS      12.6 mV, 1.80%   0.63 mV          input buffer SRAM
+======== ================ ================ ===========================
+
+VDD misses the 2% limit, and neither rail meets the 1% aim. The worst point
+of both rails is the input buffer SRAM on the west edge, which draws its
+3 mW through its M4 pins. The total power in that run is 37.5 mW. The figures rest on the
+3 mW stated for each SRAM and on the assumed M8 pitch, so they are
+estimates. The flow's own estimate at SS with a uniform activity of 0.1 gave
+0.95% and 0.91% on the same grid and sources, which the sign-off figures
+replace.
