@@ -10,15 +10,33 @@ failing case. The plan was then fixed as listed below, and the specification
 and the interface manual carry the fixes. A later change to the architecture
 gets the same review.
 
-The last column says whether the covering test or run has been carried out.
-A row stays "planned" until its test exists, and "not yet run" until it has
-run on the design. Paths are those of the repository. The bench runs are
-played by ``tb/fde_tb.sv`` from the data files in ``tests/cases/bench/`` and
-started by ``tests/run_bench.sh``, and each is named here by its run.
+The status column gives the outcome of each covering test or run as it now
+stands: passed, failed with its figure, or not yet run. The runs named there
+are the following.
+
+=========================== ====================================================
+name                        run
+=========================== ====================================================
+model tests                 ``make test-model`` (model and schedule checker
+                            tests) at commit 79ef4c8: 65 passed
+Schedule record             the Schedule run record, checker at three to six
+                            lanes
+whole sign-off              ``signoff run signoff/fde_engine.toml`` on the
+                            routed block at commit a7a8f2f, with the bench check
+                            playing all six bench runs at six lanes
+placement record            First placement at six lanes, commit 5d3f8d0
+layout record               First layout pass at six lanes, commit 7d77746
+checks record               Scan, reset and layout checks, ``make checks`` with
+                            the scripts of commit 4519c69 on the final block of
+                            the layout record
+=========================== ====================================================
+
+The bench runs are played by ``tb/fde_tb.sv`` from the data files in
+``tests/cases/bench/`` and are named here by their run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 30 8 26 24 8
+   :widths: 3 27 7 23 20 20
 
    * - #
      - failing case
@@ -37,7 +55,8 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - ``tests/model/test_model_findings.py``
        (``test_cma_converges_from_perturbed_centre_tap``). Bench runs
        ``workload`` and ``active_length``, bit-exact against the model.
-     - not yet run
+     - Passed: model tests. Bench runs ``workload`` and
+       ``active_length`` passed in the whole sign-off.
    * - 2
      - The active length counted from lag 0 while the main tap sits at lag
        16. At ``L = 8`` lags 8 to 31, the main tap among them, never adapt,
@@ -51,8 +70,10 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        ``test_active_length_rule``,
        ``test_engine_length_from_taps_and_next_constraint``). Bench run
        ``active_length``, where ``L`` goes from 32 to 8 and then to 18
-       between adaptations.
-     - not yet run
+       between adaptations, and the threshold is set once exactly at the
+       largest tail sum and once one above it.
+     - Passed: model tests. Bench run ``active_length`` passed in the
+       whole sign-off.
    * - 3
      - Accumulating time-domain taps and transforming them is not the
        required update. Rounding at every scaling breaks linearity (a
@@ -70,7 +91,8 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        ``test_inverse_constraint_rounds_at_every_stage``,
        ``test_engine_adaptation_hand_case``). Bench run ``workload``, with
        four adaptation periods bit-exact against the model.
-     - not yet run
+     - Passed: model tests. Bench run ``workload`` passed in the whole
+       sign-off.
    * - 4
      - The register file cannot hold both polarizations for the inverse
        transform. The bin stage yields 64 folded values for 32 entries, and
@@ -83,8 +105,9 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - Schedule checker ``model/schedule.py``, which moves the data through
        the program and compares every symbol with the model. Bench run
        ``workload`` checks the order and pairing of every symbol.
-     - Checker run at three to six lanes, conflict-free and bit-exact over
-       16 windows (Schedule run record). Bench not yet run.
+     - Passed: checker conflict-free and bit-exact at three to six lanes
+       (Schedule record) and in the model tests. Bench run ``workload``
+       passed in the whole sign-off.
    * - 5
      - The cycle budget did not close. In window order the work is about 290
        cycles at four lanes, the forward transform holds both spectrum ports
@@ -101,9 +124,9 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - Schedule checker ``model/schedule.py``. Bench run ``workload`` at
        the shortest spacing (window cycles) and with an isolated last window
        (latency cycles).
-     - Checker run (Schedule run record): P = 372 at four lanes, so the
-       256-cycle target is missed, with the spectrum SRAMs and the lanes
-       binding. Latency 259 cycles, 273 at worst. Bench not yet run.
+     - Failed (window period 376 cycles against 256): Schedule record,
+       and the goals check of the whole sign-off on the bench workload.
+       Latency passed there (499 cycles against 512).
    * - 6
      - The configuration and readback crossings failed on a reset of one
        domain. With a toggle request, a ring reset after one update loaded
@@ -124,7 +147,11 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        each reset. Crossing unit test ``tests/units/periph/tb_ring_cdc.sv``.
        The crossings are listed as qualified in the sign-off crossings
        check.
-     - planned
+     - Bench runs ``core_reset`` and ``ring_reset`` passed in the whole
+       sign-off. Crossings check failed there (1,408 crossings in func and
+       1,585 in shift with no entry), because the configuration listed none.
+       The list added at commit 4e39146 has not yet been run. The unit test
+       has no recorded run.
    * - 7
      - ``scan_en`` was held constant in both modes, so no mode timed it, and
        with it held at 1 no edge was timed through the clock gates, which
@@ -134,18 +161,22 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - Shift mode holds only ``test_mode = 1`` and times ``scan_en`` as an
        input, so the shift paths get hold repair.
      - Sign-off timing in both modes at SS and FF. Scan shift simulation
-       through every chain.
-     - not yet run
+       through every chain of the final netlist (``make check-scan``).
+     - Timing passed in the whole sign-off (slack, both modes, SS and FF).
+       Scan shift simulation passed through all 16 chains of the final
+       netlist (checks record).
    * - 8
      - Clock-gated registers never saw the synchronous reset. A core reset in
        mid-traffic left the configuration copy and the set pointers at their
        old values, and the four-state simulation kept them unknown.
      - serious
      - The synchronized reset is ORed into every clock-gate enable.
-     - Four-state runs of the bench in the simulator, started by
-       ``tests/run_bench.sh`` (no control output unknown after reset). Bench
-       run ``core_reset`` with resets in mid-traffic.
-     - planned
+     - Four-state reset check on the RTL and the final netlist, no control
+       output unknown after each reset (``make check-reset``). Bench run
+       ``core_reset`` with resets in mid-traffic.
+     - Passed: four-state reset check on the RTL and the final netlist
+       (checks record), and bench run ``core_reset`` in the whole
+       sign-off.
    * - 9
      - The block used the whole 2% IR limit although the chip's M8 and M9
        grid adds its own drop (1.3% to 2.7% in a measured case).
@@ -156,7 +187,9 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        drop for the chip's budget.
      - Sign-off IR check with the stated sources. The drop per rail in the
        integration notes.
-     - not yet run
+     - Failed (VDD 2.12% against 2%, VSS 1.80% passed) in the whole
+       sign-off, worst at the input buffer SRAM. The drop per rail is given
+       in the integration notes.
    * - 10
      - A configuration update could land inside an adaptation, so some
        filters used the old step size and some the new, depending on an
@@ -166,7 +199,7 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
        adaptation period.
      - Bench run ``active_length``, with the threshold and step size changed
        while period 2 adapts, bit-exact against the model.
-     - planned
+     - Passed: bench run ``active_length`` in the whole sign-off.
    * - 11
      - The tap energy of 16-bit taps needs a 16x16 product, but the lanes
        are 12x16.
@@ -175,7 +208,7 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - ``tests/model/test_model_findings.py``
        (``test_tail_energy_at_threshold_counts``,
        ``test_engine_tail_tap_at_threshold``).
-     - not yet run
+     - Passed: model tests.
    * - 12
      - The SRAMs have only a typical view, which sign-off derates by 10%, so
        a read takes about 240 ps and setup about 55 ps.
@@ -183,15 +216,18 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - Budgeted in the timing plan, with every figure that rests on that
        view marked as an estimate.
      - Sign-off timing, SRAM path group.
-     - not yet run
+     - Passed: slack in the whole sign-off, with the SRAM paths as
+       estimates. Placement record: ``sram_read`` +687.8 ps at SS
+       (estimate).
    * - 13
      - Every macro input needs about 50 ps of hold at every corner, about
        2,700 hold buffers in all.
      - minor
      - Halos and channels leave room for the buffers.
-     - Placement and clock tree run records in ``runs/`` give the hold
-       buffer count.
-     - not yet run
+     - The layout record gives the hold buffer count.
+     - Recorded: 3,621 hold buffers in the layout record, 115 of them in
+       the chains at the 552 SRAM inputs. FF hold +8.6 ps on extracted
+       wires.
    * - 14
      - Two read-modify-writes of one coefficient word, interleaved, lose the
        first update.
@@ -201,5 +237,5 @@ started by ``tests/run_bench.sh``, and each is named here by its run.
      - Schedule checker ``model/schedule.py``, with the interleaved case in
        ``tests/schedule/test_schedule.py``
        (``test_interleaved_read_modify_write_is_caught``).
-     - Program checked clean (Schedule run record). Interleaved case not
-       yet run.
+     - Passed: the interleaved case is caught in the model tests, and the
+       program checks clean (Schedule record).
