@@ -70,6 +70,9 @@ foreach pass {1 2} {
   set core_h [expr {round($core_h / $row_height) * $row_height}]
   set die_h [expr {$core_h + 2.0 * $core_margin}]
   set die_w [expr {round($die_h * $die_aspect * 1000.0) / 1000.0}]
+  if {[info exists frozen_die]} {
+    lassign $frozen_die die_w die_h
+  }
   set core_lx $core_margin
   set core_ly $core_margin
   set core_ux [expr {$die_w - $core_margin}]

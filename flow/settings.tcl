@@ -2,6 +2,9 @@
 set core_utilization 0.46
 set die_aspect 1.3
 set core_margin 2.16
+
+# outline fixed at RTL freeze: the die that the frozen netlist gave at 1.3 : 1 and 46%
+set frozen_die {172.692 132.840}
 set macro_halo 2.16
 set spectrum_channel 14.04
 
