@@ -603,9 +603,15 @@ Sizes and margins
 Outline
 ^^^^^^^
 
-The flow sizes the core from the synthesized cell area, the area that the
-scan swap adds to every flop, the macros and the taps, divided by the 46%
-utilization. The die is 1.3 times as wide as it is tall, the core is inset
+The RTL is frozen at commit 5d3f8d0, and the outline with it. The die is
+172.692 x 132.840 um, the size that the frozen netlist gave at 1.3 : 1 and
+46% starting utilization, and the floorplan stage now takes it as fixed
+(``frozen_die`` in the flow settings). A later RTL change needs a reason from
+a report, a review or a failing test.
+
+Before the freeze the flow sized the core from the synthesized cell area, the
+area that the scan swap adds to every flop, the macros and the taps, divided
+by the 46% utilization. The die is 1.3 times as wide as it is tall, the core is inset
 from it by 2.16 um on every side, and the core height is rounded to whole
 rows of 0.27 um. The figures below are those of the six-lane build, from the
 run records First placement at six lanes (commit 5d3f8d0) and First layout
