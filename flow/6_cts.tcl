@@ -14,6 +14,30 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
+# a buffer, inverter or register at every switching port; placement repair left a few ports wired straight to logic
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    set register_input [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI SE}}]
+    if {![regexp {^(BUF|INV|HB)} [$master getName]] && !$register_input} {
+      set buffered 0
+    }
+  }
+  if {!$buffered} {
+    set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net]
+    lappend port_buffers $buffer
+  }
+}
+# repair would take hand-placed buffers out again
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+puts "cts: [llength $port_buffers] ports given a buffer"
+
 # SRAM clock pins leave the tree while it is built, or the builder gives them a tree of their own
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
