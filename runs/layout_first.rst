@@ -81,10 +81,34 @@ The first report of the routed block read hold at -40 ps on scan inputs, because
 not been given the extracted wires. Read back at each corner, the extracted wires gave FF hold at
 -0.2 ps (clk) before the ECO stage and +8.6 ps after it, with setup unchanged at +48.4 ps.
 
+Second layout
+-------------
+
+After the first sign-off the clock tree stage buffers the ports that met logic directly (ten
+ports) and the grid has M6 straps at 2.7 um (see the power grid and sign-off records). The whole
+pass was run again with ``make gds`` at commit ``06e6cd3``:
+
+==================  ==========  ==========  ==========  =========  ======  ========
+stage               setup WNS   hold WNS    TNS         overflow   DRC     cells
+                    (ps, SS)    (ps, FF)    setup/hold                     (no fill)
+==================  ==========  ==========  ==========  =========  ======  ========
+clock tree          +11.3       +5.3        0 / 0                          50,723
+global route        +23.9       +7.5        0 / 0       0                  51,497
+routed ECO, final   +22.5       +8.7        0 / 0                  0       52,117
+sign-off            +37.8       +8.6
+==================  ==========  ==========  ==========  =========  ======  ========
+
+The first global routes were 160 tracks short on 132 gcell edges, against 92 on 79 before, and the
+final route has no overflow. Cell area is 7,748.6 um2, utilization 47.76%, SLVT 3.2% of the cells,
+and hold repair added 3,614 buffers. The mean clk latency is 219.4 ps at SS and 125.9 ps at FF.
+The setup slack of the flow's own report is 26 ps lower than in the first layout, and 15 ps lower
+than sign-off's figure for the same layout.
+
 Not checked
 -----------
 
-- The sign-off command has not yet run on this layout (see the sign-off record).
+- The whole sign-off ran on the first layout only; the second was checked in parts (see the
+  sign-off record).
 - Shift mode was not timed by the flow. Its hold paths are covered only by leaving scan_en free in
   functional timing.
 - The picture ``runs/layout.png`` is of this layout, without the supply grid.

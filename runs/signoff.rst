@@ -1,0 +1,93 @@
+First sign-off of the routed block
+==================================
+
+The whole sign-off ran once on the first routed layout (commit ``a7a8f2f``), with the routed DEF,
+the merged GDS and the synthesized netlist as its files::
+
+  signoff run signoff/fde_engine.toml -j 8 --out build/signoff/full --record
+
+It took 59 min 39 s on 8 cores, with a peak of 22.7 GB, and ended ``SIGNOFF FAIL``. Its figures are
+in ``runs/signoff.csv``. Twenty-three checks passed, among them slack in both modes at both corners,
+clocks, sdc, constrained, exceptions, equiv, rtl, routing, drc, lvs, power and gatesim.
+
+Failed and open items
+---------------------
+
+=====================  ======  ==================================================================
+item                   state   figure
+=====================  ======  ==================================================================
+electrical             FAIL    port_buffers: 7 ports meet logic with no buffer or pad between
+                               (ring_in_cmd[0], ring_in_cmd[1], ring_in_data, ring_rst_n,
+                               scan_out[15] and 2 more)
+ir                     FAIL    drop/VDD 2.1209% (at most 2), 14.8 mV at the input buffer SRAM
+                               (6.34, 66.384); VSS 1.80%
+crossings              FAIL    unlisted/func: 1408 crossings, unlisted/shift: 1585, with no
+                               ``[[crossing]]`` entry
+mutants                OPEN    23 of 30 caught, 76.7% against 85%
+goals                  OPEN    bench_window_cycles 376 against 256
+=====================  ======  ==================================================================
+
+Lines from the run::
+
+  FAIL  electrical   12 of 13 items passed, 388 s
+  FAIL  ir           1 of 2 items passed, 2076 s
+          fail drop/VDD: 2.1209 % (at most 2), 14.8 mV at u_input_buffer.u_input_sram.u_macro (6.34, 66.384)
+  PASS  slack        42 of 42 items passed, 394 s
+  PASS  drc          3 of 3 items passed, 1888 s
+  PASS  lvs          7 of 7 items passed, 382 s
+  figures: ... power_mw=37.476 period_ns=1 setup_slack_ns=0.063168 hold_slack_ns=0.008584 ...
+
+Port buffers
+^^^^^^^^^^^^
+
+Placement repair had left ten ports wired straight to gates (the ring inputs, ``ring_rst_n``,
+``test_mode``, ``win_start``, ``win_valid`` and three scan outputs that also feed logic). The clock
+tree stage now puts a BUFx2 on every port whose net reaches anything but a buffer, an inverter or a
+register's D, SI or SE pin, and keeps these buffers out of later repair.
+
+Static drop
+^^^^^^^^^^^
+
+The sign-off analysis adds ``[power] macro_mw`` to each macro's own Liberty power, so with 3 mW set
+the workload gave each fakeram7 5.85 mW and the input buffer (fakeregfile, two clocks) 8.51 mW. The
+worst point is that macro. The flow's estimate with the same macro powers at 0.7 V gave 14.8 mV,
+equal to the sign-off figure, and found the M6 to M7 vias over the macro to be what limits it: M6
+straps at 2.7 um in place of 5.4 um gave 1.42%, wider M6 straps at 5.4 um 1.63%, M6 at 3.6 um
+1.66%, and denser M6 straps inside the macro grid alone 1.89%. The grid now has M6 at 2.7 um.
+
+Crossings
+^^^^^^^^^
+
+The configuration lists no crossing yet. The run's drafts name the four-phase request and
+acknowledge synchronizers, both reset synchronizers, the configuration and length data held under
+the handshake, and the resets that reach registers past the synchronizers in shift mode. These
+entries and their reasons belong to the configuration and were not written in this pass.
+
+After the fixes
+---------------
+
+The second layout (commit ``06e6cd3``) has the port buffers and the M6 straps. The sign-off was
+run on it in parts only:
+
+=========================  ====================  ====================
+item                       first layout          second layout
+=========================  ====================  ====================
+electrical                 FAIL (7 ports)        PASS (13 of 13)
+slack                      PASS                  PASS (42 of 42)
+setup slack                +63.2 ps              +37.8 ps
+hold slack                 +8.6 ps               +8.6 ps
+drop, VDD                  2.12% (14.8 mV)       1.51% (10.5 mV)
+drop, VSS                  1.80%                 1.27% (8.9 mV)
+=========================  ====================  ====================
+
+The parts were ``--only slack,electrical`` (6 min) and ``--only ir`` (14 min). The other checks
+were not run on the second layout, so its verdict is not known. Crossings, mutants and the window
+period goal stand as in the whole run.
+
+Not checked
+-----------
+
+- The drop figures rest on the macros' Liberty power plus 3 mW each, not on the specification's
+  3 mW per macro. The flow's estimate at the specification's figure (SS, uniform activity) gives
+  0.64% on VDD and 0.63% on VSS for the second layout.
+- Paths through the SRAM macros rest on their typical view and are estimates.
