@@ -81,3 +81,9 @@ $(FLOW_DIR)/9_eco.odb: $(FLOW_DIR)/9_eco.inputs
 $(FLOW_DIR)/10_final.odb: $(FLOW_DIR)/10_final.inputs
 	$(call run_stage,flow/10_final.tcl,10_final)
 	cat $(FLOW_DIR)/reports/10_final_timing.txt
+
+# laypnr writes each hand-off view from the final database in a session of its own
+define write_view
+	@mkdir -p $(VIEWS_DIR)/work
+	$(2) $(LAYPNR) -threads $(THREADS) -exit $(1) > $(VIEWS_DIR)/work/$(3).log 2>&1 || (tail -20 $(VIEWS_DIR)/work/$(3).log; exit 1)
+endef
