@@ -196,3 +196,66 @@ check-layout-fails: $(FINAL).odb
 	! DEF=$(FINAL).def SPEF=$(CHECKS_DIR)/layout/missing.spef REPORT=$(CHECKS_DIR)/layout/bad_port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/missing_spef.log 2>&1
 	grep -q 'FAIL no parasitics' $(CHECKS_DIR)/layout/missing_spef.log
 	@echo "the layout checks reject the SLVT share, the pin order, the spine band, the unregistered pin and the missing parasitics"
+
+# hand-off views of the final block: abstract, timing models at SS and FF, copies of the netlist, parasitics,
+# stream and constraints, and the pin order
+.PHONY: views check-views check-views-fails
+
+VIEWS_DIR := build/views
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(TOP).,v spef gds)
+VIEW_SDC := $(patsubst constraints/%,$(VIEWS_DIR)/sdc/%,$(CONSTRAINTS))
+VIEW_MODELS := $(VIEWS_DIR)/$(TOP)_ss.lib $(VIEWS_DIR)/$(TOP)_ff.lib
+VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEW_MODELS) $(VIEW_COPIES) $(VIEW_SDC) $(VIEWS_DIR)/$(TOP).pin_order.rst
+
+views: $(VIEWS) $(VIEWS_DIR)/sources.txt
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL).odb $(FINAL).def scripts/write_abstract.tcl scripts/open_spine_bands.py
+	$(call write_view,scripts/write_abstract.tcl,DB=$(FINAL).odb LEF=$(VIEWS_DIR)/work/abstract.lef,abstract)
+	python3 scripts/open_spine_bands.py $(VIEWS_DIR)/work/abstract.lef $(FINAL).def $@
+
+# one corner in each session, because with both loaded the FF model takes figures of the SS corner
+$(VIEW_MODELS): $(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL).odb $(FINAL).spef $(CONSTRAINTS) flow/platform.tcl scripts/write_timing_model.tcl
+	$(call write_view,scripts/write_timing_model.tcl,CORNER=$(if $(filter ss,$*),slow,fast) DB=$(FINAL).odb SPEF=$(FINAL).spef LIBRARY=$(TOP)_$* LIB=$@,timing_model_$*)
+
+$(VIEW_COPIES): $(VIEWS_DIR)/$(TOP).%: $(FINAL).%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SDC): $(VIEWS_DIR)/sdc/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).pin_order.rst: $(FINAL).def scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py $< > $@
+
+# the commit and the final database that the views were written from
+$(VIEWS_DIR)/sources.txt: $(VIEWS)
+	(echo "commit $$(git rev-parse HEAD 2>/dev/null || echo unknown)"; \
+	 git status --porcelain --untracked-files=no 2>/dev/null | sed 's/^/uncommitted /'; \
+	 sha256sum $(FINAL).odb $(FINAL).def $(FINAL).v $(FINAL).spef) > $@
+	cat $@
+
+# the LEF and both models read back by OpenROAD and held against the final DEF
+check-views: views
+	@mkdir -p $(VIEWS_DIR)/work
+	LEF=$(VIEWS_DIR)/$(TOP).lef LIBS="$(VIEW_MODELS)" LISTING=$(VIEWS_DIR)/work/listing.txt \
+	  openroad -exit -no_init scripts/read_views.tcl > $(VIEWS_DIR)/work/read.log 2>&1 || (tail -20 $(VIEWS_DIR)/work/read.log; exit 1)
+	! grep -E '^\[(WARNING|ERROR)' $(VIEWS_DIR)/work/read.log
+	python3 scripts/check_views.py $(FINAL).def $(VIEWS_DIR)/work/listing.txt $(VIEW_MODELS)
+
+# the check must reject a pin on the wrong layer, a closed spine band, a port without its direction and
+# the SS model under the FF name
+check-views-fails: views
+	python3 scripts/check_views_faults.py $(VIEWS_DIR) $(VIEWS_DIR)/work/faults
+	LEF=$(VIEWS_DIR)/work/faults/$(TOP).lef LIBS="$(addprefix $(VIEWS_DIR)/work/faults/,$(notdir $(VIEW_MODELS)))" \
+	  LISTING=$(VIEWS_DIR)/work/faults/listing.txt openroad -exit -no_init scripts/read_views.tcl > $(VIEWS_DIR)/work/faults/read.log 2>&1
+	! python3 scripts/check_views.py $(FINAL).def $(VIEWS_DIR)/work/faults/listing.txt \
+	  $(addprefix $(VIEWS_DIR)/work/faults/,$(notdir $(VIEW_MODELS))) > $(VIEWS_DIR)/work/faults/check.log 2>&1
+	grep -q 'FAIL pin win_data\[3\] is on M3 in the LEF' $(VIEWS_DIR)/work/faults/check.log
+	grep -q 'FAIL M7 obstruction over the spine band at x = 3.200' $(VIEWS_DIR)/work/faults/check.log
+	grep -q 'FAIL sym_valid has no direction in $(TOP)_ss' $(VIEWS_DIR)/work/faults/check.log
+	grep -q 'FAIL clock-to-output on sym_data at FF' $(VIEWS_DIR)/work/faults/check.log
+	@echo "check_views rejects the pin on M3, the closed spine band, the port without direction and the SS model as FF"
+
+checks: check-views check-views-fails

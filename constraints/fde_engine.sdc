@@ -1,5 +1,8 @@
 # drive and load at every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# the timing models are written with timing_model set and leave the driver out, because OpenROAD's model writer counts the clock port's driver into every arc
+if {![info exists timing_model]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
