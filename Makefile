@@ -80,9 +80,15 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
 picture: $(FLOW_DIR)/10_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
-# the whole sign-off on the routed block, outside CI; it can take 40 minutes and 36 GB
+# the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
+# an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
+# make runs every line that holds $(MAKE) even under -n.
 signoff: gds
-	signoff run signoff/fde_engine.toml --out build/signoff/full --record
+	@mkdir -p build/signoff
+	rm -f build/signoff/full.failed
+	signoff run signoff/fde_engine.toml -j $(THREADS) --out build/signoff/full --record || touch build/signoff/full.failed
+	$(MAKE) checks
+	test ! -e build/signoff/full.failed
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/5_place.odb
