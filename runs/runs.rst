@@ -14,6 +14,14 @@ fc1480b     4       41247  placement   +53.0     0         -          -         
 6e916d4     5       45101  placement   +41.7     0         -          -         -      -           runs/cell_counts.rst
 6e916d4     6       47638  placement   +27.3     0         -          -         -      -           runs/cell_counts.rst
 5d3f8d0     6       48213  placement   +28.8     0         -          -         -      7,355.2     runs/placement_lanes6.rst
+7d77746     6       50731  tree        +25.5     0         +5.3       -         -      7,622.9     runs/layout_first.rst
+7d77746     6       51489  global      +48.0     0         +7.7       0         -      7,689.0     runs/layout_first.rst
+7d77746     6       52117  routed      +48.4     0         +8.6       0         0      7,737.4     runs/layout_first.rst
+a7a8f2f     6       52117  sign-off    +63.2     0         +8.6       -         0      7,737.4     runs/signoff.rst
+06e6cd3     6       50723  tree        +11.3     0         +5.3       -         -      7,621.2     runs/layout_first.rst
+06e6cd3     6       51497  global      +23.9     0         +7.5       0         -      7,700.1     runs/layout_first.rst
+06e6cd3     6       52117  routed      +22.5     0         +8.7       0         0      7,748.6     runs/layout_first.rst
+06e6cd3     6       52117  sign-off    +37.8     0         +8.6       -         -      7,748.6     runs/signoff.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
