@@ -104,6 +104,22 @@ and hold repair added 3,614 buffers. The mean clk latency is 219.4 ps at SS and 
 The setup slack of the flow's own report is 26 ps lower than in the first layout, and 15 ps lower
 than sign-off's figure for the same layout.
 
+Checks seen to fail
+-------------------
+
+Each check that the new stages make was run once on a bad input and stopped:
+
+=============================================  ===================================================
+bad input                                      what stopped it
+=============================================  ===================================================
+the final DEF with one buffer renamed to its   the stream: ``no layout for BUFx2_ASAP7_75t_R``
+RVT twin, whose layout is not merged
+the final stage with one filler taken out      the fill check: ``fill: 0.015 um2 of the rows left
+after fill                                     empty``
+the final stage without the one-site filler    the filler placement itself (DPL-0002, a gap of
+                                               151 sites that it could not fill)
+=============================================  ===================================================
+
 Not checked
 -----------
 
