@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 read_db $results/9_eco.odb
 
-# every free site gets fill or decap, in both flavours because a gap beside an SLVT cell takes SLVT fill; the taps stay
+# fill and decap in every free site, in both flavours because a gap beside an SLVT cell takes SLVT fill
 set fill_cells {}
 foreach flavour {L SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# a buffer, inverter or register at every switching port; placement repair left a few ports wired straight to logic
+# a buffer at every port that meets logic, since placement repair left a few wired straight to gates
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -32,6 +32,7 @@ foreach bterm [$block getBTerms] {
     lappend port_buffers $buffer
   }
 }
+
 # repair would take hand-placed buffers out again
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers

@@ -3,7 +3,7 @@ set ::clock_tree_built 1
 read_sdc constraints/fde_engine.func.sdc
 set_propagated_clock [all_clocks]
 
-# scan_en is left free here so that every scan hop gets hold repair; shift mode times the enable itself at sign-off
+# scan_en is left free here so that every scan hop gets hold repair. Shift mode times the enable itself at sign-off.
 unset_case_analysis [get_ports scan_en]
 
 source $platform/setRC.tcl
