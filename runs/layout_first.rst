@@ -114,8 +114,8 @@ bad input                                      what stopped it
 =============================================  ===================================================
 the final DEF with one buffer renamed to its   the stream: ``no layout for BUFx2_ASAP7_75t_R``
 RVT twin, whose layout is not merged
-the final stage with one filler taken out      the fill check: ``fill: 0.015 um2 of the rows left
-after fill                                     empty``
+the final stage with one filler taken out      the fill check, with 0.015 um2 of the rows left
+after fill                                     empty (``fill: rows not filled``)
 the final stage without the one-site filler    the filler placement itself (DPL-0002, a gap of
                                                151 sites that it could not fill)
 =============================================  ===================================================
