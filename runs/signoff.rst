@@ -63,26 +63,43 @@ acknowledge synchronizers, both reset synchronizers, the configuration and lengt
 the handshake, and the resets that reach registers past the synchronizers in shift mode. These
 entries and their reasons belong to the configuration and were not written in this pass.
 
-After the fixes
----------------
+Second whole run
+----------------
 
-The second layout (commit ``06e6cd3``) has the port buffers and the M6 straps. The sign-off was
-run on it in parts only:
+The second layout (commit ``06e6cd3``: the port buffers and M6 straps at 2.7 um) was first checked
+in parts, ``--only slack,electrical`` (6 min) and ``--only ir`` (14 min), and then by a second whole
+run with ``--record``, whose figures now stand in ``runs/signoff.csv``. That run also read the
+crossings that the configuration lists by then. It ended ``SIGNOFF FAIL`` in about an hour.
 
-=========================  ====================  ====================
-item                       first layout          second layout
-=========================  ====================  ====================
-electrical                 FAIL (7 ports)        PASS (13 of 13)
-slack                      PASS                  PASS (42 of 42)
-setup slack                +63.2 ps              +37.8 ps
-hold slack                 +8.6 ps               +8.6 ps
-drop, VDD                  2.12% (14.8 mV)       1.51% (10.5 mV)
-drop, VSS                  1.80%                 1.27% (8.9 mV)
-=========================  ====================  ====================
+========================  ======================  ======================
+item                      first run               second run
+========================  ======================  ======================
+electrical                FAIL (7 ports)          PASS (13 of 13)
+ir, VDD                   FAIL, 2.12% (14.8 mV)   PASS, 1.51% (10.5 mV)
+ir, VSS                   1.80%                   1.27% (8.9 mV)
+slack                     PASS                    PASS
+setup slack (func, SS)    +63.2 ps                +37.8 ps
+hold slack (func, FF)     +8.6 ps                 +8.6 ps
+clocks                    PASS                    PASS
+clock skew, port skew                             37.2 ps, 25.4 ps
+clock pin slew                                    51.0 ps
+crossings                 FAIL (none listed)      FAIL (reset/rst_n)
+exceptions                PASS                    FAIL (reasons, paths)
+drc, lvs, routing         PASS                    PASS
+mutants, goals            OPEN                    OPEN
+========================  ======================  ======================
 
-The parts were ``--only slack,electrical`` (6 min) and ``--only ir`` (14 min). The other checks
-were not run on the second layout, so its verdict is not known. Crossings, mutants and the window
-period goal stand as in the whole run.
+The crossings check now passes every listed synchronizer and qualified crossing, and fails the core
+reset::
+
+  reset/rst_n fail rst_n reaches u_datapath_gate.u_icg.ENA, which is no flip-flop, rst_n to
+  g_lane[0].u_lane.valid_0: stage 1 of 2 (g_lane[0].u_lane.valid_0) must feed one flip-flop of its
+  own clock and nothing else, and feeds clockgate$_164.ENA, clockgate$_165.ENA ...
+
+The synchronized reset is ORed into every clock-gate enable by design, so the entry for this reset
+does not yet describe the design. The exceptions check reported 3 of 9 exceptions without a reason
+and 6 of 15 that match no path, at lines 40 to 49 of the shared constraints, which passed in the
+first run and were not changed in the repository between the two runs.
 
 Not checked
 -----------
