@@ -98,8 +98,10 @@ reset::
 
 The synchronized reset is ORed into every clock-gate enable by design, so the entry for this reset
 does not yet describe the design. The exceptions check reported 3 of 9 exceptions without a reason
-and 6 of 15 that match no path, at lines 40 to 49 of the shared constraints, which passed in the
-first run and were not changed in the repository between the two runs.
+and 6 of 15 that match no path, at lines 40 to 49 of the shared constraints. Those constraints
+passed in the first run and were not changed in the repository, and ``--only exceptions`` on the
+same layout and constraints afterwards passed 3 of 3 items (13 min). The failure did not repeat,
+and its cause was not found. The constraint files that the whole run read were not kept.
 
 Not checked
 -----------
