@@ -154,3 +154,22 @@ Not checked
   and judges the arrival of the port registers against the mean in its clocks check.
 - The layout stages are being run again, and the checks must be repeated on the next final
   database.
+
+
+Second layout
+-------------
+
+``make checks FINAL=$PWD/build/flow/10_final PLACED=$PWD/build/flow/5_place`` was run again at
+commit ``07a0404`` on the final database of the second layout (commit ``06e6cd3``, the port
+buffers and the M6 straps at 2.7 um), together with the view checks, in 5 min 43 s. Every check
+passed and every failing case failed.
+
+================================  ======================================
+figure                            second layout
+================================  ======================================
+scan shift                        16 chains pass
+four-state reset                  pass on RTL and final netlist
+utilization, placement and final  45.95%, 47.76%
+SLVT share, final                 3.16% of 52,117 cells
+M7 spine tracks free              900 of 2,698 (33.4%), no M7 shape of the block in a band
+================================  ======================================

@@ -18,44 +18,59 @@ The design is described in `doc/specification.rst`, its ports and ring registers
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. The SRAMs have a typical timing view only,
-so every figure of an SRAM path is an estimate.
+Figures come from the runs named, on the commits given. The SRAMs have a typical timing view only,
+so every figure of an SRAM path is an estimate. "Whole run" is the second whole
+`signoff run signoff/fde_engine.toml --record` on the second routed layout (layout of commit
+06e6cd3, record in runs/signoff.rst, figures in runs/signoff.csv).
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| core clock at SS, 5% OCV, placed | 1.0 ns | WNS +28.8 ps (clk group, ideal clocks) | `make ci-flow`, runs/placement_lanes6.rst | 5d3f8d0 |
-| window period (bench_window_cycles) | 256 cycles | 376 cycles, missed | signoff bench, workload run | 5d3f8d0 |
-| latency (bench_latency_cycles) | 512 cycles | 499 cycles | signoff bench, workload run | 5d3f8d0 |
+| setup at SS, 5% OCV, both modes | 1.0 ns, 30 ps uncertainty | +37.8 ps (func), passes in shift | whole run, slack | 06e6cd3 |
+| hold at FF, both modes | 8 ps uncertainty | +8.6 ps | whole run, slack | 06e6cd3 |
+| window period (bench_window_cycles) | 256 cycles | 376 cycles, missed | whole run, bench and goals | 06e6cd3 |
+| latency (bench_latency_cycles) | 512 cycles | 499 cycles | whole run, bench and goals | 06e6cd3 |
+| bit-exact to the model | every symbol | six bench runs pass on RTL and netlists | whole run, bench and gatesim | 06e6cd3 |
 | lanes | 3 to 6, nearest 52,000 cells | 6 | runs/cell_counts.rst | 6e916d4 |
-| placed cells | about 52,000 | 48,213 | `make ci-flow` | 5d3f8d0 |
-| starting utilization | 46% | 45.95% | `make ci-flow` | 5d3f8d0 |
-| outline | 1.3 : 1 | 172.3 x 132.6 um die (1.30 : 1) | `make ci-flow` | 5d3f8d0 |
-| SLVT share | at most 32% | 7.4% | `make ci-flow` | 5d3f8d0 |
-| bit-exact to the model | every symbol | all six bench runs pass | signoff bench | 5d3f8d0 |
-| RTL coverage | 90% lines and branches | passes | signoff coverage | 07b84a8 |
-| mutants caught | 85% of 30, 70% of 20 in control | 73% and 75% | signoff mutants | 07b84a8 |
-| static IR drop | 2% per rail | not yet measured on a routed block | | |
-| routed sign-off | SIGNOFF PASS | not yet run | | |
+| placed cells | about 52,000 | 48,213 placed, 52,117 routed | runs/placement_lanes6.rst, whole run | 5d3f8d0, 06e6cd3 |
+| starting utilization | 46% | 45.95% (47.76% routed) | runs/placement_lanes6.rst, runs/checks.rst | 5d3f8d0 |
+| outline | 1.3 : 1 | 172.692 x 132.840 um, fixed at RTL freeze | flow/settings.tcl | ab56365 |
+| SLVT share | at most 32% | 3.16% routed | runs/checks.rst | 06e6cd3 |
+| M7 for the chip spine | a third of the tracks | 900 of 2,698 tracks free in 18 bands | runs/checks.rst | 06e6cd3 |
+| static IR drop | 2% per rail, about 1% aimed | VDD 1.51%, VSS 1.27% | whole run, ir | 06e6cd3 |
+| clock skew, port registers | 5% or 30 ps | 37.2 ps tree, 25.4 ps at ports | whole run, clocks | 06e6cd3 |
+| power (workload) | | 37.5 mW | whole run, power | 06e6cd3 |
+| DRC, LVS, routing, antenna | clean | pass (antenna not applicable on ASAP7) | whole run | 06e6cd3 |
+| RTL coverage | 90% lines and branches | 99.2% lines, 98.3% branches | whole run, coverage | 06e6cd3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 76.7% (23 of 30), 80% (16 of 20) | whole run, mutants | 06e6cd3 |
+| scan shift, 16 chains | every chain | all pass | runs/checks.rst | 06e6cd3 |
+| four-state reset check | no unknown control output | pass on RTL and netlist | runs/checks.rst | 06e6cd3 |
 
 ## What is closed and what is open
 
-Closed: the specification and interface manual, the bit-exact NumPy model and its tests (the review
-findings on the update sign, the centred active window, the update order and the tail energies),
-the schedule with its per-cycle conflict checker, the full RTL at six lanes, the self-checking
-testbench that passes all six runs bit-exact in both simulators, the constraints for the `func` and
-`shift` modes, and the flow from synthesis to a placed design with 16 scan chains, whose placed
-netlist is proved equal to the RTL.
+The block is not signed off. The second whole run ended SIGNOFF FAIL on crossings and exceptions:
+the configuration did not yet list the core reset's asynchronous assertion past its synchronizer,
+and the constraints file was edited while the run read it. Both checks were run again alone on
+the same layout and pass (crossings 11 of 11 at commit 07a0404, exceptions 3 of 3), but no whole
+run has yet been made with them.
 
-Open:
+Closed: the specification, interface manual, review table and integration notes; the bit-exact
+model and its tests; the schedule with its per-cycle conflict checker; the full RTL at six lanes,
+frozen at commit 5d3f8d0 with the outline above; the testbench, which passes all six runs bit-exact
+in both simulators and on the netlists; the constraints for `func` and `shift`; the flow from
+synthesis to a routed, filled and streamed block; timing at both corners in both modes, drop,
+DRC, LVS and routing at sign-off; the project's scan, reset and layout checks; the hand-off views
+(abstract LEF, SS and FF timing models, netlist, SPEF, SDC, pin order) by `make views`.
+
+Open, each in `signoff/pending` with its figure:
 - The window period is 376 cycles against the required 256. The two single-port spectrum SRAMs,
   the twiddle lanes and the butterfly bind (runs/schedule.rst). The chip's engine count follows
-  the period.
-- Mutation testing catches 22 of 30 mutants over all modules, below the 85% bar.
-- The routed layout, GDS, the whole sign-off run in both modes, power and IR drop are not done.
-- The schedule uses five of the register file's eight read ports; the other three have no load
-  and are removed by synthesis.
+  the period (752 engines at 376 cycles).
+- Mutation testing catches 23 of 30 mutants over all modules, below the 85% bar. The seven
+  survivors change no port and are explained in the pending list.
 
-Each open sign-off item stands in `signoff/pending` with its figure.
+Also noted: the schedule uses five of the register file's eight read ports, and the other three
+have no load and are removed by synthesis; the drop analysis adds 3 mW to each SRAM's own
+Liberty power, so it is pessimistic against the specification's 3 mW per SRAM.
 
 ## Building and testing
 
@@ -84,7 +99,7 @@ equivalence tools listed with their versions in `tools/README.rst`. The ASAP7 pl
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | one layout script per stage |
 | tools/ | the tool layer: synthesis script, make include, equivalence job, tool versions |
-| scripts/ | checks held against the placed design |
+| scripts/ | checks held against the placed and final layout, scan and reset checks, view writers, pin order |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | specification, interface manual and review table |
 | runs/ | run records and the table of runs |
