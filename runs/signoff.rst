@@ -110,3 +110,17 @@ Not checked
   3 mW per macro. The flow's estimate at the specification's figure (SS, uniform activity) gives
   0.64% on VDD and 0.63% on VSS for the second layout.
 - Paths through the SRAM macros rest on their typical view and are estimates.
+
+Checks run again after the second whole run
+-------------------------------------------
+
+On the same second layout, two checks were run alone after the configuration was completed:
+
+- ``--only crossings`` at commit ``07a0404``: PASS, 11 of 11. Each reset now takes its two
+  synchronizer flops under the reset scheme, and the core reset's assertion past its synchronizer,
+  which reaches the registers and clock-gate enables only through the synchronizer's clear, is
+  listed with its reason (scheme other, not verified by the check).
+- ``--only exceptions``: PASS, 3 of 3 (every exception has its reason and matches paths). The
+  failure in the whole run came from the constraints file being edited while the run read it.
+
+No whole run has been made with both; the next one decides the verdict.
