@@ -187,8 +187,10 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
        drop for the chip's budget.
      - Sign-off IR check with the stated sources. The drop per rail in the
        integration notes.
-     - Failed (VDD 2.12% against 2%, VSS 1.80% passed) in the whole
-       sign-off, worst at the input buffer SRAM. The drop per rail is given
+     - Failed on the first layout (VDD 2.12% against 2%), passed on the
+       second layout with M6 straps at 2.7 um (VDD 1.51%, VSS 1.27%) in the
+       second whole sign-off run, worst at the input buffer SRAM; the 1% aim
+       is not met. The drop per rail is given
        in the integration notes.
    * - 10
      - A configuration update could land inside an adaptation, so some

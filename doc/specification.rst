@@ -728,18 +728,20 @@ the sign-off power run on the sustained workload.
 
 The grid has M5 straps at a pitch of 2.16 um, because the drop along the M2
 rails between straps grows with the square of their spacing (run record
-Power grid: M5 strap pitch). The whole sign-off run on the routed block at
-commit a7a8f2f, fed at 119 VDD and 102 VSS points of an assumed 20 um chip M8
+Power grid: M5 strap pitch), and M6 straps at 2.7 um, which took the drop at
+the input buffer SRAM from 2.12% to 1.51% (run record First sign-off of the
+routed block). The second whole sign-off run, on the layout of commit
+06e6cd3, fed at 119 VDD and 102 VSS points of an assumed 20 um chip M8
 pitch, measured the following.
 
 ======== ================ ================ ===========================
 rail     worst drop       mean drop        worst point
 ======== ================ ================ ===========================
-VDD      14.8 mV, 2.12%   0.58 mV          input buffer SRAM
-VSS      12.6 mV, 1.80%   0.63 mV          input buffer SRAM
+VDD      10.5 mV, 1.51%   0.45 mV          input buffer SRAM
+VSS      8.9 mV, 1.27%    0.48 mV          input buffer SRAM
 ======== ================ ================ ===========================
 
-VDD misses the 2% limit, and neither rail meets the 1% aim. The worst point
+Both rails meet the 2% limit, and neither meets the 1% aim. The worst point
 of both rails is the input buffer SRAM on the west edge, which draws its
 3 mW through its M4 pins. The total power in that run is 37.5 mW. The figures rest on the
 3 mW stated for each SRAM and on the assumed M8 pitch, so they are

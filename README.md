@@ -37,7 +37,7 @@ so every figure of an SRAM path is an estimate. "Whole run" is the second whole
 | SLVT share | at most 32% | 3.16% routed | runs/checks.rst | 06e6cd3 |
 | M7 for the chip spine | a third of the tracks | 900 of 2,698 tracks free in 18 bands | runs/checks.rst | 06e6cd3 |
 | static IR drop | 2% per rail, about 1% aimed | VDD 1.51%, VSS 1.27% | whole run, ir | 06e6cd3 |
-| clock skew, port registers | 5% or 30 ps | 37.2 ps tree, 25.4 ps at ports | whole run, clocks | 06e6cd3 |
+| skew at port registers | 50 ps from the mean (func) | 7.7 ps (clk, SS); tree skew 37.2 ps, clock pin slew 51.0 ps | whole run, clocks | 06e6cd3 |
 | power (workload) | | 37.5 mW | whole run, power | 06e6cd3 |
 | DRC, LVS, routing, antenna | clean | pass (antenna not applicable on ASAP7) | whole run | 06e6cd3 |
 | RTL coverage | 90% lines and branches | 99.2% lines, 98.3% branches | whole run, coverage | 06e6cd3 |
