@@ -35,9 +35,11 @@ scan_in         in    16                               scan chain inputs
 scan_out        out   16                 see below     scan chain outputs
 =============== ===== ======= ========== ============= =============================================
 
-The output reset values apply from the first rising edge of the output's
-clock after its domain's reset is asserted, and hold until the first transfer
-after the release. ``scan_out`` is tied to zero in the RTL and driven by the
+The output reset values apply from the third rising edge of the output's
+clock after its domain's reset pin falls, and hold until the first transfer
+after the release. Up to that edge the outputs go on as in operation, so
+``ring_out_cmd`` passes from a command straight to idle. A reset pulse must
+last at least three periods of its clock, with the clock running. ``scan_out`` is tied to zero in the RTL and driven by the
 last flop of each chain once scan is inserted. In the functional mode
 ``scan_en`` and ``test_mode`` must be low.
 
@@ -263,12 +265,14 @@ the core's ``L``.
 Resets
 ------
 
-Each reset is asynchronous, active low and synchronized into its own domain.
-The flops behind the synchronizer reset synchronously, so they clear at the
-first rising edge of the domain's clock after the reset pin falls, and each
-clock must run during its reset. The first functional edge, called the first
-cycle after the reset, is the third rising edge after the pin rises. No port
-accepts a transfer while the logic behind it is in reset.
+Each reset is asynchronous, active low and synchronized into its own domain,
+assertion and release alike. The flops behind the synchronizer reset
+synchronously, so they clear at the third rising edge of the domain's clock
+after the reset pin falls, and each clock must run during its reset. The
+first functional edge, called the first cycle after the reset, is the third
+rising edge after the pin rises. No port accepts a transfer while the logic
+behind it is in reset, and a transfer in the two cycles before the reset
+takes effect is handled as in operation.
 
 =================================================== ====================================================
 case                                                outcome

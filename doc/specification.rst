@@ -233,9 +233,21 @@ Its energies ``En_f[l] = satu(rnd(hI[l]^2 + hQ[l]^2, 6), 16)`` for
 The energy sum ``S[l]`` is the sum of the four stored profiles. Every lag with
 ``S[l] >= T`` needs a half-length of ``max(18 - l, l - 13)``, which covers it
 with a guard of two lags on each side. The new active length is twice the
-largest need, clamped to 8 to 32, and is 8 when no lag reaches ``T``. It is
-used by the adaptation of period ``p + 1`` and pushed to the ring side when it
-changes.
+largest need, clamped to 8 to 32, and is 8 when no lag reaches ``T``.
+
+Adaptations are counted from 0 after a core reset, like the periods. The
+adaptation of period ``p`` uses ``L = 32`` when ``p mod 64 < 8``, and
+otherwise the length computed by the adaptation of period ``p - 1``. The
+window is opened in this way because taps outside it receive no gradient.
+Right after a reset only the measured profile of Hxx is filled, and it holds
+only the unit tap at lag 16, so the first computed length is 8 for any
+``T`` above zero. A tap that the channel needs further out would then never
+adapt far enough to reach ``T``, and the window would never grow. The first
+eight adaptations measure every profile twice with all 32 taps adapting,
+and every later 64 adaptations open the window again for eight, so a tap
+outside the window goes on converging from where it stopped. The length in
+force for the next adaptation is the active length that is pushed to the
+ring side whenever it changes.
 
 Reset state
 ^^^^^^^^^^^
@@ -493,12 +505,20 @@ Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
 variation.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each enters its
-own domain through fde_reset_sync, which asserts at once and releases after
-two rising edges of its clock. Every other flop has a synchronous reset,
-because no ASAP7 scan flop has an asynchronous one, so each clock must run
-while its reset is asserted. Those flops clear at the first rising edge after
-the reset pin falls, and the first functional edge, called the first cycle
-after the reset, is the third rising edge after it rises. Clock gates are
+own domain through fde_reset_sync, two flops of that domain without an
+asynchronous clear, which delay both the assertion and the release by two
+rising edges of its clock. Every other flop has a synchronous reset, because
+no ASAP7 scan flop has an asynchronous one, so each clock must run while its
+reset is asserted, and a reset pulse must last at least three periods of its
+clock. Those flops clear at the third rising edge after the reset pin falls,
+and the first functional edge, called the first cycle after the reset, is the
+third rising edge after it rises. An edge that meets the pin's change inside
+its setup window may count as the one before or the one after. Assertion is
+synchronized as well as release because every flop and clock-gate enable
+behind the synchronizer must see the reset as a timed signal. A reset that
+reached them without a clock edge could be taken by one flop of a register
+and not by the next in the same cycle, and the ring command register would
+then pass on a valid command that was never sent. Clock gates are
 inferred by synthesis on the enabled register groups, with the synchronized
 reset ORed into their enable so that gated registers also see the edge that
 clears them, and with their test enable on ``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
