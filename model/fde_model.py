@@ -30,6 +30,8 @@ GUARD = 2
 MIN_LENGTH = 8
 MAX_LENGTH = 32
 PERIOD = 8
+OPEN_PERIODS = 64
+OPEN_ADAPTATIONS = 8
 
 SAMPLE_WIDTH = 8
 DATA_WIDTH = 12
@@ -167,6 +169,13 @@ def active_length(energy_sum, threshold):
     return min(max(2 * need, MIN_LENGTH), MAX_LENGTH)
 
 
+def length_in_force(period, computed):
+    # the window opens fully for the first adaptations of every OPEN_PERIODS
+    if period % OPEN_PERIODS < OPEN_ADAPTATIONS:
+        return MAX_LENGTH
+    return computed
+
+
 def adapt(accum, active, profiles, length, config, period, window_trace):
     mu, r2, threshold = config
     symbols = window_trace["symbols"]
@@ -296,7 +305,7 @@ class Engine:
             self.accum = accum
             self.pending_active = active
             self.profiles = profiles
-            self.L = length
+            self.L = length_in_force(period + 1, length)
             self.last_adaptation = adaptation
             adapted = True
 
