@@ -37,7 +37,7 @@ else
   failed=1
 fi
 
-if build tb_reset_sync rtl/fde_reset_sync.sv rtl/fde_sync.sv tests/units/periph/tb_reset_sync.sv; then
+if build tb_reset_sync tests/units/periph/tb_reset_sync.vlt rtl/fde_reset_sync.sv rtl/fde_sync.sv tests/units/periph/tb_reset_sync.sv; then
   run tb_reset_sync
 else
   echo "FAIL tb_reset_sync (build, see $out/tb_reset_sync.build.log)"

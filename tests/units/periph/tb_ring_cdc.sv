@@ -208,6 +208,26 @@ module tb_ring_cdc;
     update_edge = $realtime;
   endtask
 
+  // an update with the ring reset pin falling 0.4 ns after the command of the edge that lies
+  // lead edges before the update edge, held low for four cycles
+  task automatic ring_write_reset(logic [RING_W-1:0] word, int lead);
+    for (int i = RING_W - 1; i >= 0; i--) begin
+      ring_command(RING_SHIFT, word[i]);
+      if (i == lead - 1) begin
+        #0.4;
+        ring_rst_pin_n = 1'b0;
+      end
+    end
+    ring_command(RING_UPDATE, 1'b0);
+    if (lead == 0) begin
+      #0.4;
+      ring_rst_pin_n = 1'b0;
+    end
+    ring_idle(4);
+    ring_rst_pin_n = 1'b1;
+    wait (ring_rst_n === 1'b1);
+  endtask
+
   task automatic ring_read(output logic [RING_W-1:0] word);
     int taken;
     taken = 0;
@@ -369,25 +389,31 @@ module tb_ring_cdc;
     apply_config();
     check_in_force("second of two close updates", shifted);
 
-    // ring reset right after an update, before its request: the core keeps its fields
+    // update at the edge where a ring reset takes effect: ignored, the core keeps its fields
     kept = u_cdc.staging;
-    ring_write(RING_W'(CONFIG_C));
-    #0.4;
-    ring_rst_pin_n = 1'b0;
-    ring_idle(3);
-    ring_rst_pin_n = 1'b1;
-    wait (ring_rst_n === 1'b1);
+    ring_write_reset(RING_W'(CONFIG_C), 2);
     ring_read(word);
     check("capture in the first cycle after ring reset", word, '0);
     ring_idle(20);
-    check("staging after ring reset in an update", RING_W'(u_cdc.staging), RING_W'(kept));
+    check("staging after an update met by a ring reset", RING_W'(u_cdc.staging), RING_W'(kept));
     check("config_valid after ring reset", RING_W'(config_valid), 1);
+
+    // update one cycle before a ring reset takes effect: the reset clears it before its request
+    ring_write_reset(RING_W'(CONFIG_E), 1);
+    ring_idle(20);
+    check("staging after an update one cycle before a ring reset", RING_W'(u_cdc.staging), RING_W'(kept));
+
+    // update two cycles before: its request is up when the reset takes effect, and the core takes it
+    ring_write_reset(RING_W'(CONFIG_A), 0);
+    ring_idle(20);
+    check("staging after an update two cycles before a ring reset", RING_W'(u_cdc.staging), RING_W'(CONFIG_A));
+    kept = CONFIG_A;
     wait_ring_length("L after ring reset", 6'd20, 200);
     ring_read(word);
     check("readback after ring reset", word, ring_word(0, 0, 0, 20));
 
     // readback after ring resets of three lengths: L is zero in the first cycle, the core's from the third
-    for (int length = 0; length < 3; length++) begin
+    for (int length = 3; length < 6; length++) begin
       @(negedge ring_clk);
       #0.3;
       ring_rst_pin_n = 1'b0;
@@ -414,7 +440,7 @@ module tb_ring_cdc;
     @(negedge ring_clk);
     #0.4;
     ring_rst_pin_n = 1'b0;
-    ring_idle(3);
+    ring_idle(4);
     ring_rst_pin_n = 1'b1;
     wait (ring_rst_n === 1'b1);
     ring_idle(20);
@@ -493,7 +519,7 @@ module tb_ring_cdc;
     check("staging keeps the cleared fields", RING_W'(u_cdc.staging), 0);
 
     // core reset in the middle of an L push, at every offset from the ring clock
-    for (int width = 20; width <= 200; width += 90) begin
+    for (int width = 30; width <= 210; width += 90) begin
       for (int offset = 1; offset <= 10; offset++) begin
         wait_ring_length("L before the abandoned push", 6'd32, 400);
         wait_length_idle();
