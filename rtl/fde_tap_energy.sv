@@ -16,6 +16,7 @@ module fde_tap_energy
 );
 
   localparam int NEED_W = 5;
+  localparam int ADAPTATION_W = 6;
 
   // half the window that reaches two lags past this one: max(18 - l, l - 13)
   function automatic logic [NEED_W-1:0] reach(input logic [LAG_W-1:0] lag);
@@ -80,14 +81,24 @@ module fde_tap_energy
 
   assign clamped = widest < NEED_W'(4) ? NEED_W'(4) : widest > NEED_W'(16) ? NEED_W'(16) : widest;
 
+  // adaptations since reset, counted modulo 64
+  logic [ADAPTATION_W-1:0] adaptations;
+  logic [ADAPTATION_W-1:0] adaptations_next;
+
+  assign adaptations_next = adaptations + 1'b1;
+
+  // the length in force stays 32 for the first eight adaptations of every 64, because taps
+  // outside the window get no gradient and could otherwise never grow it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      adaptations <= '0;
       length <= LENGTH_W'(32);
       length_done <= 1'b0;
     end else begin
       length_done <= done_2;
       if (done_2) begin
-        length <= {clamped, 1'b0};
+        adaptations <= adaptations_next;
+        length <= adaptations_next[5:3] == 3'd0 ? LENGTH_W'(32) : {clamped, 1'b0};
       end
     end
   end

@@ -92,6 +92,11 @@ for _ in range(5000):
     compare("active_length", (gen_tap_energy.active_length(sums, threshold),),
             (fde_model.active_length(sums, threshold),), (sums, threshold))
 
+for adaptations in range(200):
+    computed = rng.choice(range(8, 33, 2))
+    compare("length_in_force", (gen_tap_energy.length_in_force(adaptations, computed),),
+            (fde_model.length_in_force(adaptations, computed),), (adaptations, computed))
+
 for name, count in counts.items():
     print(f"{name}: {count} cases")
 for line in failures[:20]:

@@ -1,7 +1,7 @@
 module fde_tap_energy_tb;
   import fde_pkg::*;
 
-  localparam int VECTOR_W = 116;
+  localparam int VECTOR_W = 120;
   localparam int DEPTH = 32768;
   localparam int LATENCY = 3;
 
@@ -53,6 +53,7 @@ module fde_tap_energy_tb;
       if (count >= LATENCY) begin
         check(vectors[count-LATENCY]);
       end
+      rst_n = vectors[count][115:112] != 4'h1;
       lag_valid = vectors[count][111:108] == 4'h1;
       lag_first = vectors[count][104];
       lag_last = vectors[count][100];
