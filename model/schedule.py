@@ -688,7 +688,8 @@ def energy_update(ctx, lag, filt, sweep):
         sweep["done"] = True
         sweep["length"] = reference.active_length([sweep[l] for l in range(32)], sweep["threshold"])
         if "lengths" in sweep:
-            sweep["lengths"][sweep["period"] + 1] = sweep["length"]
+            following = sweep["period"] + 1
+            sweep["lengths"][following] = reference.length_in_force(following, sweep["length"])
     return word
 
 

@@ -115,8 +115,14 @@ def test_engine_length_from_taps_and_next_constraint():
     assert energy[16] > 16000
     assert 900 < energy[10] < 1100
     assert engine.last_adaptation["length_used"] == 32
+    assert active_length(engine.last_adaptation["energy_sum"], 500) == 16
+
+    # the computed length is in force once the eight open adaptations are over
+    for _ in range(63):
+        engine.window(*window)
+    assert engine.last_adaptation["length_used"] == 32
     assert engine.L == 16
-    assert engine.readback(0) == 16
+    assert engine.readback(56) == 16
 
     for _ in range(8):
         engine.window(*window)
@@ -251,14 +257,14 @@ def test_engine_cross_gradients_hand_case():
 
 
 def test_engine_constraint_uses_length_in_force():
-    # period 1 must constrain at the length of 16 that period 0 set
+    # period 8 must constrain at the length of 16 that period 7 set
     accum = reset_accumulators()
     accum[0] = rotation((16384, 0), 16) + rotation((4096, 0), 10)
     engine = Engine()
     engine.load_accumulators(accum)
     engine.set_config(0, 20000, 500)
     rng = np.random.default_rng(15)
-    for _ in range(8):
+    for _ in range(64):
         engine.window(*qpsk_window(rng, 60))
     assert engine.L == 16
 
@@ -310,6 +316,60 @@ def test_engine_tail_tap_at_threshold():
             tail = int(tap_energies(engine.active[0])[1][4])
             assert 40 <= tail <= 80
         engine.set_config(0, 0, tail + offset)
-        engine.window(*window)
+        for _ in range(64):
+            engine.window(*window)
         assert int(engine.profiles[0, 4]) == tail
         assert engine.L == expected_length
+
+
+# active length opened after a core reset
+
+def run_periods(engine, periods):
+    # zero windows, so that a step size of zero leaves every coefficient as it is
+    zero = np.zeros((64, 2), dtype=np.int64)
+    used = []
+    for _ in range(periods):
+        for phase in range(8):
+            engine.window(zero, zero)
+            if phase == 0:
+                used.append(engine.last_adaptation["length_used"])
+    return used
+
+
+def test_open_adaptations_after_core_reset():
+    # only the Hxx profile is measured by adaptation 0, and it holds just the unit tap at lag 16
+    threshold = 1000
+    engine = Engine()
+    engine.core_reset((0, 0, threshold))
+    used = run_periods(engine, 1)
+    assert 0 < threshold < int(engine.profiles[0, 16])
+    assert active_length(engine.last_adaptation["energy_sum"], threshold) == 8
+    assert engine.readback(0) == 32
+
+    used += run_periods(engine, 72)
+    assert used[:8] == [32] * 8
+    assert used[8:64] == [8] * 56
+    assert used[64:72] == [32] * 8
+    assert used[72] == 8
+    assert [engine.readback(8 * p) for p in (0, 6, 7, 62, 63, 70, 71)] == [32, 32, 8, 8, 32, 32, 8]
+
+
+def test_tap_outside_short_window_is_covered_after_open_adaptations():
+    # a tap at lag 24 in Hxy is measured by adaptation 1, after adaptation 0 has computed 8
+    threshold = 500
+    accum = reset_accumulators()
+    accum[1] = rotation((4096, 0), 24)
+    engine = Engine()
+    engine.load_accumulators(accum)
+    engine.set_config(0, 0, threshold)
+
+    used = run_periods(engine, 1)
+    assert active_length(engine.last_adaptation["energy_sum"], threshold) == 8
+    first, last = window_lags(8)
+    assert not first <= 24 <= last
+
+    used += run_periods(engine, 8)
+    assert int(engine.profiles[1, 24]) > threshold
+    assert used[:8] == [32] * 8
+    assert engine.readback(56) >= 22
+    assert used[8] == engine.readback(56) == 22

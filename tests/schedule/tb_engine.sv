@@ -4,7 +4,7 @@ module tb_engine;
 
   import fde_program_pkg::*;
 
-  localparam int MAX_WINDOWS = 64;
+  localparam int MAX_WINDOWS = 576;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;

@@ -2,7 +2,7 @@ from pathlib import Path
 
 import pytest
 
-from model import schedule
+from model import fde_model, schedule
 
 PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "fde_program_pkg.sv"
 
@@ -23,6 +23,24 @@ def test_symbols_and_coefficients_match_the_model(planned):
     _, program = planned
     problems, _ = schedule.compare(program, schedule.test_windows(16), (3000, 30000, 200))
     assert problems == []
+
+
+def test_length_after_the_open_adaptations_matches_the_model(planned):
+    # adaptations 0 to 7 run at 32, so only the ninth period constrains at a computed length
+    _, program = planned
+    windows = schedule.test_windows(72)
+    config = (3000, 30000, 200)
+    problems, _ = schedule.compare(program, windows, config)
+    assert problems == []
+
+    engine = fde_model.Engine()
+    engine.core_reset(config)
+    used = []
+    for w, window in enumerate(windows):
+        engine.window(*window)
+        if w % 8 == 0:
+            used.append(engine.last_adaptation["length_used"])
+    assert used == [32] * 8 + [8]
 
 
 def test_a_different_step_size_is_caught(planned):
