@@ -39,7 +39,7 @@ set_input_delay {*}$core_edge -max 0 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
 set_input_delay {*}$ring_edge -max 0 [get_ports ring_rst_n]
 set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
-# rst_n and ring_rst_n are asynchronous and each has its own synchronizer, so their delay is bounded to one core period and the hold (removal) check is dropped.
+# rst_n and ring_rst_n are asynchronous and each enters only the first stage of its own two-flop synchronizer, so their delay is bounded to one core period and the hold check at that stage is dropped.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # asynchronous resets, hold dropped with the bound above
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -228,9 +228,11 @@ allowed and the order is free, and the testbench must accept either.
        value, which is held stable. Either way ``L`` reads 32 once the core
        has pushed it after the reset. The order is free.
    * - ring reset right after an update
-     - Nothing is sent if the reset reaches the ring side before the ring
-       edge that follows the update. Otherwise the request is already up, and
-       a running core takes it whole within three ``clk`` cycles.
+     - Nothing is sent if the update is taken at the last ring edge before
+       the reset takes effect (the second after the pin falls), because the
+       reset clears the pending flag before the request rises. An update one
+       edge earlier has already raised the request, and a running core takes
+       it whole within three ``clk`` cycles.
    * - ring reset during an unacknowledged transfer to a core in reset
      - The core never sees the withdrawn request, and after its own reset it
        reloads the cleared fields (zeros).

@@ -17,7 +17,7 @@ set spine_band_width 3.2
 # scan
 set scan_chains 16
 set ring_chain 15
-set sync_first_stage {*_sync.stage1_q*}
+set sync_first_stage {*.stage1_q*}
 
 # power grid analysis: the chip's M8 straps, SS supply, uniform activity until the workload's exists
 set chip_m8_pitch 20.0

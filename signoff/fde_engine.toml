@@ -156,22 +156,14 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
 modes = ["func"]
-reason = "asynchronous core reset, asserted at once and released through the two-flop u_core_reset synchronizer"
+reason = "asynchronous core reset, asserted and released through the two-flop u_core_reset synchronizer, which has no asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
 modes = ["func"]
-reason = "asynchronous ring reset, asserted at once and released through the two-flop u_ring_reset synchronizer"
-
-# past its synchronizer the raw core reset reaches the registers and clock-gate enables only
-# through the clear of the synchronizer flops, so only its assertion is asynchronous there
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["func"]
-reason = "reset assertion through the synchronizer's asynchronous clear: every register and clock-gate enable behind it sees the reset held low for at least two clock edges, so a register that samples the assertion late still reaches its reset value, and the release is synchronous"
+reason = "asynchronous ring reset, asserted and released through the two-flop u_ring_reset synchronizer, which has no asynchronous clear"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -122,11 +122,11 @@ module reset_tb;
     ring_in_data = data;
   endtask
 
-  // resets from the pins: each acts at the first rising edge of its clock
+  // resets from the pins: each acts at the third rising edge of its clock
   task automatic assert_core_reset();
     @(negedge clk);
     rst_n = 1'b0;
-    core_cycles(2);
+    core_cycles(3);
     core_in_reset = 1'b1;
     symbol_seen = 1'b0;
     core_watch = 1'b1;
@@ -141,7 +141,7 @@ module reset_tb;
   task automatic assert_ring_reset();
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    repeat (2) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
     ring_in_reset = 1'b1;
     ring_watch = 1'b1;
   endtask
