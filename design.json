@@ -76,6 +76,9 @@
       "+test=workload",
       "+test=core_reset",
       "+test=ring_reset",
+      "+test=ring_drop",
+      "+test=updates",
+      "+test=spacing",
       "+test=window_errors",
       "+test=saturation",
       "+test=active_length"

@@ -5,7 +5,8 @@ from pathlib import Path
 import numpy as np
 
 from model.arith import rnd
-from model.fde_model import Engine, active_length, pack_symbol_word, pack_window_word
+from model import fde_model
+from model.fde_model import MAX_LENGTH, Engine, active_length, pack_symbol_word, pack_window_word
 from model.schedule import PERIODS
 
 OUTPUT = Path("tests/cases/bench")
@@ -19,8 +20,14 @@ RING_NS = 10.0
 
 # the testbench's clocking and reset sequences
 RING_PHASE_NS = 3.37
-RING_RELEASE_EDGES = 2
 CORE_RESET_RELEASE = 40
+
+# Both reset synchronizers act at the third rising edge after the pin falls and
+# release at the third after it rises, and a pulse lasts three periods at least.
+SYNC_EDGES = 3
+SETUP_NS = 0.5
+RING_FALL_NS = 6.3
+RING_RISE_NS = 7.1
 
 # margins of the schedules
 DROPPED_AFTER_RELEASE = 10
@@ -150,6 +157,17 @@ class RingOp:
         self.at = at
         self.data = data
         self.expected_length = 0
+        self.fall_ns = RING_FALL_NS
+        self.rise_ns = RING_RISE_NS
+        self.commands = [(IDLE, 0)] * 3
+
+    def reset_word(self):
+        # the pin's fall and rise in ps after a ring edge, then the three commands around the fall
+        word = (round(self.fall_ns * 1000) << 48) | (round(self.rise_ns * 1000) << 32)
+        for index, (kind, bit) in enumerate(self.commands):
+            code = {IDLE: 0, SHIFT: 1, UPDATE: 2, CAPTURE: 3}[kind]
+            word |= (code | (bit << 2)) << (3 * index)
+        return word
 
 
 class Timeline:
@@ -224,12 +242,21 @@ class Timeline:
     def idle(self, count, at=0):
         self.ring_ops.append(RingOp(IDLE, count=count, at=at))
 
-    def ring_reset(self, count, at=0):
-        self.ring_ops.append(RingOp(RESET, count=count, at=at))
+    def ring_reset(self, count, at=0, fall_ns=RING_FALL_NS, rise_ns=RING_RISE_NS, commands=None):
+        # The pin falls fall_ns after the edge that takes the first command, and the
+        # next two commands are still taken as in operation.
+        op = RingOp(RESET, count=count, at=at)
+        op.fall_ns = fall_ns
+        op.rise_ns = rise_ns
+        if commands:
+            op.commands = list(commands)
+        self.ring_ops.append(op)
 
     # core reset
 
     def core_reset(self, at, cycles):
+        if cycles < SYNC_EDGES:
+            raise ScheduleError("core reset at cycle %d is shorter than three cycles" % at)
         self.core_resets.append((at, at + cycles))
         return at + cycles
 
@@ -237,7 +264,8 @@ class Timeline:
 
     def schedule_ring(self):
         last_edge = -1
-        register = 0
+        self.register = 0
+        self.held = (0, 0, 0)
         self.updates = []
         self.captures = []
         self.ring_resets = []
@@ -257,32 +285,63 @@ class Timeline:
             op.edge = edge
             last_edge = edge
 
+            # a command driven after edge e is taken at edge e + 1
             if op.kind in (SHIFT, IDLE):
                 if op.kind == SHIFT:
                     for bit in range(op.count - 1, -1, -1):
-                        register = ((register << 1) | ((op.data >> bit) & 1)) & MASK64
+                        self.ring_command(SHIFT, (op.data >> bit) & 1, edge + op.count - bit)
                 last_edge = edge + op.count - 1
             elif op.kind == UPDATE:
-                held = config_fields(register)
-                low, high = ring_edge_time(edge + 1), ring_edge_time(edge + 2)
-                self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held,
-                                     "sampled_edge": edge + 1})
-                self.held_changes.append((cycle_at(low), held, len(self.updates) - 1))
+                self.ring_command(UPDATE, 0, edge + 1)
             elif op.kind == CAPTURE:
                 op.sampled_edge = edge + 1
                 self.captures.append((op, cycle_at(ring_edge_time(edge + 1)), cycle_at(ring_edge_time(edge + 2))))
+                self.ring_command(CAPTURE, 0, edge + 1)
             elif op.kind == RESET:
-                # a reset that acts at the edge after an update stops its transfer
-                if self.updates and self.updates[-1]["sampled_edge"] == edge:
-                    self.withdrawn.append(self.updates.pop())
-                register = 0
-                acting = cycle_at(ring_edge_time(edge + 1))
-                released = cycle_at(ring_edge_time(edge + op.count + RING_RELEASE_EDGES + 1))
-                self.ring_resets.append((acting, released))
-                self.first_functional_edges.append(edge + op.count + RING_RELEASE_EDGES + 1)
-                self.held_changes.append((acting, (0, 0, 0), None))
-                last_edge = edge + op.count + RING_RELEASE_EDGES - 1
+                self.schedule_ring_reset(op, edge)
+                last_edge = edge + op.count + 2
         self.ring_end = cycle_at(ring_edge_time(last_edge + 1))
+
+    def ring_command(self, kind, bit, sampled_edge):
+        if kind == SHIFT:
+            self.register = ((self.register << 1) | bit) & MASK64
+        elif kind == CAPTURE:
+            mu, r2, threshold = self.held
+            self.register = mu | (r2 << 16) | (threshold << 34)
+        elif kind == UPDATE:
+            held = config_fields(self.register)
+            repeat = held == self.held
+            self.held = held
+            low, high = ring_edge_time(sampled_edge), ring_edge_time(sampled_edge + 1)
+            self.updates.append({"low": cycle_at(low), "high": cycle_at(high + TRANSFER_NS), "config": held,
+                                 "sampled_edge": sampled_edge, "repeat": repeat})
+            self.held_changes.append((cycle_at(low), held, len(self.updates) - 1))
+
+    def schedule_ring_reset(self, op, edge):
+        # The pin falls after edge e + 1, which takes the first command. Edges e + 2
+        # and e + 3 take the next two as in operation, and the ring side is cleared
+        # at e + 4, the third edge after the fall. The pin rises after edge
+        # e + count + 1, and e + count + 4 is the first functional edge.
+        for phase in (op.fall_ns, op.rise_ns):
+            if not SETUP_NS <= phase <= RING_NS - SETUP_NS:
+                raise ScheduleError("ring reset pin moves %.2f ns after an edge" % phase)
+        if RING_NS * op.count + op.rise_ns - op.fall_ns < SYNC_EDGES * RING_NS:
+            raise ScheduleError("ring reset at edge %d is shorter than three periods" % edge)
+        for index, (kind, bit) in enumerate(op.commands):
+            self.ring_command(kind, bit, edge + 1 + index)
+        acting_edge = edge + 1 + SYNC_EDGES
+
+        # an update taken at the last edge before the reset acts raises no request
+        if self.updates and self.updates[-1]["sampled_edge"] == acting_edge - 1:
+            self.withdrawn.append(self.updates.pop())
+            self.held_changes[-1] = (self.held_changes[-1][0], self.held_changes[-1][1], None)
+        self.register = 0
+        self.held = (0, 0, 0)
+        acting = cycle_at(ring_edge_time(acting_edge))
+        first = edge + op.count + 1 + SYNC_EDGES
+        self.ring_resets.append((acting, cycle_at(ring_edge_time(first))))
+        self.first_functional_edges.append(first)
+        self.held_changes.append((acting, (0, 0, 0), None))
 
     def held_at(self, cycle, skip_update=None):
         value = (0, 0, 0)
@@ -376,7 +435,7 @@ class Timeline:
 
     # model, in time order
 
-    def run_model(self, skip_update=None, reload_none=None, deliver=None):
+    def run_model(self, skip_update=None, reload_none=None, deliver=None, variant=False):
         events = [(window["end"], 1, "window", window) for window in self.accepted]
         for index, update in enumerate(self.updates + ([deliver] if deliver else [])):
             if index != skip_update and not self.during_reload(update["low"], update["high"]):
@@ -408,13 +467,13 @@ class Timeline:
                     sixth = ends.get((item["epoch"], item["number"] + 6))
                     settled = None if sixth is None else sixth + PERIOD + PUSH_SETTLE
                     history.append(("adapt", item["end"], before, engine.L, settled))
-                if skip_update is None and reload_none is None and deliver is None:
+                if skip_update is None and reload_none is None and deliver is None and not variant:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
                     item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
                     if engine.adapted[-1]:
                         item["energy_sum"] = engine.last_adaptation["energy_sum"]
-        if skip_update is None and reload_none is None and deliver is None:
+        if skip_update is None and reload_none is None and deliver is None and not variant:
             self.saturation = saturation
         return blocks, history
 
@@ -481,7 +540,9 @@ class Timeline:
 
         # every update that reaches an adaptation, and every reload, must show in the symbols
         for index, update in enumerate(self.updates):
-            if self.during_reload(update["low"], update["high"]):
+            if update["repeat"] or self.during_reload(update["low"], update["high"]):
+                continue
+            if index + 1 < len(self.updates) and self.updates[index + 1]["repeat"]:
                 continue
             following = [w for w in self.accepted if w["adapting"] and w["start"] > update["high"]]
             if not following or following[0]["in_force"] != update["config"]:
@@ -492,7 +553,7 @@ class Timeline:
             if self.run_model(reload_none=index)[0] == self.blocks:
                 raise ScheduleError("the reload after core reset %d leaves the symbols unchanged" % index)
         for update in self.withdrawn:
-            if self.run_model(deliver=update)[0] == self.blocks:
+            if not update["repeat"] and self.run_model(deliver=update)[0] == self.blocks:
                 raise ScheduleError("the withdrawn update at cycle %d would leave the symbols unchanged" % update["low"])
 
     # data file
@@ -517,6 +578,8 @@ class Timeline:
         ring = []
         for op in self.ring_ops:
             data = op.expected_length if op.kind == CAPTURE else op.data & MASK64
+            if op.kind == RESET:
+                data = op.reset_word()
             ring += [(op.kind << 56) | (op.count << 32) | op.at, data]
         resets = [(a << 32) | r for a, r in self.core_resets]
         symbols = [word for block in self.blocks for word in block]
@@ -620,9 +683,9 @@ def core_reset_run():
     run.readback(release + 700)
     end = traffic(release + 1500, 9)
 
-    # fourth reset, one cycle on the pin, while the last adapting window forms its errors
+    # fourth reset, the shortest allowed, while the last adapting window forms its errors
     windows = iter(stream_windows(*qpsk_signal(rng, 32 * 10 + 64, 100, rotation=0.5), 10))
-    release = run.core_reset(end + 250, 1)
+    release = run.core_reset(end + 250, 3)
     run.restarts(release + 1, 1, *next(windows))
     traffic(release + READY, 9)
     return run
@@ -642,7 +705,7 @@ def ring_reset_run():
     # ring reset in the middle of a shift sequence, after one update
     run.shift(int(run.rng.integers(0, 1 << 63)), at=2000)
     run.shift(int(run.rng.integers(0, 1 << 63)), count=30)
-    run.ring_reset(4)
+    run.ring_reset(4, commands=[(SHIFT, int(bit)) for bit in run.rng.integers(0, 2, 3)])
     # The first command after the release shifts in a one, which the next shifts
     # push out. A zero would look the same as a shift that was lost.
     run.shift(int(run.rng.integers(0, 1 << 63)) | (1 << 63))
@@ -659,8 +722,7 @@ def ring_reset_run():
     # ring reset while the transfer of an update is in flight, after the core acknowledged it
     # and a capture at its first functional edge, before the core has pushed L again
     run.configure(period[3] + 2 * PERIOD, (50000, radius // 3, 1000))
-    run.idle(3)
-    run.ring_reset(2)
+    run.ring_reset(3)
     run.readback()
     run.idle(20)
     run.readback()
@@ -674,13 +736,135 @@ def ring_reset_run():
     run.idle(30)
     run.readback()
 
-    # a ring reset that reaches the ring side before the edge after an update:
-    # nothing is sent, and the core keeps the fields of the update before
-    run.configure(period[5] + 2 * PERIOD, (20000, 4 * radius, 1000))
-    run.ring_reset(2)
+    # an update at the last edge before a ring reset acts: nothing is sent, and
+    # the core keeps the fields of the update before
+    run.shift(config_word((20000, 4 * radius, 1000), run.rng), at=period[5] + 2 * PERIOD)
+    run.ring_reset(3, commands=[(IDLE, 0), (IDLE, 0), (UPDATE, 0)])
     run.idle(40)
     run.readback()
     return run
+
+
+def ring_drop_run():
+    # Each ring reset falls at its own phase between edges while updates and
+    # captures pass. The two commands after the fall are taken, the reset acts at
+    # the third edge, and a capture at the first functional edge reads zeros.
+    # Every update but the repeated one is shown by the adaptation that follows.
+    rng = np.random.default_rng(20)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 57 + 64, 100, rotation=0.3), 57))
+    radius = 10000
+    run = Timeline("ring_drop", 8)
+    run.configure(300, (65535, radius, 0))
+    run.window(1200, *next(windows))
+    for _ in range(56):
+        run.window(0, *next(windows), relative=True)
+
+    drops = [
+        (0.6, 9.4, [(SHIFT, 1), (UPDATE, 0), (CAPTURE, 0)]),
+        (2.5, 5.1, [(UPDATE, 0), (CAPTURE, 0), (CAPTURE, 0)]),
+        (4.9, 0.6, [(SHIFT, 0), (SHIFT, 1), (UPDATE, 0)]),
+        (5.1, 7.5, [(UPDATE, 0), (UPDATE, 0), (CAPTURE, 0)]),
+        (7.5, 2.5, [(CAPTURE, 0), (UPDATE, 0), (CAPTURE, 0)]),
+        (9.4, 4.9, [(SHIFT, 0), (UPDATE, 0), (CAPTURE, 0)]),
+    ]
+    for index, (fall, rise, commands) in enumerate(drops):
+        at = 1200 + 8 * PERIOD * index + 2 * PERIOD
+        config = (40000 - 5000 * index, radius + 1500 * (index + 1), 0)
+        run.shift(config_word(config, run.rng), at=at)
+        count = 3 if rise >= fall else 4
+        run.ring_reset(count, fall_ns=fall, rise_ns=rise, commands=commands)
+        run.readback()
+    return run
+
+
+def spacing_run():
+    # Long pauses right after an adapting window, before window 8p + 7 and before
+    # 8p + 8. The set of period p must be used from window 8p + 8 on, whatever
+    # the spacing, and the accumulator update must complete without windows.
+    rng = np.random.default_rng(21)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 30 + 64, 100, rotation=0.5, skew=0.7), 30))
+    run = Timeline("spacing", 9)
+    run.configure(300, (65535, 12000, 0))
+    pauses = {0: 3000, 3: 700, 6: 3000, 7: 3000}
+    end = run.window(1200, *next(windows))
+    for number in range(1, 26):
+        pause = pauses.get((number - 1) % 8, 0)
+        end = run.window(end + PERIOD - 63 + pause, *next(windows))
+
+    def sensitive():
+        # the symbols tell the set in force from one applied a window early or late
+        blocks = run.blocks
+        return all(run_variant(run, window) != blocks for window in (1, 7, 9))
+    run.require = sensitive
+    return run
+
+
+def updates_run():
+    # Two updates reach a core held in reset, and two meet within one transfer
+    # far from an adapting window. The core must end with the second each time.
+    rng = np.random.default_rng(22)
+    windows = iter(stream_windows(*qpsk_signal(rng, 32 * 30 + 64, 100, rotation=0.4, skew=0.5), 30))
+    radius = 10000
+    run = Timeline("updates", 10)
+    run.configure(300, (65535, radius, 0))
+    end = run.window(1200, *next(windows))
+    for _ in range(8):
+        end = run.window(0, *next(windows), relative=True)
+
+    # update A, then update B, while the core is in reset
+    assert_cycle = end + 600
+    release = run.core_reset(assert_cycle, 2000)
+    run.configure(assert_cycle + 20, (30000, radius // 2, 0))
+    run.configure(assert_cycle + 800, (65535, 2 * radius, 0))
+    run.readback(release + 700)
+    end = run.window(release + 1500, *next(windows))
+    for _ in range(8):
+        end = run.window(0, *next(windows), relative=True)
+
+    # update A and, two ring cycles later, update B in the middle of a period
+    second = config_word((45000, 3 * radius // 2, 0), run.rng)
+    run.shift(second >> 1, at=end - 4 * PERIOD)
+    run.update()
+    run.shift(second & 1, count=1)
+    run.update()
+    run.idle(30)
+    run.readback()
+    for _ in range(9):
+        end = run.window(0, *next(windows), relative=True)
+
+    def second_wins():
+        # both first updates would leave other symbols, so the run tells them apart
+        first_in_reset = run.run_model(skip_update=2)[0]
+        first_in_transfer = run.run_model(skip_update=4)[0]
+        return first_in_reset != run.blocks and first_in_transfer != run.blocks
+    run.require = second_wins
+    return run
+
+
+def run_variant(run, window):
+    # the model with each new set first used by window 8p + window instead of 8p + 8
+    original = Engine.window
+    held = {}
+
+    def early(engine, x, y):
+        if engine.count % 8 == window and engine.pending_active is not None:
+            engine.active = engine.pending_active
+            engine.pending_active = None
+        return original(engine, x, y)
+
+    def late(engine, x, y):
+        if engine.count % 8 == 0 and engine.pending_active is not None:
+            held[id(engine)] = engine.pending_active
+            engine.pending_active = None
+        if engine.count % 8 == window - 8 and id(engine) in held:
+            engine.active = held.pop(id(engine))
+        return original(engine, x, y)
+
+    Engine.window = early if window < 8 else late
+    try:
+        return run.run_model(variant=True)[0]
+    finally:
+        Engine.window = original
 
 
 def window_errors_run():
@@ -746,62 +930,48 @@ def saturation_run():
 
 
 def active_length_run(thresholds=None):
-    # Adapting windows carry two impulses six samples apart, whose errors grow
-    # taps at lags 10 and 22; a threshold of 2 then gives L = 8 and later 18.
+    # Adapting windows carry two impulses six samples apart up to period 6, whose
+    # errors grow taps at lags 10 and 22, and one full-scale window from period 7.
+    # The threshold would shorten the window from the first adaptation on, but the
+    # first eight adaptations keep L = 32, and adaptation 64 opens it again.
     rng = np.random.default_rng(16)
-    stream = iter(stream_windows(*qpsk_signal(rng, 32 * 60 + 64, 100, rotation=0.6, skew=0.9, noise=0.05), 60))
+    stream = iter(stream_windows(*qpsk_signal(rng, 32 * 460 + 64, 100, rotation=0.6, skew=0.9, noise=0.05), 460))
     impulses = np.zeros((64, 2), dtype=np.int64)
     impulses[32, 0] = 127
     impulses[38, 0] = 127
-    count = [0]
-
-    def next_window():
-        count[0] += 1
-        if (count[0] - 1) % 8 == 0:
-            return impulses, impulses.copy()
-        return next(stream)
-
+    fixed = full_scale_windows(np.random.default_rng(19), 1)[0]
     run = Timeline("active_length", 6)
-    run.configure(300, (65535, (1 << 18) - 1, 0))
+    run.configure(300, (65535, (1 << 18) - 1, 2))
+    run.readback(1200 + 8 * PERIOD + 20)
 
-    def traffic(start, windows):
-        if start:
-            end = run.window(start, *next_window())
-        else:
-            end = run.window(0, *next_window(), relative=True)
-        for _ in range(windows - 1):
-            end = run.window(0, *next_window(), relative=True)
-        return end
-
-    # periods 0 to 3 at L = 32; the threshold and step size change while period 2 adapts
     start = 1200
-    end = traffic(start, 17)
-    run.configure(end + 165 - 660, (60000, (1 << 18) - 1, 2))
-    end = traffic(0, 15)
-    run.readback(end + PAUSE)
-
-    # period 4 at L = 8, then period 5 at L = 18
-    end = traffic(end + PAUSE + 1000, 8)
-    run.readback(end + PAUSE)
-    start = end + PAUSE + 1000
-    traffic(start, 9)
+    for number in range(521):
+        if number % 8:
+            window = next(stream)
+        elif number < 56:
+            window = (impulses, impulses.copy())
+        else:
+            window = fixed
+        run.window(start if number == 0 else 0, *window, relative=number > 0)
 
     def cycle_of(number):
-        return start + (number - 40) * PERIOD
+        return start + number * PERIOD
 
-    # From period 7 one full-scale window adapts in every period, which grows the
-    # tails within the window. The threshold of period 10 is exactly the largest
-    # tail sum, and that of period 11 one above the largest tail sum there.
-    full = np.random.default_rng(19)
-    fixed = full_scale_windows(full, 1)[0]
-    others = iter(full_scale_windows(full, 56))
-    for number in range(49, 105):
-        run.window(0, *(fixed if number % 8 == 0 else next(others)), relative=True)
-    at_sum, above_sum = thresholds or (2, 2)
+    # The threshold and step size change while period 2 adapts. The threshold of
+    # period 10 is exactly the largest tail sum, that of period 11 one above the
+    # largest tail sum there, and from period 12 on it leaves L short of 32.
+    # Readbacks at the start of adapting windows give the length for adaptations
+    # 1, 8, 11, 12, 63 and 64.
+    at_sum, above_sum = thresholds or (3, 3)
+    run.configure(cycle_of(17) + 165 - 660, (60000, (1 << 18) - 1, 3))
+    run.readback(cycle_of(64) + 20)
     run.configure(cycle_of(74), (60000, (1 << 18) - 1, at_sum))
     run.configure(cycle_of(82), (60000, (1 << 18) - 1, above_sum))
     run.readback(cycle_of(88) + 20)
+    run.configure(cycle_of(90), (60000, (1 << 18) - 1, 100))
     run.readback(cycle_of(96) + 20)
+    run.readback(cycle_of(504) + 20)
+    run.readback(cycle_of(512) + 20)
 
     # The sums of a period come from the sets before its own threshold acts, so a
     # first pass of the model with any threshold finds them.
@@ -818,9 +988,33 @@ def active_length_run(thresholds=None):
         return (active_length(at, at_sum) != active_length(at, at_sum + 1)
                 and active_length(above, above_sum) != active_length(above, above_sum - 1))
 
-    run.require = lambda: ([w["length_used"] for w in run.accepted if w["adapting"]][:7] == [32, 32, 32, 32, 8, 18, 18]
-                           and boundaries())
+    def held_and_opened():
+        adapting = [w for w in run.accepted if w["adapting"]]
+        used = [w["length_used"] for w in adapting]
+        computed = [active_length(w["energy_sum"], w["in_force"][2]) for w in adapting]
+        return (used[:8] == [32] * 8 and all(length < 32 for length in computed[:8])
+                and used[8] < 32 and used[63] < 32 and used[64] == 32
+                and all(run_opening(run, rule) != run.blocks for rule in ("never", "once")))
+
+    run.require = lambda: boundaries() and held_and_opened()
     return run
+
+
+def run_opening(run, rule):
+    # the model with the window never opened after a reset, or opened only once
+    original = fde_model.length_in_force
+
+    def never(period, computed):
+        return computed
+
+    def once(period, computed):
+        return MAX_LENGTH if period < 8 else computed
+
+    fde_model.length_in_force = never if rule == "never" else once
+    try:
+        return run.run_model(variant=True)[0]
+    finally:
+        fde_model.length_in_force = original
 
 
 def tail_sums(energy_sum):
@@ -832,6 +1026,9 @@ RUNS = {
     "workload": workload,
     "core_reset": core_reset_run,
     "ring_reset": ring_reset_run,
+    "ring_drop": ring_drop_run,
+    "spacing": spacing_run,
+    "updates": updates_run,
     "window_errors": window_errors_run,
     "saturation": saturation_run,
     "active_length": active_length_run,

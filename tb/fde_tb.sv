@@ -3,7 +3,7 @@
 module fde_tb;
 
   localparam int LANES = 6;
-  localparam int WORDS = 1 << 15;
+  localparam int WORDS = 1 << 16;
   localparam logic [63:0] FORMAT = 64'h46444531;
   localparam int LATENCY_LIMIT = 512;
   localparam int DRAIN_CYCLES = 2000;
@@ -13,9 +13,9 @@ module fde_tb;
   // ring timing, shared with the vector generator
   localparam real RING_NS = 10.0;
   localparam real RING_PHASE_NS = 3.37;
-  localparam real RING_RESET_ASSERT_NS = 1.3;
-  localparam real RING_RESET_RELEASE_NS = 2.1;
-  localparam int RING_RELEASE_EDGES = 2;
+
+  // registered outputs move only this long after their clock edge
+  localparam real SETTLE_FRACTION = 0.1;
 
   localparam logic [1:0] CMD_IDLE = 2'd0;
   localparam logic [1:0] CMD_SHIFT = 2'd1;
@@ -102,13 +102,23 @@ module fde_tb;
   bit resets_done = 1'b0;
   int windows_end = 0;
 
+  // Each reset pin passes through two flops of its own clock, so the logic
+  // behind it clears at the third edge after the pin falls and runs again from
+  // the third edge after it rises.
+  logic [1:0] core_sync = 2'b11;
+  logic [1:0] ring_sync = 2'b11;
+  realtime clk_rise = 0.0;
+  realtime ring_rise = 0.0;
+  realtime pin_fall = 0.0;
+  realtime pin_rise = 0.0;
+  bit pin_request = 1'b0;
+
   // expected ring side
   logic [63:0] ring_register = '0;
   logic [49:0] ring_held = '0;
   logic [5:0] capture_length = '0;
   logic [1:0] expected_out_cmd = CMD_IDLE;
   logic expected_out_data = 1'b0;
-  int release_edges = 0;
   bit ring_checking = 1'b0;
   bit readback_active = 1'b0;
   bit readback_shift = 1'b0;
@@ -161,6 +171,7 @@ module fde_tb;
     forever begin
       #(period_ns / 2.0);
       cycle = cycle + 1;
+      clk_rise = $realtime;
       clk = 1'b1;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -170,6 +181,7 @@ module fde_tb;
   initial begin
     #(RING_PHASE_NS);
     forever begin
+      ring_rise = $realtime;
       ring_clk = 1'b1;
       #(RING_NS / 2.0);
       ring_clk = 1'b0;
@@ -292,18 +304,18 @@ module fde_tb;
           end
         end
         OP_RESET: begin
-          // commands keep coming while the ring side is in reset, and must be ignored
+          // The pin falls after the edge that takes the first command, and the
+          // next two commands are still taken. Noise follows until the release.
           @(negedge ring_clk);
-          ring_drive(noise[2:1], noise[0]);
-          #(RING_RESET_ASSERT_NS);
-          ring_rst_n = 1'b0;
+          ring_drive(data[1:0], data[2]);
+          pin_fall = ring_rise + RING_NS + real'(data[63:48]) / 1000.0;
+          pin_rise = ring_rise + RING_NS * (count + 1) + real'(data[47:32]) / 1000.0;
+          pin_request = 1'b1;
+          @(negedge ring_clk);
+          ring_drive(data[4:3], data[5]);
+          @(negedge ring_clk);
+          ring_drive(data[7:6], data[8]);
           repeat (count) begin
-            @(negedge ring_clk);
-            ring_drive(noise[2:1], noise[0]);
-          end
-          #(RING_RESET_RELEASE_NS);
-          ring_rst_n = 1'b1;
-          repeat (RING_RELEASE_EDGES - 1) begin
             @(negedge ring_clk);
             ring_drive(noise[2:1], noise[0]);
           end
@@ -314,6 +326,18 @@ module fde_tb;
     @(negedge ring_clk);
     ring_drive(CMD_IDLE, 1'b0);
   endtask
+
+  // ring reset pin, moved apart from the commands
+  initial begin
+    forever begin
+      wait (pin_request);
+      #(pin_fall - $realtime);
+      ring_rst_n = 1'b0;
+      #(pin_rise - $realtime);
+      ring_rst_n = 1'b1;
+      pin_request = 1'b0;
+    end
+  end
 
   // core resets
   task automatic play_resets();
@@ -339,9 +363,12 @@ module fde_tb;
     end
   endtask
 
-  // a core reset drops every symbol not yet sent, from the first edge that sees it
+  // a core reset drops every symbol not yet sent, from the edge at which it acts
   always @(posedge clk) begin
-    if (!rst_n) begin
+    logic in_reset;
+    in_reset = !core_sync[1];
+    core_sync = {core_sync[0], rst_n};
+    if (in_reset) begin
       core_checking = 1'b1;
       pending_blocks.delete();
       last_samples.delete();
@@ -386,23 +413,27 @@ module fde_tb;
     end
   end
 
+  // outputs move only at their own clock edge, reset included
+  always @(sym_valid or sym_data) begin
+    if (core_checking && $realtime - clk_rise > SETTLE_FRACTION * period_ns)
+      fail($sformatf("symbol port moved %0.2f ns after a clk edge", $realtime - clk_rise));
+  end
+
+  always @(ring_out_cmd or ring_out_data) begin
+    if (ring_checking && $realtime - ring_rise > SETTLE_FRACTION * RING_NS)
+      fail($sformatf("ring output moved to command %0d, data %0b, %0.2f ns after a ring_clk edge",
+                     ring_out_cmd, ring_out_data, $realtime - ring_rise));
+  end
+
   // ring side reference
   always @(posedge ring_clk) begin
     logic in_reset;
-    if (!ring_rst_n) begin
-      release_edges = 0;
-      in_reset = 1'b1;
-    end else if (release_edges < RING_RELEASE_EDGES) begin
-      release_edges++;
-      in_reset = 1'b1;
-    end else begin
-      in_reset = 1'b0;
-    end
+    in_reset = !ring_sync[1];
+    ring_sync = {ring_sync[0], ring_rst_n};
     readback_shift = 1'b0;
 
-    if (!ring_rst_n)
-      ring_checking = 1'b1;
     if (in_reset) begin
+      ring_checking = 1'b1;
       ring_register = '0;
       ring_held = '0;
       expected_out_cmd = CMD_IDLE;
