@@ -14,7 +14,19 @@ module fde_reset_sync (
     stage2_q <= stage1_q;
   end
 
-  // scan drives the reset from the pin, so the flops behind it stay controllable
-  assign sync_rst_n = test_mode ? raw_rst_n : stage2_q;
+  // scan drives the reset from the pin, so the flops behind it stay controllable. The bypass
+  // is a kit cell so that synthesis cannot merge it into the logic behind, where a redundant
+  // term would let the raw pin reach every register while test_mode is low.
+  logic functional;
+
+  assign functional = !test_mode;
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(raw_rst_n),
+    .B1(functional),
+    .B2(stage2_q),
+    .Y(sync_rst_n)
+  );
 
 endmodule

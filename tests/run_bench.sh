@@ -15,7 +15,7 @@ macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load
 rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
 {
   printf '%s\n' $macros $rtl
-  echo tests/units/periph/ICGx1_ASAP7_75t_L.sv
+  echo tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv
   echo "-v $cells"
   echo tb/fde_tb.sv
 } >"$out/files.f"

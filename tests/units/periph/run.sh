@@ -37,7 +37,7 @@ else
   failed=1
 fi
 
-if build tb_reset_sync tests/units/periph/tb_reset_sync.vlt rtl/fde_reset_sync.sv rtl/fde_sync.sv tests/units/periph/tb_reset_sync.sv; then
+if build tb_reset_sync tests/units/periph/tb_reset_sync.vlt tests/units/periph/AO22x1_ASAP7_75t_L.sv rtl/fde_reset_sync.sv rtl/fde_sync.sv tests/units/periph/tb_reset_sync.sv; then
   run tb_reset_sync
 else
   echo "FAIL tb_reset_sync (build, see $out/tb_reset_sync.build.log)"
@@ -52,7 +52,7 @@ else
   failed=1
 fi
 
-if build tb_ring_cdc rtl/fde_pkg.sv rtl/fde_sync.sv rtl/fde_reset_sync.sv rtl/fde_ring.sv \
+if build tb_ring_cdc rtl/fde_pkg.sv rtl/fde_sync.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv rtl/fde_reset_sync.sv rtl/fde_ring.sv \
     rtl/fde_config_cdc.sv tests/units/periph/tb_ring_cdc.sv; then
   run tb_ring_cdc +phase_ps=3142
   run tb_ring_cdc +phase_ps=707
