@@ -14,7 +14,8 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
-# a buffer at every port that meets logic, since placement repair left a few wired straight to gates
+# a buffer at every port that meets logic, since placement repair left a few wired straight to gates.
+# A scan enable pin counts as logic, because it selects the flop's input.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -22,7 +23,7 @@ foreach bterm [$block getBTerms] {
   set buffered 1
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    set register_input [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI SE}}]
+    set register_input [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
     if {![regexp {^(BUF|INV|HB)} [$master getName]] && !$register_input} {
       set buffered 0
     }

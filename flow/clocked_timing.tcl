@@ -6,6 +6,11 @@ set_propagated_clock [all_clocks]
 # scan_en is left free here so that every scan hop gets hold repair. Shift mode times the enable itself at sign-off.
 unset_case_analysis [get_ports scan_en]
 
+# the enable itself gets the shift mode's minimum budget on both clocks, and no maximum, so that
+# hold is repaired on it as well without a setup target at the functional period
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells

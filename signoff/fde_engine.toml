@@ -154,14 +154,14 @@ reason = "test_mode bypasses both reset synchronizers in shift mode, so the rese
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.stage1_q", "u_core_reset.stage2_q"]
+to = ["u_core_reset.stage1_q"]
 modes = ["func"]
 reason = "asynchronous core reset, asserted and released through the two-flop u_core_reset synchronizer, which has no asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.stage1_q", "u_ring_reset.stage2_q"]
+to = ["u_ring_reset.stage1_q"]
 modes = ["func"]
 reason = "asynchronous ring reset, asserted and released through the two-flop u_ring_reset synchronizer, which has no asynchronous clear"
 
