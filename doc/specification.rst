@@ -212,14 +212,33 @@ order given. ``y`` is the 10-bit kept symbol as sent.
 4. Gradient ``G_ij[k] = sat(rnd(E64_i[k] * conj(X_j[k]), 10), 12)``, with
    ``X_j`` the spectrum of window ``8p``.
 5. Constraint: ``g = IFFT64(G_ij)`` with shifts (1, 1, 0). Every ``g[l]``
-   outside the active window of lags ``16 - L/2`` to ``16 + L/2 - 1`` is set
-   to zero, which includes lags 32 to 63. ``G'_ij = FFT64(g)`` with shifts
+   with ``l = 0..31`` outside the active window of lags ``16 - L/2`` to
+   ``16 + L/2 - 1`` is set to zero. Lags 32 to 63 are set to zero as well,
+   except in the filter of the stored tail ``t``, where
+   ``g[l] = sat(t[l] * 2^s, 12)``. ``G'_ij = FFT64(g)`` with shifts
    (1, 1, 1).
 6. Accumulators: ``A_ij[k] = sat(A_ij[k] - rnd(mu * G'_ij[k], 16), 16)``.
 7. Once all four filters are updated, every active coefficient becomes
    ``H_ij[k] = sat(rnd(A_ij[k], 4), 12)``.
 
 Taps outside the active window receive no gradient and keep their values.
+
+Lags 32 to 63 of the accumulators hold no taps, but the rounding in steps 5
+and 6 leaves a fraction of an LSB there in every update. With a zero gradient
+at those lags nothing would remove it, so they would walk without bound and
+wrap old and new samples into the kept symbols. The stored tail is therefore
+fed back at those lags, and each update removes about ``mu 2^s / 2^23`` of
+it, since the tail is measured on the active set (``2^-4`` of the
+accumulators) and the forward transform and the step scale by ``2^-3`` and
+``mu 2^-16``. The shift is
+
+    ``s = min(max(19 - b, 4), 8)``
+
+where ``b`` is the bit position of the leading one of ``mu``, and ``s = 8``
+for ``mu = 0``. This sets the gain to between 1/16 and 1/8 for ``mu`` of
+4096 and above. The limit of 8 keeps the scaled tail far inside the 12-bit
+range of the forward transform, whose stage 1 adds it to the taps of the
+active window, so a smaller ``mu`` gets a smaller gain.
 
 Tap energy and active length
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -228,7 +247,11 @@ Each adaptation measures one filter, ``f = p mod 4`` in the order xx, xy, yx,
 yy. It transforms the active set of that filter in force during period ``p``,
 before this adaptation's update, as ``h = IFFT64(H_f)`` with shifts (2, 2, 2).
 Its energies ``En_f[l] = satu(rnd(hI[l]^2 + hQ[l]^2, 6), 16)`` for
-``l = 0..31`` replace the stored profile of that filter.
+``l = 0..31`` replace the stored profile of that filter. Its lags 32 to 63,
+``t[l] = h[l]``, replace the stored tail together with the filter index
+``f``, and the constraint of filter ``f`` in the adaptation of period
+``p + 1`` uses them. The other three filters get zero at those lags in that
+adaptation.
 
 The energy sum ``S[l]`` is the sum of the four stored profiles. Every lag with
 ``S[l] >= T`` needs a half-length of ``max(18 - l, l - 13)``, which covers it
@@ -258,6 +281,8 @@ A core reset leaves:
   tap at lag 16;
 - ``H = sat(rnd(A, 4), 12)``, that is ``1024 (-j)^k`` in Hxx and Hyy;
 - every energy profile at zero;
+- no stored tail, so lags 32 to 63 of every constrained gradient are zero
+  until the first energy transform;
 - ``L = 32``;
 - no configuration in force.
 
@@ -294,6 +319,7 @@ fde_input_buffer                window capture into the ping-pong banks
 fde_spectrum_store              the two spectrum SRAMs
 fde_coef_store                  accumulators, active set and energy profiles
 fde_tap_energy                  energy sum, threshold compare, active length
+fde_tail_store                  lags 32 to 63 of the last energy transform
 fde_output                      kept symbols, 10-bit saturation, X buffer
 =============================== ==============================================
 
@@ -304,11 +330,12 @@ and written back. Three lanes twiddle the butterfly inputs 1 to 3 and feed
 the butterfly directly. The register file is read without a pipeline,
 because a value written in one cycle is read in the next.
 
-The program uses five of the register file's eight read ports. Ports 0 to 3
-feed the butterfly operands and port 4 feeds the lanes in the drain and
-energy jobs. The addresses of ports 5 to 7 are tied to zero and their data
-has no load, so synthesis removes their multiplexers, and the ``rf_read``
-path group covers ports 0 to 4 only. All four write ports are used. When
+The program uses six of the register file's eight read ports. Ports 0 to 3
+feed the butterfly operands, port 4 feeds the lanes in the drain and energy
+jobs, and port 5 carries lags 32 to 63 of the energy transform into the tail
+store. The addresses of ports 6 and 7 are tied to zero and their data has no
+load, so synthesis removes their multiplexers, and the ``rf_read`` path group
+covers ports 0 to 5 only. All four write ports are used. When
 two write ports address one entry in the same cycle the highest port wins,
 and the schedule checker rejects a program that does so.
 
@@ -346,6 +373,17 @@ lag mask and the accumulator updates of the four filters. Chunk 6 holds the
 energy transform and its energy read-modify-writes, and chunk 7 the rounding
 into the active set, which lands between the bin stages of windows ``8p + 7``
 and ``8p + 8``.
+
+The tail store holds 32 complex 12-bit values in two banks of 16, lags
+``32 + e`` and ``48 + e``, so that both tail inputs of a forward stage-1
+butterfly are read in one cycle. Each energy job writes its eight tail lags
+from read port 5 once its stage 3 is in the register file, with the filter
+index. A constraint job reads the store one cycle ahead of its lag mask and
+registers the scaled values, or zero when the stored filter is another one or
+nothing has been written since the core reset. The constraint jobs of chunks
+1 to 5 read the tail of period ``p - 1`` and the energy jobs of chunk 6 then
+replace it, so every read of a period comes before its write, and the
+schedule checker fails a program in which that order breaks.
 
 Chunks 1 to 6 need no window of their own. When windows stop, the engine
 starts slots without a window to finish them, so an accumulator update

@@ -32,6 +32,8 @@ MAX_LENGTH = 32
 PERIOD = 8
 OPEN_PERIODS = 64
 OPEN_ADAPTATIONS = 8
+TAIL_SHIFT_MIN = 4
+TAIL_SHIFT_MAX = 8
 
 SAMPLE_WIDTH = 8
 DATA_WIDTH = 12
@@ -140,12 +142,20 @@ def window_lags(length):
     return MAIN_LAG - half, MAIN_LAG + half - 1
 
 
-def constrain(gradient_spectrum, length):
+def tail_shift(mu):
+    lead = int(mu).bit_length() - 1
+    return min(max(19 - lead, TAIL_SHIFT_MIN), TAIL_SHIFT_MAX)
+
+
+def constrain(gradient_spectrum, length, tail=None, mu=0):
+    # tail: lags 32 to 63 of this filter's last energy transform, or None
     taps = ifft64(gradient_spectrum, SCALES_CONSTRAINT_INVERSE)
     first, last = window_lags(length)
     lags = np.arange(WINDOW_SIZE)
     keep = (lags >= first) & (lags <= last)
     masked = np.where(keep[:, None], taps, 0)
+    if tail is not None:
+        masked[..., TAPS:, :] = sat(np.asarray(tail, dtype=np.int64) << tail_shift(mu), DATA_WIDTH)
     constrained = fft64(masked, SCALES_CONSTRAINT_FORWARD)
     return taps, masked, constrained
 
@@ -176,7 +186,8 @@ def length_in_force(period, computed):
     return computed
 
 
-def adapt(accum, active, profiles, length, config, period, window_trace):
+def adapt(accum, active, profiles, length, config, period, window_trace, tail=None):
+    # tail: (filter, lags 32 to 63) from the previous adaptation's energy transform
     mu, r2, threshold = config
     symbols = window_trace["symbols"]
     spectra = window_trace["spectra"]
@@ -191,14 +202,15 @@ def adapt(accum, active, profiles, length, config, period, window_trace):
         output = 0 if name[0] == "x" else 1
         source = 0 if name[1] == "x" else 1
         gradients[index] = gradient(spectrum64[output], spectra[source])
-        constrained[index] = constrain(gradients[index], length)[2]
+        own_tail = tail[1] if tail is not None and tail[0] == index else None
+        constrained[index] = constrain(gradients[index], length, own_tail, mu)[2]
         new_accum[index] = update_accumulators(new_accum[index], constrained[index], mu)
     new_active = active_from_accumulators(new_accum)
 
     # energy of the set in force during this period, one filter in rotation
     energy_filter = period % 4
     new_profiles = np.array(profiles, dtype=np.int64)
-    new_profiles[energy_filter] = tap_energies(active[energy_filter])[1]
+    energy_taps, new_profiles[energy_filter] = tap_energies(active[energy_filter])
     energy_sum = new_profiles.sum(axis=0)
     new_length = active_length(energy_sum, threshold)
 
@@ -212,6 +224,7 @@ def adapt(accum, active, profiles, length, config, period, window_trace):
         "energy_filter": energy_filter,
         "energy_sum": energy_sum,
         "length_used": length,
+        "tail": (energy_filter, energy_taps[TAPS:]),
     }
     return new_accum, new_active, new_profiles, new_length, trace
 
@@ -271,6 +284,7 @@ class Engine:
         self.active = active_from_accumulators(self.accum)
         self.pending_active = None
         self.profiles = np.zeros((4, TAPS), dtype=np.int64)
+        self.tail = None
         self.L = MAX_LENGTH
         self.config = None
         self.count = 0
@@ -301,8 +315,9 @@ class Engine:
         adapted = False
         if phase == 0 and self.config is not None:
             accum, active, profiles, length, adaptation = adapt(
-                self.accum, self.active, self.profiles, self.L, self.config, period, trace)
+                self.accum, self.active, self.profiles, self.L, self.config, period, trace, self.tail)
             self.accum = accum
+            self.tail = adaptation["tail"]
             self.pending_active = active
             self.profiles = profiles
             self.L = length_in_force(period + 1, length)

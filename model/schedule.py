@@ -90,6 +90,7 @@ class Operation:
         self.engine = engine
         self.events = []
         self.rmws = []
+        self.tail_accesses = []
         self.last = 0
 
     def _note(self, offset):
@@ -140,6 +141,18 @@ class Operation:
     def rf_write(self, offset, port, entry, tag, ctx, function):
         self.claim(offset, ("rf_wr", port))
         self.write(offset, ("rf", entry), tag, ctx, function)
+
+    def tail_read(self, offset, period, entry, tag, ctx, key):
+        # both banks of one entry
+        self.claim(offset, "tail")
+        self.tail_accesses.append((offset, "read", period))
+        for bank in range(2):
+            self.read(offset, ("tail", bank, entry), tag, ctx, key + (bank,))
+
+    def tail_write(self, offset, period, bank, entry, ctx, function):
+        self.claim(offset, "tail")
+        self.tail_accesses.append((offset, "write", period))
+        self.write(offset, ("tail", bank, entry), ("T", period), ctx, function)
 
     def butterfly(self, t, ctx, operands, exponents, mode, shift, out_key):
         # operands: four ctx keys holding the values read at cycle t
@@ -526,9 +539,18 @@ def in_window(lag, length, period):
     return first <= lag <= last
 
 
-def op_constraint(period, filt, length, source, dest, k0):
+def scaled_tail(stored, filt, mu):
+    # a stored entry is (filter, value), or None before the first energy job
+    if stored is None or stored[0] != filt:
+        return (0, 0)
+    shift = reference.tail_shift(mu)
+    return csat((stored[1][0] << shift, stored[1][1] << shift), 12)
+
+
+def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
     # inverse sub-transform with the lag mask and the first forward stage; length is
-    # a number or a table of lengths by period, filled in by the energy jobs
+    # a number or a table of lengths by period, filled in by the energy jobs, and
+    # lags 32 to 63 come from the tail store
     op = Operation("constraint p%d f%d j%d" % (period, filt, k0), "constraint")
     op.claim(0, ("start", "constraint"))
     for k0 in (k0,):
@@ -566,6 +588,11 @@ def op_constraint(period, filt, length, source, dest, k0):
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
         for m in range(4):
+            op.tail_read(J + 16 + m, period, k0 + 4 * m, tail_tag, ctx, ("tail", m))
+            for bank in range(2):
+                op.compute(J + 16 + m, ctx, lambda cx, m=m, bank=bank: cx.__setitem__(
+                    ("tail_scaled", m, bank), scaled_tail(cx[("tail", m, bank)], filt, mu)))
+        for m in range(4):
             t = J + 17 + m
             keys = []
             for a in range(4):
@@ -573,8 +600,11 @@ def op_constraint(period, filt, length, source, dest, k0):
                 key = ("s1in", m, a)
                 keys.append(key)
                 op.rf_read(t, a, block + 4 * a + m, (tag, "s3", m, a), ctx, ("s1raw", m, a))
-                op.compute(t, ctx, lambda cx, key=key, m=m, a=a, lag=lag: cx.__setitem__(
-                    key, cx[("s1raw", m, a)] if in_window(lag, length, period) else (0, 0)))
+                if a >= 2:
+                    op.compute(t, ctx, lambda cx, key=key, m=m, a=a: cx.__setitem__(key, cx[("tail_scaled", m, a - 2)]))
+                else:
+                    op.compute(t, ctx, lambda cx, key=key, m=m, a=a, lag=lag: cx.__setitem__(
+                        key, cx[("s1raw", m, a)] if in_window(lag, length, period) else (0, 0)))
             op.butterfly(t, ctx, keys, None, MODE_FWD, 1, ("s1out", m))
         for h, offsets in ((0, (23, 28)), (1, (29, 30))):
             for pair, offset in enumerate(offsets):
@@ -631,6 +661,12 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
             for q in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
+        if energy:
+            for i in range(8):
+                m, half = i % 4, i // 4
+                t = J + 18 + i
+                op.rf_read(t, 5, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
+                op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]))
         for i in range(8):
             m, e = divmod(i, 2)
             r = J + 17 + 2 * i
@@ -870,9 +906,26 @@ class Timeline:
                     raise ScheduleError("interleaved read-modify-write of coefficient word %d: %s reads in cycle %d before %s writes back in cycle %d"
                                         % (word, n1, r1, n0, w0))
 
+    def check_tail_order(self):
+        # the constraint jobs of a period read the tail of the period before, so they
+        # all come before the energy jobs of their own period replace it
+        reads = {}
+        writes = {}
+        for start, op in self.placed:
+            for offset, kind, period in op.tail_accesses:
+                table = reads if kind == "read" else writes
+                table.setdefault(period, []).append((start + offset, op.name))
+        for period, entries in reads.items():
+            last_read = max(entries)
+            if period in writes and min(writes[period]) <= last_read:
+                first_write = min(writes[period])
+                raise ScheduleError("tail store of period %d: %s writes in cycle %d before %s reads in cycle %d"
+                                    % (period, first_write[1], first_write[0], last_read[1], last_read[0]))
+
     def run(self, data=False, record=None):
         # every cycle in order: claims once, reads before writes, tags as expected
         self.check_rmw()
+        self.check_tail_order()
         claims = {}
         events = []
         for index, (start, op) in enumerate(self.placed):
@@ -973,6 +1026,7 @@ class Context:
         self.length = length
         self.coef_set = period
         self.energy_tag = ("En", period - 1) if period is not None else None
+        self.tail_tag = ("T", period - 1) if period is not None else None
         self.accumulator_tag = ("A", period - 1, 3) if period is not None else None
         self.sweep = {}
 
@@ -1010,7 +1064,7 @@ def build(job, ctx):
     if kind == "gradient":
         return op_gradient_pass(p, filt, REGION_SCRATCH, job[2])
     if kind == "constraint":
-        return op_constraint(p, filt, ctx.length, REGION_SCRATCH, REGION_ERROR, job[2])
+        return op_constraint(p, filt, ctx.length, REGION_SCRATCH, REGION_ERROR, job[2], mu, ctx.tail_tag)
     if kind == "step":
         old = ("A", p, filt - 1) if filt > 0 else ctx.accumulator_tag
         return op_drain(ctx.lanes, "step", p, filt, REGION_ERROR, lambda k0, c, h: ("CA", p, filt, k0, c, h), mu,
@@ -1049,6 +1103,9 @@ def initial_state():
         state[("coefA", w)] = (("A", -1, 3), None)
         state[("coefH", w)] = (("H", 0), None)
         state[("coefE", w)] = (("En", -1), None)
+    for bank in range(2):
+        for entry in range(16):
+            state[("tail", bank, entry)] = (("T", -1), None)
     return state
 
 
@@ -1089,6 +1146,7 @@ class Scheduler:
             # the previous period's later jobs are not placed yet
             ctx.energy_tag = None
             ctx.accumulator_tag = None
+            ctx.tail_tag = None
         if placing and slot >= 8:
             ctx.coef_set = None
         return ctx
@@ -1196,11 +1254,15 @@ def initial_data():
         state[("coefA", w)] = (("A", -1, 3), [[tuple(int(v) for v in accum[f][w + 32 * half]) for half in range(2)] for f in range(4)])
         state[("coefH", w)] = (("H", 0), [[tuple(int(v) for v in active[f][w + 32 * half]) for half in range(2)] for f in range(4)])
         state[("coefE", w)] = (("En", -1), [0, 0, 0, 0])
+    for bank in range(2):
+        for entry in range(16):
+            state[("tail", bank, entry)] = (("T", -1), None)
     return state
 
 
-def simulate(program, windows, config, starts=None):
-    # windows: list of (x, y) sample arrays; all periods adapt with one configuration
+def simulate(program, windows, config, starts=None, tail=None):
+    # windows: list of (x, y) sample arrays; all periods adapt with one configuration;
+    # tail: (filter, lags 32 to 63) in the store before the first period
     lanes = program.lanes
     period = program.period
     count = len(windows)
@@ -1208,6 +1270,10 @@ def simulate(program, windows, config, starts=None):
         starts = [s * period for s in range(count)]
     timeline = Timeline()
     timeline.initial = initial_data()
+    if tail is not None:
+        for lag in range(32):
+            value = tuple(int(v) for v in tail[1][lag])
+            timeline.initial[("tail", lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
     lengths = {0: reference.MAX_LENGTH}
     sweeps = {}
     periods = (count + 7) // 8
@@ -1243,11 +1309,12 @@ def emission(symbols, window):
     return cycles
 
 
-def compare(program, windows, config, starts=None):
+def compare(program, windows, config, starts=None, tail=None):
     engine = reference.Engine()
     engine.core_reset(config)
+    engine.tail = tail
     expected = [engine.window(x, y) for x, y in windows]
-    state, symbols, lengths = simulate(program, windows, config, starts)
+    state, symbols, lengths = simulate(program, windows, config, starts, tail)
     problems = []
     for w, ref_symbols in enumerate(expected):
         got = []

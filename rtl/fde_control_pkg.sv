@@ -19,7 +19,8 @@ package fde_control_pkg;
     OPERAND_SPECTRUM = 3'd1,
     OPERAND_INPUT    = 3'd2,
     OPERAND_COEF     = 3'd3,
-    OPERAND_ZERO     = 3'd4
+    OPERAND_ZERO     = 3'd4,
+    OPERAND_TAIL     = 3'd5
   } operand_t;
 
   // lane operand sources
@@ -78,10 +79,16 @@ package fde_control_pkg;
     logic round_keep_word;
 
     // register file
-    logic [4:0][RF_ADDR_W-1:0] rf_read_address;
+    logic [5:0][RF_ADDR_W-1:0] rf_read_address;
     logic [3:0] rf_write;
     logic [3:0][RF_ADDR_W-1:0] rf_write_address;
     logic [1:0] rf_write_lane;
+
+    // tail store
+    logic tail_write;
+    logic tail_read;
+    logic [4:0] tail_address;
+    logic [1:0] tail_filter;
 
     // butterfly operands and twiddles
     operand_t [3:0] operand;

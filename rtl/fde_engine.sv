@@ -209,7 +209,7 @@ module fde_engine
 
   always_comb begin
     rf_read_address = '0;
-    for (int p = 0; p < 5; p++) begin
+    for (int p = 0; p < 6; p++) begin
       rf_read_address[p] = control.rf_read_address[p];
     end
     for (int q = 0; q < RF_WRITE_PORTS; q++) begin
@@ -227,6 +227,21 @@ module fde_engine
     .wr_en    (control.rf_write),
     .wr_addr  (control.rf_write_address),
     .wr_data  (rf_write_data)
+  );
+
+  // lags 32 to 63 of the last energy transform
+  logic [1:0][2*DATA_W-1:0] tail;
+
+  fde_tail_store u_tail_store (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .write      (control.tail_write),
+    .read       (control.tail_read),
+    .address    (control.tail_address),
+    .filter     (control.tail_filter),
+    .write_data (rf_read_data[5]),
+    .mu_high    (mu[MU_W-1 -: 4]),
+    .tail       (tail)
   );
 
   // twiddles, lanes and the butterfly
@@ -256,6 +271,7 @@ module fde_engine
     .input_operand     (input_operand),
     .coef_distributed  (coef_distributed),
     .coef_kept         (coef_kept),
+    .tail              (tail),
     .twiddle           (twiddle),
     .symbol_now        (symbol_now),
     .symbol_delayed    (symbol_delayed),

@@ -6,6 +6,7 @@ module fde_job_constraint
   input  logic rst_n,
 
   input  logic fire,
+  input  logic [1:0] filter,
   input  logic [1:0] k0,
   input  logic [LENGTH_W-1:0] length,
 
@@ -22,6 +23,16 @@ module fde_job_constraint
   } token_t;
 
   token_t [DEPTH-1:0] token;
+
+  // A chunk holds the constraint jobs of one filter only, so the filter of the last fire
+  // serves every job in flight.
+  logic [1:0] job_filter;
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      job_filter <= filter;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -131,13 +142,25 @@ module fde_job_constraint
           end
         end
 
-        // lag mask and forward stage 1
+        // lag mask and forward stage 1, lags 32 to 63 from the tail store
+        m = o - 16;
+        if (m >= 0 && m < 4) begin
+          control.tail_read = 1'b1;
+          control.tail_address = 5'(j + 4 * m);
+          control.tail_filter = job_filter;
+        end
         m = o - 17;
         if (m >= 0 && m < 4) begin
           for (int a = 0; a < 4; a++) begin
             lag = j + 4 * m + 16 * a;
             control.rf_read_address[a] = RF_ADDR_W'(block + 4 * a + m);
-            control.operand[a] = (lag >= first_lag && lag <= last_lag) ? OPERAND_RF : OPERAND_ZERO;
+            if (a >= 2) begin
+              control.operand[a] = OPERAND_TAIL;
+            end else if (lag >= first_lag && lag <= last_lag) begin
+              control.operand[a] = OPERAND_RF;
+            end else begin
+              control.operand[a] = OPERAND_ZERO;
+            end
           end
         end
         m = o - 20;

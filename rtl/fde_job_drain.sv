@@ -160,6 +160,15 @@ module fde_job_drain
             control.lane_ctrl[LANE] = LANE_ENERGY;
           end
         end
+
+        // lags 32 to 63 into the tail store through read port 5
+        item = o - 18;
+        if (token[p].energy && item >= 0 && item < 8) begin
+          control.rf_read_address[5] = RF_ADDR_W'(block + 8 + 4 * (item / 4) + item % 4);
+          control.tail_write = 1'b1;
+          control.tail_address = 5'(16 * (item / 4) + j + 4 * (item % 4));
+          control.tail_filter = token[p].filter;
+        end
         item = o - 17;
         if (item >= 0 && item % 2 == 0 && item / 2 < 8) begin
           item = item / 2;

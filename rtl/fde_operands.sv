@@ -11,6 +11,7 @@ module fde_operands
   input  logic [3:0][2*DATA_W-1:0] input_operand,
   input  logic [255:0] coef_distributed,
   input  logic [255:0] coef_kept,
+  input  logic [1:0][2*DATA_W-1:0] tail,
   input  logic [2:0][2*TWIDDLE_W-1:0] twiddle,
   input  logic [2*DATA_W-1:0] symbol_now,
   input  logic [2*DATA_W-1:0] symbol_delayed,
@@ -48,6 +49,7 @@ module fde_operands
         OPERAND_COEF: operand[q] = q % 2 == 0
           ? coef_kept[COEF_FIELD*(2*int'(control.operand_filter)+q/2) +: COEF_FIELD]
           : coef_distributed[COEF_FIELD*(2*int'(control.operand_filter)+q/2) +: COEF_FIELD];
+        OPERAND_TAIL: operand[q] = tail[q % 2];
         default: operand[q] = '0;
       endcase
     end

@@ -282,6 +282,7 @@ module fde_sequencer
     .clk     (clk),
     .rst_n   (rst_n),
     .fire    (fire_job && entry.kind == JOB_CONSTRAINT),
+    .filter  (entry.filter),
     .k0      (entry.index[1:0]),
     .length  (length_in_force),
     .control (constraint_control)

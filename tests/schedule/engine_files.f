@@ -17,6 +17,7 @@ rtl/fde_lane.sv
 rtl/fde_butterfly.sv
 rtl/fde_twiddle_rom.sv
 rtl/fde_tap_energy.sv
+rtl/fde_tail_store.sv
 rtl/fde_job_first.sv
 rtl/fde_job_transform.sv
 rtl/fde_job_bin.sv

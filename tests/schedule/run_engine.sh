@@ -8,7 +8,7 @@ cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.
 mkdir -p "$out"
 cd "$root" || exit 1
 
-windows=${WINDOWS:-16}
+windows=${WINDOWS:-64}
 PYTHONPATH="$root" python3 tests/schedule/engine_vectors.py --out "$out/vectors" --windows "$windows" "$@" || exit 1
 
 sources=$(sed -n 's/^\(rtl\/.*\.sv\)$/\1/p' "$root/tests/schedule/engine_files.f")

@@ -1,5 +1,6 @@
 from pathlib import Path
 
+import numpy as np
 import pytest
 
 from model import fde_model, schedule
@@ -48,8 +49,8 @@ def test_a_different_step_size_is_caught(planned):
     windows = schedule.test_windows(16)
     original = schedule.simulate
 
-    def other_step(program, windows, config, starts=None):
-        return original(program, windows, (2000,) + tuple(config[1:]), starts)
+    def other_step(program, windows, config, starts=None, tail=None):
+        return original(program, windows, (2000,) + tuple(config[1:]), starts, tail)
 
     schedule.simulate = other_step
     try:
@@ -96,6 +97,57 @@ def test_interleaved_read_modify_write_is_caught(planned):
     timeline.add(start + 3, schedule.build(("step", 0, 0), scheduler.context(0)), check=False)
     with pytest.raises(schedule.ScheduleError, match="interleaved read-modify-write"):
         timeline.run()
+
+
+def known_tail(filt, seed=3):
+    values = np.random.default_rng(seed).integers(-12, 12, size=(32, 2))
+    values[0] = (9, -9)
+    values[17] = (-2048, 2047)
+    return (filt, values)
+
+
+def test_tail_reaches_the_constraint_of_its_filter(planned):
+    _, program = planned
+    windows = schedule.test_windows(16)
+    config = (3000, 30000, 200)
+    problems, _ = schedule.compare(program, windows, config, tail=known_tail(1))
+    assert problems == []
+
+    # the tail must change the first update, or the comparison above proves nothing
+    with_tail = fde_model.Engine()
+    with_tail.core_reset(config)
+    with_tail.tail = known_tail(1)
+    without = fde_model.Engine()
+    without.core_reset(config)
+    with_tail.window(*windows[0])
+    without.window(*windows[0])
+    changed = [f for f in range(4) if not np.array_equal(with_tail.accum[f], without.accum[f])]
+    assert changed == [1]
+
+
+def test_a_wrong_tail_scale_is_caught(planned):
+    _, program = planned
+    original = schedule.scaled_tail
+
+    def doubled(stored, filt, mu):
+        return original(stored, filt, 2 * mu)
+
+    schedule.scaled_tail = doubled
+    try:
+        problems, _ = schedule.compare(program, schedule.test_windows(16), (3000, 30000, 200), tail=known_tail(1))
+    finally:
+        schedule.scaled_tail = original
+    assert any("accumulator f1" in problem for problem in problems)
+
+
+def test_tail_written_before_its_reads_is_caught(planned):
+    scheduler, program = planned
+    context = scheduler.context(8)
+    timeline = schedule.Timeline()
+    timeline.add(0, schedule.build(("energy", 0), context), check=False)
+    timeline.add(100, schedule.build(("constraint", 0, 0), context), check=False)
+    with pytest.raises(schedule.ScheduleError, match="tail store of period 1: energy p1 f1 j0 writes"):
+        timeline.check_tail_order()
 
 
 def test_placement_refuses_a_busy_port(planned):

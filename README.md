@@ -68,7 +68,7 @@ Open, each in `signoff/pending` with its figure:
 - Mutation testing catches 23 of 30 mutants over all modules, below the 85% bar. The seven
   survivors change no port and are explained in the pending list.
 
-Also noted: the schedule uses five of the register file's eight read ports, and the other three
+Also noted: the schedule uses six of the register file's eight read ports, and the other two
 have no load and are removed by synthesis; the drop analysis adds 3 mW to each SRAM's own
 Liberty power, so it is pessimistic against the specification's 3 mW per SRAM.
 
