@@ -13,6 +13,7 @@ from model import arith, fde_model  # noqa: E402
 
 import gen_butterfly  # noqa: E402
 import gen_lane  # noqa: E402
+import gen_tail_store  # noqa: E402
 import gen_tap_energy  # noqa: E402
 import gen_twiddle_rom  # noqa: E402
 
@@ -96,6 +97,15 @@ for adaptations in range(200):
     computed = rng.choice(range(8, 33, 2))
     compare("length_in_force", (gen_tap_energy.length_in_force(adaptations, computed),),
             (fde_model.length_in_force(adaptations, computed),), (adaptations, computed))
+
+for _ in range(300):
+    mu = rng.choice([0, 1, 4095, 4096, 8191, 8192, 16383, 16384, 32767, 32768, 65535, rng.randint(0, 65535)])
+    tail = np.array([[data(), data()] for _ in range(32)], dtype=np.int64)
+    masked = fde_model.constrain(np.zeros((64, 2), dtype=np.int64), 32, tail, mu)[1]
+    for lag in range(32):
+        word = ((int(tail[lag, 1]) & 0xFFF) << 12) | (int(tail[lag, 0]) & 0xFFF)
+        high, low = gen_tail_store.scaled(word, gen_tail_store.tail_shift(mu))
+        compare("tail", (low, high), masked[32 + lag], (mu, tuple(tail[lag])))
 
 for name, count in counts.items():
     print(f"{name}: {count} cases")

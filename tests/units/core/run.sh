@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../../.."
 build=build/core/units
 mkdir -p $build
-units=${*:-regfile lane butterfly twiddle_rom tap_energy}
+units=${*:-regfile lane butterfly twiddle_rom tap_energy tail_store}
 status=0
 
 for unit in $units; do
