@@ -19,26 +19,17 @@ module fde_job_constraint
 
   typedef struct packed {
     logic valid;
+    logic [1:0] filter;
     logic [1:0] k0;
   } token_t;
 
   token_t [DEPTH-1:0] token;
 
-  // A chunk holds the constraint jobs of one filter only, so the filter of the last fire
-  // serves every job in flight.
-  logic [1:0] job_filter;
-
-  always_ff @(posedge clk) begin
-    if (fire) begin
-      job_filter <= filter;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token <= '0;
     end else begin
-      token[0] <= '{fire, k0};
+      token[0] <= '{fire, filter, k0};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
       end
@@ -147,7 +138,7 @@ module fde_job_constraint
         if (m >= 0 && m < 4) begin
           control.tail_read = 1'b1;
           control.tail_address = 5'(j + 4 * m);
-          control.tail_filter = job_filter;
+          control.tail_filter = token[p].filter;
         end
         m = o - 17;
         if (m >= 0 && m < 4) begin
