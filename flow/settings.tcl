@@ -4,7 +4,7 @@ set die_aspect 1.3
 set core_margin 2.16
 
 # outline fixed at RTL freeze: the die that the frozen netlist gave at 1.3 : 1 and 46%
-set frozen_die {172.692 132.840}
+set frozen_die {177.255 136.350}
 set macro_halo 2.16
 set spectrum_channel 14.04
 

@@ -30,60 +30,68 @@ sources.VDD = [
   ["M7", 47.040, 5.000], ["M7", 56.640, 5.000], ["M7", 66.240, 5.000], ["M7", 75.840, 5.000],
   ["M7", 85.440, 5.000], ["M7", 95.040, 5.000], ["M7", 104.640, 5.000], ["M7", 114.240, 5.000],
   ["M7", 123.840, 5.000], ["M7", 133.440, 5.000], ["M7", 143.040, 5.000], ["M7", 152.640, 5.000],
-  ["M7", 162.240, 5.000], ["M7", 8.640, 25.000], ["M7", 18.240, 25.000], ["M7", 27.840, 25.000],
-  ["M7", 37.440, 25.000], ["M7", 47.040, 25.000], ["M7", 56.640, 25.000], ["M7", 66.240, 25.000],
-  ["M7", 75.840, 25.000], ["M7", 85.440, 25.000], ["M7", 95.040, 25.000], ["M7", 104.640, 25.000],
-  ["M7", 114.240, 25.000], ["M7", 123.840, 25.000], ["M7", 133.440, 25.000], ["M7", 143.040, 25.000],
-  ["M7", 152.640, 25.000], ["M7", 162.240, 25.000], ["M7", 8.640, 45.000], ["M7", 18.240, 45.000],
-  ["M7", 27.840, 45.000], ["M7", 37.440, 45.000], ["M7", 47.040, 45.000], ["M7", 56.640, 45.000],
-  ["M7", 66.240, 45.000], ["M7", 75.840, 45.000], ["M7", 85.440, 45.000], ["M7", 95.040, 45.000],
-  ["M7", 104.640, 45.000], ["M7", 114.240, 45.000], ["M7", 123.840, 45.000], ["M7", 133.440, 45.000],
-  ["M7", 143.040, 45.000], ["M7", 152.640, 45.000], ["M7", 162.240, 45.000], ["M7", 8.640, 65.000],
-  ["M7", 18.240, 65.000], ["M7", 27.840, 65.000], ["M7", 37.440, 65.000], ["M7", 47.040, 65.000],
-  ["M7", 56.640, 65.000], ["M7", 66.240, 65.000], ["M7", 75.840, 65.000], ["M7", 85.440, 65.000],
-  ["M7", 95.040, 65.000], ["M7", 104.640, 65.000], ["M7", 114.240, 65.000], ["M7", 123.840, 65.000],
-  ["M7", 133.440, 65.000], ["M7", 143.040, 65.000], ["M7", 152.640, 65.000], ["M7", 162.240, 65.000],
+  ["M7", 162.240, 5.000], ["M7", 171.840, 5.000], ["M7", 8.640, 25.000], ["M7", 18.240, 25.000],
+  ["M7", 27.840, 25.000], ["M7", 37.440, 25.000], ["M7", 47.040, 25.000], ["M7", 56.640, 25.000],
+  ["M7", 66.240, 25.000], ["M7", 75.840, 25.000], ["M7", 85.440, 25.000], ["M7", 95.040, 25.000],
+  ["M7", 104.640, 25.000], ["M7", 114.240, 25.000], ["M7", 123.840, 25.000], ["M7", 133.440, 25.000],
+  ["M7", 143.040, 25.000], ["M7", 152.640, 25.000], ["M7", 162.240, 25.000], ["M7", 171.840, 25.000],
+  ["M7", 8.640, 45.000], ["M7", 18.240, 45.000], ["M7", 27.840, 45.000], ["M7", 37.440, 45.000],
+  ["M7", 47.040, 45.000], ["M7", 56.640, 45.000], ["M7", 66.240, 45.000], ["M7", 75.840, 45.000],
+  ["M7", 85.440, 45.000], ["M7", 95.040, 45.000], ["M7", 104.640, 45.000], ["M7", 114.240, 45.000],
+  ["M7", 123.840, 45.000], ["M7", 133.440, 45.000], ["M7", 143.040, 45.000], ["M7", 152.640, 45.000],
+  ["M7", 162.240, 45.000], ["M7", 171.840, 45.000], ["M7", 8.640, 65.000], ["M7", 18.240, 65.000],
+  ["M7", 27.840, 65.000], ["M7", 37.440, 65.000], ["M7", 47.040, 65.000], ["M7", 56.640, 65.000],
+  ["M7", 66.240, 65.000], ["M7", 75.840, 65.000], ["M7", 85.440, 65.000], ["M7", 95.040, 65.000],
+  ["M7", 104.640, 65.000], ["M7", 114.240, 65.000], ["M7", 123.840, 65.000], ["M7", 133.440, 65.000],
+  ["M7", 143.040, 65.000], ["M7", 152.640, 65.000], ["M7", 162.240, 65.000], ["M7", 171.840, 65.000],
   ["M7", 8.640, 85.000], ["M7", 18.240, 85.000], ["M7", 27.840, 85.000], ["M7", 37.440, 85.000],
   ["M7", 47.040, 85.000], ["M7", 56.640, 85.000], ["M7", 66.240, 85.000], ["M7", 75.840, 85.000],
   ["M7", 85.440, 85.000], ["M7", 95.040, 85.000], ["M7", 104.640, 85.000], ["M7", 114.240, 85.000],
   ["M7", 123.840, 85.000], ["M7", 133.440, 85.000], ["M7", 143.040, 85.000], ["M7", 152.640, 85.000],
-  ["M7", 162.240, 85.000], ["M7", 8.640, 105.000], ["M7", 18.240, 105.000], ["M7", 27.840, 105.000],
-  ["M7", 37.440, 105.000], ["M7", 47.040, 105.000], ["M7", 56.640, 105.000], ["M7", 66.240, 105.000],
-  ["M7", 75.840, 105.000], ["M7", 85.440, 105.000], ["M7", 95.040, 105.000], ["M7", 104.640, 105.000],
-  ["M7", 114.240, 105.000], ["M7", 123.840, 105.000], ["M7", 133.440, 105.000], ["M7", 143.040, 105.000],
-  ["M7", 152.640, 105.000], ["M7", 162.240, 105.000], ["M7", 8.640, 125.000], ["M7", 18.240, 125.000],
-  ["M7", 27.840, 125.000], ["M7", 37.440, 125.000], ["M7", 47.040, 125.000], ["M7", 56.640, 125.000],
-  ["M7", 66.240, 125.000], ["M7", 75.840, 125.000], ["M7", 85.440, 125.000], ["M7", 95.040, 125.000],
-  ["M7", 104.640, 125.000], ["M7", 114.240, 125.000], ["M7", 123.840, 125.000], ["M7", 133.440, 125.000],
-  ["M7", 143.040, 125.000], ["M7", 152.640, 125.000], ["M7", 162.240, 125.000],
+  ["M7", 162.240, 85.000], ["M7", 171.840, 85.000], ["M7", 8.640, 105.000], ["M7", 18.240, 105.000],
+  ["M7", 27.840, 105.000], ["M7", 37.440, 105.000], ["M7", 47.040, 105.000], ["M7", 56.640, 105.000],
+  ["M7", 66.240, 105.000], ["M7", 75.840, 105.000], ["M7", 85.440, 105.000], ["M7", 95.040, 105.000],
+  ["M7", 104.640, 105.000], ["M7", 114.240, 105.000], ["M7", 123.840, 105.000], ["M7", 133.440, 105.000],
+  ["M7", 143.040, 105.000], ["M7", 152.640, 105.000], ["M7", 162.240, 105.000], ["M7", 171.840, 105.000],
+  ["M7", 8.640, 125.000], ["M7", 18.240, 125.000], ["M7", 27.840, 125.000], ["M7", 37.440, 125.000],
+  ["M7", 47.040, 125.000], ["M7", 56.640, 125.000], ["M7", 66.240, 125.000], ["M7", 75.840, 125.000],
+  ["M7", 85.440, 125.000], ["M7", 95.040, 125.000], ["M7", 104.640, 125.000], ["M7", 114.240, 125.000],
+  ["M7", 123.840, 125.000], ["M7", 133.440, 125.000], ["M7", 143.040, 125.000], ["M7", 152.640, 125.000],
+  ["M7", 162.240, 125.000], ["M7", 171.840, 125.000],
 ]
 sources.VSS = [
   ["M7", 7.680, 15.000], ["M7", 17.280, 15.000], ["M7", 26.880, 15.000], ["M7", 36.480, 15.000],
   ["M7", 46.080, 15.000], ["M7", 55.680, 15.000], ["M7", 65.280, 15.000], ["M7", 74.880, 15.000],
   ["M7", 84.480, 15.000], ["M7", 94.080, 15.000], ["M7", 103.680, 15.000], ["M7", 113.280, 15.000],
   ["M7", 122.880, 15.000], ["M7", 132.480, 15.000], ["M7", 142.080, 15.000], ["M7", 151.680, 15.000],
-  ["M7", 161.280, 15.000], ["M7", 7.680, 35.000], ["M7", 17.280, 35.000], ["M7", 26.880, 35.000],
-  ["M7", 36.480, 35.000], ["M7", 46.080, 35.000], ["M7", 55.680, 35.000], ["M7", 65.280, 35.000],
-  ["M7", 74.880, 35.000], ["M7", 84.480, 35.000], ["M7", 94.080, 35.000], ["M7", 103.680, 35.000],
-  ["M7", 113.280, 35.000], ["M7", 122.880, 35.000], ["M7", 132.480, 35.000], ["M7", 142.080, 35.000],
-  ["M7", 151.680, 35.000], ["M7", 161.280, 35.000], ["M7", 7.680, 55.000], ["M7", 17.280, 55.000],
-  ["M7", 26.880, 55.000], ["M7", 36.480, 55.000], ["M7", 46.080, 55.000], ["M7", 55.680, 55.000],
-  ["M7", 65.280, 55.000], ["M7", 74.880, 55.000], ["M7", 84.480, 55.000], ["M7", 94.080, 55.000],
-  ["M7", 103.680, 55.000], ["M7", 113.280, 55.000], ["M7", 122.880, 55.000], ["M7", 132.480, 55.000],
-  ["M7", 142.080, 55.000], ["M7", 151.680, 55.000], ["M7", 161.280, 55.000], ["M7", 7.680, 75.000],
-  ["M7", 17.280, 75.000], ["M7", 26.880, 75.000], ["M7", 36.480, 75.000], ["M7", 46.080, 75.000],
-  ["M7", 55.680, 75.000], ["M7", 65.280, 75.000], ["M7", 74.880, 75.000], ["M7", 84.480, 75.000],
-  ["M7", 94.080, 75.000], ["M7", 103.680, 75.000], ["M7", 113.280, 75.000], ["M7", 122.880, 75.000],
-  ["M7", 132.480, 75.000], ["M7", 142.080, 75.000], ["M7", 151.680, 75.000], ["M7", 161.280, 75.000],
+  ["M7", 161.280, 15.000], ["M7", 170.880, 15.000], ["M7", 7.680, 35.000], ["M7", 17.280, 35.000],
+  ["M7", 26.880, 35.000], ["M7", 36.480, 35.000], ["M7", 46.080, 35.000], ["M7", 55.680, 35.000],
+  ["M7", 65.280, 35.000], ["M7", 74.880, 35.000], ["M7", 84.480, 35.000], ["M7", 94.080, 35.000],
+  ["M7", 103.680, 35.000], ["M7", 113.280, 35.000], ["M7", 122.880, 35.000], ["M7", 132.480, 35.000],
+  ["M7", 142.080, 35.000], ["M7", 151.680, 35.000], ["M7", 161.280, 35.000], ["M7", 170.880, 35.000],
+  ["M7", 7.680, 55.000], ["M7", 17.280, 55.000], ["M7", 26.880, 55.000], ["M7", 36.480, 55.000],
+  ["M7", 46.080, 55.000], ["M7", 55.680, 55.000], ["M7", 65.280, 55.000], ["M7", 74.880, 55.000],
+  ["M7", 84.480, 55.000], ["M7", 94.080, 55.000], ["M7", 103.680, 55.000], ["M7", 113.280, 55.000],
+  ["M7", 122.880, 55.000], ["M7", 132.480, 55.000], ["M7", 142.080, 55.000], ["M7", 151.680, 55.000],
+  ["M7", 161.280, 55.000], ["M7", 170.880, 55.000], ["M7", 7.680, 75.000], ["M7", 17.280, 75.000],
+  ["M7", 26.880, 75.000], ["M7", 36.480, 75.000], ["M7", 46.080, 75.000], ["M7", 55.680, 75.000],
+  ["M7", 65.280, 75.000], ["M7", 74.880, 75.000], ["M7", 84.480, 75.000], ["M7", 94.080, 75.000],
+  ["M7", 103.680, 75.000], ["M7", 113.280, 75.000], ["M7", 122.880, 75.000], ["M7", 132.480, 75.000],
+  ["M7", 142.080, 75.000], ["M7", 151.680, 75.000], ["M7", 161.280, 75.000], ["M7", 170.880, 75.000],
   ["M7", 7.680, 95.000], ["M7", 17.280, 95.000], ["M7", 26.880, 95.000], ["M7", 36.480, 95.000],
   ["M7", 46.080, 95.000], ["M7", 55.680, 95.000], ["M7", 65.280, 95.000], ["M7", 74.880, 95.000],
   ["M7", 84.480, 95.000], ["M7", 94.080, 95.000], ["M7", 103.680, 95.000], ["M7", 113.280, 95.000],
   ["M7", 122.880, 95.000], ["M7", 132.480, 95.000], ["M7", 142.080, 95.000], ["M7", 151.680, 95.000],
-  ["M7", 161.280, 95.000], ["M7", 7.680, 115.000], ["M7", 17.280, 115.000], ["M7", 26.880, 115.000],
-  ["M7", 36.480, 115.000], ["M7", 46.080, 115.000], ["M7", 55.680, 115.000], ["M7", 65.280, 115.000],
-  ["M7", 74.880, 115.000], ["M7", 84.480, 115.000], ["M7", 94.080, 115.000], ["M7", 103.680, 115.000],
-  ["M7", 113.280, 115.000], ["M7", 122.880, 115.000], ["M7", 132.480, 115.000], ["M7", 142.080, 115.000],
-  ["M7", 151.680, 115.000], ["M7", 161.280, 115.000],
+  ["M7", 161.280, 95.000], ["M7", 170.880, 95.000], ["M7", 7.680, 115.000], ["M7", 17.280, 115.000],
+  ["M7", 26.880, 115.000], ["M7", 36.480, 115.000], ["M7", 46.080, 115.000], ["M7", 55.680, 115.000],
+  ["M7", 65.280, 115.000], ["M7", 74.880, 115.000], ["M7", 84.480, 115.000], ["M7", 94.080, 115.000],
+  ["M7", 103.680, 115.000], ["M7", 113.280, 115.000], ["M7", 122.880, 115.000], ["M7", 132.480, 115.000],
+  ["M7", 142.080, 115.000], ["M7", 151.680, 115.000], ["M7", 161.280, 115.000], ["M7", 170.880, 115.000],
+  ["M7", 7.680, 135.000], ["M7", 17.280, 135.000], ["M7", 26.880, 135.000], ["M7", 36.480, 135.000],
+  ["M7", 46.080, 135.000], ["M7", 55.680, 135.000], ["M7", 65.280, 135.000], ["M7", 74.880, 135.000],
+  ["M7", 84.480, 135.000], ["M7", 94.080, 135.000], ["M7", 103.680, 135.000], ["M7", 113.280, 135.000],
+  ["M7", 122.880, 135.000], ["M7", 132.480, 135.000], ["M7", 142.080, 135.000], ["M7", 151.680, 135.000],
+  ["M7", 161.280, 135.000], ["M7", 170.880, 135.000],
 ]
 
 [[mode]]
