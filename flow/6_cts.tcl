@@ -85,7 +85,9 @@ proc tree_levels {block port} {
   return $levels
 }
 
-# each SRAM clock pin joins the nearest leaf of the register tree, so the macro is clocked with its neighbours
+# each SRAM clock pin gets a leaf buffer of its own beside the nearest register leaf, on the net that
+# feeds that leaf, so the macro is clocked with its neighbours. Hung on a leaf itself, the macro's
+# pin slowed the leaf's edge at its registers beyond the clock slew limit.
 foreach entry $macro_clock_pins {
   lassign $entry iterm port
   lassign [$iterm getAvgXY] found pin_x pin_y
@@ -98,7 +100,7 @@ foreach entry $macro_clock_pins {
       foreach load [$net getITerms] {
         if {[$load isOutputSignal]} {
           set driver [$load getInst]
-        } elseif {[[[$load getInst] getMaster] isSequential]} {
+        } elseif {[[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
           incr registers
         }
       }
@@ -106,7 +108,7 @@ foreach entry $macro_clock_pins {
       lassign [$driver getLocation] x y
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$distance < $best_distance} {
-        set best $net
+        set best $driver
         set best_distance $distance
       }
     }
@@ -114,8 +116,10 @@ foreach entry $macro_clock_pins {
   if {$best eq ""} {
     error "cts: no register leaf on $port for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm connect [[$best findITerm A] getNet]
+  insert_buffer -load_pins [list $pin] -buffer_cell [[$best getMaster] getName] -buffer_name clkbuf_macro -net_name clknet_macro
+  puts [format "cts: %s on a buffer beside %s, %.1f um away" $pin [$best getName] [expr {$best_distance / $dbu}]]
 }
 
 # double width and spacing on the top of each tree
