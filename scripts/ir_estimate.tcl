@@ -29,7 +29,7 @@ foreach name {VDD VSS} {
   foreach swire [[$block findNet $name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box getDX] / $dbu}]]
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {[$box getDX] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
     }
   }
   set straps [lsort -real -index 0 -unique $straps]
@@ -40,7 +40,8 @@ foreach name {VDD VSS} {
   set points 0
   for {set y [expr {$first_row($name) * $chip_m8_pitch}]} {$y < $die_h} {set y [expr {$y + $chip_m8_pitch}]} {
     foreach strap $straps {
-      lassign $strap x width
+      lassign $strap x width bottom top
+      if {$y < $bottom || $y > $top} continue
       puts $file [format "%.3f, %.3f, %.3f, %.3f" $x $y $width $supply($name)]
       incr points
     }

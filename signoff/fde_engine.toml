@@ -24,7 +24,7 @@ macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
 # the chip feeds the block where its M8 straps cross the block's M7 straps; the chip grid is taken at
-# 20 um per net, VDD rows at y = 5 + 20k um and VSS rows at y = 15 + 20k um
+# 20 um per net, VDD rows at y = 5 + 20k um and VSS rows at y = 15 + 20k um, on the straps' length
 sources.VDD = [
   ["M7", 8.640, 5.000], ["M7", 18.240, 5.000], ["M7", 27.840, 5.000], ["M7", 37.440, 5.000],
   ["M7", 47.040, 5.000], ["M7", 56.640, 5.000], ["M7", 66.240, 5.000], ["M7", 75.840, 5.000],
@@ -87,11 +87,6 @@ sources.VSS = [
   ["M7", 65.280, 115.000], ["M7", 74.880, 115.000], ["M7", 84.480, 115.000], ["M7", 94.080, 115.000],
   ["M7", 103.680, 115.000], ["M7", 113.280, 115.000], ["M7", 122.880, 115.000], ["M7", 132.480, 115.000],
   ["M7", 142.080, 115.000], ["M7", 151.680, 115.000], ["M7", 161.280, 115.000], ["M7", 170.880, 115.000],
-  ["M7", 7.680, 135.000], ["M7", 17.280, 135.000], ["M7", 26.880, 135.000], ["M7", 36.480, 135.000],
-  ["M7", 46.080, 135.000], ["M7", 55.680, 135.000], ["M7", 65.280, 135.000], ["M7", 74.880, 135.000],
-  ["M7", 84.480, 135.000], ["M7", 94.080, 135.000], ["M7", 103.680, 135.000], ["M7", 113.280, 135.000],
-  ["M7", 122.880, 135.000], ["M7", 132.480, 135.000], ["M7", 142.080, 135.000], ["M7", 151.680, 135.000],
-  ["M7", 161.280, 135.000], ["M7", 170.880, 135.000],
 ]
 
 [[mode]]
