@@ -18,17 +18,21 @@ are the following.
 name                        run
 =========================== ====================================================
 model tests                 ``make test-model`` (model and schedule checker
-                            tests) at commit 79ef4c8: 65 passed
+                            tests) at commit a0e50d9: 78 passed
 Schedule record             the Schedule run record, checker at three to six
                             lanes
 whole sign-off              ``signoff run signoff/fde_engine.toml`` on the
-                            routed block at commit a7a8f2f, with the bench check
-                            playing all six bench runs at six lanes
+                            third routed layout (layout of commit a0e50d9,
+                            configuration of commit 0500900), with the bench
+                            check playing all nine bench runs at six lanes;
+                            SIGNOFF OPEN, 26 checks passed
 placement record            First placement at six lanes, commit 5d3f8d0
 layout record               First layout pass at six lanes, commit 7d77746
-checks record               Scan, reset and layout checks, ``make checks`` with
-                            the scripts of commit 4519c69 on the final block of
-                            the layout record
+checks record               Scan, reset and layout checks, ``make checks`` at
+                            commit a0e50d9 on the final block of the third
+                            layout
+review record               Second review cases, the directed tests before and
+                            after the fixes
 =========================== ====================================================
 
 The bench runs are played by ``tb/fde_tb.sv`` from the data files in
@@ -69,9 +73,10 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
      - ``tests/model/test_model_findings.py`` (``test_window_lags``,
        ``test_active_length_rule``,
        ``test_engine_length_from_taps_and_next_constraint``). Bench run
-       ``active_length``, where ``L`` goes from 32 to 8 and then to 18
-       between adaptations, and the threshold is set once exactly at the
-       largest tail sum and once one above it.
+       ``active_length``, where ``L`` is held at 32 for the first eight
+       adaptations, then goes to 18, 22, 32, 16 and 8 between adaptations,
+       and the threshold is set once exactly at the largest tail sum and
+       once one above it.
      - Passed: model tests. Bench run ``active_length`` passed in the
        whole sign-off.
    * - 3
@@ -143,15 +148,14 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
      - Bench runs ``core_reset`` (resets after one update and after two,
        an update during a reset, a capture during a reset) and
        ``ring_reset`` (a reset in a shift sequence, after a second update
-       and during a transfer, two updates back to back), with readback after
-       each reset. Crossing unit test ``tests/units/periph/tb_ring_cdc.sv``.
-       The crossings are listed as qualified in the sign-off crossings
-       check.
-     - Bench runs ``core_reset`` and ``ring_reset`` passed in the whole
-       sign-off. Crossings check failed there (1,408 crossings in func and
-       1,585 in shift with no entry), because the configuration listed none.
-       The list added at commit 4e39146 has not yet been run. The unit test
-       has no recorded run.
+       and during a transfer, two updates back to back), ``updates`` (two
+       updates during a core reset) and ``ring_drop`` (ring resets at six
+       phases), with readback after each reset. Crossing unit test
+       ``tests/units/periph/tb_ring_cdc.sv``. The crossings are listed as
+       qualified in the sign-off crossings check.
+     - Passed: bench runs ``core_reset``, ``ring_reset``, ``updates`` and
+       ``ring_drop`` and the crossings check (10 of 10) in the whole
+       sign-off. The crossing unit test passes in ``make test-units``.
    * - 7
      - ``scan_en`` was held constant in both modes, so no mode timed it, and
        with it held at 1 no edge was timed through the clock gates, which
@@ -188,9 +192,9 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
      - Sign-off IR check with the stated sources. The drop per rail in the
        integration notes.
      - Failed on the first layout (VDD 2.12% against 2%), passed on the
-       second layout with M6 straps at 2.7 um (VDD 1.51%, VSS 1.27%) in the
-       second whole sign-off run, worst at the input buffer SRAM; the 1% aim
-       is not met. The drop per rail is given
+       second layout with M6 straps at 2.7 um (VDD 1.51%, VSS 1.27%) and on
+       the third (VDD 1.48%, VSS 1.28%) in the whole sign-off, worst at the
+       input buffer SRAM; the 1% aim is not met. The drop per rail is given
        in the integration notes.
    * - 10
      - A configuration update could land inside an adaptation, so some
@@ -228,8 +232,8 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
      - Halos and channels leave room for the buffers.
      - The layout record gives the hold buffer count.
      - Recorded: 3,621 hold buffers in the layout record, 115 of them in
-       the chains at the 552 SRAM inputs. FF hold +8.6 ps on extracted
-       wires.
+       the chains at the 552 SRAM inputs, and about 3,300 in the third
+       layout. FF hold +6.4 ps on extracted wires in the whole sign-off.
    * - 14
      - Two read-modify-writes of one coefficient word, interleaved, lose the
        first update.
@@ -241,3 +245,126 @@ The bench runs are played by ``tb/fde_tb.sv`` from the data files in
        (``test_interleaved_read_modify_write_is_caught``).
      - Passed: the interleaved case is caught in the model tests, and the
        program checks clean (Schedule record).
+
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more
+cases through it. Each held for the plan as written, and the table gives the
+outcome in the design. The runs named in the status column are those listed
+at the head of this document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 15
+     - The active length could fall to 8 right after a core reset and never
+       grow. With a threshold above zero, the first adaptation measures only
+       Hxx, where only the unit tap at lag 16 reaches the threshold, so
+       ``L`` becomes 8. A tap that the channel needs at lag 24 then gets no
+       gradient, never reaches the threshold, and the window never grows,
+       although RTL and model agree.
+     - serious
+     - Fixed. Adaptation ``p`` uses ``L = 32`` when ``p mod 64 < 8``,
+       counted from the core reset, and the computed length otherwise, so
+       every profile is measured twice at full length first, and a tap
+       outside the window goes on converging eight adaptations in every 64.
+     - ``tests/model/test_model_findings.py``
+       (``test_open_adaptations_after_core_reset``,
+       ``test_tap_outside_short_window_is_covered_after_open_adaptations``).
+       Tap-energy unit test ``tests/units/core/fde_tap_energy_tb.sv``, across
+       the wrap at 64. Bench run ``active_length`` over 66 adaptations, with
+       the length held at 32, shortened after adaptation 7 and opened again
+       at adaptation 64.
+     - Passed: model tests, the tap-energy unit test and bench run
+       ``active_length`` in the whole sign-off. All three failed on the
+       earlier design (review record).
+   * - 16
+     - Rounding noise builds up without limit in filter lags 32 to 63. The
+       gradient is constrained to lags 0 to 31, but its forward transform
+       and the step-size product are rounded bin by bin, so every update adds
+       noise at lags 32 to 63 of the accumulators, and nothing removes it.
+       In the model the tail grows as the square root of the number of
+       adaptations (2.2 accumulator LSB rms per tap after 768 adaptations,
+       4.2 after 3,072, 13.8 after 24,576), which is several hundred LSB
+       after a minute of operation. Those taps wrap old samples into the kept
+       symbols.
+     - serious
+     - Fixed. The constraint of the filter that the previous adaptation's
+       energy transform measured takes that transform's lags 32 to 63,
+       shifted left by 4 to 8 bits after the leading one of the step size,
+       in place of zeros, so each of its updates removes 1/16 to 1/8 of the
+       tail for a step size of 4096 and above. A tail store of 32 values
+       holds them between the two adaptations.
+     - ``tests/model/test_model_tail.py`` (``test_tail_lags_stay_bounded``,
+       3,072 adaptations at full-scale step size, bound 3 LSB rms, and
+       directed tests of the rule). Schedule checker, which fails a program
+       that writes the tail store before the reads of its period. Tail
+       store unit test ``tests/units/core/fde_tail_store_tb.sv``. Engine
+       directed run ``tests/schedule/run_engine.sh`` at four step sizes.
+     - Passed: model tests (tail 1.40 and 1.31 LSB rms after 768 and 3,072
+       adaptations, against 2.16 and 4.15 before), unit test and engine run.
+       At a step size of 256 the gain is below 1/16 and the tail still grew
+       slowly over 98,304 adaptations of the model (review record).
+   * - 17
+     - An asynchronous reset assertion could send a false command down the
+       ring. The synchronizer asserted without a clock edge, while every flop
+       behind it resets synchronously, so the assertion reached their inputs
+       untimed. If ``ring_rst_n`` falls just before a ring edge while a
+       capture (11) passes, one ``ring_out_cmd`` flop can take the reset and
+       the other the command, and an update (10) goes to every engine
+       behind.
+     - serious
+     - Fixed. Both synchronizers are two flops without an asynchronous
+       clear, so assertion is delayed by two edges like release, and a reset
+       pulse must last three periods. The test-mode bypass is a kit cell, so
+       that synthesis cannot merge it into the logic behind.
+     - Synchronizer unit test ``tests/units/periph/tb_reset_sync.sv``
+       (output moves only at a clock edge, two-edge assertion at seven
+       phases). Bench run ``ring_drop``, with ring resets falling at six
+       phases while updates and captures pass. Sign-off crossings, where the
+       reset scheme requires the raw reset to reach only its synchronizer.
+     - Passed: unit test, bench run ``ring_drop`` and the crossings check
+       (10 of 10) in the whole sign-off. The unit test and ``ring_drop``
+       failed on the earlier synchronizer, and the crossings check passed
+       there only with an entry that let the raw reset reach every register
+       (review record).
+   * - 18
+     - The window that first uses a new coefficient set depended on window
+       spacing. At the sustained spacing windows ``n + 1`` to ``n + 7`` use
+       the old set, but after a long pause the adaptation could finish
+       before window ``n + 1``, and the same samples would give other
+       symbols.
+     - serious
+     - Already handled. The set from the adaptation of period ``p`` is first
+       used by window ``8p + 8`` at any spacing, and the rounding into the
+       active set waits for window ``8p + 7`` (specification, Cadence).
+     - Bench run ``spacing``, with pauses of 3,000 cycles after windows
+       ``8p``, ``8p + 6`` and ``8p + 7`` over three adapting periods. It
+       fails with the set applied at ``8p + 1`` or at ``8p + 9``.
+     - Passed: bench run ``spacing`` in the whole sign-off, and on the
+       earlier design.
+   * - 19
+     - A second ring update before the acknowledge could be lost or mixed
+       with the first. The plan both copies every update into the holding
+       registers and holds crossing data until acknowledged, which cannot
+       both hold when a core in reset cannot acknowledge.
+     - serious
+     - Already handled. Every update writes the held fields and sets a
+       pending flag, the fields are copied onto the crossing only when a
+       transfer starts, and a new transfer starts while the flag is set, so
+       the core ends with the whole of the last update (interface manual,
+       Requests that meet).
+     - Bench run ``updates`` (updates A and B during a core reset), which
+       fails with a ring side that keeps A. Bench run ``ring_reset`` (two
+       updates within one transfer).
+     - Passed: bench runs ``updates`` and ``ring_reset`` in the whole
+       sign-off.

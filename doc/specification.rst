@@ -14,7 +14,7 @@ receiver was planned for 512 engines at ``P = 256``. The engine as built has
 ``P = 376``, so the receiver needs 752 engines.
 
 The block is hardened flat on ASAP7 at 1.0 GHz with six multiply lanes and
-four SRAM macros, about 48,000 placed cells and 52,000 after routing. The
+four SRAM macros, about 51,000 placed cells and 55,000 after routing. The
 overlap-save framing and the decimation ahead of the half-length inverse
 transform follow the training-aided 6x6 MIMO frequency-domain equalizer
 paper (section II), and the constant-modulus adaptation of a 64-point
@@ -416,9 +416,9 @@ lanes  P         slot length  latency: shortest spacing and isolated
 
 The design is built at six lanes, so ``P = 376`` cycles. This misses the
 256-cycle target by 120 cycles. The testbench measures both figures again on
-the RTL in its workload run. In the bench check of the whole sign-off run at
-commit a7a8f2f it gave a window period of 376 cycles and a worst latency of
-499 cycles at six lanes. The worst case is a window that
+the RTL in its workload run. In the bench check of the whole sign-off run on
+the third layout (commit a0e50d9) it gave a window period of 376 cycles and a
+worst latency of 499 cycles at six lanes. The worst case is a window that
 arrives just after the engine has started a slot without a window. The
 latency limit of 512 cycles is met, in that case by 13 cycles.
 
@@ -661,40 +661,43 @@ Sizes and margins
 Outline
 ^^^^^^^
 
-The RTL is frozen at commit 5d3f8d0, and the outline with it. The die is
-172.692 x 132.840 um, the size that the frozen netlist gave at 1.3 : 1 and
-46% starting utilization, and the floorplan stage now takes it as fixed
-(``frozen_die`` in the flow settings). A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was first frozen at commit 5d3f8d0, at 172.692 x 132.840 um. The
+fixes of the second review (the reset synchronizers, the opened active length
+and the tail store) added about 2,000 cells, which took the first placement
+in that outline to 48.41%. The RTL was therefore frozen again at commit
+175b6da with the outline derived anew, 177.255 x 136.350 um, the size that
+this netlist gives at 1.3 : 1 and 46% starting utilization. The floorplan
+stage takes it as fixed (``frozen_die`` in the flow settings). A later RTL
+change needs a reason from a report, a review or a failing test.
 
-Before the freeze the flow sized the core from the synthesized cell area, the
-area that the scan swap adds to every flop, the macros and the taps, divided
-by the 46% utilization. The die is 1.3 times as wide as it is tall, the core is inset
+The flow sizes the core from the synthesized cell area, the area that the
+scan swap adds to every flop, the macros and the taps, divided by the 46%
+utilization. The die is 1.3 times as wide as it is tall, the core is inset
 from it by 2.16 um on every side, and the core height is rounded to whole
-rows of 0.27 um. The figures below are those of the six-lane build, from the
-run records First placement at six lanes (commit 5d3f8d0) and First layout
-pass at six lanes (commit 7d77746).
+rows of 0.27 um. The figures below are those of the six-lane build at
+commit a0e50d9, from the run records Second review cases and Scan, reset and
+layout checks.
 
 =================================== =============================================
 item                                value
 =================================== =============================================
-die                                 172.692 x 132.840 um (1.30 : 1)
-core                                168.372 x 128.520 um, 21,639.2 um^2
+die                                 177.255 x 136.350 um (1.30 : 1)
+core                                172.935 x 132.030 um, 22,829.0 um^2
 fakeram7_64x256, 1 off              33.25 x 46.80 um (LEF)
 fakeram7_128x64, 2 off              16.72 x 21.60 um each (LEF)
 fakeregfile_64x64, 1 off            8.36 x 28.00 um (LEF)
 macros                              2,512.5 um^2
-placed cells, without taps          48,213 cells, 7,355.2 um^2
-utilization at placement            45.95%
-routed cells, without fill          52,117 cells, 7,737.4 um^2
-utilization after routing           47.71%
-SLVT share after routing            4.8% of the cells
+placed cells, without taps          50,942 cells, 7,889.2 um^2
+utilization at placement            45.90%
+routed cells, without fill          54,767 cells
+utilization after routing           47.51%
+SLVT share after routing            7.8% of the cells
 =================================== =============================================
 
-The clock tree and 3,621 hold buffers, added from the clock tree stage on,
-account for most of the growth of about 3,900 cells after placement. No
-lane count reaches the planned 52,000 placed cells. Six lanes, the largest
-count allowed, comes nearest (run record Cell counts by lane count).
+The clock tree and about 3,300 hold buffers, added from the clock tree stage
+on, account for most of the growth of about 3,800 cells after placement.
+Six lanes, the largest count allowed, come nearest the planned 52,000 placed
+cells (run record Cell counts by lane count).
 
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
@@ -788,21 +791,21 @@ The grid has M5 straps at a pitch of 2.16 um, because the drop along the M2
 rails between straps grows with the square of their spacing (run record
 Power grid: M5 strap pitch), and M6 straps at 2.7 um, which took the drop at
 the input buffer SRAM from 2.12% to 1.51% (run record First sign-off of the
-routed block). The second whole sign-off run, on the layout of commit
-06e6cd3, fed at 119 VDD and 102 VSS points of an assumed 20 um chip M8
-pitch, measured the following.
+routed block). The whole sign-off run on the third layout (commit a0e50d9),
+fed at 126 VDD and 108 VSS points of an assumed 20 um chip M8 pitch on the
+straps' length, measured the following.
 
-======== ================ ================ ===========================
-rail     worst drop       mean drop        worst point
-======== ================ ================ ===========================
-VDD      10.5 mV, 1.51%   0.45 mV          input buffer SRAM
-VSS      8.9 mV, 1.27%    0.48 mV          input buffer SRAM
-======== ================ ================ ===========================
+======== ================ ===========================
+rail     worst drop       worst point
+======== ================ ===========================
+VDD      10.4 mV, 1.48%   input buffer SRAM
+VSS      8.97 mV, 1.28%   input buffer SRAM
+======== ================ ===========================
 
 Both rails meet the 2% limit, and neither meets the 1% aim. The worst point
 of both rails is the input buffer SRAM on the west edge, which draws its
-3 mW through its M4 pins. The total power in that run is 37.5 mW. The figures rest on the
-3 mW stated for each SRAM and on the assumed M8 pitch, so they are
-estimates. The flow's own estimate at SS with a uniform activity of 0.1 gave
-0.95% and 0.91% on the same grid and sources, which the sign-off figures
-replace.
+power through its M4 pins. The total power in that run is 38.1 mW. The
+figures rest on the 3 mW stated for each SRAM and on the assumed M8 pitch, so
+they are estimates. The flow's own estimate at SS with a uniform activity of
+0.1 gave 0.66% and 0.63% on the same grid and sources, which the sign-off
+figures replace.

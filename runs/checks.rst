@@ -173,3 +173,25 @@ utilization, placement and final  45.95%, 47.76%
 SLVT share, final                 3.16% of 52,117 cells
 M7 spine tracks free              900 of 2,698 (33.4%), no M7 shape of the block in a band
 ================================  ======================================
+
+
+Third layout
+------------
+
+``make checks THREADS=3`` was run at commit ``a0e50d9`` on the final database of the third
+layout (the reset synchronizers, the opened active length and the tail store, in the outline
+derived again, and each SRAM clock pin on a leaf buffer of its own), together with the view
+checks, in 6 min 35 s. Every check passed and every failing case failed. The scan chains now
+hold the two reset synchronizers' flops as well, each first stage ahead of its second.
+
+================================  ======================================
+figure                            third layout
+================================  ======================================
+scan shift                        16 chains pass
+four-state reset                  pass on RTL and final netlist
+utilization, placement and final  45.90%, 47.51%
+SLVT share, placement and final   8.37% of 50,942 cells, 7.79% of 54,767
+M7 spine tracks free              920 of 2,770 (33.2%) in 19 bands, no M7 shape of the block in a
+                                  band
+port registers, spread at SS      ``win_*`` 2.3 ps, ``sym_*`` 7.4 ps, ``ring_in_*`` 3.0 ps
+================================  ======================================

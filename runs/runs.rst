@@ -22,6 +22,11 @@ a7a8f2f     6       52117  sign-off    +63.2     0         +8.6       -         
 06e6cd3     6       51497  global      +23.9     0         +7.5       0         -      7,700.1     runs/layout_first.rst
 06e6cd3     6       52117  routed      +22.5     0         +8.7       0         0      7,748.6     runs/layout_first.rst
 06e6cd3     6       52117  sign-off    +37.8     0         +8.6       -         -      7,748.6     runs/signoff.rst
+9059c9c     6       50942  placement   +39.4     0         -          -         -      7,889.2     runs/second_review.rst
+a0e50d9     6       54049  tree        +23.1     0         +5.0       -         -      8,198.1     runs/second_review.rst
+a0e50d9     6       54767  global      +25.4     0         +6.8       0         -      8,256.6     runs/second_review.rst
+a0e50d9     6       54767  routed      +34.1     0         +5.5       0         0      8,256.6     runs/second_review.rst
+a0e50d9     6       54767  sign-off    +48.9     0         +6.4       -         0      8,256.6     runs/signoff.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in

@@ -124,3 +124,60 @@ On the same second layout, two checks were run alone after the configuration was
   failure in the whole run came from the constraints file being edited while the run read it.
 
 No whole run has been made with both; the next one decides the verdict.
+
+
+Third layout
+------------
+
+The fixes of the second review changed the RTL (runs/second_review.rst), so the block was laid out
+a third time in an outline derived again, 177.255 x 136.350 um. Partial runs on the way found
+four faults, each mended before the next run:
+
+=========================================  =========================================================
+check, partial run                         figure, and the fix
+=========================================  =========================================================
+crossings                                  1,348 crossings from ``rst_n`` with no entry: synthesis
+                                           had merged the test-mode bypass into an OA222 with a
+                                           redundant term; the bypass is now a kit AND-OR cell
+electrical, slack (shift hold)             ``scan_en`` without a port buffer, hold -23.7 ps at SS
+                                           to ``u_core_reset.stage2_q/SE``; a scan enable pin now
+                                           counts as logic, and the flow repairs hold on ``scan_en``
+clocks                                     clock slew 89.7 ps at TT (60 allowed), then 84.3 ps, at
+                                           registers on a leaf that also drove SRAM clock pins;
+                                           each SRAM clock pin now has a leaf buffer of its own
+ir (whole run at commit ``a0e50d9``)       ERROR: a VSS feed point at y = 135 um lay above the M7
+                                           straps' end (134.2 um); feed points are now taken only
+                                           on the straps (126 VDD, 108 VSS)
+=========================================  =========================================================
+
+The whole run at commit ``0500900``, on the layout of commit ``a0e50d9``, took 53 min 20 s on 8
+cores and ended ``SIGNOFF OPEN``: 26 checks passed, and the two that did not are on the pending
+list. Its figures are in ``runs/signoff.csv``::
+
+  PASS  slack        36 of 36 items passed, 581 s
+  PASS  clocks       16 of 16 items passed, 1228 s
+  PASS  crossings    10 of 10 items passed, 279 s
+  PASS  ir           2 of 2 items passed, 1995 s
+  OPEN  mutants      1 of 2 items passed, 2256 s
+  PASS  rtl          7 of 7 items passed, 3131 s
+  OPEN  goals        1 of 2 items passed, 0 s
+  SIGNOFF OPEN fde_engine (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=================================  =====================  =====================
+figure                             second layout          third layout
+=================================  =====================  =====================
+setup at SS, func                  +37.8 ps               +48.9 ps
+hold, worst corner                 +8.6 ps                +6.4 ps (FF)
+port register skew, clk, SS        7.7 ps                 7.1 ps
+clock pin slew, TT                 51.0 ps                42.9 ps
+drop VDD, VSS                      1.51%, 1.27%           1.48%, 1.28%
+power, workload                    37.5 mW                38.1 mW
+coverage, lines and branches       99.2%, 98.3%           99.0%, 98.3%
+mutants, all and control           23 of 30, 16 of 20     23 of 30, 16 of 20
+window period, latency             376, 499 cycles        376, 499 cycles
+routed cells                       52,117                 54,767
+=================================  =====================  =====================
+
+The worst drop on both rails is still at the input buffer SRAM on the west edge (10.4 mV on VDD,
+8.97 mV on VSS at 0.7 V). Two of the seven surviving mutants are new with this RTL and were not
+traced (``fde_job_error``'s valid without its reset, a reduction in the bin job's control).

@@ -163,3 +163,33 @@ Not checked
 - The copies of the netlist, SPEF and GDS were not compared with their sources beyond the
   checksums of the database files in ``sources.txt``.
 - The whole sign-off run that was under way on the same database does not judge these views.
+
+
+Third layout
+------------
+
+``make views`` and ``make check-views check-views-fails`` ran again inside ``make checks`` at
+commit ``a0e50d9`` on the final database of the third layout, whose outline is 177.255 x
+136.350 um. ``build/views/sources.txt`` names that commit and the database's checksums. The
+abstract has 119 signal pins, VDD and VSS with 18 M7 straps each, and 19 spine bands open on M7.
+The check passed and its failing cases failed::
+
+  pins: 119 signal pins and VDD, VSS with 36 M7 straps read back
+  obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP; 19 of 19 spine bands open on M7
+  check_views: the LEF and both timing models agree with the final block
+
+=======================================  ==========  ==========
+figure (ps)                              SS          FF
+=======================================  ==========  ==========
+``sym_data`` clock to output             356.01      198.87
+``sym_data`` clock to output, early      288.41      166.18
+``sym_valid`` clock to output            319.23      180.53
+``win_*`` setup                          -43.65      -33.14
+``win_*`` hold                           155.31      95.55
+``ring_out_*`` clock to output           357.69      146.43
+``ring_in_*`` setup                      363.04      194.84
+``clk`` minimum period                   1000.00     563.84
+``clk`` insertion delay, late            260.51      145.99
+=======================================  ==========  ==========
+
+The flat timing comparison of the second layout was not repeated on this one.
