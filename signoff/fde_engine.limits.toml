@@ -73,3 +73,7 @@ max = 256
 [[goal]]
 figure = "bench_latency_cycles"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 24169
