@@ -144,13 +144,14 @@ class Operation:
 
     def tail_read(self, offset, period, entry, tag, ctx, key):
         # both banks of one entry
-        self.claim(offset, "tail")
+        for bank in range(2):
+            self.claim(offset, ("tail", bank))
         self.tail_accesses.append((offset, "read", period))
         for bank in range(2):
             self.read(offset, ("tail", bank, entry), tag, ctx, key + (bank,))
 
     def tail_write(self, offset, period, bank, entry, ctx, function):
-        self.claim(offset, "tail")
+        self.claim(offset, ("tail", bank))
         self.tail_accesses.append((offset, "write", period))
         self.write(offset, ("tail", bank, entry), ("T", period), ctx, function)
 
@@ -437,6 +438,152 @@ def radix2(ctx, k_low, k_high, pol, k0):
     return csat((a[0] - b[0], a[1] - b[1]), 12)
 
 
+# streamed forward transform with the bin stage
+
+TWIDDLE_LANES = 3
+
+
+def streamed_lanes(lanes):
+    # lanes that the twiddles leave free carry the bin products
+    return lanes - TWIDDLE_LANES
+
+
+def streamed_row_cycles(lanes):
+    return 2 * -(-8 // streamed_lanes(lanes))
+
+
+def op_forward_bin(lanes, window, region, coef_set, keep):
+    # the 16-point sub-transforms of x and y for one k0 run side by side: stage 2 of the
+    # next k0 writes the entries that stage 3 of this k0 has just read, and each stage-3
+    # row of x and y goes from the butterfly history straight into the bin products of
+    # its two fold pairs, so the spectra never pass through the spectrum SRAMs
+    op = Operation("forward_bin w%d" % window, "forward_bin")
+    op.claim(0, ("start", "forward_bin"))
+    count = streamed_lanes(lanes)
+    if count < 1:
+        raise ScheduleError("the streamed bin stage needs more than %d lanes" % TWIDDLE_LANES)
+    per_pair = -(-8 // count)
+    row = 2 * per_pair
+    ctx = {"window": window}
+
+    def stage2(t, k0, pol, m):
+        # column m of job (k0, pol) from the stage-1 words into its register block
+        block = 16 * pol
+        odd = k0 & 1
+        tag = ("fsub", window, pol, k0)
+        op.claim(t, "swap")
+        keys = []
+        for h in range(2):
+            sram = (k0 & 1) ^ h
+            source_tag = ("A", window, pol, k0, m, h)
+            op.sp_read(t - SRAM_LATENCY, sram, region + 16 * pol + 4 * k0 + m, source_tag, ctx, ("w", pol, k0, m, h))
+            op.read(t, ("cap", sram), source_tag, ctx, ("cap", pol, k0, m, h))
+        for q in range(4):
+            key = ("s2in", pol, k0, m, q)
+            keys.append(key)
+            op.compute(t, ctx, lambda cx, key=key, pol=pol, k0=k0, m=m, q=q: cx.__setitem__(key, cx[("cap", pol, k0, m, q >> 1)][q & 1]))
+        exponents = None if k0 == 0 else [4 * b * k0 for b in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_FWD, 1, ("s2out", pol, k0, m))
+        for k1 in range(4):
+            entry = block + (4 * k1 + m if odd else 4 * m + k1)
+            op.rf_write(t + BUTTERFLY_SPAN, k1, entry, (tag, "s2", k1, m), ctx,
+                        lambda cx, pol=pol, k0=k0, m=m, k1=k1: cx[("s2out", pol, k0, m)][k1])
+
+    def stage3(t, k0, pol, k1):
+        # row k1 of job (k0, pol): x[k0 + 4 k1 + 16 q] for q = 0 to 3 into the history
+        block = 16 * pol
+        odd = k0 & 1
+        tag = ("fsub", window, pol, k0)
+        keys = []
+        for c in range(4):
+            entry = block + (4 * k1 + c if odd else 4 * c + k1)
+            key = ("s3in", pol, k0, k1, c)
+            keys.append(key)
+            op.rf_read(t, c, entry, (tag, "s2", k1, c), ctx, key)
+        exponents = None if k0 == 0 and k1 == 0 else [cc * (k0 + 4 * k1) for cc in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_FWD, 1, ("s3out", pol, k0, k1))
+
+    # stage 2 of k0 = 0, then blocks of one row each: stage 2 column m of the next k0
+    # for x and y, then stage-3 row m of this k0 for x and y
+    for pol in range(2):
+        for m in range(4):
+            stage2(SRAM_LATENCY + 4 * pol + m, 0, pol, m)
+    start = SRAM_LATENCY + 8 + 2
+    rows = {}
+    for k0 in range(4):
+        for m in range(4):
+            a = start + row * (4 * k0 + m)
+            if k0 < 3:
+                stage2(a, k0 + 1, 0, m)
+                stage2(a + 1, k0 + 1, 1, m)
+            stage3(a + 2, k0, 0, m)
+            stage3(a + 3, k0, 1, m)
+            rows[(k0, m)] = a
+
+    # bin products of each row: fold pairs k and k + 16 with k = k0 + 4 m
+    group_first = {}
+    for (k0, m), a in sorted(rows.items(), key=lambda item: item[1]):
+        issue = {0: a + 2, 1: a + 3}
+        u0 = a + 3 + BUTTERFLY_SPAN
+        for hq in range(2):
+            k = k0 + 4 * m + 16 * hq
+            r = u0 + per_pair * hq
+            captured = op.coef_read(r - 3, "coefH", k, None if coef_set is None else ("H", coef_set), ctx, ("H", k))
+            for cw in range(per_pair):
+                u = r + cw
+                op.read(u, ("cdist",), captured, ctx, ("Hd", k))
+                for pol in range(2):
+                    op.history(issue[pol], u)
+                    op.compute(u, ctx, lambda cx, k=k, pol=pol, k0=k0, m=m, hq=hq: cx.__setitem__(
+                        ("Xc", k, pol), (cx[("s3out", pol, k0, m)][hq], cx[("s3out", pol, k0, m)][hq + 2])))
+                for i in range(count):
+                    p = cw * count + i
+                    if p >= 8:
+                        continue
+                    op.claim(u, ("lane", TWIDDLE_LANES + i))
+                    op.compute(u, ctx, lambda cx, k=k, p=p: cx.__setitem__(("q", k, p), bin_product(cx, k, p)))
+                op.claim(u, "bin_ctl")
+            last = r + per_pair - 1 + LANE_LATENCY
+            op.claim(last, "fold")
+            op.compute(last, ctx, lambda cx, k=k: cx.__setitem__(("Z", k), fold_sum(cx, k)))
+        if m % 2 == 0:
+            group_first[(k0, m // 2)] = u0
+
+        # the spectra of an adapting window are kept for its gradients, in place of its
+        # stage-1 words
+        if keep:
+            for pol, w in ((0, a + 2 + BUTTERFLY_SPAN + 2), (1, a + 3 + BUTTERFLY_SPAN + 4)):
+                op.history(issue[pol], w)
+                for half in range(2):
+                    k = k0 + 4 * m + 16 * half
+                    op.sp_write(w, half ^ pol, region + 16 * pol + 4 * k0 + m, ("X", window, pol, k), ctx,
+                                lambda cx, pol=pol, k0=k0, m=m, half=half: (cx[("s3out", pol, k0, m)][half],
+                                                                             cx[("s3out", pol, k0, m)][half + 2]))
+
+    # registered radix-2 of (Z[n], Z[n + 16]) for n and n + 4, as the phased bin stage writes it
+    writes = bin_write_offsets_for(per_pair)
+    for (c, h), u0 in group_first.items():
+        n = 8 * h + c
+        words = [n, n + 16, n + 4, n + 20]
+        for pol in range(2):
+            for k0 in range(2):
+                w = u0 - SRAM_LATENCY + writes[pol]
+                op.sp_write(w, k0 ^ h, REGION_ZFOLD + 8 * pol + 4 * k0 + c, ("Z", window, pol, k0, c, h), ctx,
+                            lambda cx, pol=pol, k0=k0, words=words: (radix2(cx, words[0], words[1], pol, k0),
+                                                                      radix2(cx, words[2], words[3], pol, k0)))
+    return op
+
+
+def bin_write_offsets_for(per_word):
+    offset = 4 * per_word + SRAM_LATENCY + LANE_LATENCY + 1
+    found = []
+    while len(found) < 2:
+        if offset % per_word != 0:
+            found.append(offset)
+        offset += 1
+    return found
+
+
 def op_error(period, r2, pol):
     # constant-modulus error of the kept symbols, written as the first stage of the
     # error transform: (0, e) pairs give e and -e
@@ -617,7 +764,7 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
     return op
 
 
-def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=None):
+def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=None, wide=False):
     # forward (step) or energy sub-transforms, each drained by the lanes into
     # read-modify-writes of the coefficient memory
     energy = kind == "energy"
@@ -661,7 +808,15 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
             for q in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
-        if energy:
+        if energy and wide:
+            # lags 32 + e and 48 + e into both banks of the tail store at once, through read ports 4 and 5
+            for m in range(4):
+                t = J + 18 + m
+                for half in range(2):
+                    i = m + 4 * half
+                    op.rf_read(t, 4 + half, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
+                    op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]))
+        elif energy:
             for i in range(8):
                 m, half = i % 4, i // 4
                 t = J + 18 + i
@@ -672,7 +827,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
             r = J + 17 + 2 * i
             if energy:
                 lag = k0 + 4 * m + 16 * e
-                op.rf_read(r - 1, 4, block + 4 * e + m, (tag, "s3", m, e), ctx, ("h", lag))
+                op.rf_read(r - 1, 7 if wide else 4, block + 4 * e + m, (tag, "s3", m, e), ctx, ("h", lag))
                 op.claim(r - 1, ("lane", lane))
                 op.compute(r - 1, ctx, lambda cx, lag=lag: cx.__setitem__(("En", lag), lane_square(cx[("h", lag)], 0, 6, True)[0]))
                 op.claim(r, "coef")
@@ -688,16 +843,22 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
                          lambda cx, lag=lag: energy_update(cx, lag, filt, lag_energy))
             else:
                 k = k0 + 4 * m + 16 * e
-                values = []
-                for u, q in ((r - 2, e), (r - 1, e + 2)):
-                    op.rf_read(u, 4, block + 4 * q + m, (tag, "s3", m, q), ctx, ("g", k, q))
-                    op.claim(u, ("lane", lane))
+                # bins k and k + 32 of one word: one after the other on one lane, or side by
+                # side on the last two lanes through read ports 6 and 7
+                if wide:
+                    pairs = ((r - 1, e, 6, lanes - 2), (r - 1, e + 2, 7, lanes - 1))
+                else:
+                    pairs = ((r - 2, e, 4, lane), (r - 1, e + 2, 4, lane))
+                for u, q, port, used in pairs:
+                    op.rf_read(u, port, block + 4 * q + m, (tag, "s3", m, q), ctx, ("g", k, q))
+                    op.claim(u, ("lane", used))
                     op.compute(u, ctx, lambda cx, k=k, q=q: cx.__setitem__(("step", k, q), lane_scale(cx[("g", k, q)], mu, 16, 16)))
                 op.claim(r, "coef")
                 op.read(r, ("coefA", k), tags["A_old"], ctx, ("Aw", k))
                 op.write(r + 1, ("ccap",), None, ctx, None)
                 op.write(r + 2, ("cdist",), None, ctx, None)
-                op.claim(r + 1, "step_hold")
+                if not wide:
+                    op.claim(r + 1, "step_hold")
                 op.claim(r + 2, "coef_din")
                 op.claim(r + 3, "coef")
                 op.rmw(k, r, r + 3)
@@ -992,6 +1153,9 @@ def location_name(location):
 # the program: macro operations of a window slot and the jobs of the eight adaptation chunks
 
 FILTERING = ("first_pass", "forward_sub", "bin", "inverse_sub")
+# the spectra go through the spectrum SRAMs between the forward transform and the bin stage
+# (phased), or from the butterfly history straight into the bin products (streamed)
+STRUCTURES = {"phased": FILTERING, "streamed": ("first_pass", "forward_bin", "inverse_sub")}
 
 
 def adaptation_jobs():
@@ -1018,8 +1182,9 @@ def job_name(job):
 
 class Context:
     # what one slot's operations need: window, period, configuration in force
-    def __init__(self, lanes, window, period=None, config=(0, 0, 0), length=32):
+    def __init__(self, lanes, window, period=None, config=(0, 0, 0), length=32, structure="phased"):
         self.lanes = lanes
+        self.structure = structure
         self.window = window
         self.period = period
         self.config = config
@@ -1044,6 +1209,8 @@ def build(job, ctx):
         return op_forward_subtransforms(w, region)
     if kind == "bin":
         return op_bin(ctx.lanes, w, region, ctx.coef_set)
+    if kind == "forward_bin":
+        return op_forward_bin(ctx.lanes, w, region, ctx.coef_set, w % 8 == 0)
     if kind == "inverse_sub":
         return op_inverse_subtransforms(w)
     mu, r2, _ = ctx.config
@@ -1056,7 +1223,8 @@ def build(job, ctx):
     coef_tag = None if ctx.coef_set is None else ("H", ctx.coef_set)
     if kind == "energy":
         return op_drain(ctx.lanes, "energy", p, p % 4, REGION_ESPECTRUM, lambda k0, c, h: ("NA", p, k0, c, h), 0,
-                        {"H": coef_tag, "E_old": ctx.energy_tag, "E_new": ("En", p)}, job[1], ctx.sweep)
+                        {"H": coef_tag, "E_old": ctx.energy_tag, "E_new": ("En", p)}, job[1], ctx.sweep,
+                        ctx.structure == "streamed")
     if kind == "round":
         new_tag = ("H", "next") if ctx.coef_set is None else ("H", ctx.coef_set + 1)
         return op_round(p, {"A": ("A", p, 3), "H_old": coef_tag, "H_new": new_tag}, job[1])
@@ -1068,14 +1236,16 @@ def build(job, ctx):
     if kind == "step":
         old = ("A", p, filt - 1) if filt > 0 else ctx.accumulator_tag
         return op_drain(ctx.lanes, "step", p, filt, REGION_ERROR, lambda k0, c, h: ("CA", p, filt, k0, c, h), mu,
-                        {"A_old": old, "A_new": ("A", p, filt)}, job[2])
+                        {"A_old": old, "A_new": ("A", p, filt)}, job[2], wide=ctx.structure == "streamed")
     raise ValueError(job)
 
 
 class Program:
-    def __init__(self, lanes, period):
+    def __init__(self, lanes, period, structure="phased"):
         self.lanes = lanes
         self.period = period
+        self.structure = structure
+        self.operations = STRUCTURES[structure]
         self.filtering = {}
         self.adaptation = {}
         self.lengths = {}
@@ -1128,12 +1298,13 @@ def capture_cycle(slot_start):
 
 
 class Scheduler:
-    def __init__(self, lanes, period, periods=2, log=None):
+    def __init__(self, lanes, period, periods=2, log=None, structure="phased"):
         self.lanes = lanes
         self.period = period
         self.periods = periods
+        self.structure = structure
         self.slots = 8 * periods + 1
-        self.program = Program(lanes, period)
+        self.program = Program(lanes, period, structure)
         self.timeline = Timeline()
         self.timeline.initial = initial_state()
         self.log = log
@@ -1141,7 +1312,7 @@ class Scheduler:
             self.timeline.add(capture_cycle(s * period), op_capture(s))
 
     def context(self, slot, placing=False):
-        ctx = Context(self.lanes, slot, slot // 8)
+        ctx = Context(self.lanes, slot, slot // 8, structure=self.structure)
         if placing and ctx.period > 0:
             # the previous period's later jobs are not placed yet
             ctx.energy_tag = None
@@ -1180,7 +1351,7 @@ class Scheduler:
     def schedule(self):
         program = self.program
         low = 0
-        for name in FILTERING:
+        for name in program.operations:
             copies = [(s * self.period, build(name, self.context(s, placing=True))) for s in range(self.slots)]
             program.lengths[name] = copies[0][1].last + 1
             start = self.place(name, copies, low, low + 4 * self.period)
@@ -1189,13 +1360,12 @@ class Scheduler:
             program.filtering[name] = start
             low = start
 
-        bin_offset = program.filtering["bin"]
-        per_word = bin_cycles(self.lanes)
+        # the cycle in the slot at which the bin products read each active word
+        reader = "bin" if "bin" in program.operations else "forward_bin"
         order = {}
-        for group in range(8):
-            h, c = divmod(group, 4)
-            for index, k in enumerate((8 * h + c, 8 * h + c + 16, 8 * h + c + 4, 8 * h + c + 20)):
-                order[k] = bin_offset + per_word * (4 * group + index) - 1
+        for offset, _, kind, payload in build(reader, self.context(0)).events:
+            if kind == "read" and payload[0][0] == "coefH":
+                order[payload[0][1]] = program.filtering[reader] + offset
 
         previous = 0
         for job in adaptation_jobs():
@@ -1236,7 +1406,7 @@ class Scheduler:
         periods = self.periods if periods is None else periods
         for s in range(8 * periods + 1):
             timeline.add(capture_cycle(s * self.period), op_capture(s), check=False)
-            for name in FILTERING:
+            for name in program.operations:
                 timeline.add(s * self.period + program.filtering[name], build(name, self.context(s)), check=False)
         for p in range(periods):
             for job, start in program.adaptation.items():
@@ -1280,11 +1450,11 @@ def simulate(program, windows, config, starts=None, tail=None):
     for s in range(count):
         samples = [windows[s][0], windows[s][1]]
         timeline.add(capture_cycle(starts[s]), op_capture(s, samples), check=False)
-        ctx = Context(lanes, s, s // 8, config, lengths)
-        for name in FILTERING:
+        ctx = Context(lanes, s, s // 8, config, lengths, program.structure)
+        for name in program.operations:
             timeline.add(starts[s] + program.filtering[name], build(name, ctx), check=False)
     for p in range(periods):
-        ctx = Context(lanes, 8 * p, p, config, lengths)
+        ctx = Context(lanes, 8 * p, p, config, lengths, program.structure)
         ctx.sweep = {"threshold": config[2], "lengths": lengths, "period": p}
         sweeps[p] = ctx.sweep
         for job, start in sorted(program.adaptation.items(), key=lambda item: item[1]):
@@ -1390,8 +1560,8 @@ def latency(program, timeline):
     return beats[-1] - (slot * period - SLOT_DELAY)
 
 
-def report(lanes, period, check=False, out=sys.stdout):
-    scheduler = Scheduler(lanes, period)
+def report(lanes, period, check=False, out=sys.stdout, structure="phased"):
+    scheduler = Scheduler(lanes, period, structure=structure)
     program = scheduler.schedule()
     timeline = scheduler.timeline
     length = program.slot_length()
@@ -1403,7 +1573,7 @@ def report(lanes, period, check=False, out=sys.stdout):
     print("latency %d cycles at most for a window that waits for the previous slot to end" % (delay + length - period), file=out)
     print("latency %d cycles at most for a window that waits for a slot without a window" % (delay + EMPTY_WAIT[lanes]), file=out)
     print("filtering program (offset in the slot):", file=out)
-    for name in FILTERING:
+    for name in program.operations:
         print("  %4d  %s" % (program.filtering[name], name), file=out)
     print("adaptation program (chunk, offset, jobs, spacing):", file=out)
     for run in runs(program):
@@ -1432,10 +1602,10 @@ def test_windows(count, seed=1):
     return [(rng.integers(-100, 100, size=(64, 2)), rng.integers(-100, 100, size=(64, 2))) for _ in range(count)]
 
 
-def search(lanes, low, high, step, out=sys.stdout):
+def search(lanes, low, high, step, out=sys.stdout, structure="phased"):
     for period in range(low, high, step):
         try:
-            Scheduler(lanes, period).schedule()
+            Scheduler(lanes, period, structure=structure).schedule()
         except ScheduleError as error:
             print("lanes %d period %d: %s" % (lanes, period, error), file=out)
             continue
@@ -1532,17 +1702,18 @@ def main(argv=None):
     parser.add_argument("--check", action="store_true", help="also move the data and compare with the reference model")
     parser.add_argument("--search", nargs=3, type=int, metavar=("LOW", "HIGH", "STEP"))
     parser.add_argument("--emit", metavar="PATH", help="write the sequencer's program package for every lane count")
+    parser.add_argument("--structure", choices=sorted(STRUCTURES), default="phased")
     args = parser.parse_args(argv)
     if args.emit:
         programs = {lanes: Scheduler(lanes, PERIODS[lanes]).schedule() for lanes in sorted(PERIODS)}
         emit_package(programs, args.emit)
         return 0
     if args.search:
-        found = search(args.lanes, *args.search)
+        found = search(args.lanes, *args.search, structure=args.structure)
         return 0 if found else 1
     period = args.period or PERIODS[args.lanes]
     try:
-        report(args.lanes, period, check=args.check)
+        report(args.lanes, period, check=args.check, structure=args.structure)
     except ScheduleError as error:
         print("SCHEDULE FAIL %s" % error)
         return 1
