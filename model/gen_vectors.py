@@ -7,13 +7,13 @@ import numpy as np
 from model.arith import rnd
 from model import fde_model
 from model.fde_model import MAX_LENGTH, Engine, active_length, pack_symbol_word, pack_window_word
-from model.schedule import PERIODS
+from model.schedule_overlap import BUILT
 
 OUTPUT = Path("tests/cases/bench")
 
-# interface rules; the window period is the checked schedule's for the lane count
-LANES = 6
-PERIOD = PERIODS[LANES]
+# interface rules; the window period is the built program's
+LANES = BUILT["lanes"]
+PERIOD = BUILT["period"]
 READY = 200
 CLOCK_NS = 1.0
 RING_NS = 10.0

@@ -6,6 +6,7 @@ module fde_coef_store
   input  logic rst_n,
 
   input  control_t control,
+  input  logic [2*LANE_RESULT_W-1:0] step_low,
   input  logic [2*LANE_RESULT_W-1:0] lane_result,
 
   output logic [255:0] distributed,
@@ -81,14 +82,10 @@ module fde_coef_store
     return value[COEF_W-1:0];
   endfunction
 
-  logic [LANE_RESULT_W*2-1:0] step_kept;
   logic [8*COEF_FIELD-1:0] rounded;
   logic [255:0] round_word;
 
   always_ff @(posedge clk) begin
-    if (control.step_keep) begin
-      step_kept <= lane_result;
-    end
     if (control.round_keep_active) begin
       for (int field = 0; field < 8; field++) begin
         rounded[COEF_FIELD*field +: COEF_FIELD] <= {round_part(captured[ACC_FIELD*field+ACC_W +: ACC_W]),
@@ -128,14 +125,15 @@ module fde_coef_store
   always_ff @(posedge clk) begin
     if (control.coef_load) begin
       unique case (control.coef_kind)
+        // bin k from the lane before the last, bin k + 32 from the last
         COEF_STEP: begin
           for (int field = 0; field < 8; field++) begin
             if (field / 2 == int'(control.coef_filter)) begin
               write_data[ACC_FIELD*field +: ACC_W] <=
-                subtract(captured[ACC_FIELD*field +: ACC_W], field % 2 == 0 ? step_kept[LANE_RESULT_W-1:0] : lane_result[LANE_RESULT_W-1:0]);
+                subtract(captured[ACC_FIELD*field +: ACC_W], field % 2 == 0 ? step_low[LANE_RESULT_W-1:0] : lane_result[LANE_RESULT_W-1:0]);
               write_data[ACC_FIELD*field+ACC_W +: ACC_W] <=
                 subtract(captured[ACC_FIELD*field+ACC_W +: ACC_W],
-                         field % 2 == 0 ? step_kept[2*LANE_RESULT_W-1:LANE_RESULT_W] : lane_result[2*LANE_RESULT_W-1:LANE_RESULT_W]);
+                         field % 2 == 0 ? step_low[2*LANE_RESULT_W-1:LANE_RESULT_W] : lane_result[2*LANE_RESULT_W-1:LANE_RESULT_W]);
             end else begin
               write_data[ACC_FIELD*field +: ACC_FIELD] <= captured[ACC_FIELD*field +: ACC_FIELD];
             end

@@ -5,6 +5,13 @@ package fde_control_pkg;
   // cycles from a job's fire to its reference cycle
   parameter int LEAD = 4;
 
+  // issue to output of the butterfly, through the twiddle lanes
+  parameter int BUTTERFLY_SPAN = 5;
+
+  // the bin products run on the lanes beyond the three twiddle lanes
+  parameter int BIN_LANE = 3;
+  parameter int BIN_LANES = LANES - BIN_LANE;
+
   // spectrum SRAM regions, in words of each SRAM
   parameter logic [6:0] REGION_WINDOW = 7'd0;
   parameter logic [6:0] REGION_ADAPTING = 7'd32;
@@ -74,12 +81,11 @@ package fde_control_pkg;
     logic [1:0] coef_filter;
     logic coef_active;
     logic coef_keep;
-    logic step_keep;
     logic round_keep_active;
     logic round_keep_word;
 
     // register file
-    logic [5:0][RF_ADDR_W-1:0] rf_read_address;
+    logic [RF_READ_PORTS-1:0][RF_ADDR_W-1:0] rf_read_address;
     logic [3:0] rf_write;
     logic [3:0][RF_ADDR_W-1:0] rf_write_address;
     logic [1:0] rf_write_lane;
@@ -87,7 +93,7 @@ package fde_control_pkg;
     // tail store
     logic tail_write;
     logic tail_read;
-    logic [4:0] tail_address;
+    logic [3:0] tail_address;
     logic [1:0] tail_filter;
 
     // butterfly operands and twiddles
@@ -108,6 +114,8 @@ package fde_control_pkg;
     lane_source_t [LANES-1:0] lane_source;
     lane_ctrl_t [LANES-1:0] lane_ctrl;
     logic [1:0] bin_cycle;
+    logic bin_pair;
+    logic [2:0] bin_depth;
     logic gradient_step;
     logic gradient_pol;
 
@@ -137,10 +145,9 @@ package fde_control_pkg;
   } control_t;
 
   // sub-transform jobs of the transform engine
-  typedef enum logic [1:0] {
-    TRANSFORM_FORWARD = 2'd0,
-    TRANSFORM_INVERSE = 2'd1,
-    TRANSFORM_ERROR   = 2'd2
+  typedef enum logic {
+    TRANSFORM_INVERSE = 1'd0,
+    TRANSFORM_ERROR   = 1'd1
   } transform_t;
 
   // lanes 0 to 2 twiddle butterfly inputs 1 to 3

@@ -195,6 +195,7 @@ module fde_engine
     .clk         (clk),
     .rst_n       (core_rst_n),
     .control     (control),
+    .step_low    (lane_result[LANES-2]),
     .lane_result (lane_result[LANES-1]),
     .distributed (coef_distributed),
     .kept        (coef_kept),
@@ -208,10 +209,7 @@ module fde_engine
   logic [3:0][2*DATA_W-1:0] butterfly_result;
 
   always_comb begin
-    rf_read_address = '0;
-    for (int p = 0; p < 6; p++) begin
-      rf_read_address[p] = control.rf_read_address[p];
-    end
+    rf_read_address = control.rf_read_address;
     for (int q = 0; q < RF_WRITE_PORTS; q++) begin
       rf_write_data[q] = butterfly_result[q];
       if (q < 2 && control.rf_write_lane[q]) begin
@@ -239,7 +237,7 @@ module fde_engine
     .read       (control.tail_read),
     .address    (control.tail_address),
     .filter     (control.tail_filter),
-    .write_data (rf_read_data[5]),
+    .write_data (rf_read_data[5:4]),
     .mu_high    (mu[MU_W-1 -: 4]),
     .tail       (tail)
   );
@@ -265,7 +263,7 @@ module fde_engine
   fde_operands u_operands (
     .clk               (datapath_clk),
     .control           (control),
-    .rf_data           (rf_read_data[4:0]),
+    .rf_data           (rf_read_data),
     .captured          (captured),
     .held              (held),
     .input_operand     (input_operand),

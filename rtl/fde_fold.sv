@@ -11,7 +11,7 @@ module fde_fold
   output logic [1:0][1:0][2*DATA_W-1:0] fold_high
 );
 
-  // product c LANES + l on lane l in cycle c, products 0 to 3 into Z_x, 4 to 7 into Z_y
+  // product c BIN_LANES + l on bin lane l in cycle c, products 0 to 3 into Z_x, 4 to 7 into Z_y
   localparam int SUM_W = LANE_RESULT_W + 3;
 
   typedef logic signed [SUM_W-1:0] sum_t;
@@ -55,8 +55,8 @@ module fde_fold
     for (int z = 0; z < 2; z++) begin
       total_i[z] = control.fold_first ? '0 : acc_i[z];
       total_q[z] = control.fold_first ? '0 : acc_q[z];
-      for (int lane = 0; lane < LANES; lane++) begin
-        if ((int'(control.fold_cycle) * LANES + lane) / 4 == z) begin
+      for (int lane = BIN_LANE; lane < LANES; lane++) begin
+        if ((int'(control.fold_cycle) * BIN_LANES + lane - BIN_LANE) / 4 == z) begin
           total_i[z] = total_i[z] + sum_t'($signed(lane_result[lane][LANE_RESULT_W-1:0]));
           total_q[z] = total_q[z] + sum_t'($signed(lane_result[lane][2*LANE_RESULT_W-1:LANE_RESULT_W]));
         end

@@ -137,7 +137,7 @@ module fde_job_constraint
         m = o - 16;
         if (m >= 0 && m < 4) begin
           control.tail_read = 1'b1;
-          control.tail_address = 5'(j + 4 * m);
+          control.tail_address = 4'(j + 4 * m);
           control.tail_filter = token[p].filter;
         end
         m = o - 17;

@@ -16,7 +16,6 @@ module fde_job_drain
   // forward (step) or energy sub-transform k0 in one register block, drained by the
   // last lane into read-modify-writes of the coefficient SRAM, one word every 2 cycles
   localparam int DEPTH = 38;
-  localparam int LANE = LANES - 1;
 
   typedef struct packed {
     logic valid;
@@ -136,37 +135,35 @@ module fde_job_drain
           end
         end
 
-        // drain items
-        if (!token[p].energy) begin
-          for (int step = 0; step < 2; step++) begin
-            item = o + 2 - step - 17;
-            if (item >= 0 && item % 2 == 0 && item / 2 < 8) begin
-              item = item / 2;
-              e = item % 2;
-              control.rf_read_address[4] = RF_ADDR_W'(block + 4 * (e + 2 * step) + item / 2);
-              control.lane_valid[LANE] = 1'b1;
-              control.lane_source[LANE] = LANE_FROM_DRAIN;
-              control.lane_ctrl[LANE] = LANE_STEP;
+        // drain items: bins k and k + 32 of one word side by side on the last two lanes
+        // through read ports 6 and 7, or one tap of the energy transform on the last lane
+        item = o + 1 - 17;
+        if (item >= 0 && item % 2 == 0 && item / 2 < 8) begin
+          item = item / 2;
+          e = item % 2;
+          if (!token[p].energy) begin
+            for (int step = 0; step < 2; step++) begin
+              control.rf_read_address[RF_READ_PORTS-2+step] = RF_ADDR_W'(block + 4 * (e + 2 * step) + item / 2);
+              control.lane_valid[LANES-2+step] = 1'b1;
+              control.lane_source[LANES-2+step] = LANE_FROM_DRAIN;
+              control.lane_ctrl[LANES-2+step] = LANE_STEP;
             end
-          end
-        end else begin
-          item = o + 1 - 17;
-          if (item >= 0 && item % 2 == 0 && item / 2 < 8) begin
-            item = item / 2;
-            e = item % 2;
-            control.rf_read_address[4] = RF_ADDR_W'(block + 4 * e + item / 2);
-            control.lane_valid[LANE] = 1'b1;
-            control.lane_source[LANE] = LANE_FROM_DRAIN;
-            control.lane_ctrl[LANE] = LANE_ENERGY;
+          end else begin
+            control.rf_read_address[RF_READ_PORTS-1] = RF_ADDR_W'(block + 4 * e + item / 2);
+            control.lane_valid[LANES-1] = 1'b1;
+            control.lane_source[LANES-1] = LANE_FROM_DRAIN;
+            control.lane_ctrl[LANES-1] = LANE_ENERGY;
           end
         end
 
-        // lags 32 to 63 into the tail store through read port 5
-        item = o - 18;
-        if (token[p].energy && item >= 0 && item < 8) begin
-          control.rf_read_address[5] = RF_ADDR_W'(block + 8 + 4 * (item / 4) + item % 4);
+        // lags 32 + e and 48 + e into both banks of the tail store through read ports 4 and 5
+        m = o - 18;
+        if (token[p].energy && m >= 0 && m < 4) begin
+          for (int half = 0; half < 2; half++) begin
+            control.rf_read_address[4+half] = RF_ADDR_W'(block + 8 + 4 * half + m);
+          end
           control.tail_write = 1'b1;
-          control.tail_address = 5'(16 * (item / 4) + j + 4 * (item % 4));
+          control.tail_address = 4'(j + 4 * m);
           control.tail_filter = token[p].filter;
         end
         item = o - 17;
@@ -175,10 +172,6 @@ module fde_job_drain
           bin = j + 4 * (item / 2) + 16 * (item % 2);
           control.coef_enable = 1'b1;
           control.coef_address = token[p].energy ? 6'(32 + bin) : 6'(bin);
-        end
-        item = o - 18;
-        if (item >= 0 && item % 2 == 0 && item / 2 < 8 && !token[p].energy) begin
-          control.step_keep = 1'b1;
         end
         item = o - 19;
         if (item >= 0 && item % 2 == 0 && item / 2 < 8) begin

@@ -7,7 +7,6 @@ module fde_job_transform
 
   input  logic fire,
   input  transform_t kind,
-  input  logic adapting,
   input  logic [1:0] k0,
   input  logic pol,
   input  logic odd,
@@ -16,15 +15,14 @@ module fde_job_transform
 );
 
   // a job is stage 2 from the spectrum SRAMs into register entries 0 to 15 and
-  // stage 3 out to a spectrum region or the output unit; jobs follow each other
-  // every 8 cycles, and odd jobs store stage 2 transposed so that each one writes
-  // the entries the previous job's stage 3 has just read
+  // stage 3 out to the error spectrum region or the output unit; jobs follow each
+  // other every 8 cycles, and odd jobs store stage 2 transposed so that each one
+  // writes the entries the previous job's stage 3 has just read
   localparam int DEPTH = 25;
 
   typedef struct packed {
     logic valid;
     transform_t kind;
-    logic adapting;
     logic [1:0] k0;
     logic pol;
     logic odd;
@@ -36,7 +34,7 @@ module fde_job_transform
     if (!rst_n) begin
       token <= '0;
     end else begin
-      token[0] <= '{fire, kind, adapting, k0, pol, odd};
+      token[0] <= '{fire, kind, k0, pol, odd};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
       end
@@ -49,7 +47,6 @@ module fde_job_transform
 
   int o;
   int m;
-  int n32;
   int exponent;
   logic inverse;
   logic [6:0] source;
@@ -60,7 +57,6 @@ module fde_job_transform
     control = '0;
     o = '0;
     m = '0;
-    n32 = '0;
     exponent = '0;
     inverse = '0;
     source = '0;
@@ -69,13 +65,8 @@ module fde_job_transform
     for (int p = 0; p < DEPTH; p++) begin
       if (token[p].valid) begin
         o = p + 1 - LEAD;
-        n32 = token[p].kind == TRANSFORM_FORWARD ? 0 : 1;
         inverse = token[p].kind == TRANSFORM_INVERSE;
-        unique case (token[p].kind)
-          TRANSFORM_FORWARD: source = (token[p].adapting ? REGION_ADAPTING : REGION_WINDOW) + 7'(16 * int'(token[p].pol));
-          TRANSFORM_INVERSE: source = REGION_ZFOLD + 7'(8 * int'(token[p].pol));
-          default: source = REGION_ERROR + 7'(8 * int'(token[p].pol));
-        endcase
+        source = (inverse ? REGION_ZFOLD : REGION_ERROR) + 7'(8 * int'(token[p].pol));
 
         // stage 2
         m = o + 2;
@@ -87,7 +78,7 @@ module fde_job_transform
         end
         m = o + 1;
         if (m >= 0 && m < 4 && token[p].k0 != 2'd0) begin
-          exponent = (n32 != 0 ? 8 : 4) * int'(token[p].k0);
+          exponent = 8 * int'(token[p].k0);
           control = with_twiddle_index(control, exponent, 2 * exponent, 3 * exponent);
         end
         m = o;
@@ -116,7 +107,7 @@ module fde_job_transform
         m = o + 1 - 12;
         twiddled = !(token[p].k0 == 2'd0 && m == 0);
         if (m >= 0 && m < 4 && twiddled) begin
-          exponent = n32 != 0 ? 2 * (int'(token[p].k0) + 2 * m) : int'(token[p].k0) + 4 * m;
+          exponent = 2 * (int'(token[p].k0) + 2 * m);
           control = with_twiddle_index(control, exponent, 2 * exponent, 3 * exponent);
         end
         m = o - 12;
@@ -150,11 +141,7 @@ module fde_job_transform
             sram = half ^ int'(token[p].pol);
             control.sp_enable[sram] = 1'b1;
             control.sp_write[sram] = 1'b1;
-            if (token[p].kind == TRANSFORM_FORWARD) begin
-              control.sp_address[sram] = source + 7'(4 * int'(token[p].k0) + m);
-            end else begin
-              control.sp_address[sram] = REGION_ESPECTRUM + 7'(8 * int'(token[p].pol) + int'(token[p].k0) + 2 * m);
-            end
+            control.sp_address[sram] = REGION_ESPECTRUM + 7'(8 * int'(token[p].pol) + int'(token[p].k0) + 2 * m);
             control.sp_source[sram] = WRITE_FROM_HISTORY;
             control.sp_low[sram] = {3'd1, 2'(half)};
             control.sp_high[sram] = {3'd1, 2'(half + 2)};

@@ -5,7 +5,7 @@ module fde_operands
   input  logic clk,
 
   input  control_t control,
-  input  logic [4:0][2*DATA_W-1:0] rf_data,
+  input  logic [RF_READ_PORTS-1:0][2*DATA_W-1:0] rf_data,
   input  logic [1:0][1:0][2*DATA_W-1:0] captured,
   input  logic [1:0][1:0][2*DATA_W-1:0] held,
   input  logic [3:0][2*DATA_W-1:0] input_operand,
@@ -55,13 +55,24 @@ module fde_operands
     end
   end
 
+  // butterfly output history
+  logic [7:1][3:0][2*DATA_W-1:0] older;
+
+  always_ff @(posedge clk) begin
+    older <= {older[6:1], butterfly_result};
+  end
+
+  assign history = {older, butterfly_result};
+
   // lane operands
+  // A bin product takes the x row one cycle deeper in the history than the y row, which left
+  // the butterfly a cycle later; term bit 0 selects the polarization and bit 1 the bin k + 32.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       int product;
       logic [1:0] term;
       logic [1:0] filter;
-      product = int'(control.bin_cycle) * LANES + lane;
+      product = int'(control.bin_cycle) * BIN_LANES + lane - BIN_LANE;
       term = 2'(product % 4);
       filter = {1'((product / 4) % 2), term[0]};
       lane_a[lane] = '0;
@@ -74,8 +85,8 @@ module fde_operands
           end
         end
         LANE_FROM_BIN: begin
-          if (product < 8) begin
-            lane_a[lane] = captured[control.operand_swap ^ term[0]][term[1]];
+          if (lane >= BIN_LANE && product < 8) begin
+            lane_a[lane] = history[int'(control.bin_depth) + (term[0] ? 0 : 1)][int'(control.bin_pair) + 2 * int'(term[1])];
             lane_b[lane] = widen(coef_distributed[COEF_FIELD*int'({filter, term[1]}) +: COEF_FIELD]);
           end
         end
@@ -95,8 +106,11 @@ module fde_operands
           end
         end
         default: begin
-          lane_a[lane] = rf_data[4];
-          lane_b[lane] = control.lane_ctrl[lane].op == LANE_SCALE ? {{LANE_B_W{1'b0}}, mu} : '0;
+          // the drain lanes 4 and 5 read ports 6 and 7
+          if (lane >= LANES - 2) begin
+            lane_a[lane] = rf_data[lane - LANES + RF_READ_PORTS];
+            lane_b[lane] = control.lane_ctrl[lane].op == LANE_SCALE ? {{LANE_B_W{1'b0}}, mu} : '0;
+          end
         end
       endcase
     end
@@ -117,14 +131,5 @@ module fde_operands
       end
     end
   end
-
-  // butterfly output history
-  logic [7:1][3:0][2*DATA_W-1:0] older;
-
-  always_ff @(posedge clk) begin
-    older <= {older[6:1], butterfly_result};
-  end
-
-  assign history = {older, butterfly_result};
 
 endmodule

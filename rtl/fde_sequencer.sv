@@ -149,7 +149,7 @@ module fde_sequencer
   job_t entry;
   logic fire_job;
 
-  assign entry = job(LANES, int'(pointer));
+  assign entry = job(int'(pointer));
   assign fire_job = slot_chunk != NO_CHUNK && int'(pointer) < JOBS && {1'b0, entry.chunk} == slot_chunk
                     && entry.offset == count && !start;
 
@@ -157,26 +157,22 @@ module fde_sequencer
     if (!rst_n) begin
       pointer <= '0;
     end else if (start) begin
-      pointer <= 7'(chunk_first(LANES, chunk_now == NO_CHUNK ? 8 : int'(chunk_now)));
+      pointer <= 7'(chunk_first(chunk_now == NO_CHUNK ? 8 : int'(chunk_now)));
     end else if (fire_job) begin
       pointer <= pointer + 7'd1;
     end
   end
 
   // filtering operations
-  int forward;
   int inverse;
   logic fire_first;
-  logic fire_forward;
-  logic fire_bin;
+  logic fire_forward_bin;
   logic fire_inverse;
 
   always_comb begin
-    forward = int'(count) - OFFSET_FORWARD;
-    inverse = int'(count) - OFFSET_INVERSE;
-    fire_first = slot_window && !start && int'(count) == OFFSET_FIRST;
-    fire_forward = slot_window && !start && forward >= 0 && forward % 8 == 0 && forward / 8 < 8;
-    fire_bin = slot_window && !start && int'(count) == OFFSET_BIN;
+    inverse = int'(count) - OFFSET_INVERSE_SUB;
+    fire_first = slot_window && !start && int'(count) == OFFSET_FIRST_PASS;
+    fire_forward_bin = slot_window && !start && int'(count) == OFFSET_FORWARD_BIN;
     fire_inverse = slot_window && !start && inverse >= 0 && inverse % 8 == 0 && inverse / 8 < 4;
   end
 
@@ -197,16 +193,11 @@ module fde_sequencer
 
   always_comb begin
     transform_fire = 1'b0;
-    transform_kind = TRANSFORM_FORWARD;
+    transform_kind = TRANSFORM_INVERSE;
     transform_k0 = '0;
     transform_pol = 1'b0;
     transform_odd = 1'b0;
-    if (fire_forward) begin
-      transform_fire = 1'b1;
-      transform_k0 = 2'(forward / 16);
-      transform_pol = 1'((forward / 8) % 2);
-      transform_odd = transform_pol;
-    end else if (fire_inverse) begin
+    if (fire_inverse) begin
       transform_fire = 1'b1;
       transform_kind = TRANSFORM_INVERSE;
       transform_pol = 1'(inverse / 16);
@@ -246,17 +237,16 @@ module fde_sequencer
     .rst_n    (rst_n),
     .fire     (transform_fire),
     .kind     (transform_kind),
-    .adapting (slot_adapting),
     .k0       (transform_k0),
     .pol      (transform_pol),
     .odd      (transform_odd),
     .control  (transform_control)
   );
 
-  fde_job_bin u_bin (
+  fde_job_forward_bin u_forward_bin (
     .clk      (clk),
     .rst_n    (rst_n),
-    .fire     (fire_bin),
+    .fire     (fire_forward_bin),
     .adapting (slot_adapting),
     .control  (bin_control)
   );

@@ -6,9 +6,9 @@ module fde_tail_store
 
   input  logic write,
   input  logic read,
-  input  logic [4:0] address,
+  input  logic [3:0] address,
   input  logic [1:0] filter,
-  input  logic [2*DATA_W-1:0] write_data,
+  input  logic [1:0][2*DATA_W-1:0] write_data,
   input  logic [3:0] mu_high,
 
   output logic [1:0][2*DATA_W-1:0] tail
@@ -17,13 +17,16 @@ module fde_tail_store
   localparam int SHIFT_MAX = 8;
 
   // lags 32 + e in bank 0 and 48 + e in bank 1, so both halves of a stage-1 butterfly read at once
+  // and both lags of one entry are written at once
   logic [1:0][15:0][2*DATA_W-1:0] entries;
   logic valid;
   logic [1:0] stored_filter;
 
   always_ff @(posedge clk) begin
     if (write) begin
-      entries[address[4]][address[3:0]] <= write_data;
+      for (int bank = 0; bank < 2; bank++) begin
+        entries[bank][address] <= write_data[bank];
+      end
     end
   end
 
@@ -73,8 +76,8 @@ module fde_tail_store
       for (int bank = 0; bank < 2; bank++) begin
         tail[bank] <= '0;
         if (valid && stored_filter == filter) begin
-          tail[bank] <= {scale(entries[bank][address[3:0]][2*DATA_W-1:DATA_W], shift),
-                         scale(entries[bank][address[3:0]][DATA_W-1:0], shift)};
+          tail[bank] <= {scale(entries[bank][address][2*DATA_W-1:DATA_W], shift),
+                         scale(entries[bank][address][DATA_W-1:0], shift)};
         end
       end
     end

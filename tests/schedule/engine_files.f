@@ -20,7 +20,7 @@ rtl/fde_tap_energy.sv
 rtl/fde_tail_store.sv
 rtl/fde_job_first.sv
 rtl/fde_job_transform.sv
-rtl/fde_job_bin.sv
+rtl/fde_job_forward_bin.sv
 rtl/fde_job_error.sv
 rtl/fde_job_gradient.sv
 rtl/fde_job_constraint.sv

@@ -1,6 +1,10 @@
+from pathlib import Path
+
 import pytest
 
 from model import schedule, schedule_overlap
+
+PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "fde_program_pkg.sv"
 
 
 @pytest.fixture(scope="module")
@@ -85,3 +89,9 @@ def test_streamed_bin_stage_beyond_the_history_is_caught():
     # five lanes leave two for the bin products, eight cycles a row, one more than the history holds
     with pytest.raises(schedule.ScheduleError, match="butterfly output used 8 cycles after it left"):
         schedule.build("forward_bin", schedule.Context(5, 8, 1, structure="streamed"))
+
+
+def test_program_package_matches_the_built_program(tmp_path):
+    path = tmp_path / "fde_program_pkg.sv"
+    schedule_overlap.emit_package(*schedule_overlap.built_program(), str(path))
+    assert path.read_text() == PACKAGE.read_text()

@@ -1,12 +1,7 @@
-from pathlib import Path
-
 import numpy as np
 import pytest
 
 from model import fde_model, schedule
-
-PACKAGE = Path(__file__).resolve().parents[2] / "rtl" / "fde_program_pkg.sv"
-
 
 @pytest.fixture(scope="module")
 def planned():
@@ -156,9 +151,3 @@ def test_placement_refuses_a_busy_port(planned):
     problem = timeline.conflict(program.filtering["forward_sub"] + 1, schedule.build("forward_sub", scheduler.context(0)))
     assert problem is not None
 
-
-def test_program_package_matches_the_schedule(tmp_path):
-    programs = {lanes: schedule.Scheduler(lanes, period).schedule() for lanes, period in schedule.PERIODS.items()}
-    path = tmp_path / "fde_program_pkg.sv"
-    schedule.emit_package(programs, str(path))
-    assert path.read_text() == PACKAGE.read_text()

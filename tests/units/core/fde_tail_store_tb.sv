@@ -1,16 +1,16 @@
 module fde_tail_store_tb;
   import fde_pkg::*;
 
-  localparam int VECTOR_W = 108;
+  localparam int VECTOR_W = 132;
   localparam int DEPTH = 4096;
 
   logic clk = 1'b0;
   logic rst_n;
   logic write;
   logic read;
-  logic [4:0] address;
+  logic [3:0] address;
   logic [1:0] filter;
-  logic [2*DATA_W-1:0] write_data;
+  logic [1:0][2*DATA_W-1:0] write_data;
   logic [3:0] mu_high;
   logic [1:0][2*DATA_W-1:0] tail;
 
@@ -24,12 +24,12 @@ module fde_tail_store_tb;
   always #0.5 clk = ~clk;
 
   task automatic check(input logic [VECTOR_W-1:0] vector);
-    if (vector[103:100] == 4'h1) begin
+    if (vector[127:124] == 4'h1) begin
       checked++;
       if (tail !== vector[47:0]) begin
         if (errors < 20) begin
           $display("FAIL cycle %0d read %b address %0d filter %0d: %h, expected %h",
-                   count - 1, vector[95], vector[94:90], vector[89:88], tail, vector[47:0]);
+                   count - 1, vector[118], vector[117:114], vector[113:112], tail, vector[47:0]);
         end
         errors++;
       end
@@ -47,12 +47,12 @@ module fde_tail_store_tb;
       if (count > 0) begin
         check(vectors[count-1]);
       end
-      rst_n = !vectors[count][97];
-      write = vectors[count][96];
-      read = vectors[count][95];
-      address = vectors[count][94:90];
-      filter = vectors[count][89:88];
-      write_data = vectors[count][87:64];
+      rst_n = !vectors[count][120];
+      write = vectors[count][119];
+      read = vectors[count][118];
+      address = vectors[count][117:114];
+      filter = vectors[count][113:112];
+      write_data = vectors[count][111:64];
       mu_high = vectors[count][63:60];
       count++;
     end

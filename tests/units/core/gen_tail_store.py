@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors for the tail store: writes from read port 5, scaled reads for the constraint jobs."""
+"""Vectors for the tail store: both banks written from read ports 4 and 5, scaled reads for the constraint jobs."""
 
 import random
 
@@ -29,9 +29,12 @@ def main():
     shift = None
     output = [None, None]
 
-    def data():
+    def value():
         edge = rng.choice([2048, 256, 16, 2])
         return pack([(rng.randint(-edge, edge - 1), 12), (rng.randint(-edge, edge - 1), 12)])
+
+    def data():
+        return (value(), value())
 
     def cycle(reset, write, read, address, filt, value, mu):
         nonlocal valid, stored_filter, shift
@@ -40,9 +43,10 @@ def main():
             for bank in range(2):
                 expected[bank] = (0, 0)
                 if valid and stored_filter == filt:
-                    expected[bank] = scaled(entries[bank][address % 16], shift)
+                    expected[bank] = scaled(entries[bank][address], shift)
         if write:
-            entries[address // 16][address % 16] = value
+            for bank in range(2):
+                entries[bank][address] = value[bank]
         if reset:
             valid = False
             stored_filter = 0
@@ -52,22 +56,23 @@ def main():
         shift = tail_shift(mu)
         output[:] = expected
         known = 1 if None not in output else 0
-        fields = [(1, 4), (known, 4), (0, 2), (reset, 1), (write, 1), (read, 1), (address, 5), (filt, 2), (value, 24), (mu, 16)]
+        fields = [(1, 4), (known, 4), (0, 3), (reset, 1), (write, 1), (read, 1), (address, 4), (filt, 2), (value[1], 24),
+                  (value[0], 24), (mu, 16)]
         for bank in (1, 0):
             high, low = output[bank] if output[bank] is not None else (0, 0)
             fields += [(high, 12), (low, 12)]
         words.append(pack(fields))
 
     def fill(filt, mu):
-        for address in rng.sample(range(32), 32):
+        for address in rng.sample(range(16), 16):
             cycle(0, 1, 0, address, filt, data(), mu)
 
     def reads(count, mu, filters=range(4)):
         for _ in range(count):
-            cycle(0, 0, 1, rng.randrange(16), rng.choice(list(filters)), 0, mu)
+            cycle(0, 0, 1, rng.randrange(16), rng.choice(list(filters)), (0, 0), mu)
 
-    cycle(1, 0, 0, 0, 0, 0, 0)
-    cycle(1, 0, 0, 0, 0, 0, 65535)
+    cycle(1, 0, 0, 0, 0, (0, 0), 0)
+    cycle(1, 0, 0, 0, 0, (0, 0), 65535)
     reads(8, 65535)
     for mu in (65535, 32768, 32767, 16384, 8192, 4096, 4095, 300, 1, 0):
         filt = rng.randrange(4)
@@ -78,16 +83,16 @@ def main():
         mu = rng.choice([65535, 40000, 20000, 9000, 5000, 3000, 0, rng.randrange(65536)])
         kind = rng.random()
         if kind < 0.02:
-            cycle(1, 0, 0, 0, 0, 0, mu)
+            cycle(1, 0, 0, 0, 0, (0, 0), mu)
         elif kind < 0.35:
-            cycle(0, 1, 0, rng.randrange(32), rng.randrange(4), data(), mu)
+            cycle(0, 1, 0, rng.randrange(16), rng.randrange(4), data(), mu)
         elif kind < 0.9:
-            cycle(0, 0, 1, rng.randrange(16), rng.choice([stored_filter, rng.randrange(4)]), 0, mu)
+            cycle(0, 0, 1, rng.randrange(16), rng.choice([stored_filter, rng.randrange(4)]), (0, 0), mu)
         else:
-            cycle(0, 0, 0, rng.randrange(32), rng.randrange(4), data(), mu)
+            cycle(0, 0, 0, rng.randrange(16), rng.randrange(4), data(), mu)
     reads(6, 65535)
 
-    write_vectors("tail_store.hex", "gen_tail_store.py", words, 108)
+    write_vectors("tail_store.hex", "gen_tail_store.py", words, 132)
     print(f"tail_store: {len(words)} cycles")
 
 
