@@ -441,29 +441,97 @@ def radix2(ctx, k_low, k_high, pol, k0):
 # streamed forward transform with the bin stage
 
 TWIDDLE_LANES = 3
+HISTORY_LAST = HISTORY_DEPTH - 1
+
+# cycles of a block of the streamed operation: stage 2 of x and y for the next k0, then
+# stage-3 rows of x and y for this one; the twiddle lanes are busy in these four
+BLOCK_ISSUES = 4
+STREAM_START = SRAM_LATENCY + 8 + 2
+STREAM_PRODUCTS = STREAM_START + 3 + BUTTERFLY_SPAN
 
 
-def streamed_lanes(lanes):
-    # lanes that the twiddles leave free carry the bin products
-    return lanes - TWIDDLE_LANES
+class BlockPlan:
+    # the fixed pattern of one block at a lane count: which lane forms which bin product in
+    # which cycle, and where the spectrum SRAM writes fall
+    def __init__(self, lanes):
+        self.lanes = lanes
+        for length in range(BLOCK_ISSUES + 1, HISTORY_LAST + 1):
+            if self._allocate(length):
+                break
+        else:
+            raise ScheduleError("the streamed bin stage does not fit the history at %d lanes" % lanes)
+        self._place_writes()
+
+    def free_lanes(self, cycle):
+        # lanes free in product cycle j of a block (j = 0 is the cycle after the y row leaves)
+        position = (STREAM_PRODUCTS - STREAM_START + cycle) % self.length
+        first = 0 if position >= BLOCK_ISSUES else TWIDDLE_LANES
+        return list(range(first, self.lanes))
+
+    def _allocate(self, length):
+        # each fold pair takes whole cycles, so a cycle feeds one pair
+        self.length = length
+        self.slots = {}
+        self.pairs = []
+        cycle = 0
+        for pair in range(2):
+            first = cycle
+            product = 0
+            while product < 8:
+                if cycle >= length:
+                    return False
+                for lane in self.free_lanes(cycle):
+                    if product < 8:
+                        self.slots[(cycle, lane)] = (pair, product)
+                        product += 1
+                cycle += 1
+            self.pairs.append((first, cycle - 1))
+        return True
+
+    def _place_writes(self):
+        # stage-1 reads two cycles ahead of each stage-2 issue; the spectra of an adapting
+        # window as soon after their row leaves as the reads allow; the radix-2 words of a
+        # group, one group every two blocks, after its last load
+        length = self.length
+        taken = {length - 2, length - 1}
+        self.keep = []
+        for leaves in (2 + BUTTERFLY_SPAN, 3 + BUTTERFLY_SPAN):
+            offset = leaves + 1
+            while offset % length in taken and offset - leaves <= HISTORY_LAST:
+                offset += 1
+            if offset - leaves > HISTORY_LAST:
+                raise ScheduleError("no cycle for the spectra of an adapting window at %d lanes" % self.lanes)
+            taken.add(offset % length)
+            self.keep.append(offset)
+        last_load = length + STREAM_PRODUCTS - STREAM_START + self.pairs[1][1] + LANE_LATENCY + 1
+        self.writes = []
+        offset = last_load + 1
+        while len(self.writes) < 2:
+            if offset % length not in taken and all(offset % (2 * length) != w % (2 * length) for w in self.writes):
+                self.writes.append(offset)
+            offset += 1
+            if offset > last_load + 4 * length:
+                raise ScheduleError("no cycle for the radix-2 words at %d lanes" % self.lanes)
+
+    def depth(self, cycle):
+        # history depth of the y row in product cycle j; the x row is one deeper
+        return cycle
 
 
-def streamed_row_cycles(lanes):
-    return 2 * -(-8 // streamed_lanes(lanes))
+def streamed_block(lanes):
+    return BlockPlan(lanes).length
 
 
 def op_forward_bin(lanes, window, region, coef_set, keep):
     # the 16-point sub-transforms of x and y for one k0 run side by side: stage 2 of the
     # next k0 writes the entries that stage 3 of this k0 has just read, and each stage-3
     # row of x and y goes from the butterfly history straight into the bin products of
-    # its two fold pairs, so the spectra never pass through the spectrum SRAMs
+    # its two fold pairs, on the lanes that the twiddles leave free in each cycle, so the
+    # spectra never pass through the spectrum SRAMs
     op = Operation("forward_bin w%d" % window, "forward_bin")
     op.claim(0, ("start", "forward_bin"))
-    count = streamed_lanes(lanes)
-    if count < 1:
-        raise ScheduleError("the streamed bin stage needs more than %d lanes" % TWIDDLE_LANES)
-    per_pair = -(-8 // count)
-    row = 2 * per_pair
+    plan = BlockPlan(lanes)
+    row = plan.length
     ctx = {"window": window}
 
     def stage2(t, k0, pol, m):
@@ -503,16 +571,15 @@ def op_forward_bin(lanes, window, region, coef_set, keep):
         exponents = None if k0 == 0 and k1 == 0 else [cc * (k0 + 4 * k1) for cc in range(1, 4)]
         op.butterfly(t, ctx, keys, exponents, MODE_FWD, 1, ("s3out", pol, k0, k1))
 
-    # stage 2 of k0 = 0, then blocks of one row each: stage 2 column m of the next k0
-    # for x and y, then stage-3 row m of this k0 for x and y
+    # stage 2 of k0 = 0, then one block per row m: stage 2 column m of the next k0 for
+    # x and y, then stage-3 row m of this k0 for x and y
     for pol in range(2):
         for m in range(4):
             stage2(SRAM_LATENCY + 4 * pol + m, 0, pol, m)
-    start = SRAM_LATENCY + 8 + 2
     rows = {}
     for k0 in range(4):
         for m in range(4):
-            a = start + row * (4 * k0 + m)
+            a = STREAM_START + row * (4 * k0 + m)
             if k0 < 3:
                 stage2(a, k0 + 1, 0, m)
                 stage2(a + 1, k0 + 1, 1, m)
@@ -521,38 +588,45 @@ def op_forward_bin(lanes, window, region, coef_set, keep):
             rows[(k0, m)] = a
 
     # bin products of each row: fold pairs k and k + 16 with k = k0 + 4 m
-    group_first = {}
+    loads = {}
     for (k0, m), a in sorted(rows.items(), key=lambda item: item[1]):
         issue = {0: a + 2, 1: a + 3}
-        u0 = a + 3 + BUTTERFLY_SPAN
-        for hq in range(2):
+        u0 = a + STREAM_PRODUCTS - STREAM_START
+        for hq, (first, last) in enumerate(plan.pairs):
             k = k0 + 4 * m + 16 * hq
-            r = u0 + per_pair * hq
-            captured = op.coef_read(r - 3, "coefH", k, None if coef_set is None else ("H", coef_set), ctx, ("H", k))
-            for cw in range(per_pair):
-                u = r + cw
+            captured = op.coef_read(u0 + first - 3, "coefH", k, None if coef_set is None else ("H", coef_set), ctx, ("H", k))
+            for cycle in range(first, last + 1):
+                u = u0 + cycle
                 op.read(u, ("cdist",), captured, ctx, ("Hd", k))
                 for pol in range(2):
                     op.history(issue[pol], u)
                     op.compute(u, ctx, lambda cx, k=k, pol=pol, k0=k0, m=m, hq=hq: cx.__setitem__(
                         ("Xc", k, pol), (cx[("s3out", pol, k0, m)][hq], cx[("s3out", pol, k0, m)][hq + 2])))
-                for i in range(count):
-                    p = cw * count + i
-                    if p >= 8:
+                for lane in range(lanes):
+                    slot = plan.slots.get((cycle, lane))
+                    if slot is None:
                         continue
-                    op.claim(u, ("lane", TWIDDLE_LANES + i))
-                    op.compute(u, ctx, lambda cx, k=k, p=p: cx.__setitem__(("q", k, p), bin_product(cx, k, p)))
+                    op.claim(u, ("lane", lane))
+                    op.compute(u, ctx, lambda cx, k=k, p=slot[1]: cx.__setitem__(("q", k, p), bin_product(cx, k, p)))
                 op.claim(u, "bin_ctl")
-            last = r + per_pair - 1 + LANE_LATENCY
-            op.claim(last, "fold")
-            op.compute(last, ctx, lambda cx, k=k: cx.__setitem__(("Z", k), fold_sum(cx, k)))
-        if m % 2 == 0:
-            group_first[(k0, m // 2)] = u0
+            op.claim(u0 + last + LANE_LATENCY, "fold")
+            op.compute(u0 + last + LANE_LATENCY, ctx, lambda cx, k=k: cx.__setitem__(("Z", k), fold_sum(cx, k)))
+            # radix-2 registers: pairs n and n + 4 kept, (Z[n], Z[n + 16]) and (Z[n + 4], Z[n + 20])
+            # into the low and high words of the group's bank
+            load = u0 + last + LANE_LATENCY + 1
+            loads[(k0, m, hq)] = load
+            group = (window, k0, m // 2)
+            op.claim(load, "fold_load")
+            if hq == 0:
+                op.write(load, ("fold", "kept"), group + (m % 2,), ctx, None)
+            else:
+                op.read(load, ("fold", "kept"), group + (m % 2,), ctx, ("kept", k0, m))
+                op.write(load, ("fold", "low" if m % 2 == 0 else "high", (m // 2) % 2), group, ctx, None)
 
         # the spectra of an adapting window are kept for its gradients, in place of its
         # stage-1 words
         if keep:
-            for pol, w in ((0, a + 2 + BUTTERFLY_SPAN + 2), (1, a + 3 + BUTTERFLY_SPAN + 4)):
+            for pol, w in ((0, a + plan.keep[0]), (1, a + plan.keep[1])):
                 op.history(issue[pol], w)
                 for half in range(2):
                     k = k0 + 4 * m + 16 * half
@@ -560,28 +634,22 @@ def op_forward_bin(lanes, window, region, coef_set, keep):
                                 lambda cx, pol=pol, k0=k0, m=m, half=half: (cx[("s3out", pol, k0, m)][half],
                                                                              cx[("s3out", pol, k0, m)][half + 2]))
 
-    # registered radix-2 of (Z[n], Z[n + 16]) for n and n + 4, as the phased bin stage writes it
-    writes = bin_write_offsets_for(per_pair)
-    for (c, h), u0 in group_first.items():
-        n = 8 * h + c
-        words = [n, n + 16, n + 4, n + 20]
-        for pol in range(2):
-            for k0 in range(2):
-                w = u0 - SRAM_LATENCY + writes[pol]
-                op.sp_write(w, k0 ^ h, REGION_ZFOLD + 8 * pol + 4 * k0 + c, ("Z", window, pol, k0, c, h), ctx,
-                            lambda cx, pol=pol, k0=k0, words=words: (radix2(cx, words[0], words[1], pol, k0),
-                                                                      radix2(cx, words[2], words[3], pol, k0)))
+    # registered radix-2 of (Z[n], Z[n + 16]) for n and n + 4, written after the group's last load
+    for k0 in range(4):
+        for h in range(2):
+            a = rows[(k0, 2 * h)]
+            last_load = loads[(k0, 2 * h + 1, 1)]
+            n = 8 * h + k0
+            words = [n, n + 16, n + 4, n + 20]
+            for pol in range(2):
+                w = a + plan.writes[pol]
+                for word in ("low", "high"):
+                    op.read(w, ("fold", word, h), (window, k0, h), ctx, ("r2", word, k0, h))
+                for half in range(2):
+                    op.sp_write(w, half ^ h, REGION_ZFOLD + 8 * pol + 4 * half + k0, ("Z", window, pol, half, k0, h), ctx,
+                                lambda cx, pol=pol, half=half, words=words: (radix2(cx, words[0], words[1], pol, half),
+                                                                              radix2(cx, words[2], words[3], pol, half)))
     return op
-
-
-def bin_write_offsets_for(per_word):
-    offset = 4 * per_word + SRAM_LATENCY + LANE_LATENCY + 1
-    found = []
-    while len(found) < 2:
-        if offset % per_word != 0:
-            found.append(offset)
-        offset += 1
-    return found
 
 
 def op_error(period, r2, pol):

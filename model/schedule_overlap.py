@@ -279,8 +279,10 @@ def figures(scheduler, program):
     length = program.slot_length()
     base = schedule.latency(program, timeline)
     empty = min(start % period for job, start in program.adaptation.items() if 1 <= start // period <= 6)
-    return {"length": length, "empty_start": empty, "shortest": base, "late": base + length - period,
-            "behind_empty": base + period - empty}
+    # a slot without a window runs from offset E to the slot length, and starts no earlier than
+    # P + E after the previous slot, so its jobs keep the distance of the regular program
+    return {"length": length, "empty_start": empty, "empty_after": max(length, period + empty), "shortest": base,
+            "late": base + length - period, "behind_empty": base + length - empty}
 
 
 def report(lanes, period, strategy, check=False, out=sys.stdout, structure="phased"):
@@ -337,7 +339,7 @@ def search(lanes, low, high, step, out=sys.stdout, structure="phased"):
 
 
 # the program that the RTL runs
-BUILT = {"lanes": 6, "period": 330, "structure": "streamed"}
+BUILT = {"lanes": 6, "period": 312, "structure": "streamed"}
 
 
 def built_program():
@@ -364,9 +366,30 @@ def emit_package(scheduler, program, path):
              "  parameter int JOBS = %d;" % len(ordered),
              "  parameter int PERIOD = %d;" % period,
              "  parameter int SLOT_LENGTH = %d;" % numbers["length"],
-             "  parameter int EMPTY_START = %d;" % numbers["empty_start"]]
+             "  parameter int EMPTY_START = %d;" % numbers["empty_start"],
+             "  parameter int EMPTY_AFTER = %d;" % numbers["empty_after"]]
     for name in program.operations:
         lines.append("  parameter int OFFSET_%s = %d;" % (name.upper(), program.filtering[name]))
+    plan = schedule.BlockPlan(program.lanes)
+    lines += ["",
+              "  // streamed forward transform: blocks, fold pairs, spectrum writes",
+              "  parameter int STREAM_START = %d;" % schedule.STREAM_START,
+              "  parameter int STREAM_PRODUCTS = %d;" % schedule.STREAM_PRODUCTS,
+              "  parameter int BLOCK = %d;" % plan.length,
+              "  parameter int PAIR_FIRST_LAST = %d;" % plan.pairs[0][1],
+              "  parameter int KEEP_X = %d;" % plan.keep[0],
+              "  parameter int KEEP_Y = %d;" % plan.keep[1],
+              "  parameter int WRITE_X = %d;" % plan.writes[0],
+              "  parameter int WRITE_Y = %d;" % plan.writes[1],
+              "",
+              "  // bin product of a lane in cycle j of a block: valid and product index",
+              "  function automatic logic [3:0] bin_slot(input int cycle, input int lane);",
+              "    unique case (8 * cycle + lane)"]
+    for (cycle, lane), (pair, product) in sorted(plan.slots.items()):
+        lines.append("      %d: return 4'b1%s;" % (8 * cycle + lane, format(product, "03b")))
+    lines += ["      default: return 4'b0000;",
+              "    endcase",
+              "  endfunction"]
     lines += ["",
               "  typedef struct packed {",
               "    logic [2:0] chunk;",

@@ -8,9 +8,6 @@ package fde_control_pkg;
   // issue to output of the butterfly, through the twiddle lanes
   parameter int BUTTERFLY_SPAN = 5;
 
-  // the bin products run on the lanes beyond the three twiddle lanes
-  parameter int BIN_LANE = 3;
-  parameter int BIN_LANES = LANES - BIN_LANE;
 
   // spectrum SRAM regions, in words of each SRAM
   parameter logic [6:0] REGION_WINDOW = 7'd0;
@@ -68,7 +65,7 @@ package fde_control_pkg;
     spectrum_source_t [1:0] sp_source;
     logic [1:0][4:0] sp_low;
     logic [1:0][4:0] sp_high;
-    logic [1:0][1:0] sp_fold;
+    logic [1:0][2:0] sp_fold;
     logic [1:0] sp_negate;
     logic [1:0] sp_hold;
 
@@ -113,18 +110,18 @@ package fde_control_pkg;
     logic [LANES-1:0] lane_valid;
     lane_source_t [LANES-1:0] lane_source;
     lane_ctrl_t [LANES-1:0] lane_ctrl;
-    logic [1:0] bin_cycle;
+    logic [2:0] bin_cycle;
     logic bin_pair;
-    logic [2:0] bin_depth;
     logic gradient_step;
     logic gradient_pol;
 
     // bin fold
     logic fold_valid;
-    logic [1:0] fold_cycle;
+    logic [2:0] fold_cycle;
     logic fold_first;
     logic fold_last;
     logic fold_keep;
+    logic fold_bank;
     logic fold_low;
     logic fold_high;
 

@@ -156,8 +156,8 @@ module fde_engine
   logic [1:0][1:0][2*DATA_W-1:0] captured;
   logic [1:0][1:0][2*DATA_W-1:0] held;
   logic [7:0][3:0][2*DATA_W-1:0] history;
-  logic [1:0][1:0][2*DATA_W-1:0] fold_low;
-  logic [1:0][1:0][2*DATA_W-1:0] fold_high;
+  logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_low;
+  logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_high;
   logic [2*DATA_W-1:0] error_low;
   logic [2*DATA_W-1:0] error_high;
   logic [255:0] coef_distributed;

@@ -1,17 +1,18 @@
 module fde_fold
   import fde_pkg::*;
   import fde_control_pkg::*;
+  import fde_program_pkg::*;
 (
   input  logic clk,
 
   input  control_t control,
   input  logic [LANES-1:0][2*LANE_RESULT_W-1:0] lane_result,
 
-  output logic [1:0][1:0][2*DATA_W-1:0] fold_low,
-  output logic [1:0][1:0][2*DATA_W-1:0] fold_high
+  output logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_low,
+  output logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_high
 );
 
-  // product c BIN_LANES + l on bin lane l in cycle c, products 0 to 3 into Z_x, 4 to 7 into Z_y
+  // products 0 to 3 into Z_x and 4 to 7 into Z_y, each on the lane that the block's table gives
   localparam int SUM_W = LANE_RESULT_W + 3;
 
   typedef logic signed [SUM_W-1:0] sum_t;
@@ -55,8 +56,10 @@ module fde_fold
     for (int z = 0; z < 2; z++) begin
       total_i[z] = control.fold_first ? '0 : acc_i[z];
       total_q[z] = control.fold_first ? '0 : acc_q[z];
-      for (int lane = BIN_LANE; lane < LANES; lane++) begin
-        if ((int'(control.fold_cycle) * BIN_LANES + lane - BIN_LANE) / 4 == z) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        logic [3:0] slot;
+        slot = bin_slot(int'(control.fold_cycle), lane);
+        if (slot[3] && int'(slot[2]) == z) begin
           total_i[z] = total_i[z] + sum_t'($signed(lane_result[lane][LANE_RESULT_W-1:0]));
           total_q[z] = total_q[z] + sum_t'($signed(lane_result[lane][2*LANE_RESULT_W-1:LANE_RESULT_W]));
         end
@@ -79,7 +82,8 @@ module fde_fold
     end
   end
 
-  // inverse radix-2 stage
+  // inverse radix-2 stage, into one of two banks by group, so that a group's words are still
+  // held while the next group loads its own
   always_ff @(posedge clk) begin
     for (int pol = 0; pol < 2; pol++) begin
       for (int k0 = 0; k0 < 2; k0++) begin
@@ -87,10 +91,10 @@ module fde_fold
         value = {add(folded_kept[pol][2*DATA_W-1:DATA_W], folded[pol][2*DATA_W-1:DATA_W], k0 == 1),
                  add(folded_kept[pol][DATA_W-1:0], folded[pol][DATA_W-1:0], k0 == 1)};
         if (control.fold_low) begin
-          fold_low[pol][k0] <= value;
+          fold_low[control.fold_bank][pol][k0] <= value;
         end
         if (control.fold_high) begin
-          fold_high[pol][k0] <= value;
+          fold_high[control.fold_bank][pol][k0] <= value;
         end
       end
     end

@@ -1,6 +1,7 @@
 module fde_job_forward_bin
   import fde_pkg::*;
   import fde_control_pkg::*;
+  import fde_program_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
@@ -12,23 +13,11 @@ module fde_job_forward_bin
 );
 
   // The sub-transforms of x (entries 0 to 15) and y (16 to 31) for one k0 run side by side, in
-  // blocks of six cycles, one per row m: stage 2 column m of the next k0 for x and y, then
+  // blocks of BLOCK cycles, one per row m: stage 2 column m of the next k0 for x and y, then
   // stage 3 row m of this k0 for x and y. Each row goes from the butterfly history into the
-  // bin products of its two fold pairs on lanes 3 to 5, three cycles a pair.
+  // bin products of its two fold pairs, on the lanes that the program's table gives.
   localparam int PROLOGUE = 2;
-  localparam int START = 12;
-  localparam int BLOCK = 6;
-  localparam int PRODUCTS = START + 8;
-  localparam int PER_PAIR = 3;
-  localparam int SPAN = 130;
-
-  // writes of the inverse's first stage, after the group's first product
-  localparam int WRITE_X = 17;
-  localparam int WRITE_Y = 18;
-
-  // spectra of the adapting window, after the block's first cycle
-  localparam int KEEP_X = 9;
-  localparam int KEEP_Y = 12;
+  localparam int SPAN = STREAM_START + 16 * BLOCK + 40;
 
   logic active;
   logic [7:0] position;
@@ -72,9 +61,9 @@ module fde_job_forward_bin
     result = '0;
     if (t >= PROLOGUE && t < PROLOGUE + 8) begin
       result = '{1'b1, 2'd0, 1'((t - PROLOGUE) / 4), 2'((t - PROLOGUE) % 4)};
-    end else if (t >= START) begin
-      block = (t - START) / BLOCK;
-      phase = (t - START) % BLOCK;
+    end else if (t >= STREAM_START) begin
+      block = (t - STREAM_START) / BLOCK;
+      phase = (t - STREAM_START) % BLOCK;
       if (phase < 2 && block < 12) begin
         result = '{1'b1, 2'(block / 4 + 1), 1'(phase), 2'(block % 4)};
       end
@@ -87,9 +76,9 @@ module fde_job_forward_bin
     int block;
     int phase;
     result = '0;
-    if (t >= START) begin
-      block = (t - START) / BLOCK;
-      phase = (t - START) % BLOCK;
+    if (t >= STREAM_START) begin
+      block = (t - STREAM_START) / BLOCK;
+      phase = (t - STREAM_START) % BLOCK;
       if (phase >= 2 && phase < 4 && block < 16) begin
         result = '{1'b1, 2'(block / 4), 1'(phase - 2), 2'(block % 4)};
       end
@@ -97,24 +86,27 @@ module fde_job_forward_bin
     return result;
   endfunction
 
-  // bin product cycle u: block, pair and cycle within the pair
+  // bin product cycle u: block, cycle j of the block, fold pair, and the pair's first and last cycles
   typedef struct packed {
     logic valid;
     logic [3:0] block;
+    logic [2:0] cycle;
     logic pair;
-    logic [1:0] cycle;
+    logic first;
+    logic last;
   } product_t;
 
   function automatic product_t product_at(input int u);
     product_t result;
     int block;
-    int phase;
+    int cycle;
     result = '0;
-    if (u >= PRODUCTS) begin
-      block = (u - PRODUCTS) / BLOCK;
-      phase = (u - PRODUCTS) % BLOCK;
+    if (u >= STREAM_PRODUCTS) begin
+      block = (u - STREAM_PRODUCTS) / BLOCK;
+      cycle = (u - STREAM_PRODUCTS) % BLOCK;
       if (block < 16) begin
-        result = '{1'b1, 4'(block), 1'(phase / PER_PAIR), 2'(phase % PER_PAIR)};
+        result = '{1'b1, 4'(block), 3'(cycle), cycle > PAIR_FIRST_LAST, cycle == 0 || cycle == PAIR_FIRST_LAST + 1,
+                   cycle == PAIR_FIRST_LAST || cycle == BLOCK - 1};
       end
     end
     return result;
@@ -205,21 +197,20 @@ module fde_job_forward_bin
 
       // active word of each fold pair, three cycles ahead of its products
       product = product_at(o + 3);
-      if (product.valid && product.cycle == 2'd0) begin
+      if (product.valid && product.first) begin
         k0 = int'(product.block) / 4;
         m = int'(product.block) % 4;
         control.coef_enable = 1'b1;
         control.coef_address = 6'(32 + k0 + 4 * m + 16 * int'(product.pair));
       end
 
-      // bin products from the history: the x row left the butterfly one cycle before the y row
+      // bin products from the history
       product = product_at(o);
       if (product.valid) begin
         control.bin_cycle = product.cycle;
         control.bin_pair = product.pair;
-        control.bin_depth = 3'(PER_PAIR * int'(product.pair) + int'(product.cycle));
-        for (int lane = BIN_LANE; lane < LANES; lane++) begin
-          if (int'(product.cycle) * BIN_LANES + lane - BIN_LANE < 8) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (bin_slot(int'(product.cycle), lane) != 4'b0000) begin
             control.lane_valid[lane] = 1'b1;
             control.lane_source[lane] = LANE_FROM_BIN;
             control.lane_ctrl[lane] = LANE_BIN;
@@ -232,14 +223,15 @@ module fde_job_forward_bin
       if (product.valid) begin
         control.fold_valid = 1'b1;
         control.fold_cycle = product.cycle;
-        control.fold_first = product.cycle == 2'd0;
-        control.fold_last = product.cycle == 2'(PER_PAIR - 1);
+        control.fold_first = product.first;
+        control.fold_last = product.last;
       end
 
       // radix-2 loads: pairs n, n + 16, n + 4 and n + 20 of a group in that order
-      product = product_at(o - PER_PAIR - 3);
-      if (product.valid && product.cycle == 2'd0) begin
+      product = product_at(o - 4);
+      if (product.valid && product.last) begin
         index = 2 * (int'(product.block) % 2) + int'(product.pair);
+        control.fold_bank = product.block[1];
         unique case (index)
           0, 2: control.fold_keep = 1'b1;
           1: control.fold_low = 1'b1;
@@ -249,7 +241,7 @@ module fde_job_forward_bin
 
       // inverse stage 1 words of group (h, c): rows 2h and 2h + 1 of k0 = c
       for (int pol = 0; pol < 2; pol++) begin
-        base = o - PRODUCTS - (pol == 0 ? WRITE_X : WRITE_Y);
+        base = o - STREAM_START - (pol == 0 ? WRITE_X : WRITE_Y);
         if (base >= 0 && base % (2 * BLOCK) == 0 && base / (2 * BLOCK) < 8) begin
           group = base / (2 * BLOCK);
           for (int half = 0; half < 2; half++) begin
@@ -258,7 +250,7 @@ module fde_job_forward_bin
             control.sp_write[s] = 1'b1;
             control.sp_address[s] = REGION_ZFOLD + 7'(8 * pol + 4 * half + group / 2);
             control.sp_source[s] = WRITE_FROM_FOLD;
-            control.sp_fold[s] = {1'(pol), 1'(half)};
+            control.sp_fold[s] = {1'(group % 2), 1'(pol), 1'(half)};
           end
         end
       end

@@ -1,6 +1,7 @@
 module fde_operands
   import fde_pkg::*;
   import fde_control_pkg::*;
+  import fde_program_pkg::*;
 (
   input  logic clk,
 
@@ -65,16 +66,17 @@ module fde_operands
   assign history = {older, butterfly_result};
 
   // lane operands
-  // A bin product takes the x row one cycle deeper in the history than the y row, which left
-  // the butterfly a cycle later; term bit 0 selects the polarization and bit 1 the bin k + 32.
+  // A bin product takes the y row from history depth j in cycle j of its block and the x row,
+  // which left the butterfly a cycle earlier, from depth j + 1; term bit 0 selects the
+  // polarization and bit 1 the bin k + 32.
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      int product;
+      logic [3:0] slot;
       logic [1:0] term;
       logic [1:0] filter;
-      product = int'(control.bin_cycle) * BIN_LANES + lane - BIN_LANE;
-      term = 2'(product % 4);
-      filter = {1'((product / 4) % 2), term[0]};
+      slot = bin_slot(int'(control.bin_cycle), lane);
+      term = slot[1:0];
+      filter = {slot[2], term[0]};
       lane_a[lane] = '0;
       lane_b[lane] = '0;
       unique case (control.lane_source[lane])
@@ -85,8 +87,8 @@ module fde_operands
           end
         end
         LANE_FROM_BIN: begin
-          if (lane >= BIN_LANE && product < 8) begin
-            lane_a[lane] = history[int'(control.bin_depth) + (term[0] ? 0 : 1)][int'(control.bin_pair) + 2 * int'(term[1])];
+          if (slot[3]) begin
+            lane_a[lane] = history[int'(control.bin_cycle) + (term[0] ? 0 : 1)][int'(control.bin_pair) + 2 * int'(term[1])];
             lane_b[lane] = widen(coef_distributed[COEF_FIELD*int'({filter, term[1]}) +: COEF_FIELD]);
           end
         end

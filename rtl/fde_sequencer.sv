@@ -39,7 +39,9 @@ module fde_sequencer
 
   // slot start
   // A slot starts exactly PERIOD after the previous one, or once that one has ended, because
-  // the program was checked for those two cases only.
+  // the program was checked for those two cases only. A slot without a window starts its count
+  // at EMPTY_START no earlier than PERIOD + EMPTY_START after the previous one, so that its jobs
+  // are never nearer to the previous chunk's than in the checked program.
   logic [8:0] count;
   logic pending;
   logic pending_bank;
@@ -56,7 +58,7 @@ module fde_sequencer
 
   assign empty_due = next_chunk >= 4'd1 && next_chunk <= 4'd6;
   assign start_window = reset_done && window_now && (int'(count) == PERIOD - 1 || int'(count) >= SLOT_LENGTH - 1);
-  assign start = start_window || (reset_done && !window_now && int'(count) >= SLOT_LENGTH - 1 && empty_due);
+  assign start = start_window || (reset_done && !window_now && int'(count) >= EMPTY_AFTER - 1 && empty_due);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -7,8 +7,8 @@ module fde_spectrum_store
 
   input  control_t control,
   input  logic [7:0][3:0][2*DATA_W-1:0] history,
-  input  logic [1:0][1:0][2*DATA_W-1:0] fold_low,
-  input  logic [1:0][1:0][2*DATA_W-1:0] fold_high,
+  input  logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_low,
+  input  logic [1:0][1:0][1:0][2*DATA_W-1:0] fold_high,
   input  logic [2*DATA_W-1:0] error_low,
   input  logic [2*DATA_W-1:0] error_high,
 
@@ -41,8 +41,8 @@ module fde_spectrum_store
       logic [2*DATA_W-1:0] high;
       unique case (control.sp_source[s])
         WRITE_FROM_FOLD: begin
-          low = fold_low[control.sp_fold[s][1]][control.sp_fold[s][0]];
-          high = fold_high[control.sp_fold[s][1]][control.sp_fold[s][0]];
+          low = fold_low[control.sp_fold[s][2]][control.sp_fold[s][1]][control.sp_fold[s][0]];
+          high = fold_high[control.sp_fold[s][2]][control.sp_fold[s][1]][control.sp_fold[s][0]];
         end
         WRITE_FROM_ERROR: begin
           low = control.sp_negate[s] ? negate(error_low) : error_low;

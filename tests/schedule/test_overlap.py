@@ -56,7 +56,7 @@ def test_a_later_chunk_ahead_of_an_earlier_one_is_caught(planned):
 
 @pytest.fixture(scope="module")
 def streamed():
-    scheduler = schedule_overlap.OverlapScheduler(6, 330, structure="streamed")
+    scheduler = schedule_overlap.OverlapScheduler(6, 312, structure="streamed")
     program = scheduler.schedule()
     return scheduler, program
 
