@@ -265,3 +265,36 @@ check-views-fails: views
 	@echo "check_views rejects the pin on M3, the closed spine band, the port without direction and the SS model as FF"
 
 checks: check-views check-views-fails
+
+# copies of the abstract in a 2 x 2 array at the pitch of the integration notes
+.PHONY: check-tiling check-tiling-fails
+
+TILING_FAULTS := $(VIEWS_DIR)/work/tiling_faults
+
+check-tiling: views
+	python3 scripts/check_tiling.py $(VIEWS_DIR)
+
+# the check must reject a window pin moved to the east edge, a VDD strap moved off its pitch and ring outputs
+# loaded short of a hop, and the unspoiled views must not give those lines
+check-tiling-fails: views
+	python3 scripts/check_tiling_faults.py $(VIEWS_DIR)/$(TOP).lef $(TILING_FAULTS)
+	python3 scripts/check_tiling.py $(VIEWS_DIR) > $(TILING_FAULTS)/views.log 2>&1 || true
+	grep -q '^TILING' $(TILING_FAULTS)/views.log
+	! grep -E '^FAIL (pin win_valid|M7 strap|VDD feed points of copy \(0,0\)|ring ..: the constraints load)' $(TILING_FAULTS)/views.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --lef $(TILING_FAULTS)/pin_edge.lef > $(TILING_FAULTS)/pin_edge.log 2>&1
+	grep -q '^FAIL pin win_valid is on the east edge, not the west' $(TILING_FAULTS)/pin_edge.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --lef $(TILING_FAULTS)/strap_shift.lef > $(TILING_FAULTS)/strap_shift.log 2>&1
+	grep -q '^FAIL M7 strap of VDD at x = 27.940 um is off the 9.600 um pitch' $(TILING_FAULTS)/strap_shift.log
+	grep -q '^FAIL VDD feed points of copy (0,0): 119 of 126' $(TILING_FAULTS)/strap_shift.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --constraints $(TILING_FAULTS)/constraints > $(TILING_FAULTS)/ring_load.log 2>&1
+	grep -q '^FAIL ring SS: the constraints load ring_out_\* with 10 fF, below the 32.92 fF of the longest hop' $(TILING_FAULTS)/ring_load.log
+	@echo "check_tiling rejects the window pin on the east edge, the VDD strap off its pitch and the ring load of 10 fF"
+
+checks: check-tiling check-tiling-fails
+
+# feed points of the sign-off drop analysis, from the final DEF's M7 straps and the chip's M8 pitch; the
+# DEF is taken as it stands, so this does not start a layout run
+.PHONY: power-sources
+
+power-sources:
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml

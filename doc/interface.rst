@@ -328,6 +328,7 @@ ports                clock        mode      delay outside the block
 
 The minimum external delay is 0 on every port. The scan ports take the
 budgets of the interface whose clock they shift on, because the
-specification gives them none. Every port is driven by a BUFx4 cell and
-loaded with 10 fF in the constraints. The internal budgets are derived in the
-specification.
+specification gives them none. In the constraints every input is driven by
+a BUFx4 cell. The ring outputs are loaded with 33 fF, the longest hop to the
+next engine (integration notes, Tiling in the array), and every other output
+with 10 fF. The internal budgets are derived in the specification.

@@ -20,7 +20,8 @@ set ring_chain 15
 set sync_first_stage {*.stage1_q*}
 
 # power grid analysis: the chip's M8 straps, SS supply, uniform activity until the workload's exists
-set chip_m8_pitch 20.0
+# a seventh of the array's row pitch of 139.86 um, which feeds every row of engines at the same points
+set chip_m8_pitch 19.98
 set ir_supply 0.63
 set ir_activity 0.1
 set ir_macro_power 0.003

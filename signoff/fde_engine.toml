@@ -23,71 +23,74 @@ model = ["rtl/macros/fakeregfile_64x64.sv"]
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
 macro_mw.fakeregfile_64x64 = 3.0
-# the chip feeds the block where its M8 straps cross the block's M7 straps; the chip grid is taken at
-# 20 um per net, VDD rows at y = 5 + 20k um and VSS rows at y = 15 + 20k um, on the straps' length
+# begin feed points
+# written by scripts/power_sources.py (make power-sources) from the final DEF: the chip feeds the block
+# where its M8 straps, 19.98 um apart per net, cross the M7 straps of their net, VDD rows at a
+# quarter of that pitch and VSS rows at three quarters, on the straps' length
 sources.VDD = [
-  ["M7", 8.640, 5.000], ["M7", 18.240, 5.000], ["M7", 27.840, 5.000], ["M7", 37.440, 5.000],
-  ["M7", 47.040, 5.000], ["M7", 56.640, 5.000], ["M7", 66.240, 5.000], ["M7", 75.840, 5.000],
-  ["M7", 85.440, 5.000], ["M7", 95.040, 5.000], ["M7", 104.640, 5.000], ["M7", 114.240, 5.000],
-  ["M7", 123.840, 5.000], ["M7", 133.440, 5.000], ["M7", 143.040, 5.000], ["M7", 152.640, 5.000],
-  ["M7", 162.240, 5.000], ["M7", 171.840, 5.000], ["M7", 8.640, 25.000], ["M7", 18.240, 25.000],
-  ["M7", 27.840, 25.000], ["M7", 37.440, 25.000], ["M7", 47.040, 25.000], ["M7", 56.640, 25.000],
-  ["M7", 66.240, 25.000], ["M7", 75.840, 25.000], ["M7", 85.440, 25.000], ["M7", 95.040, 25.000],
-  ["M7", 104.640, 25.000], ["M7", 114.240, 25.000], ["M7", 123.840, 25.000], ["M7", 133.440, 25.000],
-  ["M7", 143.040, 25.000], ["M7", 152.640, 25.000], ["M7", 162.240, 25.000], ["M7", 171.840, 25.000],
-  ["M7", 8.640, 45.000], ["M7", 18.240, 45.000], ["M7", 27.840, 45.000], ["M7", 37.440, 45.000],
-  ["M7", 47.040, 45.000], ["M7", 56.640, 45.000], ["M7", 66.240, 45.000], ["M7", 75.840, 45.000],
-  ["M7", 85.440, 45.000], ["M7", 95.040, 45.000], ["M7", 104.640, 45.000], ["M7", 114.240, 45.000],
-  ["M7", 123.840, 45.000], ["M7", 133.440, 45.000], ["M7", 143.040, 45.000], ["M7", 152.640, 45.000],
-  ["M7", 162.240, 45.000], ["M7", 171.840, 45.000], ["M7", 8.640, 65.000], ["M7", 18.240, 65.000],
-  ["M7", 27.840, 65.000], ["M7", 37.440, 65.000], ["M7", 47.040, 65.000], ["M7", 56.640, 65.000],
-  ["M7", 66.240, 65.000], ["M7", 75.840, 65.000], ["M7", 85.440, 65.000], ["M7", 95.040, 65.000],
-  ["M7", 104.640, 65.000], ["M7", 114.240, 65.000], ["M7", 123.840, 65.000], ["M7", 133.440, 65.000],
-  ["M7", 143.040, 65.000], ["M7", 152.640, 65.000], ["M7", 162.240, 65.000], ["M7", 171.840, 65.000],
-  ["M7", 8.640, 85.000], ["M7", 18.240, 85.000], ["M7", 27.840, 85.000], ["M7", 37.440, 85.000],
-  ["M7", 47.040, 85.000], ["M7", 56.640, 85.000], ["M7", 66.240, 85.000], ["M7", 75.840, 85.000],
-  ["M7", 85.440, 85.000], ["M7", 95.040, 85.000], ["M7", 104.640, 85.000], ["M7", 114.240, 85.000],
-  ["M7", 123.840, 85.000], ["M7", 133.440, 85.000], ["M7", 143.040, 85.000], ["M7", 152.640, 85.000],
-  ["M7", 162.240, 85.000], ["M7", 171.840, 85.000], ["M7", 8.640, 105.000], ["M7", 18.240, 105.000],
-  ["M7", 27.840, 105.000], ["M7", 37.440, 105.000], ["M7", 47.040, 105.000], ["M7", 56.640, 105.000],
-  ["M7", 66.240, 105.000], ["M7", 75.840, 105.000], ["M7", 85.440, 105.000], ["M7", 95.040, 105.000],
-  ["M7", 104.640, 105.000], ["M7", 114.240, 105.000], ["M7", 123.840, 105.000], ["M7", 133.440, 105.000],
-  ["M7", 143.040, 105.000], ["M7", 152.640, 105.000], ["M7", 162.240, 105.000], ["M7", 171.840, 105.000],
-  ["M7", 8.640, 125.000], ["M7", 18.240, 125.000], ["M7", 27.840, 125.000], ["M7", 37.440, 125.000],
-  ["M7", 47.040, 125.000], ["M7", 56.640, 125.000], ["M7", 66.240, 125.000], ["M7", 75.840, 125.000],
-  ["M7", 85.440, 125.000], ["M7", 95.040, 125.000], ["M7", 104.640, 125.000], ["M7", 114.240, 125.000],
-  ["M7", 123.840, 125.000], ["M7", 133.440, 125.000], ["M7", 143.040, 125.000], ["M7", 152.640, 125.000],
-  ["M7", 162.240, 125.000], ["M7", 171.840, 125.000],
+  ["M7", 8.640, 4.995], ["M7", 18.240, 4.995], ["M7", 27.840, 4.995], ["M7", 37.440, 4.995],
+  ["M7", 47.040, 4.995], ["M7", 56.640, 4.995], ["M7", 66.240, 4.995], ["M7", 75.840, 4.995],
+  ["M7", 85.440, 4.995], ["M7", 95.040, 4.995], ["M7", 104.640, 4.995], ["M7", 114.240, 4.995],
+  ["M7", 123.840, 4.995], ["M7", 133.440, 4.995], ["M7", 143.040, 4.995], ["M7", 152.640, 4.995],
+  ["M7", 162.240, 4.995], ["M7", 171.840, 4.995], ["M7", 8.640, 24.975], ["M7", 18.240, 24.975],
+  ["M7", 27.840, 24.975], ["M7", 37.440, 24.975], ["M7", 47.040, 24.975], ["M7", 56.640, 24.975],
+  ["M7", 66.240, 24.975], ["M7", 75.840, 24.975], ["M7", 85.440, 24.975], ["M7", 95.040, 24.975],
+  ["M7", 104.640, 24.975], ["M7", 114.240, 24.975], ["M7", 123.840, 24.975], ["M7", 133.440, 24.975],
+  ["M7", 143.040, 24.975], ["M7", 152.640, 24.975], ["M7", 162.240, 24.975], ["M7", 171.840, 24.975],
+  ["M7", 8.640, 44.955], ["M7", 18.240, 44.955], ["M7", 27.840, 44.955], ["M7", 37.440, 44.955],
+  ["M7", 47.040, 44.955], ["M7", 56.640, 44.955], ["M7", 66.240, 44.955], ["M7", 75.840, 44.955],
+  ["M7", 85.440, 44.955], ["M7", 95.040, 44.955], ["M7", 104.640, 44.955], ["M7", 114.240, 44.955],
+  ["M7", 123.840, 44.955], ["M7", 133.440, 44.955], ["M7", 143.040, 44.955], ["M7", 152.640, 44.955],
+  ["M7", 162.240, 44.955], ["M7", 171.840, 44.955], ["M7", 8.640, 64.935], ["M7", 18.240, 64.935],
+  ["M7", 27.840, 64.935], ["M7", 37.440, 64.935], ["M7", 47.040, 64.935], ["M7", 56.640, 64.935],
+  ["M7", 66.240, 64.935], ["M7", 75.840, 64.935], ["M7", 85.440, 64.935], ["M7", 95.040, 64.935],
+  ["M7", 104.640, 64.935], ["M7", 114.240, 64.935], ["M7", 123.840, 64.935], ["M7", 133.440, 64.935],
+  ["M7", 143.040, 64.935], ["M7", 152.640, 64.935], ["M7", 162.240, 64.935], ["M7", 171.840, 64.935],
+  ["M7", 8.640, 84.915], ["M7", 18.240, 84.915], ["M7", 27.840, 84.915], ["M7", 37.440, 84.915],
+  ["M7", 47.040, 84.915], ["M7", 56.640, 84.915], ["M7", 66.240, 84.915], ["M7", 75.840, 84.915],
+  ["M7", 85.440, 84.915], ["M7", 95.040, 84.915], ["M7", 104.640, 84.915], ["M7", 114.240, 84.915],
+  ["M7", 123.840, 84.915], ["M7", 133.440, 84.915], ["M7", 143.040, 84.915], ["M7", 152.640, 84.915],
+  ["M7", 162.240, 84.915], ["M7", 171.840, 84.915], ["M7", 8.640, 104.895], ["M7", 18.240, 104.895],
+  ["M7", 27.840, 104.895], ["M7", 37.440, 104.895], ["M7", 47.040, 104.895], ["M7", 56.640, 104.895],
+  ["M7", 66.240, 104.895], ["M7", 75.840, 104.895], ["M7", 85.440, 104.895], ["M7", 95.040, 104.895],
+  ["M7", 104.640, 104.895], ["M7", 114.240, 104.895], ["M7", 123.840, 104.895], ["M7", 133.440, 104.895],
+  ["M7", 143.040, 104.895], ["M7", 152.640, 104.895], ["M7", 162.240, 104.895], ["M7", 171.840, 104.895],
+  ["M7", 8.640, 124.875], ["M7", 18.240, 124.875], ["M7", 27.840, 124.875], ["M7", 37.440, 124.875],
+  ["M7", 47.040, 124.875], ["M7", 56.640, 124.875], ["M7", 66.240, 124.875], ["M7", 75.840, 124.875],
+  ["M7", 85.440, 124.875], ["M7", 95.040, 124.875], ["M7", 104.640, 124.875], ["M7", 114.240, 124.875],
+  ["M7", 123.840, 124.875], ["M7", 133.440, 124.875], ["M7", 143.040, 124.875], ["M7", 152.640, 124.875],
+  ["M7", 162.240, 124.875], ["M7", 171.840, 124.875],
 ]
 sources.VSS = [
-  ["M7", 7.680, 15.000], ["M7", 17.280, 15.000], ["M7", 26.880, 15.000], ["M7", 36.480, 15.000],
-  ["M7", 46.080, 15.000], ["M7", 55.680, 15.000], ["M7", 65.280, 15.000], ["M7", 74.880, 15.000],
-  ["M7", 84.480, 15.000], ["M7", 94.080, 15.000], ["M7", 103.680, 15.000], ["M7", 113.280, 15.000],
-  ["M7", 122.880, 15.000], ["M7", 132.480, 15.000], ["M7", 142.080, 15.000], ["M7", 151.680, 15.000],
-  ["M7", 161.280, 15.000], ["M7", 170.880, 15.000], ["M7", 7.680, 35.000], ["M7", 17.280, 35.000],
-  ["M7", 26.880, 35.000], ["M7", 36.480, 35.000], ["M7", 46.080, 35.000], ["M7", 55.680, 35.000],
-  ["M7", 65.280, 35.000], ["M7", 74.880, 35.000], ["M7", 84.480, 35.000], ["M7", 94.080, 35.000],
-  ["M7", 103.680, 35.000], ["M7", 113.280, 35.000], ["M7", 122.880, 35.000], ["M7", 132.480, 35.000],
-  ["M7", 142.080, 35.000], ["M7", 151.680, 35.000], ["M7", 161.280, 35.000], ["M7", 170.880, 35.000],
-  ["M7", 7.680, 55.000], ["M7", 17.280, 55.000], ["M7", 26.880, 55.000], ["M7", 36.480, 55.000],
-  ["M7", 46.080, 55.000], ["M7", 55.680, 55.000], ["M7", 65.280, 55.000], ["M7", 74.880, 55.000],
-  ["M7", 84.480, 55.000], ["M7", 94.080, 55.000], ["M7", 103.680, 55.000], ["M7", 113.280, 55.000],
-  ["M7", 122.880, 55.000], ["M7", 132.480, 55.000], ["M7", 142.080, 55.000], ["M7", 151.680, 55.000],
-  ["M7", 161.280, 55.000], ["M7", 170.880, 55.000], ["M7", 7.680, 75.000], ["M7", 17.280, 75.000],
-  ["M7", 26.880, 75.000], ["M7", 36.480, 75.000], ["M7", 46.080, 75.000], ["M7", 55.680, 75.000],
-  ["M7", 65.280, 75.000], ["M7", 74.880, 75.000], ["M7", 84.480, 75.000], ["M7", 94.080, 75.000],
-  ["M7", 103.680, 75.000], ["M7", 113.280, 75.000], ["M7", 122.880, 75.000], ["M7", 132.480, 75.000],
-  ["M7", 142.080, 75.000], ["M7", 151.680, 75.000], ["M7", 161.280, 75.000], ["M7", 170.880, 75.000],
-  ["M7", 7.680, 95.000], ["M7", 17.280, 95.000], ["M7", 26.880, 95.000], ["M7", 36.480, 95.000],
-  ["M7", 46.080, 95.000], ["M7", 55.680, 95.000], ["M7", 65.280, 95.000], ["M7", 74.880, 95.000],
-  ["M7", 84.480, 95.000], ["M7", 94.080, 95.000], ["M7", 103.680, 95.000], ["M7", 113.280, 95.000],
-  ["M7", 122.880, 95.000], ["M7", 132.480, 95.000], ["M7", 142.080, 95.000], ["M7", 151.680, 95.000],
-  ["M7", 161.280, 95.000], ["M7", 170.880, 95.000], ["M7", 7.680, 115.000], ["M7", 17.280, 115.000],
-  ["M7", 26.880, 115.000], ["M7", 36.480, 115.000], ["M7", 46.080, 115.000], ["M7", 55.680, 115.000],
-  ["M7", 65.280, 115.000], ["M7", 74.880, 115.000], ["M7", 84.480, 115.000], ["M7", 94.080, 115.000],
-  ["M7", 103.680, 115.000], ["M7", 113.280, 115.000], ["M7", 122.880, 115.000], ["M7", 132.480, 115.000],
-  ["M7", 142.080, 115.000], ["M7", 151.680, 115.000], ["M7", 161.280, 115.000], ["M7", 170.880, 115.000],
+  ["M7", 7.680, 14.985], ["M7", 17.280, 14.985], ["M7", 26.880, 14.985], ["M7", 36.480, 14.985],
+  ["M7", 46.080, 14.985], ["M7", 55.680, 14.985], ["M7", 65.280, 14.985], ["M7", 74.880, 14.985],
+  ["M7", 84.480, 14.985], ["M7", 94.080, 14.985], ["M7", 103.680, 14.985], ["M7", 113.280, 14.985],
+  ["M7", 122.880, 14.985], ["M7", 132.480, 14.985], ["M7", 142.080, 14.985], ["M7", 151.680, 14.985],
+  ["M7", 161.280, 14.985], ["M7", 170.880, 14.985], ["M7", 7.680, 34.965], ["M7", 17.280, 34.965],
+  ["M7", 26.880, 34.965], ["M7", 36.480, 34.965], ["M7", 46.080, 34.965], ["M7", 55.680, 34.965],
+  ["M7", 65.280, 34.965], ["M7", 74.880, 34.965], ["M7", 84.480, 34.965], ["M7", 94.080, 34.965],
+  ["M7", 103.680, 34.965], ["M7", 113.280, 34.965], ["M7", 122.880, 34.965], ["M7", 132.480, 34.965],
+  ["M7", 142.080, 34.965], ["M7", 151.680, 34.965], ["M7", 161.280, 34.965], ["M7", 170.880, 34.965],
+  ["M7", 7.680, 54.945], ["M7", 17.280, 54.945], ["M7", 26.880, 54.945], ["M7", 36.480, 54.945],
+  ["M7", 46.080, 54.945], ["M7", 55.680, 54.945], ["M7", 65.280, 54.945], ["M7", 74.880, 54.945],
+  ["M7", 84.480, 54.945], ["M7", 94.080, 54.945], ["M7", 103.680, 54.945], ["M7", 113.280, 54.945],
+  ["M7", 122.880, 54.945], ["M7", 132.480, 54.945], ["M7", 142.080, 54.945], ["M7", 151.680, 54.945],
+  ["M7", 161.280, 54.945], ["M7", 170.880, 54.945], ["M7", 7.680, 74.925], ["M7", 17.280, 74.925],
+  ["M7", 26.880, 74.925], ["M7", 36.480, 74.925], ["M7", 46.080, 74.925], ["M7", 55.680, 74.925],
+  ["M7", 65.280, 74.925], ["M7", 74.880, 74.925], ["M7", 84.480, 74.925], ["M7", 94.080, 74.925],
+  ["M7", 103.680, 74.925], ["M7", 113.280, 74.925], ["M7", 122.880, 74.925], ["M7", 132.480, 74.925],
+  ["M7", 142.080, 74.925], ["M7", 151.680, 74.925], ["M7", 161.280, 74.925], ["M7", 170.880, 74.925],
+  ["M7", 7.680, 94.905], ["M7", 17.280, 94.905], ["M7", 26.880, 94.905], ["M7", 36.480, 94.905],
+  ["M7", 46.080, 94.905], ["M7", 55.680, 94.905], ["M7", 65.280, 94.905], ["M7", 74.880, 94.905],
+  ["M7", 84.480, 94.905], ["M7", 94.080, 94.905], ["M7", 103.680, 94.905], ["M7", 113.280, 94.905],
+  ["M7", 122.880, 94.905], ["M7", 132.480, 94.905], ["M7", 142.080, 94.905], ["M7", 151.680, 94.905],
+  ["M7", 161.280, 94.905], ["M7", 170.880, 94.905], ["M7", 7.680, 114.885], ["M7", 17.280, 114.885],
+  ["M7", 26.880, 114.885], ["M7", 36.480, 114.885], ["M7", 46.080, 114.885], ["M7", 55.680, 114.885],
+  ["M7", 65.280, 114.885], ["M7", 74.880, 114.885], ["M7", 84.480, 114.885], ["M7", 94.080, 114.885],
+  ["M7", 103.680, 114.885], ["M7", 113.280, 114.885], ["M7", 122.880, 114.885], ["M7", 132.480, 114.885],
+  ["M7", 142.080, 114.885], ["M7", 151.680, 114.885], ["M7", 161.280, 114.885], ["M7", 170.880, 114.885],
 ]
+# end feed points
 
 [[mode]]
 name = "func"
