@@ -80,6 +80,19 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
 picture: $(FLOW_DIR)/10_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
+# worst path of every path group in each mode, setup at SS and hold at FF, on the final DEF and SPEF as they
+# stand, so that this does not start a layout run; a missing file fails the script
+.PHONY: paths
+PATHS_DIR := build/paths
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  MODE=$$mode DEF=$(FINAL).def SPEF=$(FINAL).spef OUT=$(PATHS_DIR) openroad -exit -no_init -threads $(THREADS) scripts/report_paths.tcl \
+	    > $(PATHS_DIR)/$$mode.log 2>&1 || { grep -E '^(FAIL|Error)' $(PATHS_DIR)/$$mode.log; exit 1; }; \
+	  sed -n "/^$$mode ss:/,/^report_paths/p" $(PATHS_DIR)/$$mode.log; \
+	done
+
 # the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
 # an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.

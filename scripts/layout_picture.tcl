@@ -7,12 +7,18 @@ foreach macro {fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-# the supply grid would hide the cells and wires, so it is left out of the picture
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-  }
+# supply grid, spine blockages, fill and tap cells, and names left out
+set options {}
+lappend options -display_option {Nets/Power false}
+lappend options -display_option {Nets/Ground false}
+lappend options -display_option {Blockages/Routing false}
+lappend options -display_option {Instances/Physical/* false}
+lappend options -display_option {Misc/Instances/Names false}
+
+# M2 to M5 are hidden, because their wires would cover the cells. M1 stays for the macros' blockage, which
+# fills them, and M6 and M7 show the long signal routes.
+foreach layer {M2 M3 M4 M5} {
+  lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.4 $::env(PNG)
+
+save_image -width 800 {*}$options $::env(PNG)
