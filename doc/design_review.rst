@@ -368,3 +368,115 @@ at the head of this document.
        updates within one transfer).
      - Passed: bench runs ``updates`` and ``ring_reset`` in the whole
        sign-off.
+
+
+Third review
+------------
+
+The schedule was redesigned for a shorter window period: the forward
+transform and the bin stage became one streamed operation, and the
+adaptation jobs a modulo schedule. The revised plan was reviewed before the
+RTL changed, by a reviewer who had no part in it and was given only the
+requirements and the plan. The plan was then fixed as listed. The runs named
+in the status column are the checker tests (``make test-model``), the
+directed engine run (``tests/schedule/run_engine.sh`` at the spacings
+given) and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 20
+     - The plan did not fix when the stage-1 words are read and when the
+       spectra of an adapting window are written. Read as "the first two
+       cycles of each block", a read and a spectrum write of one SRAM fall
+       in one cycle 20 times per adapting window.
+     - serious
+     - The program had no conflict, but the plan did not say why. The plan
+       now gives the unit use of each cycle of a block: stage-1 reads in
+       its last two cycles, the spectra of an adapting window in its first
+       two, the Z words in the third of every other block.
+     - Schedule checker, which claims every SRAM cycle of the operation and
+       moves window ``8p``'s spectra into the gradients.
+     - Passed: checker tests; directed engine run bit-exact, adapting
+       windows included.
+   * - 21
+     - Six lanes were not shown to be needed. The twiddle lanes are free in
+       some cycle of every block, and bin products there would let five
+       lanes keep the six-cycle block of the plan.
+     - serious
+     - The bin products now take every lane that the twiddles leave free,
+       by a table of product, lane and cycle in the generated program. Six
+       lanes then give a five-cycle block and ``P = 312``, five lanes a
+       six-cycle block and ``P = 329``, so six lanes give the shortest
+       period. The cell count is no longer a reason for the lane count.
+     - Checker at five and six lanes (runs/schedule.rst).
+     - Passed: 312 at six lanes and 329 at five, both placed; the
+       directed engine run passes at six lanes.
+   * - 22
+     - The plan gave two window periods, 376 in the introduction and the
+       cycle budget, 330 in the schedule, and so two engine counts.
+     - serious
+     - One period and one engine count throughout (``P = 312``, 624
+       engines). The old cycle budget is gone, and the busy table of the
+       new program stands under Window period and latency.
+     - Bench workload run, which measures the period.
+     - Not yet run on the bench; the checker gives 312.
+   * - 23
+     - A slot without a window started once the previous slot ended, 138
+       cycles nearer to it than the checked distance of ``P``, so jobs of
+       consecutive chunks that share a word could meet out of order.
+     - serious
+     - Such a slot now starts no earlier than ``P + E`` cycles after the
+       previous slot's start (444), so its jobs keep the checked distance.
+       A window that arrives before it starts starts its own slot at once.
+     - Directed engine run at spacings of 400, 500, 700 and 1,000, where
+       slots without a window run between windows.
+     - Passed. The run at 700 lost accumulator updates of filters 0 and 1
+       before the fix.
+   * - 24
+     - "Chunk ``c`` runs in slot ``8p + c``" would run a chunk again in a
+       window's slot after a slot without a window had run it.
+     - minor
+     - The plan defines the next chunk not yet run, as the sequencer keeps
+       it.
+     - Directed engine run and bench at spacings with slots without a
+       window.
+     - Passed in the directed engine run.
+   * - 25
+     - "Within a chunk the jobs may start in any order" contradicted the
+       order of jobs that share a word.
+     - minor
+     - Jobs of a chunk run in offset order, and jobs that share a word meet
+       in list order.
+     - Schedule checker's order check.
+     - Passed: checker tests.
+   * - 26
+     - The output unit was described with an X buffer only, but Y symbols
+       also leave the inverse out of beat order.
+     - minor
+     - The plan states the 16 X and 16 Y symbol buffers that fde_output
+       has.
+     - Bench runs, which check every symbol and its beat.
+     - Passed on the earlier RTL; not yet run on the new program.
+   * - 27
+     - The length of the streamed operation and the register release did
+       not follow from the blocks alone.
+     - minor
+     - The plan describes the start with stage 2 of ``k0 = 0`` and the
+       last ``k0`` without stage 2.
+     - Schedule checker.
+     - Passed.
+   * - 28
+     - The busy table said lanes 3 to 5 work in every cycle of the bin
+       products, which lane 5 does not.
+     - minor
+     - Reworded with the product table.
+     - None needed.
+     - Closed by the text.

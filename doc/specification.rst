@@ -11,7 +11,7 @@ constrained gradient. A distributor deals each engine one window in every
 ``2P``, where ``P`` is the engine's window period in cycles, so every engine
 adapts on a sparse subset of the signal and its update is block-delayed. The
 receiver was planned for 512 engines at ``P = 256``. The engine as built has
-``P = 376``, so the receiver needs 752 engines.
+``P = 312``, so the receiver needs 624 engines.
 
 The block is hardened flat on ASAP7 at 1.0 GHz with six multiply lanes and
 four SRAM macros, about 51,000 placed cells and 55,000 after routing. The
@@ -305,8 +305,8 @@ Schedule
 The sequencer runs a fixed program of macro operations. Each macro operation
 names a unit and a pass, and address generators expand it into per-cycle
 register file addresses, SRAM addresses and lane and butterfly controls. The
-program is generated from the checked schedule in the model and is the same
-at four, five and six lanes. The units it drives are listed below.
+program is generated from the checked schedule in the model. The units it
+drives are listed below.
 
 =============================== ==============================================
 unit                            function
@@ -320,78 +320,177 @@ fde_spectrum_store              the two spectrum SRAMs
 fde_coef_store                  accumulators, active set and energy profiles
 fde_tap_energy                  energy sum, threshold compare, active length
 fde_tail_store                  lags 32 to 63 of the last energy transform
-fde_output                      kept symbols, 10-bit saturation, X buffer
+fde_fold                        fold of the bin products, radix-2 first stage
+fde_output                      kept symbols, 10-bit saturation, buffers
 =============================== ==============================================
 
 A 64-point transform runs as a stage-1 pass that streams from the input
 buffer or a spectrum SRAM into a spectrum SRAM, followed by four 16-point
-sub-transforms, each loaded into the register file, run for stages 2 and 3
-and written back. Three lanes twiddle the butterfly inputs 1 to 3 and feed
-the butterfly directly. The register file is read without a pipeline,
-because a value written in one cycle is read in the next.
+sub-transforms, each loaded into the register file and run for stages 2 and
+3. Lanes 0 to 2 twiddle the butterfly inputs 1 to 3 and feed the butterfly
+directly, so a butterfly issued in cycle ``t`` leaves it in cycle ``t + 5``.
+The register file is read without a pipeline, because a value written in one
+cycle is read in the next. The butterfly keeps its outputs of the last eight
+cycles (the history, depths 0 to 7), and later cycles of an operation may
+take them from there.
 
-The program uses six of the register file's eight read ports. Ports 0 to 3
-feed the butterfly operands, port 4 feeds the lanes in the drain and energy
-jobs, and port 5 carries lags 32 to 63 of the energy transform into the tail
-store. The addresses of ports 6 and 7 are tied to zero and their data has no
-load, so synthesis removes their multiplexers, and the ``rf_read`` path group
-covers ports 0 to 5 only. All four write ports are used. When
-two write ports address one entry in the same cycle the highest port wins,
-and the schedule checker rejects a program that does so.
+Forward transform and bin stage
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The forward sub-transforms of a window and its bin stage run as one
+operation, so the spectra never pass through the spectrum SRAMs. The
+sub-transforms of x and y for one ``k0`` run side by side, x in register
+entries 0 to 15 and y in entries 16 to 31. Consecutive sub-transforms in one
+half of the register file alternate between row order and column order, so
+stage 2, column ``m``, of the next ``k0`` writes exactly the four entries
+that stage 3, row ``m``, of this ``k0`` has read, five cycles after its own
+issue.
+
+The operation starts with stage 2 of ``k0 = 0``, x in its cycles 2 to 5 and
+y in cycles 6 to 9, and then runs 16 blocks of five cycles from cycle 12, one
+for each row ``m`` of each ``k0``. The blocks of the last ``k0`` have no
+stage 2. A block that starts in cycle ``a`` uses the units as follows.
+
+======== ============================ ============================================
+cycle    butterfly                    spectrum SRAMs
+======== ============================ ============================================
+a        stage 2 of x, column ``m``,  spectra of x of the adapting window, row of
+         of the next ``k0``           the block before last
+a + 1    stage 2 of y, column ``m``   spectra of y, same row
+a + 2    stage 3 of x, row ``m``      Z words, in every other block
+a + 3    stage 3 of y, row ``m``      stage-1 words of the next block's x
+a + 4    free                         stage-1 words of the next block's y
+======== ============================ ============================================
+
+Row ``m`` of stage 3 gives ``X[k0 + 4m + 16q]`` for ``q = 0..3``, the bins
+of the two fold pairs ``(k, k + 32)`` with ``k = k0 + 4m`` and
+``k = k0 + 4m + 16``. The x row leaves the butterfly in cycle ``a + 7`` and
+the y row in ``a + 8``, and their bin products run in cycles ``a + 8`` to
+``a + 12`` (``j = 0..4``), taking the y row from history depth ``j`` and the
+x row from depth ``j + 1``. The twiddle lanes are busy in the four butterfly
+cycles of a block, so lanes 3 to 5 form bin products in every one of these
+five cycles, and lanes 0 to 4 in the one cycle (``j = 1``) in which no
+twiddle is issued. A fold pair takes whole cycles: the pair of ``k0 + 4m``
+takes ``j = 0`` and 1 (nine product slots for its eight products) and the
+pair of ``k0 + 4m + 16`` takes ``j = 2`` to 4 (nine slots). The table of
+product, lane and cycle is part of the generated program. The active word of
+a pair is read three cycles before its first product.
+
+The fold adds the four products of each output of a pair. Four cycles after
+a pair's last product its sums are loaded into the radix-2 first stage of
+the inverse transform, which keeps ``Z[n]`` and forms ``Z[n] +- Z[n + 16]``
+for the pairs of rows ``2h`` and ``2h + 1`` of one ``k0`` (a group). The
+group's two radix-2 words, one per polarization, are written into the Z
+region 22 and 27 cycles after the group's first block starts. The second of
+them comes after the next group's first load, so the radix-2 registers have
+two banks, chosen by the group's parity.
+
+On the adapting window (``8p``) the operation also writes the spectra into
+region 32 to 63, each row as a pair word ``(X[k], X[k + 32])`` into the word
+that held the stage-1 values of the same ``k0`` and column, which stage 2
+read one ``k0`` earlier. The x row is written three cycles after it left the
+butterfly and the y row three cycles after it left.
+
+The operation lasts 110 cycles and holds all 32 register entries from its
+cycle 7 to its cycle 90 (slot offsets 47 to 130), so no other job uses the
+register file in that time. Outside it, the inverse sub-transforms use
+entries 0 to 15, the constraint, step, energy and error-transform jobs a
+block of 16 entries chosen by ``k0``, and a gradient pass entries 16 to 23.
+
+The lane count sets the block. At six lanes the 16 products of a row fit a
+five-cycle block (three lanes in four cycles and six in one, 18 slots). At
+five lanes they need a six-cycle block, and the checker gives ``P = 329``. At
+four lanes a seven-cycle block would need stage 3 issued ahead of stage 2 and
+the whole history, which the checker does not place, and at three lanes the
+products outlast the history. Six lanes give the shortest period, so the
+engine is built with six.
+
+Register file ports
+^^^^^^^^^^^^^^^^^^^
+
+Every read and write port carries work, and the ``rf_read`` path group covers
+all eight read ports.
+
+========= ========================================================================
+port      use
+========= ========================================================================
+read 0-3  butterfly operands: stage 3 of every sub-transform, stage 1 of the
+          constraint jobs and the gradient passes
+read 4    lags ``32 + e`` of an energy transform into bank 0 of the tail store
+read 5    lags ``48 + e`` into bank 1, in the same cycle as port 4
+read 6    constrained gradient of bin ``k`` into lane 4 (step jobs)
+read 7    constrained gradient of bin ``k + 32`` into lane 5 in the same cycle
+          (step jobs), and the tap of the energy transform into lane 5
+write 0-3 stage-2 and stage-3 results, by output, and the gradient products
+========= ========================================================================
+
+When two write ports address one entry in the same cycle the highest port
+wins, and the schedule checker rejects a program that does so.
 
 Slots
 ^^^^^
 
 Each accepted window is processed in a slot that starts 7 cycles after its
-last sample. Slots start exactly ``P`` cycles apart or, when a window
-arrives later, once the previous slot has ended. Every slot runs the
-filtering path at fixed offsets from its start:
+last sample. A window's slot starts exactly ``P`` cycles after the previous
+slot or, when the window arrives later, once the previous slot has ended.
+Every slot runs the filtering path at fixed offsets from its start:
 
-======== ============= =========================================================
-offset   offset at     operation
-         three lanes
-======== ============= =========================================================
-0        0             first pass, stage 1 of both forward transforms from the
-                       input buffer
-42       42            forward sub-transforms, eight 16-point jobs through the
-                       register file
-120      120           bin stage, with the products, the fold and the radix-2
-                       first stage of the inverse transform
-196      227           inverse sub-transforms, four jobs, with the symbols
-                       going to the output unit
-======== ============= =========================================================
+======== =========================================================================
+offset   operation
+======== =========================================================================
+0        first pass, stage 1 of both forward transforms from the input buffer
+40       forward sub-transforms with the bin stage, the fold and the radix-2
+         first stage of the inverse transform
+147      inverse sub-transforms, four jobs, with the symbols going to the output
+         unit
+======== =========================================================================
 
-The folded Y spectrum waits in memory while Z_x is transformed, and
-fde_output holds the 16 X symbols until their Y symbols are ready, so a
-window's symbols never wait for a later window. The input buffer holds only
-the windows, and no job uses the bank that has been read as scratch space.
+fde_output holds the X and the Y symbols of a window, 16 each, as the inverse
+sub-transforms give them, and sends each beat once both symbols of it are
+in. A window's symbols therefore never wait for a later window.
 
-The adaptation of period ``p`` is split into 90 jobs in eight chunks, and
-chunk ``c`` runs in the tail of slot ``8p + c``. Chunk 0 forms the error and
-its transform. Chunks 1 to 5 hold the gradients, the constraint jobs with the
-lag mask and the accumulator updates of the four filters. Chunk 6 holds the
-energy transform and its energy read-modify-writes, and chunk 7 the rounding
-into the active set, which lands between the bin stages of windows ``8p + 7``
-and ``8p + 8``.
+The adaptation of period ``p`` is split into 90 jobs in eight chunks.
+Chunk 0 forms the error and its transform. Chunks 1 to 5 hold the gradients,
+the constraint jobs with the lag mask and the accumulator updates of the
+four filters. Chunk 6 holds the energy transform and its energy
+read-modify-writes, and chunk 7 the rounding into the active set. The slot
+of window ``8p`` runs chunk 0. Every later slot runs the next chunk that has
+not run, chunks 1 to 6 in slots with or without a window, chunk 7 only in the
+slot of window ``8p + 7``, and nothing once chunk 6 has run and window
+``8p + 7`` has not arrived. The rounding therefore lands between the bin
+stages of windows ``8p + 7`` and ``8p + 8``.
+
+The jobs are placed as a modulo schedule whose initiation interval is ``P``.
+Each job has a fixed chunk and a fixed offset in ``[0, P - 1)`` of its slot,
+and no two jobs start in one cycle. Within a chunk the jobs run in the order
+of their offsets, under the filtering path wherever the units allow, and a
+job may run on past the start of the next slot. Two jobs that share a
+spectrum word, a coefficient word or the tail store meet in list order: the
+later one's first access comes after the earlier one's last, in the same or
+a later chunk, at the distance of ``P`` per chunk. Two read-modify-writes of
+one coefficient word never interleave.
 
 The tail store holds 32 complex 12-bit values in two banks of 16, lags
 ``32 + e`` and ``48 + e``, so that both tail inputs of a forward stage-1
 butterfly are read in one cycle. Each energy job writes its eight tail lags
-from read port 5 once its stage 3 is in the register file, with the filter
-index. A constraint job reads the store one cycle ahead of its lag mask and
-registers the scaled values, or zero when the stored filter is another one or
-nothing has been written since the core reset. The constraint jobs of chunks
-1 to 5 read the tail of period ``p - 1`` and the energy jobs of chunk 6 then
-replace it, so every read of a period comes before its write, and the
-schedule checker fails a program in which that order breaks.
+in four cycles from read ports 4 and 5 once its stage 3 is in the register
+file, with the filter index. A constraint job reads the store one cycle ahead
+of its lag mask and registers the scaled values, or zero when the stored
+filter is another one or nothing has been written since the core reset. The
+constraint jobs of period ``p`` read the tail of period ``p - 1`` and the
+energy jobs of chunk 6 then replace it, so every read of a period comes
+before its write, and the schedule checker fails a program in which that
+order breaks.
 
-Chunks 1 to 6 need no window of their own. When windows stop, the engine
-starts slots without a window to finish them, so an accumulator update
-always completes. Such a slot runs only its chunk. Every job of chunks 1 to
-6 starts at least ``P - 240`` cycles into its slot (``P - 200`` at three
-lanes), and a slot without a window starts its count there, so a window that
-arrives while it runs waits at most 240 cycles (200). The rounding waits for
-window ``8p + 7``, which is the last window that still uses the old set.
+When windows stop, the engine starts slots without a window to finish
+chunks 1 to 6, so an accumulator update always completes. Such a slot runs
+only its chunk and starts its count at ``E = 132``, the earliest offset of
+any job of chunks 1 to 6. It starts once the previous slot has ended and no
+earlier than ``P + E = 444`` cycles after the previous slot's start, so its
+jobs keep at least the distance from the previous chunk that the checker
+placed. It ends at the slot length, 320, and a window that arrives while it
+runs waits at most ``320 - 132 = 188`` cycles. A window that arrives before
+such a slot has started starts its own slot at once.
 
 Window period and latency
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -399,46 +498,58 @@ Window period and latency
 The window period ``P`` has a target of 256 cycles at four lanes, and the
 latency from a window's last sample to its last symbol a limit of 512
 cycles. The schedule checker steps every cycle of the program, checks every
-unit, port and read-modify-write order, and moves the data through the same
-timeline against the model. Its figures are those of the Schedule run
-record:
+unit, port, register entry, memory word, fold register and read-modify-write
+order, and moves the data through the same timeline against the model at the
+shortest spacing. The directed engine simulation and the testbench cover
+late windows and slots without a window. The program at six lanes gives:
 
-====== ========= ============ ============================================
-lanes  P         slot length  latency: shortest spacing and isolated
-                              window, late window, window behind a slot
-                              without a window
-====== ========= ============ ============================================
-3      440       457          291, 308, 491
-4      376       398          260, 282, 500
-5      376       398          260, 282, 500
-6      376       398          260, 282, 500
-====== ========= ============ ============================================
+=========================================================== ==========
+figure                                                      cycles
+=========================================================== ==========
+window period ``P``                                         312
+slot length                                                 320
+latency at the shortest spacing and for an isolated window  211
+latency of a window that waits for the previous slot        219
+latency of a window behind a slot without a window          399
+=========================================================== ==========
 
-The design is built at six lanes, so ``P = 376`` cycles. This misses the
-256-cycle target by 120 cycles. The testbench measures both figures again on
-the RTL in its workload run. In the bench check of the whole sign-off run on
-the third layout (commit a0e50d9) it gave a window period of 376 cycles and a
-worst latency of 499 cycles at six lanes. The worst case is a window that
-arrives just after the engine has started a slot without a window. The
-latency limit of 512 cycles is met, in that case by 13 cycles.
+The 256-cycle target is missed by 56 cycles. The chip's engine count is
+``2P``, because windows reach the receiver every 0.5 ns and each engine takes
+one every ``P`` cycles of 1 ns, so the receiver needs 624 engines against
+the 512 planned.
 
-Windows reach the receiver every 0.5 ns (32 new samples per polarization at
-64 GS/s), and each engine takes one every ``P`` cycles of 1 ns. The chip's
-engine count is therefore ``2P``, or 752 engines at ``P = 376`` against the
-512 planned.
+Busy cycles per window at ``P = 312``, over the second period of the
+checker's run:
 
-No single unit is full at ``P = 376``. The period is set by the filtering
-path, which holds about 240 cycles of every slot, and by what can run beside
-it. The first pass and the forward sub-transforms keep both spectrum SRAMs
-busy in every cycle, the bin stage holds the lanes for 64 cycles while the
-butterfly idles, and the inverse sub-transforms take the butterfly again.
-Every adaptation job needs the single-port spectrum SRAMs together
-with either the twiddle lanes or the butterfly, so none fits under the
-filtering path, and the adaptation runs in the remaining 136 cycles of each
-slot. The binding resource is therefore the pair of spectrum SRAMs with the
-twiddle lanes and the butterfly. More lanes shorten only the bin stage's
-second cycle per word and do not move ``P``, and three lanes stretch the bin
-stage to 96 cycles, which needs 440.
+=============================== =============== ===========
+unit                            busy cycles     utilization
+=============================== =============== ===========
+butterfly                       186             59.6%
+spectrum SRAM, each             154             49.4%
+lanes 0 and 1                   145             46.5%
+lane 2                          125             40.1%
+lane 4                          96              30.8%
+coefficient SRAM                88              28.2%
+lane 3                          80              25.6%
+lane 5                          68              21.8%
+register-file write ports       376 of 1,248    30.1%
+register-file read ports        376 of 2,496    15.1%
+input buffer reads              32              10.3%
+=============================== =============== ===========
+
+No unit is full. The filtering path holds the butterfly, both spectrum SRAMs
+or the register file from offset 0 to about 190 of every slot: the first pass
+takes the butterfly and both SRAMs in every cycle, the forward transform
+with the bin stage holds all 32 register entries, and the inverse takes the
+butterfly again. Every adaptation job needs the register file and the
+butterfly, so only the drain parts of the step and energy jobs and the
+rounding fit under the filtering path, and the chain of the adaptation
+(error, then gradient, constraint and step of each filter, then energy and
+rounding, each through shared scratch regions) advances in the remaining
+120 cycles of a slot. Reaching 256 needs those jobs interleaved with the
+filtering path cycle by cycle, for example the first pass of the next window
+in the butterfly cycle that each block leaves free, with the adaptation jobs
+paced to the same pattern.
 
 
 Memories
@@ -481,8 +592,22 @@ bits      field
 Spectrum word
 ^^^^^^^^^^^^^
 
-A spectrum word holds two complex 12-bit values. The address map of each
-pass belongs to the schedule program.
+A spectrum word holds two complex 12-bit values. Each region below has
+the same words in both SRAMs, and the pair of values of one word index is
+split between them by the schedule program.
+
+========= ========================================================================
+words     contents
+========= ========================================================================
+0-31      stage-1 words of a window that does not adapt, x in 0-15 and y in 16-31
+32-63     stage-1 words of the adapting window ``8p``, then its spectra as pairs
+          ``(X[k], X[k + 32])``, read by the gradients of period ``p`` until the
+          first pass of window ``8p + 8`` replaces them
+64-79     Z, the radix-2 first stage of the inverse transform, x in 64-71
+80-95     error stage-1 words, then the stage-1 words of each constrained gradient
+96-111    error spectrum, then the stage-1 words of the energy transform
+112-127   stage-1 words of each gradient
+========= ========================================================================
 
 ========= ================================================
 bits      field
@@ -696,41 +821,11 @@ SLVT share after routing            7.8% of the cells
 
 The clock tree and about 3,300 hold buffers, added from the clock tree stage
 on, account for most of the growth of about 3,800 cells after placement.
-Six lanes, the largest count allowed, come nearest the planned 52,000 placed
-cells (run record Cell counts by lane count).
 
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
 9.6 um, starting 3.2 um from the west edge, which blocks 50 of every 150 M7
 tracks at the 64 nm pitch. The die holds 18 bands.
-
-Cycle budget
-^^^^^^^^^^^^
-
-The busy cycles per window below come from the schedule checker over the
-second adapting period of its run at four lanes (Schedule run record). The
-six-lane program has the same slots and jobs, and only spreads the bin
-products over more lanes.
-
-============================ ============== ============
-resource                     busy cycles    of P = 376
-============================ ============== ============
-spectrum SRAM A              214            56.9%
-spectrum SRAM B              214            56.9%
-lanes 0 and 1                193            51.4%
-butterfly                    186            49.5%
-lane 2                       173            46.0%
-lane 3                       100            26.6%
-coefficient SRAM             88             23.4%
-register file writes         376 of 1,504   25.0%
-register file reads          372 of 3,008   12.4%
-input buffer reads           32             8.5%
-============================ ============== ============
-
-At 256 cycles the two spectrum SRAMs alone would be 84% busy, and the order
-of the work leaves no place for the adaptation jobs beside the filtering
-path, as given under Window period and latency. The register file read
-figure counts all eight ports, of which the program uses five.
 
 Timing budgets
 ^^^^^^^^^^^^^^
