@@ -15,22 +15,31 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # a buffer at every port that meets logic, since placement repair left a few wired straight to gates.
-# A scan enable pin counts as logic, because it selects the flop's input.
+# A scan enable pin counts as logic, because it selects the flop's input. A buffer that placement put
+# on a port net is kept as it is, because a later repair removed one on rst_n and wired the pin to the
+# reset bypass gate.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in {clk ring_clk}} continue
   set buffered 1
+  set present {}
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set register_input [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
-    if {![regexp {^(BUF|INV|HB)} [$master getName]] && !$register_input} {
+    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+      lappend present [[$iterm getInst] getName]
+    } elseif {!$register_input} {
       set buffered 0
     }
   }
   if {!$buffered} {
     set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name port_buffer -net_name port_net]
     lappend port_buffers $buffer
+  } else {
+    foreach name $present {
+      lappend port_buffers [$block findInst $name]
+    }
   }
 }
 
@@ -38,7 +47,7 @@ foreach bterm [$block getBTerms] {
 if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
 }
-puts "cts: [llength $port_buffers] ports given a buffer"
+puts "cts: [llength $port_buffers] port buffers held"
 
 # SRAM clock pins leave the tree while it is built, or the builder gives them a tree of their own
 set macro_clock_pins {}

@@ -1,187 +1,130 @@
 Schedule
 ========
 
-The schedule is produced and checked by ``python3 -m model.schedule --lanes N --check``
-(model/schedule.py), which places every macro operation of the program on a cycle timeline of
-two adaptation periods, steps every cycle and stops on any conflict: the butterfly, each lane,
-each twiddle ROM, each register-file read and write port, each port of the input buffer, the two
-spectrum SRAMs and the coefficient SRAM, the capture registers behind them, a read of any
-register-file entry or memory word before its write has landed or after it was overwritten, and
-interleaved read-modify-writes of one coefficient word. With ``--check`` it also moves the data
-through the same timeline and compares 16 windows (two adapting periods, step size 3000, radius
-squared 30000, threshold 200) against the reference model: every symbol, all accumulators, the
-active set, the energy profiles and the active length. The figures below are from those runs.
+The schedule is produced and checked in the model. ``model/schedule.py`` builds every operation
+of the program as per-cycle claims of units (butterfly, each lane and twiddle ROM, each
+register-file port, each SRAM port, the capture, fold and history registers), reads and writes of
+tagged register entries and memory words, and read-modify-writes of coefficient words, and its
+timeline refuses any conflict. ``model/schedule_overlap.py`` places the jobs of a period as a modulo
+schedule, and with ``--check`` moves 16 windows (two adapting periods, step size 3000, radius
+squared 30000, threshold 200) through the same timeline against the reference model: every symbol,
+the accumulators, the active set, the energies and the active length. The built program is
+``BUILT`` in that file, and ``--emit`` writes the sequencer's package from it.
 
 Result
 ------
 
-=====  ===========  ===========  ===================  ==========
-lanes  period P     slot length  latency              data check
-=====  ===========  ===========  ===================  ==========
-3      440          457          291 (308, 491)       bit-exact
-4      376          398          260 (282, 500)       bit-exact
-5      376          398          260 (282, 500)       bit-exact
-6      376          398          260 (282, 500)       bit-exact
-=====  ===========  ===========  ===================  ==========
+The engine is built with the streamed structure at six lanes::
 
-The latency runs from a window's last sample to its last symbol on the port. It is the same at
-the shortest spacing and for an isolated window, because a slot always runs one fixed program.
-The first figure in parentheses is for a window that arrives after ``P`` but before the previous
-slot has ended, which waits for that end. The second is the bound for a window that arrives just
-after the engine started a slot without a window (see below), which waits at most 240 cycles
-(200 at three lanes).
+  python3 -m model.schedule_overlap --lanes 6 --structure streamed --period 312 --check
 
-The target of 256 cycles at four lanes is missed by 120 cycles. The latency target of 512 is met
-at four to six lanes.
+=======================================================  =============
+figure                                                   six lanes
+=======================================================  =============
+window period ``P``                                      312 cycles
+slot length                                              320 cycles
+first offset of a slot without a window ``E``            132
+latency at the shortest spacing, isolated window         211 cycles
+latency of a window that waits for the previous slot     219 cycles
+latency of a window behind a slot without a window       399 cycles
+data check                                               bit-exact
+=======================================================  =============
 
-The program
------------
+The 256-cycle target is missed by 56 cycles, and the chip needs ``2P = 624`` engines. The filtering
+operations start at offsets 0 (first pass), 40 (forward transform with the bin stage, 110 cycles)
+and 147 (inverse sub-transforms). The adaptation's 90 jobs fall at offsets 132 to 310 of the eight
+slots of a period, the rounding in slot ``8p + 7`` from offset 137.
 
-A window is processed in a slot that starts 7 cycles after its last sample. Slots start exactly
-``P`` cycles apart or, when a window arrives later, once the previous slot has ended. Every slot
-runs the filtering operations at fixed offsets (four lanes):
-
-======  ===================================================================
-offset  operation
-======  ===================================================================
-0       first pass: stage 1 of both forward transforms from the input buffer
-42      forward sub-transforms: eight 16-point jobs through the register file
-120     bin stage: products, fold and the radix-2 first stage of the inverse
-196     inverse sub-transforms: four jobs, symbols into the output unit
-======  ===================================================================
-
-The adaptation of period ``p`` is split into 90 jobs spread over the eight slots of the period
-(chunk ``c`` runs in slot ``8p + c``). Chunk 0 holds the error and the error transform, chunks 1
-to 5 the four filters (gradient with the inverse stage 1, constraint jobs with the lag mask and the
-forward stage 1, forward sub-transforms drained into the accumulators), chunk 6 the energy
-transform and its energy read-modify-writes, and chunk 7 the rounding into the active set, which
-lands between the bin stages of windows ``8p + 7`` and ``8p + 8``. At four lanes:
-
-=====  ======  ==================================  ========
-chunk  offset  jobs                                spacing
-=====  ======  ==================================  ========
-0      236     error x, y                          16
-0      277     error transform 0-3                 7, 24
-0      337     gradient f0, pairs 0-4              6
-1      233     gradient f0, pairs 5-7              6
-1      268     constraint f0, jobs 0-3             4, 33
-1      323     gradient f1, pairs 0-4              18, 6
-2      233     gradient f1, pairs 5-7              6
-2      268     step f0, jobs 0-3                   16
-2      329     constraint f1, jobs 0-1             13
-3      228     constraint f1, jobs 2-3             13
-3      259     gradient f2, pairs 0-7              15, 6
-3      333     step f1, jobs 0-1                   16
-4      228     step f1, jobs 2-3                   16
-4      257     constraint f2, jobs 0-3             13
-4      314     gradient f3, pairs 0-6              15, 6
-5      233     gradient f3, pair 7
-5      245     step f2, jobs 0-3                   16
-5      306     constraint f3, jobs 0-3             13
-5      354     energy pass, pairs 0-2              11, 15
-6      187     energy pass, pairs 3-7              9, 37, 8, 12
-6      251     step f3, jobs 0-3                   16
-6      315     energy, jobs 0-3                    16
-7      183     rounding, groups 0-7                12
-=====  ======  ==================================  ========
-
-The same list, with the slot timing, is written for the sequencer by
-``python3 -m model.schedule --emit rtl/fde_program_pkg.sv`` for three to six lanes.
-
-Chunks 1 to 6 need no window of their own. When windows stop, the engine starts slots without a
-window to finish them, so an accumulator update completes; the rounding waits for window
-``8p + 7``. Such a slot runs only its chunk, whose jobs all start at least ``P - 240`` cycles into
-the slot (``P - 200`` at three lanes), so its count starts there. A window that arrives while it
-runs waits at most that many cycles.
-
-Cycle budget
-------------
-
-Busy cycles per window at four lanes, over the second period of the run, against ``P = 376``:
-
-==========================  ===========  ===========
-resource                    busy cycles  utilization
-==========================  ===========  ===========
-spectrum SRAM A             214          56.9%
-spectrum SRAM B             214          56.9%
-lanes 0 and 1               193          51.4%
-butterfly                   186          49.5%
-lane 2                      173          46.0%
-twiddle ROMs (3)            327          29.0%
-lane 3                      100          26.6%
-register-file write ports   376 of 1504  25.0%
-coefficient SRAM            88           23.4%
-register-file read ports    372 of 3008  12.4%
-input buffer reads          32           8.5%
-==========================  ===========  ===========
-
-Binding resource
+Three structures
 ----------------
 
-No single unit is full. The period is set by the filtering path, which holds about 240 cycles of
-every slot, and by what can run beside it. The first pass and the forward sub-transforms keep both
-spectrum SRAMs busy in every cycle, the bin stage keeps all lanes busy for 64 cycles while the
-butterfly idles, and the inverse sub-transforms take the butterfly again. Every adaptation job
-needs the spectrum SRAMs together with either the twiddle lanes or the butterfly, so none of them
-fits under the filtering path, and the adaptation (448 butterfly cycles and about 830 spectrum
-accesses per period) runs in the remaining 136 cycles of each slot. At 256 cycles the two spectrum
-SRAMs alone would be 84% busy. More lanes shorten only the bin stage's second cycle per word and do
-not move ``P``. Three lanes stretch the bin stage to 96 cycles and need 440.
+Three structurally different programs were placed in full in the checker, each bit-exact against
+the model at the period given.
 
-Reaching 256 needs the bin products taken from the register file as the forward sub-transforms
-finish, which removes 128 spectrum accesses from every window that does not adapt, with a bin
-stage that runs on the lanes the twiddles leave free. That was not attempted. Odd filters using the
-window region as a second scratch region, to overlap two filters in the tails, was tried and found
-no placement below 380, because a filter's chain outlives one tail. A fused forward job that keeps
-the spectra of x and y in the register file and takes the bin products from there was also placed
-in the model: it frees 128 spectrum accesses per window, but it holds all 32 register entries for
-about 170 cycles, the adaptation jobs then find no register block, and no placement below 400
-was found.
+=========================  ======  ======  ======  ======  ==========================================
+structure                  3       4       5       6       binding
+                           lanes   lanes   lanes   lanes
+=========================  ======  ======  ======  ======  ==========================================
+phased, slot order         440     376     376     376     filtering path holds about 240 cycles of
+                                                           each slot; jobs only in the slot's tail
+phased, modulo placement   424     361     361     361     the same filtering path; the adaptation
+                                                           chain advances in P - 240 cycles a slot
+streamed, modulo           --      --      329     312     the adaptation chain advances in about
+placement                                                  120 cycles a slot beside the filtering
+                                                           path's 190
+=========================  ======  ======  ======  ======  ==========================================
+
+*Phased, slot order* is the third layout's program (``python3 -m model.schedule --lanes 4``):
+first pass, forward sub-transforms through the spectrum SRAMs, bin stage, inverse, and the 90
+adaptation jobs packed in slot order into the tails of the eight slots. Latency at four lanes
+260, 282 and 500 cycles; slot length 398.
+
+*Phased, modulo placement* keeps every operation and places the jobs by list scheduling: any
+order their data allows, under the filtering path where the units permit, past the next slot's
+start (``python3 -m model.schedule_overlap --lanes 4``). At 361: slot length 376, latency 260, 275
+and 449 cycles. Below 361 the rounding finds no cycle on the coefficient port. The first pass
+holds both spectrum SRAMs and the butterfly, the forward sub-transforms the SRAMs, butterfly and
+twiddle lanes, the bin stage all lanes for 64 cycles and the inverse the butterfly, so almost no
+job fits under the filtering path.
+
+*Streamed, modulo placement* runs the forward sub-transforms and the bin stage as one operation
+(specification, Forward transform and bin stage) and places the jobs as above. The spectra never
+pass through the spectrum SRAMs, so their traffic drops from 214 to 154 cycles a window, and the
+forward path with the bin stage takes 110 cycles where the phased path took 154. The step jobs
+take both bins of a word in one cycle on lanes 4 and 5. At five lanes the products need six-cycle
+blocks: ``P = 329``, slot length 344, latency 228, 243 and 417 cycles. At four lanes a block of
+seven cycles would need stage 3 issued ahead of stage 2, which the checker's operation does not
+build, and at three lanes the products outlast the history, which the checker refuses. The
+programs were found by searching P upward from 300 with four placement orders (earliest ready
+job, list order, longest chain within 8 or 32 cycles); 309 to 311 at six lanes were not completed
+by every order, so 312 is the smallest period found, not a proven minimum.
+
+Busy cycles
+-----------
+
+Busy cycles per window at six lanes and ``P = 312``, over the second period of the run:
+
+=============================== =============== ===========
+unit                            busy cycles     utilization
+=============================== =============== ===========
+butterfly                       186             59.6%
+spectrum SRAM, each             154             49.4%
+lanes 0 and 1                   145             46.5%
+lane 2                          125             40.1%
+lane 4                          96              30.8%
+coefficient SRAM                88              28.2%
+lane 3                          80              25.6%
+lane 5                          68              21.8%
+register-file write ports       376 of 1,248    30.1%
+register-file read ports        376 of 2,496    15.1%
+input buffer reads              32              10.3%
+=============================== =============== ===========
+
+No unit is full. What binds is the order of the work: every adaptation job needs the register file
+and the butterfly, which the filtering path holds from offset 0 to about 190, and the adaptation
+is a chain through shared scratch regions (error, then gradient, constraint and step of each
+filter, then energy and rounding) that must finish within its period. Reaching 256 needs the
+adaptation jobs interleaved with the filtering path cycle by cycle. One step, reasoned and not
+placed, is the next window's first pass in the butterfly cycle that each block of the streamed
+operation leaves free.
+
+Checks of the checker
+---------------------
+
+The checker's tests (``make test-model``) include programs that must fail: a first pass ahead of
+its samples, a missing error transform, interleaved read-modify-writes, a tail written before its
+reads, a busy port, a later chunk ahead of an earlier one, a five-lane streamed block outlasting
+the history, and the streamed program with one bank of radix-2 registers (refused for data
+order). The package test holds ``rtl/fde_program_pkg.sv`` to the emitter's output.
 
 RTL against the schedule
 ------------------------
 
-``tests/schedule/run_engine.sh`` builds the whole engine with Verilator and plays windows at the
-shortest spacing against the reference model: every symbol, the 64 coefficient words at the end
-(accumulators, active set and energies) and the active length. It passes for 8, 16 and 24 windows
-at four lanes and for 16 windows at three, five and six lanes, and it fails on a one-LSB change of
-the step size. The top-level testbench, with its data generated for ``P = 376``, passes all six of
-its runs on this RTL. ``signoff run signoff/fde_engine.toml --only design,bench`` passes both
-checks and reports::
+``tests/schedule/run_engine.sh`` builds the whole engine with Verilator and plays windows against
+the reference model: every symbol, the 64 coefficient words at the end and the active length. On
+the streamed RTL at six lanes it passes with 16, 40 and 64 windows at the shortest spacing
+(latency 211), and with 40 windows at spacings of 313, 400, 500, 700 and 1,000, where slots
+without a window run between windows. Before a slot without a window was held to ``P + E`` after
+the previous slot, the run at 700 lost accumulator updates of filters 0 and 1.
 
-  figures: bench_window_cycles=376 bench_latency_cycles=499 bench_lanes=4
-
-The latency figure is the workload's worst case, a window that arrives just after a slot without a
-window has started. The sign-off goal of 256 on the window period is therefore missed, and the goal
-of 512 on the latency is met. The directed runs also pass with 40 and 48 windows, with gaps between
-windows of up to 1500 cycles and step sizes up to 20000, and they caught a lost Hyy update in one
-version of the coefficient store's write data.
-
-Trial synthesis with the project's synthesis script (slow corner, estimate of the layout):
-
-=====  =======  =========  =============
-lanes  cells    registers  setup slack
-=====  =======  =========  =============
-3      37,745   7,279      5 ps
-4      40,989   7,510      2 ps
-5      44,589   7,741      15 ps
-6      46,031   7,972      24 ps
-=====  =======  =========  =============
-
-History
--------
-
-=====================================================  ==============
-change                                                 P at 4 lanes
-=====================================================  ==============
-whole macro operations placed in slot order            400
-adaptation split into jobs and packed into slot tails  388
-next filter's gradient under the previous step, energy
-transform in the error spectrum region                 372
-one job start per cycle and claims on every shared
-control field                                          372
-chunk jobs no earlier than ``P - 240``, so a window
-never waits long for a slot without a window           376
-=====================================================  ==============
-
-Not checked here: placed timing, the four-state reset check and the scan shift.
+Not checked here: the top-level testbench, placed timing and the layout.
