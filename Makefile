@@ -80,6 +80,19 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
 picture: $(FLOW_DIR)/10_final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
+# worst path of every path group in each mode, setup at SS and hold at FF, on the final DEF and SPEF as they
+# stand, so that this does not start a layout run; a missing file fails the script
+.PHONY: paths
+PATHS_DIR := build/paths
+
+paths:
+	@mkdir -p $(PATHS_DIR)
+	for mode in func shift; do \
+	  MODE=$$mode DEF=$(FINAL).def SPEF=$(FINAL).spef OUT=$(PATHS_DIR) openroad -exit -no_init -threads $(THREADS) scripts/report_paths.tcl \
+	    > $(PATHS_DIR)/$$mode.log 2>&1 || { grep -E '^(FAIL|Error)' $(PATHS_DIR)/$$mode.log; exit 1; }; \
+	  sed -n "/^$$mode ss:/,/^report_paths/p" $(PATHS_DIR)/$$mode.log; \
+	done
+
 # the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
 # an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.
@@ -265,3 +278,36 @@ check-views-fails: views
 	@echo "check_views rejects the pin on M3, the closed spine band, the port without direction and the SS model as FF"
 
 checks: check-views check-views-fails
+
+# copies of the abstract in a 2 x 2 array at the pitch of the integration notes
+.PHONY: check-tiling check-tiling-fails
+
+TILING_FAULTS := $(VIEWS_DIR)/work/tiling_faults
+
+check-tiling: views
+	python3 scripts/check_tiling.py $(VIEWS_DIR)
+
+# the check must reject a window pin moved to the east edge, a VDD strap moved off its pitch and ring outputs
+# loaded short of a hop, and the unspoiled views must not give those lines
+check-tiling-fails: views
+	python3 scripts/check_tiling_faults.py $(VIEWS_DIR)/$(TOP).lef $(TILING_FAULTS)
+	python3 scripts/check_tiling.py $(VIEWS_DIR) > $(TILING_FAULTS)/views.log 2>&1 || true
+	grep -q '^TILING' $(TILING_FAULTS)/views.log
+	! grep -E '^FAIL (pin win_valid|M7 strap|VDD feed points of copy \(0,0\)|ring ..: the constraints load)' $(TILING_FAULTS)/views.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --lef $(TILING_FAULTS)/pin_edge.lef > $(TILING_FAULTS)/pin_edge.log 2>&1
+	grep -q '^FAIL pin win_valid is on the east edge, not the west' $(TILING_FAULTS)/pin_edge.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --lef $(TILING_FAULTS)/strap_shift.lef > $(TILING_FAULTS)/strap_shift.log 2>&1
+	grep -q '^FAIL M7 strap of VDD at x = 27.940 um is off the 9.600 um pitch' $(TILING_FAULTS)/strap_shift.log
+	grep -q '^FAIL VDD feed points of copy (0,0): 119 of 126' $(TILING_FAULTS)/strap_shift.log
+	! python3 scripts/check_tiling.py $(VIEWS_DIR) --constraints $(TILING_FAULTS)/constraints > $(TILING_FAULTS)/ring_load.log 2>&1
+	grep -q '^FAIL ring SS: the constraints load ring_out_\* with 10 fF, below the 32.92 fF of the longest hop' $(TILING_FAULTS)/ring_load.log
+	@echo "check_tiling rejects the window pin on the east edge, the VDD strap off its pitch and the ring load of 10 fF"
+
+checks: check-tiling check-tiling-fails
+
+# feed points of the sign-off drop analysis, from the final DEF's M7 straps and the chip's M8 pitch; the
+# DEF is taken as it stands, so this does not start a layout run
+.PHONY: power-sources
+
+power-sources:
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
