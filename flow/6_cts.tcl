@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
 # a buffer at every port that meets logic, since placement repair left a few wired straight to gates.
-# A scan enable pin counts as logic, because it selects the flop's input. A buffer that placement put
+# A scan enable pin and an inverter count as logic, as the sign-off counts them. A buffer that placement put
 # on a port net is kept as it is, because a later repair removed one on rst_n and wired the pin to the
 # reset bypass gate.
 set port_buffers {}
@@ -27,7 +27,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
     set register_input [expr {[$master isSequential] && [[$iterm getMTerm] getName] in {D SI}}]
-    if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+    if {[regexp {^(BUF|HB)} [$master getName]]} {
       lappend present [[$iterm getInst] getName]
     } elseif {!$register_input} {
       set buffered 0

@@ -30,3 +30,27 @@ would take two more lanes. The utilization of the first placement was 45.9 to 46
 The synthesized counts move by a few hundred cells between runs of the same lane count when the
 RTL text changes, even in comments only (39,924 cells at four lanes one commit earlier), so the
 differences between lane counts are good to about 1%.
+
+Streamed schedule
+-----------------
+
+The lane count was chosen again with the streamed schedule, by the window period and not by the
+cell count: six lanes give five-cycle blocks and ``P = 312``, five lanes six-cycle blocks and
+``P = 329``, and four or three lanes do not place (Schedule run record). Six lanes, the count
+with the shortest period, are built. The streamed RTL at six lanes (commit ``e49a227``, the locked outline of 177.255 x
+136.350 um) gave, in the flow's own run:
+
+=====  ===========  =========  ==========  ===========  ====  ============  ========
+lanes  synthesized  registers  synthesis   placed       SLVT  utilization   clk WNS
+       cells                   area (um2)  cells        (%)   at placement  (ps)
+=====  ===========  =========  ==========  ===========  ====  ============  ========
+6      52,749       8,985      10,125.7    54,328       8.9   47.69%        +38
+=====  ===========  =========  ==========  ===========  ====  ============  ========
+
+The streamed RTL is about 6,700 placed cells larger than the phased one at six lanes: bin
+products on every lane (each lane now takes its operands from the history and the coefficient
+word), two banks of radix-2 registers, the step products of two lanes at once, all eight read
+ports of the register file and the sequencer's product table. The estimate of the plan, about
+52,000 placed cells, is exceeded by 4.5%. The outline was not enlarged, so the placement starts at
+47.69% where the outline was derived for 46%. The WNS is the flow's estimate at synthesis; the
+routed figures are those of the layout records.
