@@ -82,7 +82,8 @@
       "+test=spacing",
       "+test=window_errors",
       "+test=saturation",
-      "+test=active_length"
+      "+test=active_length",
+      "+test=step_size"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,5 @@
 import argparse
+import functools
 import math
 from pathlib import Path
 
@@ -7,7 +8,7 @@ import numpy as np
 from model.arith import rnd
 from model import fde_model
 from model.fde_model import MAX_LENGTH, Engine, active_length, pack_symbol_word, pack_window_word
-from model.schedule import PERIODS
+from model.schedule import PERIODS, SLOT_DELAY, Scheduler
 
 OUTPUT = Path("tests/cases/bench")
 
@@ -44,6 +45,17 @@ MASK64 = (1 << 64) - 1
 
 class ScheduleError(Exception):
     pass
+
+
+@functools.cache
+def slot_length():
+    return Scheduler(LANES, PERIOD).schedule().slot_length()
+
+
+def finish_cycles():
+    # When windows stop, chunks 1 to 6 of a period run in slots without a window, one
+    # chunk per slot, so the new L has been pushed this long after the period's last window.
+    return SLOT_DELAY + 7 * slot_length() + PUSH_SETTLE
 
 
 def cycle_at(time_ns):
@@ -463,9 +475,15 @@ class Timeline:
                 blocks.append([pack_symbol_word(symbol) for symbol in symbols])
                 self.count_saturation(engine, saturation)
                 if item["adapting"]:
-                    # the new L is formed in the slot of window 8p + 6, which may never come
+                    # the new L is formed in the slot of window 8p + 6, or in a slot without a
+                    # window when the windows stop before it
                     sixth = ends.get((item["epoch"], item["number"] + 6))
-                    settled = None if sixth is None else sixth + PERIOD + PUSH_SETTLE
+                    if sixth is not None:
+                        settled = sixth + PERIOD + PUSH_SETTLE
+                    else:
+                        last = max(end for (epoch, number), end in ends.items()
+                                   if epoch == item["epoch"] and item["number"] <= number < item["number"] + 6)
+                        settled = last + finish_cycles()
                     history.append(("adapt", item["end"], before, engine.L, settled))
                 if skip_update is None and reload_none is None and deliver is None and not variant:
                     item["in_force"] = engine.config
@@ -513,7 +531,7 @@ class Timeline:
                 continue
             before, after, settled = rest
             length = after
-            end = settled if settled is not None else math.inf
+            end = settled
             for a, _ in resets:
                 if start < a < end:
                     end = a
@@ -841,6 +859,52 @@ def updates_run():
     return run
 
 
+def step_size_run():
+    # The step size steps down through the ranges whose tail shifts are 6, 7 and 8, each
+    # time to just below a power of two. The windows stop after the adapting window of
+    # period 7, whose adaptation must still complete and push the first computed L.
+    rng = np.random.default_rng(23)
+    windows = stream_windows(*qpsk_signal(rng, 32 * 57 + 64, 100, rotation=0.5, skew=0.8), 57)
+    radius = kept_power(windows)
+    threshold = 40
+    run = Timeline("step_size", 11)
+    run.configure(300, (65535, radius, threshold))
+    run.window(1200, *windows[0])
+    for window in windows[1:]:
+        run.window(0, *window, relative=True)
+    steps = (16383, 8191, 4095)
+    for index, mu in enumerate(steps):
+        run.configure(1200 + (16 * index + 4) * PERIOD, (mu, radius, threshold))
+    run.readback(AFTER_WINDOWS | (finish_cycles() + 100))
+
+    def shifts_shown():
+        # a tail shift one step off in any range leaves other symbols
+        for mu in steps:
+            shift = fde_model.tail_shift(mu)
+            for wrong in (shift - 1, shift + 1):
+                if fde_model.TAIL_SHIFT_MIN <= wrong <= fde_model.TAIL_SHIFT_MAX:
+                    if run_shifted(run, mu, wrong) == run.blocks:
+                        return False
+        return True
+
+    def length_completed():
+        last, before = run.accepted[-1], run.accepted[-2]
+        return last["adapting"] and last["length"] != before["length"] and run.captures[-1][0].expected_length == last["length"]
+
+    run.require = lambda: shifts_shown() and length_completed()
+    return run
+
+
+def run_shifted(run, chosen, shift):
+    # the model with another tail shift for one step size
+    original = fde_model.tail_shift
+    fde_model.tail_shift = lambda mu: shift if mu == chosen else original(mu)
+    try:
+        return run.run_model(variant=True)[0]
+    finally:
+        fde_model.tail_shift = original
+
+
 def run_variant(run, window):
     # the model with each new set first used by window 8p + window instead of 8p + 8
     original = Engine.window
@@ -1032,6 +1096,7 @@ RUNS = {
     "window_errors": window_errors_run,
     "saturation": saturation_run,
     "active_length": active_length_run,
+    "step_size": step_size_run,
 }
 
 
