@@ -1,0 +1,144 @@
+Mutants: survivors and the step-size run
+========================================
+
+The mutants check was run on the RTL before and after the new bench run, each time as
+
+::
+
+  signoff run signoff/fde_engine.toml --only lock,design,bench,mutants -j 4
+
+on commit af569ca (before) and commit ce704fc (after). Both runs drew the same 30 mutants over all
+modules and 20 in control logic. A second draw (``--seed 2``, without the lock item) was run on
+both commits as well, to look for weak spots of the bench beyond the first draw. The lock item
+failed in both runs of the first draw because the locked copy of the limits holds a goal that the
+limits file of these commits lacks. It has no bearing on the bench or the mutants.
+
+Figures
+-------
+
+======================== ======== ================== ==================
+draw                     bar      af569ca            ce704fc
+======================== ======== ================== ==================
+first, all modules       26 of 30 23 (76.7%)         23 (76.7%)
+first, control logic     14 of 20 16                 16
+seed 2, all modules      26 of 30 26                 27 (90.0%)
+seed 2, control logic    14 of 20 17                 18
+bench runs, together     40 s     22 s, nine runs    19.1 s, ten runs
+======================== ======== ================== ==================
+
+Lines from the run on ce704fc::
+
+  PASS  bench        14 of 14 items passed, 19 s
+  OPEN  mutants      1 of 2 items passed, 488 s
+          fail all: 76.667 % (at least 85), 23 of 30 caught (5 others proved equivalent)
+
+and from the draw with seed 2 on the same commit::
+
+  PASS  mutants      2 of 2 items passed, 348 s
+
+``tests/run_bench.sh`` passes all ten runs in Verilator (3.0 s together) and in the four-state
+simulator on ce704fc.
+
+Survivors of the first draw
+---------------------------
+
+The first draw left the same eleven survivors on both commits. Each was repeated with its change
+made by hand in a scratch copy of the RTL, and a copy of the testbench printed every SRAM write and
+the internal signal that the change touches. All nine runs of af569ca were compared line by line
+with the unchanged RTL in Verilator, and every run passed. Neither copy is kept. No survivor
+changed an SRAM write that a later read uses, and the reasons below hold for every input that the
+interface manual allows, so no test at the ports can catch them. The check's proof did not decide
+any of them in its time limit, and it did not set aside 30 or 99, although the first shows only at
+a clock gate's test pin and the second only at an idle SRAM's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - number
+     - change
+     - what differs inside
+     - why no port shows it
+   * - 5
+     - gradient job, ``n >= 8`` read as ``n >= 12`` in the operand swap of the second butterfly
+     - nothing in any run
+     - The second butterfly has ``n = 8h + 4 + c``, which is never 8 to 11, so both compares agree.
+   * - 9
+     - error job, ``valid`` without its reset
+     - After the three-cycle core reset at cycle 25107 of ``core_reset``, the job goes on for 11
+       cycles and writes 10 words into the error region of both spectrum SRAMs.
+     - The next error job rewrites all 16 words of the region before the error transform reads it,
+       and no other job reads the region.
+   * - 16
+     - register file entry 24, bit 19 inverted at the flop output
+     - The held bit inverts in every cycle. Read port 2 returns it wrong in 16 to 524 cycles per
+       run.
+     - Each of those reads falls three cycles after the write, while butterfly operand 2 takes the
+       tail store. Every read that is used falls two cycles after its write.
+   * - 18
+     - output buffer, X symbol 12, bit 15 inverted at the flop output
+     - The held bit inverts in every cycle, and nothing read differs.
+     - The symbol is sent 34 cycles after its write, and read by the error job 30 cycles after
+       it, both an even number of cycles.
+   * - 20
+     - ring side takes ``L`` while its acknowledge is high
+     - nothing in any run
+     - The core changes its ``L`` only once the acknowledge has fallen, so a second take loads the
+       same value.
+   * - 30, 94, 98
+     - datapath clock gate: test enable inverted, ``busy`` stuck at 1, or the reset term inverted
+     - The gated clock runs in idle cycles (15,499 edges in the first 15,500 cycles of
+       ``workload`` against 11,566), or stops during a reset (98).
+     - The operand, fold and error registers behind the gate hold nothing between slots and have
+       no reset.
+   * - 34
+     - bin job, rounding term of a division by four inverted
+     - nothing in any run
+     - The term acts only on a negative word index of the bin products, where the guard on that
+       index keeps the products off.
+   * - 99
+     - input buffer, write data loaded in every cycle
+     - nothing in any run
+     - The SRAM writes in the cycle after a take, with the data loaded at the take, and its write
+       enable is low in the other cycles.
+   * - 112
+     - bin job, the adapting flag loaded in every cycle
+     - nothing in any run
+     - The sequencer changes that flag only when a slot starts, which never falls inside a bin job.
+
+The step-size run
+-----------------
+
+The draw with seed 2 left two survivors that the ports can show. In one (21), the tail store takes
+bit 14 of ``mu`` as set whenever bit 15 is clear, so every step size below 16384 gets a tail shift
+of 5. The bench used step sizes of 20,000 and above, so only shifts of 4 and 5 reached it, as the
+run record Second review cases noted. In the other (104), the sequencer starts no slot without a
+window. The chunks of an adaptation then wait for later windows, and an adaptation after which the
+windows stop never pushes its new ``L``, although the fde_engine specification (Adaptation,
+Cadence) requires it to be complete.
+
+The new run ``step_size`` answers both. The step size falls from 65535 to 16383, 8191 and 4095 at
+periods 1, 3 and 5, so the tail shifts 6, 7 and 8 act, each at the top of its range. The windows
+stop after the adapting window of period 7, the first adaptation whose computed length takes
+effect, and a readback after seven slot lengths and the push margin must return the new ``L`` (8,
+where 32 was in force). The data generator now gives that bound for a period whose windows stop
+before window ``8p + 6``, and the nine other data files are unchanged. It fails the run unless a
+shift one step off in any of the three ranges changes the symbols and the readback tells the new
+``L`` from the old. The length condition was seen to fail with a threshold of zero, and the shift condition with
+the signal of another seed, where shifts of 5 and 7 for 16383 leave the same symbols.
+
+Each mutant was seen to fail the run, first as a hand copy in Verilator::
+
+  ERROR cycle 12789: window 30 beat 1: expected f1c1debf8f got f1c1dec38f      (21)
+  ERROR cycle 26168: readback: expected 002000a031490fff got 008000a031490fff  (104)
+
+and then in the draw with seed 2 on ce704fc, which lists both as caught by ``test=step_size``.
+
+Not checked
+-----------
+
+- The survivors of the draw with seed 2 that remain were not probed. 108 is the same change as
+  98. 25 shows only with ``test_mode`` high, which the testbench never drives, so the reset
+  bypass is covered only by the scan shift simulation. 24 repeats a push of an unchanged ``L``.
+  12 (a write bit of register entry 27) and 92 (a load enable of lane 3) were not traced.
+- Coverage and the netlist simulations were not run on ce704fc.
