@@ -49,8 +49,17 @@ class ScheduleError(Exception):
 
 
 @functools.cache
+def program():
+    return built_program()
+
+
 def program_figures():
-    return figures(*built_program())
+    return figures(*program())
+
+
+def job_offset(job):
+    # start of an adaptation job in its slot
+    return program()[1].adaptation[job] % PERIOD
 
 
 def finish_cycles():
@@ -489,7 +498,9 @@ class Timeline:
                         last = max(end for (epoch, number), end in ends.items()
                                    if epoch == item["epoch"] and item["number"] <= number < item["number"] + 6)
                         settled = last + finish_cycles()
-                    history.append(("adapt", item["end"], before, engine.L, settled))
+                    # slots start at least P apart, so chunk 6 forms the new L no earlier than this
+                    formed = item["end"] + SLOT_DELAY + 6 * PERIOD
+                    history.append(("adapt", item["end"], before, engine.L, formed, settled))
                 if skip_update is None and reload_none is None and deliver is None and not variant:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
@@ -534,7 +545,10 @@ class Timeline:
             if kind == "reset":
                 length = 32
                 continue
-            before, after, settled = rest
+            before, after, formed, settled = rest
+            if cycle < formed:
+                length = before
+                continue
             length = after
             end = settled
             for a, _ in resets:
@@ -647,12 +661,13 @@ def workload():
     run.configure(300, (49152, kept_power(windows), 600))
 
     # Sustained at the window period, then a window a little late, then one that
-    # nothing follows. The late window follows an adapting window, whose pending
-    # update may take a slot of its own before the late window's slot.
+    # nothing follows. The late window follows an adapting window and arrives one
+    # cycle after a slot without a window has started for the pending chunk, so its
+    # own slot waits behind that one, which is the longest latency.
     run.window(1200, *windows[0])
     for k in range(1, 25):
         run.window(0, *windows[k], relative=True)
-    run.window(23, *windows[25], relative=True)
+    run.window(program_figures()["empty_after"] - PERIOD + 1, *windows[25], relative=True)
     run.window(2000, *windows[26], relative=True)
     run.readback(AFTER_WINDOWS | (PAUSE + 100))
     return run
@@ -671,7 +686,7 @@ def core_reset_run():
             end = run.window(0, *next(windows), relative=True)
         return end
 
-    # period 0, and L = 8 read back in a pause
+    # period 0, and L read back in a pause
     end = traffic(1200, 8)
     run.readback(end + PAUSE)
 
@@ -708,7 +723,7 @@ def core_reset_run():
 
     # fourth reset, the shortest allowed, while the last adapting window forms its errors
     windows = iter(stream_windows(*qpsk_signal(rng, 32 * 10 + 64, 100, rotation=0.5), 10))
-    release = run.core_reset(end + 250, 3)
+    release = run.core_reset(end + SLOT_DELAY + job_offset(("error", 0)) + 8, 3)
     run.restarts(release + 1, 1, *next(windows))
     traffic(release + READY, 9)
     return run
@@ -1010,10 +1025,20 @@ def active_length_run(thresholds=None):
     impulses[38, 0] = 127
     fixed = full_scale_windows(np.random.default_rng(19), 1)[0]
     run = Timeline("active_length", 6)
-    run.configure(300, (65535, (1 << 18) - 1, 2))
-    run.readback(1200 + 8 * PERIOD + 20)
-
     start = 1200
+
+    def cycle_of(number):
+        return start + number * PERIOD
+
+    def length_readback(adaptation):
+        # The L of the adaptation before is formed in the slot of window 8n - 2, and at a
+        # short period it may still be on its way at the start of window 8n.
+        pushed = cycle_of(8 * adaptation - 2) + 63 + PERIOD + PUSH_SETTLE
+        run.readback(max(cycle_of(8 * adaptation), pushed) + 20)
+
+    run.configure(300, (65535, (1 << 18) - 1, 2))
+    length_readback(1)
+
     for number in range(521):
         if number % 8:
             window = next(stream)
@@ -1023,24 +1048,21 @@ def active_length_run(thresholds=None):
             window = fixed
         run.window(start if number == 0 else 0, *window, relative=number > 0)
 
-    def cycle_of(number):
-        return start + number * PERIOD
-
     # The threshold and step size change while period 2 adapts. The threshold of
     # period 10 is exactly the largest tail sum, that of period 11 one above the
     # largest tail sum there, and from period 12 on it leaves L short of 32.
-    # Readbacks at the start of adapting windows give the length for adaptations
-    # 1, 8, 11, 12, 63 and 64.
+    # Readbacks early in adapting windows give the length for adaptations 1, 8,
+    # 11, 12, 63 and 64.
     at_sum, above_sum = thresholds or (3, 3)
     run.configure(cycle_of(17) + 165 - 660, (60000, (1 << 18) - 1, 3))
-    run.readback(cycle_of(64) + 20)
+    length_readback(8)
     run.configure(cycle_of(74), (60000, (1 << 18) - 1, at_sum))
     run.configure(cycle_of(82), (60000, (1 << 18) - 1, above_sum))
-    run.readback(cycle_of(88) + 20)
-    run.configure(cycle_of(90), (60000, (1 << 18) - 1, 100))
-    run.readback(cycle_of(96) + 20)
-    run.readback(cycle_of(504) + 20)
-    run.readback(cycle_of(512) + 20)
+    length_readback(11)
+    run.configure(cycle_of(91), (60000, (1 << 18) - 1, 100))
+    length_readback(12)
+    length_readback(63)
+    length_readback(64)
 
     # The sums of a period come from the sets before its own threshold acts, so a
     # first pass of the model with any threshold finds them.
