@@ -142,3 +142,114 @@ Not checked
   bypass is covered only by the scan shift simulation. 24 repeats a push of an unchanged ``L``.
   12 (a write bit of register entry 27) and 92 (a load enable of lane 3) were not traced.
 - Coverage and the netlist simulations were not run on ce704fc.
+
+Draw on the streamed program
+----------------------------
+
+The streamed forward transform and bin stage changed the program to ``P = 312`` and the RTL of
+the sequencer, the operand, fold, drain, tail and coefficient units, so the draw changed with it.
+The bench data were regenerated for the new period (commit 3d60892), and the function items were
+run on that commit as
+
+::
+
+  signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j 4
+
+with the draw of the default seed. Lines from the run::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  design       14 of 14 items passed, 5 s
+  PASS  bench        14 of 14 items passed, 36 s
+  PASS  coverage     3 of 3 items passed, 39 s
+  OPEN  mutants      1 of 2 items passed, 722 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+  figures: bench_window_cycles=312 bench_latency_cycles=390 bench_lanes=6
+
+================================ ============ ================== ==================
+item                             bar          ce704fc (P = 376)  3d60892 (P = 312)
+================================ ============ ================== ==================
+mutants, all modules             26 of 30     23                 25 (83.3%)
+mutants, control logic           14 of 20     16                 17 (85.0%)
+lines covered                    90%          not run            99.2% (1509 of 1521)
+branches covered                 90%          not run            98.4% (607 of 617)
+bench runs, together             40 s         19.1 s, ten runs   2.8 s, ten runs (*)
+================================ ============ ================== ==================
+
+(*) The report's ``rtl_simulation_s``, the runs alone. The bench item took 36 s with the build.
+
+The all-modules figure misses the bar by one mutant. Eight survivors are the same changes as
+survivors of the earlier draw under new numbers. Three earlier survivors have no counterpart,
+because the bin job is gone (34, 112) and the storage mutant of the register file fell on another
+entry, where the bench catches it (17).
+
+Survivors
+^^^^^^^^^
+
+Survivors 10, 19, 94 and 99 were made by hand in a scratch copy of the RTL on 3d60892, and a copy
+of the testbench printed every write of the four SRAMs, the register file and the tail store,
+every butterfly and lane operand in a cycle whose valid is high, and the edges of the datapath
+clock. All ten runs were compared line by line with the unchanged RTL in Verilator, and every run
+passed. Neither copy is kept. The others are in modules that the new program left unchanged, and
+their reasons in the table of the first draw still hold. None of them was run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - number
+     - change
+     - what differs inside
+     - why no port shows it
+   * - 5
+     - gradient job, ``n >= 8`` read as ``n >= 12``
+     - not probed
+     - As survivor 5 of the first draw.
+   * - 10
+     - error job, ``valid`` without its reset
+     - After the three-cycle core reset at cycle 22051 of ``core_reset``, which now falls in the
+       first error job, the job goes on for 9 cycles and writes 10 words into the error region of
+       both spectrum SRAMs.
+     - As survivor 9 of the first draw. Nothing else differs.
+   * - 19
+     - output buffer, X symbol 12, bit 15 inverted at the flop output
+     - Nothing read differs in any run.
+     - The inverse sub-transforms and the error job moved by the same 49 cycles, so the symbol is
+       still sent and read an even number of cycles after its write.
+   * - 21
+     - ring side takes ``L`` while its acknowledge is high
+     - not probed
+     - As survivor 20 of the first draw.
+   * - 31, 94, 99
+     - datapath clock gate: test enable inverted, ``busy`` stuck at 1 in the sequencer, or the
+       reset term inverted
+     - The gated clock runs in every cycle (13,978 edges in ``workload`` against 9,485), or in
+       every cycle out of reset (99, 13,937). No write and no operand differs. 31 was not made by
+       hand, because with ``scan_en`` low its inverted test enable holds the gate open as 94 does.
+     - The gate is open from a slot's start to 8 cycles after its length. The registers behind it
+       load only under their own enables within a slot (fold), or are delay lines at most 8 deep
+       that a slot fills before its first use (butterfly history, operand and error delays).
+   * - 100
+     - input buffer, write data loaded in every cycle
+     - not probed
+     - As survivor 99 of the first draw.
+
+Survivor 94 is the only one in a module that the streamed program rewrote (99 sits on a line of
+fde_engine that it left as it was). No sequence of windows, resets or ring commands that the
+interface manual allows makes a port show it, so no bench run was added. The all-modules figure stays open in ``signoff/pending``.
+
+Coverage
+^^^^^^^^
+
+Among the new and changed modules only fde_operands has points that no run reaches: the else arms
+of the bin source (line 90, a lane given the bin source in a cycle where the block pattern has no
+product for it), of the gradient source (line 96, lanes 2 to 5) and of the drain default (line
+112, lanes 0 to 3). The program never issues these, so no port can reach them. fde_job_forward_bin,
+fde_fold, fde_job_drain, fde_tail_store, fde_sequencer and fde_coef_store are covered in every
+counted line and branch. The other misses are the radix-2 pair mode of the butterfly, which no job
+selects, and three saturation arms of the lane's scale and energy results.
+
+Not checked on 3d60892
+^^^^^^^^^^^^^^^^^^^^^^
+
+- The draw with seed 2 was not run.
+- The netlist simulations, and every item after coverage, were not run.
