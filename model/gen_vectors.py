@@ -72,6 +72,17 @@ def finish_cycles():
     return SLOT_DELAY + wait + 6 * PERIOD + numbers["length"] + PUSH_SETTLE
 
 
+def check_push_margin():
+    # Captures take the new L as pushed P + PUSH_SETTLE after window 8p + 6. Its slot may
+    # wait for a slot without a window, and the push crosses in six ring cycles at most.
+    numbers = program_figures()
+    wait = numbers["length"] - numbers["empty_start"]
+    latest = SLOT_DELAY + wait + numbers["length"] + math.ceil(6 * RING_NS / CLOCK_NS)
+    if PERIOD + PUSH_SETTLE < latest:
+        raise ScheduleError("an L push may land %d cycles after window 8p + 6, later than the %d allowed"
+                            % (latest, PERIOD + PUSH_SETTLE))
+
+
 def cycle_at(time_ns):
     return math.floor(time_ns / CLOCK_NS + 0.5)
 
@@ -559,6 +570,7 @@ class Timeline:
         return possible | {length}
 
     def build(self):
+        check_push_margin()
         self.accept()
         self.schedule_ring()
         self.check_updates()
