@@ -1,4 +1,5 @@
 import argparse
+import functools
 import math
 from pathlib import Path
 
@@ -7,7 +8,8 @@ import numpy as np
 from model.arith import rnd
 from model import fde_model
 from model.fde_model import MAX_LENGTH, Engine, active_length, pack_symbol_word, pack_window_word
-from model.schedule_overlap import BUILT
+from model.schedule import SLOT_DELAY
+from model.schedule_overlap import BUILT, built_program, figures
 
 OUTPUT = Path("tests/cases/bench")
 
@@ -44,6 +46,41 @@ MASK64 = (1 << 64) - 1
 
 class ScheduleError(Exception):
     pass
+
+
+@functools.cache
+def program():
+    return built_program()
+
+
+def program_figures():
+    return figures(*program())
+
+
+def job_offset(job):
+    # start of an adaptation job in its slot
+    return program()[1].adaptation[job] % PERIOD
+
+
+def finish_cycles():
+    # When windows stop, chunks 1 to 6 of a period run in slots without a window, each
+    # P cycles after the chunk before, so the new L has been pushed this long after the
+    # period's last window. That window's own slot may have waited for a slot without a
+    # window to end.
+    numbers = program_figures()
+    wait = numbers["length"] - numbers["empty_start"]
+    return SLOT_DELAY + wait + 6 * PERIOD + numbers["length"] + PUSH_SETTLE
+
+
+def check_push_margin():
+    # Captures take the new L as pushed P + PUSH_SETTLE after window 8p + 6. Its slot may
+    # wait for a slot without a window, and the push crosses in six ring cycles at most.
+    numbers = program_figures()
+    wait = numbers["length"] - numbers["empty_start"]
+    latest = SLOT_DELAY + wait + numbers["length"] + math.ceil(6 * RING_NS / CLOCK_NS)
+    if PERIOD + PUSH_SETTLE < latest:
+        raise ScheduleError("an L push may land %d cycles after window 8p + 6, later than the %d allowed"
+                            % (latest, PERIOD + PUSH_SETTLE))
 
 
 def cycle_at(time_ns):
@@ -463,10 +500,18 @@ class Timeline:
                 blocks.append([pack_symbol_word(symbol) for symbol in symbols])
                 self.count_saturation(engine, saturation)
                 if item["adapting"]:
-                    # the new L is formed in the slot of window 8p + 6, which may never come
+                    # the new L is formed in the slot of window 8p + 6, or in a slot without a
+                    # window when the windows stop before it
                     sixth = ends.get((item["epoch"], item["number"] + 6))
-                    settled = None if sixth is None else sixth + PERIOD + PUSH_SETTLE
-                    history.append(("adapt", item["end"], before, engine.L, settled))
+                    if sixth is not None:
+                        settled = sixth + PERIOD + PUSH_SETTLE
+                    else:
+                        last = max(end for (epoch, number), end in ends.items()
+                                   if epoch == item["epoch"] and item["number"] <= number < item["number"] + 6)
+                        settled = last + finish_cycles()
+                    # slots start at least P apart, so chunk 6 forms the new L no earlier than this
+                    formed = item["end"] + SLOT_DELAY + 6 * PERIOD
+                    history.append(("adapt", item["end"], before, engine.L, formed, settled))
                 if skip_update is None and reload_none is None and deliver is None and not variant:
                     item["in_force"] = engine.config
                     item["length"] = engine.L
@@ -511,9 +556,12 @@ class Timeline:
             if kind == "reset":
                 length = 32
                 continue
-            before, after, settled = rest
+            before, after, formed, settled = rest
+            if cycle < formed:
+                length = before
+                continue
             length = after
-            end = settled if settled is not None else math.inf
+            end = settled
             for a, _ in resets:
                 if start < a < end:
                     end = a
@@ -522,6 +570,7 @@ class Timeline:
         return possible | {length}
 
     def build(self):
+        check_push_margin()
         self.accept()
         self.schedule_ring()
         self.check_updates()
@@ -624,12 +673,13 @@ def workload():
     run.configure(300, (49152, kept_power(windows), 600))
 
     # Sustained at the window period, then a window a little late, then one that
-    # nothing follows. The late window follows an adapting window, whose pending
-    # update may take a slot of its own before the late window's slot.
+    # nothing follows. The late window follows an adapting window and arrives one
+    # cycle after a slot without a window has started for the pending chunk, so its
+    # own slot waits behind that one, which is the longest latency.
     run.window(1200, *windows[0])
     for k in range(1, 25):
         run.window(0, *windows[k], relative=True)
-    run.window(23, *windows[25], relative=True)
+    run.window(program_figures()["empty_after"] - PERIOD + 1, *windows[25], relative=True)
     run.window(2000, *windows[26], relative=True)
     run.readback(AFTER_WINDOWS | (PAUSE + 100))
     return run
@@ -648,7 +698,7 @@ def core_reset_run():
             end = run.window(0, *next(windows), relative=True)
         return end
 
-    # period 0, and L = 8 read back in a pause
+    # period 0, and L read back in a pause
     end = traffic(1200, 8)
     run.readback(end + PAUSE)
 
@@ -685,7 +735,7 @@ def core_reset_run():
 
     # fourth reset, the shortest allowed, while the last adapting window forms its errors
     windows = iter(stream_windows(*qpsk_signal(rng, 32 * 10 + 64, 100, rotation=0.5), 10))
-    release = run.core_reset(end + 250, 3)
+    release = run.core_reset(end + SLOT_DELAY + job_offset(("error", 0)) + 8, 3)
     run.restarts(release + 1, 1, *next(windows))
     traffic(release + READY, 9)
     return run
@@ -841,6 +891,52 @@ def updates_run():
     return run
 
 
+def step_size_run():
+    # The step size steps down through the ranges whose tail shifts are 6, 7 and 8, each
+    # time to just below a power of two. The windows stop after the adapting window of
+    # period 7, whose adaptation must still complete and push the first computed L.
+    rng = np.random.default_rng(23)
+    windows = stream_windows(*qpsk_signal(rng, 32 * 57 + 64, 100, rotation=0.5, skew=0.8), 57)
+    radius = kept_power(windows)
+    threshold = 40
+    run = Timeline("step_size", 11)
+    run.configure(300, (65535, radius, threshold))
+    run.window(1200, *windows[0])
+    for window in windows[1:]:
+        run.window(0, *window, relative=True)
+    steps = (16383, 8191, 4095)
+    for index, mu in enumerate(steps):
+        run.configure(1200 + (16 * index + 4) * PERIOD, (mu, radius, threshold))
+    run.readback(AFTER_WINDOWS | (finish_cycles() + 100))
+
+    def shifts_shown():
+        # a tail shift one step off in any range leaves other symbols
+        for mu in steps:
+            shift = fde_model.tail_shift(mu)
+            for wrong in (shift - 1, shift + 1):
+                if fde_model.TAIL_SHIFT_MIN <= wrong <= fde_model.TAIL_SHIFT_MAX:
+                    if run_shifted(run, mu, wrong) == run.blocks:
+                        return False
+        return True
+
+    def length_completed():
+        last, before = run.accepted[-1], run.accepted[-2]
+        return last["adapting"] and last["length"] != before["length"] and run.captures[-1][0].expected_length == last["length"]
+
+    run.require = lambda: shifts_shown() and length_completed()
+    return run
+
+
+def run_shifted(run, chosen, shift):
+    # the model with another tail shift for one step size
+    original = fde_model.tail_shift
+    fde_model.tail_shift = lambda mu: shift if mu == chosen else original(mu)
+    try:
+        return run.run_model(variant=True)[0]
+    finally:
+        fde_model.tail_shift = original
+
+
 def run_variant(run, window):
     # the model with each new set first used by window 8p + window instead of 8p + 8
     original = Engine.window
@@ -941,10 +1037,20 @@ def active_length_run(thresholds=None):
     impulses[38, 0] = 127
     fixed = full_scale_windows(np.random.default_rng(19), 1)[0]
     run = Timeline("active_length", 6)
-    run.configure(300, (65535, (1 << 18) - 1, 2))
-    run.readback(1200 + 8 * PERIOD + 20)
-
     start = 1200
+
+    def cycle_of(number):
+        return start + number * PERIOD
+
+    def length_readback(adaptation):
+        # The L of the adaptation before is formed in the slot of window 8n - 2, and at a
+        # short period it may still be on its way at the start of window 8n.
+        pushed = cycle_of(8 * adaptation - 2) + 63 + PERIOD + PUSH_SETTLE
+        run.readback(max(cycle_of(8 * adaptation), pushed) + 20)
+
+    run.configure(300, (65535, (1 << 18) - 1, 2))
+    length_readback(1)
+
     for number in range(521):
         if number % 8:
             window = next(stream)
@@ -954,24 +1060,21 @@ def active_length_run(thresholds=None):
             window = fixed
         run.window(start if number == 0 else 0, *window, relative=number > 0)
 
-    def cycle_of(number):
-        return start + number * PERIOD
-
     # The threshold and step size change while period 2 adapts. The threshold of
     # period 10 is exactly the largest tail sum, that of period 11 one above the
     # largest tail sum there, and from period 12 on it leaves L short of 32.
-    # Readbacks at the start of adapting windows give the length for adaptations
-    # 1, 8, 11, 12, 63 and 64.
+    # Readbacks early in adapting windows give the length for adaptations 1, 8,
+    # 11, 12, 63 and 64.
     at_sum, above_sum = thresholds or (3, 3)
     run.configure(cycle_of(17) + 165 - 660, (60000, (1 << 18) - 1, 3))
-    run.readback(cycle_of(64) + 20)
+    length_readback(8)
     run.configure(cycle_of(74), (60000, (1 << 18) - 1, at_sum))
     run.configure(cycle_of(82), (60000, (1 << 18) - 1, above_sum))
-    run.readback(cycle_of(88) + 20)
-    run.configure(cycle_of(90), (60000, (1 << 18) - 1, 100))
-    run.readback(cycle_of(96) + 20)
-    run.readback(cycle_of(504) + 20)
-    run.readback(cycle_of(512) + 20)
+    length_readback(11)
+    run.configure(cycle_of(91), (60000, (1 << 18) - 1, 100))
+    length_readback(12)
+    length_readback(63)
+    length_readback(64)
 
     # The sums of a period come from the sets before its own threshold acts, so a
     # first pass of the model with any threshold finds them.
@@ -1032,6 +1135,7 @@ RUNS = {
     "window_errors": window_errors_run,
     "saturation": saturation_run,
     "active_length": active_length_run,
+    "step_size": step_size_run,
 }
 
 
