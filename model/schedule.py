@@ -28,7 +28,6 @@ ACTIVE_BASE = 32
 
 MODE_FWD = arith.BFLY_R4_FWD
 MODE_INV = arith.BFLY_R4_INV
-MODE_PAIR = arith.BFLY_R2_PAIR
 
 
 class ScheduleError(Exception):
@@ -64,17 +63,14 @@ def butterfly4(b, mode, shift):
     b0, b1, b2, b3 = b
     add = lambda x, y: (x[0] + y[0], x[1] + y[1])
     sub = lambda x, y: (x[0] - y[0], x[1] - y[1])
-    if mode == MODE_PAIR:
-        outputs = [add(b0, b1), sub(b0, b1), add(b2, b3), sub(b2, b3)]
-    else:
-        even_sum = add(b0, b2)
-        even_diff = sub(b0, b2)
-        odd_sum = add(b1, b3)
-        odd = sub(b1, b3)
-        odd_j = (-odd[1], odd[0])
-        if mode == MODE_INV:
-            odd_j = (-odd_j[0], -odd_j[1])
-        outputs = [add(even_sum, odd_sum), sub(even_diff, odd_j), sub(even_sum, odd_sum), add(even_diff, odd_j)]
+    even_sum = add(b0, b2)
+    even_diff = sub(b0, b2)
+    odd_sum = add(b1, b3)
+    odd = sub(b1, b3)
+    odd_j = (-odd[1], odd[0])
+    if mode == MODE_INV:
+        odd_j = (-odd_j[0], -odd_j[1])
+    outputs = [add(even_sum, odd_sum), sub(even_diff, odd_j), sub(even_sum, odd_sum), add(even_diff, odd_j)]
     return [(arith.sat(arith.rnd(c[0], shift), 12), arith.sat(arith.rnd(c[1], shift), 12)) for c in outputs]
 
 

@@ -53,18 +53,16 @@ module fde_butterfly
     return DATA_W'(shifted);
   endfunction
 
-  // first layer: radix-4 pairs (b0, b2) and (b1, b3), or the radix-2 pairs (b0, b1) and (b2, b3)
-  logic pair;
+  // first layer: pairs (b0, b2) and (b1, b3)
   input_t left_0;
   input_t right_0;
   input_t left_1;
   input_t right_1;
   first_t [3:0] first;
 
-  assign pair = mode == BFLY_R2_PAIR;
   assign left_0 = b[0];
-  assign right_0 = pair ? b[1] : b[2];
-  assign left_1 = pair ? b[2] : b[1];
+  assign right_0 = b[2];
+  assign left_1 = b[1];
   assign right_1 = b[3];
 
   always_comb begin
@@ -79,7 +77,6 @@ module fde_butterfly
   end
 
   logic valid_1;
-  logic pair_1;
   logic inverse_1;
   logic [1:0] shift_1;
   first_t [3:0] first_1;
@@ -94,7 +91,6 @@ module fde_butterfly
 
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      pair_1 <= pair;
       inverse_1 <= mode == BFLY_R4_INV;
       shift_1 <= shift;
       first_1 <= first;
@@ -105,27 +101,20 @@ module fde_butterfly
   second_t [3:0] second;
 
   always_comb begin
-    if (pair_1) begin
-      for (int k = 0; k < 4; k++) begin
-        second[k].i = SECOND_W'(first_1[k].i);
-        second[k].q = SECOND_W'(first_1[k].q);
-      end
+    second[0].i = SECOND_W'(first_1[0].i) + SECOND_W'(first_1[2].i);
+    second[0].q = SECOND_W'(first_1[0].q) + SECOND_W'(first_1[2].q);
+    second[2].i = SECOND_W'(first_1[0].i) - SECOND_W'(first_1[2].i);
+    second[2].q = SECOND_W'(first_1[0].q) - SECOND_W'(first_1[2].q);
+    if (!inverse_1) begin
+      second[1].i = SECOND_W'(first_1[1].i) + SECOND_W'(first_1[3].q);
+      second[1].q = SECOND_W'(first_1[1].q) - SECOND_W'(first_1[3].i);
+      second[3].i = SECOND_W'(first_1[1].i) - SECOND_W'(first_1[3].q);
+      second[3].q = SECOND_W'(first_1[1].q) + SECOND_W'(first_1[3].i);
     end else begin
-      second[0].i = SECOND_W'(first_1[0].i) + SECOND_W'(first_1[2].i);
-      second[0].q = SECOND_W'(first_1[0].q) + SECOND_W'(first_1[2].q);
-      second[2].i = SECOND_W'(first_1[0].i) - SECOND_W'(first_1[2].i);
-      second[2].q = SECOND_W'(first_1[0].q) - SECOND_W'(first_1[2].q);
-      if (!inverse_1) begin
-        second[1].i = SECOND_W'(first_1[1].i) + SECOND_W'(first_1[3].q);
-        second[1].q = SECOND_W'(first_1[1].q) - SECOND_W'(first_1[3].i);
-        second[3].i = SECOND_W'(first_1[1].i) - SECOND_W'(first_1[3].q);
-        second[3].q = SECOND_W'(first_1[1].q) + SECOND_W'(first_1[3].i);
-      end else begin
-        second[1].i = SECOND_W'(first_1[1].i) - SECOND_W'(first_1[3].q);
-        second[1].q = SECOND_W'(first_1[1].q) + SECOND_W'(first_1[3].i);
-        second[3].i = SECOND_W'(first_1[1].i) + SECOND_W'(first_1[3].q);
-        second[3].q = SECOND_W'(first_1[1].q) - SECOND_W'(first_1[3].i);
-      end
+      second[1].i = SECOND_W'(first_1[1].i) - SECOND_W'(first_1[3].q);
+      second[1].q = SECOND_W'(first_1[1].q) + SECOND_W'(first_1[3].i);
+      second[3].i = SECOND_W'(first_1[1].i) + SECOND_W'(first_1[3].q);
+      second[3].q = SECOND_W'(first_1[1].q) - SECOND_W'(first_1[3].i);
     end
   end
 

@@ -65,10 +65,9 @@ package fde_pkg;
   parameter lane_ctrl_t LANE_ERROR_E = '{LANE_SCALE, 1'b0, LANE_SHIFT_8, LANE_SAT_S12};
 
   // butterfly modes
-  typedef enum logic [1:0] {
-    BFLY_R4_FWD = 2'd0,
-    BFLY_R4_INV = 2'd1,
-    BFLY_R2_PAIR = 2'd2
+  typedef enum logic {
+    BFLY_R4_FWD = 1'd0,
+    BFLY_R4_INV = 1'd1
   } bfly_mode_t;
 
   // tap energy

@@ -76,7 +76,7 @@ for _ in range(300):
         tap = (int(taps[lag, 0]), int(taps[lag, 1]))
         compare("energy", lane("ENERGY", tap, (0, 0)), (energies[lag], 0), tap)
 
-for mode in (0, 1, 2):
+for mode in (0, 1):
     for shift in (0, 1, 2):
         for _ in range(3000):
             b = [complex(data(), data()) for _ in range(4)]

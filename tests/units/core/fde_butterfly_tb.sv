@@ -54,7 +54,7 @@ module fde_butterfly_tb;
     while (count < DEPTH && vectors[count][VECTOR_W-1 -: 4] === 4'h1) begin
       @(negedge clk);
       operand_valid = vectors[count][203:200] == 4'h1;
-      mode = bfly_mode_t'(vectors[count][197:196]);
+      mode = bfly_mode_t'(vectors[count][196]);
       shift = vectors[count][193:192];
       b = vectors[count][191:96];
       if (operand_valid) begin

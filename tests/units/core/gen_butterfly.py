@@ -5,20 +5,17 @@ import random
 
 from fixed import pack, rnd, sat, signed, write_vectors
 
-FORWARD, INVERSE, PAIR = 0, 1, 2
+FORWARD, INVERSE = 0, 1
 
 
 def butterfly(mode, shift, b):
-    if mode == PAIR:
-        c = [b[0] + b[1], b[0] - b[1], b[2] + b[3], b[2] - b[3]]
-    else:
-        j = 1j if mode == FORWARD else -1j
-        c = [
-            b[0] + b[1] + b[2] + b[3],
-            b[0] - j * b[1] - b[2] + j * b[3],
-            b[0] - b[1] + b[2] - b[3],
-            b[0] + j * b[1] - b[2] - j * b[3],
-        ]
+    j = 1j if mode == FORWARD else -1j
+    c = [
+        b[0] + b[1] + b[2] + b[3],
+        b[0] - j * b[1] - b[2] + j * b[3],
+        b[0] - b[1] + b[2] - b[3],
+        b[0] + j * b[1] - b[2] - j * b[3],
+    ]
     return [complex(sat(rnd(int(v.real), shift), 12), sat(rnd(int(v.imag), shift), 12)) for v in c]
 
 
@@ -48,7 +45,7 @@ def main():
     def value(pool):
         return complex(rng.choice(pool), rng.choice(pool))
 
-    for mode in (FORWARD, INVERSE, PAIR):
+    for mode in (FORWARD, INVERSE):
         for shift in (0, 1, 2):
             # full scale in every input and direction
             for sign in (2047, -2048):
@@ -62,13 +59,6 @@ def main():
                 add(mode, shift, [value(corner) for _ in range(4)])
             for _ in range(250):
                 add(mode, shift, [complex(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)])
-
-    # the unused mode code behaves as the forward radix-4
-    for _ in range(50):
-        b = [complex(rng.randint(-2048, 2047), rng.randint(-2048, 2047)) for _ in range(4)]
-        shift = rng.randint(0, 2)
-        c = butterfly(FORWARD, shift, b)
-        words.append(pack([(1, 4), (1, 4), (3, 4), (shift, 4)] + word(b) + word(c)))
 
     write_vectors("butterfly.hex", "gen_butterfly.py", words, 208)
     print(f"butterfly: {len(words)} cycles")
