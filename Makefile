@@ -93,6 +93,34 @@ paths:
 	  sed -n "/^$$mode ss:/,/^report_paths/p" $(PATHS_DIR)/$$mode.log; \
 	done
 
+# clock insertion delay at the registers, SRAM clock pins and port registers of both clocks at SS and FF, and the
+# port paths' setup slack at SS and hold slack at FF, on the final DEF and SPEF as they stand
+.PHONY: clock-figures clock-figures-fails
+
+clock-figures:
+	@mkdir -p $(PATHS_DIR)
+	DEF=$(FINAL).def SPEF=$(FINAL).spef OUT=$(PATHS_DIR) openroad -exit -no_init -threads $(THREADS) scripts/report_clocks.tcl \
+	  > $(PATHS_DIR)/clocks.log 2>&1 || { grep -E '^(FAIL|Error|Signal)' $(PATHS_DIR)/clocks.log; exit 1; }
+	cat $(PATHS_DIR)/clocks.txt
+
+# the report must fail without parasitics and with ring_clk defined on the ring reset pin, where it reaches no
+# register (a virtual clock would stop the constraints before the report)
+CLOCK_FAULTS := $(PATHS_DIR)/faults
+
+clock-figures-fails:
+	@mkdir -p $(CLOCK_FAULTS)
+	! DEF=$(FINAL).def SPEF=$(CLOCK_FAULTS)/missing.spef OUT=$(CLOCK_FAULTS) openroad -exit -no_init scripts/report_clocks.tcl \
+	  > $(CLOCK_FAULTS)/missing_spef.log 2>&1
+	grep -q '^FAIL no file .*missing.spef' $(CLOCK_FAULTS)/missing_spef.log
+	sed 's/^\(create_clock -name ring_clk .*\)\[get_ports ring_clk\]$$/\1[get_ports ring_rst_n]/' constraints/fde_engine.func.sdc \
+	  > $(CLOCK_FAULTS)/fde_engine.func.sdc
+	! cmp -s constraints/fde_engine.func.sdc $(CLOCK_FAULTS)/fde_engine.func.sdc
+	cp constraints/fde_engine.sdc $(CLOCK_FAULTS)/fde_engine.sdc
+	! DEF=$(FINAL).def SPEF=$(FINAL).spef SDC=$(CLOCK_FAULTS)/fde_engine.func.sdc OUT=$(CLOCK_FAULTS) \
+	  openroad -exit -no_init -threads $(THREADS) scripts/report_clocks.tcl > $(CLOCK_FAULTS)/no_register.log 2>&1
+	grep -q '^FAIL clock ring_clk has no register' $(CLOCK_FAULTS)/no_register.log
+	@echo "report_clocks rejects the missing parasitics and the clock without registers"
+
 # the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
 # an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.
