@@ -52,7 +52,7 @@ the first of them with ``win_start`` high. Sample ``n`` carries both
 polarizations as 8-bit I/Q. The window ends (cycle ``E``) with its 64th
 sample, and its slot in the schedule program starts 7 cycles later. The
 window period ``P`` is the shortest start-to-start spacing that the engine
-accepts without gaps. It is the period of the schedule program, 376 cycles
+accepts without gaps. It is the period of the schedule program, 312 cycles
 in the six-lane design, and the specification gives it with its target under
 Window period and latency.
 
