@@ -97,8 +97,10 @@ in the forward direction::
     c3 = b0 + j b1 - b2 - j b3
 
 The inverse direction replaces ``j`` by ``-j``, where ``j (I, Q) = (-Q, I)``.
-The radix-2 pair mode forms ``c0 = b0 + b1``, ``c1 = b0 - b1``,
-``c2 = b2 + b3`` and ``c3 = b2 - b3``. Every output is ``sat(rnd(c, s), 12)``
+The radix-2 first stage of a 32-point transform forms ``c0 = b0 + b1``,
+``c1 = b0 - b1``, ``c2 = b2 + b3`` and ``c3 = b2 - b3``. The fold unit
+computes it for the inverse transform, and the error job writes it for the
+error transform. Every output is ``sat(rnd(c, s), 12)``
 with the stage shift ``s`` in {0, 1, 2}.
 
 Transform structure
@@ -311,7 +313,7 @@ drives are listed below.
 =============================== ==============================================
 unit                            function
 =============================== ==============================================
-fde_butterfly                   radix-4 butterfly or two radix-2 pairs, 2 stages
+fde_butterfly                   radix-4 butterfly, forward or inverse, 2 stages
 fde_lane (``LANES = 6``)        12x16 complex multiply, square or scale, 3 stages
 fde_regfile                     32 entries of 12-bit I/Q, 8 read and 4 write ports
 fde_twiddle_rom (3 off)         ``W64^m`` for the 64- and 32-point transforms
@@ -488,9 +490,9 @@ only its chunk and starts its count at ``E = 132``, the earliest offset of
 any job of chunks 1 to 6. It starts once the previous slot has ended and no
 earlier than ``P + E = 444`` cycles after the previous slot's start, so its
 jobs keep at least the distance from the previous chunk that the checker
-placed. It ends at the slot length, 320, and a window that arrives while it
-runs waits at most ``320 - 132 = 188`` cycles. A window that arrives before
-such a slot has started starts its own slot at once.
+placed. A window that arrives while it runs starts its own slot when the
+count reaches ``P - 1``, so it waits at most ``P - E = 180`` cycles. A window
+that arrives before such a slot has started starts its own slot at once.
 
 Window period and latency
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -509,9 +511,12 @@ figure                                                      cycles
 window period ``P``                                         312
 slot length                                                 320
 latency at the shortest spacing and for an isolated window  211
-latency of a window that waits for the previous slot        219
-latency of a window behind a slot without a window          399
+latency of a window that waits for the previous slot, most  219
+latency of a window behind a slot without a window, most    391
 =========================================================== ==========
+
+The last two are bounds. The testbench's workload run measures 390 cycles
+for a window behind a slot without a window.
 
 The 256-cycle target is missed by 56 cycles. The chip's engine count is
 ``2P``, because windows reach the receiver every 0.5 ns and each engine takes

@@ -279,10 +279,11 @@ def figures(scheduler, program):
     length = program.slot_length()
     base = schedule.latency(program, timeline)
     empty = min(start % period for job, start in program.adaptation.items() if 1 <= start // period <= 6)
-    # a slot without a window runs from offset E to the slot length, and starts no earlier than
-    # P + E after the previous slot, so its jobs keep the distance of the regular program
+    # a slot without a window starts its count at E, no earlier than P + E after the previous
+    # slot, so its jobs keep the distance of the regular program; a window that arrives while it
+    # runs starts its own slot when the count reaches P - 1
     return {"length": length, "empty_start": empty, "empty_after": max(length, period + empty), "shortest": base,
-            "late": base + length - period, "behind_empty": base + length - empty}
+            "late": base + length - period, "behind_empty": base + period - empty}
 
 
 def report(lanes, period, strategy, check=False, out=sys.stdout, structure="phased"):
