@@ -86,9 +86,15 @@ def test_streamed_program_uses_every_read_port(streamed):
 
 
 def test_streamed_bin_stage_beyond_the_history_is_caught():
-    # five lanes leave two for the bin products, eight cycles a row, one more than the history holds
-    with pytest.raises(schedule.ScheduleError, match="butterfly output used 8 cycles after it left"):
-        schedule.build("forward_bin", schedule.Context(5, 8, 1, structure="streamed"))
+    # four lanes leave one lane for the bin products in the butterfly's cycles, so no block within
+    # the history holds the 16 products of a row in whole cycles per fold pair
+    with pytest.raises(schedule.ScheduleError, match="does not fit the history at 4 lanes"):
+        schedule.build("forward_bin", schedule.Context(4, 8, 1, structure="streamed"))
+
+
+def test_streamed_block_at_five_lanes_takes_six_cycles():
+    assert schedule.BlockPlan(5).length == 6
+    assert schedule.BlockPlan(6).length == 5
 
 
 def test_program_package_matches_the_built_program(tmp_path):
