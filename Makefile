@@ -141,7 +141,10 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	! DEF=$(FLOW_DIR)/tests/bad_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/bad_floorplan.log 2>&1
 	grep -q 'FAIL macro .*orientation R90' $(FLOW_DIR)/tests/bad_floorplan.log
 	grep -q 'FAIL pin win_data\[0\]' $(FLOW_DIR)/tests/bad_floorplan.log
-	@echo "check_floorplan rejects the bad floorplan"
+	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ /DIEAREA ( 0 0 ) ( 180000 /' $(FLOW_DIR)/5_place.def > $(FLOW_DIR)/tests/wide_die.def
+	! DEF=$(FLOW_DIR)/tests/wide_die.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/wide_die.log 2>&1
+	grep -q 'FAIL outline 180.000 x 136.350 um, the frozen 177.255 x 136.350 um' $(FLOW_DIR)/tests/wide_die.log
+	@echo "check_floorplan rejects the bad floorplan and the die off the frozen outline"
 
 # the project's tests, as CI runs them
 .PHONY: test test-model test-units test-bench signoff-function signoff-early

@@ -797,8 +797,17 @@ and the tail store) added about 2,000 cells, which took the first placement
 in that outline to 48.41%. The RTL was therefore frozen again at commit
 175b6da with the outline derived anew, 177.255 x 136.350 um, the size that
 this netlist gives at 1.3 : 1 and 46% starting utilization. The floorplan
-stage takes it as fixed (``frozen_die`` in the flow settings). A later RTL
-change needs a reason from a report, a review or a failing test.
+stage takes it as fixed (``frozen_die`` in the flow settings), and the
+locked limits hold the die area to it. A later RTL change needs a reason
+from a report, a review or a failing test.
+
+The freeze was reopened once, for the window period that the whole sign-off
+run on the third layout missed (376 cycles against 256). The streamed
+schedule changed the sequencer and its program, the forward transform, the
+bin stage, the lanes' operands, the fold, the step and energy drains, the
+tail store and the butterfly, and the RTL was frozen a third time at commit
+bf858db. The outline was kept, so the placement of this RTL starts at about
+47.7% where the outline was derived for 46%.
 
 The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%

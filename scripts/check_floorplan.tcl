@@ -65,7 +65,14 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization [expr {100.0 * $placed / (($core_ux - $core_lx) * ($core_uy - $core_ly))}]
-if {$stage eq "placed"} {
+if {[info exists frozen_die]} {
+  # The outline was derived at 46% when the RTL was frozen and is locked since, so a later RTL
+  # change moves the utilization and the figure is reported; the die must be the frozen one.
+  lassign $frozen_die frozen_w frozen_h
+  verdict [expr {abs($die_w - $frozen_w) < 0.001 && abs($die_h - $frozen_h) < 0.001}] \
+    "outline [format %.3f $die_w] x [format %.3f $die_h] um, the frozen $frozen_w x $frozen_h um"
+  puts "FIGURE utilization_${stage}_pct [format %.2f $utilization]"
+} elseif {$stage eq "placed"} {
   verdict [expr {abs($utilization - 46.0) <= 1.0}] "utilization [format %.2f $utilization] % (46 +- 1 after placement repair)"
 } else {
   puts "FIGURE utilization_final_pct [format %.2f $utilization]"
