@@ -22,9 +22,10 @@ set_input_delay {*}$ring_edge -max 4000 [get_ports {ring_in_data ring_in_cmd[*]}
 set_input_delay {*}$ring_edge -min 0 [get_ports {ring_in_data ring_in_cmd[*]}]
 set_output_delay {*}$ring_edge -max 4000 [get_ports {ring_out_data ring_out_cmd[*]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {ring_out_data ring_out_cmd[*]}]
-# each ring output drives one hop of wire to the next engine in the array. The longest hop is 183.9 um at the
-# array pitch, 32.4 fF of M6 with 0.6 fF of the BUFx2 input at the far pin (FF).
-set_load 33.0 [get_ports {ring_out_data ring_out_cmd[*]}]
+# each ring output drives one hop of wire to the next engine in the array. With the ring pins side by side on
+# the north edge a hop is about one array pitch, 180 um, 31.7 fF of M6 with 0.6 fF of the BUFx2 input at the
+# far pin; 34 fF leaves 10 um for where the pins fall in their group.
+set_load 34.0 [get_ports {ring_out_data ring_out_cmd[*]}]
 
 # scan chains 0 to 14 on clk, chain 15 on ring_clk
 set_input_delay {*}$core_edge -max 500 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]

@@ -159,6 +159,20 @@ set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $north_pins -region top:*
 set_io_pin_constraint -group -order -pin_names [lsort -dictionary $west_pins]
 set_io_pin_constraint -group -order -pin_names [lsort -dictionary $east_pins]
+
+# the north pins in one fixed order, ring inputs beside ring outputs, so that the pin order handed to the
+# chip does not move with the netlist and a ring hop to the next engine is about one array pitch
+set north_order {clk rst_n ring_clk ring_rst_n ring_in_data ring_in_cmd[0] ring_in_cmd[1] ring_out_data ring_out_cmd[0]
+  ring_out_cmd[1] test_mode scan_en}
+foreach bus {scan_in scan_out} {
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend north_order "$bus\[$bit\]"
+  }
+}
+if {[lsort $north_order] ne [lsort $north_pins]} {
+  error "floorplan: the north pin order names [llength $north_order] pins, the block has [llength $north_pins]"
+}
+set_io_pin_constraint -group -order -pin_names $north_order
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 -exclude $west_skip -exclude $east_skip -exclude $north_skip
 
 # chip spine: every third of M7 blocked in vertical bands
