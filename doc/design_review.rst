@@ -427,7 +427,8 @@ given) and the bench.
        engines). The old cycle budget is gone, and the busy table of the
        new program stands under Window period and latency.
      - Bench workload run, which measures the period.
-     - Not yet run on the bench; the checker gives 312.
+     - Passed: the bench check of the whole sign-off run on the fourth
+       layout measures a window period of 312 cycles.
    * - 23
      - A slot without a window started once the previous slot ended, 138
        cycles nearer to it than the checked distance of ``P``, so jobs of
@@ -448,7 +449,8 @@ given) and the bench.
        it.
      - Directed engine run and bench at spacings with slots without a
        window.
-     - Passed in the directed engine run.
+     - Passed: directed engine run, and the bench check of the whole
+       sign-off run on the fourth layout.
    * - 25
      - "Within a chunk the jobs may start in any order" contradicted the
        order of jobs that share a word.
@@ -464,7 +466,8 @@ given) and the bench.
      - The plan states the 16 X and 16 Y symbol buffers that fde_output
        has.
      - Bench runs, which check every symbol and its beat.
-     - Passed on the earlier RTL; not yet run on the new program.
+     - Passed: all ten bench runs in the whole sign-off run on the fourth
+       layout, on the RTL and on both netlists (gatesim).
    * - 27
      - The length of the streamed operation and the register release did
        not follow from the blocks alone.

@@ -14,7 +14,7 @@ receiver was planned for 512 engines at ``P = 256``. The engine as built has
 ``P = 312``, so the receiver needs 624 engines.
 
 The block is hardened flat on ASAP7 at 1.0 GHz with six multiply lanes and
-four SRAM macros, about 51,000 placed cells and 55,000 after routing. The
+four SRAM macros, about 54,000 placed cells and 57,000 after routing. The
 overlap-save framing and the decimation ahead of the half-length inverse
 transform follow the training-aided 6x6 MIMO frequency-domain equalizer
 paper (section II), and the constant-modulus adaptation of a 64-point
@@ -813,9 +813,9 @@ The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
 utilization. The die is 1.3 times as wide as it is tall, the core is inset
 from it by 2.16 um on every side, and the core height is rounded to whole
-rows of 0.27 um. The figures below are those of the six-lane build at
-commit a0e50d9, from the run records Second review cases and Scan, reset and
-layout checks.
+rows of 0.27 um. The figures below are those of the release layout (the
+release run, ``make signoff`` at commit 137c511, run record Sign-off of the
+routed block).
 
 =================================== =============================================
 item                                value
@@ -826,15 +826,16 @@ fakeram7_64x256, 1 off              33.25 x 46.80 um (LEF)
 fakeram7_128x64, 2 off              16.72 x 21.60 um each (LEF)
 fakeregfile_64x64, 1 off            8.36 x 28.00 um (LEF)
 macros                              2,512.5 um^2
-placed cells, without taps          50,942 cells, 7,889.2 um^2
-utilization at placement            45.90%
-routed cells, without fill          54,767 cells
-utilization after routing           47.51%
-SLVT share after routing            7.8% of the cells
+synthesized cells                   52,287
+placed cells, without taps          54,154 cells, 8,270.1 um^2
+utilization at placement            47.57%
+routed cells, without fill          57,467 cells
+utilization after routing           49.09%
+SLVT share after routing            8.5% of the cells
 =================================== =============================================
 
-The clock tree and about 3,300 hold buffers, added from the clock tree stage
-on, account for most of the growth of about 3,800 cells after placement.
+The clock tree and the hold buffers, added from the clock tree stage on,
+account for most of the growth of about 3,300 cells after placement.
 
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
@@ -900,21 +901,20 @@ The grid has M5 straps at a pitch of 2.16 um, because the drop along the M2
 rails between straps grows with the square of their spacing (run record
 Power grid: M5 strap pitch), and M6 straps at 2.7 um, which took the drop at
 the input buffer SRAM from 2.12% to 1.51% (run record First sign-off of the
-routed block). The whole sign-off run on the third layout (commit a0e50d9),
-fed at 126 VDD and 108 VSS points of an assumed 20 um chip M8 pitch on the
-straps' length, measured the following.
+routed block). The release run (``make signoff`` at commit 137c511), fed at
+126 VDD and 108 VSS points where the chip's M8 straps, at 19.98 um per net
+and seven per engine row, cross the block's M7 straps, measured the
+following.
 
 ======== ================ ===========================
 rail     worst drop       worst point
 ======== ================ ===========================
 VDD      10.4 mV, 1.48%   input buffer SRAM
-VSS      8.97 mV, 1.28%   input buffer SRAM
+VSS      8.98 mV, 1.28%   input buffer SRAM
 ======== ================ ===========================
 
 Both rails meet the 2% limit, and neither meets the 1% aim. The worst point
 of both rails is the input buffer SRAM on the west edge, which draws its
-power through its M4 pins. The total power in that run is 38.1 mW. The
-figures rest on the 3 mW stated for each SRAM and on the assumed M8 pitch, so
-they are estimates. The flow's own estimate at SS with a uniform activity of
-0.1 gave 0.66% and 0.63% on the same grid and sources, which the sign-off
-figures replace.
+power through its M4 pins. The total power in that run is 38.7 mW. The
+figures rest on the 3 mW stated for each SRAM and on the chip's M8 pitch
+that the integration notes propose, so they are estimates.

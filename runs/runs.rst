@@ -27,6 +27,19 @@ a0e50d9     6       54049  tree        +23.1     0         +5.0       -         
 a0e50d9     6       54767  global      +25.4     0         +6.8       0         -      8,256.6     runs/second_review.rst
 a0e50d9     6       54767  routed      +34.1     0         +5.5       0         0      8,256.6     runs/second_review.rst
 a0e50d9     6       54767  sign-off    +48.9     0         +6.4       -         0      8,256.6     runs/signoff.rst
+e49a227     6       54328  placement   -         -         -          -         -      8,298.7     runs/cell_counts.rst
+e49a227     6       -      sign-off    +62.7     0         +6.5       -         -      -           runs/signoff.rst
+adb3149     6       -      sign-off    +41.1     0         +9.4       -         -      -           runs/signoff.rst
+48b2da5     6       54235  placement   +36.2     0         -          -         -      -           runs/signoff.rst
+48b2da5     6       -      tree        +28.3     0         +5.7       -         -      -           runs/signoff.rst
+48b2da5     6       -      global      +49.9     0         +7.7       0         -      -           runs/signoff.rst
+48b2da5     6       57404  routed      +53.6     0         +7.5       0         0      8,637.4     runs/signoff.rst
+48b2da5     6       57404  sign-off    +59.2     0         +6.8       -         0      8,637.4     runs/signoff.rst
+137c511     6       54154  placement   +0.9      0         -          -         -      8,270.1     runs/signoff.rst
+137c511     6       -      tree        +34.9     0         +6.1       -         -      -           runs/signoff.rst
+137c511     6       -      global      +29.7     0         +8.1       0         -      -           runs/signoff.rst
+137c511     6       57467  routed      +34.5     0         +9.2       0         0      8,616.8     runs/signoff.rst
+137c511     6       57467  sign-off    +40.5     0         +8.8       -         0      8,616.8     runs/signoff.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
