@@ -195,3 +195,87 @@ M7 spine tracks free              920 of 2,770 (33.2%) in 19 bands, no M7 shape 
                                   band
 port registers, spread at SS      ``win_*`` 2.3 ps, ``sym_*`` 7.4 ps, ``ring_in_*`` 3.0 ps
 ================================  ======================================
+
+
+Release layout
+--------------
+
+``make checks`` ran inside the release layout, make signoff at commit ``137c511``, right after the
+whole sign-off run, on the final database of the fourth layout (the streamed RTL at six lanes, the
+north pins in one fixed order and the ring outputs loaded with 34 fF). It took 4 min 55 s on the
+run's 8 threads and ended with exit status 0. Every check passed and every failing case failed,
+and the log of the run shows each target's lines.
+
+================================  ======================================
+figure                            release layout
+================================  ======================================
+scan shift                        16 chains pass, 0 bits of 256 differed
+                                  in each
+four-state reset                  pass on RTL and final netlist
+utilization, placement and final  47.57%, 49.09%
+SLVT share, placement and final   8.86% of 54,154 cells, 8.46% of 57,467
+M7 spine tracks free              920 of 2,770 (33.2%) in 19 bands, none of the 10,107 routed M7
+                                  shapes in a band
+port registers, spread at SS      ``win_*`` 1.5 ps, ``sym_*`` 4.0 ps, ``ring_in_*`` 3.0 ps,
+                                  ``ring_out_*`` 0.4 ps
+views                             pass, the failing cases rejected (runs/views.rst)
+================================  ======================================
+
+The utilization at placement is reported and has no band, because the outline is frozen
+(47.57% for the streamed RTL in the outline derived at 46%).
+
+``scripts/check_scan.tcl`` traced the chains in the final DEF:
+
+============================  ========  ==========  =========  ==================
+chains                        clock     flops each  inverters  bits that differed
+============================  ========  ==========  =========  ==================
+0, 1, 3, 5, 7, 9, 11, 13      clk       587         0 to 10    0
+2, 4, 6, 8, 10, 12, 14        clk       586         0 to 10    0
+15                            ring_clk  185         0          0
+============================  ========  ==========  =========  ==================
+
+The chains hold 8,983 flops, from ``u_sequencer.u_transform.token[79]`` at the head of chain 0 to
+``u_core_reset.stage2_q`` at the tail of chain 14 and ``u_ring_reset.stage2_q`` at the tail of
+chain 15. The inverters stand in pairs (chain 13 has 10, so 597 inversions for 587 flops). The
+swap of the first and last scan inputs of chain 3 (``u_output.buffer[171]`` and
+``u_regfile.entries[270]``) gave 121 differing bits of 256, the broken chain 256 unknown bits, and
+the table without chain 15 ``chain 15 is missing from the chain table``.
+
+The reset check gave the ring word ``0080000000000000`` at both readbacks and 16 symbol beats, on
+the RTL and on the final netlist. With ``tests/reset/output_order_without_reset.patch`` applied
+``sym_valid`` was unknown from 132.0 ns on, and the testbench counted 2,232 errors.
+
+The port clock script read the final DEF and SPEF:
+
+==========  ========  ======  =========  ========  =========  ========  ========
+ports       clock     corner  registers  min (ps)  mean (ps)  max (ps)  spread
+                                                                        (ps)
+==========  ========  ======  =========  ========  =========  ========  ========
+win_*       clk       SS      34         241.3     242.3      242.8     1.5
+win_*       clk       FF      34         130.1     131.8      134.1     4.0
+sym_*       clk       SS      41         240.5     242.0      244.4     4.0
+sym_*       clk       FF      41         130.9     131.5      132.4     1.5
+ring_in_*   ring_clk  SS      117        82.6      84.1       85.6      3.0
+ring_in_*   ring_clk  FF      117        45.8      47.4       48.7      3.0
+ring_out_*  ring_clk  SS      3          82.8      83.1       83.2      0.4
+ring_out_*  ring_clk  FF      3          46.7      46.9       47.1      0.4
+==========  ========  ======  =========  ========  =========  ========  ========
+
+At SS these equal the figures of ``make clock-figures`` on the same DEF and SPEF (integration
+notes, Clocks). At FF they read 1.7 to 6.4 ps earlier than that report, for example a ``win_*``
+mean of 131.8 ps against 137.6 ps. Both scripts take the arrival midway between early and late. The cause
+of the difference at FF was not sought, and the integration notes give the figures of
+``make clock-figures``.
+
+The failing case, on a copy of this DEF and with the SPEF left out, gave::
+
+  FAIL SLVT share 40.00 % of 57467 cells (at most 32)
+  FAIL pin order on the west edge: 34 pins from win_data[0] to win_valid, out of order
+  FAIL M7 spine bands with fewer than 50 free tracks of every 150: 1 {3.20 um: 49 of 50}
+  FAIL M7 nets inside the spine bands: 1 VSS
+  FAIL window: no register behind win_data[3]
+  FAIL no parasitics at build/checks/layout/missing.spef
+
+Not checked on this layout, as before: the shift timing of the chains in simulation (the sign-off
+times the shift mode, setup +5.32 ns at SS and hold +8.8 ps at FF) and the failing reset case on
+the netlist.

@@ -209,3 +209,63 @@ The far end of a hop in the load is the kit's buffer input, as the constraints s
 models give ``ring_in_*`` 0.742 fF at SS and 0.818 fF at FF, because they include the block's
 wire to that buffer, and with them the longest hop comes to 33.14 fF and 33.22 fF, just above the
 33 fF of the constraints. The timing figures use the models' pin capacitance.
+
+
+Release layout
+--------------
+
+``check-tiling`` and ``check-tiling-fails`` ran inside the ``make checks`` of the release layout,
+make signoff at commit ``137c511``, on the views that the same make had written (runs/views.rst,
+Release layout). The north pins now stand in one fixed order with each ring output beside the
+ring inputs, and the constraints load the ring outputs with 34 fF. ``check-tiling`` ended with
+``TILING PASS``::
+
+  array: 2 x 2 copies of fde_engine at the pitch of the integration notes, 179.712 x 139.860 um, 356.967 x 276.210 um
+  spine: 1878 of 5578 M7 tracks free across the array; smallest share in 150 tracks (9.600 um) is 50 (33.3%) at x = 0.000 to 9.568 um
+  pins: 476 of 476 signal pins of the array face a channel or the array edge
+  ring SS: longest hop 180.000 um, 31.71 fF of wire and 0.520 fF of a BUFx2_ASAP7_75t_L input, 32.23 fF (ring_out_data of (1,1) to ring_in_data of (0,1))
+  ring SS: at 34 fF the transition at ring_out_* is up to 215.8 ps against 320.0 ps (ring_out_data of (0,0) to ring_in_data of (1,0))
+  ring SS: at 34 fF the transition at the far ring_in_* is up to 229.1 ps against 319.8 ps (ring_out_data of (1,1) to ring_in_data of (0,1))
+  TILING PASS
+
+========================  ==============================  ==============================
+check                     third layout, 33 fF             release layout, 34 fF
+========================  ==============================  ==============================
+site grid                 pass                            pass, 3,328 sites and 518 rows
+feed points               pass, 126 VDD and 108 VSS in    pass, 126 VDD and 108 VSS in
+                          every copy                      every copy
+spine share               pass, 50 of 150 tracks          pass, 50 of 150 tracks, 920 of
+                                                          2,770 free in each column
+pin edges and order       pass                            pass, west 34, north 44, east 41
+pin access                pass, 476 of 476 reachable      pass, 476 of 476 reachable
+ring wires                up to 183.936 um                140.1 to 180.000 um
+ring load                 pass, 32.92 fF (SS) and         pass, 32.23 fF (SS) and
+                          33.00 fF (FF)                   32.30 fF (FF)
+ring transition, SS       fail, 477.7 and 484.0 ps        pass, 215.8 and 229.1 ps
+ring transition, FF       pass, 228.0 and 241.0 ps        pass, 103.5 and 129.1 ps
+setup margin, SS and FF   8,579.0 and 9,160.9 ps          9,053.2 and 9,345.6 ps
+hold margin, SS and FF    251.0 and 131.8 ps              215.1 and 115.5 ps
+output budget left        3,471.4 and 3,696.7 ps          3,547.1 and 3,737.4 ps
+input budget left         3,348.1 and 3,718.6 ps          3,752.3 and 3,857.1 ps
+========================  ==============================  ==============================
+
+The longest hop now runs west along row 1, from ``ring_out_data`` of one engine to
+``ring_in_data`` of the next, one column pitch plus 0.288 um. The 34 fF of the constraints covers
+it at both corners with 1.7 fF to spare. The ring outputs, sized for that load, keep their
+transition at SS to 67% of the 320 ps limit at the output and 72% at the far pin, where the third
+layout's exceeded it on every pin pair. The hold margin fell by 35.9 ps at SS and 16.3 ps at FF,
+which fits the faster outputs, and stays above 115 ps. The smallest margins above the 0 ns minimum delays are 96.9 ps (output side)
+and 136.1 ps (input side) at SS, and 56.5 ps and 80.1 ps at FF.
+
+``check-tiling-fails`` passed. The unspoiled views gave none of the expected lines, and the
+spoiled copies were rejected::
+
+  FAIL pin win_valid is on the east edge, not the west
+  FAIL M7 strap of VDD at x = 27.940 um is off the 9.600 um pitch (9.700 um from the strap before)
+  FAIL VDD feed points of copy (0,0): 119 of 126 where the drop analysis put them, 7 crossings on straps that the analysis did not feed
+  FAIL ring SS: the constraints load ring_out_* with 10 fF, below the 32.23 fF of the longest hop (ring_out_data of (1,1) to ring_in_data of (0,1))
+  FAIL ring FF: the constraints load ring_out_* with 10 fF, below the 32.30 fF of the longest hop (ring_out_data of (1,1) to ring_in_data of (0,1))
+
+Not checked, as on the third layout: a read of the abstract by a chip flow, routed and extracted
+hop wires, scan chain 15 across engines and the drop of an engine in the array beyond the feed
+points.

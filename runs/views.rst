@@ -193,3 +193,59 @@ figure (ps)                              SS          FF
 =======================================  ==========  ==========
 
 The flat timing comparison of the second layout was not repeated on this one.
+
+
+Release layout
+--------------
+
+``make views`` and ``make check-views check-views-fails`` ran inside the ``make checks`` of the
+release layout, make signoff at commit ``137c511``, on the final database of the fourth layout.
+``build/views/sources.txt`` names that commit and gives one uncommitted file, ``runs/signoff.csv``,
+which the whole sign-off run of the same make had just rewritten with its figures. The checksums
+of the database files, first 12 of SHA-256:
+
+=====================  ================
+file                   SHA-256, first 12
+=====================  ================
+``10_final.odb``       ``97278c938bc6``
+``10_final.def``       ``ade1a9870520``
+``10_final.v``         ``4ba0e4f34076``
+``10_final.spef``      ``d11845435c05``
+=====================  ================
+
+The DEF is the one that the whole sign-off run read. The abstract has 119 signal pins, VDD and VSS
+with 18 M7 straps each, and its M7 obstruction is 19 rectangles around the 19 spine bands. The
+pin order written with the views equals the pin and supply tables of the integration notes. The
+check passed::
+
+  pins: 119 signal pins and VDD, VSS with 36 M7 straps read back
+  obstructions on LVTN LVTP M1 M2 M3 M4 M5 M6 M7 SLVTN SLVTP; 19 of 19 spine bands open on M7
+  check_views: the LEF and both timing models agree with the final block
+
+=======================================  ==========  ==========  =====================
+figure (ps)                              SS          FF          third layout, SS
+=======================================  ==========  ==========  =====================
+``sym_data`` clock to output             371.14      204.09      356.01
+``sym_data`` clock to output, early      311.96      176.28      288.41
+``sym_valid`` clock to output            328.27      184.43      319.23
+``win_*`` setup                          -21.23      -22.85      -43.65
+``win_*`` hold                           132.65      87.00       155.31
+``ring_out_*`` clock to output           177.18      97.65       357.69
+``ring_in_*`` setup                      310.37      160.71      363.04
+``clk`` minimum period                   1000.00     606.39      1000.00
+``clk`` insertion delay, late            242.65      143.62      260.51
+=======================================  ==========  ==========  =====================
+
+The ring outputs are now sized for the 34 fF of a hop, and their clock-to-output in the first
+table entry (the least load) is half that of the third layout. The tiling check takes the arcs at
+34 fF (runs/tiling.rst, Release layout). The failing cases were rejected with::
+
+  FAIL pin win_data[3] is on M3 in the LEF and on M4 in the DEF
+  FAIL M7 obstruction over the spine band at x = 3.200 um
+  FAIL sym_valid has no direction in fde_engine_ss
+  FAIL sym_valid is read by the timer as unknown from fde_engine_ss
+  FAIL clock-to-output on sym_data at FF (371.14 ps) is not smaller than at SS (371.14 ps)
+  FAIL minimum period of clk at FF (1000.00 ps) is not smaller than at SS (1000.00 ps)
+
+Not run on this layout: the flat timing comparison of the second layout, and a read of the views
+by a chip flow.
