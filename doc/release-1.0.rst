@@ -24,8 +24,10 @@ the GDS, runs the whole sign-off with ``--record`` and then the project's own
 checks, the hand-off views among them. It took 46 min 21 s on 8 cores and
 exited 0: the sign-off gave ``SIGNOFF OPEN`` with 26 checks passed, and every
 check of the project passed. ``signoff run signoff/fde_engine.toml
---release`` then ran on the same build. Both runs are recorded in the run
-record Sign-off of the routed block (Release run). The views record the
+--release`` then ran on the same build and ended ``SIGNOFF FAIL``: 27 checks
+passed, and the release bars refused the window period (312 cycles against
+256) and the mutants (25 of 30 against 26). Both runs are recorded in the
+run record Sign-off of the routed block (Release run). The views record the
 commit and the checksums of the final database in
 ``build/views/sources.txt``.
 

@@ -259,3 +259,17 @@ without a window. The drop is analysed at the feed points of the chip's M8 strap
 where every engine of the array sees the same points (runs/tiling.rst); the worst point of both
 rails is still the input buffer SRAM on the west edge (10.4 mV on VDD, 8.98 mV on VSS). The eight
 surviving mutants are each traced to a change that reaches no port (runs/mutants.rst).
+
+``signoff run signoff/fde_engine.toml --release`` then ran on the same build (34 min 49 s on 8
+cores) and ended ``SIGNOFF FAIL``, as it must while anything is open: 27 checks passed (``record``
+among them, now that the release run's figures are recorded), and the release bars refuse the two
+pending items::
+
+  FAIL  mutants      1 of 2 items passed, 1534 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256)
+  SIGNOFF FAIL fde_engine (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is made on this routed database, and the README and the release note say that the
+block is not signed off.

@@ -54,8 +54,9 @@ only, so every figure of an SRAM path is an estimate.
 The block is not signed off. The release run ended SIGNOFF OPEN: 26 checks passed, among them
 slack in both modes at SS, TT and FF, clocks, crossings, exceptions, electrical, ir, drc, lvs,
 routing, equiv, rtl, gatesim, bench, power and coverage, and the two open items below stand in
-`signoff/pending`. `signoff run signoff/fde_engine.toml --release` on the same build fails for
-them (runs/signoff.rst).
+`signoff/pending`. `signoff run signoff/fde_engine.toml --release` on the same build ended
+SIGNOFF FAIL for those two, with 27 checks passed (runs/signoff.rst), and release 1.0 is made on
+this routed database (doc/release-1.0.rst).
 
 Open, each in `signoff/pending` with its figure:
 - The window period is 312 cycles against the 256 required, so the receiver needs 624 engines in
