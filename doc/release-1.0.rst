@@ -132,3 +132,13 @@ Known limitations
 - At a step size below 4096 the feedback of filter lags 32 to 63 has a gain
   below 1/16. At 256 the tail was still growing slowly after 98,304
   adaptations of the model.
+
+Corrections
+-----------
+
+Two figures of the table above were named loosely. The 52,179 cells are the
+sign-off figure ``logic_cells``, which leaves out buffers and ties. The
+synthesized count ``synth_cells`` of the same run is 52,287. The skew of 9.5 ps is the ``clocks`` check's item for
+``clk`` in functional mode at SS; the run's figure ``port_skew_ns``, the worst
+over both modes, is 13.6 ps, from shift mode at SS, where every scan flop
+counts as a port register and the limit is 500 ps.

@@ -34,13 +34,13 @@ only, so every figure of an SRAM path is an estimate.
 | latency (bench_latency_cycles) | 512 cycles | 390 cycles | release run, bench and goals |
 | bit-exact to the model | every symbol | ten bench runs pass on the RTL and both netlists | release run, bench and gatesim |
 | lanes | 3 to 6 | 6, the count with the shortest period | runs/schedule.rst |
-| placed cells | about 52,000 | 52,179 synthesized, 54,154 placed, 57,467 routed | release run, size; runs/checks.rst |
+| placed cells | about 52,000 | 52,287 synthesized (`synth_cells`; 52,179 without buffers and ties, `logic_cells`), 57,467 routed (`placed_cells`); 54,154 at placement | release run, size; runs/checks.rst for placement |
 | starting utilization | 46% | 47.57% at placement in the locked outline (49.09% routed) | runs/checks.rst |
 | outline | 1.3 : 1, fixed at RTL freeze | 177.255 x 136.350 um (24,169 um2, locked) | release run, goals |
 | SLVT share | at most 32% | 8.46% routed | runs/checks.rst |
 | M7 for the chip spine | a third of the tracks | 920 of 2,770 tracks free (33.2%) in 19 bands | runs/checks.rst |
 | static IR drop | 2% per rail, about 1% aimed | VDD 1.48%, VSS 1.28% | release run, ir |
-| skew at port registers | 50 ps from the mean (func) | 9.5 ps (clk, SS); clock pin slew 41.1 ps | release run, clocks |
+| skew at port registers | 50 ps from the mean (func) | 9.5 ps (item `port_skew/func/SS/clk`); the figure `port_skew_ns`, worst over both modes, is 13.6 ps (shift, SS, limit 500 ps); clock pin slew 41.1 ps | release run, clocks |
 | power (workload) | | 38.7 mW | release run, power |
 | DRC, LVS, routing, antenna | clean | pass (antenna not applicable on ASAP7) | release run |
 | RTL coverage | 90% lines and branches | 99.5% lines, 98.9% branches | release run, coverage |
