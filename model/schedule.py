@@ -88,27 +88,38 @@ class Operation:
         self.rmws = []
         self.tail_accesses = []
         self.last = 0
+        # the piece of the operation that later events belong to, for programs that place
+        # the stages of one job apart
+        self.section = None
+        self.sections = []
+        self.rmw_sections = []
+        self.tail_sections = []
 
     def _note(self, offset):
         self.last = max(self.last, offset)
 
     def claim(self, offset, resource):
         self.events.append((offset, -1, "claim", resource))
+        self.sections.append(self.section)
         self._note(offset)
 
     def read(self, offset, location, tag, ctx, key):
         self.events.append((offset, 0, "read", (location, tag, ctx, key)))
+        self.sections.append(self.section)
         self._note(offset)
 
     def compute(self, offset, ctx, function):
         self.events.append((offset, 1, "compute", (ctx, function)))
+        self.sections.append(self.section)
 
     def write(self, offset, location, tag, ctx, function):
         self.events.append((offset, 2, "write", (location, tag, ctx, function)))
+        self.sections.append(self.section)
         self._note(offset)
 
     def rmw(self, word, read_offset, write_offset):
         self.rmws.append((word, read_offset, write_offset))
+        self.rmw_sections.append(self.section)
 
     # shared accessors
 
@@ -138,18 +149,21 @@ class Operation:
         self.claim(offset, ("rf_wr", port))
         self.write(offset, ("rf", entry), tag, ctx, function)
 
-    def tail_read(self, offset, period, entry, tag, ctx, key):
-        # both banks of one entry
+    def tail_read(self, offset, period, entry, tag, ctx, key, copy=None):
+        # both banks of one entry; with two copies of the store the reads of period p come
+        # before the writes of period p + 1 into the same copy
         for bank in range(2):
             self.claim(offset, ("tail", bank))
-        self.tail_accesses.append((offset, "read", period))
+        self.tail_accesses.append((offset, "read", period if copy is None else period + 1))
+        self.tail_sections.append(self.section)
         for bank in range(2):
-            self.read(offset, ("tail", bank, entry), tag, ctx, key + (bank,))
+            self.read(offset, tail_location(copy, bank, entry), tag, ctx, key + (bank,))
 
-    def tail_write(self, offset, period, bank, entry, ctx, function):
+    def tail_write(self, offset, period, bank, entry, ctx, function, copy=None):
         self.claim(offset, ("tail", bank))
         self.tail_accesses.append((offset, "write", period))
-        self.write(offset, ("tail", bank, entry), ("T", period), ctx, function)
+        self.tail_sections.append(self.section)
+        self.write(offset, tail_location(copy, bank, entry), ("T", period), ctx, function)
 
     def butterfly(self, t, ctx, operands, exponents, mode, shift, out_key):
         # operands: four ctx keys holding the values read at cycle t
@@ -173,6 +187,10 @@ class Operation:
         depth = write_offset - (issue + BUTTERFLY_SPAN)
         if depth < 0 or depth >= HISTORY_DEPTH:
             raise ScheduleError("%s: butterfly output used %d cycles after it left" % (self.name, depth))
+
+
+def tail_location(copy, bank, entry):
+    return ("tail", bank, entry) if copy is None else ("tail", copy, bank, entry)
 
 
 # engines
@@ -221,6 +239,7 @@ def op_subtransforms(name, jobs, block=0, first=0):
     # register file and stage 3 out to a spectrum region or the output unit
     op = Operation(name, "sub")
     for j, job in enumerate(jobs):
+        op.section = "s2"
         op.claim(8 * j, ("start", "transform"))
         odd = (first + j) & 1
         k0 = job["k0"]
@@ -228,6 +247,7 @@ def op_subtransforms(name, jobs, block=0, first=0):
         inverse = job["mode"] == MODE_INV
         ctx = {}
 
+        op.section = "s2"
         for m in range(4):
             t = 8 * j + m
             c = m
@@ -250,6 +270,7 @@ def op_subtransforms(name, jobs, block=0, first=0):
                 op.rf_write(t + BUTTERFLY_SPAN, k1, entry, (job["tag"], "s2", k1, c), ctx,
                             lambda cx, c=c, k1=k1: cx[("s2out", c)][k1])
 
+        op.section = "s3"
         for m in range(4):
             t = 8 * j + 12 + m
             k1 = m
@@ -331,7 +352,7 @@ def op_inverse_subtransforms(window):
     return op_subtransforms("inverse_sub w%d" % window, jobs)
 
 
-def op_error_subtransforms(period, number):
+def op_error_subtransforms(period, number, block=0):
     jobs = []
     for j in (number,):
         pol, k0 = divmod(j, 2)
@@ -342,7 +363,7 @@ def op_error_subtransforms(period, number):
             "tag": ("esub", period, pol, k0),
             "sink": sink_error_spectrum(period, pol),
         })
-    return op_subtransforms("error_sub p%d j%d" % (period, number), jobs, first=number)
+    return op_subtransforms("error_sub p%d j%d" % (period, number), jobs, block=block, first=number)
 
 
 def bin_cycles(lanes):
@@ -682,7 +703,7 @@ def negate(value, apply):
     return csat((-value[0], -value[1]), 12)
 
 
-def op_gradient_pass(period, filt, region, group):
+def op_gradient_pass(period, filt, region, group, base_entry=16):
     # gradient E_i conj(X_j) through two lanes into a ring of register entries, then
     # stage 1 of the constraint inverse transform into the scratch region
     op = Operation("gradient p%d f%d g%d" % (period, filt, group), "gradient")
@@ -720,12 +741,12 @@ def op_gradient_pass(period, filt, region, group):
                     op.claim(u, "swap")
                 op.compute(u, ctx, lambda cx, b=b, step=step, lane=lane, a=a: cx.__setitem__(
                     ("G", b, a), lane_mul(cx[("Ec", b, step)][lane], cx[("Xh", b, step, lane)][step], 10, 12, conjugate=True)))
-                entry = 16 + 4 * second + a
+                entry = base_entry + 4 * second + a
                 op.rf_write(u + LANE_LATENCY, lane, entry, ("G", period, filt, n, a), ctx, lambda cx, b=b, a=a: cx[("G", b, a)])
         t = r + 8
         keys = []
         for a in range(4):
-            op.rf_read(t, a, 16 + 4 * second + a, ("G", period, filt, n, a), ctx, ("Gin", b, a))
+            op.rf_read(t, a, base_entry + 4 * second + a, ("G", period, filt, n, a), ctx, ("Gin", b, a))
             keys.append(("Gin", b, a))
         op.butterfly(t, ctx, keys, None, MODE_INV, 1, ("out", b))
         if second == 1:
@@ -758,15 +779,16 @@ def scaled_tail(stored, filt, mu):
     return csat((stored[1][0] << shift, stored[1][1] << shift), 12)
 
 
-def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
+def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None, block=None, tail_copy=None):
     # inverse sub-transform with the lag mask and the first forward stage; length is
     # a number or a table of lengths by period, filled in by the energy jobs, and
     # lags 32 to 63 come from the tail store
     op = Operation("constraint p%d f%d j%d" % (period, filt, k0), "constraint")
+    op.section = "s2"
     op.claim(0, ("start", "constraint"))
     for k0 in (k0,):
         J = 0
-        block = 16 * (k0 & 1)
+        block = 16 * (k0 & 1) if block is None else block
         ctx = {}
         tag = ("csub", period, filt, k0)
         for m in range(4):
@@ -787,6 +809,7 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
             for k1 in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, k1, block + 4 * m + k1, (tag, "s2", k1, m), ctx,
                             lambda cx, m=m, k1=k1: cx[("s2out", m)][k1])
+        op.section = "s3"
         for m in range(4):
             t = J + 9 + m
             keys = []
@@ -798,8 +821,9 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
             for q in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
+        op.section = "s1"
         for m in range(4):
-            op.tail_read(J + 16 + m, period, k0 + 4 * m, tail_tag, ctx, ("tail", m))
+            op.tail_read(J + 16 + m, period, k0 + 4 * m, tail_tag, ctx, ("tail", m), tail_copy)
             for bank in range(2):
                 op.compute(J + 16 + m, ctx, lambda cx, m=m, bank=bank: cx.__setitem__(
                     ("tail_scaled", m, bank), scaled_tail(cx[("tail", m, bank)], filt, mu)))
@@ -828,11 +852,13 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None):
     return op
 
 
-def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=None, wide=False):
+def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=None, wide=False, block=None,
+             tail_copy=None):
     # forward (step) or energy sub-transforms, each drained by the lanes into
     # read-modify-writes of the coefficient memory
     energy = kind == "energy"
     op = Operation("%s p%d f%d j%d" % (kind, period, filt, k0), "drain")
+    op.section = "s2"
     op.claim(0, ("start", "drain"))
     mode = MODE_INV if energy else MODE_FWD
     scales = (2, 2) if energy else (1, 1)
@@ -840,7 +866,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
     lane = lanes - 1
     for k0 in (k0,):
         J = 0
-        block = 16 * (k0 & 1)
+        block = 16 * (k0 & 1) if block is None else block
         ctx = {}
         tag = (kind, period, filt, k0)
         for m in range(4):
@@ -861,6 +887,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
             for k1 in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, k1, block + 4 * m + k1, (tag, "s2", k1, m), ctx,
                             lambda cx, m=m, k1=k1: cx[("s2out", m)][k1])
+        op.section = "s3"
         for m in range(4):
             t = J + 9 + m
             keys = []
@@ -872,6 +899,7 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
             for q in range(4):
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
+        op.section = "drain"
         if energy and wide:
             # lags 32 + e and 48 + e into both banks of the tail store at once, through read ports 4 and 5
             for m in range(4):
@@ -879,13 +907,13 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
                 for half in range(2):
                     i = m + 4 * half
                     op.rf_read(t, 4 + half, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
-                    op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]))
+                    op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]), tail_copy)
         elif energy:
             for i in range(8):
                 m, half = i % 4, i // 4
                 t = J + 18 + i
                 op.rf_read(t, 5, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
-                op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]))
+                op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]), tail_copy)
         for i in range(8):
             m, e = divmod(i, 2)
             r = J + 17 + 2 * i
@@ -1219,7 +1247,10 @@ def location_name(location):
 FILTERING = ("first_pass", "forward_sub", "bin", "inverse_sub")
 # the spectra go through the spectrum SRAMs between the forward transform and the bin stage
 # (phased), or from the butterfly history straight into the bin products (streamed)
-STRUCTURES = {"phased": FILTERING, "streamed": ("first_pass", "forward_bin", "inverse_sub")}
+STRUCTURES = {"phased": FILTERING, "streamed": ("first_pass", "forward_bin", "inverse_sub"),
+              "interleaved": ("first_pass", "forward_bin", "inverse_sub")}
+# structures whose step and energy jobs take both bins of a word in one cycle on the last two lanes
+WIDE = ("streamed", "interleaved")
 
 
 def adaptation_jobs():
@@ -1260,10 +1291,12 @@ class Context:
         self.sweep = {}
 
 
-def build(job, ctx):
+def build(job, ctx, block=None):
     if isinstance(job, str):
         job = (job,)
     kind = job[0]
+    if kind == "piece":
+        return piece(build(job[1], ctx, job[3]), job[2])
     p = ctx.period
     w = ctx.window
     region = REGION_WINDOW[1] if w % 8 == 0 else REGION_WINDOW[0]
@@ -1281,27 +1314,66 @@ def build(job, ctx):
     if kind == "error":
         return op_error(p, r2, job[1])
     if kind == "error_sub":
-        return op_error_subtransforms(p, job[1])
+        return op_error_subtransforms(p, job[1], 0 if block is None else block)
+    # the interleaved structure keeps two copies of the tail store, so the energy transform may
+    # run anywhere in its period, and it runs it through the stage-1 region of the windows that
+    # do not adapt, which the adapting window leaves free
+    early = ctx.structure == "interleaved"
+    energy_region = REGION_WINDOW[0] if early else REGION_ESPECTRUM
     if kind == "energy_pass":
-        return op_energy_pass(p, p % 4, ctx.coef_set, REGION_ESPECTRUM, job[1])
+        return op_energy_pass(p, p % 4, ctx.coef_set, energy_region, job[1])
     coef_tag = None if ctx.coef_set is None else ("H", ctx.coef_set)
     if kind == "energy":
-        return op_drain(ctx.lanes, "energy", p, p % 4, REGION_ESPECTRUM, lambda k0, c, h: ("NA", p, k0, c, h), 0,
+        return op_drain(ctx.lanes, "energy", p, p % 4, energy_region, lambda k0, c, h: ("NA", p, k0, c, h), 0,
                         {"H": coef_tag, "E_old": ctx.energy_tag, "E_new": ("En", p)}, job[1], ctx.sweep,
-                        ctx.structure == "streamed")
+                        ctx.structure in WIDE, block, p % 2 if early else None)
     if kind == "round":
         new_tag = ("H", "next") if ctx.coef_set is None else ("H", ctx.coef_set + 1)
         return op_round(p, {"A": ("A", p, 3), "H_old": coef_tag, "H_new": new_tag}, job[1])
     filt = job[1]
     if kind == "gradient":
-        return op_gradient_pass(p, filt, REGION_SCRATCH, job[2])
+        return op_gradient_pass(p, filt, REGION_SCRATCH, job[2], 16 if block is None else block)
     if kind == "constraint":
-        return op_constraint(p, filt, ctx.length, REGION_SCRATCH, REGION_ERROR, job[2], mu, ctx.tail_tag)
+        return op_constraint(p, filt, ctx.length, REGION_SCRATCH, REGION_ERROR, job[2], mu, ctx.tail_tag, block,
+                             (p - 1) % 2 if early else None)
     if kind == "step":
         old = ("A", p, filt - 1) if filt > 0 else ctx.accumulator_tag
         return op_drain(ctx.lanes, "step", p, filt, REGION_ERROR, lambda k0, c, h: ("CA", p, filt, k0, c, h), mu,
-                        {"A_old": old, "A_new": ("A", p, filt)}, job[2], wide=ctx.structure == "streamed")
+                        {"A_old": old, "A_new": ("A", p, filt)}, job[2], wide=ctx.structure in WIDE, block=block)
     raise ValueError(job)
+
+
+def piece(op, section):
+    # the events of one section of an operation as an operation of its own, counted from
+    # its first butterfly issue (or its first event when it has none)
+    if section is None:
+        return op
+    chosen = [i for i, name in enumerate(op.sections) if name == section]
+    if not chosen:
+        raise ScheduleError("%s has no section %s" % (op.name, section))
+    issues = [op.events[i][0] for i in chosen if op.events[i][2] == "claim" and op.events[i][3] == "bfly"]
+    base = min(issues) if issues else min(op.events[i][0] for i in chosen)
+    part = Operation("%s %s" % (op.name, section), op.engine)
+    part.section = section
+    part.base = base
+    part.last = 0
+    for i in chosen:
+        offset, phase, kind, payload = op.events[i]
+        part.events.append((offset - base, phase, kind, payload))
+        part.sections.append(section)
+        if kind != "compute":
+            part.last = max(part.last, offset - base)
+    for (word, read, write), name in zip(op.rmws, op.rmw_sections):
+        if name == section:
+            part.rmws.append((word, read - base, write - base))
+            part.rmw_sections.append(section)
+    for (offset, kind, period), name in zip(op.tail_accesses, op.tail_sections):
+        if name == section:
+            part.tail_accesses.append((offset - base, kind, period))
+            part.tail_sections.append(section)
+    if hasattr(op, "lag_energy"):
+        part.lag_energy = op.lag_energy
+    return part
 
 
 class Program:
@@ -1340,6 +1412,8 @@ def initial_state():
     for bank in range(2):
         for entry in range(16):
             state[("tail", bank, entry)] = (("T", -1), None)
+            for copy in range(2):
+                state[("tail", copy, bank, entry)] = (("T", -1), None)
     return state
 
 
@@ -1491,6 +1565,8 @@ def initial_data():
     for bank in range(2):
         for entry in range(16):
             state[("tail", bank, entry)] = (("T", -1), None)
+            for copy in range(2):
+                state[("tail", copy, bank, entry)] = (("T", -1), None)
     return state
 
 
@@ -1508,6 +1584,7 @@ def simulate(program, windows, config, starts=None, tail=None):
         for lag in range(32):
             value = tuple(int(v) for v in tail[1][lag])
             timeline.initial[("tail", lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
+            timeline.initial[("tail", 1, lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
     lengths = {0: reference.MAX_LENGTH}
     sweeps = {}
     periods = (count + 7) // 8

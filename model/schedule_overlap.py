@@ -441,7 +441,12 @@ def main(argv=None):
     parser.add_argument("--search", nargs=3, type=int, metavar=("LOW", "HIGH", "STEP"))
     parser.add_argument("--structure", choices=sorted(schedule.STRUCTURES), default="phased")
     parser.add_argument("--emit", metavar="PATH", help="write the sequencer's program package of the built program")
+    parser.add_argument("--alone", action="store_true",
+                        help="interleaved structure: length of the adaptation chain with no window beside it")
     args = parser.parse_args(argv)
+    if args.structure == "interleaved":
+        from model import schedule_interleave
+        return schedule_interleave.main(args)
     if args.emit:
         emit_package(*built_program(), args.emit)
         return 0
