@@ -112,3 +112,21 @@ def test_stages_out_of_order_are_caught(interleaved):
 def test_four_lanes_do_not_place_the_interleaved_structure():
     with pytest.raises(schedule.ScheduleError, match="does not fit the history at 4 lanes"):
         schedule_interleave.schedule_program(4, 300, schedule_overlap.STRATEGIES[0])
+
+
+def test_an_energy_job_that_writes_a_tail_copy_before_its_last_read_is_caught():
+    # the constraint jobs of period 0 read copy 1, which the energy jobs of period 1 write next
+    scheduler = schedule_interleave.InterleavedScheduler(6, 300)
+    reader = schedule.build(("piece", ("constraint", 0, 0), "s1", 0), scheduler.context(0))
+    writer = schedule.build(("piece", ("energy", 0), "drain", 0), scheduler.context(8))
+    assert {event[3][0] for event in writer.events if event[2] == "write" and event[3][0][0] == "tail"} \
+        <= {("tail", 1, bank, entry) for bank in range(2) for entry in range(16)}
+    timeline = schedule.Timeline()
+    timeline.add(2000, reader, check=False)
+    timeline.add(1000, writer, check=False)
+    with pytest.raises(schedule.ScheduleError, match="tail store of period 1"):
+        timeline.check_tail_order()
+    timeline = schedule.Timeline()
+    timeline.add(1000, reader, check=False)
+    timeline.add(2000, writer, check=False)
+    timeline.check_tail_order()
