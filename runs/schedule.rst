@@ -35,10 +35,10 @@ operations start at offsets 0 (first pass), 40 (forward transform with the bin s
 and 147 (inverse sub-transforms). The adaptation's 90 jobs fall at offsets 132 to 310 of the eight
 slots of a period, the rounding in slot ``8p + 7`` from offset 137.
 
-Three structures
-----------------
+Four structures
+---------------
 
-Three structurally different programs were placed in full in the checker, each bit-exact against
+Four structurally different programs were placed in full in the checker, each bit-exact against
 the model at the period given.
 
 =========================  ======  ======  ======  ======  ==========================================
@@ -52,6 +52,9 @@ phased, modulo placement   424     361     361     361     the same filtering pa
 streamed, modulo           --      --      329     312     the adaptation chain advances in about
 placement                                                  120 cycles a slot beside the filtering
                                                            path's 190
+interleaved stages         --      --      317     301     the adaptation chain in two register
+                                                           blocks, outside offsets 0 to 131 where
+                                                           the filtering path holds them
 =========================  ======  ======  ======  ======  ==========================================
 
 *Phased, slot order* is the third layout's program (``python3 -m model.schedule --lanes 4``):
@@ -78,6 +81,131 @@ build, and at three lanes the products outlast the history, which the checker re
 programs were found by searching P upward from 300 with four placement orders (earliest ready
 job, list order, longest chain within 8 or 32 cycles); 309 to 311 at six lanes were not completed
 by every order, so 312 is the smallest period found, not a proven minimum.
+
+Interleaved stages
+------------------
+
+The fourth structure keeps the streamed filtering path and changes how the adaptation is run.
+Every job that contains a 16-point sub-transform is split at its stage boundaries, and each
+stage is a program entry with its own chunk and offset:
+
+================= ====================================================================
+job               stages
+================= ====================================================================
+error transform   stage 2 from the error words, stage 3 into the error spectrum
+constraint        stage 2, stage 3, then the lag mask with forward stage 1
+step              stage 2, stage 3, then the drain into the accumulators
+energy            stage 2, stage 3, then the drain into the energies and the tail
+================= ====================================================================
+
+Between two stages the values stay in the job's register block, and the entry tags of the
+checker hold them there. The block (entries 0 to 15 or 16 to 31) is chosen when the job is
+placed, and a later stage may start up to 48 cycles after the one before, in the same or the
+next chunk. The gradient, energy pass, error and rounding jobs stay whole. The tail store holds
+two copies, so the energy jobs of period ``p`` write one while the constraint jobs of ``p`` read
+the other, and the energy transform goes first in the period. Its stage-1 words use spectrum
+words 0 to 15, which are free in the slot of the adapting window. The program has 166 entries
+against 90.
+
+A stage that carries its block into the next chunk must keep it when the next slot starts late,
+once the previous one has ended. The checker therefore repeats the data run with every slot
+late, with every other slot late and with slots 3, 4, 9 and 12 late, and the placement runs the
+order checks on the same three arrangements before it accepts a program.
+
+The programs at six and five lanes::
+
+  python3 -m model.schedule_overlap --lanes 6 --structure interleaved --period 301 --strategy 0 --check
+  python3 -m model.schedule_overlap --lanes 5 --structure interleaved --period 317 --strategy 1 --check
+
+=======================================================  =============  =============
+figure                                                   five lanes     six lanes
+=======================================================  =============  =============
+window period ``P``                                      317 cycles     301 cycles
+slot length                                              329 cycles     312 cycles
+first offset of a slot without a window ``E``            33             8
+latency at the shortest spacing, isolated window         228 cycles     211 cycles
+latency of a window that waits for the previous slot     240 cycles     222 cycles
+latency of a window behind a slot without a window       512 cycles     504 cycles
+data check, shortest spacing and three late patterns     bit-exact      bit-exact
+=======================================================  =============  =============
+
+The periods come from the downward search, which tries each period with the four placement orders
+until one places (``--structure interleaved --search 296 312 1`` at six lanes, ``--search 316 330
+1`` and ``--search 306 315 1`` at five). At six lanes every period from 301 to 312 places and none
+from 296 to 300, and at five lanes every period from 317 to 330 and none from 306 to 316. No single
+order gives them all: at six lanes list order places 304 to 312 and the earliest ready job 301 to
+303. At 256 no order places the program (``--period 256``). Three and four lanes do not place,
+because the streamed bin stage does not fit the history there.
+
+Four jobs carry a register block into the next chunk in the six-lane program. Step jobs (0, 1),
+(2, 1) and (3, 1) run their drains, and energy job 3 its stage 3 and drain, in the next slot at
+offsets 6 to 38, beside the first pass. No gradient pass took entries 0 to 7.
+
+Busy cycles per window at six lanes and ``P = 301``, over the second period of the run. The work is
+the same as in the streamed program, so only the utilization changes:
+
+=============================== =============== ===========
+unit                            busy cycles     utilization
+=============================== =============== ===========
+butterfly                       186             61.8%
+spectrum SRAM, each             154             51.2%
+lanes 0 and 1                   145             48.2%
+lane 2                          125             41.6%
+lane 4                          96              31.9%
+coefficient SRAM                88              29.2%
+lane 3                          80              26.6%
+lane 5                          68              22.6%
+register-file write ports       376 of 1,204    31.2%
+register-file read ports        376 of 2,408    15.6%
+input buffer reads              32              10.6%
+=============================== =============== ===========
+
+What binds is the adaptation chain in the register file. Offsets 0 to 131 of every slot admit only
+drains and, from offset 32, stage 3 of a job. The first pass holds the butterfly in offsets 0 to 31
+and both spectrum SRAMs in 8 to 39, and the forward transform with the bin stage holds all 32
+entries from offset 47 to 130. The chain (error, error transform, then gradient, constraint and step
+of each filter through the shared scratch regions, then the rounding) therefore runs in about ``P -
+131`` cycles of each slot, about seven slots per period, while the inverse sub-transforms take block
+0 and the butterfly in 36 of those cycles. Placed alone, with no window beside it but the adapting
+one, the chain takes 957 cycles from the error job to its last drain::
+
+  python3 -m model.schedule_overlap --lanes 6 --structure interleaved --alone
+
+At ``P = 301`` a period offers about ``7 x 170 = 1,190`` such cycles, and at 256 about ``7 x 125 =
+875``, fewer than the chain takes alone. The 957 cycles come from the same list placement and are
+not a proven minimum, so the comparison is an estimate. Reaching 256 needs a shorter chain (fewer
+waits on the shared scratch regions and on the two register blocks) or a filtering path that holds
+the register file for less than 84 cycles of each slot.
+
+Building the interleaved program would need these RTL changes. None was made, and the sizes are
+estimates, not synthesized:
+
+- ``fde_program_pkg``: 166 job entries instead of 90, each with a stage field (2 bits) and a
+  register block bit, and the emitter extended to write them. The sequencer's job pointer widens
+  from 7 to 8 bits.
+- ``fde_sequencer``: a fired entry starts one stage of a job, with its block, in place of the
+  whole job. The slot timing, ``E`` and the chunk rules are unchanged.
+- ``fde_job_constraint`` and ``fde_job_drain``: one start per stage, with the register block
+  carried in the stage's token instead of ``k0[0]``, in place of the fixed distances between the
+  stages of a job (stage 3 at 9 cycles, the last stage at 16 or 17). The energy drain reads its
+  stage-1 words from words 0 to 15.
+- ``fde_job_transform``: the error transform's two stages start separately and take the block from
+  the entry. The inverse sub-transforms keep block 0 and their fixed timing.
+- ``fde_job_energy_pass``: stage-1 words into words 0 to 15.
+- ``fde_tail_store``: a second copy of the 32 lags and of the filter index, written in period
+  ``p`` into copy ``p mod 2`` and read from copy ``(p - 1) mod 2``, so the tail order rule becomes
+  "every read of copy ``c`` comes before the next period writes it".
+
+The program table and its decode grow by about 1,000 cells, the second tail copy adds 768 flops
+and its multiplexers, and the stage starts in the two job modules a few hundred cells, so roughly
+3,000 cells in all, or 6% of the engine. The gradient and round jobs, the filtering path and the
+register file are unchanged.
+
+Not checked for this structure: the RTL, the engine simulation, the testbench, placed timing and a
+slot without a window in the data run (the order checks cover late slots with windows only).
+The latency behind a slot without a window is 504 cycles at six lanes and exactly the 512-cycle
+limit at five, where the placement keeps every stage of chunks 1 to 6 at or after offset
+``317 + 228 - 512 = 33``.
 
 Busy cycles
 -----------
