@@ -60,18 +60,21 @@ this routed database (doc/release-1.0.rst).
 
 Open, each in `signoff/pending` with its figure:
 - The window period is 312 cycles against the 256 required, so the receiver needs 624 engines in
-  place of 512. Three structures of the program were placed in full in the schedule checker:
+  place of 512. Four structures of the program were placed in full in the schedule checker:
   the third layout's program at 376 cycles, the same operations placed as a modulo schedule at
-  361, and the streamed forward transform with the bin stage at 312, which is built. No unit is
-  full, but every adaptation job needs the register file and the butterfly, which the filtering
-  path holds for about 190 cycles of every slot (runs/schedule.rst).
+  361, the streamed forward transform with the bin stage at 312, which is built, and the same
+  filtering path with the adaptation run as separate sub-transform stages at 301, which is not
+  built (its plan is doc/schedule_interleaved.rst). No unit is full, but the adaptation chain needs
+  the register file and the butterfly, which the filtering path keeps from it for offsets 0 to 131
+  of every slot, and placed alone it takes 957 cycles, more than a 256-cycle period leaves it
+  (runs/schedule.rst).
 - Mutation testing catches 25 of 30 mutants over all modules, below the 85% bar (control logic,
   17 of 20, passes). Each of the survivors was traced to a change that reaches no port under any
   input that the interface manual allows (runs/mutants.rst).
 
 Closed: the specification with the streamed schedule and its review (third review, rows 20 to 28
 of the review table), the interface manual and the integration notes; the bit-exact model and the
-schedule checker with its three structures; the RTL at six lanes, frozen a third time at commit
+schedule checker with its four structures; the RTL at six lanes, frozen a third time at commit
 bf858db, with all eight register-file read ports in use; the testbench, ten runs bit-exact in
 both simulators and on the netlists; the constraints for `func` and `shift`; the flow from
 synthesis to a routed, filled and streamed block in the locked outline; the project's scan, reset,
