@@ -160,6 +160,10 @@ register-file read ports        376 of 2,408    15.6%
 input buffer reads              32              10.6%
 =============================== =============== ===========
 
+At five lanes and ``P = 317`` the work is the same except the lanes: the butterfly is busy 58.7% of
+the cycles, lanes 0 and 1 50.8% (161 cycles), each spectrum SRAM 48.6%, lane 2 44.5%, lane 3 35.3%,
+the coefficient SRAM 27.8% and lane 4 26.5%.
+
 What binds is the adaptation chain in the register file. Offsets 0 to 131 of every slot admit only
 drains and, from offset 32, stage 3 of a job. The first pass holds the butterfly in offsets 0 to 31
 and both spectrum SRAMs in 8 to 39, and the forward transform with the bin stage holds all 32
