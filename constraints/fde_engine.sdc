@@ -67,12 +67,8 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256 */fakeregfile_64x64}]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_128x64 */fakeram7_64x256 */fakeregfile_64x64}]
 
-# register file reads, from the storage and the registered addresses through read ports 0 to 5, the ones in use; the others are left unnamed so that their unread multiplexers go
-set read_bits {}
-for {set bit 0} {$bit < 6 * 24} {incr bit} {
-  lappend read_bits "rf_read_data\[$bit\]"
-}
-group_path -name rf_read -through [get_nets $read_bits]
+# register file reads, from the storage and the registered addresses through all eight read ports
+group_path -name rf_read -through [get_nets {rf_read_data[*]}]
 
 # synthesis reads the groups below as exceptions and would keep an enable multiplexer in place of a clock gate on every register they name
 if {![info exists synthesis]} {
