@@ -22,8 +22,9 @@ foreach macro $::env(MACROS) {
 }
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# DFFHQx4 has no scan twin, and scan flops come in by the scan swap after the floorplan
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4*}
+# the flow's dont-use list, less the clock gate that synthesis puts in itself
+source flow/settings.tcl
+set_dont_use [lsearch -all -inline -not -glob $dont_use_cells ICG*]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 set_thread_count $::env(THREADS)
 
