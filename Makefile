@@ -38,7 +38,7 @@ define hash_inputs
 endef
 
 $(FLOW_DIR)/1_synth.inputs: FORCE | $(PACKAGE)
-	$(call hash_inputs,$(RTL) $(CONSTRAINTS) tools/synth.tcl tools/flow.mk)
+	$(call hash_inputs,$(RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/flow.mk)
 
 $(FLOW_DIR)/2_floorplan.inputs: FORCE | $(FLOW_DIR)/1_synth/netlist.v
 	$(call hash_inputs,$(FLOW_DIR)/1_synth/netlist.v $(CONSTRAINTS) $(FLOW_COMMON) flow/2_floorplan.tcl)
@@ -135,16 +135,17 @@ signoff: gds
 check-floorplan: $(FLOW_DIR)/5_place.odb
 	DEF=$(FLOW_DIR)/5_place.def openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
-# the same check must reject a rotated macro and a pin on the wrong edge
+# the same check must reject a rotated macro, a pin on the wrong edge and an inverter of the dont-use list
 check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	DEF=$(FLOW_DIR)/5_place.def OUT=$(FLOW_DIR)/tests/bad_floorplan.def openroad -exit -no_init scripts/make_bad_floorplan.tcl
 	! DEF=$(FLOW_DIR)/tests/bad_floorplan.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/bad_floorplan.log 2>&1
 	grep -q 'FAIL macro .*orientation R90' $(FLOW_DIR)/tests/bad_floorplan.log
 	grep -q 'FAIL pin win_data\[0\]' $(FLOW_DIR)/tests/bad_floorplan.log
+	grep -q 'FAIL dont-use cells in the netlist: 1$$' $(FLOW_DIR)/tests/bad_floorplan.log
 	sed -E 's/^DIEAREA \( 0 0 \) \( [0-9]+ /DIEAREA ( 0 0 ) ( 180000 /' $(FLOW_DIR)/5_place.def > $(FLOW_DIR)/tests/wide_die.def
 	! DEF=$(FLOW_DIR)/tests/wide_die.def openroad -exit -no_init scripts/check_floorplan.tcl > $(FLOW_DIR)/tests/wide_die.log 2>&1
 	grep -q 'FAIL outline 180.000 x 136.350 um, the frozen 177.255 x 136.350 um' $(FLOW_DIR)/tests/wide_die.log
-	@echo "check_floorplan rejects the bad floorplan and the die off the frozen outline"
+	@echo "check_floorplan rejects the bad floorplan, the dont-use inverter and the die off the frozen outline"
 
 # the project's tests, as CI runs them
 .PHONY: test test-model test-units test-bench signoff-function signoff-early

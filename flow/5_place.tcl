@@ -13,6 +13,7 @@ if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log line]} {
 }
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use_cells
 
 global_placement -timing_driven -density 0.60
 

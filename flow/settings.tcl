@@ -26,8 +26,13 @@ set ir_supply 0.63
 set ir_activity 0.1
 set ir_macro_power 0.003
 
-# clock tree and repair
+# cells that no stage may insert or size to
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# DFFHQx4 has no scan twin, and the scan swap and synthesis put in the scan flops and clock gates
+# themselves, so only these members of the list may stand in a netlist
+set dont_use_placed {SDFHx1_* SDFHx2_* SDFHx3_* ICGx1_*}
+
+# clock tree and repair
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_root_levels 2

@@ -88,6 +88,31 @@ foreach inst $cells {
 set slvt_share [expr {100.0 * $slvt / max(1, [llength $cells])}]
 verdict [expr {[llength $cells] && $slvt_share <= 32.0}] "SLVT share [format %.2f $slvt_share] % of [llength $cells] cells (at most 32)"
 
+# dont-use cells: only the scan twins and clock gates of the list may stand in the netlist
+set banned {}
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  set listed 0
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $master]} {
+      set listed 1
+    }
+  }
+  foreach pattern $dont_use_placed {
+    if {[string match $pattern $master]} {
+      set listed 0
+    }
+  }
+  if {$listed} {
+    dict lappend banned $master [$inst getName]
+  }
+}
+set banned_count [llength [concat {*}[dict values $banned]]]
+verdict [expr {$banned_count == 0}] "dont-use cells in the netlist: $banned_count"
+dict for {master names} $banned {
+  puts "  [llength $names] $master, such as [lindex $names 0]"
+}
+
 # macros: roles by master, edges, orientation
 proc macros_of {macros master} {
   return [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq $master ? $inst : [continue]}}]]

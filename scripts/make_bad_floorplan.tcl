@@ -26,5 +26,13 @@ set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_destroy $box
 odb::dbBox_create $bpin $layer [expr {$x - 12}] [expr {[$die yMax] - 100}] [expr {$x + 12}] [$die yMax]
 
+# one inverter of the netlist on the smallest size, which the dont-use list bars
+foreach inst [$block getInsts] {
+  if {[string match INVx*_ASAP7_75t_L [[$inst getMaster] getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster INVxp33_ASAP7_75t_L]
+    break
+  }
+}
+
 file mkdir [file dirname $::env(OUT)]
 write_def $::env(OUT)
