@@ -93,6 +93,18 @@ paths:
 	  sed -n "/^$$mode ss:/,/^report_paths/p" $(PATHS_DIR)/$$mode.log; \
 	done
 
+# register file reads by port, the coefficient word's two paths and the read nets' lengths, at placement on
+# estimated wires and on the final DEF and SPEF as they stand
+.PHONY: regfile-figures
+
+regfile-figures:
+	@mkdir -p $(PATHS_DIR)
+	DEF=$(PLACED).def OUT=$(PATHS_DIR)/regfile_placed.txt openroad -exit -no_init -threads $(THREADS) scripts/report_regfile.tcl \
+	  > $(PATHS_DIR)/regfile_placed.log 2>&1 || { grep -E '^(FAIL|Error)' $(PATHS_DIR)/regfile_placed.log; exit 1; }
+	DEF=$(FINAL).def SPEF=$(FINAL).spef OUT=$(PATHS_DIR)/regfile_final.txt openroad -exit -no_init -threads $(THREADS) scripts/report_regfile.tcl \
+	  > $(PATHS_DIR)/regfile_final.log 2>&1 || { grep -E '^(FAIL|Error)' $(PATHS_DIR)/regfile_final.log; exit 1; }
+	cat $(PATHS_DIR)/regfile_placed.txt $(PATHS_DIR)/regfile_final.txt
+
 # clock insertion delay at the registers, SRAM clock pins and port registers of both clocks at SS and FF, and the
 # port paths' setup slack at SS and hold slack at FF, on the final DEF and SPEF as they stand
 .PHONY: clock-figures clock-figures-fails

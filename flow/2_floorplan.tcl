@@ -135,6 +135,77 @@ foreach name [concat $input_sram $coef_sram $spectrum_srams] {
   create_blockage -region [list $lx $ly $ux $uy] -inst $name
 }
 
+# register file at the centre of the core: its registers by name, the read select and decode behind the
+# rf_read_data nets, and the read address registers where that logic starts
+set file_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_regfile.* [$inst getName]]} {
+    dict set file_cells [$inst getName] $inst
+  }
+}
+set drivers {}
+foreach net [$block getNets] {
+  if {[string match {rf_read_data*} [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      }
+    }
+  }
+}
+if {![llength $drivers]} {
+  error "floorplan: no driver of an rf_read_data net"
+}
+set read_logic 0
+set address_registers 0
+while {[llength $drivers]} {
+  set inst [lindex $drivers 0]
+  set drivers [lrange $drivers 1 end]
+  if {[dict exists $file_cells [$inst getName]]} continue
+  dict set file_cells [$inst getName] $inst
+  if {[[$inst getMaster] isSequential]} {
+    incr address_registers
+    continue
+  }
+  incr read_logic
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]]} continue
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![[[$driver getInst] getMaster] isBlock]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+}
+
+# a square of the file's area at the density set for it, with the flops counted at their scan twins' size
+set file_area 0.0
+dict for {name inst} $file_cells {
+  set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+    set master [$db findMaster SDFHx${drive}_$flavour]
+  }
+  set file_area [expr {$file_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set side [expr {sqrt($file_area / $regfile_density)}]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set file_lx [expr {round((($core_lx + $core_ux - $side) / 2.0 - $core_lx) / $site_width) * $site_width + $core_lx}]
+set file_ly [expr {round((($core_ly + $core_uy - $side) / 2.0 - $core_ly) / $row_height) * $row_height + $core_ly}]
+set file_ux [expr {$file_lx + round($side / $site_width) * $site_width}]
+set file_uy [expr {$file_ly + round($side / $row_height) * $row_height}]
+
+# an inclusive region, so that buffers of repair and the clock tree can stand among the file's cells
+set region [odb::dbRegion_create $block regfile]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($file_lx * $dbu)}] [expr {round($file_ly * $dbu)}] [expr {round($file_ux * $dbu)}] [expr {round($file_uy * $dbu)}]
+set group [odb::dbGroup_create $region regfile]
+dict for {name inst} $file_cells {
+  $group addInst $inst
+}
+puts [format "register file: %d cells (%d read logic, %d address registers), %.1f um2 in %.3f x %.3f um at (%.3f, %.3f)" \
+  [dict size $file_cells] $read_logic $address_registers $file_area [expr {$file_ux - $file_lx}] [expr {$file_uy - $file_ly}] $file_lx $file_ly]
+
 # pins by edge, kept clear of the macros that stand on an edge
 set input_box [[$block findInst $input_sram] getBBox]
 set coef_box [[$block findInst $coef_sram] getBBox]

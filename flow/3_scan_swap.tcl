@@ -18,6 +18,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets {}
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -30,6 +31,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$twin findITerm SE] connect $scan_en
+  if {$group ne "NULL"} {
+    $group addInst $twin
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops took their scan twins"

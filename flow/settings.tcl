@@ -7,6 +7,7 @@ set core_margin 2.16
 set frozen_die {177.255 136.350}
 set macro_halo 2.16
 set spectrum_channel 14.04
+set regfile_density 0.55
 
 # routing: a third of the M7 tracks stays free for the chip spine
 set signal_layers M2-M7
