@@ -19,6 +19,7 @@ global_placement -timing_driven -density 0.60
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
 
 # clock port behind a pin, through clock gates, buffers and inverters
 proc clock_port {iterm} {
@@ -210,8 +211,75 @@ while {[llength $dropped]} {
   odb::dbNet_destroy $net
 }
 
-# scan_en tree and other limits, then legal places
+# scan_en tree: the enable pins are cut in halves by location, across the longer side, down to groups of at
+# most scan_enable_fanout, and each group gets a buffer at its centre. The buffers are grouped the same way
+# one level up, until one buffer is left to hang on the port. Left to repair, the net became a chain.
+proc halves {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [halves [lrange $sorted 0 [expr {$half - 1}]] $limit] [halves [lrange $sorted $half end] $limit]]
+}
+
+set enable_port [$block findBTerm scan_en]
+set items {}
+set nets [list [$enable_port getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend nets [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+    } else {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $x $y $iterm]
+    }
+  }
+  if {$net ne [$enable_port getNet]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set level 0
+set tree_buffers {}
+while {[llength $items] > 1} {
+  set master [$db findMaster [lindex $scan_enable_buffers [expr {min($level, [llength $scan_enable_buffers] - 1)}]]]
+  set next {}
+  set index 0
+  foreach group [halves $items $scan_enable_fanout] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group]))}]
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
+    [$buffer findITerm Y] connect $net
+    foreach item $group {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend tree_buffers $buffer
+    lappend next [list $x $y [$buffer findITerm A]]
+    incr index
+  }
+  set items $next
+  incr level
+}
+[lindex $items 0 2] connect [$enable_port getNet]
+puts "scan_en: [llength $tree_buffers] buffers in $level levels"
+
+# other limits, then legal places; later repairs keep the tree as built
 repair_design -case_ports
+set_dont_touch [lmap buffer $tree_buffers {$buffer getName}]
 detailed_placement
 global_connect
 check_placement -verbose
@@ -287,21 +355,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# scan_en buffer tree
+# scan_en buffer tree, with the most buffers between the port and a load
 set tree_buffers 0
 set tree_loads 0
-set nets [list [[$block findBTerm scan_en] getNet]]
+set tree_depth 0
+set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 while {[llength $nets]} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net depth
   set nets [lrange $nets 1 end]
   foreach load [$net getITerms] {
     if {![$load isInputSignal]} continue
     set inst [$load getInst]
     if {[string match BUF* [[$inst getMaster] getName]]} {
       incr tree_buffers
-      lappend nets [[$inst findITerm Y] getNet]
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
     } else {
       incr tree_loads
+      set tree_depth [expr {max($tree_depth, $depth)}]
     }
   }
 }
@@ -313,6 +383,7 @@ puts $summary "placed_cells $cells"
 puts $summary "sequential_cells $flops"
 puts $summary "scan_en_loads $tree_loads"
 puts $summary "scan_en_buffers $tree_buffers"
+puts $summary "scan_en_depth $tree_depth"
 puts $summary "slvt_share_pct [format %.1f [expr {100.0 * $slvt / $cells}]]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "tap_area_um2 [format %.1f $tap_area]"

@@ -18,6 +18,8 @@ set spine_band_width 3.2
 # scan
 set scan_chains 16
 set ring_chain 15
+set scan_enable_fanout 48
+set scan_enable_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set sync_first_stage {*.stage1_q*}
 
 # power grid analysis: the chip's M8 straps, SS supply, uniform activity until the workload's exists

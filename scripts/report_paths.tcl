@@ -231,6 +231,60 @@ foreach {corner check label} {slow max ss fast min ff} {
   puts [join $rows \n]
 }
 
+# scan_en tree in shift mode: buffers and depth behind the port, and the delay from the port to the enable
+# pins at SS, the earliest and the latest arrival
+if {$mode eq "shift"} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set depth 0
+  set load_nets {}
+  set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
+  while {[llength $nets]} {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        incr buffers
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {$level + 1}]]
+      } else {
+        dict set load_nets [$net getName] 1
+        set depth [expr {max($depth, $level)}]
+      }
+    }
+  }
+  set pins {}
+  foreach net [get_nets [dict keys $load_nets]] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {![regexp {^(BUF|HB)} [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]]} {
+        lappend pins $pin
+      }
+    }
+  }
+  set delays {}
+  foreach check {max min} {
+    set ends [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $check -scenes slow \
+      -group_path_count [llength $pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $ends] != [llength $pins]} {
+      fail "shift ss $check: [llength $ends] scan_en paths for [llength $pins] enable pins"
+    }
+    set values [lmap end $ends {
+      set path [$end path]
+      expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}
+    }]
+    dict set delays $check [lsort -real $values]
+  }
+  set line [format "scan_en tree: %d buffers, depth %d, %d enable pins; port to pin at SS %.1f to %.1f ps (early), %.1f to %.1f ps (late)" \
+    $buffers $depth [llength $pins] [lindex [dict get $delays min] 0] [lindex [dict get $delays min] end] \
+    [lindex [dict get $delays max] 0] [lindex [dict get $delays max] end]]
+  set report [open [file join $::env(OUT) shift_ss.txt] a]
+  puts $report ""
+  puts $report $line
+  close $report
+  puts $line
+}
+
 puts "report_paths: $failures failures"
 if {$failures} {
   exit 1
