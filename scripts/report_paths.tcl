@@ -266,14 +266,20 @@ if {$mode eq "shift"} {
   foreach check {max min} {
     set ends [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $check -scenes slow \
       -group_path_count [llength $pins] -endpoint_path_count 1 -unique_paths_to_endpoint]
-    if {[llength $ends] != [llength $pins]} {
-      fail "shift ss $check: [llength $ends] scan_en paths for [llength $pins] enable pins"
-    }
-    set values [lmap end $ends {
+    # scan_en has an input delay on each clock, so a pin can have a path of each; the latest or earliest counts
+    set by_pin {}
+    foreach end $ends {
       set path [$end path]
-      expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}
-    }]
-    dict set delays $check [lsort -real $values]
+      set delay [expr {([$path arrival] - [[$path start_path] arrival]) * 1e12}]
+      set pin [get_full_name [$end pin]]
+      if {![dict exists $by_pin $pin] || ($check eq "max" ? $delay > [dict get $by_pin $pin] : $delay < [dict get $by_pin $pin])} {
+        dict set by_pin $pin $delay
+      }
+    }
+    if {[dict size $by_pin] != [llength $pins]} {
+      fail "shift ss $check: scan_en paths reach [dict size $by_pin] of [llength $pins] enable pins"
+    }
+    dict set delays $check [lsort -real [dict values $by_pin]]
   }
   set line [format "scan_en tree: %d buffers, depth %d, %d enable pins; port to pin at SS %.1f to %.1f ps (early), %.1f to %.1f ps (late)" \
     $buffers $depth [llength $pins] [lindex [dict get $delays min] 0] [lindex [dict get $delays min] end] \
