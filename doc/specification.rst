@@ -755,9 +755,13 @@ under Outline below.
 Data flows west to east. The input buffer SRAM stands against the west edge
 at mid-height, beside the window pins, mirrored so that its pins face east.
 The register file sits at the centre with the lanes and the butterfly around
-it, because its eight read ports fan out to every lane. The coefficient SRAM
-stands in the north-east corner against the east edge, unmirrored, with its
-pins facing west onto the lanes. The two spectrum SRAMs stand against the
+it, because its eight read ports fan out to every lane. The floorplan gives
+it an inclusive region, a square at the centre of the core sized for 55%
+density. The region holds the file's 768 registers, the read select and
+decode found behind the ``rf_read_data`` nets, and the read address registers
+where that logic starts. Buffers of repair and of the clock tree may stand in
+it as well. The coefficient SRAM stands in the north-east corner against the
+east edge, unmirrored, with its pins facing west onto the lanes. The two spectrum SRAMs stand against the
 south edge below the register file, one mirrored, with their pin edges facing
 each other across a channel that holds their address and data registers. The
 output unit and the symbol pins take the east edge south of the coefficient
@@ -782,7 +786,19 @@ the supply pins where the chip's M8 and M9 grid lands. The clock enters on
 the north edge, and each SRAM clock pin hangs on the nearest leaf of the
 register tree. The root nets carry a double-width, double-spacing rule, but
 the router writes them at the least width, so the rule is not realised.
-SLVT cells are at most 32% of all cells and LVT is the base flavour.
+SLVT cells are at most 32% of all cells and LVT is the base flavour. No
+stage inserts or sizes to a cell of the flow's dont-use list (the xp and
+x1p sizes, scan flops, clock gates and DFFHQx4), and only the scan twins and
+the clock gates that the scan swap and synthesis put in may stand in the
+netlist.
+
+The file's wires escape under the spine bands on M2 to M6, and the few on M7
+run between the bands. On the layout of run record Register file region, the read nets and the nets of the file's
+registers route 1.5 um and 15.7 um on M7 of 2,448 um and 16,294 um in all.
+``scan_en`` reaches the scan flops and clock gates through a buffer tree
+built at placement, in which the enable pins are halved by location into
+groups of at most 48 with a buffer at each group's centre, level by level up
+to one buffer at the port.
 
 
 Sizes and margins

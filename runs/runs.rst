@@ -40,7 +40,17 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 137c511     6       -      global      +29.7     0         +8.1       0         -      -           runs/signoff.rst
 137c511     6       57467  routed      +34.5     0         +9.2       0         0      8,616.8     runs/signoff.rst
 137c511     6       57467  sign-off    +40.5     0         +8.8       -         0      8,616.8     runs/signoff.rst
+3f99a28     6       53444  placement   +0.2      0         -          -         -      8,470.0     runs/floorplan_regfile.rst
+3f99a28     6       -      routed      +38.1     0         +8.5       -         0      -           runs/floorplan_regfile.rst
+3a1608b     6       53814  placement   -49.6     -787.5    -          -         -      8,469.4     runs/floorplan_regfile.rst
+3a1608b     6       -      tree        +4.6      0         +5.6       -         -      -           runs/floorplan_regfile.rst
+3a1608b     6       -      global      +18.9     0         +7.8       0         -      -           runs/floorplan_regfile.rst
+3a1608b     6       59193  routed      +24.4     0         +5.9       0         0      9,005.7     runs/floorplan_regfile.rst
+3a1608b     6       59193  sign-off    +30.1     0         +5.7       -         -      9,005.7     runs/floorplan_regfile.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
+
+The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
+alone, without the DRC deck.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
