@@ -10,8 +10,8 @@ masters (xp and x1p sizes and 47 SDFHx4), among them an INVxp33 on the coefficie
 
 The runs below were made on the released RTL with the constraints of commit ``df4f803`` and the
 dont-use list of commit ``3f99a28``, each with ``make route`` or its stages on 8 threads. The
-region came in with commit ``3c5ff27`` and the ``scan_en`` tree with commit ``3a1608b``. Figures at placement are the
-flow's own (``reports/5_place_timing.txt``) and those of ``make regfile-figures``
+region came in with commit ``3c5ff27`` and the ``scan_en`` tree with commit ``3a1608b``. Figures at
+placement are the flow's own (``reports/5_place_timing.txt``) and those of ``make regfile-figures``
 (``scripts/report_regfile.tcl`` on estimated wires). Figures at route are the flow's final stage
 and the same script on the final DEF and SPEF.
 
@@ -147,13 +147,13 @@ against a chain of 1,083 ps on the release layout (runs/paths.rst).
 Pins and tiling
 ---------------
 
-The pins keep their order and edges, but their places along the edges moved. Pin placement
-follows the netlist, and the read nets that the constraints now name changed it: the north group
-moved from x = 98.220 um to 78.540 um with the constraints of commit ``df4f803``, and to 61.836 um
-with the region. The symbol pins moved from y = 18.828 um to 21.900 um and then to 26.412 um. ``make check-tiling`` on
-the views of the kept layout ended with ``TILING PASS``, with the longest ring hop at 32.23 fF
-against 34 fF and the ring's hold at FF at +109.1 ps. The views were not checked by
-``make check-views``.
+The pins keep their order and edges, but their places along the edges moved. Pin placement follows
+the netlist, and the read nets that the constraints now name changed it: the north group moved from
+x = 98.220 um to 78.540 um with the constraints of commit ``df4f803``, and to 61.836 um with the
+region. The symbol pins moved from y = 18.828 um to 21.900 um and then to 26.412 um.
+``make check-tiling`` on the views of the kept layout ended with ``TILING PASS``, with the longest
+ring hop at 32.23 fF against 34 fF and the ring's hold at FF at +109.1 ps. The views were not
+checked by ``make check-views``.
 
 
 Sign-off checks
