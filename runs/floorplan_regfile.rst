@@ -138,8 +138,9 @@ The same runs carry two other changes, judged on the kept layout. Placement now 
 dont-use list before global placement, and no listed cell stands in the placed or the final
 netlist (``PASS dont-use cells in the netlist: 0`` at both stages). Cell area at placement rose
 from 8,238.3 to 8,470.0 um2 (47.43% to 48.44%). The ``scan_en`` tree of the placement stage has
-265 buffers in 3 levels (256 BUFx4, 8 BUFx8, one BUFx12 at the port). Hold repair added 6 buffers
-on it later, so the final tree has 271 buffers and a depth of 5. In shift mode at SS its delay
+265 buffers in 3 levels (256 BUFx4, 8 BUFx8, one BUFx12 at the port). The repairs of later stages
+added 6 buffers to it, two BUFx2 on the root's net and four BUFx8 and BUFx10 on leaf nets, so the
+final tree has 271 buffers and a depth of 5. In shift mode at SS its delay
 from the port to the 9,872 enable pins is 247.7 to 444.4 ps (late) and 211.6 to 372.9 ps (early),
 against a chain of 1,083 ps on the release layout (runs/paths.rst).
 

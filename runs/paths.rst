@@ -93,8 +93,9 @@ Hold at FF gives the same paths and slacks as in functional mode.
 The ``scan_en`` enable is a buffer tree. The placement stage halves the 9,872 enable pins (8,983
 scan flops and 889 clock gates) by location into 256 groups of 38 or 39, each driven by a BUFx4 at
 its centre, then the 256 buffers into 8 groups under BUFx8 cells, and hangs one BUFx12 at the
-port on those 8. That is 265 buffers in 3 levels. Hold repair added 6 buffers on it later, so the
-final tree has 271 buffers and a depth of 5. The report of this run gives::
+port on those 8. That is 265 buffers in 3 levels. The repairs of later stages added 6 buffers to
+it, two BUFx2 on the root's net and four BUFx8 and BUFx10 on leaf nets, so the final tree has 271
+buffers and a depth of 5. The report of this run gives::
 
   scan_en tree: 271 buffers, depth 5, 9872 enable pins; port to pin at SS 211.6 to 372.9 ps (early), 247.7 to 444.4 ps (late)
 
