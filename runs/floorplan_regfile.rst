@@ -210,4 +210,11 @@ Failed and not checked
   306.9 ps), against 28.4 ps on the release layout. It was not measured on the runs without the
   region, so its share in the region's cost is not known.
 - Each pair is a single placement. No seeds were compared at route.
-- The whole sign-off was not run, only the four checks under Sign-off checks.
+- The whole sign-off was not run, only the four checks under Sign-off checks. The scan shift,
+  reset, view and drop checks were not run on the kept layout, and runs/signoff.csv still holds
+  the release run's figures, against which this layout's setup slack (+30.1 ps against +40.5 ps)
+  lies outside the 2% that the sign-off's record check allows.
+- The dont-use check passes SDFHx1 to SDFHx3 and ICGx1 as the scan swap's and synthesis's own
+  cells, so it cannot tell a repair that resized a scan flop within those three sizes.
+- Pin places move with the netlist, so each layout hands the chip new pin coordinates, though in
+  the same order.
