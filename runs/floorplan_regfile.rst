@@ -207,8 +207,13 @@ Failed and not checked
   is again lane 2's result into the fold. The other runs show that this figure moves by up to
   95 ps from one placement to the next.
 - The spread of the ``clk`` register arrivals at SS is 65.4 ps on the kept layout (241.5 to
-  306.9 ps), against 28.4 ps on the release layout. It was not measured on the runs without the
-  region, so its share in the region's cost is not known.
+  306.9 ps), against 23.0 ps on the second run without the region and 28.4 ps on the release
+  layout (``scripts/report_clocks.tcl`` on each final DEF and SPEF). The latest registers are the
+  file's own (``u_regfile.entries[670]`` at 306.5 ps in the sign-off's clocks check), so the
+  region costs clock skew, and the late address registers of the worst read come from it. The
+  file's 128 clock gates were added to the region in one more routed run, which gave a spread of
+  54.0 ps and ``rf_read`` +72.7 ps, and was dropped. The tree inside the region was not
+  studied further.
 - Each pair is a single placement. No seeds were compared at route.
 - The whole sign-off was not run, only the four checks under Sign-off checks. The scan shift,
   reset, view and drop checks were not run on the kept layout, and runs/signoff.csv still holds
