@@ -210,7 +210,7 @@ Failed and not checked
   306.9 ps), against 23.0 ps on the second run without the region and 28.4 ps on the release
   layout (``scripts/report_clocks.tcl`` on each final DEF and SPEF). The latest registers are the
   file's own (``u_regfile.entries[670]`` at 306.5 ps in the sign-off's clocks check), so the
-  region costs clock skew, and the late address registers of the worst read come from it. The
+  region costs clock skew. The read address registers that launch the worst read stand in it too. The
   file's 128 clock gates were added to the region in one more routed run, which gave a spread of
   54.0 ps and ``rf_read`` +72.7 ps, and was dropped. The tree inside the region was not
   studied further.
