@@ -779,7 +779,8 @@ def scaled_tail(stored, filt, mu):
     return csat((stored[1][0] << shift, stored[1][1] << shift), 12)
 
 
-def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None, block=None, tail_copy=None):
+def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None, block=None, tail_copy=None,
+                  length_tag=None):
     # inverse sub-transform with the lag mask and the first forward stage; length is
     # a number or a table of lengths by period, filled in by the energy jobs, and
     # lags 32 to 63 come from the tail store
@@ -822,11 +823,18 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None, b
                 op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
                             lambda cx, m=m, q=q: cx[("s3out", m)][q])
         op.section = "s1"
+        if tail_copy is not None:
+            # with two copies of the tail store each copy has its own written-since-reset flag,
+            # and the mask takes L from the register that the rounding loads
+            flag_tag = None if tail_tag is None else ("V", tail_tag[1])
+            op.read(J + 16, ("tail_valid", tail_copy), flag_tag, ctx, ("valid",))
+            op.read(J + 17, ("length",), length_tag, ctx, ("length",))
         for m in range(4):
             op.tail_read(J + 16 + m, period, k0 + 4 * m, tail_tag, ctx, ("tail", m), tail_copy)
             for bank in range(2):
                 op.compute(J + 16 + m, ctx, lambda cx, m=m, bank=bank: cx.__setitem__(
-                    ("tail_scaled", m, bank), scaled_tail(cx[("tail", m, bank)], filt, mu)))
+                    ("tail_scaled", m, bank),
+                    scaled_tail(cx[("tail", m, bank)] if cx.get(("valid",), True) else None, filt, mu)))
         for m in range(4):
             t = J + 17 + m
             keys = []
@@ -839,7 +847,7 @@ def op_constraint(period, filt, length, source, dest, k0, mu=0, tail_tag=None, b
                     op.compute(t, ctx, lambda cx, key=key, m=m, a=a: cx.__setitem__(key, cx[("tail_scaled", m, a - 2)]))
                 else:
                     op.compute(t, ctx, lambda cx, key=key, m=m, a=a, lag=lag: cx.__setitem__(
-                        key, cx[("s1raw", m, a)] if in_window(lag, length, period) else (0, 0)))
+                        key, cx[("s1raw", m, a)] if in_window(lag, cx.get(("length",), length), period) else (0, 0)))
             op.butterfly(t, ctx, keys, None, MODE_FWD, 1, ("s1out", m))
         for h, offsets in ((0, (23, 28)), (1, (29, 30))):
             for pair, offset in enumerate(offsets):
@@ -908,6 +916,8 @@ def op_drain(lanes, kind, period, filt, source, source_tag, mu, tags, k0, sweep=
                     i = m + 4 * half
                     op.rf_read(t, 4 + half, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
                     op.tail_write(t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]), tail_copy)
+                if m == 0 and tail_copy is not None:
+                    op.write(t, ("tail_valid", tail_copy), ("V", period), ctx, lambda cx: True)
         elif energy:
             for i in range(8):
                 m, half = i % 4, i // 4
@@ -1022,10 +1032,13 @@ def op_energy_pass(period, filt, coef_set, region, group):
     return op
 
 
-def op_round(period, tags, group):
+def op_round(period, tags, group, length=None):
     # active set from the accumulators, keeping the energy bits of each active word
     op = Operation("round p%d g%d" % (period, group), "round")
     op.claim(0, ("start", "round"))
+    if length is not None:
+        # L of the next period takes effect here, after the last constraint job of this one
+        op.write(0, ("length",), ("L", period + 1), {}, length)
     for w in range(4 * group, 4 * group + 4):
         a = 3 * (w - 4 * group)
         ctx = {}
@@ -1287,6 +1300,7 @@ class Context:
         self.coef_set = period
         self.energy_tag = ("En", period - 1) if period is not None else None
         self.tail_tag = ("T", period - 1) if period is not None else None
+        self.length_tag = ("L", period) if period is not None else None
         self.accumulator_tag = ("A", period - 1, 3) if period is not None else None
         self.sweep = {}
 
@@ -1329,13 +1343,17 @@ def build(job, ctx, block=None):
                         ctx.structure in WIDE, block, p % 2 if early else None)
     if kind == "round":
         new_tag = ("H", "next") if ctx.coef_set is None else ("H", ctx.coef_set + 1)
-        return op_round(p, {"A": ("A", p, 3), "H_old": coef_tag, "H_new": new_tag}, job[1])
+        length = None
+        if early and job[1] == 0:
+            lengths = ctx.length
+            length = lambda cx: lengths[p + 1] if isinstance(lengths, dict) else lengths
+        return op_round(p, {"A": ("A", p, 3), "H_old": coef_tag, "H_new": new_tag}, job[1], length)
     filt = job[1]
     if kind == "gradient":
         return op_gradient_pass(p, filt, REGION_SCRATCH, job[2], 16 if block is None else block)
     if kind == "constraint":
         return op_constraint(p, filt, ctx.length, REGION_SCRATCH, REGION_ERROR, job[2], mu, ctx.tail_tag, block,
-                             (p - 1) % 2 if early else None)
+                             (p - 1) % 2 if early else None, ctx.length_tag)
     if kind == "step":
         old = ("A", p, filt - 1) if filt > 0 else ctx.accumulator_tag
         return op_drain(ctx.lanes, "step", p, filt, REGION_ERROR, lambda k0, c, h: ("CA", p, filt, k0, c, h), mu,
@@ -1414,6 +1432,9 @@ def initial_state():
             state[("tail", bank, entry)] = (("T", -1), None)
             for copy in range(2):
                 state[("tail", copy, bank, entry)] = (("T", -1), None)
+    for copy in range(2):
+        state[("tail_valid", copy)] = (("V", -1), False)
+    state[("length",)] = (("L", 0), reference.MAX_LENGTH)
     return state
 
 
@@ -1456,6 +1477,7 @@ class Scheduler:
             ctx.energy_tag = None
             ctx.accumulator_tag = None
             ctx.tail_tag = None
+            ctx.length_tag = None
         if placing and slot >= 8:
             ctx.coef_set = None
         return ctx
@@ -1567,12 +1589,18 @@ def initial_data():
             state[("tail", bank, entry)] = (("T", -1), None)
             for copy in range(2):
                 state[("tail", copy, bank, entry)] = (("T", -1), None)
+    for copy in range(2):
+        state[("tail_valid", copy)] = (("V", -1), False)
+    state[("length",)] = (("L", 0), reference.MAX_LENGTH)
     return state
 
 
-def simulate(program, windows, config, starts=None, tail=None):
+def simulate(program, windows, config, starts=None, tail=None, chunks=None, initial=None):
     # windows: list of (x, y) sample arrays; all periods adapt with one configuration;
-    # tail: (filter, lags 32 to 63) in the store before the first period
+    # tail: (filter, lags 32 to 63) in the store before the first period; chunks: the start
+    # of the slot that runs chunk c of period p, and the first offset its count reaches, by
+    # (p, c), where the chunk does not run in the slot of window 8p + c; initial: state
+    # left by a core reset
     lanes = program.lanes
     period = program.period
     count = len(windows)
@@ -1585,6 +1613,10 @@ def simulate(program, windows, config, starts=None, tail=None):
             value = tuple(int(v) for v in tail[1][lag])
             timeline.initial[("tail", lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
             timeline.initial[("tail", 1, lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
+        for copy in range(2):
+            timeline.initial[("tail_valid", copy)] = (("V", -1), True)
+    if initial is not None:
+        timeline.initial.update(initial)
     lengths = {0: reference.MAX_LENGTH}
     sweeps = {}
     periods = (count + 7) // 8
@@ -1599,10 +1631,14 @@ def simulate(program, windows, config, starts=None, tail=None):
         ctx.sweep = {"threshold": config[2], "lengths": lengths, "period": p}
         sweeps[p] = ctx.sweep
         for job, start in sorted(program.adaptation.items(), key=lambda item: item[1]):
-            slot = 8 * p + start // period
+            chunk, offset = divmod(start, period)
+            slot = 8 * p + chunk
             if slot >= count:
                 raise ScheduleError("period %d needs window %d" % (p, slot))
-            timeline.add(starts[slot] + start % period, build(job, ctx), check=False)
+            origin, low = (chunks or {}).get((p, chunk), (starts[slot], 0))
+            # the count of a slot without a window starts at low, and an entry below it never fires
+            if offset >= low:
+                timeline.add(origin + offset, build(job, ctx), check=False)
     symbols = {}
     state = timeline.run(data=True, record=symbols)
     return state, symbols, lengths
@@ -1620,12 +1656,12 @@ def emission(symbols, window):
     return cycles
 
 
-def compare(program, windows, config, starts=None, tail=None):
+def compare(program, windows, config, starts=None, tail=None, chunks=None, initial=None):
     engine = reference.Engine()
     engine.core_reset(config)
     engine.tail = tail
     expected = [engine.window(x, y) for x, y in windows]
-    state, symbols, lengths = simulate(program, windows, config, starts, tail)
+    state, symbols, lengths = simulate(program, windows, config, starts, tail, chunks, initial)
     problems = []
     for w, ref_symbols in enumerate(expected):
         got = []

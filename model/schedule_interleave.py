@@ -59,10 +59,12 @@ class InterleavedScheduler(OverlapScheduler):
         self.gap = gap
 
     def bounds(self, job):
+        # chunk 7 runs only in the slot of window 8p + 7, and slots that run no chunk may come
+        # before it, so it holds the rounding alone and every other stage starts by chunk 6
         first, high = self.order_bounds(job, self.profiles[job])
         if base_job(job)[0] == "round":
-            first, high = max(first, 7 * self.period), min(high, 8 * self.period)
-        return first, min(high, 8 * self.period)
+            return max(first, 7 * self.period), min(high, 8 * self.period)
+        return first, min(high, 7 * self.period)
 
     def problem(self, job, copies, start, bounds):
         # the rules of one start, as in the job placement of the overlapped program
@@ -227,6 +229,21 @@ def check_stage_order(program):
             raise ScheduleError("stages of %s use register blocks %s" % (job_name(job), sorted(blocks)))
 
 
+def check_last_chunk(program):
+    for job, start in program.adaptation.items():
+        if start // program.period == 7 and base_job(job)[0] != "round":
+            raise ScheduleError("chunk 7: %s of an earlier job starts at offset %d" % (piece_name(job), start % program.period))
+
+
+def check_latency(scheduler, program):
+    numbers = schedule_overlap.figures(scheduler, program)
+    worst = max(numbers["shortest"], numbers["late"], numbers["behind_empty"])
+    if worst > schedule_overlap.LATENCY_LIMIT:
+        raise ScheduleError("latency %d cycles exceeds %d (E = %d)" % (worst, schedule_overlap.LATENCY_LIMIT,
+                                                                        numbers["empty_start"]))
+    return numbers
+
+
 def schedule_program(lanes, period, strategy, gap=STAGE_GAP):
     scheduler = InterleavedScheduler(lanes, period, strategy=strategy, gap=gap)
     scheduler.place_filtering()
@@ -236,6 +253,8 @@ def schedule_program(lanes, period, strategy, gap=STAGE_GAP):
     scheduler.timeline.run()
     schedule_overlap.check_chunk_order(scheduler, program)
     check_stage_order(program)
+    check_last_chunk(program)
+    check_latency(scheduler, program)
     problems = check_late_order(scheduler, program)
     if problems:
         raise ScheduleError(problems[0])
@@ -260,7 +279,61 @@ LATE_PATTERNS = {
 }
 
 
-def arrange(scheduler, program, starts, seed=False):
+# chunks 1 to 6 of every period, each in a slot without a window (E) or in the slot of the next
+# window (W); the windows left over after chunk 6 run no chunk
+EMPTY_PATTERNS = {
+    "chunks 1 to 6 without a window": "EEEEEE",
+    "chunk 1 without a window": "EWWWWW",
+    "chunk 6 without a window": "WWWWWE",
+    "chunks 1, 3 and 5 without a window": "EWEWEW",
+    "chunks 2, 4 and 6 without a window": "WEWEWE",
+}
+
+
+def empty_starts(program, count, pattern, low):
+    # a slot without a window reaches count low once the previous slot has ended and no
+    # earlier than P + low after its start, and a window that arrives during it starts its
+    # slot P after that slot's count 0
+    period = program.period
+    length = program.slot_length()
+    starts = []
+    chunks = {}
+    origin = 0
+    for p in range(count // 8):
+        starts.append(origin)
+        for chunk, kind in enumerate(pattern, 1):
+            if kind == "E":
+                origin = max(origin + length, origin + period + low) - low
+                chunks[(p, chunk)] = (origin, low)
+            else:
+                origin += period
+                starts.append(origin)
+                chunks[(p, chunk)] = (origin, 0)
+        while len(starts) < 8 * p + 8:
+            origin += period
+            starts.append(origin)
+        chunks[(p, 7)] = (origin, 0)
+        origin += period
+    return starts, chunks
+
+
+def arrangements(program, count, low=None):
+    # every late pattern, and every pattern of slots without a window at count low (E)
+    if low is None:
+        low = empty_start(program)
+    result = [(name, late_starts(program, count, pattern), None) for name, pattern in LATE_PATTERNS.items()]
+    for name, pattern in EMPTY_PATTERNS.items():
+        starts, chunks = empty_starts(program, count, pattern, low)
+        result.append((name, starts, chunks))
+    return result
+
+
+def empty_start(program):
+    # E: the least offset of any stage entry of chunks 1 to 6, carried stages included
+    return min(start % program.period for start in program.adaptation.values() if 1 <= start // program.period <= 6)
+
+
+def arrange(scheduler, program, starts, seed=False, chunks=None):
     # the program's operations at the given slot starts, tags only; seed gives every read of a
     # memory word that nothing in the timeline writes the tag it expects, for programs that
     # hold only a few stages
@@ -273,9 +346,12 @@ def arrange(scheduler, program, starts, seed=False):
     period = program.period
     for p in range(len(starts) // 8 or 1):
         for job, at in program.adaptation.items():
-            slot = 8 * p + at // period
+            chunk, offset = divmod(at, period)
+            slot = 8 * p + chunk
             if slot < len(starts):
-                timeline.add(starts[slot] + at % period, build(job, scheduler.context(8 * p)), check=False)
+                origin, low = (chunks or {}).get((p, chunk), (starts[slot], 0))
+                if offset >= low:
+                    timeline.add(origin + offset, build(job, scheduler.context(8 * p)), check=False)
     if seed:
         written = {location for location in timeline.writes}
         for _, op in timeline.placed:
@@ -286,25 +362,26 @@ def arrange(scheduler, program, starts, seed=False):
     return timeline
 
 
-def check_late_order(scheduler, program, count=17, seed=False):
+def check_late_order(scheduler, program, count=17, seed=False, low=None):
     # the order checks of the timeline (units, tags, read-modify-writes, tail) with late slots
+    # and slots without a window
     problems = []
-    for name, pattern in LATE_PATTERNS.items():
+    for name, starts, chunks in arrangements(program, count, low):
         try:
-            arrange(scheduler, program, late_starts(program, count, pattern), seed).run()
+            arrange(scheduler, program, starts, seed, chunks).run()
         except ScheduleError as error:
             problems.append("%s: %s" % (name, error))
     return problems
 
 
-def check_late(program, windows, config):
+def check_late(program, windows, config, low=None):
     # a register block that carries data from one chunk to the next must survive the
-    # longer distance of a late window, so the data run is repeated at late spacings
+    # longer distance of a late window or a slot without a window, so the data run is
+    # repeated with both
     problems = []
-    for name, pattern in LATE_PATTERNS.items():
-        starts = late_starts(program, len(windows), pattern)
+    for name, starts, chunks in arrangements(program, len(windows), low):
         try:
-            found, _ = schedule.compare(program, windows, config, starts)
+            found, _ = schedule.compare(program, windows, config, starts, chunks=chunks)
         except ScheduleError as error:
             found = [str(error)]
         problems += ["%s: %s" % (name, problem) for problem in found]
@@ -373,13 +450,15 @@ def report(lanes, period, strategy, check=False, out=sys.stdout, listing_out=Non
         if problems:
             for problem in problems[:10]:
                 print("MISMATCH %s" % problem, file=out)
-            raise ScheduleError("%d mismatches at late spacings" % len(problems))
+            raise ScheduleError("%d mismatches at late spacings or behind slots without a window" % len(problems))
         print("data: the same windows with late slots (%s), bit-exact" % ", ".join(LATE_PATTERNS), file=out)
+        print("data: the same windows with slots without a window from count %d (%s), bit-exact"
+              % (empty_start(program), ", ".join(EMPTY_PATTERNS)), file=out)
     return scheduler, program
 
 
 # smallest period found by the downward search, by lane count, and the placement order that gave it
-PERIODS = {5: (317, 1), 6: (301, 0)}
+PERIODS = {5: (327, 1), 6: (310, 1)}
 
 
 def search(lanes, low, high, step, out=sys.stdout):

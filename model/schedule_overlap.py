@@ -8,7 +8,7 @@ LATENCY_LIMIT = 512
 
 # locations that hold data from one job to another; register-file entries and capture
 # registers live only inside a job and are left to the tag checks
-PERSISTENT = ("sp", "coefA", "coefH", "coefE", "tail", "sym", "ib")
+PERSISTENT = ("sp", "coefA", "coefH", "coefE", "tail", "tail_valid", "length", "sym", "ib")
 
 
 def symbol_latency(lanes, inverse_offset):

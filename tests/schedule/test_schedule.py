@@ -44,8 +44,8 @@ def test_a_different_step_size_is_caught(planned):
     windows = schedule.test_windows(16)
     original = schedule.simulate
 
-    def other_step(program, windows, config, starts=None, tail=None):
-        return original(program, windows, (2000,) + tuple(config[1:]), starts, tail)
+    def other_step(program, windows, config, *rest):
+        return original(program, windows, (2000,) + tuple(config[1:]), *rest)
 
     schedule.simulate = other_step
     try:
