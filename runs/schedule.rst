@@ -52,9 +52,9 @@ phased, modulo placement   424     361     361     361     the same filtering pa
 streamed, modulo           --      --      329     312     the adaptation chain advances in about
 placement                                                  120 cycles a slot beside the filtering
                                                            path's 190
-interleaved stages         --      --      317     301     the adaptation chain in two register
-                                                           blocks, outside offsets 0 to 131 where
-                                                           the filtering path holds them
+interleaved stages         --      --      327     310     the adaptation chain in two register
+                                                           blocks, outside offsets 47 to 130 where
+                                                           the forward transform holds them
 =========================  ======  ======  ======  ======  ==========================================
 
 *Phased, slot order* is the third layout's program (``python3 -m model.schedule --lanes 4``):
@@ -100,86 +100,109 @@ energy            stage 2, stage 3, then the drain into the energies and the tai
 
 Between two stages the values stay in the job's register block, and the entry tags of the
 checker hold them there. The block (entries 0 to 15 or 16 to 31) is chosen when the job is
-placed, and a later stage may start up to 48 cycles after the one before, in the same or the
-next chunk. The gradient, energy pass, error and rounding jobs stay whole. The tail store holds
-two copies, so the energy jobs of period ``p`` write one while the constraint jobs of ``p`` read
-the other, and the energy transform goes first in the period. Its stage-1 words use spectrum
-words 0 to 15, which are free in the slot of the adapting window. The program has 166 entries
-against 90.
-
-A stage that carries its block into the next chunk must keep it when the next slot starts late,
-once the previous one has ended. The checker therefore repeats the data run with every slot
-late, with every other slot late and with slots 3, 4, 9 and 12 late, and the placement runs the
-order checks on the same three arrangements before it accepts a program.
+placed. The gradient, energy pass, error and rounding jobs stay whole. The tail store holds two
+copies, each with its own written-since-reset flag, so the energy jobs of period ``p`` write one
+while the constraint jobs of ``p`` read the other, and the energy transform goes first in the
+period. The new active length is loaded by the first rounding job, after the last constraint job
+of the period. The program has 166 entries against 90.
 
 The programs at six and five lanes::
 
-  python3 -m model.schedule_overlap --lanes 6 --structure interleaved --period 301 --strategy 0 --check
-  python3 -m model.schedule_overlap --lanes 5 --structure interleaved --period 317 --strategy 1 --check
+  python3 -m model.schedule_overlap --lanes 6 --structure interleaved --period 310 --strategy 1 --check
+  python3 -m model.schedule_overlap --lanes 5 --structure interleaved --period 327 --strategy 1 --check
 
 =======================================================  =============  =============
 figure                                                   five lanes     six lanes
 =======================================================  =============  =============
-window period ``P``                                      317 cycles     301 cycles
-slot length                                              329 cycles     312 cycles
-first offset of a slot without a window ``E``            33             8
+window period ``P``                                      327 cycles     310 cycles
+slot length                                              345 cycles     320 cycles
+first offset of a slot without a window ``E``            140            9
 latency at the shortest spacing, isolated window         228 cycles     211 cycles
-latency of a window that waits for the previous slot     240 cycles     222 cycles
-latency of a window behind a slot without a window       512 cycles     504 cycles
-data check, shortest spacing and three late patterns     bit-exact      bit-exact
+latency of a window that waits for the previous slot     246 cycles     221 cycles
+latency of a window behind a slot without a window       415 cycles     512 cycles
+data check, shortest spacing, three late patterns and    bit-exact      bit-exact
+five patterns of slots without a window
 =======================================================  =============  =============
 
-The periods come from the downward search, which tries each period with the four placement orders
-until one places (``--structure interleaved --search 296 312 1`` at six lanes, ``--search 316 330
-1`` and ``--search 306 315 1`` at five). At six lanes every period from 301 to 312 places and none
-from 296 to 300, and at five lanes every period from 317 to 330 and none from 306 to 316. No single
-order gives them all: at six lanes list order places 304 to 312 and the earliest ready job 301 to
-303. At 256 no order places the program (``--period 256``). Three and four lanes do not place,
-because the streamed bin stage does not fit the history there.
+Busy cycles per window at six lanes and ``P = 310``, over the second period of the run. The work is
+the same as in the streamed program, so only the utilization changes: butterfly 186 (60.0%), each
+spectrum SRAM 154 (49.7%), lanes 0 and 1 145.1 (46.8%), lane 2 125.1 (40.4%), lane 4 96 (31.0%),
+coefficient SRAM 88 (28.4%), lane 3 80 (25.8%), lane 5 68 (21.9%), register-file write ports 376
+of 1,240 (30.3%) and read ports 376 of 2,480 (15.2%). The inverse sub-transforms take the
+butterfly in 32 of their 40 cycles.
 
-Four jobs carry a register block into the next chunk in the six-lane program. Step jobs (0, 1),
-(2, 1) and (3, 1) run their drains, and energy job 3 its stage 3 and drain, in the next slot at
-offsets 6 to 38, beside the first pass. No gradient pass took entries 0 to 7.
+What binds is the adaptation chain in the register file, as before. Offsets 47 to 130 of every
+slot hold all 32 entries for the forward transform, and offsets 0 to 46 admit only what runs on
+from the previous slot, so the chain runs in about ``P - 131`` cycles of each slot. Placed alone,
+with no window beside it but the adapting one, it takes 957 cycles from the error job to its last
+drain (``--alone``), against about 875 that a 256-cycle period would offer.
 
-Busy cycles per window at six lanes and ``P = 301``, over the second period of the run. The work is
-the same as in the streamed program, so only the utilization changes:
+Review fixes
+^^^^^^^^^^^^
 
-=============================== =============== ===========
-unit                            busy cycles     utilization
-=============================== =============== ===========
-butterfly                       186             61.8%
-spectrum SRAM, each             154             51.2%
-lanes 0 and 1                   145             48.2%
-lane 2                          125             41.6%
-lane 4                          96              31.9%
-coefficient SRAM                88              29.2%
-lane 3                          80              26.6%
-lane 5                          68              22.6%
-register-file write ports       376 of 1,204    31.2%
-register-file read ports        376 of 2,408    15.6%
-input buffer reads              32              10.6%
-=============================== =============== ===========
+The first program of this structure placed at 301 cycles with six lanes and 317 with five. Its
+data run covered the shortest spacing and late slots only, never a slot without a window. The
+review of the plan (design review, Fourth review) found that a stage carried from chunk 6 into
+chunk 7 is lost when the windows of a period arrive after chunks 1 to 6 have run in slots without
+a window. The 301-cycle program had such a stage, the drain of step job (3, 1) at offset 6 of
+chunk 7. The checker now plays five arrangements of slots without a window in the order checks
+and the data run (chunks 1 to 6 all without a window, chunk 1 alone, chunk 6 alone, chunks 1, 3
+and 5, and chunks 2, 4 and 6), so every chunk 1 to 6 runs at least once in such a slot, and the
+windows left over after chunk 6 run no chunk. Each such slot reaches its count ``E`` at the later
+of the previous slot's end and ``P + E`` after its start, and a window that arrives during it
+starts its slot ``P`` after that slot's offset 0. Replayed in these arrangements, the 301-cycle
+program fails every one of them::
 
-At five lanes and ``P = 317`` the work is the same except the lanes: the butterfly is busy 58.7% of
-the cycles, lanes 0 and 1 50.8% (161 cycles), each spectrum SRAM 48.6%, lane 2 44.5%, lane 3 35.3%,
-the coefficient SRAM 27.8% and lane 4 26.5%.
+  chunks 1 to 6 without a window: step p0 f3 j1 drain reads rf 16 in cycle 3937 expecting
+  (('step', 0, 3, 1), 's3', 0, 0) but it holds (('fsub', 6, 1, 3), 's2', 0, 0)
 
-What binds is the adaptation chain in the register file. Offsets 0 to 131 of every slot admit only
-drains and, from offset 32, stage 3 of a job. The first pass holds the butterfly in offsets 0 to 31
-and both spectrum SRAMs in 8 to 39, and the forward transform with the bin stage holds all 32
-entries from offset 47 to 130. The chain (error, error transform, then gradient, constraint and step
-of each filter through the shared scratch regions, then the rounding) therefore runs in about ``P -
-131`` cycles of each slot, about seven slots per period, while the inverse sub-transforms take block
-0 and the butterfly in 36 of those cycles. Placed alone, with no window beside it but the adapting
-one, the chain takes 957 cycles from the error job to its last drain::
+The block was overwritten by the forward transform of window 6, in a slot that ran no chunk. The
+placement now keeps every stage of a job begun in chunks 0 to 6 within chunk 6, and the checker
+refuses a chunk-7 entry of any job but the rounding. It also refuses a program whose latency
+bound exceeds 512 cycles, where the report alone printed it before.
 
-  python3 -m model.schedule_overlap --lanes 6 --structure interleaved --alone
+Two rules were added to the checker's data model. The active length is a register that the
+first rounding job loads, and the mask of each constraint job reads it with the period's tag, so
+a length that takes effect before the last constraint job of its period fails the tag check. Each
+tail copy has its own flag, and a constraint job uses the copy only when the flag is set. The
+checker models a core reset by the state it leaves, with both flags clear and stale lags in the
+copies.
 
-At ``P = 301`` a period offers about ``7 x 170 = 1,190`` such cycles, and at 256 about ``7 x 125 =
-875``, fewer than the chain takes alone. The 957 cycles come from the same list placement and are
-not a proven minimum, so the comparison is an estimate. Reaching 256 needs a shorter chain (fewer
-waits on the shared scratch regions and on the two register blocks) or a filtering path that holds
-the register file for less than 84 cycles of each slot.
+These tests were added to ``tests/schedule/test_interleave.py`` and each was seen to fail on its
+bad input:
+
+===================================================== ==================================================
+bad input                                             outcome
+===================================================== ==================================================
+count of a slot without a window one past ``E``       the entries at ``E`` never fire; data run fails
+a drain entry in chunk 7                              refused, "chunk 7: step 3 1 drain"
+a drain carried into chunk 7 behind slots without a   tag check fails on the register block
+window (three stages placed by hand)
+``L`` of period 1 loaded when the energy jobs of      tag check fails, "reads length ... expecting
+period 0 end                                          ('L', 0)"
+``L = 8`` in force for period 0, where the model      accumulators differ
+opens the window fully
+stale lags in tail copy 1 with its flag set (one      accumulators of filters 1 and 3 differ; with the
+flag for both copies)                                 flag clear, bit-exact
+an entry of chunk 3 moved to offset 0                 refused, latency 521 cycles exceeds 512
+===================================================== ==================================================
+
+With the new rules each period was tried with the four placement orders, as ``--search`` does.
+At six lanes nothing places from 296 to 309, and 310 to 313, 319, 325, 331 and 340 place (331 in
+the earliest-ready order, the others in list order). At five lanes nothing places from 312 to 326,
+and list order places 327, 328, 329 and 341. The other periods above 313 and 329 were not tried.
+The refusals at six lanes from 301 to 309 fall on the jobs of filter 3, for example::
+
+  lanes 6 period 309 strategy 1: no place for step 3 3 (refused by data order 1936, bfly 260, coef 92, rf_rd 6 80)
+
+The chunk-7 rule therefore costs 9 cycles at six lanes and 10 at five. The length register, the tail flags, the rule for ``E`` and the latency check cost
+nothing: the 301-cycle program passes its data runs with the first two, and its ``E`` was already
+the least entry offset of chunks 1 to 6.
+
+At six lanes ``E = 9`` equals ``P - 301``, the least offset that keeps the latency behind a slot
+without a window at 512, and three entries are carried into the next chunk: the drain of step job
+(0, 0) at offset 9 and the stage 3 and drain of step job (0, 1) at 32 and 38, all in chunk 3. At
+five lanes no stage is carried, and every entry of chunks 1 to 6 lies at offset 140 or later.
 
 Building the interleaved program would need these RTL changes. None was made, and the sizes are
 estimates, not synthesized:
@@ -188,28 +211,23 @@ estimates, not synthesized:
   register block bit, and the emitter extended to write them. The sequencer's job pointer widens
   from 7 to 8 bits.
 - ``fde_sequencer``: a fired entry starts one stage of a job, with its block, in place of the
-  whole job. The slot timing, ``E`` and the chunk rules are unchanged.
+  whole job, and the first rounding job loads ``L`` from its holding register.
 - ``fde_job_constraint`` and ``fde_job_drain``: one start per stage, with the register block
   carried in the stage's token instead of ``k0[0]``, in place of the fixed distances between the
-  stages of a job (stage 3 at 9 cycles, the last stage at 16 or 17). The energy drain reads its
-  stage-1 words from words 0 to 15.
+  stages of a job. The energy drain reads its stage-1 words from words 0 to 15.
 - ``fde_job_transform``: the error transform's two stages start separately and take the block from
   the entry. The inverse sub-transforms keep block 0 and their fixed timing.
 - ``fde_job_energy_pass``: stage-1 words into words 0 to 15.
-- ``fde_tail_store``: a second copy of the 32 lags and of the filter index, written in period
-  ``p`` into copy ``p mod 2`` and read from copy ``(p - 1) mod 2``, so the tail order rule becomes
-  "every read of copy ``c`` comes before the next period writes it".
+- ``fde_tail_store``: a second copy of the 32 lags, of the filter index and of the
+  written-since-reset flag, written in period ``p`` into copy ``p mod 2`` and read from copy
+  ``(p - 1) mod 2``.
 
-The program table and its decode grow by about 1,000 cells, the second tail copy adds 768 flops
-and its multiplexers, and the stage starts in the two job modules a few hundred cells, so roughly
-3,000 cells in all, or 6% of the engine. The gradient and round jobs, the filtering path and the
-register file are unchanged.
+The plan (Schedule with interleaved stages, Hardware and area) estimates the additions at about
+3,000 cells and 620 um^2, which would take the first placement in the fixed outline from 47.57% to
+about 50.3%.
 
 Not checked for this structure: the RTL, the engine simulation, the testbench, placed timing and a
-slot without a window in the data run (the order checks cover late slots with windows only).
-The latency behind a slot without a window is 504 cycles at six lanes and exactly the 512-cycle
-limit at five, where the placement keeps every stage of chunks 1 to 6 at or after offset
-``317 + 228 - 512 = 33``.
+core reset in the middle of a run (the checker starts from the state a reset leaves).
 
 Busy cycles
 -----------

@@ -63,11 +63,10 @@ Open, each in `signoff/pending` with its figure:
   place of 512. Four structures of the program were placed in full in the schedule checker:
   the third layout's program at 376 cycles, the same operations placed as a modulo schedule at
   361, the streamed forward transform with the bin stage at 312, which is built, and the same
-  filtering path with the adaptation run as separate sub-transform stages at 301, which is not
+  filtering path with the adaptation run as separate sub-transform stages at 310, which is not
   built (its plan is doc/schedule_interleaved.rst). No unit is full, but the adaptation chain needs
-  the register file and the butterfly, which the filtering path keeps from it for offsets 0 to 131
-  of every slot, and placed alone it takes 957 cycles, more than a 256-cycle period leaves it
-  (runs/schedule.rst).
+  the register file, which the forward transform holds in offsets 47 to 130 of every slot, and
+  placed alone it takes 957 cycles, more than a 256-cycle period leaves it (runs/schedule.rst).
 - Mutation testing catches 25 of 30 mutants over all modules, below the 85% bar (control logic,
   17 of 20, passes). Each of the survivors was traced to a change that reaches no port under any
   input that the interface manual allows (runs/mutants.rst).
