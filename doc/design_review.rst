@@ -483,3 +483,146 @@ given) and the bench.
      - Reworded with the product table.
      - None needed.
      - Closed by the text.
+
+Fourth review
+-------------
+
+The draft plan of the schedule with interleaved stages (Schedule with interleaved stages) was
+reviewed before any RTL work, by a reviewer who had no part in it and was given only the
+requirements and the plan, with the specification and the interface manual. The plan and the
+schedule checker were then fixed as listed. The runs named in the status column are the checker
+tests (``make test-model``: 110 passed) and the checker runs of the Schedule record, Interleaved
+stages, at 310 cycles with six lanes and 327 with five.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 29
+     - A slot without a window started its count at ``E = 8``, while the plan let carried drains
+       start from offset 6. A drain at offset 6 of chunk 4 would never fire there, and the
+       accumulators of its bins would miss the update.
+     - serious
+     - ``E`` is the least offset of any entry of chunks 1 to 6, carried entries included (9 at
+       six lanes, 140 at five), and the checker now runs every chunk 1 to 6 at least once in a
+       slot without a window, in five arrangements, in the order checks and the data run.
+     - Data run with slots without a window; test with the count one past ``E``.
+     - Passed: bit-exact in all five arrangements. With the count at ``E + 1`` the entries at
+       ``E`` are lost and the data run fails.
+   * - 30
+     - A stage carried from chunk 6 into chunk 7 is lost when windows ``8p + 1`` to ``8p + 6``
+       arrive after chunks 1 to 6 have run in slots without a window, because their forward
+       transforms overwrite the block. The 301-cycle program had such a drain (step job (3, 1)
+       at offset 6 of chunk 7).
+     - serious
+     - Every stage of a job begun in chunks 0 to 6 starts by chunk 6, chunk 7 holds only the
+       rounding, and the checker refuses any other chunk-7 entry. A stage may be carried only
+       into the next chunk, which always runs in the immediately following slot. The program
+       moved from 301 to 310 cycles at six lanes and from 317 to 327 at five.
+     - Tests of a chunk-7 entry and of a carry into chunk 7 behind slots without a window; data
+       run in arrangements where window slots run no chunk before chunk 7.
+     - Passed. The 301-cycle program fails all five arrangements, and both tests fail on their
+       bad inputs.
+   * - 31
+     - With the energy transform first, the plan did not say when the new ``L`` takes effect.
+       Loaded when the energy jobs end, it would mask the constraint jobs of the same period
+       with their own period's length.
+     - serious
+     - The energy jobs form the length in a holding register, the first rounding job loads it
+       into ``L`` after the last constraint job of the period, and it is pushed to the ring
+       side then. The checker models ``L`` as a register with a tag per period.
+     - Test that loads ``L`` when the energy jobs end; test with ``L`` falling from 32 to 8
+       after period 0; test with ``L = 8`` in force for period 0.
+     - Passed: the changing length is bit-exact, the early load fails the tag check and the
+       wrong length fails the data run.
+   * - 32
+     - One written-since-reset flag for two tail copies: after a core reset during the energy
+       drains of an odd period, the energy jobs of period 0 set it before the constraint jobs of
+       period 0 read copy 1, which holds lags from before the reset.
+     - serious
+     - Each copy has its own flag, cleared by a core reset and set when the copy is written. A
+       constraint job uses the copy only when its flag is set and its filter index matches. The
+       checker models the reset by the state it leaves.
+     - Data run from stale lags in both copies with the flags clear, and with the flag of copy 1
+       set.
+     - Passed: bit-exact with the flags clear; with copy 1 flagged the accumulators of filters 1
+       and 3 differ. A reset in the middle of a run is not modelled.
+   * - 33
+     - At five lanes the plan gave no latency, and with its six-lane offsets the bound behind a
+       slot without a window would be 520 cycles.
+     - serious
+     - The plan gives the five-lane figures from the checker: ``P = 327``, slot length 345,
+       ``E = 140``, latencies 228, 246 and 415. The checker refuses a program whose latency
+       bound exceeds 512.
+     - Test that moves an entry of chunk 3 to offset 0; checker run at five lanes.
+     - Passed: the moved entry is refused at 521 cycles. Five lanes are kept.
+   * - 34
+     - The plan did not give the start of a slot without a window, or of a window that arrives
+       during one.
+     - minor
+     - Count ``E`` comes at the later of the previous slot's end and ``P + E`` after its start,
+       and such a window starts its slot one cycle after count ``P - 1``. Butterfly cycles of an
+       entry end by offset ``P - 1``.
+     - The arrangements of the data run follow these rules.
+     - Passed.
+   * - 35
+     - The slot table ended the filtering path at 130 and admitted stages at 131 to 146, where
+       the bin products, the fold and the Z writes still run.
+     - minor
+     - The plan lists the filtering path's units by offset up to 149 (191 for the symbols), and
+       the register file is closed to the adaptation from 47 to 130 only.
+     - Checker, which claims every unit cycle of the filtering path.
+     - Closed by the text.
+   * - 36
+     - The slot table allowed block-0 stages and drains at 131 to 186, where the inverse holds
+       entries 0 to 15 from 152.
+     - minor
+     - Block 0 at 131 to 151 only for work that releases it before 152, and at 152 to 186 only
+       for a stage whose writes land after the inverse has read each entry.
+     - Checker's entry tags.
+     - Closed by the text. The six-lane program has two block-0 stage 2s at 179.
+   * - 37
+     - "Stage 3 from 32" in the next slot was wider than any job can use, and the 48-cycle bound
+       held only at the shortest spacing.
+     - minor
+     - Only step and energy jobs carry a stage 3 into the next slot, at 32 or 33, and a drain
+       may read a row in the cycle after it is written. The 48 cycles limit the placement search
+       at the shortest spacing and no hardware rule.
+     - Checker's unit claims and tags; data runs with late slots and slots without a window.
+     - Closed by the text.
+   * - 38
+     - The inverse was given 36 butterfly cycles, where it issues 32, and lane 2 was given
+       41.6%.
+     - minor
+     - The plan gives 32 of the 40 cycles and the busy table of the 310-cycle program, lane 2 at
+       125.1 cycles and 40.4%.
+     - Checker run at six lanes.
+     - Closed by the text.
+   * - 39
+     - The plan did not list the jobs of each chunk after the energy transform moved, so it did
+       not show that every energy stage 2 reads words 0 to 15 in the slot of window ``8p``.
+     - minor
+     - The plan lists the jobs of each chunk, with every energy job in chunk 0.
+     - Checker's entry tags, which refuse an energy stage 2 after the next first pass.
+     - Closed by the text.
+   * - 40
+     - The interface manual and the specification still give ``P = 312`` and its latencies.
+     - minor
+     - The plan lists the sections that change with it. They stay as they are until the
+       schedule is adopted, because the built engine runs the streamed program.
+     - None.
+     - Open until the schedule is adopted.
+   * - 41
+     - The plan gave no area for the second tail copy and the longer program.
+     - minor
+     - The plan estimates about 3,000 cells and 620 um^2, which would take the first placement
+       in the fixed outline from 47.57% to about 50.3%. The outline is kept, and the first
+       placement of that RTL decides whether it holds.
+     - None until the RTL is built.
+     - Open: an estimate, not synthesized.
