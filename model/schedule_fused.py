@@ -237,6 +237,42 @@ def op_gradient(period, filt, region, group, product_lanes=GRADIENT_LANES, varia
     return op
 
 
+def op_error_stream(period, number):
+    # 16-point sub-transform of the error transform with stage 3 from the butterfly history
+    pol, k0 = divmod(number, 2)
+    op = Operation("error_stream p%d j%d" % (period, number), "error_stream")
+    op.claim(0, ("start", "error_stream"))
+    ctx = {}
+    for m in range(4):
+        t = INVERSE_STAGE2 + m
+        op.claim(t, "swap")
+        keys = []
+        for h in range(2):
+            sram = (k0 & 1) ^ h
+            tag = ("EA", period, pol, k0, m, h)
+            op.sp_read(t - SRAM_LATENCY, sram, REGION_ERROR + 8 * pol + 4 * k0 + m, tag, ctx, ("w", m, h))
+            op.read(t, ("cap", sram), tag, ctx, ("cap", m, h))
+        for q in range(4):
+            key = ("s2in", m, q)
+            keys.append(key)
+            op.compute(t, ctx, lambda cx, key=key, m=m, q=q: cx.__setitem__(key, cx[("cap", m, q >> 1)][q & 1]))
+        exponents = None if k0 == 0 else [8 * b * k0 for b in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_FWD, 1, ("s2out", m))
+    sink = schedule.sink_error_spectrum(period, pol)
+    for k1 in range(4):
+        t = INVERSE_STAGE3 + k1
+        keys = []
+        for m in range(4):
+            op.history(INVERSE_STAGE2 + m, t)
+            key = ("s3in", k1, m)
+            keys.append(key)
+            op.compute(t, ctx, lambda cx, key=key, k1=k1, m=m: cx.__setitem__(key, cx[("s2out", m)][k1]))
+        exponents = None if k0 == 0 and k1 == 0 else [2 * cc * (k0 + 2 * k1) for cc in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_FWD, 1, ("s3out", k1))
+        sink(op, t, ctx, k0, k1)
+    return op
+
+
 def fused_jobs():
     # the next filter's gradient runs under the previous filter's rows, whose parked words
     # the next filter's columns then overwrite
@@ -244,7 +280,7 @@ def fused_jobs():
     column = lambda f: [("column", f, c) for c in range(4)]
     rows = lambda f: [("row_step", f, k0) for k0 in range(4)]
     jobs = [("error", 0), ("error", 1)]
-    jobs += [("error_sub", j) for j in range(4)]
+    jobs += [("error_stream", j) for j in range(4)]
     jobs += gradient(0) + column(0)
     for filt in range(1, 4):
         jobs += gradient(filt) + rows(filt - 1) + column(filt)
@@ -281,6 +317,8 @@ def build(job, ctx, variant=None):
     mu = ctx.config[0]
     if kind == "column":
         return op_column(ctx.period, job[1], ctx.length, job[2], mu, ctx.tail_tag, variant)
+    if kind == "error_stream":
+        return op_error_stream(ctx.period, job[1])
     if kind == "gradient":
         return op_gradient(ctx.period, job[1], REGION_SCRATCH, job[2], variant=variant)
     if kind == "row_step":
