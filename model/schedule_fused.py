@@ -21,6 +21,7 @@ from model.schedule import (
     job_name,
     lane_mul,
     lane_scale,
+    lane_square,
     scaled_tail,
 )
 
@@ -36,7 +37,8 @@ GRADIENT_LANES = (3, 4)
 # stage-1 and park operands, and the two cycles in which a gradient group writes its
 # words; the first entry is the default
 COLUMN_VARIANTS = [(7, 1), (7, 3), (5, 1), (3, 1), (3, 3), (0, 1)]
-GRADIENT_VARIANTS = [(17, 20), (16, 18), (18, 20), (16, 20), (19, 20), (17, 19)]
+GRADIENT_STAGE1 = 8
+GRADIENT_VARIANTS = [(17, 19), (15, 17), (16, 18), (18, 20), (15, 19), (16, 20)]
 
 # a row pair drains four coefficient words, one every two cycles
 PAIR_STRIDE = 8
@@ -45,6 +47,87 @@ PARKED = REGION_ERROR
 
 def parked_sram(c, h):
     return (c & 1) ^ h
+
+
+def tail_read(op, offset, period, entry, tag, ctx, key):
+    # both banks of one entry, from the half that the previous period wrote
+    for bank in range(2):
+        op.claim(offset, ("tail", bank))
+        op.read(offset, ("tail", (period - 1) % 2, bank, entry), tag, ctx, key + (bank,))
+
+
+def tail_write(op, offset, period, bank, entry, ctx, function):
+    op.claim(offset, ("tail", bank))
+    op.write(offset, ("tail", period % 2, bank, entry), ("T", period), ctx, function)
+
+
+def op_energy(lanes, period, filt, k0, tags, sweep):
+    # energy sub-transform k0: stage 2 from the energy pass words, stage 3 in a register
+    # block, lags 32 to 63 into this period's half of the tail store and the energies of
+    # lags 0 to 31 into the active words
+    op = Operation("energy p%d f%d j%d" % (period, filt, k0), "drain")
+    op.claim(0, ("start", "drain"))
+    block = 16 * (k0 & 1)
+    ctx = {}
+    tag = ("energy", period, filt, k0)
+    for m in range(4):
+        t = m
+        op.claim(t, "swap")
+        keys = []
+        for h in range(2):
+            sram = (k0 & 1) ^ h
+            source_tag = ("NA", period, k0, m, h)
+            op.sp_read(t - SRAM_LATENCY, sram, REGION_ESPECTRUM + 4 * k0 + m, source_tag, ctx, ("w", m, h))
+            op.read(t, ("cap", sram), source_tag, ctx, ("cap", m, h))
+        for q in range(4):
+            key = ("s2in", m, q)
+            keys.append(key)
+            op.compute(t, ctx, lambda cx, key=key, m=m, q=q: cx.__setitem__(key, cx[("cap", m, q >> 1)][q & 1]))
+        exponents = None if k0 == 0 else [4 * b * k0 for b in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_INV, 2, ("s2out", m))
+        for k1 in range(4):
+            op.rf_write(t + BUTTERFLY_SPAN, k1, block + 4 * m + k1, (tag, "s2", k1, m), ctx,
+                        lambda cx, m=m, k1=k1: cx[("s2out", m)][k1])
+    for m in range(4):
+        t = 9 + m
+        keys = []
+        for c in range(4):
+            op.rf_read(t, c, block + 4 * c + m, (tag, "s2", m, c), ctx, ("s3in", m, c))
+            keys.append(("s3in", m, c))
+        exponents = None if k0 == 0 and m == 0 else [cc * (k0 + 4 * m) for cc in range(1, 4)]
+        op.butterfly(t, ctx, keys, exponents, MODE_INV, 2, ("s3out", m))
+        for q in range(4):
+            op.rf_write(t + BUTTERFLY_SPAN, q, block + 4 * q + m, (tag, "s3", m, q), ctx,
+                        lambda cx, m=m, q=q: cx[("s3out", m)][q])
+
+    # lags 32 + e and 48 + e into both banks at once, through read ports 4 and 5
+    for m in range(4):
+        t = 18 + m
+        for half in range(2):
+            i = m + 4 * half
+            op.rf_read(t, 4 + half, block + 8 + 4 * half + m, (tag, "s3", m, 2 + half), ctx, ("t", i))
+            tail_write(op, t, period, half, k0 + 4 * m, ctx, lambda cx, i=i: (filt, cx[("t", i)]))
+
+    # energies through read port 7 and the last lane
+    for i in range(8):
+        m, e = divmod(i, 2)
+        r = 17 + 2 * i
+        lag = k0 + 4 * m + 16 * e
+        op.rf_read(r - 1, 7, block + 4 * e + m, (tag, "s3", m, e), ctx, ("h", lag))
+        op.claim(r - 1, ("lane", lanes - 1))
+        op.compute(r - 1, ctx, lambda cx, lag=lag: cx.__setitem__(("En", lag), lane_square(cx[("h", lag)], 0, 6, True)[0]))
+        op.claim(r, "coef")
+        op.read(r, ("coefH", lag), tags["H"], ctx, ("Hw", lag))
+        op.read(r, ("coefE", lag), tags["E_old"], ctx, ("Ew", lag))
+        op.write(r + 1, ("ccap",), None, ctx, None)
+        op.write(r + 2, ("cdist",), None, ctx, None)
+        op.claim(r + 2, "coef_din")
+        op.claim(r + 3, "coef")
+        op.write(r + 3, ("coefH", lag), tags["H"], ctx, lambda cx, lag=lag: cx[("Hw", lag)])
+        op.rmw(schedule.ACTIVE_BASE + lag, r, r + 3)
+        op.write(r + 3, ("coefE", lag), tags["E_new"], ctx, lambda cx, lag=lag: schedule.energy_update(cx, lag, filt, sweep))
+    op.lag_energy = sweep
+    return op
 
 
 def op_column(period, filt, length, k0, mu=0, tail_tag=None, variant=None):
@@ -72,7 +155,7 @@ def op_column(period, filt, length, k0, mu=0, tail_tag=None, variant=None):
         for q in range(4):
             key = ("s2in", m, q)
             keys.append(key)
-            op.compute(t, ctx, lambda cx, key=key, m=m, q=q: cx.__setitem__(key, cx[("cap", m, q >> 1)][q & 1]))
+            op.compute(t, ctx, lambda cx, key=key, m=m, q=q: cx.__setitem__(key, cx[("cap", m, q & 1)][q >> 1]))
         exponents = None if k0 == 0 else [4 * b * k0 for b in range(1, 4)]
         op.butterfly(t, ctx, keys, exponents, MODE_INV, 1, ("s2out", m))
 
@@ -91,7 +174,7 @@ def op_column(period, filt, length, k0, mu=0, tail_tag=None, variant=None):
     # forward stage 1, b = k1: lags k0 + 4 k1 + 16 a, masked below 32 and the tail above
     for b in range(4):
         t = forward1 + b
-        op.tail_read(t - 1, period, k0 + 4 * b, tail_tag, ctx, ("tail", b))
+        tail_read(op, t - 1, period, k0 + 4 * b, tail_tag, ctx, ("tail", b))
         for bank in range(2):
             op.compute(t - 1, ctx, lambda cx, b=b, bank=bank: cx.__setitem__(
                 ("tail_scaled", b, bank), scaled_tail(cx[("tail", b, bank)], filt, mu)))
@@ -183,8 +266,9 @@ def op_row_step(lanes, period, filt, k0f, mu, tags):
 
 
 def op_gradient(period, filt, region, group, product_lanes=GRADIENT_LANES, variant=None):
-    # gradient E_i conj(X_j) on two lanes outside the twiddle lanes into register entries
-    # 16 to 23, then stage 1 of the inverse transform into the gradient words
+    # gradient E_i conj(X_j) of b = h and h + 2 on two lanes outside the twiddle lanes into
+    # register entries 16 to 23, then stage 1 of the inverse transform into the gradient
+    # words; the two error words sit in different memories, so one cycle reads both
     op = Operation("gradient p%d f%d g%d" % (period, filt, group), "gradient")
     op.claim(0, ("start", "gradient"))
     out_pol, in_pol = divmod(filt, 2)
@@ -192,48 +276,48 @@ def op_gradient(period, filt, region, group, product_lanes=GRADIENT_LANES, varia
     c, h = divmod(group, 2)
     ctx = {}
     for second in range(2):
-        b = 2 * h + second
+        b = h + 2 * second
         n = 4 * b + c
-        r = 3 * second
+        e_sram = second ^ out_pol
+        e_tag = ("E", period, out_pol, n % 8 + 8 * second)
+        op.sp_read(0, e_sram, REGION_ESPECTRUM + 8 * out_pol + n % 8, e_tag, ctx, ("E", b))
+        op.read(SRAM_LATENCY, ("cap", e_sram), e_tag, ctx, ("Ec", b))
+        op.claim(SRAM_LATENCY, ("hold", e_sram))
+        op.write(SRAM_LATENCY, ("hold", e_sram), e_tag, ctx, lambda cx, b=b: cx[("Ec", b)])
+
+        r = 1 + 2 * second
         address = kept + 16 * in_pol + 4 * (n % 4) + n // 4
         for half in range(2):
             sram = half ^ in_pol
-            tag = ("X", 8 * period, in_pol, n + 16 * half)
-            op.sp_read(r, sram, address, tag, ctx, ("X", b, half))
-            op.read(r + SRAM_LATENCY, ("cap", sram), tag, ctx, ("Xc", b, half))
-            op.claim(r + SRAM_LATENCY, ("hold", sram))
-            op.write(r + SRAM_LATENCY, ("hold", sram), tag, ctx, lambda cx, b=b, half=half: cx[("Xc", b, half)])
-        e_sram = (1 if n >= 8 else 0) ^ out_pol
-        e_tag = ("E", period, out_pol, n % 8 + (8 if n >= 8 else 0))
-        op.sp_read(r + 1, e_sram, REGION_ESPECTRUM + 8 * out_pol + n % 8, e_tag, ctx, ("E", b))
+            op.sp_read(r, sram, address, ("X", 8 * period, in_pol, n + 16 * half), ctx, ("X", b, half))
         for step in range(2):
-            u = r + SRAM_LATENCY + 1 + step
-            op.read(u, ("cap", e_sram), e_tag, ctx, ("Ec", b, step))
+            u = r + SRAM_LATENCY + step
+            op.read(u, ("hold", e_sram), e_tag, ctx, ("Eh", b, step))
             for position, lane in enumerate(product_lanes):
                 sram = position ^ in_pol
-                op.read(u, ("hold", sram), ("X", 8 * period, in_pol, n + 16 * position), ctx, ("Xh", b, step, position))
+                op.read(u, ("cap", sram), ("X", 8 * period, in_pol, n + 16 * position), ctx, ("Xc", b, step, position))
                 a = position + 2 * step
                 op.claim(u, ("lane", lane))
                 if position == 0:
                     op.claim(u, "swap")
                 op.compute(u, ctx, lambda cx, b=b, step=step, position=position, a=a: cx.__setitem__(
-                    ("G", b, a), lane_mul(cx[("Ec", b, step)][position], cx[("Xh", b, step, position)][step], 10, 12, conjugate=True)))
+                    ("G", b, a), lane_mul(cx[("Eh", b, step)][position], cx[("Xc", b, step, position)][step], 10, 12, conjugate=True)))
                 entry = 16 + 4 * second + a
                 op.rf_write(u + LANE_LATENCY, position, entry, ("G", period, filt, n, a), ctx, lambda cx, b=b, a=a: cx[("G", b, a)])
-        t = r + 8
+        t = r + SRAM_LATENCY + 1 + LANE_LATENCY + 1
         keys = []
         for a in range(4):
             op.rf_read(t, a, 16 + 4 * second + a, ("G", period, filt, n, a), ctx, ("Gin", b, a))
             keys.append(("Gin", b, a))
         op.butterfly(t, ctx, keys, None, MODE_INV, 1, ("out", b))
 
-    # words (k0, c, h) hold the stage-1 outputs of b = 2h and 2h + 1
+    # words (k0, c, h) hold the stage-1 outputs of b = h and h + 2
     for pair, w in enumerate(variant or GRADIENT_VARIANTS[0]):
-        op.history(8, w)
-        op.history(11, w)
+        op.history(GRADIENT_STAGE1, w)
+        op.history(GRADIENT_STAGE1 + 2, w)
         for k0 in (2 * pair, 2 * pair + 1):
             op.sp_write(w, (k0 & 1) ^ h, region + 4 * k0 + c, ("GA", period, filt, k0, c, h), ctx,
-                        lambda cx, k0=k0: (cx[("out", 2 * h)][k0], cx[("out", 2 * h + 1)][k0]))
+                        lambda cx, k0=k0: (cx[("out", h)][k0], cx[("out", h + 2)][k0]))
     return op
 
 
@@ -317,6 +401,10 @@ def build(job, ctx, variant=None):
     mu = ctx.config[0]
     if kind == "column":
         return op_column(ctx.period, job[1], ctx.length, job[2], mu, ctx.tail_tag, variant)
+    if kind == "energy":
+        coef_tag = None if ctx.coef_set is None else ("H", ctx.coef_set)
+        return op_energy(ctx.lanes, ctx.period, ctx.period % 4, job[1],
+                         {"H": coef_tag, "E_old": ctx.energy_tag, "E_new": ("En", ctx.period)}, ctx.sweep)
     if kind == "error_stream":
         return op_error_stream(ctx.period, job[1])
     if kind == "gradient":
@@ -328,12 +416,27 @@ def build(job, ctx, variant=None):
     return schedule.build(job, ctx)
 
 
+def access_profile(op):
+    # first and last access of each location that holds data from job to job; the two
+    # halves of the tail store are kept apart, so the energy jobs need not wait for the
+    # columns of their own period
+    profile = {}
+    for offset, phase, kind, payload in op.events:
+        if kind not in ("read", "write") or payload[0][0] not in schedule_overlap.PERSISTENT:
+            continue
+        location = payload[0][:2] if payload[0][0] == "tail" else payload[0]
+        first, last, writes = profile.get(location, ((offset, phase), (offset, phase), False))
+        profile[location] = (min(first, (offset, phase)), max(last, (offset, phase)), writes or kind == "write")
+    return profile
+
+
 class FusedScheduler(schedule_overlap.OverlapScheduler):
     # the overlap placement with the constraint and step jobs replaced by column and row jobs
 
     def __init__(self, lanes, period, periods=2, strategy=None, log=None, structure="streamed"):
         super().__init__(lanes, period, periods, strategy=strategy, log=log, structure=structure)
         self.random = random.Random(self.strategy.get("seed", 0))
+        self.timeline.initial = initial_state()
 
     def place_adaptation(self):
         program = self.program
@@ -347,7 +450,7 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
             built[job] = [(variant, [(8 * p * period, build(job, self.context(8 * p, placing=True), variant))
                                      for p in range(self.periods)]) for variant in variants(job)]
             program.lengths[job] = max(copies[0][1].last for _, copies in built[job]) + 1
-            self.profiles[job] = schedule_overlap.access_profile(built[job][0][1][0][1])
+            self.profiles[job] = access_profile(built[job][0][1][0][1])
         predecessors = schedule_overlap.dependencies(jobs, self.profiles)
         remaining = schedule_overlap.critical_paths(jobs, predecessors, program.lengths)
         earliest = {}
@@ -369,7 +472,7 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
             program.adaptation[job] = start
             program.variants[job] = variant
             program.lengths[job] = copies[0][1].last + 1
-            self.profiles[job] = schedule_overlap.access_profile(copies[0][1])
+            self.profiles[job] = access_profile(copies[0][1])
             self.starts.add(start)
             waiting.remove(job)
             for other in waiting:
@@ -420,7 +523,7 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
 
     def rebuild(self, program, periods=None):
         timeline = schedule.Timeline()
-        timeline.initial = schedule.initial_state()
+        timeline.initial = initial_state()
         periods = self.periods if periods is None else periods
         for s in range(8 * periods + 1):
             timeline.add(schedule.capture_cycle(s * self.period), schedule.op_capture(s), check=False)
@@ -442,6 +545,19 @@ def random_strategy(seed, slack):
             "pick": "random", "slack": slack, "seed": seed}
 
 
+def with_tail_halves(state):
+    # the tail store holds one half per period parity; period 0 reads the half of period -1
+    for bank in range(2):
+        for entry in range(16):
+            state.pop(("tail", bank, entry), None)
+            state[("tail", 1, bank, entry)] = (("T", -1), None)
+    return state
+
+
+def initial_state():
+    return with_tail_halves(schedule.initial_state())
+
+
 # data run against the reference model
 
 def simulate(program, windows, config, starts=None, tail=None):
@@ -451,11 +567,11 @@ def simulate(program, windows, config, starts=None, tail=None):
     if starts is None:
         starts = [s * period for s in range(count)]
     timeline = schedule.Timeline()
-    timeline.initial = schedule.initial_data()
+    timeline.initial = with_tail_halves(schedule.initial_data())
     if tail is not None:
         for lag in range(32):
             value = tuple(int(v) for v in tail[1][lag])
-            timeline.initial[("tail", lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
+            timeline.initial[("tail", 1, lag // 16, lag % 16)] = (("T", -1), (tail[0], value))
     lengths = {0: schedule.reference.MAX_LENGTH}
     for s in range(count):
         timeline.add(schedule.capture_cycle(starts[s]), schedule.op_capture(s, [windows[s][0], windows[s][1]]), check=False)

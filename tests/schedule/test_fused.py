@@ -78,7 +78,7 @@ def test_parked_words_overwritten_by_the_next_filter_are_caught():
     # not read yet; the same column placed once the row job has read them is accepted
     ctx = schedule.Context(6, 0, 0, structure="streamed")
     timeline = schedule.Timeline()
-    timeline.initial = schedule.initial_state()
+    timeline.initial = schedule_fused.initial_state()
     for c in range(4):
         timeline.add(16 * c, schedule_fused.build(("column", 0, c), ctx), check=False)
     row = 130
