@@ -2,7 +2,7 @@ import argparse
 import random
 import sys
 
-from model import schedule, schedule_overlap
+from model import arith, schedule, schedule_overlap
 from model.schedule import (
     BUTTERFLY_SPAN,
     LANE_LATENCY,
@@ -357,6 +357,39 @@ def op_error_stream(period, number):
     return op
 
 
+def round_words(group):
+    # words of one k0 of the forward transform, so a rounding job follows one row job
+    k0, half = divmod(group, 2)
+    return [k0 + 4 * m for m in range(4 * half, 4 * half + 4)]
+
+
+def op_round(period, tags, group):
+    # active set from the accumulators, keeping the energy bits of each active word
+    op = Operation("round p%d g%d" % (period, group), "round")
+    op.claim(0, ("start", "round"))
+    for position, w in enumerate(round_words(group)):
+        a = 3 * position
+        ctx = {}
+        op.claim(a, "coef")
+        op.read(a, ("coefA", w), tags["A"], ctx, ("A", w))
+        op.write(a + 1, ("ccap",), None, ctx, None)
+        op.write(a + 2, ("cdist",), None, ctx, None)
+        op.claim(a + 1, "coef")
+        op.read(a + 1, ("coefH", w), tags["H_old"], ctx, ("H", w))
+        op.read(a + 1, ("coefE", w), None, ctx, ("E", w))
+        op.write(a + 2, ("ccap",), None, ctx, None)
+        op.write(a + 3, ("cdist",), None, ctx, None)
+        op.claim(a + 2, "round_hold")
+        op.claim(a + 3, "round_word")
+        op.claim(a + 4, "coef_din")
+        op.claim(a + 5, "coef")
+        op.rmw(schedule.ACTIVE_BASE + w, a + 1, a + 5)
+        op.write(a + 5, ("coefH", w), tags["H_new"], ctx,
+                 lambda cx, w=w: [[schedule.csat((arith.rnd(v[0], 4), arith.rnd(v[1], 4)), 12) for v in pair] for pair in cx[("A", w)]])
+        op.write(a + 5, ("coefE", w), lambda cx, w=w: cx[("tag", ("coefE", w))], ctx, lambda cx, w=w: cx[("E", w)])
+    return op
+
+
 def fused_jobs():
     # the next filter's gradient runs under the previous filter's rows, whose parked words
     # the next filter's columns then overwrite
@@ -369,9 +402,9 @@ def fused_jobs():
     for filt in range(1, 4):
         jobs += gradient(filt) + rows(filt - 1) + column(filt)
     jobs += [("energy_pass", g) for g in range(8)]
-    jobs += rows(3)
     jobs += [("energy", k0) for k0 in range(4)]
-    jobs += [("round", g) for g in range(8)]
+    for k0 in range(4):
+        jobs += [("row_step", 3, k0), ("round", 2 * k0), ("round", 2 * k0 + 1)]
     return jobs
 
 
@@ -407,6 +440,10 @@ def build(job, ctx, variant=None):
                          {"H": coef_tag, "E_old": ctx.energy_tag, "E_new": ("En", ctx.period)}, ctx.sweep)
     if kind == "error_stream":
         return op_error_stream(ctx.period, job[1])
+    if kind == "round":
+        coef_tag = None if ctx.coef_set is None else ("H", ctx.coef_set)
+        new_tag = ("H", "next") if ctx.coef_set is None else ("H", ctx.coef_set + 1)
+        return op_round(ctx.period, {"A": ("A", ctx.period, 3), "H_old": coef_tag, "H_new": new_tag}, job[1])
     if kind == "gradient":
         return op_gradient(ctx.period, job[1], REGION_SCRATCH, job[2], variant=variant)
     if kind == "row_step":
@@ -494,8 +531,8 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
             elif start < self.chunk_low(chunk):
                 problem = "slot without a window: starts before offset %d" % self.empty_start
             elif job[0] == "round":
-                for w in range(4 * job[1], 4 * job[1] + 4):
-                    if start + 3 * (w % 4) + 5 >= 8 * period + self.reads[w]:
+                for position, w in enumerate(round_words(job[1])):
+                    if start + 3 * position + 5 >= 8 * period + self.reads[w]:
                         problem = "coefficient order: word %d is written back after the next bin stage reads it" % w
             if problem is None:
                 for variant, copies in options:

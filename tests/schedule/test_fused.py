@@ -2,7 +2,7 @@ import pytest
 
 from model import schedule, schedule_fused, schedule_overlap
 
-PERIOD = 305
+PERIOD = 298
 
 
 @pytest.fixture(scope="module")
