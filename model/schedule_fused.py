@@ -1,5 +1,4 @@
 import argparse
-import random
 import sys
 
 from model import arith, schedule, schedule_overlap
@@ -472,7 +471,6 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
 
     def __init__(self, lanes, period, periods=2, strategy=None, log=None, structure="streamed"):
         super().__init__(lanes, period, periods, strategy=strategy, log=log, structure=structure)
-        self.random = random.Random(self.strategy.get("seed", 0))
         self.timeline.initial = initial_state()
 
     def place_adaptation(self):
@@ -548,16 +546,6 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
             self._refused("  %s at %d: %s" % (name, start, problem))
         return None, None, None
 
-    def pick(self, ready, earliest, jobs, remaining):
-        if self.strategy["pick"] != "random":
-            return super().pick(ready, earliest, jobs, remaining)
-        placeable = [job for job in ready if earliest[job] is not None]
-        if not placeable:
-            return ready[0]
-        first = min(earliest[job] for job in placeable)
-        near = sorted(job for job in placeable if earliest[job] <= first + self.strategy["slack"])
-        return self.random.choice(near)
-
     def rebuild(self, program, periods=None):
         timeline = schedule.Timeline()
         timeline.initial = initial_state()
@@ -575,11 +563,6 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
 STRATEGIES = [dict(strategy, order=fused_jobs) for strategy in schedule_overlap.STRATEGIES]
 STRATEGIES += [dict(strategy, order=interleaved_jobs, name=strategy["name"] + ", rows between gradient groups")
                for strategy in schedule_overlap.STRATEGIES]
-
-
-def random_strategy(seed, slack):
-    return {"name": "random pick within %d cycles of the earliest, seed %d" % (slack, seed), "order": fused_jobs,
-            "pick": "random", "slack": slack, "seed": seed}
 
 
 def with_tail_halves(state):
@@ -727,10 +710,14 @@ def search(lanes, low, high, step, out=sys.stdout):
     return None, None
 
 
+# smallest periods found, each placed by the first strategy
+PERIODS = {5: 316, 6: 298}
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description="streamed schedule with the fused constraint transform")
     parser.add_argument("--lanes", type=int, default=6, choices=(5, 6))
-    parser.add_argument("--period", type=int, default=312)
+    parser.add_argument("--period", type=int, help="window period, else the smallest found for the lane count")
     parser.add_argument("--strategy", type=int, help="index of the placement strategy, else the first that places")
     parser.add_argument("--check", action="store_true", help="also move the data and compare with the reference model")
     parser.add_argument("--search", nargs=3, type=int, metavar=("LOW", "HIGH", "STEP"))
@@ -738,10 +725,11 @@ def main(argv=None):
     if args.search:
         period, _ = search(args.lanes, *args.search)
         return 0 if period else 1
+    period = args.period or PERIODS[args.lanes]
     strategies = STRATEGIES if args.strategy is None else [STRATEGIES[args.strategy]]
     for strategy in strategies:
         try:
-            report(args.lanes, args.period, strategy, check=args.check)
+            report(args.lanes, period, strategy, check=args.check)
             return 0
         except ScheduleError as error:
             print("SCHEDULE FAIL %s: %s" % (strategy["name"], error))
