@@ -232,6 +232,7 @@ def op_row_step(lanes, period, filt, k0f, mu, tags):
         for half in range(2):
             k1 = 2 * h + half
             t = r + SRAM_LATENCY + 1 + half
+            op.claim(t, "swap")
             keys = []
             for c in range(4):
                 sram = parked_sram(c, h)
