@@ -48,6 +48,13 @@ def parked_sram(c, h):
     return (c & 1) ^ h
 
 
+def word_address(filt, k0, c):
+    # the gradient and parked words of odd filters are transposed, so that the next
+    # filter's gradient group c and column c overwrite only the words that this filter's
+    # column c and row job c have read
+    return 4 * c + k0 if filt % 2 else 4 * k0 + c
+
+
 def tail_read(op, offset, period, entry, tag, ctx, key):
     # both banks of one entry, from the half that the previous period wrote
     for bank in range(2):
@@ -149,7 +156,7 @@ def op_column(period, filt, length, k0, mu=0, tail_tag=None, variant=None):
         for h in range(2):
             sram = (k0 & 1) ^ h
             tag = ("GA", period, filt, k0, m, h)
-            op.sp_read(t - SRAM_LATENCY, sram, REGION_SCRATCH + 4 * k0 + m, tag, ctx, ("w", m, h))
+            op.sp_read(t - SRAM_LATENCY, sram, REGION_SCRATCH + word_address(filt, k0, m), tag, ctx, ("w", m, h))
             op.read(t, ("cap", sram), tag, ctx, ("cap", m, h))
         for q in range(4):
             key = ("s2in", m, q)
@@ -206,7 +213,7 @@ def op_column(period, filt, length, k0, mu=0, tail_tag=None, variant=None):
         w = park + k0f
         op.history(t, w)
         for h in range(2):
-            op.sp_write(w, parked_sram(c, h), PARKED + 4 * k0f + c, ("CB", period, filt, k0f, c, h), ctx,
+            op.sp_write(w, parked_sram(c, h), PARKED + word_address(filt, k0f, c), ("CB", period, filt, k0f, c, h), ctx,
                         lambda cx, k0f=k0f, h=h: (cx[("f2out", k0f)][2 * h], cx[("f2out", k0f)][2 * h + 1]))
     return op
 
@@ -224,7 +231,7 @@ def op_row_step(lanes, period, filt, k0f, mu, tags):
             sram = parked_sram(c, h)
             tag = ("CB", period, filt, k0f, c, h)
             read = r + c // 2
-            op.sp_read(read, sram, PARKED + 4 * k0f + c, tag, ctx, ("w", c, h))
+            op.sp_read(read, sram, PARKED + word_address(filt, k0f, c), tag, ctx, ("w", c, h))
             if c < 2:
                 op.read(read + SRAM_LATENCY, ("cap", sram), tag, ctx, ("cw", c, h))
                 op.claim(read + SRAM_LATENCY, ("hold", sram))
@@ -316,7 +323,7 @@ def op_gradient(period, filt, region, group, product_lanes=GRADIENT_LANES, varia
         op.history(GRADIENT_STAGE1, w)
         op.history(GRADIENT_STAGE1 + 2, w)
         for k0 in (2 * pair, 2 * pair + 1):
-            op.sp_write(w, (k0 & 1) ^ h, region + 4 * k0 + c, ("GA", period, filt, k0, c, h), ctx,
+            op.sp_write(w, (k0 & 1) ^ h, region + word_address(filt, k0, c), ("GA", period, filt, k0, c, h), ctx,
                         lambda cx, k0=k0: (cx[("out", h)][k0], cx[("out", h + 2)][k0]))
     return op
 
@@ -711,8 +718,8 @@ def search(lanes, low, high, step, out=sys.stdout):
     return None, None
 
 
-# smallest periods found, each placed by the first strategy
-PERIODS = {5: 316, 6: 298}
+# smallest periods found
+PERIODS = {5: 314, 6: 297}
 
 
 def main(argv=None):

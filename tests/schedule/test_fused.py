@@ -2,12 +2,12 @@ import pytest
 
 from model import schedule, schedule_fused, schedule_overlap
 
-PERIOD = 298
+PERIOD = 297
 
 
 @pytest.fixture(scope="module")
 def fused():
-    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[0])
+    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[1])
     program = scheduler.schedule()
     return scheduler, program
 
@@ -73,24 +73,36 @@ def test_capture_overwritten_under_a_row_pair_is_caught():
     assert timeline.conflict(start + 5, intruder(sram)) is None
 
 
-def test_parked_words_overwritten_by_the_next_filter_are_caught():
-    # the next filter's first column parks into words that this filter's last row job has
-    # not read yet; the same column placed once the row job has read them is accepted
+def next_filter_timeline(row_job):
+    # the four columns of filter 0 and one row job of it; the gradient words of filter 1 in place
     ctx = schedule.Context(6, 0, 0, structure="streamed")
     timeline = schedule.Timeline()
     timeline.initial = schedule_fused.initial_state()
     for c in range(4):
         timeline.add(16 * c, schedule_fused.build(("column", 0, c), ctx), check=False)
-    row = 130
-    timeline.add(row, schedule_fused.build(("row_step", 0, 3), ctx), check=False)
-    column = schedule_fused.build(("column", 1, 0), ctx)
+    timeline.add(130, schedule_fused.build(("row_step", 0, row_job), ctx), check=False)
     for m in range(4):
         for h in range(2):
-            timeline.initial[("sp", h, schedule.REGION_SCRATCH + m)] = (("GA", 0, 1, 0, m, h), None)
+            address = schedule.REGION_SCRATCH + schedule_fused.word_address(1, 0, m)
+            timeline.initial[("sp", h, address)] = (("GA", 0, 1, 0, m, h), None)
+    return timeline, schedule_fused.build(("column", 1, 0), ctx)
+
+
+def test_parked_words_overwritten_by_the_next_filter_are_caught():
+    # the next filter's first column parks into words that row job 0 of this filter has not
+    # read yet; placed once that row job has read them, it is accepted
+    timeline, column = next_filter_timeline(0)
     problem = timeline.conflict(80, column)
-    assert problem is not None and "before row_step p0 f0 j3 reads it" in problem
+    assert problem is not None and "before row_step p0 f0 j0 reads it" in problem
     later = next(start for start in range(80, 300) if timeline.conflict(start, column) is None)
     first_park = min(offset for offset, _, kind, payload in column.events if kind == "write" and payload[0][0] == "sp")
     last_read = max(offset for offset, _, kind, payload in timeline.placed[-1][1].events
                     if kind == "read" and payload[0][0] == "sp")
-    assert later + first_park > row + last_read
+    assert later + first_park > 130 + last_read
+
+
+def test_next_filter_column_waits_only_for_its_own_row_job():
+    # with the words of odd filters transposed, column 0 of filter 1 overwrites only what row
+    # job 0 of filter 0 reads, so an unread row job 3 does not hold it back
+    timeline, column = next_filter_timeline(3)
+    assert timeline.conflict(80, column) is None
