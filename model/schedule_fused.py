@@ -427,6 +427,14 @@ def interleaved_jobs():
     return jobs
 
 
+def last_rows_first_jobs():
+    # the last filter's row jobs ahead of the energy transform, which the rounding follows
+    jobs = [job for job in fused_jobs() if job[0] != "round" and not (job[0] == "row_step" and job[1] == 3)]
+    position = jobs.index(("energy_pass", 0))
+    jobs[position:position] = [("row_step", 3, k0) for k0 in range(4)]
+    return jobs + [("round", g) for g in range(8)]
+
+
 def variants(job):
     kind = job[0] if isinstance(job, tuple) else job
     if kind == "column":
@@ -571,6 +579,8 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
 STRATEGIES = [dict(strategy, order=fused_jobs) for strategy in schedule_overlap.STRATEGIES]
 STRATEGIES += [dict(strategy, order=interleaved_jobs, name=strategy["name"] + ", rows between gradient groups")
                for strategy in schedule_overlap.STRATEGIES]
+STRATEGIES += [dict(strategy, order=last_rows_first_jobs, name=strategy["name"] + ", last rows ahead of the energy")
+               for strategy in schedule_overlap.STRATEGIES[:2]]
 
 
 def with_tail_halves(state):
@@ -719,7 +729,7 @@ def search(lanes, low, high, step, out=sys.stdout):
 
 
 # smallest periods found
-PERIODS = {5: 314, 6: 297}
+PERIODS = {5: 314, 6: 293}
 
 
 def main(argv=None):

@@ -2,12 +2,12 @@ import pytest
 
 from model import schedule, schedule_fused, schedule_overlap
 
-PERIOD = 297
+PERIOD = 293
 
 
 @pytest.fixture(scope="module")
 def fused():
-    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[1])
+    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[9])
     program = scheduler.schedule()
     return scheduler, program
 
