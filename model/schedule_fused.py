@@ -534,9 +534,10 @@ class FusedScheduler(schedule_overlap.OverlapScheduler):
         period = self.period
         name = job_name(job)
         first, high = self.order_bounds(job, self.profiles[job])
+        # chunk 7 runs only when window 8p + 7 arrives, so it holds the rounding alone
         if job[0] == "round":
             first, high = max(first, 7 * period), min(high, 8 * period)
-        high = min(high, 8 * period)
+        high = min(high, 7 * period if job[0] != "round" else 8 * period)
         for start in range(max(low, first), high):
             chunk, offset = divmod(start, period)
             problem = None
@@ -729,7 +730,7 @@ def search(lanes, low, high, step, out=sys.stdout):
 
 
 # smallest periods found
-PERIODS = {5: 314, 6: 293}
+PERIODS = {5: 315, 6: 297}
 
 
 def main(argv=None):

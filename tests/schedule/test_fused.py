@@ -2,12 +2,12 @@ import pytest
 
 from model import schedule, schedule_fused, schedule_overlap
 
-PERIOD = 293
+PERIOD = 297
 
 
 @pytest.fixture(scope="module")
 def fused():
-    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[9])
+    scheduler = schedule_fused.FusedScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[1])
     program = scheduler.schedule()
     return scheduler, program
 
@@ -27,6 +27,13 @@ def test_fused_latency_stays_within_the_limit(fused):
     scheduler, program = fused
     numbers = schedule_overlap.figures(scheduler, program)
     assert max(numbers["shortest"], numbers["late"], numbers["behind_empty"]) <= schedule_overlap.LATENCY_LIMIT
+
+
+def test_chunk_7_holds_only_the_rounding(fused):
+    # a slot without a window runs chunks 1 to 6 only, so every update must lie in them
+    _, program = fused
+    late = [job for job, start in program.adaptation.items() if start // program.period == 7 and job[0] != "round"]
+    assert late == []
 
 
 def test_column_and_row_jobs_hold_no_register_entry():
