@@ -417,8 +417,10 @@ given) and the bench.
        six-cycle block and ``P = 329``, so six lanes give the shortest
        period. The cell count is no longer a reason for the lane count.
      - Checker at five and six lanes (runs/schedule.rst).
-     - Passed: 312 at six lanes and 329 at five, both placed; the
-       directed engine run passes at six lanes.
+     - Passed: 312 at six lanes and 330 at five, both placed; the
+       directed engine run passes at six lanes. (329 at five lanes was
+       placed with an energy job in chunk 7, which the checker now
+       refuses.)
    * - 22
      - The plan gave two window periods, 376 in the introduction and the
        cycle budget, 330 in the schedule, and so two engine counts.

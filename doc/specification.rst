@@ -401,7 +401,7 @@ block of 16 entries chosen by ``k0``, and a gradient pass entries 16 to 23.
 
 The lane count sets the block. At six lanes the 16 products of a row fit a
 five-cycle block (three lanes in four cycles and six in one, 18 slots). At
-five lanes they need a six-cycle block, and the checker gives ``P = 329``. At
+five lanes they need a six-cycle block, and the checker gives ``P = 330``. At
 four lanes a seven-cycle block would need stage 3 issued ahead of stage 2 and
 the whole history, which the checker does not place, and at three lanes the
 products outlast the history. Six lanes give the shortest period, so the

@@ -74,6 +74,7 @@ class OverlapScheduler(schedule.Scheduler):
         self.timeline = self.rebuild(program)
         self.timeline.run()
         check_chunk_order(self, program)
+        check_last_chunk(program)
         return program
 
     # filtering path
@@ -235,6 +236,14 @@ def check_chunk_order(scheduler, program):
                                             % (job_name(early[0]), job_name(late[0]), schedule.location_name(location)))
 
 
+def check_last_chunk(program):
+    # chunk 7 runs only in the slot of window 8p + 7, so a job of the update placed there
+    # would wait for that window, and be lost if it never came
+    for job, start in program.adaptation.items():
+        if start // program.period == 7 and job[0] != "round":
+            raise ScheduleError("chunk 7: %s starts at offset %d" % (job_name(job), start % program.period))
+
+
 def dependencies(jobs, profiles):
     # a job follows every earlier job of the list that it shares a location with, and one
     # of them writes it
@@ -263,7 +272,7 @@ def list_order():
     return schedule.adaptation_jobs()
 
 
-PERIODS = {3: 440, 4: 361, 5: 361, 6: 361}
+PERIODS = {3: 440, 4: 362, 5: 362, 6: 362}
 
 STRATEGIES = [
     {"name": "earliest ready job first", "order": list_order, "pick": "earliest"},

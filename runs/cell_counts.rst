@@ -36,7 +36,7 @@ Streamed schedule
 
 The lane count was chosen again with the streamed schedule, by the window period and not by the
 cell count: six lanes give five-cycle blocks and ``P = 312``, five lanes six-cycle blocks and
-``P = 329``, and four or three lanes do not place (Schedule run record). Six lanes, the count
+``P = 330``, and four or three lanes do not place (Schedule run record). Six lanes, the count
 with the shortest period, are built. The streamed RTL at six lanes (commit ``e49a227``, the locked outline of 177.255 x
 136.350 um) gave, in the flow's own run:
 

@@ -47,9 +47,9 @@ structure                  3       4       5       6       binding
 =========================  ======  ======  ======  ======  ==========================================
 phased, slot order         440     376     376     376     filtering path holds about 240 cycles of
                                                            each slot; jobs only in the slot's tail
-phased, modulo placement   424     361     361     361     the same filtering path; the adaptation
+phased, modulo placement   424     362     362     362     the same filtering path; the adaptation
                                                            chain advances in P - 240 cycles a slot
-streamed, modulo           --      --      329     312     the adaptation chain advances in about
+streamed, modulo           --      --      330     312     the adaptation chain advances in about
 placement                                                  120 cycles a slot beside the filtering
                                                            path's 190
 interleaved stages         --      --      327     310     the adaptation chain in two register
@@ -64,8 +64,8 @@ adaptation jobs packed in slot order into the tails of the eight slots. Latency 
 
 *Phased, modulo placement* keeps every operation and places the jobs by list scheduling: any
 order their data allows, under the filtering path where the units permit, past the next slot's
-start (``python3 -m model.schedule_overlap --lanes 4``). At 361: slot length 376, latency 260, 275
-and 449 cycles. Below 361 the rounding finds no cycle on the coefficient port. The first pass
+start (``python3 -m model.schedule_overlap --lanes 4``). At 362: slot length 375, latency 260, 273
+and 435 cycles. Below 361 the rounding finds no cycle on the coefficient port. The first pass
 holds both spectrum SRAMs and the butterfly, the forward sub-transforms the SRAMs, butterfly and
 twiddle lanes, the bin stage all lanes for 64 cycles and the inverse the butterfly, so almost no
 job fits under the filtering path.
@@ -75,12 +75,28 @@ job fits under the filtering path.
 pass through the spectrum SRAMs, so their traffic drops from 214 to 154 cycles a window, and the
 forward path with the bin stage takes 110 cycles where the phased path took 154. The step jobs
 take both bins of a word in one cycle on lanes 4 and 5. At five lanes the products need six-cycle
-blocks: ``P = 329``, slot length 344, latency 228, 243 and 417 cycles. At four lanes a block of
+blocks: ``P = 330``, slot length 343, latency 228, 241 and 403 cycles. At four lanes a block of
 seven cycles would need stage 3 issued ahead of stage 2, which the checker's operation does not
 build, and at three lanes the products outlast the history, which the checker refuses. The
 programs were found by searching P upward from 300 with four placement orders (earliest ready
 job, list order, longest chain within 8 or 32 cycles); 309 to 311 at six lanes were not completed
 by every order, so 312 is the smallest period found, not a proven minimum.
+
+Chunk 7 holds only the rounding
+-------------------------------
+
+Chunk 7 runs only in the slot of window ``8p + 7``, so a job of the update placed there waits for
+that window, and is lost when the windows stop before it, although the accumulators, the energy
+profile and ``L`` of an adaptation must be complete even if no further window arrives. The modulo
+placement did not refuse such a job. It now refuses any chunk-7 job but the rounding
+(``check_last_chunk``, with a test that moves ``energy 3`` into chunk 7 and is refused). The built
+program at six lanes has no other job in chunk 7 and places unchanged. Three figures of the table
+above were placed with an energy job in chunk 7 and are replaced: the phased modulo programs of
+four to six lanes (361, ``energy 3`` at offset 228 of chunk 7; now 362) and the streamed program
+at five lanes (329, ``energy 3`` at offset 196; now 330). Each new figure is the first period of
+``--search`` that places under the rule, and each was moved through the data run bit-exact
+(``--check``). The three-lane phased program at 424 places with the longest-chain orders, which
+put no job but the rounding in chunk 7.
 
 Interleaved stages
 ------------------

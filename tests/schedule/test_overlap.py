@@ -101,3 +101,14 @@ def test_program_package_matches_the_built_program(tmp_path):
     path = tmp_path / "fde_program_pkg.sv"
     schedule_overlap.emit_package(*schedule_overlap.built_program(), str(path))
     assert path.read_text() == PACKAGE.read_text()
+
+
+def test_an_update_job_in_chunk_seven_is_refused(planned):
+    # chunk 7 runs only in the slot of window 8p + 7, so only the rounding may wait there
+    _, placed = planned
+    program = schedule.Program(placed.lanes, placed.period)
+    program.adaptation = dict(placed.adaptation)
+    schedule_overlap.check_last_chunk(program)
+    program.adaptation[("energy", 3)] = 7 * placed.period + 200
+    with pytest.raises(schedule.ScheduleError, match="chunk 7: energy 3"):
+        schedule_overlap.check_last_chunk(program)

@@ -62,7 +62,7 @@ Open, each in `signoff/pending` with its figure:
 - The window period is 312 cycles against the 256 required, so the receiver needs 624 engines in
   place of 512. Four structures of the program were placed in full in the schedule checker:
   the third layout's program at 376 cycles, the same operations placed as a modulo schedule at
-  361, the streamed forward transform with the bin stage at 312, which is built, and the same
+  362, the streamed forward transform with the bin stage at 312, which is built, and the same
   filtering path with the adaptation run as separate sub-transform stages at 310, which is not
   built (its plan is doc/schedule_interleaved.rst). No unit is full, but the adaptation chain needs
   the register file, which the forward transform holds in offsets 47 to 130 of every slot, and
