@@ -628,3 +628,86 @@ stages, at 310 cycles with six lanes and 327 with five.
        placement of that RTL decides whether it holds.
      - None until the RTL is built.
      - Open: an estimate, not synthesized.
+
+
+Findings on release 1.0
+-----------------------
+
+Release 1.0 was read back as built, from its RTL, constraints, layout scripts and run records.
+The seven findings below were answered by the changes and runs named. The runs are the whole
+sign-off of commit ``41445eb`` (``make signoff`` from a clean checkout, runs/signoff.rst, Layout
+corrections), the checker runs of the Schedule record and the placement and route comparisons of
+the Register file region record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 42
+     - The window period is 312 cycles against 256, so the receiver needs 624 engines in place
+       of 512. The three placed structures keep the filtering path as one block that holds the
+       butterfly and the register file for about 190 cycles of each slot.
+     - serious
+     - Two further structures were placed in full and bit-exact: interleaved stages (310 at six
+       lanes after its review) and a fused constraint transform through the butterfly history
+       (297 at six lanes). Neither reaches 256, both are bound by the filtering path, and
+       neither is built: each would add 6 to 8% to the engine for 1 to 5% fewer engines, so the
+       chip's engine area would grow (Schedule record, Five structures).
+     - Schedule checker, ``--check`` at each period; ``make test-model``.
+     - Open: 312 built, pending list.
+   * - 43
+     - The ``rf_read`` group named read ports 0 to 5 only, and its comment called the others
+       unused, while lanes 4 and 5 read ports 6 and 7.
+     - serious
+     - The group takes every ``rf_read_data`` net by query (192 nets, eight ports), and
+       synthesis keeps them.
+     - Path record, worst read of each port; whole sign-off.
+     - Passed: port 6 +198.8 ps and port 7 +151.5 ps at SS; group met.
+   * - 44
+     - The register file had no place in the floorplan; its flops lay 48 to 107 um from the
+       lanes and every read fanned out over about 100 um.
+     - serious
+     - An inclusive region at the core centre holds the file, its read logic and its 40 read
+       address registers, found by query. It shortens the longest read net from 47 to 30 um and
+       keeps the file's wires off M7, but lowers ``rf_read`` by 12 to 31 ps at route and doubles
+       the clock spread (23.0 to 65.4 ps). It is kept because the requirements place the file
+       beside the lanes with its escape under the spine.
+     - Register file region record, before and after at placement and route; whole sign-off.
+     - Passed, with the costs recorded; the clock spread inside the region is open.
+   * - 45
+     - Placement repaired without the dont-use list, so 14,494 cells stood on listed masters,
+       among them an INVxp33 on the coefficient word's path.
+     - minor
+     - The list applies before global placement and in every stage that inserts or sizes cells,
+       and synthesis reads it from the flow's settings. The layout check rejects a listed cell
+       at placement and on the final block.
+     - ``make check-floorplan`` and ``check-floorplan-fails`` (one INVxp33 planted).
+     - Passed: no listed cell in either netlist; the planted cell is refused.
+   * - 46
+     - ``scan_en`` was buffered as a chain of 14 buffers, 11 of them at 64 to 66 loads, 1.08 ns.
+     - minor
+     - The placement stage builds a tree by halving the enable pins by location into groups of
+       at most 48, level by level.
+     - Path record, Shift mode: buffers, depth and port-to-pin delay at SS.
+     - Passed: 271 buffers, depth 5, 248 to 444 ps.
+   * - 47
+     - Mutants catch 25 of 30; the draw moves with the RTL.
+     - serious
+     - The RTL is unchanged, so the draw is unchanged: the whole sign-off of ``41445eb`` drew
+       the same 57 mutants with the same verdicts, and the survivors' reasons stand.
+     - Whole sign-off, mutants check.
+     - Open: 25 of 30 (control 17 of 20), pending list.
+   * - 48
+     - The README named the port-register skew of 9.5 ps as the ``clocks`` figure, which is
+       13.6 ps, and called 52,179 the synthesized cells, which is ``logic_cells``.
+     - minor
+     - Each figure of the README and the release notes names its run and the check, item or
+       script that gave it; the release note 1.0 has a correction.
+     - None needed.
+     - Closed by the text.

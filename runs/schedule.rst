@@ -35,10 +35,10 @@ operations start at offsets 0 (first pass), 40 (forward transform with the bin s
 and 147 (inverse sub-transforms). The adaptation's 90 jobs fall at offsets 132 to 310 of the eight
 slots of a period, the rounding in slot ``8p + 7`` from offset 137.
 
-Four structures
+Five structures
 ---------------
 
-Four structurally different programs were placed in full in the checker, each bit-exact against
+Five structurally different programs were placed in full in the checker, each bit-exact against
 the model at the period given.
 
 =========================  ======  ======  ======  ======  ==========================================
@@ -55,6 +55,9 @@ placement                                                  120 cycles a slot bes
 interleaved stages         --      --      327     310     the adaptation chain in two register
                                                            blocks, outside offsets 47 to 130 where
                                                            the forward transform holds them
+fused constraint           --      --      315     297     the adaptation chain in the butterfly
+transform                                                  cycles that the filtering path leaves,
+                                                           about P - 171 a slot
 =========================  ======  ======  ======  ======  ==========================================
 
 *Phased, slot order* is the third layout's program (``python3 -m model.schedule --lanes 4``):
@@ -244,6 +247,151 @@ about 50.3%.
 
 Not checked for this structure: the RTL, the engine simulation, the testbench, placed timing and a
 core reset in the middle of a run (the checker starts from the state a reset leaves).
+
+Fused constraint transform
+--------------------------
+
+The fifth structure, the fused program, keeps the streamed filtering path and replaces the constraint and step
+jobs of each filter by four column jobs and four row jobs. A column job takes inverse
+sub-transform ``k0`` of the gradient, runs its stages 2 and 3, applies the lag mask and the
+stored tail, and runs stages 1 and 2 of the forward transform for column ``c = k0``. Row
+``k1`` of inverse stage 3 gives lags ``k0 + 4 k1 + 16 k2``, which are exactly the four inputs
+of forward stage-1 butterfly ``(b, c) = (k1, k0)``. Every stage after the first therefore
+takes its operands from the butterfly history, and the job holds no register-file entry.
+The issues of a column fall in four bursts of four cycles at offsets 2, 10, 22 and 30, and
+forward stage 1 takes its row at history depth 7, so two columns 16 cycles apart fill every
+butterfly cycle.
+
+The forward stage-2 results of one column are parked in the spectrum SRAMs with rows ``2h``
+and ``2h + 1`` of one forward ``k0`` in one word, so every word is written whole from one
+issue. A row job reads the parked words of one forward ``k0`` into the capture and hold
+registers of both SRAMs, runs forward stage 3 two rows at a time and drains each row into two
+accumulator read-modify-writes through the last lane.
+
+=================== =========== ============== ============= ============== ========
+job                 butterfly   spectrum SRAM  coefficient   register       length
+                    cycles      cycles         port cycles   entries
+=================== =========== ============== ============= ============== ========
+column              16          8              0             none           40
+row                 4           4              16            none           28
+constraint (built)  12          8              0             16, 16 cycles  31
+step (built)        8           4              16            16, 26 cycles  35
+=================== =========== ============== ============= ============== ========
+
+Five further changes are placed with it. The error transform takes stage 3 from the history
+(20 cycles, no register entries). A gradient group forms ``b = h`` and ``h + 2`` on lanes 3
+and 4, whose error words lie in different SRAMs, so a group takes five SRAM cycles instead of
+six. The gradient and parked words of odd filters are stored transposed, so the next filter's
+gradient group ``c`` and column ``c`` overwrite only the words that column ``c`` and row job
+``c`` of this filter have read. The tail store holds one half for each period parity, so the
+energy jobs no longer wait for the last column. The rounding jobs are grouped by forward
+``k0``, so each follows one row job of the last filter.
+
+Result
+^^^^^^
+
+Both programs were placed by ``model/schedule_fused.py`` and moved 16 windows (two adapting
+periods) through the timeline bit-exact against the reference model::
+
+  python3 -m model.schedule_fused --lanes 6 --period 297 --strategy 1 --check
+  python3 -m model.schedule_fused --lanes 5 --period 315 --strategy 1 --check
+
+=========================================================  ==========  ==========
+figure                                                     six lanes   five lanes
+=========================================================  ==========  ==========
+window period ``P``                                        297         315
+slot length                                                310         330
+first offset of a slot without a window ``E``              142         150
+latency at the shortest spacing, isolated window           211         228
+latency of a window that waits for the previous slot       224         243
+latency of a window behind a slot without a window         366         393
+data check                                                 bit-exact   bit-exact
+=========================================================  ==========  ==========
+
+The streamed program needs 312 cycles at six lanes and 330 at five. Both placements start only the rounding in chunk
+7. At six lanes 294, 295 and 296 fail in all ten placement orders, and at five lanes 313 and
+314, so 297 and 315 are the smallest periods found, not proven minima. The 256-cycle target is
+still missed, by 41 cycles.
+
+Busy cycles per window at six lanes and ``P = 297``, over the second period:
+
+=============================== =============== ===========
+unit                            busy cycles     utilization
+=============================== =============== ===========
+butterfly                       186             62.6%
+spectrum SRAM, each             154             51.9%
+lanes 0 and 1                   129             43.5%
+lane 2                          125             42.1%
+lanes 3 and 4                   96              32.3%
+coefficient SRAM                88              29.6%
+lane 5                          84              28.3%
+register-file write ports       240 of 1,188    20.2%
+register-file read ports        240 of 2,376    10.1%
+=============================== =============== ===========
+
+Binding unit
+^^^^^^^^^^^^
+
+No unit is full. Below 297 the adaptation chain does not reach the end of chunk 6, and chunk 7
+may hold only the rounding because it runs only when window ``8p + 7`` arrives. At
+``P = 296`` in the order that places 297, the last column of the last filter parks at offset
+216 of chunk 6. Its four row jobs and the four energy jobs each hold lane 5 and the
+coefficient port for 16 cycles, and the second row job finds no start before the first pass
+of window ``8p + 7``, refused by lane 5 (245 times), spectrum SRAM 0 (136) and the butterfly
+(92). The chain is long because a filter still takes about 1.3 slots. Each slot leaves the
+adaptation about ``P - 171`` butterfly cycles (offsets 131 to 146 and 187 to ``P``), and a
+filter needs 96 (columns 64, rows 16, gradient 16) in a chain of gradient, columns and rows.
+Reaching 256 needs the filtering path to leave a larger part of each slot, for example the
+first pass of the next window in the free butterfly cycle of each block.
+
+RTL changes
+^^^^^^^^^^^
+
+The fused program would need the following, with sizes estimated by counting multiplexers
+and flops, not by synthesis:
+
+- an operand path from the butterfly history to butterfly input 0 and a free choice of depth
+  and output on lanes 0 to 2, with the lag mask and the registered tail on those operands
+  (about 3,000 cells);
+- the hold registers of both SRAMs as operands of the butterfly and lanes 0 to 2 (row jobs),
+  and as the error operand of the gradient;
+- gradient products from lanes 3 and 4 into write ports 0 and 1, and step products on the last
+  lane from the history with the step hold register;
+- a second half of the tail store selected by period parity (768 flops, about 1,000 cells);
+- job kinds column, row and error transform in the sequencer with their address generators,
+  the transposed word order of odd filters, rounding words by forward ``k0``, and the
+  90-entry job table from the fused program. Read port 6 carries no work in this program.
+
+Together this is roughly 4,000 to 5,000 cells, about 8% of the block.
+
+Not checked: the RTL, the directed engine simulation and the testbench, which all run the
+built program at 312. The checker counts a read of the butterfly history as free, so the
+number of history operands per cycle is limited only by the RTL list above. Its tail jobs are
+not held to the checker's tail-order check, so the two halves of the tail store are guarded by
+the data tags of the bit-exact run alone. This structure has had no design review.
+
+Not built
+---------
+
+Neither of the two new structures is built. Both keep the streamed filtering path, and both stop
+where it leaves the adaptation too few cycles: the first pass holds the butterfly in offsets 0 to
+31 of every slot, the forward transform with the bin stage all 32 register entries in 47 to 130
+and the butterfly four cycles in five, and the inverse the butterfly again in 147 to 186. Neither
+reaches 256, and the period they gain does not pay for their hardware. The chip needs ``2P``
+engines, so the engine area of the receiver scales with ``2P`` times the engine's area:
+
+========================  ======  =======  ===============  ===================================
+program                   ``P``   engines  added cells      engine area of the receiver
+                                           (estimate)       against the built program
+========================  ======  =======  ===============  ===================================
+streamed (built)          312     624      --               1.00
+interleaved stages        310     620      about 3,000      about 1.05
+fused constraint          297     594      4,000 to 5,000   about 1.03 to 1.04
+========================  ======  =======  ===============  ===================================
+
+The added cells are counted from multiplexers and flops in each section above, not synthesized,
+against the 51,622 cells of the present synthesis. Reaching 256 needs a filtering path that
+leaves the adaptation a larger part of each slot, not a denser adaptation.
 
 Busy cycles
 -----------

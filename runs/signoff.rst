@@ -273,3 +273,71 @@ pending items::
 
 Release 1.0 is made on this routed database, and the README and the release note say that the
 block is not signed off.
+
+
+Layout corrections
+------------------
+
+The reading of release 1.0 found four faults in the constraints and the layout: the ``rf_read``
+group left out read ports 6 and 7, the register file had no place in the floorplan, placement
+repaired without the dont-use list, and ``scan_en`` was buffered as a chain of 14 buffers. The
+corrections and the placement and route comparisons behind them are in runs/floorplan_regfile.rst
+and runs/paths.rst. The RTL is the released one, so the bench, coverage and mutants are as in the
+release run.
+
+``make signoff`` from a clean checkout of commit ``41445eb`` with an empty build folder rebuilt the
+block from the RTL to the GDS, ran the whole sign-off with ``--record`` and then the project's own
+checks. It took 38 min 55 s on 8 cores and exited 0; the peak memory was not measured. Its final
+DEF is the same file, byte for byte, as the layout of commit ``3a1608b`` that the run record of the
+region describes. The sign-off ended ``SIGNOFF OPEN``, with the same two open items::
+
+  PASS  slack        36 of 36 items passed, 415 s
+  PASS  clocks       16 of 16 items passed, 880 s
+  PASS  ir           2 of 2 items passed, 1250 s
+  PASS  drc          3 of 3 items passed, 1252 s
+  PASS  gatesim      20 of 20 items passed, 1291 s
+  OPEN  mutants      1 of 2 items passed, 1475 s
+  PASS  rtl          7 of 7 items passed, 1948 s
+  OPEN  goals        2 of 3 items passed, 0 s
+  SIGNOFF OPEN fde_engine (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the project then passed: the scan shift through all 16 chains, the four-state
+reset check on the RTL and the routed netlist, and the layout checks at placement and on the final
+block, now with no cell of the dont-use list in either netlist. The views, their check and the
+tiling check were then run on the same build (runs/views.rst, runs/tiling.rst).
+
+======================================  =======================  =======================
+figure                                  release run (137c511)    this run (41445eb)
+======================================  =======================  =======================
+setup at SS, func                       +40.5 ps                 +30.1 ps
+setup at SS, shift                      +5.32 ns                 +5.25 ns
+hold at FF, both modes                  +8.8 ps                  +5.7 ps
+``port_skew/func/SS/clk`` item          9.5 ps                   12.2 ps
+``port_skew_ns`` (worst, shift at SS)   13.6 ps                  53.4 ps (limit 500 ps)
+``clock_skew_ns``                       27.3 ps                  66.8 ps
+clock pin slew, TT                      41.1 ps                  49.3 ps
+drop VDD, VSS                           1.48%, 1.28%             1.48%, 1.28%
+power, workload                         38.7 mW                  39.4 mW
+synthesized cells (``synth_cells``)     52,287                   51,622
+``logic_cells``                         52,179                   51,529
+routed cells (``placed_cells``)         57,467                   59,193
+cell area                               8,616.8 um2              9,005.7 um2
+utilization, routed                     49.09%                   50.79%
+coverage, lines and branches            99.5%, 98.9%             99.5%, 98.9%
+mutants, all and control                25 of 30, 17 of 20       25 of 30, 17 of 20
+window period, latency                  312, 390 cycles          312, 390 cycles
+======================================  =======================  =======================
+
+The slack and the clock figures are lower, and every one still meets its limit. The cells that
+the dont-use list now keeps out of placement were replaced by larger ones (cell area +4.5%), and
+the register file's region gathers its 768 flops and their read logic into one square, where the
+clock tree's leaves arrive latest: the file's registers set both the worst port-register skew
+(``u_regfile.entries[670]`` at 306.5 ps against a mean of 253.1 ps in shift at SS) and the slowest
+clock pin (``u_regfile.entries[680]``). Synthesis gave 665 fewer cells than in the release run; it now
+keeps the 192 ``rf_read_data`` nets that the path group names and reads the dont-use list from the
+flow's settings, and the two were not separated. The mutants check drew the same 57 mutants with the
+same verdicts as the release run, since the RTL is unchanged, and the eight survivors of
+runs/mutants.rst stand.
+
+Not run on this build: ``signoff run --release``, because the RTL and the open items are those of
+release 1.0 and no release is made from this layout.

@@ -269,3 +269,14 @@ spoiled copies were rejected::
 Not checked, as on the third layout: a read of the abstract by a chip flow, routed and extracted
 hop wires, scan chain 15 across engines and the drop of an engine in the array beyond the feed
 points.
+
+
+Layout corrections
+------------------
+
+``make check-tiling check-tiling-fails`` ran on the views of the whole run of commit ``41445eb``
+(runs/views.rst, Layout corrections) and ended ``TILING PASS``. The longest ring hop is again
+180.0 um (32.23 fF at SS with the far input), and at the 34 fF that the constraints give the
+ring outputs the transition is at most 217.0 ps at the output and 230.2 ps at the far input,
+against 320 ps. The setup margin at 100 MHz is 8997.8 ps and the hold margin 202.1 ps, both at
+SS. The fault check rejected the moved pin, the shifted strap and the short ring load as before.

@@ -249,3 +249,25 @@ table entry (the least load) is half that of the third layout. The tiling check 
 
 Not run on this layout: the flat timing comparison of the second layout, and a read of the views
 by a chip flow.
+
+
+Layout corrections
+------------------
+
+``make views check-views check-views-fails`` ran again on the build of the whole run of commit
+``41445eb`` (runs/signoff.rst, Layout corrections), whose final DEF is the layout of commit
+``3a1608b``. ``build/views/sources.txt``:
+
+=====================  ================
+file                   SHA-256, first 12
+=====================  ================
+``10_final.odb``       ``8fb3ca9d2856``
+``10_final.def``       ``0c309e9aa092``
+``10_final.v``         ``aada0255c9bc``
+``10_final.spef``      ``fdd21bee18c2``
+=====================  ================
+
+The views check passed (the LEF and both timing models agree with the final block), and its fault
+check rejected the same four spoiled copies. The pins keep their edges and order but not their
+places: the north group now starts at x = 61.8 um, where it started at 98.2 um, and the symbol
+pins at y = 26.4 um, where they started at 18.8 um (integration notes, Pins).
