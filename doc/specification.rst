@@ -551,10 +551,14 @@ butterfly, so only the drain parts of the step and energy jobs and the
 rounding fit under the filtering path, and the chain of the adaptation
 (error, then gradient, constraint and step of each filter, then energy and
 rounding, each through shared scratch regions) advances in the remaining
-120 cycles of a slot. Reaching 256 needs those jobs interleaved with the
-filtering path cycle by cycle, for example the first pass of the next window
-in the butterfly cycle that each block leaves free, with the adaptation jobs
-paced to the same pattern.
+120 cycles of a slot. Two programs that interleave the adaptation with the
+filtering path more finely were placed in the schedule checker and are not
+built: the adaptation jobs split into sub-transform stages (310 cycles) and
+the constraint transform run through the butterfly history (297 cycles).
+Both keep this filtering path, which leaves the adaptation about ``P - 171``
+butterfly cycles of each slot, and neither saves enough engines to pay for
+its hardware. Reaching 256 needs a filtering path that holds the butterfly
+and the register file for less of each slot.
 
 
 Memories

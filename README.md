@@ -14,79 +14,86 @@ four SRAM macros. It takes one window every 312 cycles, so the receiver tiles 62
 
 The design is described in `doc/specification.rst`, its ports and ring registers in
 `doc/interface.rst`, what the chip provides around it in `doc/integration.rst`, the findings of
-the plan's reviews in `doc/design_review.rst`, and release 1.0 in `doc/release-1.0.rst`.
+the plan's reviews in `doc/design_review.rst`, and release 1.0 in `doc/release-1.0.rst`. The
+layout below is that of the whole run of commit 41445eb, with the register file in its region at
+the centre.
 
 ![routed engine](runs/layout.png)
 
 ## Targets and results
 
-The figures come from the release run: `make signoff` from a clean checkout of commit 137c511
-with an empty build folder, which rebuilt the block and ran the whole
-`signoff run signoff/fde_engine.toml --record` and the project's checks (record in
-runs/signoff.rst, Release run; figures in runs/signoff.csv). The SRAMs have a typical timing view
-only, so every figure of an SRAM path is an estimate.
+The figures come from `make signoff` from a clean checkout of commit 41445eb with an empty build
+folder, which rebuilt the block and ran the whole `signoff run signoff/fde_engine.toml --record`
+and the project's checks (runs/signoff.rst, Layout corrections; figures in runs/signoff.csv). The
+run column names the sign-off check, item or figure, or the project's script, that gave each one.
+That commit holds the RTL of release 1.0 with corrected constraints and layout scripts. The SRAMs
+have a typical timing view only, so every figure of an SRAM path is an estimate.
 
-| target | limit | measured | run |
+| target | limit | measured | run, check |
 |---|---|---|---|
-| setup at SS, 5% OCV, both modes | 1.0 ns, 30 ps uncertainty | +40.5 ps (func), +5.32 ns (shift) | release run, slack |
-| hold at FF, both modes | 8 ps uncertainty | +8.8 ps | release run, slack |
-| window period (bench_window_cycles) | 256 cycles | 312 cycles, missed | release run, bench and goals |
-| latency (bench_latency_cycles) | 512 cycles | 390 cycles | release run, bench and goals |
-| bit-exact to the model | every symbol | ten bench runs pass on the RTL and both netlists | release run, bench and gatesim |
+| setup at SS, 5% OCV, both modes | 1.0 ns, 30 ps uncertainty | +30.1 ps (func), +5.25 ns (shift) | slack, `setup_slack_func_SS_ns`, `setup_slack_shift_SS_ns` |
+| hold at FF, both modes | 8 ps uncertainty | +5.7 ps | slack, `hold_slack_ns` |
+| window period | 256 cycles | 312 cycles, missed | bench and goals, `bench_window_cycles` |
+| latency | 512 cycles | 390 cycles | bench and goals, `bench_latency_cycles` |
+| bit-exact to the model | every symbol | ten bench runs pass on the RTL and both netlists | bench, gatesim |
 | lanes | 3 to 6 | 6, the count with the shortest period | runs/schedule.rst |
-| placed cells | about 52,000 | 52,287 synthesized (`synth_cells`; 52,179 without buffers and ties, `logic_cells`), 57,467 routed (`placed_cells`); 54,154 at placement | release run, size; runs/checks.rst for placement |
-| starting utilization | 46% | 47.57% at placement in the locked outline (49.09% routed) | runs/checks.rst |
-| outline | 1.3 : 1, fixed at RTL freeze | 177.255 x 136.350 um (24,169 um2, locked) | release run, goals |
-| SLVT share | at most 32% | 8.46% routed | runs/checks.rst |
-| M7 for the chip spine | a third of the tracks | 920 of 2,770 tracks free (33.2%) in 19 bands | runs/checks.rst |
-| static IR drop | 2% per rail, about 1% aimed | VDD 1.48%, VSS 1.28% | release run, ir |
-| skew at port registers | 50 ps from the mean (func) | 9.5 ps (item `port_skew/func/SS/clk`); the figure `port_skew_ns`, worst over both modes, is 13.6 ps (shift, SS, limit 500 ps); clock pin slew 41.1 ps | release run, clocks |
-| power (workload) | | 38.7 mW | release run, power |
-| DRC, LVS, routing, antenna | clean | pass (antenna not applicable on ASAP7) | release run |
-| RTL coverage | 90% lines and branches | 99.5% lines, 98.9% branches | release run, coverage |
-| mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | release run, mutants |
-| scan shift, 16 chains | every chain | all pass | release run, checks |
-| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | release run, checks |
-| tiling in the array | unchanged | pass at 179.712 x 139.860 um | release run, checks (runs/tiling.rst) |
+| placed cells | about 52,000 | 51,622 synthesized (`synth_cells`; 51,529 without buffers and ties, `logic_cells`), 59,193 routed (`placed_cells`), 53,814 at placement | size; placement from `make check-floorplan` |
+| starting utilization | 46% | 48.44% at placement in the locked outline, 50.79% routed | `scripts/check_floorplan.tcl` at placement; `utilisation_pct` |
+| outline | 1.3 : 1, fixed at RTL freeze | 177.255 x 136.350 um (24,169 um2, locked) | goals, `die_area_um2` |
+| SLVT share | at most 32% | 11.66% of the routed cells | `scripts/check_floorplan.tcl`, final block |
+| M7 for the chip spine | a third of the tracks | 19 bands, 33.2% of the width, no block net inside | `scripts/check_floorplan.tcl`, final block |
+| static IR drop | 2% per rail, about 1% aimed | VDD 1.48%, VSS 1.28% | ir, items `drop/VDD`, `drop/VSS` |
+| skew at port registers | 50 ps from the mean (func) | 12.2 ps (item `port_skew/func/SS/clk`); `port_skew_ns`, the worst of both modes, 53.4 ps in shift at SS against 500 ps | clocks |
+| clock pin slew | 60 ps | 49.3 ps at TT | clocks, `clock_slew_ps` |
+| power (workload) | | 39.4 mW | power, `power_mw` |
+| DRC, LVS, routing, antenna | clean | pass (antenna not applicable on ASAP7) | drc, lvs, routing |
+| RTL coverage | 90% lines and branches | 99.5% lines, 98.9% branches | coverage |
+| mutants caught | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), 85% (17 of 20) | mutants |
+| scan shift, 16 chains | every chain | all pass | `scripts/check_scan.sh` |
+| four-state reset check | no unknown control output | pass on the RTL and the routed netlist | `scripts/check_reset.sh` |
+| tiling in the array | unchanged | pass at 179.712 x 139.860 um | `scripts/check_tiling.py` on the views of the same build |
 
 ## What is closed and what is open
 
-The block is not signed off. The release run ended SIGNOFF OPEN: 26 checks passed, among them
-slack in both modes at SS, TT and FF, clocks, crossings, exceptions, electrical, ir, drc, lvs,
-routing, equiv, rtl, gatesim, bench, power and coverage, and the two open items below stand in
-`signoff/pending`. `signoff run signoff/fde_engine.toml --release` on the same build ended
-SIGNOFF FAIL for those two, with 27 checks passed (runs/signoff.rst), and release 1.0 is made on
-this routed database (doc/release-1.0.rst).
+The block is not signed off. The whole run of commit 41445eb ended SIGNOFF OPEN: 26 checks passed,
+among them slack in both modes at SS, TT and FF, clocks, crossings, exceptions, electrical, ir,
+drc, lvs, routing, equiv, rtl, gatesim, bench, power and coverage, and the two open items below
+stand in `signoff/pending`. Release 1.0 (doc/release-1.0.rst) was made on the routed database of
+commit 137c511, whose release run ended the same way, and no later release has been made.
 
 Open, each in `signoff/pending` with its figure:
 - The window period is 312 cycles against the 256 required, so the receiver needs 624 engines in
-  place of 512. Four structures of the program were placed in full in the schedule checker:
-  the third layout's program at 376 cycles, the same operations placed as a modulo schedule at
-  362, the streamed forward transform with the bin stage at 312, which is built, and the same
-  filtering path with the adaptation run as separate sub-transform stages at 310, which is not
-  built (its plan is doc/schedule_interleaved.rst). No unit is full, but the adaptation chain needs
-  the register file, which the forward transform holds in offsets 47 to 130 of every slot, and
-  placed alone it takes 957 cycles, more than a 256-cycle period leaves it (runs/schedule.rst).
+  place of 512. Five structures of the program were placed in full and bit-exact in the schedule
+  checker: the third layout's program at 376 cycles, the same operations placed as a modulo
+  schedule at 362, the streamed forward transform with the bin stage at 312, which is built, the
+  adaptation run as separate sub-transform stages at 310 (plan in doc/schedule_interleaved.rst,
+  reviewed), and a fused constraint transform through the butterfly history at 297. The last two
+  are not built, because each adds 6 to 8% to the engine for 1 to 5% fewer engines. All keep the
+  streamed filtering path, which leaves the adaptation too few butterfly and register-file cycles
+  in each slot (runs/schedule.rst).
 - Mutation testing catches 25 of 30 mutants over all modules, below the 85% bar (control logic,
-  17 of 20, passes). Each of the survivors was traced to a change that reaches no port under any
-  input that the interface manual allows (runs/mutants.rst).
+  17 of 20, passes). Each survivor was traced to a change that reaches no port under any input
+  that the interface manual allows (runs/mutants.rst).
 
-Closed: the specification with the streamed schedule and its review (third review, rows 20 to 28
-of the review table), the interface manual and the integration notes; the bit-exact model and the
-schedule checker with its four structures; the RTL at six lanes, frozen a third time at commit
-bf858db, with all eight register-file read ports in use; the testbench, ten runs bit-exact in
-both simulators and on the netlists; the constraints for `func` and `shift`; the flow from
-synthesis to a routed, filled and streamed block in the locked outline; the project's scan, reset,
-layout, view and tiling checks; the hand-off views (abstract LEF, SS and FF timing models, netlist,
-SPEF, SDC, pin order) by `make views`.
+Closed: the specification with the streamed schedule and its reviews, the interface manual and
+the integration notes; the bit-exact model and the schedule checker with its five structures; the
+RTL at six lanes, frozen a third time at commit bf858db, with all eight register-file read ports
+in use and all eight in the `rf_read` path group; the testbench, ten runs bit-exact in both
+simulators and on the netlists; the constraints for `func` and `shift`; the flow from synthesis to
+a routed, filled and streamed block in the locked outline, with the register file in a region at
+the centre beside the lanes, the dont-use list in every stage that places or sizes cells and a
+balanced `scan_en` tree (271 buffers, depth 5); the project's scan, reset, layout, view and tiling
+checks; the hand-off views (abstract LEF, SS and FF timing models, netlist, SPEF, SDC, pin order)
+by `make views`.
 
-Also noted: the floorplan gives the register file no region, and placement put its flops beside
-the sequencer that addresses them, away from the lanes (runs/paths.rst), where the `rf_read` group
-still meets its setup time; the drop analysis adds 3 mW to each SRAM's own Liberty power, so it is
-pessimistic against the specification's 3 mW per SRAM, and it meets 2% but not the 1% aimed; at a
-step size below 4096 the feedback of lags 32 to 63 has a gain below 1/16 (runs/second_review.rst);
-the clock root's double-width rule is not realised by the router; the views have not been used in
-a chip flow.
+Also noted: the register file's region lowers `rf_read` by 12 to 31 ps and raises the spread of
+the core clock's arrivals from about 27 to 67 ps, because the tree's leaves inside it arrive
+latest (runs/floorplan_regfile.rst); the pins keep their edges and order but move with the
+netlist; the drop analysis adds 3 mW to each SRAM's own Liberty power, so it is pessimistic
+against the specification's 3 mW per SRAM, and it meets 2% but not the 1% aimed; at a step size
+below 4096 the feedback of lags 32 to 63 has a gain below 1/16 (runs/second_review.rst); the
+clock root's double-width rule is not realised by the router; the views have not been used in a
+chip flow.
 
 ## Building and testing
 
