@@ -253,3 +253,17 @@ Not checked on 3d60892
 
 - The draw with seed 2 was not run.
 - The netlist simulations, and every item after coverage, were not run.
+
+
+Draw on the corrected layout
+----------------------------
+
+The whole run of commit ``41445eb`` (runs/signoff.rst, Layout corrections) has the released RTL,
+and its mutants check drew the same 57 mutants as the release run with the same verdict on each:
+25 of 30 over all modules and 17 of 20 in control, with the eight survivors above. None of them
+was probed again, because none of their modules changed.
+
+A scratch configuration that included ``signoff/fde_engine.toml`` and added ``patience = 10`` was
+run once with ``--only lock,design,bench,mutants -j 4`` (12 min), to see whether a longer proof
+would decide the survivors. The proof of each mutant kept its limit of 20 s of processor time,
+none of the eight was decided, and the figures were the same. The configuration was not kept.
