@@ -294,13 +294,15 @@ def op_column_paced(period, filt, length, k0, mu=0, tail_tag=None, parks=PACED_P
     return op
 
 
-COLUMN_VARIANTS = schedule_fused.COLUMN_VARIANTS + [(4, 5), (5, 5), (4, 1), (4, 3)] + [("paced", parks) for parks in PACED_PARKS]
+COLUMN_VARIANTS = schedule_fused.COLUMN_VARIANTS + [("paced", parks) for parks in PACED_PARKS]
+# forward depths and park depths of a compact column in the gaps of the inverse
+GAP_VARIANTS = [(4, 5), (5, 5), (4, 1), (4, 3)]
 
 
-def variants(job):
+def variants(job, layout="wide"):
     kind = job[0] if isinstance(job, tuple) else job
     if kind == "column":
-        return COLUMN_VARIANTS
+        return COLUMN_VARIANTS + (GAP_VARIANTS if layout == "gapped" else [])
     return schedule_fused.variants(job)
 
 
@@ -427,7 +429,7 @@ class FilteringScheduler(schedule_fused.FusedScheduler):
         built = {}
         for job in jobs:
             built[job] = [(variant, [(8 * p * period, build(job, self.context(8 * p, placing=True), variant))
-                                     for p in range(self.periods)]) for variant in variants(job)]
+                                     for p in range(self.periods)]) for variant in variants(job, self.program.structure)]
             program.lengths[job] = max(copies[0][1].last for _, copies in built[job]) + 1
             self.profiles[job] = schedule_fused.access_profile(built[job][0][1][0][1])
         predecessors = schedule_overlap.dependencies(jobs, self.profiles)

@@ -8,7 +8,9 @@ CONFIG = (3000, 30000, 200)
 
 @pytest.fixture(scope="module")
 def wide():
-    return schedule_filtering.schedule_program(6, PERIOD, schedule_fused.STRATEGIES[ORDER])
+    # the order checks with late slots and slots without a window run within the data run below
+    scheduler = schedule_filtering.FilteringScheduler(6, PERIOD, strategy=schedule_fused.STRATEGIES[ORDER])
+    return scheduler, scheduler.schedule()
 
 
 def claims(op):
