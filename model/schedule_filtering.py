@@ -31,7 +31,13 @@ from model.schedule_fused import PARKED, parked_sram, tail_read, word_address
 LAYOUTS = {
     "wide": ("first_pass", "forward_bin_wide", "inverse_sub"),
     "gapped": ("first_pass", "forward_bin", "inverse_gapped"),
+    "early": ("first_pass_early", "forward_bin", "inverse_sub"),
+    "wide_early": ("first_pass_early", "forward_bin_wide", "inverse_sub"),
 }
+
+# layouts whose first pass runs while the window arrives, and the earliest offset tried for it
+EARLY = ("early", "wide_early")
+SLOT_AHEAD = 40
 
 # sub-transforms whose blocks are wide, and the length of a wide block (None: the shortest)
 WIDE_K0 = (0, 1, 2, 3)
@@ -312,6 +318,9 @@ def build(job, ctx, variant=None):
         w = ctx.window
         return op_forward_bin_wide(ctx.lanes, w, schedule.REGION_WINDOW[1] if w % 8 == 0 else schedule.REGION_WINDOW[0],
                                    ctx.coef_set, w % 8 == 0)
+    if kind == "first_pass_early":
+        w = ctx.window
+        return op_first_pass_early(ctx.lanes, w, w % 2, schedule.REGION_WINDOW[1] if w % 8 == 0 else schedule.REGION_WINDOW[0])
     if kind == "inverse_gapped":
         return op_inverse_gapped(ctx.window)
     if kind == "column" and variant is not None and variant[0] == "paced":
@@ -321,6 +330,68 @@ def build(job, ctx, variant=None):
 
 def initial_state():
     return schedule_fused.initial_state()
+
+
+def op_first_pass_early(lanes, window, bank, region):
+    # the first pass with the groups of h = 0 ahead of those of h = 1, so that it can start
+    # 17 cycles before the slot, as the samples arrive; the first group waits for sample 52
+    op = Operation("first_pass_early w%d" % window, "first")
+    op.claim(0, ("start", "first"))
+    for group in range(8):
+        h, c = divmod(group, 4)
+        ctx = {}
+        for r in range(4):
+            t = 4 * group + r
+            pol = r & 1
+            b = 2 * h + (r >> 1)
+            n = 4 * b + c
+            if pol == 0:
+                for index, word in enumerate((n, 16 + n)):
+                    a = t - 3 + index
+                    op.claim(a, "ib_rd")
+                    op.read(a, ("ib", 32 * bank + word), ("win", window), ctx, ("ibw", b, index))
+            keys = []
+            for q in range(4):
+                key = ("opnd", pol, b, q)
+                keys.append(key)
+                op.compute(t, ctx, lambda cx, key=key, b=b, q=q, pol=pol: cx.__setitem__(key, cx[("ibw", b, q >> 1)][pol][q & 1]))
+            op.butterfly(t, ctx, keys, None, MODE_FWD, 0, ("out", pol, b))
+
+        # words (k0, c, h) hold stage-1 outputs of b = 2h and 2h + 1
+        for pol in range(2):
+            for pair in range(2):
+                w = 4 * group + 8 + 2 * pol + pair
+                for k0 in (2 * pair, 2 * pair + 1):
+                    sram = (k0 & 1) ^ h
+                    address = region + 16 * pol + 4 * k0 + c
+                    op.history(4 * group + pol, w)
+                    op.history(4 * group + 2 + pol, w)
+                    tag = ("A", window, pol, k0, c, h)
+                    op.sp_write(w, sram, address, tag, ctx,
+                                lambda cx, pol=pol, k0=k0, h=h: (cx[("out", pol, 2 * h)][k0], cx[("out", pol, 2 * h + 1)][k0]))
+    return op
+
+
+def op_capture_arrival(window, samples=None):
+    # each input buffer word written when its later sample arrives, sample i in cycle i
+    # of the window (word j holds samples j and j + 16, word 16 + j samples 32 + j and 48 + j)
+    op = Operation("capture w%d" % window, "capture")
+    bank = window % 2
+    for j in range(32):
+        value = None
+        if samples is not None:
+            value = []
+            for pol in range(2):
+                value.append([tuple(int(v) for v in samples[pol][(j % 16) + 16 * half + 32 * (j // 16)]) for half in range(2)])
+        op.write(j + 16 if j < 16 else j + 32, ("ib", 32 * bank + j), ("win", window), {}, lambda cx, value=value: value)
+    return op
+
+
+def add_capture(timeline, program, window, slot_start, samples=None):
+    if program.structure in EARLY:
+        timeline.add(slot_start - schedule.SLOT_DELAY - 63, op_capture_arrival(window, samples), check=False)
+    else:
+        timeline.add(schedule.capture_cycle(slot_start), schedule.op_capture(window, samples), check=False)
 
 
 # stage-2 and stage-3 issues of the four inverse sub-transforms; a compact column fits the
@@ -392,10 +463,15 @@ class FilteringScheduler(schedule_fused.FusedScheduler):
         super().__init__(lanes, period, periods, strategy=strategy, log=log, structure="streamed")
         self.program.operations = LAYOUTS[layout]
         self.program.structure = layout
+        if layout in EARLY:
+            self.timeline = schedule.Timeline()
+            self.timeline.initial = initial_state()
+            for slot in range(self.slots):
+                add_capture(self.timeline, self.program, slot, slot * period)
 
     def place_filtering(self):
         program = self.program
-        low = 0
+        low = -SLOT_AHEAD if program.structure in EARLY else 0
         for name in program.operations:
             copies = [(s * self.period, build(name, self.context(s, placing=True))) for s in range(self.slots)]
             program.lengths[name] = copies[0][1].last + 1
@@ -464,7 +540,7 @@ class FilteringScheduler(schedule_fused.FusedScheduler):
         timeline.initial = initial_state()
         periods = self.periods if periods is None else periods
         for s in range(8 * periods + 1):
-            timeline.add(schedule.capture_cycle(s * self.period), schedule.op_capture(s), check=False)
+            add_capture(timeline, program, s, s * self.period)
             for name in program.operations:
                 timeline.add(s * self.period + program.filtering[name], build(name, self.context(s)), check=False)
         for p in range(periods):
@@ -487,7 +563,7 @@ def simulate(program, windows, config, starts=None, chunks=None):
     timeline.initial = schedule_fused.with_tail_halves(schedule.initial_data())
     lengths = {0: schedule.reference.MAX_LENGTH}
     for s in range(count):
-        timeline.add(schedule.capture_cycle(starts[s]), schedule.op_capture(s, [windows[s][0], windows[s][1]]), check=False)
+        add_capture(timeline, program, s, starts[s], [windows[s][0], windows[s][1]])
         ctx = Context(lanes, s, s // 8, config, lengths, "streamed")
         for name in program.operations:
             timeline.add(starts[s] + program.filtering[name], build(name, ctx), check=False)
@@ -556,7 +632,7 @@ def arrange(scheduler, program, starts, chunks=None):
     timeline = schedule.Timeline()
     timeline.initial = initial_state()
     for s, start in enumerate(starts):
-        timeline.add(schedule.capture_cycle(start), schedule.op_capture(s), check=False)
+        add_capture(timeline, program, s, start)
         for name in program.operations:
             timeline.add(start + program.filtering[name], build(name, scheduler.context(s)), check=False)
     period = program.period
@@ -614,8 +690,11 @@ def columns_in_path(program):
 def describe(program):
     if program.structure == "gapped":
         return "inverse with gaps for columns"
+    if program.structure == "early":
+        return "first pass with the arrival"
     length = WideBlockPlan(program.lanes, WIDE_LENGTH).length
-    return "wide blocks of %d cycles for k0 in %s" % (length, ", ".join(str(k0) for k0 in WIDE_K0))
+    early = ", first pass with the arrival" if program.structure in EARLY else ""
+    return "wide blocks of %d cycles for k0 in %s%s" % (length, ", ".join(str(k0) for k0 in WIDE_K0), early)
 
 
 def report(lanes, period, strategy, check=False, out=sys.stdout, layout="wide"):

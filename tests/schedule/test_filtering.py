@@ -102,3 +102,16 @@ def test_paced_column_in_the_slot_of_the_adapting_window_is_refused(wide):
     bad = moved(program, job, program.adaptation[job] % PERIOD)
     with pytest.raises(schedule.ScheduleError, match="forward_bin_wide w0 and column .* both use sp"):
         scheduler.rebuild(bad).run()
+
+
+def test_first_pass_ahead_of_its_samples_is_refused():
+    # the first group of the early first pass needs sample 52, which lands 18 cycles before
+    # the slot; one cycle earlier than its place the pass reads the word before it is written
+    program = schedule.Program(6, PERIOD, "streamed")
+    program.structure = "early"
+    timeline = schedule.Timeline()
+    schedule_filtering.add_capture(timeline, program, 1, 1000)
+    first_pass = schedule_filtering.op_first_pass_early(6, 1, 1, 0)
+    assert timeline.conflict(1000 - 17, first_pass) is None
+    problem = timeline.conflict(1000 - 18, first_pass)
+    assert problem is not None and "reads ib 52" in problem
