@@ -455,12 +455,22 @@ def symbol_latency(lanes, name, offset):
     return schedule.emission(symbols, 1)[-1] + schedule.SLOT_DELAY
 
 
+class FilteringProgram(schedule.Program):
+
+    def slot_length(self):
+        # counted from the first operation, so that a late window's first pass, which runs
+        # ahead of its slot, starts only once the previous slot has ended
+        lead = max(0, -min(self.filtering.values() or [0]))
+        return super().slot_length() + lead
+
+
 class FilteringScheduler(schedule_fused.FusedScheduler):
     # the fused adaptation beside a filtering path that leaves butterfly cycles to the
     # column jobs
 
     def __init__(self, lanes, period, periods=2, strategy=None, log=None, layout="wide"):
         super().__init__(lanes, period, periods, strategy=strategy, log=log, structure="streamed")
+        self.program = FilteringProgram(lanes, period, "streamed")
         self.program.operations = LAYOUTS[layout]
         self.program.structure = layout
         if layout in EARLY:
