@@ -198,8 +198,6 @@ def op_forward_bin_wide(lanes, window, region, coef_set, keep, wide=None):
     return op
 
 
-
-
 def deep_history(op, issue, use):
     depth = use - (issue + BUTTERFLY_SPAN)
     if depth < 0 or depth >= DEEP_HISTORY:
