@@ -370,11 +370,228 @@ number of history operands per cycle is limited only by the RTL list above. Its 
 not held to the checker's tail-order check, so the two halves of the tail store are guarded by
 the data tags of the bit-exact run alone. This structure has had no design review.
 
+Filtering paths for the column jobs
+-----------------------------------
+
+The fused program places at 297 cycles with six lanes, and what refuses 296 is the end of the
+adaptation chain in chunk 6, where the last row jobs find no cycle::
+
+  lanes 6 period 296, list order: no place for row_step 3 1 (refused by lane 5 245, sp 0 136, bfly 92, job start 22)
+
+Every refusal of that job falls in chunk 6, lane 5 at offsets 217 to 289, spectrum SRAM 0 at 214
+to 283 and the butterfly at 225 to 295. The chain advances about one filter a slot, and most
+of it runs after the inverse (offset 187 on), because the filtering path holds the
+butterfly in the first pass, in four of every five cycles of the forward transform and in 32 of
+the inverse's 40 cycles. Three filtering paths that give butterfly cycles to the column jobs,
+which hold no register entry, and a first pass that runs while the window arrives were built in
+``model/schedule_filtering.py`` and placed with the fused jobs. Each placed program was moved
+through the data run at the shortest spacing, with the three late patterns and with the five
+patterns of slots without a window, and each was bit-exact. None places below 297. The fused
+program at 297 was replayed in the same arrangements with this module's data run and order
+checks and is bit-exact there as well. Its own tests cover the shortest spacing only.
+
+Wide blocks
+^^^^^^^^^^^
+
+The bin products move to lanes 3 to 5 alone. A row's two fold pairs then take six cycles of
+three lanes, so the block of the forward transform grows from five to six cycles and leaves the
+butterfly and lanes 0 to 2 free in two consecutive cycles of every block (offsets 4 and 5 from
+its first issue). The forward transform takes 122 cycles instead of 110, and the inverse starts
+at 164 instead of 147.
+
+A column job cannot use those pairs with its own timing. Each of its stages reads the four
+outputs of the stage before from the butterfly history, so four issues spread over two blocks
+(cycles 0, 1, 6 and 7) are followed by a stage that reads an output 14 cycles after it left,
+where the history keeps eight. The paced column issues its 16 butterflies in such pairs,
+inverse stage 2 in cycles 2, 3, 8 and 9 and each later stage 12 cycles on, and it is checked
+against a history of 16. It reads its gradient words in block offsets 2 and 3, which only the
+adapting window's spectra use, and parks its words in offsets 2 and 3 of later blocks. Two
+paced columns fit the units of one forward transform, at offsets 48 and 108 of the slot. A
+second one at 96 or 102 meets the first one's parked words on spectrum SRAM 1.
+
+Placed with the fused jobs, at most one paced column a slot lands in the forward transform
+(four of 16 at 302). Column ``c`` of filter ``f + 1`` overwrites the parked words that row job
+``c`` of filter ``f`` reads, and the row jobs cannot run under the wide blocks, where lane 5 and
+the coefficient port serve the bin stage. The column is therefore ready only after the
+previous slot's tail, and the tail is 17 cycles shorter. With eight-cycle blocks (products in
+six cycles, four free) the compact columns fit without a deeper history, 13 of 16 start inside
+the filtering path, and the forward transform takes 152 cycles, which costs more than it gives.
+
+Inverse with gaps
+^^^^^^^^^^^^^^^^^
+
+The inverse sub-transforms keep register block 0 and run at issue cycles 4, 12, 36 and 44
+(stage 2) and 16, 24, 48 and 56 (stage 3), so that a compact column with forward depth 4 fits
+around each pair of them, with its bursts at -2, 6, 18 and 26. The inverse then spans 65 cycles
+instead of 45, for room for two columns a slot against the eight butterfly cycles it left
+before, and latency rises by 16 cycles. Only the second pair of gaps is usable. A column in the
+first reads its gradient words in offsets 141 to 144, and the forward transform writes its last
+radix-2 words in offset 144 (``sp 1 is busy in cycle 144``). The placement put four columns at
+offset 173, in the second pair.
+
+Results
+^^^^^^^
+
+The smallest period of each path was found with ``--search``, which tries every placement
+order of the fused program at every period of the range, downward::
+
+  python3 -m model.schedule_filtering --period 302 --strategy 1 --check
+  python3 -m model.schedule_filtering --block 8 --period 315 --strategy 0 --check
+  python3 -m model.schedule_filtering --layout gapped --period 311 --strategy 1 --check
+  python3 -m model.schedule_filtering --layout early --period 300 --strategy 1 --check
+  python3 -m model.schedule_filtering --layout wide_early --period 302 --strategy 1 --check
+  python3 -m model.schedule_filtering --search 296 303
+
+============================ ======= ======= ======== ======== ======== ===== ============
+filtering path               ``P``   slot    latency  latency  latency  ``E`` columns in
+                                     length  shortest late     behind E       the path
+============================ ======= ======= ======== ======== ======== ===== ============
+fused, five-cycle blocks     297     310     211      224      366      142   0
+wide blocks of six cycles    302     317     228      243      482      48    9
+wide blocks of eight cycles  315     330     258      273      503      70    13
+inverse with gaps            311     326     227      242      396      142   7
+============================ ======= ======= ======== ======== ======== ===== ============
+
+Latency is in cycles from the last sample, and ``E`` is the first offset of a slot without a
+window. "Columns in the path" counts the column jobs that start inside the forward transform or
+the inverse. No order places any period from 296 to 301 with six-cycle blocks, from 311 to 314
+with eight-cycle blocks or from 305 to 310 with the inverse with gaps. What refuses the period
+below each figure, in the order that gave the figure:
+
+============================ ====== ================ =================================================
+filtering path               ``P``  job              refusals (unit, count, chunk and offsets)
+============================ ====== ================ =================================================
+wide blocks of six cycles    301    ``row_step 3 1`` sp 0 1942 (chunks 5 and 6, 17 to 300), lane 5 898
+                                                     (chunk 6, 53 to 293), bfly 505, slot without a
+                                                     window 289 (chunk 6, 0 to 16)
+wide blocks of eight cycles  314    ``energy 3``     bfly 60 (chunk 6, 299 to 313), rf_rd 7 4, coef 4
+inverse with gaps            310    ``row_step 3 0`` lane 5 95 (chunk 6, 250 to 301), sp 0 88 (241 to
+                                                     280), bfly 50 (253 to 309), coef 10
+============================ ====== ================ =================================================
+
+A refusal names the first busy unit in the event order of the job, so the spectrum SRAM that a
+row job reads in its first cycle is counted ahead of the lane and the butterfly that it would
+also have met.
+
+Busy cycles per window at 302 with wide blocks, over the second period: butterfly 186 (61.6%),
+each spectrum SRAM 154 (51.0%), lanes 0 and 1 113.1 (37.5%), lanes 3 and 4 112 (37.1%), lane 2
+109.1 (36.1%), lane 5 100 (33.1%), coefficient SRAM 88 (29.1%). No unit is full. The binding
+units are those of the last row jobs, spectrum SRAM 0 for the parked words and lane 5 for the
+drain, in the last slot before chunk 7.
+
+Variants refused
+^^^^^^^^^^^^^^^^
+
+- Wide blocks for two sub-transforms only (``k0`` 0 and 1, or 2 and 3) cost 8 cycles in place
+  of 12, but the operation itself is refused at the seam, where the radix-2 words of the last
+  wide group meet the stage-1 reads of the next blocks (``sp 1 used twice in cycle 103`` and
+  ``sp 0 used twice in cycle 97``). The write cycles were not placed again.
+- Wide blocks for ``k0 = 3`` alone place the operation, and six of the ten placement orders
+  place nothing at 296 or 300. The other four were not tried.
+- Paced columns alone, with the compact ones withdrawn, place at none of 280, 285, 290, 296,
+  300 and 310 in any order.
+- At five lanes the products on lanes 3 and 4 need eight cycles a block and the x row at
+  history depth 8, which the block plan refuses (``the streamed bin stage does not fit the
+  history at 5 lanes``). It was not tried with a deeper history for the products.
+
+At five lanes, where the fused program gives 315, the first pass with the arrival places at
+317 (list order, bit-exact in the same data runs, latency 211, 221 and 395 cycles, slot length
+327) and at nothing from 312 to 316, and the inverse with gaps places at nothing from 314 to
+320. At 316 the first pass with the arrival is refused on ``row_step 3 1`` (sp 0 2044, bfly
+592, lane 4 490), the last lane at five lanes taking the drain::
+
+  python3 -m model.schedule_filtering --lanes 5 --layout early --period 317 --strategy 1 --check
+  python3 -m model.schedule_filtering --lanes 5 --layout gapped --search 314 320
+
+First pass with the arrival
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage-1 butterfly of ``n = 4b + c`` can issue once sample ``48 + n`` is in. With the groups of
+``h = 0`` ahead of those of ``h = 1`` the first pass starts at offset -17, where its first
+group reads the word of sample 52 in the cycle after it lands, and the forward transform starts
+at 23. The capture in the checker writes each input buffer word when its later sample arrives.
+Every later operation moves 17 cycles earlier, and so does latency. The slot keeps the same
+pattern of busy units, turned by 17 cycles, so the free butterfly cycles of a period do not
+change, and the placement does not improve:
+
+============================= ======= ======= ======== ======== ======== =====
+filtering path                ``P``   slot    latency  latency  latency  ``E``
+                                      length  shortest late     behind E
+============================= ======= ======= ======== ======== ======== =====
+first pass with the arrival   300     313     194      207      369      125
+the same with wide blocks     302     317     211      226      482      31
+============================= ======= ======= ======== ======== ======== =====
+
+Both are bit-exact in the same data runs. Nothing places at 297 to 299 beside the five-cycle
+blocks, in any order. At 299 the refusal is again the last filter's row jobs (``row_step 3 1``,
+sp 0 2353 in chunks 5 and 6, bfly 741, lane 5 388, coef 115). The wide blocks with this first
+pass place nothing at 296 or 299 in any order.
+
+The slot length is counted from the first pass here (313 where the jobs end at offset 296),
+because a window that arrives a few cycles late would otherwise start its first pass under
+the previous slot's last jobs, at offsets the placement never checked. Before that rule the
+late arrangements of the data run coincided with the shortest spacing. A replay with window 4
+late by 1 to 17 cycles found no conflict in the 300-cycle program, so the rule is kept as a
+bound, not as a fix of a seen failure.
+
+A first pass ahead of the last sample also meets the window input. ``win_valid`` may go low
+inside a window (interface manual, Window input), and such a pause after the first pass has
+started would leave it reading words that have not arrived. The sequencer would have to start
+the pass only once sample 52 is in and then count the slot from there, or the distributor would
+have to send the last samples of a window without a pause. Neither is modeled.
+
+RTL changes
+^^^^^^^^^^^
+
+None was made. The fused structure is not built in the RTL either, and these come on top of
+its changes. Sizes are estimates from flip-flop counts, not synthesized.
+
+- Six-cycle wide blocks: the butterfly history grows from 8 to 16 entries of four 24-bit
+  outputs. That is 768 flip-flops (about 224 um^2 at 0.2916 um^2 each) and operand
+  multiplexers of twice the inputs, roughly 400 um^2 in all, or about 1.8 points of starting
+  utilization at the rate of the interleaved estimate (620 um^2 for 2.7 points). The block
+  counter of the forward transform runs to 6, and the product table (``bin_slot``) uses lanes
+  3 to 5 only, so the bin-product operand paths of lanes 0 to 2 go away. The column job gets
+  the paced issue and park pattern beside its compact one.
+- Eight-cycle wide blocks: the block counter runs to 8 and the product table changes. No
+  history change.
+- Inverse with gaps: four start offsets of the inverse sub-transforms in the sequencer in
+  place of one start every eight cycles.
+- First pass with the arrival: the first pass starts from a count of arrived samples instead of
+  the slot start, the group order of its address generator changes, and the input buffer is
+  read in the bank that is still being written.
+
+Tests
+^^^^^
+
+``tests/schedule/test_filtering.py`` holds the six-cycle program at 302 to its placement, the
+data run with late slots and slots without a window, latency and chunk 7. Its bad inputs, each
+seen refused:
+
+===================================================== ==================================================
+bad input                                             outcome
+===================================================== ==================================================
+paced column with a history of 8 or of 14             refused, "used 8 cycles after it left" and "used
+                                                      14 cycles after it left"
+paced column one cycle off its block                  refused, forward transform and column both use
+                                                      the swap register
+paced column in the slot of the adapting window       refused, both use spectrum SRAM 1, where the
+                                                      window's spectra are written
+first pass with the arrival one cycle earlier (-18)   refused, reads input buffer address 52 before it
+                                                      is written
+===================================================== ==================================================
+
+Not checked: the RTL, the engine simulation, the testbench, placed timing, five lanes with a
+deeper history, and a pause of ``win_valid`` under the first pass with the arrival. The
+searches cover the ranges given above, so 300, 302, 311 and 315 are the smallest periods found,
+not proven minima.
+
 Not built
 ---------
 
 Neither of the two new structures is built. Both keep the streamed filtering path, and both stop
-where it leaves the adaptation too few cycles: the first pass holds the butterfly in offsets 0 to
+where it leaves the adaptation too few cycles (the four filtering paths above, tried with the fused
+jobs, do not place below 297): the first pass holds the butterfly in offsets 0 to
 31 of every slot, the forward transform with the bin stage all 32 register entries in 47 to 130
 and the butterfly four cycles in five, and the inverse the butterfly again in 147 to 186. Neither
 reaches 256, and the period they gain does not pay for their hardware. The chip needs ``2P``
