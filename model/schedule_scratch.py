@@ -527,7 +527,10 @@ def schedule_program(lanes, period, strategy, **options):
                 raise
             scratch.discard((filt, placed[0][1]))
             continue
-        check_program(scheduler, program)
+        try:
+            check_program(scheduler, program)
+        except ScheduleError as error:
+            raise ScheduleError("%s (placed with %d of %d columns in the input buffer)" % ((error,) + usage(program)[:2]))
         return scheduler, program
 
 
@@ -647,12 +650,14 @@ def main(argv=None):
     parser.add_argument("--check", action="store_true", help="also move the data and compare with the reference model")
     parser.add_argument("--search", nargs=2, type=int, metavar=("LOW", "HIGH"))
     parser.add_argument("--fifo", type=int, default=FIFO_DEPTH, help="depth of the sample FIFO")
-    parser.add_argument("--wait", type=int, default=SLOT_WAIT, help="longest slot wait that the capture lead covers")
+    parser.add_argument("--wait", type=int, default=SLOT_WAIT, help="longest slot wait that the placement allows")
+    parser.add_argument("--capture-wait", type=int,
+                        help="slot wait that the capture lead assumes, else --wait; a shorter one is refused after placement")
     parser.add_argument("--scratch", default="0123", help="filters whose columns may park in the input buffer ('' for none)")
     parser.add_argument("--memory-first", action="store_true", help="try the spectrum memory before the input buffer")
     parser.add_argument("--single-drain", action="store_true", help="drain every row job on the last lane alone")
     args = parser.parse_args(argv)
-    options = {"depth": args.fifo, "wait": args.wait, "scratch": tuple(int(f) for f in args.scratch),
+    options = {"depth": args.fifo, "wait": args.wait, "capture_wait": args.capture_wait, "scratch": tuple(int(f) for f in args.scratch),
                "paired": not args.single_drain, "first": not args.memory_first}
     strategies = None if args.strategy is None else [args.strategy]
     if args.search:
