@@ -28,7 +28,7 @@ FIFO_DEPTH = 16
 # the longest a slot may start after its window's last sample has landed (late window or
 # window behind a slot without a window); the next capture into a bank can begin this much
 # earlier than at the shortest spacing
-SLOT_WAIT = 150
+SLOT_WAIT = 160
 
 # drain of a row job: both products of a word on the last lane in two cycles, on the lane
 # before it, or on both in one cycle (the later or the earlier of the two)
