@@ -656,7 +656,8 @@ the Register file region record.
      - serious
      - Two further structures were placed in full and bit-exact: interleaved stages (310 at six
        lanes after its review) and a fused constraint transform through the butterfly history
-       (297 at six lanes). Neither reaches 256, both are bound by the filtering path, and
+       (297 at six lanes). Four filtering paths and the input buffer's free bank as scratch
+       were then placed with the fused adaptation, none below 297. Neither reaches 256, and
        neither is built: each would add 6 to 8% to the engine for 1 to 5% fewer engines, so the
        chip's engine area would grow (Schedule record, Five structures).
      - Schedule checker, ``--check`` at each period; ``make test-model``.

@@ -68,9 +68,11 @@ Open, each in `signoff/pending` with its figure:
   schedule at 362, the streamed forward transform with the bin stage at 312, which is built, the
   adaptation run as separate sub-transform stages at 310 (plan in doc/schedule_interleaved.rst,
   reviewed), and a fused constraint transform through the butterfly history at 297. The last two
-  are not built, because each adds 6 to 8% to the engine for 1 to 5% fewer engines. All keep the
-  streamed filtering path, which leaves the adaptation too few butterfly and register-file cycles
-  in each slot (runs/schedule.rst).
+  are not built, because each adds 6 to 8% to the engine for 1 to 5% fewer engines. Four other
+  filtering paths and the input buffer's free bank as scratch, placed with the fused adaptation,
+  give no period below 297. What binds is the end of the adaptation chain in the last slot before
+  the rounding, behind a filtering path that holds the butterfly for most of each slot
+  (runs/schedule.rst).
 - Mutation testing catches 25 of 30 mutants over all modules, below the 85% bar (control logic,
   17 of 20, passes). Each survivor was traced to a change that reaches no port under any input
   that the interface manual allows (runs/mutants.rst).
