@@ -700,8 +700,9 @@ the Register file region record.
    * - 47
      - Mutants catch 25 of 30; the draw moves with the RTL.
      - serious
-     - The RTL is unchanged, so the draw is unchanged: the whole sign-off of ``41445eb`` drew
-       the same 57 mutants with the same verdicts, and the survivors' reasons stand.
+     - The RTL is unchanged, so the draw is unchanged: the whole sign-offs of ``41445eb`` and
+       of ``9af4cc7`` (release 1.1) drew the same 57 mutants with the same verdicts, and the
+       survivors' reasons stand.
      - Whole sign-off, mutants check.
      - Open: 25 of 30 (control 17 of 20), pending list.
    * - 48

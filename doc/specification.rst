@@ -833,9 +833,10 @@ The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
 utilization. The die is 1.3 times as wide as it is tall, the core is inset
 from it by 2.16 um on every side, and the core height is rounded to whole
-rows of 0.27 um. The figures below are those of the release layout (the
-release run, ``make signoff`` at commit 137c511, run record Sign-off of the
-routed block).
+rows of 0.27 um. The figures below are those of the layout of release 1.1
+(``make signoff`` at commit 9af4cc7, run record First sign-off of the routed
+block, Release 1.1), with the register file's region, the dont-use list in
+every stage and the ``scan_en`` tree.
 
 =================================== =============================================
 item                                value
@@ -846,16 +847,16 @@ fakeram7_64x256, 1 off              33.25 x 46.80 um (LEF)
 fakeram7_128x64, 2 off              16.72 x 21.60 um each (LEF)
 fakeregfile_64x64, 1 off            8.36 x 28.00 um (LEF)
 macros                              2,512.5 um^2
-synthesized cells                   52,287
-placed cells, without taps          54,154 cells, 8,270.1 um^2
-utilization at placement            47.57%
-routed cells, without fill          57,467 cells
-utilization after routing           49.09%
-SLVT share after routing            8.5% of the cells
+synthesized cells                   51,622
+placed cells, without taps          53,814 cells, 8,469.4 um^2
+utilization at placement            48.44%
+routed cells, without fill          59,193 cells
+utilization after routing           50.79%
+SLVT share after routing            11.7% of the cells
 =================================== =============================================
 
 The clock tree and the hold buffers, added from the clock tree stage on,
-account for most of the growth of about 3,300 cells after placement.
+account for most of the growth of about 5,400 cells after placement.
 
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every

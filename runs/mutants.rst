@@ -267,3 +267,6 @@ A scratch configuration that included ``signoff/fde_engine.toml`` and added ``pa
 run once with ``--only lock,design,bench,mutants -j 4`` (12 min), to see whether a longer proof
 would decide the survivors. The proof of each mutant kept its limit of 20 s of processor time,
 none of the eight was decided, and the figures were the same. The configuration was not kept.
+
+The whole run of commit ``9af4cc7`` for release 1.1 (runs/signoff.rst, Release 1.1) drew the same
+57 mutants again, with the same verdicts and the same eight survivors.

@@ -48,6 +48,7 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 3a1608b     6       59193  routed      +24.4     0         +5.9       0         0      9,005.7     runs/floorplan_regfile.rst
 3a1608b     6       59193  sign-off    +30.1     0         +5.7       -         -      9,005.7     runs/floorplan_regfile.rst
 41445eb     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/signoff.rst
+9af4cc7     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/signoff.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing

@@ -340,4 +340,42 @@ same verdicts as the release run, since the RTL is unchanged, and the eight surv
 runs/mutants.rst stand.
 
 Not run on this build: ``signoff run --release``, because the RTL and the open items are those of
-release 1.0 and no release is made from this layout.
+release 1.0 and no release is made from this layout. Release 1.1 below is made on the same layout.
+
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of commit ``9af4cc7`` with an empty build folder rebuilt the
+block and ran the whole sign-off with ``--record`` and the project's checks. Between ``41445eb`` and
+``9af4cc7`` only the schedule checker, its tests and the documents changed, and the final database
+came out the same, byte for byte (``10_final.odb`` ``8fb3ca9d2856``, ``10_final.def``
+``0c309e9aa092``, ``10_final.v`` ``aada0255c9bc``, ``10_final.spef`` ``fdd21bee18c2``), so every
+figure of the table above stands for this run, and ``runs/signoff.csv`` was rewritten unchanged. It
+took 45 min 37 s on 8 cores and exited 0; the peak memory was not measured::
+
+  PASS  slack        36 of 36 items passed, 280 s
+  PASS  clocks       16 of 16 items passed, 826 s
+  PASS  gatesim      20 of 20 items passed, 1402 s
+  PASS  ir           2 of 2 items passed, 1500 s
+  PASS  drc          3 of 3 items passed, 1503 s
+  OPEN  mutants      1 of 2 items passed, 1751 s
+  PASS  rtl          7 of 7 items passed, 2300 s
+  OPEN  goals        2 of 3 items passed, 0 s
+  SIGNOFF OPEN fde_engine (not signed off): 26 passed; open: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check of the project passed, the views, their check and the tiling check among them. The
+mutants check drew the same 57 mutants with the same verdicts.
+
+``signoff run signoff/fde_engine.toml --release -j 8 --out build/signoff/release`` then ran on the
+same build (37 min 34 s) and ended ``SIGNOFF FAIL``: 27 checks passed, the record among them (the 18
+figures of ``runs/signoff.csv`` agree with the build), and the release bars refused the window
+period and the mutants::
+
+  FAIL  mutants      1 of 2 items passed, 1578 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+  FAIL  goals        2 of 3 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256)
+  SIGNOFF FAIL fde_engine (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 (doc/release-1.1.rst) is made on this build, as release 1.0 was on its own.

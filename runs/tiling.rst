@@ -280,3 +280,11 @@ Layout corrections
 ring outputs the transition is at most 217.0 ps at the output and 230.2 ps at the far input,
 against 320 ps. The setup margin at 100 MHz is 8997.8 ps and the hold margin 202.1 ps, both at
 SS. The fault check rejected the moved pin, the shifted strap and the short ring load as before.
+
+
+Release 1.1
+-----------
+
+``make check-tiling check-tiling-fails`` ran again within ``make signoff`` from a clean checkout of
+commit ``9af4cc7`` (runs/signoff.rst, Release 1.1), on views written from the same final database,
+and ended ``TILING PASS``, with the fault check rejecting the same three spoiled inputs.

@@ -271,3 +271,12 @@ The views check passed (the LEF and both timing models agree with the final bloc
 check rejected the same four spoiled copies. The pins keep their edges and order but not their
 places: the north group now starts at x = 61.8 um, where it started at 98.2 um, and the symbol
 pins at y = 26.4 um, where they started at 18.8 um (integration notes, Pins).
+
+
+Release 1.1
+-----------
+
+``make signoff`` from a clean checkout of commit ``9af4cc7`` ran ``make views check-views
+check-views-fails`` on its own build (runs/signoff.rst, Release 1.1). The final database was the
+same as above, and ``build/views/sources.txt`` names commit ``9af4cc7`` with the same four
+checksums. Both checks passed as before.

@@ -14,19 +14,20 @@ four SRAM macros. It takes one window every 312 cycles, so the receiver tiles 62
 
 The design is described in `doc/specification.rst`, its ports and ring registers in
 `doc/interface.rst`, what the chip provides around it in `doc/integration.rst`, the findings of
-the plan's reviews in `doc/design_review.rst`, and release 1.0 in `doc/release-1.0.rst`. The
-layout below is that of the whole run of commit 41445eb, with the register file in its region at
-the centre.
+the plan's reviews in `doc/design_review.rst`, and the releases in `doc/release-1.0.rst` and
+`doc/release-1.1.rst`. The layout below is that of release 1.1, built by the whole run of commit
+9af4cc7, with the register file in its region at the centre.
 
 ![routed engine](runs/layout.png)
 
 ## Targets and results
 
-The figures come from `make signoff` from a clean checkout of commit 41445eb with an empty build
+The figures come from `make signoff` from a clean checkout of commit 9af4cc7 with an empty build
 folder, which rebuilt the block and ran the whole `signoff run signoff/fde_engine.toml --record`
-and the project's checks (runs/signoff.rst, Layout corrections; figures in runs/signoff.csv). The
-run column names the sign-off check, item or figure, or the project's script, that gave each one.
-That commit holds the RTL of release 1.0 with corrected constraints and layout scripts. The SRAMs
+and the project's checks (runs/signoff.rst, Release 1.1; figures in runs/signoff.csv). Release 1.1
+is made on that build. The run column names the sign-off check, item or figure, or the project's
+script, that gave each one. That commit holds the RTL of release 1.0 with corrected constraints and
+layout scripts, and the run of commit 41445eb gave the same final database and figures. The SRAMs
 have a typical timing view only, so every figure of an SRAM path is an estimate.
 
 | target | limit | measured | run, check |
@@ -55,11 +56,14 @@ have a typical timing view only, so every figure of an SRAM path is an estimate.
 
 ## What is closed and what is open
 
-The block is not signed off. The whole run of commit 41445eb ended SIGNOFF OPEN: 26 checks passed,
+The block is not signed off. The whole run of commit 9af4cc7 ended SIGNOFF OPEN: 26 checks passed,
 among them slack in both modes at SS, TT and FF, clocks, crossings, exceptions, electrical, ir,
 drc, lvs, routing, equiv, rtl, gatesim, bench, power and coverage, and the two open items below
-stand in `signoff/pending`. Release 1.0 (doc/release-1.0.rst) was made on the routed database of
-commit 137c511, whose release run ended the same way, and no later release has been made.
+stand in `signoff/pending`. `signoff run signoff/fde_engine.toml --release` on the same build ended
+SIGNOFF FAIL on those two items, with 27 checks passed. Release 1.1 (doc/release-1.1.rst) is made
+on that routed database, with the RTL of release 1.0 and the corrected constraints and layout;
+release 1.0 (doc/release-1.0.rst) was made on the routed database of commit 137c511, whose runs
+ended the same way.
 
 Open, each in `signoff/pending` with its figure:
 - The window period is 312 cycles against the 256 required, so the receiver needs 624 engines in
