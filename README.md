@@ -15,8 +15,9 @@ four SRAM macros. It takes one window every 312 cycles, so the receiver tiles 62
 The design is described in `doc/specification.rst`, its ports and ring registers in
 `doc/interface.rst`, what the chip provides around it in `doc/integration.rst`, the findings of
 the plan's reviews in `doc/design_review.rst`, and the releases in `doc/release-1.0.rst` and
-`doc/release-1.1.rst`. The layout below is that of release 1.1, built by the whole run of commit
-9af4cc7, with the register file in its region at the centre.
+`doc/release-1.1.rst`. The layout below, drawn from the whole run of commit 41445eb, is that of
+release 1.1, whose run at commit 9af4cc7 gave the same final DEF, with the register file in its
+region at the centre.
 
 ![routed engine](runs/layout.png)
 
