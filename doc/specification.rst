@@ -696,6 +696,25 @@ reset ORed into their enable so that gated registers also see the edge that
 clears them, and with their test enable on ``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
 reset pins reach the flops directly.
 
+The operand, fold and error registers (fde_operands, fde_fold, fde_error)
+hold nothing from one slot to the next, so they run on a clock of their
+own, ``datapath_clk``, behind the instantiated gate ``u_datapath_gate``.
+Its enable is the sequencer's busy window ORed with the synchronized core
+reset. In the functional mode the gated clock gives exactly these rising
+edges of ``clk``:
+
+- every edge at which the core's flops are held in reset, from the third
+  after ``rst_n`` falls to the second after it rises;
+- in operation, the edges that take a slot's count to offsets 0 to
+  ``L_slot + 8 = 328``, where ``L_slot`` is the slot length. A slot without
+  a window starts its count at ``E = 132``, so it gets the edges to offsets
+  132 to 328. A slot that starts before the previous one has reached offset
+  328 continues the run of edges without a gap.
+
+Any other edge is an error, and so is a missing one. The registers behind
+the gate would not show an extra edge at any port, because each slot fills
+them before their first use, so the testbench checks the gated clock itself.
+
 The configuration and readback crossings need ``clk`` at least four times as
 fast as ``ring_clk``. They are not functional in the shift mode, where both
 clocks run at 10 ns.
