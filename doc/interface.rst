@@ -121,10 +121,10 @@ code command   action
 0    idle      nothing
 1    shift     ``sr <= {sr[62:0], ring_in_data}``, and the bit that leaves
                (``sr[63]``) goes out on ``ring_out_data``
-2    update    the held fields ``mu``, ``R2`` and ``T`` are loaded from the shift
-               register, and a transfer to the core is requested
-3    capture   ``sr <= {8'b0, L, T, R2, mu}`` from the held fields and the ring-side
-               copy of ``L``
+2    update    the held fields ``mu``, ``R2``, ``T`` and ``restart`` are loaded from
+               the shift register, and a transfer to the core is requested
+3    capture   ``sr <= {7'b0, restart, L, T, R2, mu}`` from the held fields and the
+               ring-side copy of ``L``
 ==== ========= =====================================================================
 
 The bit shifted in first ends in bit 63, so a word is sent and returned most
@@ -145,12 +145,17 @@ field    bits       reset value     access
 ``R2``   33:16      0               written by update, read by capture
 ``T``    49:34      0               written by update, read by capture
 ``L``    55:50      0, see below    read by capture, ignored by update
-zero     63:56      0               read as zero by capture, ignored by update
+restart  56         0               written by update, read by capture (release 1.2)
+zero     63:57      0               read as zero by capture, ignored by update
 ======== ========== =============== ========================================================
 
 ``mu`` is the unsigned step size in units of 2^-16, ``R2`` the unsigned
 radius squared in symbol LSB squared, ``T`` the unsigned energy threshold and
-``L`` the active length (8 to 32). The reset value is that of the ring side
+``L`` the active length (8 to 32). ``restart`` set makes every adaptation
+that has it in force write the reset state of the adaptation in place of its
+update, as the specification gives under Restart. Bit 56 was a zero bit
+before release 1.2, so a controller of release 1.1 that writes zeros there
+sees no change. The reset value is that of the ring side
 after a ring reset. ``L`` is read from the ring-side copy, which the core
 refreshes.
 
@@ -159,7 +164,7 @@ Crossings
 
 An update starts a four-phase transfer to the core. The request is a level in
 the ring domain and the acknowledge a level in the core domain, each taken
-through a two-flop synchronizer. The held fields are copied onto the
+through a two-flop synchronizer. The held fields (51 bits from release 1.2, 50 before) are copied onto the
 crossing when the transfer starts, and that copy stays stable while the
 request is high, even if a later update changes the held fields. The core
 copies it into its staging registers and
@@ -223,6 +228,28 @@ allowed and the order is free, and the testbench must accept either.
      - Returns the ``L`` from before that adaptation until its new ``L`` has
        been pushed, so a capture near an adapting window may return either
        value.
+   * - update that sets or clears ``restart`` near the start of an adapting
+       window
+     - As any update: the adaptation of that period or of the next is the
+       first to restart, or the first to adapt again. The order is free.
+   * - update while a restarting adaptation runs
+     - The fields wait in staging, and the running adaptation writes the
+       reset state to its end. A cleared ``restart`` takes effect at the next
+       adapting window.
+   * - capture while a restarting adaptation runs
+     - Returns the held ``restart`` and the ``L`` from before, until the
+       restarting adaptation has pushed ``L = 32``. A capture near its energy
+       writes may return either value.
+   * - core reset during a restarting adaptation
+     - The adaptation is abandoned, and the core reset writes the same reset
+       state. The reload brings the held fields, so with ``restart`` still
+       held the first adaptation after the reset restarts as well.
+   * - ring reset after an update that set ``restart``
+     - As for every field: if the transfer had started, the core keeps
+       ``restart`` in staging, and every adaptation restarts until the next
+       update, while a capture reads the cleared held field (zero). If it had
+       not, the core never sees it. The controller must write the
+       configuration again after a ring reset.
    * - core reset during an ``L`` push
      - The push is withdrawn, but the ring side may still take the withdrawn
        value, which is held stable. Either way ``L`` reads 32 once the core

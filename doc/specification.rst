@@ -245,8 +245,11 @@ active window, so a smaller ``mu`` gets a smaller gain.
 Tap energy and active length
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each adaptation measures one filter, ``f = p mod 4`` in the order xx, xy, yx,
-yy. It transforms the active set of that filter in force during period ``p``,
+Adaptations are numbered by the adaptation count ``a``, which starts at 0
+after a core reset and after a restart (see Restart) and grows by one with
+each adaptation, so ``a = p`` in an engine that has not restarted since its
+core reset. Each adaptation measures one filter, ``f = a mod 4`` in the order
+xx, xy, yx, yy. It transforms the active set of that filter in force during period ``p``,
 before this adaptation's update, as ``h = IFFT64(H_f)`` with shifts (2, 2, 2).
 Its energies ``En_f[l] = satu(rnd(hI[l]^2 + hQ[l]^2, 6), 16)`` for
 ``l = 0..31`` replace the stored profile of that filter. Its lags 32 to 63,
@@ -260,9 +263,8 @@ The energy sum ``S[l]`` is the sum of the four stored profiles. Every lag with
 with a guard of two lags on each side. The new active length is twice the
 largest need, clamped to 8 to 32, and is 8 when no lag reaches ``T``.
 
-Adaptations are counted from 0 after a core reset, like the periods. The
-adaptation of period ``p`` uses ``L = 32`` when ``p mod 64 < 8``, and
-otherwise the length computed by the adaptation of period ``p - 1``. The
+An adaptation uses ``L = 32`` when its count ``a`` has ``a mod 64 < 8``, and
+otherwise the length computed by the adaptation before it. The
 window is opened in this way because taps outside it receive no gradient.
 Right after a reset only the measured profile of Hxx is filled, and it holds
 only the unit tap at lag 16, so the first computed length is 8 for any
@@ -273,6 +275,66 @@ and every later 64 adaptations open the window again for eight, so a tap
 outside the window goes on converging from where it stopped. The length in
 force for the next adaptation is the active length that is pushed to the
 ring side whenever it changes.
+
+Restart
+^^^^^^^
+
+Added in release 1.2. A constant-modulus equalizer can settle on a wrong
+solution, with both outputs locked to one polarization, or drift after a
+loss of signal. The field ``restart`` of the configuration (ring word bit
+56, see the fde_engine interface manual) lets the controller start one
+engine's adaptation again without a core reset, which would drop that
+engine's windows.
+
+An adaptation whose configuration in force has ``restart`` set writes the
+reset state of the adaptation in place of its update:
+
+- every step read-modify-write writes the reset value of the two
+  accumulators that it covers, ``16384 (-j)^k`` for Hxx and Hyy and zero for
+  Hxy and Hyx, in place of ``A - rnd(mu G', 16)``, so that the last step of
+  the four filters leaves every accumulator at its reset value;
+- every energy read-modify-write writes zero into all four energy fields of
+  its word, so that every profile is zero;
+- the lags 32 to 63 of its energy transform are not stored, and the stored
+  tail is marked empty, so that the next adaptation's constraints get zero
+  at those lags;
+- the rounding into the active set then gives the reset set
+  ``1024 (-j)^k`` in Hxx and Hyy, used from the bin stage of window
+  ``8p + 8`` as any new set;
+- the adaptation count starts again, so the next adaptation has ``a = 0``,
+  measures Hxx, and uses ``L = 32`` with the seven after it. The length that
+  the restarting adaptation leaves in force is 32, and it is pushed to the
+  ring side as any change of ``L``.
+
+Every job of the restarting adaptation runs at its usual offset, and the
+error, gradients, constraints and energy transform are computed and then
+dropped, so its ``mu``, ``R2`` and ``T`` have no effect. Windows ``8p + 1`` to
+``8p + 7`` are filtered with the set in force before, so no window is
+dropped, delayed or filtered with a mixed set, and the window period and the
+latency do not change. While ``restart`` stays set every adaptation
+restarts. The controller clears it with its next update, and the
+configuration in force then changes at the next adapting window as usual.
+
+The state is written by the jobs and at the offsets of the program (see
+Slots), in the slots after window ``8p``:
+
+=============================== ====================== ==================================
+state                           job                    program chunk, offsets in the slot
+=============================== ====================== ==================================
+accumulators, words 0 to 31     step, Hxx Hxy Hyx Hyy  2, 3, 5 and 6, offsets 132 to 272
+energy fields, words 32 to 63   energy                 5 (offset 284) and 6 (227 to 259)
+stored tail, marked empty       energy                 5 and 6, with the energy writes
+adaptation count and ``L``      energy, last lag       6, after the last energy write
+active set, words 32 to 63      rounding               7, slot of window ``8p + 7``
+=============================== ====================== ==================================
+
+The registers that change are the held field and the crossing's copy on the
+ring side, the staging and in-force copies in the core, the tail store's
+valid flag, the adaptation count and ``L`` of the tap-energy unit, and the
+sequencer's count of the measured filter. A core reset clears the in-force
+``restart`` with the rest of the configuration, and the reload after it
+brings the held value again, so an engine whose held field is still set
+restarts at its first adaptation after the reset as well.
 
 Reset state
 ^^^^^^^^^^^
@@ -291,8 +353,8 @@ A core reset leaves:
 Configuration
 ^^^^^^^^^^^^^
 
-The step size ``mu``, the radius squared ``R2`` and the threshold ``T`` are
-written over the ring. A new configuration is copied into the core's staging
+The step size ``mu``, the radius squared ``R2``, the threshold ``T`` and,
+from release 1.2, the ``restart`` flag are written over the ring. A new configuration is copied into the core's staging
 registers as soon as it crosses, and becomes the configuration in force at
 the start of the next adapting window, so one adaptation always uses one
 configuration. After a core reset the engine accepts no window until a
