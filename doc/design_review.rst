@@ -713,3 +713,153 @@ the Register file region record.
        script that gave it; the release note 1.0 has a correction.
      - None needed.
      - Closed by the text.
+
+Release 1.2 review
+------------------
+
+The plan of the adaptation restart (the specification's Restart section, the interface manual's
+ring field and requests that meet, and Adaptation restart as a functional ECO) was reviewed
+before any RTL work, by a reviewer who had no part in it and was given only the requirements and
+those documents. The plan was then fixed as listed. The bench runs named here are those of the
+patched testbench in ``eco/restart/``, ``restart`` (restarts at the shortest and a long spacing,
+held for one and for two periods, set and cleared while the windows have stopped, readback) and
+``restart_requests`` (resets and updates that meet a restarting adaptation).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 49
+     - The measured filter had a count of its own in the sequencer, restarted when ``restart``
+       was in force at an adapting window. With ``restart`` in force for one period and cleared
+       in staging before window ``8p + 8``, the sequencer reads the cleared value there and
+       measures Hyx in the next period where the model measures Hxx, and the tail goes to the
+       wrong filter.
+     - serious
+     - One count: the measured filter is the tap-energy unit's adaptation count modulo 4, and a
+       restart sets that count to 0 at its last energy write, so the next adaptation has
+       ``a = 0``.
+     - ``restart``, restart held for exactly one period with the clearing update staged before
+       window ``8p + 8``.
+     - Not yet run.
+   * - 50
+     - A push decided on the computed length would miss a restart from a steady ``L`` below 32
+       whose recomputed length equals the old one, and the ring side would read the old ``L``
+       while 32 is in force.
+     - serious
+     - The push compares the length register's output with the value last pushed, so the
+       forced 32 is pushed. Stated in the plan.
+     - ``restart``, restart from a steady ``L = 20`` whose recomputed length is 20, with a
+       readback.
+     - Not yet run.
+   * - 51
+     - A kept address of the last coefficient read gave the step's reset value. Another
+       coefficient read between a step's read and its write changes it, and the word gets the
+       reset value of another word, so the rounding does not give the reset set.
+     - serious
+     - No kept address: the reset value is a function of the filter and of ``k0`` of the step
+       job, since every word of a step job has ``w mod 4 = k0``.
+     - ``restart`` bit-exact in the accumulators that the next adaptation's output shows; the
+       model test of the restart state.
+     - Not yet run.
+   * - 52
+     - A restart that the controller sets and clears again before any adapting window, as while
+       the windows have stopped after a loss of signal, never reached an adaptation, and no port
+       showed it.
+     - serious
+     - A restart request in the core, set by a transfer with ``restart``, held until an adapting
+       window takes the configuration into force and ORed into its ``restart``.
+     - ``restart``, set and cleared while the windows have stopped, then windows again.
+     - Not yet run.
+   * - 53
+     - The routed database is filled, so new cells find no free site, and legalization can only
+       move locked start cells.
+     - serious
+     - The ECO removes the fill before it places new cells, and fills again after routing.
+     - ECO stage, placement report; sign-off placement and frozen checks.
+     - Not yet run.
+   * - 54
+     - The plan let start cells move while it locked them, and its net bound did not follow from
+       its cell bounds; it counted the energy bits twice (about 320 bits).
+     - minor
+     - Start cells are locked; the bounds are derived from 256 forced bits, five new registers
+       and four nets a moved cell, and are the goals of the ECO configuration.
+     - Frozen check figures against the goals.
+     - Not yet run.
+   * - 55
+     - The Slots section put the steps in chunks 1 to 5 and the energy writes in chunk 6, where
+       the program has steps in chunks 2, 3, 5 and 6 and an energy job in chunk 5, so the tail's
+       read-before-write rule did not cover the chunk-5 energy job.
+     - minor
+     - Slots gives the program's chunks, and the rule reads: every constraint read of a period
+       comes before its first tail write, the energy job of chunk 5.
+     - Schedule checker order check (``make test-model``).
+     - Passed at release 1.1 (the checker has always checked the first write).
+   * - 56
+     - The plan proved the patched netlist before placement only, so sizes and buffers added
+       later were not proved, and new flops named otherwise than synthesis names them would not
+       match the crossing entries.
+     - minor
+     - The sign-off proves the routed netlist against the patched RTL (rtl) and the
+       resynthesized netlist (equiv); new flops take synthesis's names.
+     - Sign-off of the ECO configuration: rtl, equiv, crossings.
+     - Not yet run.
+   * - 57
+     - Scan flops inserted by the ECO broke the rule that only the scan swap's twins stand in the
+       netlist.
+     - minor
+     - The rule now names the ECO's scan twins, put in as the scan swap would.
+     - Floorplan check on the ECO layout; scan shift simulation through every chain.
+     - Not yet run.
+   * - 58
+     - A ring reset right after the update that clears ``restart`` withdraws it, and the core
+       restarts every adaptation while a capture reads zero; the outcome table had no row.
+     - minor
+     - Row added; the controller writes the configuration again after a ring reset, as for any
+       field.
+     - ``restart_requests``, ring reset right after the clearing update.
+     - Not yet run.
+   * - 59
+     - The row on a capture during a restarting adaptation did not say when the new ``L`` lands,
+       or that nothing is pushed when ``L`` was 32.
+     - minor
+     - Row reworded.
+     - ``restart`` readbacks.
+     - Not yet run.
+   * - 60
+     - The specification's and the plan's lists of changed registers differed, and the plan's
+       cones did not name the write kind, filter and ``k0`` that they read.
+     - minor
+     - Both lists give the same registers, and the plan names the nets.
+     - None needed.
+     - Closed by the text.
+   * - 61
+     - The datapath clock gate's paragraph did not say which release it specifies, and used
+       ``E`` and ``L_slot`` for other things than the other documents.
+     - minor
+     - It specifies the gate of releases 1.0 and 1.1, which release 1.2 keeps; the names are
+       gone, and the gate's check runs on the ECO's netlists as on release 1.1.
+     - Gate check of the extra bench on the RTL and the netlists.
+     - Not yet run.
+   * - 62
+     - The specification gave 57,000 cells after routing (59,193 routed) and the core as
+       22,829.0 um^2, which is its rows' area, not 172.935 x 132.030 um.
+     - minor
+     - Figures corrected: 59,000 after routing; the rows' area is named as such.
+     - None needed.
+     - Closed by the text.
+   * - 63
+     - The plan's test list missed the cases of findings 49, 50 and 52, core resets at each point
+       of a restarting adaptation, an update with ``restart`` in the first ring cycle after a
+       ring reset, a window in the first cycle after a core reset while ``restart`` is held, the
+       scan and reset checks on the ECO layout, and the meaning of its figures.
+     - minor
+     - All added to the plan's verification list, with the sign-off bars named.
+     - ``restart_requests``; ``make checks`` on the ECO layout.
+     - Not yet run.

@@ -24,18 +24,21 @@ module                       change
 fde_pkg                      ``CONFIG_W`` of 51 bits, the position of ``restart`` in the ring word
 fde_ring                     held field ``restart`` loaded from ``sr[56]`` by update and returned by
                              capture; the crossing's copy ``config_data`` one bit wider
-fde_config_cdc               staging and in-force copies one bit wider; ``restart`` of the
-                             configuration in force as an output
+fde_config_cdc               staging and in-force copies one bit wider; a restart request set by a
+                             transfer with ``restart`` and cleared when an adapting window takes the
+                             configuration into force, ORed into the in-force ``restart``; the
+                             in-force ``restart`` as an output
 fde_coef_store               with ``restart`` in force, a step write gives the reset value of the two
-                             fields of its filter (a function of the word's address modulo 4 and of
-                             the filter), and an energy write gives zero in all four energy fields;
-                             the address of the read that the write follows is kept for this
+                             fields of its filter, a function of the filter and of ``k0``, the step
+                             job's sub-transform index, which equals the word's address modulo 4;
+                             an energy write gives zero in all four energy fields
 fde_tail_store               with ``restart`` in force, a tail write clears the valid flag and stores
                              nothing that a later read can return
 fde_tap_energy               with ``restart`` in force, the end of the energy sweep sets the
                              adaptation count to 0 and ``L`` to 32
-fde_sequencer                with ``restart`` in force, the count of the measured filter starts again
-                             at the next adapting window, so that the next adaptation measures Hxx
+fde_sequencer                the measured filter is the tap-energy unit's adaptation count modulo 4,
+                             in place of the sequencer's own count of periods, so that one register
+                             holds the count that a restart starts again
 fde_engine                   wiring of ``restart``
 ============================ ========================================================================
 
@@ -43,7 +46,9 @@ No port, SRAM, job, offset or path through the filtering path changes. The
 program, the window period and the latency stay those of release 1.1. Every
 change is an enable or a forced value on the data input of registers that
 exist, except for the new bits of the held field, the crossing's copy, the
-staging and in-force copies and the kept address.
+staging and in-force copies and the restart request. The push of ``L``
+compares the length register's output with the value last pushed, so the
+forced 32 is pushed whenever it differs from that value.
 
 
 Verification
@@ -53,13 +58,23 @@ Verification
   bench data of release 1.1 regenerate byte for byte from the changed
   model, which shows that nothing else moved.
 - The patched testbench adds runs for restart at an adapting window at the
-  shortest spacing and at a long one, ``restart`` held over two periods and
-  then cleared, the requests that meet in the interface manual's table, and
+  shortest spacing and at a long one, ``restart`` held for exactly one
+  period with the clearing update staged before window ``8p + 8``, held over
+  two periods and then cleared, set and cleared before any adapting window
+  while the windows have stopped, a restart from a steady ``L`` below 32
+  whose recomputed length equals the old one, the requests that meet in the
+  interface manual's table (a core reset before the steps, between the steps
+  and the energy writes, between those and the rounding, and after it; a
+  ring reset right after an update that sets or clears ``restart``), and
   readback of ``restart`` and of ``L``. They run bit-exact against the model
-  on the patched RTL and on the ECO's netlist in both simulators.
+  on the patched RTL and on the ECO's netlists in Verilator and in the
+  four-state simulator.
+- The datapath clock gate's check, the scan shift simulation through every
+  chain, and the four-state reset check run on the ECO layout as on the
+  layout of release 1.1.
 - Coverage of the patched copy stays at 90% of lines and branches or more,
-  and its mutants, with the new logic in the draw, meet 26 of 30 and 14 of
-  20.
+  and its mutants, with the new logic in the draw, meet the sign-off bars of
+  26 caught of 30 drawn over all modules and 14 of 20 in control logic.
 
 
 ECO on the routed database
@@ -72,14 +87,21 @@ works in this order.
    netlist is ``files.synth`` of the ECO's sign-off configuration.
 2. The patch is written as gates on the routed netlist: each register whose
    next state changes keeps its cell, and its data input takes the new
-   value through a small cone of new gates that reads the old data net and
-   the new ``restart`` signals. The new registers are scan flops of the
-   clock and clock gate of their group, stitched into the chain of that
-   clock next to a register of the same unit. The patched netlist is proved
-   equal to the patched RTL by the equivalence tool before it is placed.
-3. New cells are placed by query into free sites beside the registers that
-   they serve. Cells of release 1.1 are locked, so that only new cells move
-   in legalization, and a start cell moves only where no free site is near.
+   value through a small cone of new gates that reads the old data net, the
+   new ``restart`` signals and the existing nets of the write kind, filter
+   and ``k0``. The new registers are the scan twins of the flops that
+   synthesis gives them, named as synthesis names them so that the crossing
+   entries of the sign-off configuration match them, on the clock and clock
+   gate of their group, and stitched into the chain of that clock next to a
+   register of the same unit. The patched netlist is proved equal to the
+   patched RTL by the equivalence tool before it is placed, and the sign-off
+   proves the routed netlist again, against the patched RTL and against the
+   resynthesized netlist.
+3. The fill cells are removed. New cells are placed by query into free sites
+   beside the registers that they serve. Every cell of release 1.1 is locked
+   during legalization, so no start cell moves; a start cell that repair
+   resizes keeps its origin, and one for which the larger size has no room
+   is left at its size.
 4. The placement is judged by setup slack, congestion and the moved cells
    before routing. Routing is incremental: the global route is reopened,
    the wires of each net whose pins changed are removed, and the detailed
@@ -90,10 +112,18 @@ works in this order.
 Predicted size
 ^^^^^^^^^^^^^^
 
-About 320 bits of the coefficient unit's write data take a forced value or a
-clear, four to six new registers hold the field and the kept address, and
-the count, ``L``, valid flag and filter count take an extra term each. The
-patch is therefore expected to add 350 to 700 cells (gates, the new
-registers and the buffers of their hold and fan-out repair), to remove up
-to 100, to move up to 300 start cells in legalization, and to reroute up
-to 1,500 nets. These are the bounds of the ECO configuration's goals.
+The 256 bits of the coefficient unit's write data take a forced value or a
+clear (the energy fields are bits 255:192 of the same register), five new
+registers hold the field, its crossing copy, the staging and in-force bits
+and the restart request, and the count, ``L``, valid flag and measured
+filter take an extra term each. The patch is therefore expected to add 350
+to 700 cells (gates, the new registers and the buffers of their hold and
+fan-out repair) and to remove up to 100 (the gates of the sequencer's own
+period count and of the cones that the new terms replace). With the start
+cells locked none should move, and the bound allows 100 for the fill and
+legalization rules that a query cannot foresee. Each forced bit changes two
+nets (the old data net gains a new load in place of the flop, and the gate's
+output is new), which with the control nets, the new registers' clock, scan
+and data nets and four nets of each moved cell gives about 1,100 nets to
+route again, bounded at 1,500. These are the bounds of the ECO
+configuration's goals.

@@ -237,9 +237,16 @@ allowed and the order is free, and the testbench must accept either.
        reset state to its end. A cleared ``restart`` takes effect at the next
        adapting window.
    * - capture while a restarting adaptation runs
-     - Returns the held ``restart`` and the ``L`` from before, until the
-       restarting adaptation has pushed ``L = 32``. A capture near its energy
-       writes may return either value.
+     - Returns the held ``restart``. ``L`` reads the value from before until
+       the push of 32 lands, two to three ``ring_clk`` cycles after the
+       restarting adaptation's last energy write, and a capture in that
+       interval may return either value. If ``L`` was 32 already, nothing is
+       pushed and it reads 32 throughout.
+   * - update that sets ``restart``, then one that clears it, both before the
+       next adapting window
+     - The core's restart request, set by the first transfer, holds, and the
+       next adapting window's adaptation restarts once. The adaptations after
+       it follow the cleared field.
    * - core reset during a restarting adaptation
      - The adaptation is abandoned, and the core reset writes the same reset
        state. The reload brings the held fields, so with ``restart`` still
@@ -250,6 +257,11 @@ allowed and the order is free, and the testbench must accept either.
        update, while a capture reads the cleared held field (zero). If it had
        not, the core never sees it. The controller must write the
        configuration again after a ring reset.
+   * - ring reset right after an update that clears ``restart``
+     - If the reset withdraws the transfer before it starts, the core keeps
+       the ``restart`` that it holds, and every adaptation restarts until the
+       next update reaches it, while a capture reads zero. The controller's
+       rule is the same: write the configuration again after a ring reset.
    * - core reset during an ``L`` push
      - The push is withdrawn, but the ring side may still take the withdrawn
        value, which is held stable. Either way ``L`` reads 32 once the core

@@ -14,7 +14,7 @@ receiver was planned for 512 engines at ``P = 256``. The engine as built has
 ``P = 312``, so the receiver needs 624 engines.
 
 The block is hardened flat on ASAP7 at 1.0 GHz with six multiply lanes and
-four SRAM macros, about 54,000 placed cells and 57,000 after routing. The
+four SRAM macros, about 54,000 placed cells and 59,000 after routing. The
 overlap-save framing and the decimation ahead of the half-length inverse
 transform follow the training-aided 6x6 MIMO frequency-domain equalizer
 paper (section II), and the constant-modulus adaptation of a 64-point
@@ -292,7 +292,10 @@ reset state of the adaptation in place of its update:
 - every step read-modify-write writes the reset value of the two
   accumulators that it covers, ``16384 (-j)^k`` for Hxx and Hyy and zero for
   Hxy and Hyx, in place of ``A - rnd(mu G', 16)``, so that the last step of
-  the four filters leaves every accumulator at its reset value;
+  the four filters leaves every accumulator at its reset value. The bins
+  ``w`` and ``w + 32`` of word ``w`` share ``(-j)^k``, which depends only on
+  ``w mod 4``, the sub-transform index ``k0`` of the step job that writes
+  the word;
 - every energy read-modify-write writes zero into all four energy fields of
   its word, so that every profile is zero;
 - the lags 32 to 63 of its energy transform are not stored, and the stored
@@ -301,10 +304,14 @@ reset state of the adaptation in place of its update:
 - the rounding into the active set then gives the reset set
   ``1024 (-j)^k`` in Hxx and Hyy, used from the bin stage of window
   ``8p + 8`` as any new set;
-- the adaptation count starts again, so the next adaptation has ``a = 0``,
-  measures Hxx, and uses ``L = 32`` with the seven after it. The length that
-  the restarting adaptation leaves in force is 32, and it is pushed to the
-  ring side as any change of ``L``.
+- the adaptation count starts again at the restarting adaptation's last
+  energy write, so the next adaptation has ``a = 0``, measures Hxx, and uses
+  ``L = 32`` with the seven after it. There is one count: the measured filter
+  is ``a mod 4`` of the same register that the length rule reads. The length
+  that the restarting adaptation leaves in force is 32. The core pushes ``L``
+  whenever the length register differs from the value last pushed, so a
+  restart from any ``L`` below 32 is pushed, even when the length that the
+  adaptation computed equals the old one.
 
 Every job of the restarting adaptation runs at its usual offset, and the
 error, gradients, constraints and energy transform are computed and then
@@ -315,23 +322,34 @@ latency do not change. While ``restart`` stays set every adaptation
 restarts. The controller clears it with its next update, and the
 configuration in force then changes at the next adapting window as usual.
 
+A transfer that carries ``restart`` set also sets the core's restart request,
+which holds until the next adapting window takes the configuration into
+force, and that window's adaptation restarts whether or not the staging copy
+still has ``restart``. A restart that the controller sets and clears again
+before any adapting window, for example while the windows have stopped after
+a loss of signal, therefore restarts one adaptation and is never lost. A core
+reset clears the request with the rest of the core.
+
 The state is written by the jobs and at the offsets of the program (see
 Slots), in the slots after window ``8p``:
 
-=============================== ====================== ==================================
+=============================== ====================== ====================================
 state                           job                    program chunk, offsets in the slot
-=============================== ====================== ==================================
+=============================== ====================== ====================================
 accumulators, words 0 to 31     step, Hxx Hxy Hyx Hyy  2, 3, 5 and 6, offsets 132 to 272
 energy fields, words 32 to 63   energy                 5 (offset 284) and 6 (227 to 259)
 stored tail, marked empty       energy                 5 and 6, with the energy writes
 adaptation count and ``L``      energy, last lag       6, after the last energy write
+restart request, cleared        adapting window        start of the slot of window ``8p``
 active set, words 32 to 63      rounding               7, slot of window ``8p + 7``
-=============================== ====================== ==================================
+=============================== ====================== ====================================
 
 The registers that change are the held field and the crossing's copy on the
-ring side, the staging and in-force copies in the core, the tail store's
-valid flag, the adaptation count and ``L`` of the tap-energy unit, and the
-sequencer's count of the measured filter. A core reset clears the in-force
+ring side; the staging and in-force copies and the restart request in the
+core; the write data of the coefficient unit, whose step and energy fields
+take forced values; the tail store's valid flag; the adaptation count and
+``L`` of the tap-energy unit; and the sequencer's measured filter, which is
+taken from the adaptation count in place of a count of its own. A core reset clears the in-force
 ``restart`` with the rest of the configuration, and the reload after it
 brings the held value again, so an engine whose held field is still set
 restarts at its first adaptation after the reset as well.
@@ -514,10 +532,11 @@ sub-transforms give them, and sends each beat once both symbols of it are
 in. A window's symbols therefore never wait for a later window.
 
 The adaptation of period ``p`` is split into 90 jobs in eight chunks.
-Chunk 0 forms the error and its transform. Chunks 1 to 5 hold the gradients,
-the constraint jobs with the lag mask and the accumulator updates of the
-four filters. Chunk 6 holds the energy transform and its energy
-read-modify-writes, and chunk 7 the rounding into the active set. The slot
+Chunk 0 forms the error and its transform and starts the gradients. Chunks
+1 to 6 hold the other gradients, the constraint jobs with the lag mask, the
+accumulator updates (steps) of Hxx, Hxy, Hyx and Hyy in chunks 2, 3, 5 and 6,
+the energy transform in chunk 4 and its energy read-modify-writes in chunks 5
+and 6. Chunk 7 holds the rounding into the active set. The slot
 of window ``8p`` runs chunk 0. Every later slot runs the next chunk that has
 not run, chunks 1 to 6 in slots with or without a window, chunk 7 only in the
 slot of window ``8p + 7``, and nothing once chunk 6 has run and window
@@ -541,10 +560,11 @@ in four cycles from read ports 4 and 5 once its stage 3 is in the register
 file, with the filter index. A constraint job reads the store one cycle ahead
 of its lag mask and registers the scaled values, or zero when the stored
 filter is another one or nothing has been written since the core reset. The
-constraint jobs of period ``p`` read the tail of period ``p - 1`` and the
-energy jobs of chunk 6 then replace it, so every read of a period comes
-before its write, and the schedule checker fails a program in which that
-order breaks.
+constraint jobs of period ``p`` read the tail of period ``p - 1``, and the
+energy jobs of chunks 5 and 6 then replace it. Every constraint read of a
+period comes before the first tail write of that period (the energy job of
+chunk 5), and the schedule checker fails a program in which that order
+breaks.
 
 When windows stop, the engine starts slots without a window to finish
 chunks 1 to 6, so an accumulator update always completes. Such a slot runs
@@ -761,16 +781,16 @@ reset pins reach the flops directly.
 The operand, fold and error registers (fde_operands, fde_fold, fde_error)
 hold nothing from one slot to the next, so they run on a clock of their
 own, ``datapath_clk``, behind the instantiated gate ``u_datapath_gate``.
+The gate is that of releases 1.0 and 1.1, and release 1.2 leaves it as it is.
 Its enable is the sequencer's busy window ORed with the synchronized core
 reset. In the functional mode the gated clock gives exactly these rising
 edges of ``clk``:
 
 - every edge at which the core's flops are held in reset, from the third
   after ``rst_n`` falls to the second after it rises;
-- in operation, the edges that take a slot's count to offsets 0 to
-  ``L_slot + 8 = 328``, where ``L_slot`` is the slot length. A slot without
-  a window starts its count at ``E = 132``, so it gets the edges to offsets
-  132 to 328. A slot that starts before the previous one has reached offset
+- in operation, the edges that take a slot's count to offsets 0 to 328,
+  the slot length of 320 cycles plus 8. A slot without a window starts its
+  count at offset 132, so it gets the edges to offsets 132 to 328. A slot that starts before the previous one has reached offset
   328 continues the run of edges without a gap.
 
 Any other edge is an error, and so is a missing one. The registers behind
@@ -875,7 +895,8 @@ SLVT cells are at most 32% of all cells and LVT is the base flavour. No
 stage inserts or sizes to a cell of the flow's dont-use list (the xp and
 x1p sizes, scan flops, clock gates and DFFHQx4), and only the scan twins and
 the clock gates that the scan swap and synthesis put in may stand in the
-netlist.
+netlist. A functional ECO puts in the scan twin of each register that it
+adds, as the scan swap would, and stitches it into a chain of its clock.
 
 The file's wires escape under the spine bands on M2 to M6, and the few on M7
 run between the bands. On the layout of run record Register file region, the read nets and the nets of the file's
@@ -923,7 +944,7 @@ every stage and the ``scan_en`` tree.
 item                                value
 =================================== =============================================
 die                                 177.255 x 136.350 um (1.30 : 1)
-core                                172.935 x 132.030 um, 22,829.0 um^2
+core                                172.935 x 132.030 um, rows 22,829.0 um^2
 fakeram7_64x256, 1 off              33.25 x 46.80 um (LEF)
 fakeram7_128x64, 2 off              16.72 x 21.60 um each (LEF)
 fakeregfile_64x64, 1 off            8.36 x 28.00 um (LEF)
