@@ -711,6 +711,12 @@ edges of ``clk``:
   132 to 328. A slot that starts before the previous one has reached offset
   328 continues the run of edges without a gap.
 
+The count is the sequencer's, which runs five cycles ahead of the slot
+offsets under Slots, because a job fires five cycles before its offset. It
+takes offset 0 two cycles after a window's last sample. The offset 0 of a
+slot without a window is where its count would have been 0, and the next
+slot's distance from it is counted from there.
+
 Any other edge is an error, and so is a missing one. The registers behind
 the gate would not show an extra edge at any port, because each slot fills
 them before their first use, so the testbench checks the gated clock itself.
