@@ -18,6 +18,25 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+# The gate check watches datapath_clk inside the design, which the main testbench may not reach, so
+# it is a testbench of its own: the same runs with a checker bound to the clock gate cell.
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv", "tb/fde_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=core_reset",
+  "+test=ring_reset",
+  "+test=ring_drop",
+  "+test=updates",
+  "+test=spacing",
+  "+test=window_errors",
+  "+test=saturation",
+  "+test=active_length",
+  "+test=step_size",
+]
+
 # each SRAM macro dissipates 3 mW for the drop analysis, as the requirements state
 [power]
 macro_mw.fakeram7_128x64 = 3.0
