@@ -162,7 +162,7 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 # the project's tests, as CI runs them
 .PHONY: test test-model test-units test-bench signoff-function signoff-early
 
-test: test-model test-units test-bench signoff-function ci-flow signoff-early
+test: test-model test-units test-bench check-gate-fails signoff-function ci-flow signoff-early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
@@ -190,6 +190,52 @@ PLACED ?= $(FLOW_DIR)/5_place
 CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 checks: check-scan check-scan-fails check-reset check-reset-fails check-layout check-layout-fails
+
+# datapath clock gate: the gate bench in four states on both netlists, and on a copy of the synthesized
+# netlist whose gate instance is renamed, which must fail because the checker finds the gate by name
+.PHONY: check-gate check-gate-fails
+
+GATE_DIR := $(CHECKS_DIR)/gate
+
+check-gate: $(FLOW_DIR)/1_synth/netlist.v $(FINAL).odb $(CHECKS_DIR)/cells.v
+	sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(FLOW_DIR)/1_synth/netlist.v $(CHECKS_DIR)/cells.v
+	sh scripts/check_gate.sh netlist $(GATE_DIR)/final $(FINAL).v $(CHECKS_DIR)/cells.v
+	sed 's/\\u_datapath_gate\.u_icg /\\u_slot_gate.u_icg /' $(FLOW_DIR)/1_synth/netlist.v > $(GATE_DIR)/renamed.v
+	! cmp -s $(FLOW_DIR)/1_synth/netlist.v $(GATE_DIR)/renamed.v
+	! RUNS=workload sh scripts/check_gate.sh netlist $(GATE_DIR)/renamed $(GATE_DIR)/renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/renamed.log 2>&1
+	grep -q 'ERROR cycle 0: 0 clock gate cells under u_datapath_gate' $(GATE_DIR)/renamed/workload.log
+	@echo "the gate bench passes on both netlists and fails on a netlist whose gate has another name"
+
+# the gate bench must pass on the RTL and fail with the gate's test enable inverted, busy stuck at 1,
+# the reset term inverted, the busy window one cycle longer or shorter, the expected edges one cycle
+# early or late, and the gate under another name
+check-gate-fails:
+	@mkdir -p $(GATE_DIR)
+	sh scripts/check_gate.sh rtl $(GATE_DIR)/rtl
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/test_enable_inverted tests/gate/test_enable_inverted.patch > $(GATE_DIR)/test_enable_inverted.log 2>&1
+	grep -q 'ERROR cycle 1264: datapath_clk gave 1222 edges outside its span, cycles 43 to 1264' $(GATE_DIR)/test_enable_inverted/workload.log
+	grep -q 'ERROR cycle 5423: datapath_clk gave 1646 edges outside its span, cycles 3778 to 5423' $(GATE_DIR)/test_enable_inverted/core_reset.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/busy_stuck tests/gate/busy_stuck.patch > $(GATE_DIR)/busy_stuck.log 2>&1
+	grep -q 'ERROR cycle 1264: datapath_clk gave 1222 edges outside its span, cycles 43 to 1264' $(GATE_DIR)/busy_stuck/workload.log
+	grep -q 'ERROR cycle 5423: datapath_clk gave 1646 edges outside its span, cycles 3778 to 5423' $(GATE_DIR)/busy_stuck/core_reset.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/reset_term_inverted tests/gate/reset_term_inverted.patch > $(GATE_DIR)/reset_term_inverted.log 2>&1
+	grep -q 'ERROR cycle 42: datapath_clk missed 39 edges of its span, cycles 4 to 42' $(GATE_DIR)/reset_term_inverted/workload.log
+	grep -q 'ERROR cycle 6682: datapath_clk missed 49 edges of its span, cycles 6634 to 6682' $(GATE_DIR)/reset_term_inverted/core_reset.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/busy_one_longer tests/gate/busy_one_longer.patch > $(GATE_DIR)/busy_one_longer.log 2>&1
+	grep -q 'ERROR cycle 9082: datapath_clk gave 1 edge outside its span, cycles 9082 to 9082' $(GATE_DIR)/busy_one_longer/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/busy_one_shorter tests/gate/busy_one_shorter.patch > $(GATE_DIR)/busy_one_shorter.log 2>&1
+	grep -q 'ERROR cycle 9081: datapath_clk missed 1 edge of its span, cycles 9081 to 9081' $(GATE_DIR)/busy_one_shorter/workload.log
+	python3 -m model.gen_gate_spans --shift -1 --out $(GATE_DIR)/spans_early workload core_reset
+	! SPANS=$(GATE_DIR)/spans_early sh scripts/check_gate.sh rtl $(GATE_DIR)/early > $(GATE_DIR)/early.log 2>&1
+	grep -q 'ERROR cycle 1264: datapath_clk missed 1 edge of its span, cycles 1264 to 1264' $(GATE_DIR)/early/workload.log
+	python3 -m model.gen_gate_spans --shift 1 --out $(GATE_DIR)/spans_late workload core_reset
+	! SPANS=$(GATE_DIR)/spans_late sh scripts/check_gate.sh rtl $(GATE_DIR)/late > $(GATE_DIR)/late.log 2>&1
+	grep -q 'ERROR cycle 1265: datapath_clk gave 1 edge outside its span, cycles 1265 to 1265' $(GATE_DIR)/late/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/gate_renamed tests/gate/gate_renamed.patch > $(GATE_DIR)/gate_renamed.log 2>&1
+	grep -q 'ERROR cycle 0: 0 clock gate cells under u_datapath_gate' $(GATE_DIR)/gate_renamed/workload.log
+	@echo "the gate bench rejects the three open gates, the busy window one cycle off at its end, the spans one cycle off and the renamed gate"
+
+checks: check-gate check-gate-fails
 
 # the kit has models of its RVT cells only, so the LVT and SLVT cells, whose functions are the same, get renamed copies
 $(CHECKS_DIR)/cells.v:
