@@ -322,6 +322,8 @@ three mutants by hand, Verilator                each fails all ten runs
 ``make check-gate``, synthesized netlist        ``workload`` and ``core_reset`` pass (24 s and 31 s)
 ``make check-gate``, final netlist              ``workload`` and ``core_reset`` pass (56 s and 49 s)
 ``make check-gate``, renamed gate               fails: ``0 clock gate cells under u_datapath_gate``
+``scripts/check_gate.sh`` with all ten runs     every run passes on both netlists (19 and 20 min, the two
+                                                side by side, ``active_length`` 11 min of each)
 =============================================== ============================================================
 
 The netlists are those of the release 1.1 build, copied from its build folder, with the kit's cell
@@ -401,6 +403,11 @@ loaded in every cycle, which the SRAM writes only in the cycle after a take). No
 Not checked
 ^^^^^^^^^^^
 
+- The lead of five cycles was read from the RTL, after the first runs failed by five cycles at both
+  ends, and was then written into the specification. The check holds every slot to that lead, but
+  cannot tell whether the lead itself was intended. A scratch copy whose gate opened at count 4
+  and closed at 332 changed the symbols from window 8 of ``workload`` on, so a lead too short for
+  the datapath also shows at the ports.
 - No run has a window whose slot waits for the previous slot to end, that is a count of 0 due 1 to
   8 cycles after ``P`` from the previous one. The generator's rule for it is held by a unit test in
   ``tests/model/test_gate_spans.py`` only, and the spacing of every run is that of the bench data,
@@ -412,6 +419,7 @@ Not checked
 - The checker judges the gate cell's own output. The clock tree behind it in the final netlist is
   not checked.
 - The sign-off's gate-level simulation runs only the main testbench, so the gate bench runs on the
-  netlists only in ``make check-gate``, which needs the routed build and is not part of CI.
+  netlists only in ``make check-gate`` (two runs), which needs the routed build and is not part of
+  CI, and in the one pass of all ten runs above. It was not run on the netlists in Verilator.
 - The testbench's ``+window_cycles`` option is refused by the gate bench, whose spans hold for the
   period of the bench data.
