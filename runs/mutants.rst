@@ -375,7 +375,11 @@ Lines from the run::
 with the items ``all: 86.667 % (at least 85), 26 of 30 caught (4 others proved equivalent)`` and
 ``control: 95 % (at least 70), 19 of 20 caught (3 others proved equivalent)``. ``mutants.csv``
 lists 31, 94 and 99 as caught by ``test=window_errors``. The only failing item was the pending row,
-which is removed.
+which is removed. The same command on commit ``9b4d9f1``, without the row, gave the same figures
+and survivors in 11 min 29 s::
+
+  PASS  mutants      2 of 2 items passed, 686 s
+  SIGNOFF PARTIAL fde_engine (not signed off): 5 passed; not run: gatesim, size, ...
 
 ================================ ============ ==================== ====================
 item                             bar          9af4cc7              7d3e3ac, gate bench
