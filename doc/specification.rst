@@ -790,8 +790,9 @@ edges of ``clk``:
   after ``rst_n`` falls to the second after it rises;
 - in operation, the edges that take a slot's count to offsets 0 to 328,
   the slot length of 320 cycles plus 8. A slot without a window starts its
-  count at offset 132, so it gets the edges to offsets 132 to 328. A slot that starts before the previous one has reached offset
-  328 continues the run of edges without a gap.
+  count at offset 132, so it gets the edges to offsets 132 to 328. A slot
+  that starts before the previous one has reached offset 328 continues the
+  run of edges without a gap.
 
 The count is the sequencer's, which runs five cycles ahead of the slot
 offsets under Slots, because a job fires five cycles before its offset. It
