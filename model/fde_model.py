@@ -46,6 +46,7 @@ MU_WIDTH = 16
 R2_WIDTH = 18
 THRESHOLD_WIDTH = 16
 LENGTH_WIDTH = 6
+RESTART_BIT = 56
 
 
 # reset filter
@@ -179,14 +180,14 @@ def active_length(energy_sum, threshold):
     return min(max(2 * need, MIN_LENGTH), MAX_LENGTH)
 
 
-def length_in_force(period, computed):
-    # the window opens fully for the first adaptations of every OPEN_PERIODS
-    if period % OPEN_PERIODS < OPEN_ADAPTATIONS:
+def length_in_force(count, computed):
+    # the window opens fully for the first adaptations of every OPEN_PERIODS, by adaptation count
+    if count % OPEN_PERIODS < OPEN_ADAPTATIONS:
         return MAX_LENGTH
     return computed
 
 
-def adapt(accum, active, profiles, length, config, period, window_trace, tail=None):
+def adapt(accum, active, profiles, length, config, count, window_trace, tail=None):
     # tail: (filter, lags 32 to 63) from the previous adaptation's energy transform
     mu, r2, threshold = config
     symbols = window_trace["symbols"]
@@ -208,7 +209,7 @@ def adapt(accum, active, profiles, length, config, period, window_trace, tail=No
     new_active = active_from_accumulators(new_accum)
 
     # energy of the set in force during this period, one filter in rotation
-    energy_filter = period % 4
+    energy_filter = count % 4
     new_profiles = np.array(profiles, dtype=np.int64)
     energy_taps, new_profiles[energy_filter] = tap_energies(active[energy_filter])
     energy_sum = new_profiles.sum(axis=0)
@@ -254,8 +255,9 @@ def unpack_symbol_word(word):
     return tuple(fields)
 
 
-def pack_ring_word(mu, r2, threshold, length=0):
-    return (mu & 0xFFFF) | ((r2 & 0x3FFFF) << 16) | ((threshold & 0xFFFF) << 34) | ((length & 0x3F) << 50)
+def pack_ring_word(mu, r2, threshold, length=0, restart=0):
+    return ((mu & 0xFFFF) | ((r2 & 0x3FFFF) << 16) | ((threshold & 0xFFFF) << 34) | ((length & 0x3F) << 50)
+            | ((restart & 1) << RESTART_BIT))
 
 
 def unpack_ring_word(word):
@@ -264,14 +266,17 @@ def unpack_ring_word(word):
         "r2": (word >> 16) & 0x3FFFF,
         "threshold": (word >> 34) & 0xFFFF,
         "length": (word >> 50) & 0x3F,
+        "restart": (word >> RESTART_BIT) & 1,
     }
 
 
-def check_config(mu, r2, threshold):
+def check_config(mu, r2, threshold, restart=0):
     for name, value, width in (("mu", mu, MU_WIDTH), ("r2", r2, R2_WIDTH), ("threshold", threshold, THRESHOLD_WIDTH)):
         if not 0 <= int(value) < (1 << width):
             raise ValueError("%s = %r does not fit %d unsigned bits" % (name, value, width))
-    return int(mu), int(r2), int(threshold)
+    if restart not in (0, 1, False, True):
+        raise ValueError("restart = %r is not one bit" % (restart,))
+    return int(mu), int(r2), int(threshold), int(restart)
 
 
 class Engine:
@@ -287,44 +292,73 @@ class Engine:
         self.tail = None
         self.L = MAX_LENGTH
         self.config = None
+        self.restart = 0
+        self.restart_request = 0
+        self.adaptations = 0
         self.count = 0
         self.lengths = []
         self.adapted = []
+        self.restarted = []
         self.last_window = None
         self.last_adaptation = None
 
     def core_reset(self, config=None):
+        # the reload after the reset is a transfer like any other, so a held restart sets the request
         self._clear()
-        self.staged = None if config is None else check_config(*config)
+        self.staged = None
+        if config is not None:
+            self.transfer(*config)
 
-    def set_config(self, mu, r2, threshold):
-        self.staged = check_config(mu, r2, threshold)
+    def set_config(self, mu, r2, threshold, restart=0):
+        self.transfer(mu, r2, threshold, restart)
+
+    def transfer(self, mu, r2, threshold, restart=0):
+        self.staged = check_config(mu, r2, threshold, restart)
+        if self.staged[3]:
+            self.restart_request = 1
 
     def window(self, x, y):
-        period, phase = divmod(self.count, PERIOD)
+        phase = self.count % PERIOD
         if phase == 0:
             if self.pending_active is not None:
                 self.active = self.pending_active
                 self.pending_active = None
             if self.staged is not None:
-                self.config = self.staged
+                self.config = self.staged[:3]
+                self.restart = self.staged[3] | self.restart_request
+                self.restart_request = 0
 
         symbols, trace = filter_window(self.active, x, y)
         self.last_window = trace
 
         adapted = False
+        restarted = False
         if phase == 0 and self.config is not None:
             accum, active, profiles, length, adaptation = adapt(
-                self.accum, self.active, self.profiles, self.L, self.config, period, trace, self.tail)
-            self.accum = accum
-            self.tail = adaptation["tail"]
-            self.pending_active = active
-            self.profiles = profiles
-            self.L = length_in_force(period + 1, length)
+                self.accum, self.active, self.profiles, self.L, self.config, self.adaptations, trace, self.tail)
+            if self.restart:
+                # every job runs and its results are dropped; the writes give the reset state
+                self.accum = reset_accumulators()
+                self.pending_active = active_from_accumulators(self.accum)
+                self.profiles = np.zeros((4, TAPS), dtype=np.int64)
+                self.tail = None
+                self.adaptations = 0
+                self.L = MAX_LENGTH
+                restarted = True
+            else:
+                self.accum = accum
+                self.tail = adaptation["tail"]
+                self.pending_active = active
+                self.profiles = profiles
+                self.adaptations += 1
+                self.L = length_in_force(self.adaptations, length)
+            adaptation["restart"] = restarted
+            adaptation["computed_length"] = length
             self.last_adaptation = adaptation
             adapted = True
 
         self.adapted.append(adapted)
+        self.restarted.append(restarted)
         self.lengths.append(self.L)
         self.count += 1
         return symbol_tuples(symbols)
