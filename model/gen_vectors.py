@@ -7,7 +7,7 @@ import numpy as np
 
 from model.arith import rnd
 from model import fde_model
-from model.fde_model import MAX_LENGTH, Engine, active_length, pack_symbol_word, pack_window_word
+from model.fde_model import MAX_LENGTH, RESTART_BIT, Engine, active_length, pack_symbol_word, pack_window_word
 from model.schedule import SLOT_DELAY
 from model.schedule_overlap import BUILT, built_program, figures
 
@@ -101,13 +101,18 @@ def ring_cycle_after(time_ns):
 
 
 def config_word(config, rng):
-    mu, r2, threshold = config
+    # bits 63:50 other than restart are ignored by an update and carry noise
+    mu, r2, threshold = config[:3]
     spare = int(rng.integers(0, 1 << 14))
-    return mu | (r2 << 16) | (threshold << 34) | (spare << 50)
+    word = mu | (r2 << 16) | (threshold << 34) | (spare << 50)
+    if len(config) > 3:
+        word = (word & ~(1 << RESTART_BIT)) | (config[3] << RESTART_BIT)
+    return word
 
 
-def config_fields(word):
-    return (word & 0xFFFF, (word >> 16) & 0x3FFFF, (word >> 34) & 0xFFFF)
+def config_fields(word, restart_field=True):
+    restart = (word >> RESTART_BIT) & 1 if restart_field else 0
+    return (word & 0xFFFF, (word >> 16) & 0x3FFFF, (word >> 34) & 0xFFFF, restart)
 
 
 def signed8(value):
@@ -194,6 +199,7 @@ class RingOp:
         self.at = at
         self.data = data
         self.expected_length = 0
+        self.other_length = 0
         self.fall_ns = RING_FALL_NS
         self.rise_ns = RING_RISE_NS
         self.commands = [(IDLE, 0)] * 3
@@ -208,10 +214,16 @@ class RingOp:
 
 
 class Timeline:
-    def __init__(self, name, seed, figures=False):
+    generator = "model/gen_vectors.py"
+
+    def __init__(self, name, seed, figures=False, restart_field=False):
+        # The runs of release 1.1 carry noise in bit 56 of their words. The testbench
+        # clears the bits that their updates would take as restart, so their held
+        # restart stays zero.
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.figures = figures
+        self.restart_field = restart_field
         self.segments = []
         self.ring_ops = [RingOp(RESET, count=3)]
         self.core_resets = [(0, CORE_RESET_RELEASE)]
@@ -259,9 +271,9 @@ class Timeline:
 
     # ring
 
-    def configure(self, at, config):
+    def configure(self, at, config, shown=True):
         self.shift(config_word(config, self.rng), at=at)
-        self.update()
+        self.update(shown=shown)
 
     def readback(self, at=0, refill=None):
         self.ring_ops.append(RingOp(CAPTURE, at=at))
@@ -273,8 +285,11 @@ class Timeline:
     def shift(self, bits, count=64, at=0):
         self.ring_ops.append(RingOp(SHIFT, count=count, at=at, data=bits))
 
-    def update(self, at=0):
-        self.ring_ops.append(RingOp(UPDATE, at=at))
+    def update(self, at=0, shown=True):
+        # shown=False for an update whose effect no port can show, which the run states
+        op = RingOp(UPDATE, at=at)
+        op.shown = shown
+        self.ring_ops.append(op)
 
     def idle(self, count, at=0):
         self.ring_ops.append(RingOp(IDLE, count=count, at=at))
@@ -302,7 +317,7 @@ class Timeline:
     def schedule_ring(self):
         last_edge = -1
         self.register = 0
-        self.held = (0, 0, 0)
+        self.held = (0, 0, 0, 0)
         self.updates = []
         self.captures = []
         self.ring_resets = []
@@ -330,6 +345,7 @@ class Timeline:
                 last_edge = edge + op.count - 1
             elif op.kind == UPDATE:
                 self.ring_command(UPDATE, 0, edge + 1)
+                self.updates[-1]["shown"] = op.shown
             elif op.kind == CAPTURE:
                 op.sampled_edge = edge + 1
                 self.captures.append((op, cycle_at(ring_edge_time(edge + 1)), cycle_at(ring_edge_time(edge + 2))))
@@ -343,10 +359,10 @@ class Timeline:
         if kind == SHIFT:
             self.register = ((self.register << 1) | bit) & MASK64
         elif kind == CAPTURE:
-            mu, r2, threshold = self.held
-            self.register = mu | (r2 << 16) | (threshold << 34)
+            mu, r2, threshold, restart = self.held
+            self.register = mu | (r2 << 16) | (threshold << 34) | (restart << RESTART_BIT)
         elif kind == UPDATE:
-            held = config_fields(self.register)
+            held = config_fields(self.register, self.restart_field)
             repeat = held == self.held
             self.held = held
             low, high = ring_edge_time(sampled_edge), ring_edge_time(sampled_edge + 1)
@@ -373,15 +389,15 @@ class Timeline:
             self.withdrawn.append(self.updates.pop())
             self.held_changes[-1] = (self.held_changes[-1][0], self.held_changes[-1][1], None)
         self.register = 0
-        self.held = (0, 0, 0)
+        self.held = (0, 0, 0, 0)
         acting = cycle_at(ring_edge_time(acting_edge))
         first = edge + op.count + 1 + SYNC_EDGES
         self.ring_resets.append((acting, cycle_at(ring_edge_time(first))))
         self.first_functional_edges.append(first)
-        self.held_changes.append((acting, (0, 0, 0), None))
+        self.held_changes.append((acting, (0, 0, 0, 0), None))
 
     def held_at(self, cycle, skip_update=None):
-        value = (0, 0, 0)
+        value = (0, 0, 0, 0)
         for when, held, update in self.held_changes:
             if when <= cycle and (update is None or update != skip_update):
                 value = held
@@ -472,7 +488,8 @@ class Timeline:
 
     # model, in time order
 
-    def run_model(self, skip_update=None, reload_none=None, deliver=None, variant=False):
+    def run_model(self, skip_update=None, reload_none=None, deliver=None, variant=False, reload_plain=None):
+        main = skip_update is None and reload_none is None and reload_plain is None and deliver is None and not variant
         events = [(window["end"], 1, "window", window) for window in self.accepted]
         for index, update in enumerate(self.updates + ([deliver] if deliver else [])):
             if index != skip_update and not self.during_reload(update["low"], update["high"]):
@@ -490,6 +507,8 @@ class Timeline:
             if kind == "reset":
                 index, (assert_cycle, release) = item
                 config = None if index == reload_none else self.held_at(release + READY, skip_update)
+                if index == reload_plain:
+                    config = config[:3] + (0,)
                 engine.core_reset(config)
                 history.append(("reset", assert_cycle, release))
             elif kind == "config":
@@ -512,13 +531,16 @@ class Timeline:
                     # slots start at least P apart, so chunk 6 forms the new L no earlier than this
                     formed = item["end"] + SLOT_DELAY + 6 * PERIOD
                     history.append(("adapt", item["end"], before, engine.L, formed, settled))
-                if skip_update is None and reload_none is None and deliver is None and not variant:
-                    item["in_force"] = engine.config
+                if main:
+                    item["in_force"] = None if engine.config is None else engine.config + (engine.restart,)
+                    item["restarted"] = engine.restarted[-1]
+                    if engine.adapted[-1]:
+                        item["computed_length"] = engine.last_adaptation["computed_length"]
                     item["length"] = engine.L
                     item["length_used"] = engine.last_adaptation["length_used"] if engine.adapted[-1] else None
                     if engine.adapted[-1]:
                         item["energy_sum"] = engine.last_adaptation["energy_sum"]
-        if skip_update is None and reload_none is None and deliver is None and not variant:
+        if main:
             self.saturation = saturation
         return blocks, history
 
@@ -581,15 +603,16 @@ class Timeline:
                 op.expected_length = 0
                 op.capture_cycle = low
                 continue
+            # while a push may be landing the testbench accepts the value before or after it
             possible = self.ring_length(low - 1, history) | self.ring_length(high + 1, history)
-            if len(possible) != 1:
+            if len(possible) > 2 or -1 in possible:
                 raise ScheduleError("capture at cycle %d may read L as any of %s" % (low, sorted(possible)))
-            op.expected_length = possible.pop()
+            op.expected_length, op.other_length = min(possible), max(possible)
             op.capture_cycle = low
 
         # every update that reaches an adaptation, and every reload, must show in the symbols
         for index, update in enumerate(self.updates):
-            if update["repeat"] or self.during_reload(update["low"], update["high"]):
+            if update["repeat"] or not update.get("shown", True) or self.during_reload(update["low"], update["high"]):
                 continue
             if index + 1 < len(self.updates) and self.updates[index + 1]["repeat"]:
                 continue
@@ -598,8 +621,15 @@ class Timeline:
                 continue
             if self.run_model(skip_update=index)[0] == self.blocks:
                 raise ScheduleError("update at cycle %d leaves the symbols unchanged" % update["low"])
-        for index in range(1, len(self.core_resets)):
-            if self.run_model(reload_none=index)[0] == self.blocks:
+        for index, (_, release) in enumerate(sorted(self.core_resets)):
+            if index == 0:
+                continue
+            # A first adaptation that restarts leaves what no adaptation would, so a reload
+            # with restart is shown against one without it.
+            if self.held_at(release + READY)[3]:
+                if self.run_model(reload_plain=index)[0] == self.blocks:
+                    raise ScheduleError("the restart of the reload after core reset %d leaves the symbols unchanged" % index)
+            elif self.run_model(reload_none=index)[0] == self.blocks:
                 raise ScheduleError("the reload after core reset %d leaves the symbols unchanged" % index)
         for update in self.withdrawn:
             if not update["repeat"] and self.run_model(deliver=update)[0] == self.blocks:
@@ -626,7 +656,12 @@ class Timeline:
 
         ring = []
         for op in self.ring_ops:
-            data = op.expected_length if op.kind == CAPTURE else op.data & MASK64
+            data = op.data & MASK64
+            if op.kind == CAPTURE:
+                # bits 5:0 give L, and with bit 14 set bits 13:8 give another value allowed
+                data = op.expected_length
+                if op.other_length != op.expected_length:
+                    data |= (op.other_length << 8) | (1 << 14)
             if op.kind == RESET:
                 data = op.reset_word()
             ring += [(op.kind << 56) | (op.count << 32) | op.at, data]
@@ -643,9 +678,9 @@ class Timeline:
         header = [
             0x46444531, PERIOD, 1 if self.figures else 0, limit,
             bases[0], len(segments) // 2, bases[1], len(stream), bases[2], len(ring) // 2,
-            bases[3], len(resets), bases[4], len(self.blocks), 0, 0,
+            bases[3], len(resets), bases[4], len(self.blocks), 1 if self.restart_field else 0, 0,
         ]
-        lines = ["// generated by model/gen_vectors.py from the engine model; do not edit"]
+        lines = ["// generated by %s from the engine model; do not edit" % self.generator]
         for (name, section), at in [(("header", header), 0)] + list(zip(sections, bases)):
             lines.append("// %s" % name)
             lines.append("@%x" % at)
