@@ -1,5 +1,3 @@
-diff --git a/design.json b/design.json
-index 04d18ee..e4b2b39 100644
 --- a/design.json
 +++ b/design.json
 @@ -69,7 +69,8 @@
@@ -23,11 +21,9 @@ index 04d18ee..e4b2b39 100644
      ]
    },
    "spec": "doc/specification.rst",
-diff --git a/tb/fde_tb.sv b/tb/fde_tb.sv
-index 776418f..1f12f12 100644
 --- a/tb/fde_tb.sv
 +++ b/tb/fde_tb.sv
-@@ -28,6 +28,8 @@ module fde_tb;
+@@ -28,6 +28,8 @@
    localparam int OP_IDLE = 4;
    localparam int OP_RESET = 5;
  
@@ -36,7 +32,7 @@ index 776418f..1f12f12 100644
    logic clk = 1'b0;
    logic rst_n = 1'b1;
    logic ring_clk = 1'b0;
-@@ -79,6 +81,7 @@ module fde_tb;
+@@ -79,6 +81,7 @@
    int reset_count = 0;
    int symbol_base = 0;
    int block_count = 0;
@@ -44,7 +40,7 @@ index 776418f..1f12f12 100644
  
    int cycle = 0;
    int errors = 0;
-@@ -113,10 +116,11 @@ module fde_tb;
+@@ -113,10 +116,11 @@
    realtime pin_rise = 0.0;
    bit pin_request = 1'b0;
  
@@ -58,7 +54,7 @@ index 776418f..1f12f12 100644
    logic [1:0] expected_out_cmd = CMD_IDLE;
    logic expected_out_data = 1'b0;
    bit ring_checking = 1'b0;
-@@ -124,6 +128,7 @@ module fde_tb;
+@@ -124,6 +128,7 @@
    bit readback_shift = 1'b0;
    int readback_bits = 0;
    logic [63:0] readback_expected = '0;
@@ -66,7 +62,7 @@ index 776418f..1f12f12 100644
    logic [63:0] readback_got = '0;
    int readbacks_checked = 0;
  
-@@ -293,9 +298,11 @@ module fde_tb;
+@@ -293,9 +298,11 @@
            ring_drive(CMD_UPDATE, noise[0]);
          end
          OP_CAPTURE: begin
@@ -78,7 +74,7 @@ index 776418f..1f12f12 100644
          end
          OP_IDLE: begin
            repeat (count) begin
-@@ -327,6 +334,59 @@ module fde_tb;
+@@ -327,6 +334,59 @@
      ring_drive(CMD_IDLE, 1'b0);
    endtask
  
@@ -138,7 +134,7 @@ index 776418f..1f12f12 100644
    // ring reset pin, moved apart from the commands
    initial begin
      forever begin
-@@ -448,11 +508,12 @@ module fde_tb;
+@@ -448,11 +508,12 @@
            readback_shift = readback_active;
          end
          CMD_UPDATE: begin
@@ -153,7 +149,7 @@ index 776418f..1f12f12 100644
            readback_active = 1'b1;
            readback_bits = 0;
          end
-@@ -473,11 +534,12 @@ module fde_tb;
+@@ -473,11 +534,12 @@
          if (readback_bits == 64) begin
            readback_active = 1'b0;
            readbacks_checked++;
@@ -170,7 +166,7 @@ index 776418f..1f12f12 100644
          end
        end
      end
-@@ -485,13 +547,23 @@ module fde_tb;
+@@ -485,13 +547,23 @@
  
    // run
    initial begin
@@ -196,7 +192,7 @@ index 776418f..1f12f12 100644
        finish_run();
      end
      print_figures = vectors[2][0];
-@@ -505,12 +577,15 @@ module fde_tb;
+@@ -505,12 +577,15 @@
      reset_count = int'(vectors[11]);
      symbol_base = int'(vectors[12]);
      block_count = int'(vectors[13]);
@@ -214,11 +210,9 @@ index 776418f..1f12f12 100644
  
      stimulus_start = 1'b1;
      wait (windows_done && ring_done && resets_done);
-diff --git a/tests/run_bench.sh b/tests/run_bench.sh
-index 048047e..6c07a93 100755
 --- a/tests/run_bench.sh
 +++ b/tests/run_bench.sh
-@@ -4,7 +4,7 @@ set -u
+@@ -4,7 +4,7 @@
  
  root=$(cd "$(dirname "$0")/.." && pwd)
  out=${BENCH_OUT:-$root/build/bench}
@@ -226,4 +220,4 @@ index 048047e..6c07a93 100755
 +runs=${*:-workload core_reset ring_reset ring_drop updates spacing window_errors saturation active_length step_size restart restart_requests}
  cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
  cd "$root" || exit 1
- mkdir -p "$out"
+ mkdir -p "$out/gate"
