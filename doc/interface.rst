@@ -153,9 +153,11 @@ zero     63:57      0               read as zero by capture, ignored by update
 radius squared in symbol LSB squared, ``T`` the unsigned energy threshold and
 ``L`` the active length (8 to 32). ``restart`` set makes every adaptation
 that has it in force write the reset state of the adaptation in place of its
-update, as the specification gives under Restart. Bit 56 was a zero bit
-before release 1.2, so a controller of release 1.1 that writes zeros there
-sees no change. The reset value is that of the ring side
+update, as the specification gives under Restart. Update ignored bit 56 before
+release 1.2, so a controller of release 1.1 that writes zero there sees no
+change, but one that writes other values in bits 63:50 would now restart
+adaptations. A controller must write bit 56 as zero unless it means a
+restart, and bits 63:57 as zero. The reset value is that of the ring side
 after a ring reset. ``L`` is read from the ring-side copy, which the core
 refreshes.
 
