@@ -298,9 +298,9 @@ reset state of the adaptation in place of its update:
   the word;
 - every energy read-modify-write writes zero into all four energy fields of
   its word, so that every profile is zero;
-- the lags 32 to 63 of its energy transform are not stored, and the stored
-  tail is marked empty, so that the next adaptation's constraints get zero
-  at those lags;
+- the lags 32 to 63 of its energy transform are written to the tail store
+  but marked invalid, so the store reads as empty and the next adaptation's
+  constraints get zero at those lags;
 - the rounding into the active set then gives the reset set
   ``1024 (-j)^k`` in Hxx and Hyy, used from the bin stage of window
   ``8p + 8`` as any new set;
