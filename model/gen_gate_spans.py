@@ -5,6 +5,9 @@ from model.gen_vectors import OUTPUT as BENCH, PERIOD, program_figures
 from model.schedule import SLOT_DELAY
 
 OUTPUT = Path("tests/cases/gate")
+
+# the runs of the restart ECO's testbench keep their data in a folder of their own
+SOURCES = (BENCH, Path("tests/cases/restart"))
 FORMAT = 0x47415445
 
 # the gate stays open this many edges past the slot length
@@ -155,8 +158,15 @@ def write_spans(path, source, header, merged):
     path.write_text("\n".join(lines) + "\n")
 
 
+def source_of(name):
+    for folder in SOURCES:
+        if (folder / ("%s.hex" % name)).exists():
+            return folder / ("%s.hex" % name)
+    raise SystemExit("no testbench data for run %s in %s" % (name, ", ".join(str(folder) for folder in SOURCES)))
+
+
 def write(name, folder, figures):
-    source = BENCH / ("%s.hex" % name)
+    source = source_of(name)
     first, merged, (window_slots, empty_slots, reset_count) = spans(read_bench(source), figures)
     header = [FORMAT, PERIOD, first, len(merged), window_slots, empty_slots, reset_count]
     path = folder / ("%s.hex" % name)
@@ -189,7 +199,7 @@ def main():
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()
     arguments.out.mkdir(parents=True, exist_ok=True)
-    runs = arguments.runs or sorted(path.stem for path in BENCH.glob("*.hex"))
+    runs = arguments.runs or sorted(path.stem for folder in SOURCES for path in folder.glob("*.hex"))
     if arguments.shift is not None:
         if arguments.out.resolve() == OUTPUT.resolve():
             raise SystemExit("moved spans go into another folder than %s" % OUTPUT)

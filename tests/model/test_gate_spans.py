@@ -69,7 +69,7 @@ def test_span_files_follow_the_bench_data(tmp_path):
     os.chdir(ROOT)
     try:
         figures = gen_gate_spans.program_figures()
-        for bench in sorted((ROOT / "tests/cases/bench").glob("*.hex")):
+        for bench in sorted((ROOT / "tests/cases/bench").glob("*.hex")) + sorted((ROOT / "tests/cases/restart").glob("*.hex")):
             gen_gate_spans.write(bench.stem, tmp_path, figures)
             assert (tmp_path / bench.name).read_bytes() == (ROOT / "tests/cases/gate" / bench.name).read_bytes()
     finally:
