@@ -355,3 +355,39 @@ checks: check-tiling check-tiling-fails
 
 power-sources:
 	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
+
+# adaptation restart of release 1.2, an ECO on the routed database of release 1.1: the RTL and bench
+# changes are patches that go onto a copy of rtl/, tb/ and design.json, and the copy is synthesized with
+# the script of release 1.1
+.PHONY: eco-source eco-synth
+
+ECO_DIR := build/eco/restart
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/restart/*.patch))
+ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/fde_pkg.sv $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv))))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) design.json
+
+eco-source: $(ECO_SRC)/design.json
+eco-synth: $(ECO_DIR)/1_synth/netlist.v
+
+$(ECO_DIR)/src.inputs: FORCE
+	$(call hash_inputs,$(ECO_COPIED) $(ECO_PATCHES) scripts/point_design.py,patches=$(ECO_PATCHES))
+
+# a patch that leaves a reject or needs fuzz fails; the copy must keep the RTL files that synthesis reads
+$(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/rtl
+	cp -r rtl/*.sv rtl/macros $(ECO_SRC)/rtl/
+	cp -r tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	test -z "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')"
+	test "$$(cd $(ECO_SRC) && ls rtl/*.sv | sort)" = "$$(ls rtl/*.sv | sort)"
+	python3 scripts/point_design.py $(ECO_SRC)
+
+$(ECO_DIR)/1_synth.inputs: FORCE | $(ECO_SRC)/design.json
+	$(call hash_inputs,$(ECO_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
+
+include tools/eco.mk
