@@ -354,7 +354,7 @@ checks: check-tiling check-tiling-fails
 .PHONY: power-sources
 
 power-sources:
-	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.common.toml
 
 # adaptation restart of release 1.2, an ECO on the routed database of release 1.1: the RTL and bench
 # changes are patches that go onto a copy of rtl/, tb/ and design.json, and the copy is synthesized with

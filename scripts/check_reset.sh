@@ -10,7 +10,7 @@ cd "$root" || exit 1
 rm -rf "$out"
 mkdir -p "$out"
 
-macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 case $kind in
   rtl)
     rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
