@@ -25,7 +25,7 @@ max = 100
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 100
 
 [[goal]]
 figure = "nets_rerouted"
