@@ -390,4 +390,48 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
 $(ECO_DIR)/1_synth.inputs: FORCE | $(ECO_SRC)/design.json
 	$(call hash_inputs,$(ECO_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
 
+# the ECO's stages start from the routed database of release 1.1 as make rebuilds it; the patch is found
+# register by register between its netlist and the copy's, and is proved before it is placed
+.PHONY: eco-patch eco-equivalence eco-place eco-route eco
+
+ECO_FLOW := $(ECO_DIR)/flow
+ECO_START := $(FLOW_DIR)/10_final
+ECO_PATCH_LIBS := $(EQ_LIBS)
+
+eco-patch: $(ECO_FLOW)/1_patch.odb
+eco-equivalence: $(ECO_FLOW)/equivalence.pass
+eco-place: $(ECO_FLOW)/2_place.odb
+eco-route: $(ECO_FLOW)/3_route.odb
+eco: $(ECO_FLOW)/5_final.gds
+
+$(ECO_FLOW)/patch.inputs: FORCE | $(ECO_START).odb $(ECO_DIR)/1_synth/netlist.v
+	$(call hash_inputs,$(ECO_START).v $(ECO_DIR)/1_synth/netlist.v scripts/eco_patch.py)
+
+$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.inputs
+	@mkdir -p $(ECO_FLOW)/reports
+	python3 scripts/eco_patch.py --start $(ECO_START).v --target $(ECO_DIR)/1_synth/netlist.v --liberty $(ECO_PATCH_LIBS) \
+	  --prefix eco_restart --out $@ --report $(ECO_FLOW)/reports/patch.txt
+
+$(ECO_FLOW)/1_patch.inputs: FORCE | $(ECO_FLOW)/patch.txt
+	$(call hash_inputs,$(ECO_START).odb $(ECO_FLOW)/patch.txt $(FLOW_COMMON) flow/eco_restart_1_patch.tcl)
+
+$(ECO_FLOW)/equivalence.inputs: FORCE | $(ECO_FLOW)/1_patch.odb
+	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(ECO_RTL) tools/eqcheck.yaml tools/eco.mk)
+
+$(ECO_FLOW)/2_place.inputs: FORCE | $(ECO_FLOW)/equivalence.pass
+	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_2_place.tcl)
+
+$(ECO_FLOW)/3_route.inputs: FORCE | $(ECO_FLOW)/2_place.odb
+	$(call hash_inputs,$(ECO_FLOW)/2_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_3_route.tcl)
+
+$(ECO_FLOW)/4_repair.inputs: FORCE | $(ECO_FLOW)/3_route.odb
+	$(call hash_inputs,$(ECO_FLOW)/3_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_4_repair.tcl tools/hooks/routed_repair.tcl)
+
+$(ECO_FLOW)/5_final.inputs: FORCE | $(ECO_FLOW)/4_repair.odb
+	$(call hash_inputs,$(ECO_FLOW)/4_repair.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_5_final.tcl)
+
+$(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_FLOW)/5_final.def $@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/gds.log; exit 1)
+	tail -3 $(ECO_FLOW)/logs/gds.log
+
 include tools/eco.mk

@@ -1,0 +1,307 @@
+set results $::env(RESULTS_DIR)
+set reports $results/reports
+file mkdir $reports
+set corners {slow fast}
+source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+read_db $results/1_patch.odb
+source [file join [file dirname [info script]] clocked_timing.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set new_insts {}
+set start_insts {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    lappend start_insts $inst
+  } else {
+    lappend new_insts $inst
+  }
+}
+puts "eco place: [llength $new_insts] new cells"
+
+proc is_fill {inst} {
+  return [regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]
+}
+
+# target of a new cell: the mean of the placed cells on its nets, leaving out the clock, the scan pins and
+# nets of more than 16 pins. New cells that see only new cells wait for those to get a target.
+set targets [dict create]
+proc neighbour_target {inst targets} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    set pins [$net getITerms]
+    if {[llength $pins] > 16} continue
+    foreach other $pins {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [[$other getMTerm] getName] in {SE SI}} continue
+      if {[$neighbour isPlaced]} {
+        set box [$neighbour getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+      } elseif {[dict exists $targets [$neighbour getName]]} {
+        lassign [dict get $targets [$neighbour getName]] x y
+      } else {
+        continue
+      }
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+for {set round 0} {$round < 20 && [dict size $targets] < [llength $new_insts]} {incr round} {
+  foreach inst $new_insts {
+    if {[dict exists $targets [$inst getName]]} continue
+    set target [neighbour_target $inst $targets]
+    if {[llength $target]} {
+      dict set targets [$inst getName] $target
+    }
+  }
+}
+if {[dict size $targets] < [llength $new_insts]} {
+  error "eco place: [expr {[llength $new_insts] - [dict size $targets]}] new cells reach no placed cell"
+}
+
+# free room in each row: runs of fill and decap between the start cells. Rows are cut at the macros, so
+# a row here is every row segment at one height.
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set first_row Inf
+foreach row [$block getRows] {
+  set first_row [expr {min($first_row, [[$row getBBox] yMin])}]
+}
+set first_row [expr {int($first_row)}]
+set rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set key [expr {([$box yMin] - $first_row) / $row_height}]
+  dict set rows $key orient [$row getOrient]
+  dict set rows $key y [$box yMin]
+  dict lappend spans $key [list [$box xMin] [$box xMax]]
+}
+set row_count [expr {[tcl::mathfunc::max {*}[dict keys $rows]] + 1}]
+
+set blocked [dict create]
+set fill [dict create]
+proc rows_under {box} {
+  set low [expr {max(0, ([$box yMin] - $::first_row) / $::row_height)}]
+  set high [expr {min($::row_count, ([$box yMax] - $::first_row + $::row_height - 1) / $::row_height)}]
+  set keys {}
+  for {set key $low} {$key < $high} {incr key} {
+    lappend keys $key
+  }
+  return $keys
+}
+foreach inst $start_insts {
+  set box [$inst getBBox]
+  foreach key [rows_under $box] {
+    if {[is_fill $inst]} {
+      dict lappend fill $key [list [$box xMin] [$box xMax] [$inst getName]]
+    } else {
+      dict lappend blocked $key [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  foreach key [rows_under $box] {
+    dict lappend blocked $key [list [$box xMin] [$box xMax]]
+  }
+}
+set free [dict create]
+dict for {key row} $rows {
+  set runs {}
+  set cells [expr {[dict exists $blocked $key] ? [lsort -integer -index 0 [dict get $blocked $key]] : {}}]
+  foreach span [lsort -integer -index 0 [dict get $spans $key]] {
+    lassign $span edge row_high
+    foreach cell $cells {
+      lassign $cell low high
+      if {$high <= $edge || $low >= $row_high} continue
+      if {$low > $edge} {
+        lappend runs [list $edge $low]
+      }
+      set edge [expr {max($edge, $high)}]
+    }
+    if {$row_high > $edge} {
+      lappend runs [list $edge $row_high]
+    }
+  }
+  dict set free $key $runs
+}
+
+# each new cell takes the nearest free sites, widest cells first; the fill on them goes
+set removed_fill {}
+set placed_order [lsort -decreasing -command {apply {{a b} {
+  expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
+}}} $new_insts]
+set distances {}
+foreach inst $placed_order {
+  set width [[$inst getMaster] getWidth]
+  lassign [dict get $targets [$inst getName]] target_x target_y
+  set best {}
+  set best_cost Inf
+  set target_row [expr {int(($target_y - $first_row) / $row_height)}]
+  for {set reach 0} {$reach < 40 && $best_cost > $reach * $row_height} {incr reach} {
+    foreach key [list [expr {$target_row - $reach}] [expr {$target_row + $reach}]] {
+      if {![dict exists $free $key] || ($reach == 0 && [llength $best])} continue
+      set row_y [dict get $rows $key y]
+      set index 0
+      foreach run [dict get $free $key] {
+        lassign $run low high
+        if {$high - $low >= $width} {
+          set x [expr {min(max($target_x - $width / 2.0, $low), $high - $width)}]
+          set x [expr {$low + int(round(($x - $low) / double($site_width))) * $site_width}]
+          if {$x + $width > $high} {
+            set x [expr {$x - $site_width}]
+          }
+          set cost [expr {abs($x + $width / 2.0 - $target_x) + abs($row_y + $row_height / 2.0 - $target_y)}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $key $index $x]
+          }
+        }
+        incr index
+      }
+    }
+  }
+  if {![llength $best]} {
+    error "eco place: no free sites near [$inst getName]"
+  }
+  lassign $best key index x
+  set row_y [dict get $rows $key y]
+  $inst setOrient [dict get $rows $key orient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+  lappend distances [expr {$best_cost / double($dbu)}]
+  puts [format "eco place: %s at %.3f %.3f, %.2f um from its target" [$inst getName] [expr {$x / double($dbu)}] [expr {$row_y / double($dbu)}] [lindex $distances end]]
+
+  lassign [lindex [dict get $free $key] $index] low high
+  set runs [lreplace [dict get $free $key] $index $index]
+  if {$x + $width < $high} {
+    set runs [linsert $runs $index [list [expr {$x + $width}] $high]]
+  }
+  if {$x > $low} {
+    set runs [linsert $runs $index [list $low $x]]
+  }
+  dict set free $key $runs
+  if {[dict exists $fill $key]} {
+    set kept {}
+    foreach cell [dict get $fill $key] {
+      lassign $cell fill_low fill_high fill_name
+      if {$fill_low < $x + $width && $fill_high > $x} {
+        lappend removed_fill $fill_name
+      } else {
+        lappend kept $cell
+      }
+    }
+    dict set fill $key $kept
+  }
+}
+set removed_fill [lsort -unique $removed_fill]
+foreach name $removed_fill {
+  odb::dbInst_destroy [$block findInst $name]
+}
+puts "eco place: [llength $removed_fill] fill and decap cells removed for the new cells"
+
+# legalization moves only new cells: the start cells are locked around it and get their status back after
+set new_names [dict create]
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set status {}
+set location {}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} continue
+  dict set status $inst [$inst getPlacementStatus]
+  dict set location $inst [$inst getLocation]
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst placement} $status {
+  $inst setPlacementStatus $placement
+}
+check_placement -verbose
+
+set moved 0
+dict for {inst place} $location {
+  if {[$inst getLocation] ne $place} {
+    incr moved
+  }
+}
+set displacement 0.0
+foreach distance $distances {
+  set displacement [expr {max($displacement, $distance)}]
+}
+
+# nets whose pins changed lose their wires, and a pin of each is connected again so that the incremental
+# global route, which needs every cell placed before it starts, takes the net up
+global_route -start_incremental
+set channel [open $results/1_patch_nets.txt]
+set touched [split [string trim [read $channel]] "\n"]
+close $channel
+set rewired 0
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rewired
+  }
+  set iterms [lsort -command {apply {{a b} {
+    expr {[[$a getInst] isDoNotTouch] - [[$b getInst] isDoNotTouch]}
+  }}} [$net getITerms]]
+  set iterm [lindex $iterms 0]
+  if {$iterm eq "" || [[$iterm getInst] isDoNotTouch]} {
+    error "eco place: net $name has no pin that may be connected again"
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+global_connect
+with_output_to_variable route_log { global_route -end_incremental -congestion_report_file $reports/2_place_congestion.rpt -verbose }
+puts $route_log
+set overflow [regexp -all -inline -line {^.*GRT-9038.*$} $route_log]
+
+estimate_parasitics -global_routing
+timing_summary $reports/2_place_timing.txt
+# the new cells drive the nets of the ECO's own names
+set new_nets [get_nets eco_restart_net_*]
+set worst {}
+foreach {scene check} {slow max fast min} {
+  set paths [find_timing_paths -path_delay $check -through $new_nets -scenes $scene]
+  dict set worst $check [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "no path"}]
+}
+report_checks -path_delay max -scenes slow -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_setup_new.txt
+report_checks -path_delay min -scenes fast -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_hold_new.txt
+
+set channel [open $reports/2_place.txt w]
+puts $channel "new cells placed: [llength $new_insts]"
+puts $channel [format "largest distance from a target: %.2f um" $displacement]
+puts $channel "fill and decap cells removed: [llength $removed_fill]"
+puts $channel "start cells moved by legalization: $moved"
+puts $channel "nets whose wires were removed: $rewired"
+puts $channel "global route overflow: [expr {[llength $overflow] ? [join $overflow "\n"] : "none reported"}]"
+puts $channel "worst setup slack through the new cells, slow corner, global routes: [dict get $worst max]"
+puts $channel "worst hold slack through the new cells, fast corner, global routes: [dict get $worst min]"
+foreach {title file} [list "start, global routes" $reports/1_patch_start_timing.txt "patched and placed, global routes" $reports/2_place_timing.txt] {
+  set summary [open $file]
+  puts $channel "\n$title:\n[string trim [read $summary]]"
+  close $summary
+}
+close $channel
+
+write_db $results/2_place.odb
+write_def $results/2_place.def

@@ -1,0 +1,670 @@
+#!/usr/bin/env python3
+# usage: scripts/eco_patch.py --start ROUTED.v --target SYNTH.v --liberty LIB ... --prefix NAME --out PATCH --report REPORT
+import argparse
+import gzip
+import hashlib
+import re
+import sys
+from collections import Counter, defaultdict
+
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+# a third of the patterns uniform, the others with ones at 1/8 and at 7/8, so that wide decodes toggle
+SEGMENTS = ((0, 2048, "uniform"), (2048, 3072, "sparse"), (3072, 4096, "dense"))
+HELD = {"scan_en": 0}
+INVERTER = "INVx1_ASAP7_75t_L"
+SCAN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
+REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
+# a synchronizer's first stage is followed by its second in the chain, so nothing is stitched behind it
+SYNCHRONIZER = re.compile(r"\.stage1_q")
+
+
+class Failure(Exception):
+    pass
+
+
+# liberty: input pins, output functions and the kind of each cell
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        depth = 0
+        pin_depth = None
+        with opener(path, "rt") as lines:
+            for line in lines:
+                text = line.strip()
+                found = re.match(r"cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text)
+                if found and depth == 1:
+                    cell = cells.setdefault(found.group(1), {"inputs": set(), "outputs": {}, "kind": "comb", "buses": {}})
+                found = re.match(r"(pin|bus)\s*\(\s*\"?([\w$]+)\"?\s*\)", text)
+                if found and cell is not None and depth == 2:
+                    pin = found.group(2)
+                    pin_depth = depth
+                if cell is not None and pin is not None:
+                    found = re.match(r"direction\s*:\s*(\w+)", text)
+                    if found:
+                        if found.group(1) == "input":
+                            cell["inputs"].add(pin)
+                        elif found.group(1) == "output":
+                            cell["outputs"].setdefault(pin, None)
+                    found = re.match(r"function\s*:\s*\"([^\"]*)\"", text)
+                    if found and pin in cell["outputs"]:
+                        cell["outputs"][pin] = found.group(1)
+                if cell is not None and depth == 2:
+                    if re.match(r"ff\s*\(", text):
+                        cell["kind"] = "flop"
+                    elif re.match(r"latch\s*\(", text):
+                        cell["kind"] = "latch"
+                    elif text.startswith("clock_gating_integrated_cell"):
+                        cell["kind"] = "gate"
+                depth += line.count("{") - line.count("}")
+                if pin is not None and depth <= pin_depth:
+                    pin = None
+                if depth <= 1:
+                    cell = None
+    for name, cell in cells.items():
+        if cell["kind"] == "comb" and cell["outputs"] and any(function is None for function in cell["outputs"].values()):
+            cell["kind"] = "macro"
+        if cell["kind"] == "comb":
+            cell["compiled"] = {pin: compile_function(function, sorted(cell["inputs"])) for pin, function in cell["outputs"].items()}
+    return cells
+
+
+def compile_function(function, inputs):
+    expression = function.replace("!", "~").replace("*", "&").replace("+", "|")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", lambda match: f"v[{match.group(1)!r}]", expression)
+    expression = re.sub(r"\b1\b", "M", re.sub(r"\b0\b", "0", expression))
+    return compile(f"({expression}) & M", function, "eval")
+
+
+# structural Verilog, one flat module
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\s*\d+\s*(?::\s*\d+\s*)?\])?|\d+'[bB][01xXzZ]+|[{},]")
+
+
+def net_name(token):
+    if token.startswith("\\"):
+        return token[1:].replace("[", "\\[").replace("]", "\\]")
+    return re.sub(r"\s+", "", token)
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        self.ports = {}
+        self.widths = {}
+        self.insts = {}
+        self.assigns = []
+        body = text[text.index(";") + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            found = re.match(r"(input|output|inout|wire)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.+)$", statement, re.S)
+            if found:
+                kind, bus, high, low, names = found.groups()
+                for name in re.split(r"\s*,\s*", names.strip()):
+                    name = net_name(name)
+                    bits = [name] if bus is None else [f"{name}[{index}]" for index in range(int(low), int(high) + 1)]
+                    if bus is not None:
+                        self.widths[name] = (int(high), int(low))
+                    if kind != "wire":
+                        for bit in bits:
+                            self.ports[bit] = kind
+                continue
+            found = re.match(r"assign\s+(.+?)\s*=\s*(.+)$", statement, re.S)
+            if found:
+                self.assigns.append((self.expand(found.group(1))[0], self.expand(found.group(2))[0]))
+                continue
+            found = re.match(r"(\\\S+|[\w$]+)\s+(\\\S+|[\w$]+)\s*\((.*)\)$", statement, re.S)
+            if not found:
+                raise Failure(f"{path}: cannot read '{statement[:80]}'")
+            master, name, connections = found.groups()
+            pins = {}
+            for pin, expression in re.findall(r"\.\s*(\w+)\s*\(([^()]*)\)", connections):
+                nets = self.expand(expression)
+                if nets:
+                    pins[pin] = nets
+            self.insts[net_name(name)] = (master, pins)
+
+    def expand(self, expression):
+        nets = []
+        for token in TOKEN.findall(expression):
+            if token in "{},":
+                continue
+            if re.match(r"\d+'", token):
+                nets.extend(f"const{bit}" for bit in token.split("'")[1][1:])
+                continue
+            found = re.match(r"([A-Za-z_][\w$]*)\s*\[\s*(\d+)\s*:\s*(\d+)\s*\]$", token)
+            if found:
+                base, high, low = found.group(1), int(found.group(2)), int(found.group(3))
+                step = -1 if high >= low else 1
+                nets.extend(f"{base}[{index}]" for index in range(high, low + step, step))
+                continue
+            name = net_name(token)
+            if name in self.widths:
+                high, low = self.widths[name]
+                nets.extend(f"{name}[{index}]" for index in range(high, low - 1, -1))
+            else:
+                nets.append(name)
+        return nets
+
+    # drivers and loads by net, with bus pins numbered from their LSB
+    def connect(self, library):
+        self.library = library
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for name, (master, pins) in self.insts.items():
+            cell = library.get(master)
+            if cell is None:
+                if pins:
+                    raise Failure(f"no Liberty cell {master} for {name}")
+                continue
+            for pin, nets in pins.items():
+                for position, net in enumerate(nets):
+                    key = pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"
+                    if pin in cell["outputs"]:
+                        if net in self.driver:
+                            raise Failure(f"net {net} has two drivers")
+                        self.driver[net] = (name, key)
+                    else:
+                        self.loads[net].append((name, key))
+        for port, kind in self.ports.items():
+            if kind == "input":
+                self.driver[port] = ("port", port)
+            else:
+                self.loads[port].append(("port", port))
+        for target, source in self.assigns:
+            self.driver[target] = ("assign", source)
+            self.loads[source].append(("assign", target))
+
+    def kind(self, name):
+        return self.library[self.insts[name][0]]["kind"]
+
+    def pin_net(self, name, key):
+        pins = self.insts[name][1]
+        found = re.match(r"(\w+)\[(\d+)\]$", key)
+        if key in pins:
+            return pins[key][0]
+        if found and found.group(1) in pins:
+            nets = pins[found.group(1)]
+            return nets[len(nets) - 1 - int(found.group(2))]
+        return None
+
+
+def register_base(name):
+    return REGISTER_SUFFIX.sub("", name)
+
+
+def pattern(key):
+    streams = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(WIDTH // 8), "little") for index in range(3)]
+    value = 0
+    for low, high, kind in SEGMENTS:
+        segment = ((1 << (high - low)) - 1) << low
+        if kind == "uniform":
+            bits = streams[0]
+        elif kind == "sparse":
+            bits = streams[0] & streams[1] & streams[2]
+        else:
+            bits = streams[0] | streams[1] | streams[2]
+        value |= bits & segment
+    return value
+
+
+class Simulation:
+    def __init__(self, netlist, seed, extra_leaves=None):
+        self.netlist = netlist
+        self.seed = seed
+        self.values = {}
+        self.cache = {}
+        self.extra = extra_leaves or {}
+
+    def leaf(self, key):
+        if key not in self.cache:
+            self.cache[key] = pattern(f"{self.seed}:{key}")
+        return self.cache[key]
+
+    def state(self, register):
+        return self.leaf(f"register:{register_base(register)}")
+
+    def value(self, net):
+        stack = [net]
+        values = self.values
+        netlist = self.netlist
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            if current == "const0":
+                values[current] = 0
+                stack.pop()
+                continue
+            if current == "const1":
+                values[current] = MASK
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                values[current] = self.leaf(f"undriven:{current}")
+                stack.pop()
+                continue
+            inst, pin = driver
+            if inst == "port":
+                values[current] = HELD.get(pin, 1) * MASK if pin in HELD else self.leaf(f"port:{pin}")
+                stack.pop()
+                continue
+            if inst == "assign":
+                if pin in values:
+                    values[current] = values[pin]
+                    stack.pop()
+                else:
+                    stack.append(pin)
+                continue
+            kind = netlist.kind(inst)
+            if kind == "flop":
+                values[current] = ~self.state(inst) & MASK
+                stack.pop()
+                continue
+            if kind in ("macro", "gate", "latch"):
+                values[current] = self.leaf(f"{kind}:{inst}/{pin}")
+                stack.pop()
+                continue
+            cell = netlist.library[netlist.insts[inst][0]]
+            inputs = {}
+            missing = []
+            for name in cell["inputs"]:
+                source = netlist.pin_net(inst, name)
+                if source is None:
+                    inputs[name] = self.leaf(f"open:{inst}/{name}")
+                elif source in values:
+                    inputs[name] = values[source]
+                else:
+                    missing.append(source)
+            if missing:
+                stack.extend(missing)
+                continue
+            inputs["M"] = MASK
+            values[current] = eval(cell["compiled"][pin], {}, {"v": inputs, "M": MASK})
+            stack.pop()
+        return values[net]
+
+    # clock enable of a register: the enables of the gates between it and its clock port
+    def enable(self, inst, pin="CLK"):
+        netlist = self.netlist
+        net = netlist.pin_net(inst, pin)
+        enable = MASK
+        while True:
+            driver = netlist.driver.get(net)
+            if driver is None:
+                raise Failure(f"clock of {inst} is undriven at {net}")
+            source, output = driver
+            if source == "port":
+                return enable, output
+            if source == "assign":
+                net = output
+                continue
+            master = netlist.insts[source][0]
+            cell = netlist.library[master]
+            if cell["kind"] == "gate":
+                enable &= self.value(netlist.pin_net(source, "ENA")) | self.value(netlist.pin_net(source, "SE"))
+                net = netlist.pin_net(source, "CLK")
+            elif cell["kind"] == "comb" and len(cell["inputs"]) == 1:
+                if "!" in cell["outputs"][output]:
+                    raise Failure(f"clock of {inst} passes an inverter {source}")
+                net = netlist.pin_net(source, next(iter(cell["inputs"])))
+            else:
+                raise Failure(f"clock of {inst} passes {master} {source}")
+
+    def next_state(self, inst):
+        enable, clock = self.enable(inst)
+        data = self.value(self.netlist.pin_net(inst, "D"))
+        return (enable & data) | (~enable & self.state(inst) & MASK), enable, clock
+
+
+def flops(netlist):
+    return {register_base(name): name for name in netlist.insts if netlist.library.get(netlist.insts[name][0], {}).get("kind") == "flop"}
+
+
+def sinks(netlist):
+    found = []
+    for name, (master, pins) in netlist.insts.items():
+        cell = netlist.library.get(master)
+        if cell is None or cell["kind"] != "macro":
+            continue
+        for pin, nets in pins.items():
+            if pin in cell["inputs"]:
+                for position in range(len(nets)):
+                    found.append((name, pin if len(nets) == 1 else f"{pin}[{len(nets) - 1 - position}]"))
+    for port, kind in netlist.ports.items():
+        if kind == "output" and not port.startswith("scan_out"):
+            found.append(("port", port))
+    return found
+
+
+def sink_net(netlist, sink):
+    inst, pin = sink
+    if inst == "port":
+        return pin
+    return netlist.pin_net(inst, pin)
+
+
+class Patch:
+    def __init__(self, start, target, prefix, seed):
+        self.start = start
+        self.target = target
+        self.prefix = prefix
+        self.old = Simulation(start, seed)
+        self.new = Simulation(target, seed)
+        self.cells = []
+        self.reconnects = []
+        self.registers = []
+        self.built = {}
+        self.count = 0
+        self.table = None
+
+    def name(self, kind):
+        self.count += 1
+        return f"{self.prefix}_{kind}_{self.count}"
+
+    # every driven net of the start design by its value, tie nets first for constants
+    def index(self):
+        table = {}
+        start = self.start
+        order = sorted(start.driver, key=lambda net: (not self.is_tie(net), self.is_buffered(net), net))
+        for net in order:
+            if net.startswith("scan_") or self.is_clock(net):
+                continue
+            value = self.old.value(net)
+            # a constant is taken only from a tie cell, never from a net that the patterns happen to hold still
+            if value in (0, MASK) and not self.is_tie(net):
+                continue
+            table.setdefault(value, net)
+        self.table = table
+
+    def is_tie(self, net):
+        inst, _ = self.start.driver[net]
+        return inst not in ("port", "assign") and self.start.insts[inst][0].startswith("TIE")
+
+    def is_buffered(self, net):
+        inst, pin = self.start.driver[net]
+        if inst in ("port", "assign"):
+            return False
+        cell = self.start.library[self.start.insts[inst][0]]
+        return cell["kind"] == "comb" and len(cell["inputs"]) == 1 and "!" not in (cell["outputs"][pin] or "!")
+
+    def is_clock(self, net):
+        inst, _ = self.start.driver[net]
+        return inst not in ("port", "assign") and self.start.kind(inst) == "gate"
+
+    # a net of the start design with the value of a target net, or new gates that make it
+    def build(self, net):
+        if net in self.built:
+            return self.built[net]
+        value = self.new.value(net)
+        if value in self.table:
+            self.built[net] = self.table[value]
+            return self.built[net]
+        driver = self.target.driver.get(net)
+        if driver is None:
+            raise Failure(f"target net {net} has no driver and no equal in the start design")
+        inst, pin = driver
+        if inst == "assign":
+            self.built[net] = self.build(pin)
+            return self.built[net]
+        if inst == "port":
+            raise Failure(f"port {pin} of the target is missing from the start design")
+        kind = self.target.kind(inst)
+        if kind == "flop":
+            base = register_base(inst)
+            if base not in self.new_registers:
+                raise Failure(f"register {inst} output differs from the start design")
+            self.built[net] = self.new_registers[base]
+            return self.built[net]
+        if kind != "comb":
+            raise Failure(f"target net {net} comes from {kind} {inst}, which the start design lacks")
+        complement = ~value & MASK
+        master, pins = self.target.insts[inst]
+        cell = self.target.library[master]
+        direct = all(self.new.value(self.target.pin_net(inst, name)) in self.table for name in cell["inputs"])
+        if complement in self.table and not direct:
+            output = self.name("net")
+            self.cells.append((self.name("cell"), INVERTER, {"A": self.table[complement], "Y": output}))
+            self.built[net] = output
+            return output
+        output = self.name("net")
+        self.built[net] = output
+        connections = {name: self.build(self.target.pin_net(inst, name)) for name in sorted(cell["inputs"])}
+        connections[pin] = output
+        for other in cell["outputs"]:
+            other_net = self.target.pin_net(inst, other)
+            if other != pin and other_net is not None and other_net not in self.built:
+                connections[other] = self.built[other_net] = self.name("net")
+        self.cells.append((self.name("cell"), master, connections))
+        return output
+
+
+def scan_twin(master):
+    found = SCAN_FLOP.match(master)
+    if not found:
+        raise Failure(f"no scan twin for {master}")
+    return f"SDFHx{found.group(1)}_{found.group(2)}"
+
+
+def unit_of(name):
+    return name.rsplit(".", 1)[0] if "." in name else ""
+
+
+def common_prefix(first, second):
+    length = 0
+    for left, right in zip(first, second):
+        if left != right:
+            break
+        length += 1
+    return length
+
+
+def make_patch(start, target, prefix, seed):
+    patch = Patch(start, target, prefix, seed)
+    old_flops = flops(start)
+    new_flops = flops(target)
+    removed = sorted(set(old_flops) - set(new_flops))
+    if removed:
+        raise Failure(f"{len(removed)} registers of the start design are gone, such as {removed[0]}")
+
+    # new registers are made first, so that cones can read them
+    patch.new_registers = {}
+    for base in sorted(set(new_flops) - set(old_flops)):
+        patch.new_registers[base] = patch.name("net")
+    patch.index()
+
+    changed = []
+    clock_changed = []
+    for base, name in sorted(new_flops.items()):
+        if base not in old_flops:
+            continue
+        old_state, old_enable, old_clock = patch.old.next_state(old_flops[base])
+        new_state, new_enable, new_clock = patch.new.next_state(name)
+        if old_clock != new_clock:
+            raise Failure(f"register {name} moves from clock {old_clock} to {new_clock}")
+        if old_state == new_state:
+            continue
+        if old_enable != new_enable:
+            clock_changed.append(name)
+            continue
+        changed.append(old_flops[base])
+        patch.reconnects.append((old_flops[base], "D", patch.build(target.pin_net(name, "D"))))
+    if clock_changed:
+        raise Failure(f"{len(clock_changed)} registers change their clock enable, such as {clock_changed[0]}; gate patches are not made")
+
+    # new registers: data cone, the clock of a start register with the same port and enable, scan next to their unit
+    clocks = {base: patch.old.enable(name) for base, name in old_flops.items()}
+    for base in sorted(patch.new_registers):
+        name = new_flops[base]
+        new_enable, new_clock = patch.new.enable(name)
+        partners = [other for other, clock in clocks.items() if clock == (new_enable, new_clock)]
+        if not partners:
+            raise Failure(f"new register {name} has a clock enable that no register of the start design has")
+        clock_like = old_flops[max(partners, key=lambda other: (unit_of(other) == unit_of(base), common_prefix(other, base), other))]
+        same_domain = [other for other, clock in clocks.items() if clock[1] == new_clock and not SYNCHRONIZER.search(other)]
+        scan_after = old_flops[max(same_domain, key=lambda other: (unit_of(other) == unit_of(base), common_prefix(other, base), other))]
+        data = patch.build(target.pin_net(name, "D"))
+        patch.registers.append((name, scan_twin(target.insts[name][0]), data, patch.new_registers[base], clock_like, scan_after))
+
+    # macro inputs and outputs ports
+    patched_sinks = []
+    for sink in sinks(target):
+        old_net = sink_net(start, sink)
+        if old_net is None:
+            raise Failure(f"{sink[0]}/{sink[1]} is missing from the start design")
+        if patch.old.value(old_net) != patch.new.value(sink_net(target, sink)):
+            patched_sinks.append(sink)
+            patch.reconnects.append((sink[0], sink[1], patch.build(sink_net(target, sink))))
+    return patch, changed, patched_sinks
+
+
+# cells of the start design that drive nothing once the patch is in, and the nets that go with them
+def dead_cells(patch):
+    start = patch.start
+    loads = {net: set(pins) for net, pins in start.loads.items()}
+    for inst, pin, net in patch.reconnects:
+        old = sink_net(start, (inst, pin))
+        loads[old].discard((inst, pin))
+    for _, _, connections in patch.cells:
+        for pin, net in connections.items():
+            loads.setdefault(net, set()).add(("new", pin))
+    for register in patch.registers:
+        loads.setdefault(register[2], set()).add(("new", "D"))
+    dead = []
+    queue = [net for net, pins in loads.items() if not pins and net in start.driver]
+    seen = set()
+    while queue:
+        net = queue.pop()
+        inst, _ = start.driver[net]
+        if inst in ("port", "assign") or inst in seen or start.kind(inst) != "comb":
+            continue
+        outputs = [start.pin_net(inst, pin) for pin in start.library[start.insts[inst][0]]["outputs"]]
+        if any(loads.get(output) for output in outputs if output):
+            continue
+        seen.add(inst)
+        dead.append(inst)
+        for pin in start.library[start.insts[inst][0]]["inputs"]:
+            source = start.pin_net(inst, pin)
+            if source is not None:
+                loads[source].discard((inst, pin))
+                if not loads[source]:
+                    queue.append(source)
+    return dead
+
+
+# the patched start design simulated again with other patterns must give the target at every register and sink
+def confirm(patch, dead, seed):
+    start = patch.start
+    netlist = Netlist.__new__(Netlist)
+    netlist.library = start.library
+    netlist.ports = start.ports
+    netlist.widths = start.widths
+    netlist.assigns = start.assigns
+    netlist.insts = {name: (master, {pin: list(nets) for pin, nets in pins.items()}) for name, (master, pins) in start.insts.items()}
+    for inst in dead:
+        del netlist.insts[inst]
+    for inst, pin, net in patch.reconnects:
+        if inst == "port":
+            netlist.assigns = [(target, source) for target, source in netlist.assigns if target != pin] + [(pin, net)]
+            continue
+        pins = netlist.insts[inst][1]
+        found = re.match(r"(\w+)\[(\d+)\]$", pin)
+        if pin in pins:
+            pins[pin] = [net]
+        else:
+            nets = pins[found.group(1)]
+            nets[len(nets) - 1 - int(found.group(2))] = net
+    for name, master, connections in patch.cells:
+        netlist.insts[name] = (master, {pin: [net] for pin, net in connections.items()})
+    for name, master, data, output, clock_like, _ in patch.registers:
+        clock = start.pin_net(clock_like, "CLK")
+        netlist.insts[name] = (master, {"D": [data], "QN": [output], "CLK": [clock], "SE": ["scan_en"], "SI": ["const0"]})
+    netlist.connect(start.library)
+    old = Simulation(netlist, seed)
+    new = Simulation(patch.target, seed)
+    failures = []
+    patched_flops = flops(netlist)
+    for base, name in flops(patch.target).items():
+        old_name = patched_flops[base]
+        if old.next_state(old_name)[0] != new.next_state(name)[0]:
+            failures.append(name)
+    for sink in sinks(patch.target):
+        if old.value(sink_net(netlist, sink)) != new.value(sink_net(patch.target, sink)):
+            failures.append(f"{sink[0]}/{sink[1]}")
+    return failures
+
+
+def tcl_word(text):
+    if any(character in text for character in "{}\n"):
+        raise Failure(f"name {text!r} cannot be written")
+    return "{" + text + "}"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--target", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--prefix", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+
+    try:
+        library = read_liberty(options.liberty)
+        start = Netlist(options.start)
+        start.connect(library)
+        target = Netlist(options.target)
+        target.connect(library)
+        patch, changed, patched_sinks = make_patch(start, target, options.prefix, "match")
+        dead = dead_cells(patch)
+        failures = confirm(patch, dead, "confirm")
+    except Failure as error:
+        sys.exit(f"eco_patch: {error}")
+
+    with open(options.out, "w") as out:
+        for name, master, connections in patch.cells:
+            out.write(f"cell {tcl_word(name)} {master} {{{' '.join(f'{pin} {tcl_word(net)}' for pin, net in sorted(connections.items()))}}}\n")
+        for name, master, data, output, clock_like, scan_after in patch.registers:
+            out.write(f"register {tcl_word(name)} {master} {tcl_word(data)} {tcl_word(output)} {tcl_word(clock_like)} {tcl_word(scan_after)}\n")
+        for inst, pin, net in patch.reconnects:
+            out.write(f"connect {tcl_word(inst)} {tcl_word(pin)} {tcl_word(net)}\n")
+        for inst in sorted(dead):
+            out.write(f"remove {tcl_word(inst)}\n")
+
+    masters = Counter(master for _, master, _ in patch.cells)
+    units = Counter(unit_of(register_base(name)) for name in changed)
+    with open(options.report, "w") as report:
+        report.write(f"registers with a new next state: {len(changed)}\n")
+        for unit, count in sorted(units.items()):
+            report.write(f"  {unit or '(top)'} {count}\n")
+        report.write(f"new registers: {len(patch.registers)}\n")
+        for name, master, _, _, clock_like, scan_after in patch.registers:
+            report.write(f"  {name} {master} clock of {clock_like}, scan after {scan_after}\n")
+        report.write(f"macro pins and ports with a new value: {len(patched_sinks)}\n")
+        for inst, pin in patched_sinks:
+            report.write(f"  {inst}/{pin}\n")
+        report.write(f"new gates: {len(patch.cells)}\n")
+        for master, count in sorted(masters.items()):
+            report.write(f"  {master} {count}\n")
+        report.write(f"cells removed: {len(dead)}\n")
+        report.write(f"cells added in all: {len(patch.cells) + len(patch.registers)}\n")
+        report.write(f"confirmation on other patterns: {'equal' if not failures else f'{len(failures)} differ'}\n")
+        for failure in failures[:20]:
+            report.write(f"  differs: {failure}\n")
+    with open(options.report) as report:
+        print(report.read(), end="")
+    if failures:
+        sys.exit(f"eco_patch: the patched netlist differs from the target at {len(failures)} points")
+
+
+if __name__ == "__main__":
+    main()
