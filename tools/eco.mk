@@ -7,6 +7,9 @@ $(ECO_DIR)/1_synth/netlist.v: $(ECO_DIR)/1_synth.inputs
 	  $(GATESYN) tools/synth.tcl > $(ECO_DIR)/logs/1_synth.log 2>&1 || (tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1)
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $(ECO_DIR)/logs/1_synth.log
 
+# the routed repair of the ECO stage is the router's own command
+export ECO_REPAIR := tools/hooks/eco_repair.tcl
+
 # laypnr runs each ECO stage from the repository root, on the database of the stage before
 define run_eco_stage
 	@mkdir -p $(ECO_FLOW)/logs
