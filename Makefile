@@ -136,12 +136,14 @@ clock-figures-fails:
 # the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
 # an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.
-signoff: gds
+signoff: gds eco
 	@mkdir -p build/signoff
-	rm -f build/signoff/full.failed
+	rm -f build/signoff/*.failed
 	signoff run signoff/fde_engine.toml -j $(THREADS) --out build/signoff/full --record || touch build/signoff/full.failed
-	$(MAKE) checks
-	test ! -e build/signoff/full.failed
+	$(MAKE) checks || touch build/signoff/checks.failed
+	signoff run signoff/fde_engine_restart.toml -j $(THREADS) --out build/signoff/restart --record || touch build/signoff/restart.failed
+	$(MAKE) checks $(ECO_CHECKS) || touch build/signoff/restart_checks.failed
+	ls build/signoff/*.failed 2>/dev/null; test -z "$$(ls build/signoff/*.failed 2>/dev/null)"
 
 # floorplan and scan targets held against the placed design
 check-floorplan: $(FLOW_DIR)/5_place.odb
@@ -160,9 +162,9 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	@echo "check_floorplan rejects the bad floorplan, the dont-use inverter and the die off the frozen outline"
 
 # the project's tests, as CI runs them
-.PHONY: test test-model test-units test-bench signoff-function signoff-early
+.PHONY: test test-model test-units test-bench signoff-function signoff-early signoff-restart-function
 
-test: test-model test-units test-bench signoff-function ci-flow signoff-early
+test: test-model test-units test-bench signoff-function ci-flow signoff-early signoff-restart-function
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
@@ -223,14 +225,16 @@ check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	grep -q 'chain 15 is missing' $(CHECKS_DIR)/scan/missing/scan.log
 	@echo "check_scan rejects swapped scan inputs, a broken chain and a missing chain"
 
+RESET_DESIGN ?= design.json
+
 check-reset: $(FINAL).odb $(CHECKS_DIR)/cells.v
-	sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/rtl
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/rtl
 	sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
 
 # the RTL with the symbol order state of the output unit left without its reset must fail
 check-reset-fails:
 	@mkdir -p $(CHECKS_DIR)/reset
-	! sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/bad tests/reset/output_order_without_reset.patch > $(CHECKS_DIR)/reset/bad.log 2>&1
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/bad tests/reset/output_order_without_reset.patch > $(CHECKS_DIR)/reset/bad.log 2>&1
 	grep -q 'sym_valid is unknown' $(CHECKS_DIR)/reset/bad.log
 	@echo "check_reset rejects the output unit without its reset"
 
@@ -387,6 +391,10 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
 	test "$$(cd $(ECO_SRC) && ls rtl/*.sv | sort)" = "$$(ls rtl/*.sv | sort)"
 	python3 scripts/point_design.py $(ECO_SRC)
 
+# design and bench of the patched copy, in CI
+signoff-restart-function: $(ECO_SRC)/design.json
+	signoff run signoff/fde_engine_restart.toml --only design,bench --out build/signoff/restart_function
+
 $(ECO_DIR)/1_synth.inputs: FORCE | $(ECO_SRC)/design.json
 	$(call hash_inputs,$(ECO_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
 
@@ -403,6 +411,21 @@ eco-equivalence: $(ECO_FLOW)/equivalence.pass
 eco-place: $(ECO_FLOW)/2_place.odb
 eco-route: $(ECO_FLOW)/3_route.odb
 eco: $(ECO_FLOW)/5_final.gds
+
+# the removed and added cells that the frozen check of the ECO's sign-off lets pass, from its patch as it
+# stands, so that this does not start a layout run
+.PHONY: eco-frozen-except
+
+eco-frozen-except:
+	python3 scripts/frozen_except.py $(ECO_FLOW)/patch.txt signoff/fde_engine_restart.toml
+
+# the project's checks and the hand-off views on the ECO's layout, in folders of its own
+ECO_CHECKS := FINAL=$(ECO_FLOW)/5_final PLACED=$(ECO_FLOW)/2_place CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
+  RESET_DESIGN=$(ECO_SRC)/design.json
+.PHONY: eco-checks
+
+eco-checks: eco
+	$(MAKE) checks $(ECO_CHECKS)
 
 $(ECO_FLOW)/patch.inputs: FORCE | $(ECO_START).odb $(ECO_DIR)/1_synth/netlist.v
 	$(call hash_inputs,$(ECO_START).v $(ECO_DIR)/1_synth/netlist.v scripts/eco_patch.py)
@@ -425,7 +448,7 @@ $(ECO_FLOW)/3_route.inputs: FORCE | $(ECO_FLOW)/2_place.odb
 	$(call hash_inputs,$(ECO_FLOW)/2_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_3_route.tcl)
 
 $(ECO_FLOW)/4_repair.inputs: FORCE | $(ECO_FLOW)/3_route.odb
-	$(call hash_inputs,$(ECO_FLOW)/3_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_4_repair.tcl tools/hooks/routed_repair.tcl)
+	$(call hash_inputs,$(ECO_FLOW)/3_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_4_repair.tcl $(ECO_REPAIR))
 
 $(ECO_FLOW)/5_final.inputs: FORCE | $(ECO_FLOW)/4_repair.odb
 	$(call hash_inputs,$(ECO_FLOW)/4_repair.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_5_final.tcl)

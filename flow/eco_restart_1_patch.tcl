@@ -194,6 +194,9 @@ puts "eco: [dict size $touched] nets change their pins"
 set channel [open $results/1_patch_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] "\n"]
 close $channel
+set channel [open $results/1_patch_cells.txt w]
+puts $channel [join [lsort [lmap inst $new_insts {$inst getName}]] "\n"]
+close $channel
 write_db $results/1_patch.odb
 
 # the netlist for the proof leaves out the scan outputs, as the reference of the RTL does, and the cells

@@ -11,20 +11,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# fill and decap go, so that the new cells and the buffers of repair find room; the final stage fills again
+set fill_count 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]} {
+    incr fill_count
+  }
+}
+remove_fillers
+
 set new_insts {}
 set start_insts {}
+set start_status {}
+set start_location {}
 foreach inst [$block getInsts] {
   if {[$inst isPlaced]} {
     lappend start_insts $inst
+    dict set start_status $inst [$inst getPlacementStatus]
+    dict set start_location $inst [$inst getLocation]
   } else {
     lappend new_insts $inst
   }
 }
-puts "eco place: [llength $new_insts] new cells"
-
-proc is_fill {inst} {
-  return [regexp {^(DECAP|FILLER)} [[$inst getMaster] getName]]
-}
+puts "eco place: [llength $new_insts] new cells, $fill_count fill and decap cells removed"
 
 # target of a new cell: the mean of the placed cells on its nets, leaving out the clock, the scan pins and
 # nets of more than 16 pins. New cells that see only new cells wait for those to get a target.
@@ -73,8 +82,8 @@ if {[dict size $targets] < [llength $new_insts]} {
   error "eco place: [expr {[llength $new_insts] - [dict size $targets]}] new cells reach no placed cell"
 }
 
-# free room in each row: runs of fill and decap between the start cells. Rows are cut at the macros, so
-# a row here is every row segment at one height.
+# free room in each row between the start cells. Rows are cut at the macros, so a row here is every row
+# segment at one height.
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
@@ -94,7 +103,6 @@ foreach row [$block getRows] {
 set row_count [expr {[tcl::mathfunc::max {*}[dict keys $rows]] + 1}]
 
 set blocked [dict create]
-set fill [dict create]
 proc rows_under {box} {
   set low [expr {max(0, ([$box yMin] - $::first_row) / $::row_height)}]
   set high [expr {min($::row_count, ([$box yMax] - $::first_row + $::row_height - 1) / $::row_height)}]
@@ -107,11 +115,7 @@ proc rows_under {box} {
 foreach inst $start_insts {
   set box [$inst getBBox]
   foreach key [rows_under $box] {
-    if {[is_fill $inst]} {
-      dict lappend fill $key [list [$box xMin] [$box xMax] [$inst getName]]
-    } else {
-      dict lappend blocked $key [list [$box xMin] [$box xMax]]
-    }
+    dict lappend blocked $key [list [$box xMin] [$box xMax]]
   }
 }
 foreach blockage [$block getBlockages] {
@@ -142,8 +146,7 @@ dict for {key row} $rows {
   dict set free $key $runs
 }
 
-# each new cell takes the nearest free sites, widest cells first; the fill on them goes
-set removed_fill {}
+# each new cell takes the nearest free sites, widest cells first
 set placed_order [lsort -decreasing -command {apply {{a b} {
   expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}
 }}} $new_insts]
@@ -197,50 +200,20 @@ foreach inst $placed_order {
     set runs [linsert $runs $index [list $low $x]]
   }
   dict set free $key $runs
-  if {[dict exists $fill $key]} {
-    set kept {}
-    foreach cell [dict get $fill $key] {
-      lassign $cell fill_low fill_high fill_name
-      if {$fill_low < $x + $width && $fill_high > $x} {
-        lappend removed_fill $fill_name
-      } else {
-        lappend kept $cell
-      }
-    }
-    dict set fill $key $kept
-  }
 }
-set removed_fill [lsort -unique $removed_fill]
-foreach name $removed_fill {
-  odb::dbInst_destroy [$block findInst $name]
-}
-puts "eco place: [llength $removed_fill] fill and decap cells removed for the new cells"
 
 # legalization moves only new cells: the start cells are locked around it and get their status back after
-set new_names [dict create]
-foreach inst $new_insts {
-  dict set new_names [$inst getName] 1
-}
-set status {}
-set location {}
-foreach inst [$block getInsts] {
-  if {[dict exists $new_names [$inst getName]]} continue
-  dict set status $inst [$inst getPlacementStatus]
-  dict set location $inst [$inst getLocation]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-dict for {inst placement} $status {
-  $inst setPlacementStatus $placement
-}
-check_placement -verbose
-
-set moved 0
-dict for {inst place} $location {
-  if {[$inst getLocation] ne $place} {
-    incr moved
+proc legalize_new_cells {start_status} {
+  dict for {inst placement} $start_status {
+    $inst setPlacementStatus LOCKED
   }
+  detailed_placement
+  dict for {inst placement} $start_status {
+    $inst setPlacementStatus $placement
+  }
+  check_placement -verbose
 }
+legalize_new_cells $start_status
 set displacement 0.0
 foreach distance $distances {
   set displacement [expr {max($displacement, $distance)}]
@@ -275,7 +248,35 @@ with_output_to_variable route_log { global_route -end_incremental -congestion_re
 puts $route_log
 set overflow [regexp -all -inline -line {^.*GRT-9038.*$} $route_log]
 
+# limits on the new nets: the start's nets meet them on these estimates, so repair_design buffers and sizes
+# only what the patch added, and the start cells stay locked while its buffers are legalized
 estimate_parasitics -global_routing
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set limit_pins [regexp -all {\(VIOLATED\)} $limits]
+global_route -start_incremental
+set before [llength [$block getInsts]]
+repair_design
+set design_cells [expr {[llength [$block getInsts]] - $before}]
+legalize_new_cells $start_status
+global_route -end_incremental
+estimate_parasitics -global_routing
+with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+set limit_pins_after [regexp -all {\(VIOLATED\)} $limits]
+
+set moved 0
+dict for {inst place} $start_location {
+  if {[$inst getLocation] ne $place} {
+    incr moved
+  }
+}
+set channel [open $results/2_place_cells.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $start_status $inst]} {
+    puts $channel [$inst getName]
+  }
+}
+close $channel
+
 timing_summary $reports/2_place_timing.txt
 # the new cells drive the nets of the ECO's own names
 set new_nets [get_nets eco_restart_net_*]
@@ -290,10 +291,11 @@ report_checks -path_delay min -scenes fast -through $new_nets -group_path_count 
 set channel [open $reports/2_place.txt w]
 puts $channel "new cells placed: [llength $new_insts]"
 puts $channel [format "largest distance from a target: %.2f um" $displacement]
-puts $channel "fill and decap cells removed: [llength $removed_fill]"
+puts $channel "fill and decap cells removed: $fill_count"
 puts $channel "start cells moved by legalization: $moved"
 puts $channel "nets whose wires were removed: $rewired"
 puts $channel "global route overflow: [expr {[llength $overflow] ? [join $overflow "\n"] : "none reported"}]"
+puts $channel "pins over slew, capacitance or fanout limits: $limit_pins, then $limit_pins_after after repair_design added $design_cells cells"
 puts $channel "worst setup slack through the new cells, slow corner, global routes: [dict get $worst max]"
 puts $channel "worst hold slack through the new cells, fast corner, global routes: [dict get $worst min]"
 foreach {title file} [list "start, global routes" $reports/1_patch_start_timing.txt "patched and placed, global routes" $reports/2_place_timing.txt] {

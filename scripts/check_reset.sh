@@ -13,19 +13,22 @@ mkdir -p "$out"
 macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 case $kind in
   rtl)
-    rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
-    source="RTL"
+    # DESIGN names another design.json, such as that of a patched copy
+    design=${DESIGN:-design.json}
+    rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+    folder=$(dirname "$(printf '%s\n' $rtl | head -n 1)")
+    source="RTL of $design"
 
     # a patch goes onto a copy of the RTL
     if [ $# -ge 3 ]; then
       mkdir -p "$out/copy"
-      cp -r rtl "$out/copy/"
+      cp -r "$folder" "$out/copy/rtl"
       if ! patch -s -p1 -d "$out/copy" <"$3"; then
         echo "FAIL reset: $3 does not apply"
         exit 1
       fi
-      rtl=$(printf '%s\n' $rtl | sed "s|^|$out/copy/|")
-      source="RTL with $(basename "$3")"
+      rtl=$(printf '%s\n' $rtl | sed "s|^$folder/|$out/copy/rtl/|")
+      source="$source with $(basename "$3")"
     fi
     printf '%s\n' $macros $rtl tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv tests/reset/reset_tb.sv >"$out/files.f"
     ;;

@@ -13,6 +13,13 @@ MASK = (1 << WIDTH) - 1
 SEGMENTS = ((0, 2048, "uniform"), (2048, 3072, "sparse"), (3072, 4096, "dense"))
 HELD = {"scan_en": 0}
 INVERTER = "INVx1_ASAP7_75t_L"
+# gates of the small cones at data inputs: cell, input pins, output pin
+GATES = {
+    "and": ("AND2x2_ASAP7_75t_L", ("A", "B"), "Y"),
+    "or": ("OR2x2_ASAP7_75t_L", ("A", "B"), "Y"),
+    "nand": ("NAND2x1_ASAP7_75t_L", ("A", "B"), "Y"),
+    "and_or": ("AO21x1_ASAP7_75t_L", ("A1", "A2", "B"), "Y"),
+}
 SCAN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
 # a synchronizer's first stage is followed by its second in the chain, so nothing is stitched behind it
@@ -319,6 +326,26 @@ class Simulation:
             else:
                 raise Failure(f"clock of {inst} passes {master} {source}")
 
+    # the clock gate next to a register, through clock buffers
+    def gate(self, inst):
+        netlist = self.netlist
+        net = netlist.pin_net(inst, "CLK")
+        while True:
+            driver = netlist.driver.get(net)
+            if driver is None or driver[0] in ("port", "assign"):
+                return None
+            source, output = driver
+            cell = netlist.library[netlist.insts[source][0]]
+            if cell["kind"] == "gate":
+                return source
+            net = netlist.pin_net(source, next(iter(cell["inputs"])))
+
+    def gate_enable_net(self, inst):
+        gate = self.gate(inst)
+        if gate is None:
+            raise Failure(f"register {inst} of the target has no clock gate")
+        return self.netlist.pin_net(gate, "ENA")
+
     def next_state(self, inst):
         enable, clock = self.enable(inst)
         data = self.value(self.netlist.pin_net(inst, "D"))
@@ -365,6 +392,8 @@ class Patch:
         self.built = {}
         self.count = 0
         self.table = None
+        self.conditions = []
+        self.small_cones = 0
 
     def name(self, kind):
         self.count += 1
@@ -399,6 +428,225 @@ class Patch:
     def is_clock(self, net):
         inst, _ = self.start.driver[net]
         return inst not in ("port", "assign") and self.start.kind(inst) == "gate"
+
+    # nets of the target that only the new registers decide (such as the restart in force), with their
+    # complements: the conditions under which a changed register may take a new value
+    def candidates(self):
+        target = self.target
+        decided = {}
+        for name in target.insts:
+            if register_base(name) in self.new_registers:
+                net = target.pin_net(name, "QN")
+                if net:
+                    decided[net] = True
+        queue = list(decided)
+        while queue:
+            net = queue.pop()
+            for inst, pin in target.loads.get(net, []):
+                if inst in ("port", "assign") or target.kind(inst) != "comb":
+                    continue
+                cell = target.library[target.insts[inst][0]]
+                if not all(target.pin_net(inst, other) in decided for other in cell["inputs"]):
+                    continue
+                for output in cell["outputs"]:
+                    following = target.pin_net(inst, output)
+                    if following is not None and following not in decided:
+                        decided[following] = True
+                        queue.append(following)
+        found = {}
+        for net in sorted(decided):
+            value = self.new.value(net)
+            found.setdefault(value, (False, net))
+            found.setdefault(~value & MASK, (True, net))
+        self.conditions = [(value, inverted, net) for value, (inverted, net) in found.items() if value not in (0, MASK)]
+        print(f"eco_patch: {len(decided)} nets of the target depend on the new registers alone")
+
+    # gates that build would make for a net, counted up to a limit
+    def cost(self, net, limit=40):
+        seen = set()
+        stack = [net]
+        count = 0
+        while stack and count < limit:
+            current = stack.pop()
+            if current in seen or current in self.built:
+                continue
+            seen.add(current)
+            if self.new.value(current) in self.table:
+                continue
+            driver = self.target.driver.get(current)
+            if driver is None or driver[0] in ("port", "assign"):
+                continue
+            inst = driver[0]
+            if self.target.kind(inst) != "comb":
+                continue
+            count += 1
+            for pin in self.target.library[self.target.insts[inst][0]]["inputs"]:
+                stack.append(self.target.pin_net(inst, pin))
+        return count
+
+    def inverter(self, net):
+        key = ("inverter", net)
+        if key not in self.built:
+            output = self.name("net")
+            self.cells.append((self.name("cell"), INVERTER, {"A": net, "Y": output}))
+            self.built[key] = output
+        return self.built[key]
+
+    def condition_net(self, condition):
+        value, inverted, net = condition
+        if value in self.table:
+            return self.table[value]
+        return self.inverter(self.build(net)) if inverted else self.build(net)
+
+    def gate(self, kind, inputs):
+        key = (kind,) + tuple(inputs)
+        if key not in self.built:
+            master, pins, output_pin = GATES[kind]
+            output = self.name("net")
+            connections = dict(zip(pins, inputs))
+            connections[output_pin] = output
+            self.cells.append((self.name("cell"), master, connections))
+            self.built[key] = output
+        return self.built[key]
+
+    # nets of the start design in the cone of a net, a few levels deep, with their complements
+    def cone(self, net, depth=8, limit=3000):
+        start = self.start
+        found = {}
+        level = [net]
+        seen = {net}
+        for _ in range(depth):
+            following = []
+            for current in level:
+                driver = start.driver.get(current)
+                if driver is None or driver[0] in ("port", "assign"):
+                    continue
+                inst = driver[0]
+                if start.kind(inst) != "comb":
+                    continue
+                for pin in start.library[start.insts[inst][0]]["inputs"]:
+                    source = start.pin_net(inst, pin)
+                    if source is not None and source not in seen:
+                        seen.add(source)
+                        following.append(source)
+            level = following
+            if len(seen) > limit:
+                break
+        # a net that the patterns hold still is no condition: it may be rare, not constant
+        found = {MASK: "one"}
+        for current in sorted(seen):
+            value = self.old.value(current)
+            if current.startswith("scan_") or value in (0, MASK):
+                continue
+            found.setdefault(value, current)
+            found.setdefault(~value & MASK, ("not", current))
+        return found
+
+    def existing(self, choice):
+        if choice == "one":
+            return None
+        if isinstance(choice, tuple):
+            return self.inverter(choice[1])
+        return choice
+
+    # one condition of the start cone that covers every bit of must and none of must_not, or two ORed
+    @staticmethod
+    def covering(cone, must, must_not, limit=12):
+        allowed = [(value, choice) for value, choice in cone.items() if not (value & must_not)]
+        for value, choice in allowed:
+            if not (must & ~value):
+                return [choice]
+        partial = sorted(allowed, key=lambda item: -(item[0] & must).bit_count())[:limit]
+        for index, (first, choice) in enumerate(partial):
+            for second, other in partial[index + 1:]:
+                if not (must & ~(first | second)):
+                    return [choice, other]
+        return None
+
+    # the new value of a register's data input or of a clock gate's enable. Where the change is confined to
+    # a condition that the new registers alone decide, one gate on the old net keeps or forces it, with
+    # conditions taken from the start design's own cone of that net: (old & ~(g & clear)) | (g & force).
+    # Otherwise, or where that costs more, the target's cone is built. Only cycles in care count.
+    def patch_value(self, old_net, target_net, care):
+        wanted = self.new.value(target_net)
+        if wanted in self.table:
+            return self.build(target_net)
+        old = self.old.value(old_net)
+        copy_cost = self.cost(target_net, limit=1000)
+        best = None
+        cone = None
+        for condition in self.conditions:
+            value = condition[0]
+            if (wanted ^ old) & care & ~value:
+                continue
+            if cone is None:
+                cone = self.cone(old_net)
+            region = care & value
+            clears = old & ~wanted & region
+            sets = ~old & wanted & region
+            clear = force = []
+            if clears:
+                clear = self.covering(cone, clears, old & wanted & region & ~sets)
+                if clear is None:
+                    continue
+            if sets:
+                force = self.covering(cone, sets, ~wanted & region)
+                if force is None:
+                    continue
+            cost = self.template_cost(condition, clear, force)
+            if best is None or cost < best[0]:
+                best = (cost, condition, clear, force)
+        # a copy of the target's cone also leaves the old cone dead, so the small cone wins a tie
+        if best is None or best[0] > copy_cost:
+            return self.build(target_net)
+        _, condition, clear, force = best
+        restart = self.condition_net(condition)
+        keep = None
+        if clear:
+            terms = [self.existing(choice) for choice in clear]
+            if terms == [None]:
+                keep = self.inverter(restart)
+            else:
+                term = terms[0] if len(terms) == 1 else self.gate("or", terms)
+                keep = self.gate("nand", [restart, term])
+        forced = None
+        if force:
+            terms = [self.existing(choice) for choice in force]
+            if terms == [None]:
+                forced = restart
+            else:
+                term = terms[0] if len(terms) == 1 else self.gate("or", terms)
+                forced = self.gate("and", [restart, term])
+        self.small_cones += 1
+        if keep and forced:
+            return self.gate("and_or", [old_net, keep, forced])
+        if keep:
+            return self.gate("and", [old_net, keep])
+        return self.gate("or", [old_net, forced])
+
+    # new gates that a small cone would add, those it shares with earlier ones left out
+    def template_cost(self, condition, clear, force):
+        value, inverted, net = condition
+        if value in self.table:
+            restart = self.table[value]
+            cost = 0
+        elif net in self.built:
+            restart = self.built[net] if not inverted else ("inverter", self.built[net])
+            cost = 0 if not inverted or restart in self.built else 1
+        else:
+            restart = None
+            cost = self.cost(net) + (1 if inverted else 0)
+        for terms, kind in ((clear, "nand"), (force, "and")):
+            if not terms or terms == ["one"]:
+                continue
+            nets = [choice[1] if isinstance(choice, tuple) else choice for choice in terms]
+            cost += sum(1 for choice in terms if isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built)
+            term = nets[0] if len(nets) == 1 else ("or",) + tuple(nets)
+            if len(nets) > 1 and term not in self.built:
+                cost += 1
+            if restart is None or (kind, restart, term) not in self.built:
+                cost += 1
+        return cost + 1
 
     # a net of the start design with the value of a target net, or new gates that make it
     def build(self, net):
@@ -471,18 +719,21 @@ def make_patch(start, target, prefix, seed):
     patch = Patch(start, target, prefix, seed)
     old_flops = flops(start)
     new_flops = flops(target)
-    removed = sorted(set(old_flops) - set(new_flops))
-    if removed:
-        raise Failure(f"{len(removed)} registers of the start design are gone, such as {removed[0]}")
+    # registers that the target no longer has go, with the logic that only they read
+    patch.removed_registers = sorted(old_flops[base] for base in set(old_flops) - set(new_flops))
 
     # new registers are made first, so that cones can read them
     patch.new_registers = {}
     for base in sorted(set(new_flops) - set(old_flops)):
         patch.new_registers[base] = patch.name("net")
     patch.index()
+    patch.candidates()
 
+    # a clock gate whose registers all take the same new enable gets that enable at its own pin
     changed = []
-    clock_changed = []
+    clock_changed = {}
+    states = {}
+    old_gates = {}
     for base, name in sorted(new_flops.items()):
         if base not in old_flops:
             continue
@@ -490,18 +741,40 @@ def make_patch(start, target, prefix, seed):
         new_state, new_enable, new_clock = patch.new.next_state(name)
         if old_clock != new_clock:
             raise Failure(f"register {name} moves from clock {old_clock} to {new_clock}")
+        states[base] = (old_state, new_state, old_enable, new_enable)
+        if old_enable != new_enable:
+            gate = old_gates.setdefault(base, patch.old.gate(old_flops[base]))
+            if gate is None:
+                raise Failure(f"register {name} takes an enable that the start design gives it by no clock gate")
+            clock_changed.setdefault(gate, []).append(base)
+    patched_gates = []
+    if clock_changed:
+        for base, old in old_flops.items():
+            old_gates.setdefault(base, patch.old.gate(old))
+    for gate, bases in sorted(clock_changed.items()):
+        registers = [base for base in old_flops if old_gates[base] == gate]
+        enables = {states[base][3] if base in states else None for base in registers}
+        if len(enables) != 1 or None in enables or set(registers) != set(bases):
+            raise Failure(f"clock gate {gate} serves registers whose new enables differ, such as {new_flops.get(bases[0], bases[0])}")
+        source = patch.new.gate_enable_net(new_flops[bases[0]])
+        root_enable = patch.old.enable(gate, "CLK")[0]
+        patch.reconnects.append((gate, "ENA", patch.patch_value(start.pin_net(gate, "ENA"), source, root_enable)))
+        patched_gates.append(gate)
+        for base in bases:
+            old_state, new_state, old_enable, new_enable = states[base]
+            data = patch.old.value(start.pin_net(old_flops[base], "D"))
+            states[base] = ((new_enable & data) | (~new_enable & patch.old.state(old_flops[base]) & MASK), new_state, new_enable, new_enable)
+
+    for base, (old_state, new_state, old_enable, new_enable) in sorted(states.items()):
         if old_state == new_state:
             continue
-        if old_enable != new_enable:
-            clock_changed.append(name)
-            continue
+        name = new_flops[base]
         changed.append(old_flops[base])
-        patch.reconnects.append((old_flops[base], "D", patch.build(target.pin_net(name, "D"))))
-    if clock_changed:
-        raise Failure(f"{len(clock_changed)} registers change their clock enable, such as {clock_changed[0]}; gate patches are not made")
+        patch.reconnects.append((old_flops[base], "D", patch.patch_value(start.pin_net(old_flops[base], "D"), target.pin_net(name, "D"), new_enable)))
+    patch.patched_gates = patched_gates
 
     # new registers: data cone, the clock of a start register with the same port and enable, scan next to their unit
-    clocks = {base: patch.old.enable(name) for base, name in old_flops.items()}
+    clocks = {base: patch.old.enable(name) for base, name in old_flops.items() if base in new_flops}
     for base in sorted(patch.new_registers):
         name = new_flops[base]
         new_enable, new_clock = patch.new.enable(name)
@@ -538,9 +811,14 @@ def dead_cells(patch):
             loads.setdefault(net, set()).add(("new", pin))
     for register in patch.registers:
         loads.setdefault(register[2], set()).add(("new", "D"))
+    for inst in patch.removed_registers:
+        for pin in start.library[start.insts[inst][0]]["inputs"]:
+            source = start.pin_net(inst, pin)
+            if source is not None:
+                loads[source].discard((inst, pin))
     dead = []
     queue = [net for net, pins in loads.items() if not pins and net in start.driver]
-    seen = set()
+    seen = set(patch.removed_registers)
     while queue:
         net = queue.pop()
         inst, _ = start.driver[net]
@@ -569,7 +847,7 @@ def confirm(patch, dead, seed):
     netlist.widths = start.widths
     netlist.assigns = start.assigns
     netlist.insts = {name: (master, {pin: list(nets) for pin, nets in pins.items()}) for name, (master, pins) in start.insts.items()}
-    for inst in dead:
+    for inst in dead + patch.removed_registers:
         del netlist.insts[inst]
     for inst, pin, net in patch.reconnects:
         if inst == "port":
@@ -637,6 +915,8 @@ def main():
             out.write(f"register {tcl_word(name)} {master} {tcl_word(data)} {tcl_word(output)} {tcl_word(clock_like)} {tcl_word(scan_after)}\n")
         for inst, pin, net in patch.reconnects:
             out.write(f"connect {tcl_word(inst)} {tcl_word(pin)} {tcl_word(net)}\n")
+        for inst in patch.removed_registers:
+            out.write(f"remove_register {tcl_word(inst)}\n")
         for inst in sorted(dead):
             out.write(f"remove {tcl_word(inst)}\n")
 
@@ -649,13 +929,20 @@ def main():
         report.write(f"new registers: {len(patch.registers)}\n")
         for name, master, _, _, clock_like, scan_after in patch.registers:
             report.write(f"  {name} {master} clock of {clock_like}, scan after {scan_after}\n")
+        report.write(f"registers removed: {len(patch.removed_registers)}\n")
+        for name in patch.removed_registers:
+            report.write(f"  {name}\n")
+        report.write(f"clock gates with a new enable: {len(patch.patched_gates)}\n")
+        for name in patch.patched_gates:
+            report.write(f"  {name}\n")
+        report.write(f"data inputs patched by one gate on the old data: {patch.small_cones}\n")
         report.write(f"macro pins and ports with a new value: {len(patched_sinks)}\n")
         for inst, pin in patched_sinks:
             report.write(f"  {inst}/{pin}\n")
         report.write(f"new gates: {len(patch.cells)}\n")
         for master, count in sorted(masters.items()):
             report.write(f"  {master} {count}\n")
-        report.write(f"cells removed: {len(dead)}\n")
+        report.write(f"cells removed: {len(dead) + len(patch.removed_registers)}\n")
         report.write(f"cells added in all: {len(patch.cells) + len(patch.registers)}\n")
         report.write(f"confirmation on other patterns: {'equal' if not failures else f'{len(failures)} differ'}\n")
         for failure in failures[:20]:
