@@ -279,14 +279,18 @@ close $channel
 
 timing_summary $reports/2_place_timing.txt
 # the new cells drive the nets of the ECO's own names
-set new_nets [get_nets eco_restart_net_*]
-set worst {}
-foreach {scene check} {slow max fast min} {
-  set paths [find_timing_paths -path_delay $check -through $new_nets -scenes $scene]
-  dict set worst $check [expr {[llength $paths] ? [format "%.1f ps" [get_property [lindex $paths 0] slack]] : "no path"}]
+set new_nets [get_nets -quiet eco_restart_net_*]
+set worst {max "no path" min "no path"}
+if {[llength $new_nets]} {
+  foreach {scene check} {slow max fast min} {
+    set paths [find_timing_paths -path_delay $check -through $new_nets -scenes $scene]
+    if {[llength $paths]} {
+      dict set worst $check [format "%.1f ps" [get_property [lindex $paths 0] slack]]
+    }
+  }
+  report_checks -path_delay max -scenes slow -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_setup_new.txt
+  report_checks -path_delay min -scenes fast -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_hold_new.txt
 }
-report_checks -path_delay max -scenes slow -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_setup_new.txt
-report_checks -path_delay min -scenes fast -through $new_nets -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/2_place_hold_new.txt
 
 set channel [open $reports/2_place.txt w]
 puts $channel "new cells placed: [llength $new_insts]"
