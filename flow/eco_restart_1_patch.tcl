@@ -62,6 +62,38 @@ foreach line $lines {
   incr added
 }
 
+# the scan input or output that follows a flop in its chain, past the buffers and inverters that repair
+# put on the way, and the net that reaches it
+proc scan_successor {inst} {
+  set nets [list [[$inst findITerm QN] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend next $iterm
+      }
+    }
+    set port {}
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend port $bterm
+      }
+    }
+    if {[llength $next] || [llength $port]} {
+      return [list $net $next $port]
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return [list NULL {} {}]
+}
+
 # new registers take the clock of a start register with the same enable, and go into the chain of their
 # clock behind a register of their unit; every hop of the chain inverts, as SDFH has QN only
 set registers 0
@@ -75,19 +107,7 @@ foreach line $lines {
   set clock [[[inst_named $clock_like] findITerm CLK] getNet]
   set previous [inst_named $scan_after]
   set enable [[$previous findITerm SE] getNet]
-  set chain [[$previous findITerm QN] getNet]
-  set next {}
-  foreach iterm [$chain getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend next $iterm
-    }
-  }
-  set port {}
-  foreach bterm [$chain getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend port $bterm
-    }
-  }
+  lassign [scan_successor $previous] chain next port
   if {[llength $next] + [llength $port] != 1} {
     error "eco: $scan_after is followed by [llength $next] scan inputs and [llength $port] scan outputs"
   }

@@ -19,6 +19,7 @@ GATES = {
     "or": ("OR2x2_ASAP7_75t_L", ("A", "B"), "Y"),
     "nand": ("NAND2x1_ASAP7_75t_L", ("A", "B"), "Y"),
     "and_or": ("AO21x1_ASAP7_75t_L", ("A1", "A2", "B"), "Y"),
+    "and_or_and": ("AO22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2"), "Y"),
 }
 SCAN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
@@ -394,6 +395,7 @@ class Patch:
         self.table = None
         self.conditions = []
         self.small_cones = 0
+        self.held_registers = []
 
     def name(self, kind):
         self.count += 1
@@ -779,12 +781,23 @@ def make_patch(start, target, prefix, seed):
         name = new_flops[base]
         new_enable, new_clock = patch.new.enable(name)
         partners = [other for other, clock in clocks.items() if clock == (new_enable, new_clock)]
+        held = False
         if not partners:
-            raise Failure(f"new register {name} has a clock enable that no register of the start design has")
+            # no start register has this enable: the register takes the ungated clock and holds its value
+            # through its data input
+            partners = [other for other, clock in clocks.items() if clock == (MASK, new_clock)]
+            held = True
+        if not partners:
+            raise Failure(f"new register {name} has a clock enable that no register of the start design has, and {new_clock} clocks no register ungated")
         clock_like = old_flops[max(partners, key=lambda other: (unit_of(other) == unit_of(base), common_prefix(other, base), other))]
         same_domain = [other for other, clock in clocks.items() if clock[1] == new_clock and not SYNCHRONIZER.search(other)]
         scan_after = old_flops[max(same_domain, key=lambda other: (unit_of(other) == unit_of(base), common_prefix(other, base), other))]
         data = patch.build(target.pin_net(name, "D"))
+        if held:
+            enable = patch.build(patch.new.gate_enable_net(name))
+            state = patch.inverter(patch.new_registers[base])
+            data = patch.gate("and_or_and", [enable, data, patch.inverter(enable), state])
+            patch.held_registers.append(name)
         patch.registers.append((name, scan_twin(target.insts[name][0]), data, patch.new_registers[base], clock_like, scan_after))
 
     # macro inputs and outputs ports
@@ -929,6 +942,9 @@ def main():
         report.write(f"new registers: {len(patch.registers)}\n")
         for name, master, _, _, clock_like, scan_after in patch.registers:
             report.write(f"  {name} {master} clock of {clock_like}, scan after {scan_after}\n")
+        report.write(f"new registers on the ungated clock, holding through their data input: {len(patch.held_registers)}\n")
+        for name in patch.held_registers:
+            report.write(f"  {name}\n")
         report.write(f"registers removed: {len(patch.removed_registers)}\n")
         for name in patch.removed_registers:
             report.write(f"  {name}\n")
