@@ -369,7 +369,9 @@ ECO_DIR := build/eco/restart
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/restart/*.patch))
 ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/fde_pkg.sv $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv))))
-ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) design.json
+# files outside rtl/ and tb/ that a patch changes (such as a test script) are copied too, so that it applies
+ECO_TOUCHED := $(filter-out rtl/% tb/% design.json,$(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES) /dev/null)))
+ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*) $(wildcard $(ECO_TOUCHED))) design.json
 
 eco-source: $(ECO_SRC)/design.json
 eco-synth: $(ECO_DIR)/1_synth/netlist.v
@@ -383,6 +385,9 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
 	mkdir -p $(ECO_SRC)/rtl
 	cp -r rtl/*.sv rtl/macros $(ECO_SRC)/rtl/
 	cp -r tb design.json $(ECO_SRC)/
+	for file in $(ECO_TOUCHED); do \
+	  if [ -e $$file ]; then mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file || exit 1; fi; \
+	done
 	for patch in $(ECO_PATCHES); do \
 	  echo "applying $$patch"; \
 	  patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
