@@ -153,6 +153,33 @@ foreach line $lines {
   incr reconnected
 }
 
+# registers that the patched design no longer has leave their chain, which closes over them: what followed
+# a register takes its scan input, and the buffers or inverters between them go with the dead gates
+set removed_registers 0
+foreach line $lines {
+  if {[lindex $line 0] ne "remove_register"} continue
+  set inst [inst_named [lindex $line 1]]
+  lassign [scan_successor $inst] chain next port
+  if {[llength $next] + [llength $port] != 1} {
+    error "eco: [lindex $line 1] is followed by [llength $next] scan inputs and [llength $port] scan outputs"
+  }
+  set scan_input [[$inst findITerm SI] getNet]
+  if {[llength $next]} {
+    set term [lindex $next 0]
+  } else {
+    set term [lindex $port 0]
+  }
+  touch $chain
+  $term disconnect
+  $term connect $scan_input
+  touch $scan_input
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  odb::dbInst_destroy $inst
+  incr removed_registers
+}
+
 # gates of the old cones that now drive nothing
 set removed 0
 foreach line $lines {
@@ -208,7 +235,7 @@ foreach inst $new_insts {
 }
 global_connect
 
-puts "eco: $added gates and $registers registers added, $reconnected pins moved to new nets, $removed gates and $destroyed nets removed"
+puts "eco: $added gates and $registers registers added, $reconnected pins moved to new nets, $removed gates, $removed_registers registers and $destroyed nets removed"
 puts "eco: [dict size $touched] nets change their pins"
 
 set channel [open $results/1_patch_nets.txt w]

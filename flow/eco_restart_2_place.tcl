@@ -203,17 +203,20 @@ foreach inst $placed_order {
 }
 
 # legalization moves only new cells: the start cells are locked around it and get their status back after
-proc legalize_new_cells {start_status} {
+proc lock_start_cells {start_status} {
   dict for {inst placement} $start_status {
     $inst setPlacementStatus LOCKED
   }
-  detailed_placement
+}
+proc unlock_start_cells {start_status} {
   dict for {inst placement} $start_status {
     $inst setPlacementStatus $placement
   }
   check_placement -verbose
 }
-legalize_new_cells $start_status
+lock_start_cells $start_status
+detailed_placement
+unlock_start_cells $start_status
 set displacement 0.0
 foreach distance $distances {
   set displacement [expr {max($displacement, $distance)}]
@@ -249,15 +252,18 @@ puts $route_log
 set overflow [regexp -all -inline -line {^.*GRT-9038.*$} $route_log]
 
 # limits on the new nets: the start's nets meet them on these estimates, so repair_design buffers and sizes
-# only what the patch added, and the start cells stay locked while its buffers are legalized
+# only what the patch added. The start cells stay locked through it, since it moves a driver that it makes
+# larger into room nearby, and it moved two start cells by up to five sites on a trial patch.
 estimate_parasitics -global_routing
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
 set limit_pins [regexp -all {\(VIOLATED\)} $limits]
 global_route -start_incremental
 set before [llength [$block getInsts]]
+lock_start_cells $start_status
 repair_design
 set design_cells [expr {[llength [$block getInsts]] - $before}]
-legalize_new_cells $start_status
+detailed_placement
+unlock_start_cells $start_status
 global_route -end_incremental
 estimate_parasitics -global_routing
 with_output_to_variable limits { report_check_types -max_slew -max_capacitance -max_fanout -violators }
@@ -267,6 +273,7 @@ set moved 0
 dict for {inst place} $start_location {
   if {[$inst getLocation] ne $place} {
     incr moved
+    puts "eco place: start cell [$inst getName] moved from $place to [$inst getLocation]"
   }
 }
 set channel [open $results/2_place_cells.txt w]

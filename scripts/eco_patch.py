@@ -20,6 +20,7 @@ GATES = {
     "nand": ("NAND2x1_ASAP7_75t_L", ("A", "B"), "Y"),
     "and_or": ("AO21x1_ASAP7_75t_L", ("A1", "A2", "B"), "Y"),
     "and_or_and": ("AO22x1_ASAP7_75t_L", ("A1", "A2", "B1", "B2"), "Y"),
+    "and3": ("AND3x1_ASAP7_75t_L", ("A", "B", "C"), "Y"),
 }
 SCAN_FLOP = re.compile(r"^DFFHQNx(\d)_(ASAP7_75t_\w+)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]*_$")
@@ -394,6 +395,7 @@ class Patch:
         self.count = 0
         self.table = None
         self.conditions = []
+        self.partners = {}
         self.small_cones = 0
         self.held_registers = []
 
@@ -462,6 +464,35 @@ class Patch:
             found.setdefault(~value & MASK, (True, net))
         self.conditions = [(value, inverted, net) for value, (inverted, net) in found.items() if value not in (0, MASK)]
         print(f"eco_patch: {len(decided)} nets of the target depend on the new registers alone")
+
+        # nets of the start design that the target combines with those, two levels back: the decodes that a
+        # forced value needs, which the start cone of one register may not reach
+        partners = {}
+        level = set()
+        for net in decided:
+            for inst, pin in target.loads.get(net, []):
+                if inst in ("port", "assign") or target.kind(inst) != "comb":
+                    continue
+                for other in target.library[target.insts[inst][0]]["inputs"]:
+                    source = target.pin_net(inst, other)
+                    if source is not None and source not in decided:
+                        level.add(source)
+        for _ in range(2):
+            following = set()
+            for net in level:
+                value = self.new.value(net)
+                if value in self.table and value not in (0, MASK):
+                    partners.setdefault(value, self.table[value])
+                    partners.setdefault(~value & MASK, ("not", self.table[value]))
+                driver = target.driver.get(net)
+                if driver and driver[0] not in ("port", "assign") and target.kind(driver[0]) == "comb":
+                    for other in target.library[target.insts[driver[0]][0]]["inputs"]:
+                        source = target.pin_net(driver[0], other)
+                        if source is not None:
+                            following.add(source)
+            level = following
+        self.partners = partners
+        print(f"eco_patch: {len(partners) // 2} nets of the start design offered as conditions")
 
     # gates that build would make for a net, counted up to a limit
     def cost(self, net, limit=40):
@@ -536,6 +567,7 @@ class Patch:
                 break
         # a net that the patterns hold still is no condition: it may be rare, not constant
         found = {MASK: "one"}
+        found.update(self.partners)
         for current in sorted(seen):
             value = self.old.value(current)
             if current.startswith("scan_") or value in (0, MASK):
@@ -551,19 +583,68 @@ class Patch:
             return self.inverter(choice[1])
         return choice
 
-    # one condition of the start cone that covers every bit of must and none of must_not, or two ORed
+    # nets of the target's cone of a net, a few levels deep, that the start design has too, with complements
+    def target_cone(self, net, depth=6):
+        target = self.target
+        found = {}
+        level = [net]
+        seen = {net}
+        for _ in range(depth):
+            following = []
+            for current in level:
+                driver = target.driver.get(current)
+                if driver is None or driver[0] in ("port", "assign") or target.kind(driver[0]) != "comb":
+                    continue
+                for pin in target.library[target.insts[driver[0]][0]]["inputs"]:
+                    source = target.pin_net(driver[0], pin)
+                    if source is not None and source not in seen:
+                        seen.add(source)
+                        following.append(source)
+            level = following
+        for current in sorted(seen):
+            value = self.new.value(current)
+            if value in self.table and value not in (0, MASK):
+                found.setdefault(value, self.table[value])
+                found.setdefault(~value & MASK, ("not", self.table[value]))
+        return found
+
+    # a condition of the start design that covers every bit of must and none of must_not: one net, two nets
+    # ORed, or two nets ANDed; "one" stands for a condition that is always true
     @staticmethod
-    def covering(cone, must, must_not, limit=12):
+    def covering(cone, must, must_not, limit=16):
         allowed = [(value, choice) for value, choice in cone.items() if not (value & must_not)]
         for value, choice in allowed:
             if not (must & ~value):
-                return [choice]
+                return ("single", [choice], value)
         partial = sorted(allowed, key=lambda item: -(item[0] & must).bit_count())[:limit]
         for index, (first, choice) in enumerate(partial):
             for second, other in partial[index + 1:]:
                 if not (must & ~(first | second)):
-                    return [choice, other]
+                    return ("or", [choice, other], first | second)
+        covers = [(value, choice) for value, choice in cone.items() if not (must & ~value)]
+        covers = sorted(covers, key=lambda item: (item[0] & must_not).bit_count())[:limit * 4]
+        for index, (first, choice) in enumerate(covers):
+            for second, other in covers[index + 1:]:
+                if not (first & second & must_not):
+                    return ("and", [choice, other], first & second)
+        covers = covers[:limit * 2]
+        for index, (first, choice) in enumerate(covers):
+            for middle, (second, other) in enumerate(covers[index + 1:], index + 1):
+                both = first & second
+                for third, last in covers[middle + 1:]:
+                    if not (both & third & must_not):
+                        return ("and3", [choice, other, last], both & third)
         return None
+
+    def condition_term(self, form):
+        kind, choices, _ = form
+        terms = [self.existing(choice) for choice in choices]
+        if terms == [None]:
+            return None
+        if kind == "single":
+            return terms[0]
+        return self.gate(kind, terms)
+
 
     # the new value of a register's data input or of a clock gate's enable. Where the change is confined to
     # a condition that the new registers alone decide, one gate on the old net keeps or forces it, with
@@ -583,17 +664,21 @@ class Patch:
                 continue
             if cone is None:
                 cone = self.cone(old_net)
+                cone.update((value, choice) for value, choice in self.target_cone(target_net).items() if value not in cone)
             region = care & value
             clears = old & ~wanted & region
             sets = ~old & wanted & region
-            clear = force = []
-            if clears:
-                clear = self.covering(cone, clears, old & wanted & region & ~sets)
-                if clear is None:
-                    continue
+            # the forced ones are found first, since the bits that they hold at one may be cleared as well
+            clear = force = None
+            forced_value = 0
             if sets:
                 force = self.covering(cone, sets, ~wanted & region)
                 if force is None:
+                    continue
+                forced_value = force[2]
+            if clears:
+                clear = self.covering(cone, clears, old & wanted & region & ~forced_value)
+                if clear is None:
                     continue
             cost = self.template_cost(condition, clear, force)
             if best is None or cost < best[0]:
@@ -605,20 +690,12 @@ class Patch:
         restart = self.condition_net(condition)
         keep = None
         if clear:
-            terms = [self.existing(choice) for choice in clear]
-            if terms == [None]:
-                keep = self.inverter(restart)
-            else:
-                term = terms[0] if len(terms) == 1 else self.gate("or", terms)
-                keep = self.gate("nand", [restart, term])
+            term = self.condition_term(clear)
+            keep = self.inverter(restart) if term is None else self.gate("nand", [restart, term])
         forced = None
         if force:
-            terms = [self.existing(choice) for choice in force]
-            if terms == [None]:
-                forced = restart
-            else:
-                term = terms[0] if len(terms) == 1 else self.gate("or", terms)
-                forced = self.gate("and", [restart, term])
+            term = self.condition_term(force)
+            forced = restart if term is None else self.gate("and", [restart, term])
         self.small_cones += 1
         if keep and forced:
             return self.gate("and_or", [old_net, keep, forced])
@@ -638,13 +715,16 @@ class Patch:
         else:
             restart = None
             cost = self.cost(net) + (1 if inverted else 0)
-        for terms, kind in ((clear, "nand"), (force, "and")):
-            if not terms or terms == ["one"]:
+        for form, kind in ((clear, "nand"), (force, "and")):
+            if form is None:
                 continue
-            nets = [choice[1] if isinstance(choice, tuple) else choice for choice in terms]
-            cost += sum(1 for choice in terms if isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built)
-            term = nets[0] if len(nets) == 1 else ("or",) + tuple(nets)
-            if len(nets) > 1 and term not in self.built:
+            shape, choices, _ = form
+            if choices == ["one"]:
+                continue
+            nets = [choice[1] if isinstance(choice, tuple) else choice for choice in choices]
+            cost += sum(1 for choice in choices if isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built)
+            term = nets[0] if shape == "single" else (shape,) + tuple(nets)
+            if shape != "single" and term not in self.built:
                 cost += 1
             if restart is None or (kind, restart, term) not in self.built:
                 cost += 1
@@ -812,6 +892,24 @@ def make_patch(start, target, prefix, seed):
     return patch, changed, patched_sinks
 
 
+# the scan input or output that follows a flop, past buffers and inverters, and the net that reaches it
+def scan_successor(netlist, inst, loads):
+    nets = [netlist.pin_net(inst, "QN")]
+    while nets:
+        net = nets.pop(0)
+        for load in loads.get(net, []):
+            name, pin = load
+            if name == "assign" and pin.startswith("scan_out") or pin == "SI" and name not in ("port", "assign"):
+                return load, net
+        for name, pin in loads.get(net, []):
+            if name in ("port", "assign"):
+                continue
+            cell = netlist.library[netlist.insts[name][0]]
+            if cell["kind"] == "comb" and len(cell["inputs"]) == 1:
+                nets.extend(netlist.pin_net(name, output) for output in cell["outputs"])
+    raise Failure(f"no scan input follows {inst}")
+
+
 # cells of the start design that drive nothing once the patch is in, and the nets that go with them
 def dead_cells(patch):
     start = patch.start
@@ -829,6 +927,11 @@ def dead_cells(patch):
             source = start.pin_net(inst, pin)
             if source is not None:
                 loads[source].discard((inst, pin))
+        # the chain closes over the register: what follows it takes its scan input, in the order in which the
+        # stage removes them, so that a run of removed registers closes too
+        successor, net = scan_successor(start, inst, loads)
+        loads[net].discard(successor)
+        loads.setdefault(start.pin_net(inst, "SI"), set()).add(successor)
     dead = []
     queue = [net for net, pins in loads.items() if not pins and net in start.driver]
     seen = set(patch.removed_registers)
