@@ -164,7 +164,7 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 # the project's tests, as CI runs them
 .PHONY: test test-model test-units test-bench signoff-function signoff-early signoff-restart-function
 
-test: test-model test-units test-bench check-gate-fails signoff-function ci-flow signoff-early signoff-restart-function
+test: test-model test-units test-units-restart test-bench check-gate-fails signoff-function ci-flow signoff-early signoff-restart-function
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
@@ -443,6 +443,22 @@ $(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
 	python3 scripts/point_design.py $(ECO_SRC)
 
 # design and bench of the patched copy, in CI
+# unit tests of the patched RTL, in a copy of the RTL, the model and the unit tests with the RTL and unit patches
+ECO_UNITS := $(ECO_DIR)/units
+
+.PHONY: test-units-restart
+
+test-units-restart:
+	rm -rf $(ECO_UNITS)
+	mkdir -p $(ECO_UNITS)/tests/cases
+	cp -r rtl model $(ECO_UNITS)/
+	cp -r tests/units $(ECO_UNITS)/tests/
+	cp -r tests/cases/units $(ECO_UNITS)/tests/cases/
+	patch -p1 -d $(ECO_UNITS) --fuzz=0 --batch --no-backup-if-mismatch -s < eco/restart/rtl.patch
+	patch -p1 -d $(ECO_UNITS) --fuzz=0 --batch --no-backup-if-mismatch -s < eco/restart/units.patch
+	sh $(ECO_UNITS)/tests/units/core/run.sh
+	sh $(ECO_UNITS)/tests/units/periph/run.sh
+
 signoff-restart-function: $(ECO_SRC)/design.json
 	signoff run signoff/fde_engine_restart.toml --only design,bench --out build/signoff/restart_function
 
