@@ -76,9 +76,9 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/10_final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 
-# layout picture of the routed block
+# layout picture of the routed block of release 1.1; the README shows the picture by unit of the ECO below
 picture: $(FLOW_DIR)/10_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout_1_1.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
 # worst path of every path group in each mode, setup at SS and hold at FF, on the final DEF and SPEF as they
 # stand, so that this does not start a layout run; a missing file fails the script
@@ -525,3 +525,12 @@ $(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb scripts/merge_gds.py
 	tail -3 $(ECO_FLOW)/logs/gds.log
 
 include tools/eco.mk
+
+# layout picture by unit over the routing, of the restart ECO's final DEF unless DEF names another
+.PHONY: picture-units
+
+UNIT_DEF := $(or $(DEF),$(ECO_FLOW)/5_final.def)
+UNIT_PNG := $(or $(PNG),runs/layout.png)
+
+picture-units: $(or $(DEF),$(ECO_FLOW)/5_final.odb)
+	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG)
