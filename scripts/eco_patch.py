@@ -388,6 +388,9 @@ class Patch:
         self.prefix = prefix
         self.old = Simulation(start, seed)
         self.new = Simulation(target, seed)
+        self.check_old = Simulation(start, f"{seed}-check")
+        self.check_new = Simulation(target, f"{seed}-check")
+        self.rejected = 0
         self.cells = []
         self.reconnects = []
         self.registers = []
@@ -608,33 +611,52 @@ class Patch:
                 found.setdefault(~value & MASK, ("not", self.table[value]))
         return found
 
-    # a condition of the start design that covers every bit of must and none of must_not: one net, two nets
-    # ORed, or two nets ANDed; "one" stands for a condition that is always true
+    # conditions of the start design that cover every bit of must and none of must_not: one net, two nets
+    # ORed, or two or three nets ANDed; "one" stands for a condition that is always true
     @staticmethod
-    def covering(cone, must, must_not, limit=16):
+    def coverings(cone, must, must_not, limit=16):
         allowed = [(value, choice) for value, choice in cone.items() if not (value & must_not)]
         for value, choice in allowed:
             if not (must & ~value):
-                return ("single", [choice], value)
+                yield ("single", [choice], value)
         partial = sorted(allowed, key=lambda item: -(item[0] & must).bit_count())[:limit]
         for index, (first, choice) in enumerate(partial):
             for second, other in partial[index + 1:]:
                 if not (must & ~(first | second)):
-                    return ("or", [choice, other], first | second)
+                    yield ("or", [choice, other], first | second)
         covers = [(value, choice) for value, choice in cone.items() if not (must & ~value)]
         covers = sorted(covers, key=lambda item: (item[0] & must_not).bit_count())[:limit * 4]
         for index, (first, choice) in enumerate(covers):
             for second, other in covers[index + 1:]:
                 if not (first & second & must_not):
-                    return ("and", [choice, other], first & second)
+                    yield ("and", [choice, other], first & second)
         covers = covers[:limit * 2]
         for index, (first, choice) in enumerate(covers):
             for middle, (second, other) in enumerate(covers[index + 1:], index + 1):
                 both = first & second
                 for third, last in covers[middle + 1:]:
                     if not (both & third & must_not):
-                        return ("and3", [choice, other, last], both & third)
-        return None
+                        yield ("and3", [choice, other, last], both & third)
+
+    # the value of a condition on the second set of patterns
+    def checked(self, form):
+        if form is None:
+            return 0
+        kind, choices, _ = form
+        values = []
+        for choice in choices:
+            if choice == "one":
+                values.append(MASK)
+            elif isinstance(choice, tuple):
+                values.append(~self.check_old.value(choice[1]) & MASK)
+            else:
+                values.append(self.check_old.value(choice))
+        if kind == "or":
+            return values[0] | values[1]
+        result = MASK
+        for value in values:
+            result &= value
+        return result
 
     def condition_term(self, form):
         kind, choices, _ = form
@@ -650,11 +672,15 @@ class Patch:
     # a condition that the new registers alone decide, one gate on the old net keeps or forces it, with
     # conditions taken from the start design's own cone of that net: (old & ~(g & clear)) | (g & force).
     # Otherwise, or where that costs more, the target's cone is built. Only cycles in care count.
-    def patch_value(self, old_net, target_net, care):
+    # A condition is taken only if the small cone also gives the target's value on a second, independent set
+    # of patterns: on the first alone, a decode of several control bits can match a rare condition by chance.
+    def patch_value(self, old_net, target_net, care, check_care):
         wanted = self.new.value(target_net)
         if wanted in self.table:
             return self.build(target_net)
         old = self.old.value(old_net)
+        check_wanted = self.check_new.value(target_net)
+        check_old = self.check_old.value(old_net)
         copy_cost = self.cost(target_net, limit=1000)
         best = None
         cone = None
@@ -668,18 +694,30 @@ class Patch:
             region = care & value
             clears = old & ~wanted & region
             sets = ~old & wanted & region
+            restart = self.check_new.value(condition[2])
+            if condition[1]:
+                restart = ~restart & MASK
             # the forced ones are found first, since the bits that they hold at one may be cleared as well
-            clear = force = None
-            forced_value = 0
-            if sets:
-                force = self.covering(cone, sets, ~wanted & region)
-                if force is None:
-                    continue
-                forced_value = force[2]
-            if clears:
-                clear = self.covering(cone, clears, old & wanted & region & ~forced_value)
-                if clear is None:
-                    continue
+            found = None
+            tries = 0
+            forces = self.coverings(cone, sets, ~wanted & region) if sets else [None]
+            for force in forces:
+                forced_value = force[2] if force else 0
+                clears_found = self.coverings(cone, clears, old & wanted & region & ~forced_value) if clears else [None]
+                for clear in clears_found:
+                    tries += 1
+                    if tries > 400:
+                        break
+                    result = (check_old & ~(restart & (self.checked(clear) if clear else 0))) | (restart & self.checked(force) if force else 0)
+                    if not ((result ^ check_wanted) & check_care):
+                        found = (force, clear)
+                        break
+                    self.rejected += 1
+                if found or tries > 400:
+                    break
+            if found is None:
+                continue
+            force, clear = found
             cost = self.template_cost(condition, clear, force)
             if best is None or cost < best[0]:
                 best = (cost, condition, clear, force)
@@ -840,7 +878,8 @@ def make_patch(start, target, prefix, seed):
             raise Failure(f"clock gate {gate} serves registers whose new enables differ, such as {new_flops.get(bases[0], bases[0])}")
         source = patch.new.gate_enable_net(new_flops[bases[0]])
         root_enable = patch.old.enable(gate, "CLK")[0]
-        patch.reconnects.append((gate, "ENA", patch.patch_value(start.pin_net(gate, "ENA"), source, root_enable)))
+        check_enable = patch.check_old.enable(gate, "CLK")[0]
+        patch.reconnects.append((gate, "ENA", patch.patch_value(start.pin_net(gate, "ENA"), source, root_enable, check_enable)))
         patched_gates.append(gate)
         for base in bases:
             old_state, new_state, old_enable, new_enable = states[base]
@@ -852,7 +891,8 @@ def make_patch(start, target, prefix, seed):
             continue
         name = new_flops[base]
         changed.append(old_flops[base])
-        patch.reconnects.append((old_flops[base], "D", patch.patch_value(start.pin_net(old_flops[base], "D"), target.pin_net(name, "D"), new_enable)))
+        check_enable = patch.check_new.enable(name)[0]
+        patch.reconnects.append((old_flops[base], "D", patch.patch_value(start.pin_net(old_flops[base], "D"), target.pin_net(name, "D"), new_enable, check_enable)))
     patch.patched_gates = patched_gates
 
     # new registers: data cone, the clock of a start register with the same port and enable, scan next to their unit
@@ -1055,6 +1095,7 @@ def main():
         for name in patch.patched_gates:
             report.write(f"  {name}\n")
         report.write(f"data inputs patched by one gate on the old data: {patch.small_cones}\n")
+        report.write(f"conditions refused on the second set of patterns: {patch.rejected}\n")
         report.write(f"macro pins and ports with a new value: {len(patched_sinks)}\n")
         for inst, pin in patched_sinks:
             report.write(f"  {inst}/{pin}\n")
