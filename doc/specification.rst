@@ -298,9 +298,9 @@ reset state of the adaptation in place of its update:
   the word;
 - every energy read-modify-write writes zero into all four energy fields of
   its word, so that every profile is zero;
-- the lags 32 to 63 of its energy transform are not stored, and the stored
-  tail is marked empty, so that the next adaptation's constraints get zero
-  at those lags;
+- the lags 32 to 63 of its energy transform are written to the tail store
+  but marked invalid, so the store reads as empty and the next adaptation's
+  constraints get zero at those lags;
 - the rounding into the active set then gives the reset set
   ``1024 (-j)^k`` in Hxx and Hyy, used from the bin stage of window
   ``8p + 8`` as any new set;
@@ -790,8 +790,15 @@ edges of ``clk``:
   after ``rst_n`` falls to the second after it rises;
 - in operation, the edges that take a slot's count to offsets 0 to 328,
   the slot length of 320 cycles plus 8. A slot without a window starts its
-  count at offset 132, so it gets the edges to offsets 132 to 328. A slot that starts before the previous one has reached offset
-  328 continues the run of edges without a gap.
+  count at offset 132, so it gets the edges to offsets 132 to 328. A slot
+  that starts before the previous one has reached offset 328 continues the
+  run of edges without a gap.
+
+The count is the sequencer's, which runs five cycles ahead of the slot
+offsets under Slots, because a job fires five cycles before its offset. It
+takes offset 0 two cycles after a window's last sample. The offset 0 of a
+slot without a window is where its count would have been 0, and the next
+slot's distance from it is counted from there.
 
 Any other edge is an error, and so is a missing one. The registers behind
 the gate would not show an extra edge at any port, because each slot fills

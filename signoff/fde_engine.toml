@@ -5,3 +5,22 @@ design = "design.json"
 synth = "build/flow/1_synth/netlist.v"
 def = "build/flow/10_final.def"
 gds = "build/flow/10_final.gds"
+
+# The gate check watches datapath_clk inside the design, which the main testbench may not reach, so
+# it is a testbench of its own: the same runs with a checker bound to the clock gate cell.
+[[extra_bench]]
+top = "fde_tb"
+files = ["tb/fde_tb.sv", "tb/fde_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=core_reset",
+  "+test=ring_reset",
+  "+test=ring_drop",
+  "+test=updates",
+  "+test=spacing",
+  "+test=window_errors",
+  "+test=saturation",
+  "+test=active_length",
+  "+test=step_size",
+]

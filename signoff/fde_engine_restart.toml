@@ -6,6 +6,33 @@ synth = "build/eco/restart/1_synth/netlist.v"
 def = "build/eco/restart/flow/5_final.def"
 gds = "build/eco/restart/flow/5_final.gds"
 
+# the gate check of release 1.1 on the patched copy, with the two runs of the restart
+[[extra_bench]]
+top = "fde_tb"
+files = ["build/eco/restart/src/tb/fde_tb.sv", "build/eco/restart/src/tb/fde_gate_check.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload",
+  "+test=core_reset",
+  "+test=ring_reset",
+  "+test=ring_drop",
+  "+test=updates",
+  "+test=spacing",
+  "+test=window_errors",
+  "+test=saturation",
+  "+test=active_length",
+  "+test=step_size",
+  "+test=restart",
+  "+test=restart_requests",
+]
+
+# the restart request is set from the crossing's copy as staging is, under the same take
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.config_data"]
+to = ["u_config_cdc.restart_request"]
+reason = "the configuration copy is held stable from the request until the acknowledge returns, and the core sets its restart request from its top bit only while its synchronized request is high, in the cycle that loads staging"
+
 # The ECO changes the logic by function, so netlist and logic are not kept: registers take new
 # next states through new gates, and new registers are added. base_layers is not kept because the
 # new cells and buffers take sites that held fill, and fill is laid again around them.
