@@ -9,6 +9,8 @@ from collections import Counter, defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# the check of a small cone's conditions and the final simulation run on eight times as many patterns
+CHECK_WIDTH = 8 * WIDTH
 # a third of the patterns uniform, the others with ones at 1/8 and at 7/8, so that wide decodes toggle
 SEGMENTS = ((0, 2048, "uniform"), (2048, 3072, "sparse"), (3072, 4096, "dense"))
 HELD = {"scan_en": 0}
@@ -208,11 +210,12 @@ def register_base(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
-def pattern(key):
-    streams = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(WIDTH // 8), "little") for index in range(3)]
+def pattern(key, width=WIDTH):
+    streams = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(width // 8), "little") for index in range(3)]
     value = 0
+    scale = width // WIDTH
     for low, high, kind in SEGMENTS:
-        segment = ((1 << (high - low)) - 1) << low
+        segment = ((1 << ((high - low) * scale)) - 1) << (low * scale)
         if kind == "uniform":
             bits = streams[0]
         elif kind == "sparse":
@@ -224,16 +227,17 @@ def pattern(key):
 
 
 class Simulation:
-    def __init__(self, netlist, seed, extra_leaves=None):
+    def __init__(self, netlist, seed, width=WIDTH):
         self.netlist = netlist
         self.seed = seed
+        self.width = width
+        self.mask = (1 << width) - 1
         self.values = {}
         self.cache = {}
-        self.extra = extra_leaves or {}
 
     def leaf(self, key):
         if key not in self.cache:
-            self.cache[key] = pattern(f"{self.seed}:{key}")
+            self.cache[key] = pattern(f"{self.seed}:{key}", self.width)
         return self.cache[key]
 
     def state(self, register):
@@ -253,7 +257,7 @@ class Simulation:
                 stack.pop()
                 continue
             if current == "const1":
-                values[current] = MASK
+                values[current] = self.mask
                 stack.pop()
                 continue
             driver = netlist.driver.get(current)
@@ -263,7 +267,7 @@ class Simulation:
                 continue
             inst, pin = driver
             if inst == "port":
-                values[current] = HELD.get(pin, 1) * MASK if pin in HELD else self.leaf(f"port:{pin}")
+                values[current] = HELD.get(pin, 1) * self.mask if pin in HELD else self.leaf(f"port:{pin}")
                 stack.pop()
                 continue
             if inst == "assign":
@@ -275,7 +279,7 @@ class Simulation:
                 continue
             kind = netlist.kind(inst)
             if kind == "flop":
-                values[current] = ~self.state(inst) & MASK
+                values[current] = ~self.state(inst) & self.mask
                 stack.pop()
                 continue
             if kind in ("macro", "gate", "latch"):
@@ -296,8 +300,8 @@ class Simulation:
             if missing:
                 stack.extend(missing)
                 continue
-            inputs["M"] = MASK
-            values[current] = eval(cell["compiled"][pin], {}, {"v": inputs, "M": MASK})
+            inputs["M"] = self.mask
+            values[current] = eval(cell["compiled"][pin], {}, {"v": inputs, "M": self.mask})
             stack.pop()
         return values[net]
 
@@ -305,7 +309,7 @@ class Simulation:
     def enable(self, inst, pin="CLK"):
         netlist = self.netlist
         net = netlist.pin_net(inst, pin)
-        enable = MASK
+        enable = self.mask
         while True:
             driver = netlist.driver.get(net)
             if driver is None:
@@ -351,7 +355,7 @@ class Simulation:
     def next_state(self, inst):
         enable, clock = self.enable(inst)
         data = self.value(self.netlist.pin_net(inst, "D"))
-        return (enable & data) | (~enable & self.state(inst) & MASK), enable, clock
+        return (enable & data) | (~enable & self.state(inst) & self.mask), enable, clock
 
 
 def flops(netlist):
@@ -388,8 +392,8 @@ class Patch:
         self.prefix = prefix
         self.old = Simulation(start, seed)
         self.new = Simulation(target, seed)
-        self.check_old = Simulation(start, f"{seed}-check")
-        self.check_new = Simulation(target, f"{seed}-check")
+        self.check_old = Simulation(start, f"{seed}-check", CHECK_WIDTH)
+        self.check_new = Simulation(target, f"{seed}-check", CHECK_WIDTH)
         self.rejected = 0
         self.cells = []
         self.reconnects = []
@@ -583,7 +587,12 @@ class Patch:
         if choice == "one":
             return None
         if isinstance(choice, tuple):
-            return self.inverter(choice[1])
+            kind, net = choice
+            if kind == "build":
+                return self.build(net)
+            if kind == "build_not":
+                return self.inverter(self.build(net))
+            return self.inverter(net)
         return choice
 
     # nets of the target's cone of a net, a few levels deep, that the start design has too, with complements
@@ -606,9 +615,15 @@ class Patch:
             level = following
         for current in sorted(seen):
             value = self.new.value(current)
-            if value in self.table and value not in (0, MASK):
+            if value in (0, MASK):
+                continue
+            if value in self.table:
                 found.setdefault(value, self.table[value])
                 found.setdefault(~value & MASK, ("not", self.table[value]))
+            elif self.cost(current, limit=6) <= 4:
+                # a decode that the start design lacks (such as k0 from a new source) is built from a few gates
+                found.setdefault(value, ("build", current))
+                found.setdefault(~value & MASK, ("build_not", current))
         return found
 
     # conditions of the start design that cover every bit of must and none of must_not: one net, two nets
@@ -646,14 +661,18 @@ class Patch:
         values = []
         for choice in choices:
             if choice == "one":
-                values.append(MASK)
+                values.append(self.check_old.mask)
+            elif isinstance(choice, tuple) and choice[0] == "build":
+                values.append(self.check_new.value(choice[1]))
+            elif isinstance(choice, tuple) and choice[0] == "build_not":
+                values.append(~self.check_new.value(choice[1]) & self.check_old.mask)
             elif isinstance(choice, tuple):
-                values.append(~self.check_old.value(choice[1]) & MASK)
+                values.append(~self.check_old.value(choice[1]) & self.check_old.mask)
             else:
                 values.append(self.check_old.value(choice))
         if kind == "or":
             return values[0] | values[1]
-        result = MASK
+        result = self.check_old.mask
         for value in values:
             result &= value
         return result
@@ -696,7 +715,7 @@ class Patch:
             sets = ~old & wanted & region
             restart = self.check_new.value(condition[2])
             if condition[1]:
-                restart = ~restart & MASK
+                restart = ~restart & self.check_new.mask
             # the forced ones are found first, since the bits that they hold at one may be cleared as well
             found = None
             tries = 0
@@ -760,7 +779,11 @@ class Patch:
             if choices == ["one"]:
                 continue
             nets = [choice[1] if isinstance(choice, tuple) else choice for choice in choices]
-            cost += sum(1 for choice in choices if isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built)
+            for choice in choices:
+                if isinstance(choice, tuple) and choice[0] in ("build", "build_not"):
+                    cost += self.cost(choice[1]) + (choice[0] == "build_not")
+                elif isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built:
+                    cost += 1
             term = nets[0] if shape == "single" else (shape,) + tuple(nets)
             if shape != "single" and term not in self.built:
                 cost += 1
@@ -1022,8 +1045,8 @@ def confirm(patch, dead, seed):
         clock = start.pin_net(clock_like, "CLK")
         netlist.insts[name] = (master, {"D": [data], "QN": [output], "CLK": [clock], "SE": ["scan_en"], "SI": ["const0"]})
     netlist.connect(start.library)
-    old = Simulation(netlist, seed)
-    new = Simulation(patch.target, seed)
+    old = Simulation(netlist, seed, CHECK_WIDTH)
+    new = Simulation(patch.target, seed, CHECK_WIDTH)
     failures = []
     patched_flops = flops(netlist)
     for base, name in flops(patch.target).items():
