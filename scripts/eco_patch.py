@@ -486,7 +486,7 @@ class Patch:
                         level.add(source)
         for _ in range(2):
             following = set()
-            for net in level:
+            for net in sorted(level):
                 value = self.new.value(net)
                 if value in self.table and value not in (0, MASK):
                     partners.setdefault(value, self.table[value])
