@@ -43,13 +43,6 @@ reason = "the patch removes the gates and registers that the new logic leaves wi
 # begin except
 # end except
 
-# the restart request of release 1.2 is set from the configuration copy in the same cycle as the staging copy
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.config_data"]
-to = ["u_config_cdc.restart_request"]
-reason = "the restart request takes the restart bit of the configuration copy only in the cycle of a transfer (take), which follows from the synchronized request, as the staging copy does"
-
 # the size of the change as the plan predicts it
 [[goal]]
 figure = "cells_added"
