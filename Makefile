@@ -199,12 +199,15 @@ checks: check-scan check-scan-fails check-reset check-reset-fails check-layout c
 
 GATE_DIR := $(CHECKS_DIR)/gate
 
-check-gate: $(FLOW_DIR)/1_synth/netlist.v $(FINAL).odb $(CHECKS_DIR)/cells.v
-	sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(FLOW_DIR)/1_synth/netlist.v $(CHECKS_DIR)/cells.v
-	sh scripts/check_gate.sh netlist $(GATE_DIR)/final $(FINAL).v $(CHECKS_DIR)/cells.v
-	sed 's/\\u_datapath_gate\.u_icg /\\u_slot_gate.u_icg /' $(FLOW_DIR)/1_synth/netlist.v > $(GATE_DIR)/renamed.v
-	! cmp -s $(FLOW_DIR)/1_synth/netlist.v $(GATE_DIR)/renamed.v
-	! RUNS=workload sh scripts/check_gate.sh netlist $(GATE_DIR)/renamed $(GATE_DIR)/renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/renamed.log 2>&1
+SYNTH ?= $(FLOW_DIR)/1_synth/netlist.v
+GATE_CONFIG ?= signoff/fde_engine.toml
+
+check-gate: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
+	CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(SYNTH) $(CHECKS_DIR)/cells.v
+	CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/final $(FINAL).v $(CHECKS_DIR)/cells.v
+	sed 's/\\u_datapath_gate\.u_icg /\\u_slot_gate.u_icg /' $(SYNTH) > $(GATE_DIR)/renamed.v
+	! cmp -s $(SYNTH) $(GATE_DIR)/renamed.v
+	! RUNS=workload CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/renamed $(GATE_DIR)/renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/renamed.log 2>&1
 	grep -q 'ERROR cycle 0: 0 clock gate cells under u_datapath_gate' $(GATE_DIR)/renamed/workload.log
 	@echo "the gate bench passes on both netlists and fails on a netlist whose gate has another name"
 
@@ -472,7 +475,7 @@ eco-frozen-except:
 
 # the project's checks and the hand-off views on the ECO's layout, in folders of its own
 ECO_CHECKS := FINAL=$(ECO_FLOW)/5_final PLACED=$(ECO_FLOW)/2_place CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
-  RESET_DESIGN=$(ECO_SRC)/design.json
+  RESET_DESIGN=$(ECO_SRC)/design.json SYNTH=$(ECO_DIR)/1_synth/netlist.v GATE_CONFIG=signoff/fde_engine_restart.toml
 .PHONY: eco-checks
 
 eco-checks: eco

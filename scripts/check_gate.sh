@@ -12,11 +12,15 @@ cd "$root" || exit 1
 rm -rf "$out"
 mkdir -p "$out"
 
-macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
-bench=$(python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/fde_engine.toml", "rb"))["extra_bench"][0]["files"]))') || exit 1
+# CONFIG names the sign-off configuration whose gate bench runs, DESIGN the design.json of the RTL, such as
+# those of a patched copy
+config=${CONFIG:-signoff/fde_engine.toml}
+design=${DESIGN:-design.json}
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+bench=$(python3 -c 'import tomllib, sys; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["files"]))' "$config") || exit 1
 case $kind in
   rtl)
-    rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
+    rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
     source="RTL"
 
     # a patch goes onto a copy of the RTL
