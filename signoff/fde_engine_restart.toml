@@ -41,6 +41,48 @@ start = "build/flow/10_final.def"
 keep = ["pins", "outline", "ports", "pin_order", "placement", "clock_tree"]
 reason = "the patch removes the gates and registers that the new logic leaves without loads, and its new registers are sinks of the clock tree"
 # begin except
+# written by scripts/frozen_except.py (make eco-frozen-except) from the ECO's patch: the gates and
+# registers that it removes (32) leave the placement, and the registers that it adds (5)
+# join the clock tree
+except = [
+  "_058909_",
+  "_058910_",
+  "_059029_",
+  "_063410_",
+  "_063428_",
+  "_072326_",
+  "_072411_",
+  "_077735_",
+  "_077935_",
+  "_077936_",
+  "_077940_",
+  "_077941_",
+  "_077944_",
+  "_077945_",
+  "_090501_",
+  "_090502_",
+  "_090503_",
+  "_090702_",
+  "_090736_",
+  "_090739_",
+  "_090740_",
+  "_090766_",
+  "_091449_",
+  "_091450_",
+  "_091452_",
+  "_091453_",
+  "_093931_",
+  "_093964_",
+  "hold9444",
+  "hold9717",
+  "u_config_cdc.in_force[50]$_SDFFE_PP0P_",
+  "u_config_cdc.restart_request$_SDFFE_PP0P_",
+  "u_config_cdc.staging[50]$_SDFFE_PP0P_",
+  "u_ring.config_data[50]$_DFFE_PP_",
+  "u_ring.held[50]$_SDFFE_PP0P_",
+  "u_sequencer.period[0]$_SDFFE_PP0P_",
+  "u_sequencer.period[1]$_SDFFE_PP0P_",
+]
 # end except
 
 # the size of the change as the plan predicts it
