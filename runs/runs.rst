@@ -49,10 +49,16 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 3a1608b     6       59193  sign-off    +30.1     0         +5.7       -         -      9,005.7     runs/floorplan_regfile.rst
 41445eb     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/signoff.rst
 9af4cc7     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/signoff.rst
+5e63441     6       59606  ECO placed  +19.3     0         +5.1       0         -      -           runs/eco_restart.rst
+5e63441     6       59606  ECO routed  +24.7     0         +5.9       -         0      9,043.9     runs/eco_restart.rst
+5e63441     6       59606  ECO sign-   +30.3     0         +5.7       -         -      9,043.9     runs/eco_restart.rst
+                           off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
-alone, without the DRC deck.
+alone, without the DRC deck. The rows of commit 5e63441 are the restart ECO on the routed database
+of release 1.1: its placement row is on global-route estimates, and its sign-off row comes from the
+checks slack and electrical alone.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.

@@ -1,0 +1,126 @@
+Restart ECO on the routed block
+===============================
+
+Release 1.2 puts the adaptation restart into the routed database of release 1.1 as a functional
+ECO. The run below was made with ``make eco`` at commit ``5e63441`` on 8 threads, from
+``build/flow/10_final.odb`` as ``make gds`` leaves it. The hashes of every stage of release 1.1
+were unchanged, so only the GDS merge ran again, because ``scripts/merge_gds.py`` was newer than
+the copied GDS, and the new GDS differed from the old one in its time stamps alone. The patches
+``eco/restart/rtl.patch``, ``units.patch`` and ``bench.patch`` went onto the copy, whose synthesis
+gave 52,142 cells and 8,986 registers (release 1.1: 51,626 and 8,983).
+
+
+Patch
+-----
+
+``scripts/eco_patch.py`` compares the copy's netlist with ``build/flow/10_final.v``, register by
+register, on simulated values of every net, and writes the patch::
+
+  registers with a new next state: 271
+    u_coef_store 256
+    u_ring 1
+    u_sequencer 2
+    u_tail_store 1
+    u_tap_energy 11
+  new registers: 5
+  registers removed: 2
+  data inputs patched by one gate on the old data: 261
+  conditions refused on the second set of patterns: 113
+  cells removed: 32
+  cells added in all: 429
+  confirmation on other patterns: equal
+
+The five new registers are ``held[50]``, ``config_data[50]``, ``staging[50]``, ``in_force[50]`` and
+``restart_request``, each the scan twin of its synthesized flop on the clock of a start register
+with the same enable and stitched behind a register of its unit. The removed ones are the
+sequencer's ``period[1:0]``; their chain closes over them and the hold buffer between them goes.
+261 data inputs keep their old net behind one AND, OR or AND-OR gate whose conditions read the
+restart in force and decodes of the start design (the kind, filter and ``k0`` of the write), and
+the other ten take a copy of the patched netlist's cone. The patched netlist was proved equal to
+the patched RTL before placement::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
+
+
+Placement and routing
+---------------------
+
+All fill and decap was removed. The 429 new cells were placed on free sites at most 8.96 um from
+the mean of their placed neighbours, with every start cell locked. repair_design then buffered the
+299 pins over slew and capacitance limits that the shared conditions gave (one condition net
+feeds some 250 gates) with 16 cells, again with the start cells locked. The incremental global
+route reported no overflow. On global-route estimates, against the start database on the same
+estimates:
+
+=========================================  ==========  ==========
+figure                                     start       placed
+=========================================  ==========  ==========
+setup, ``clk``, SS (ps)                    +19.3       +19.3
+hold, ``clk``, FF (ps)                     +7.8        +5.1
+TNS, setup and hold (ps)                   0           0
+worst setup through the new nets, SS (ps)  -           +693.7
+worst hold through the new nets, FF (ps)   -           +21.2
+start cells moved                          -           0
+=========================================  ==========  ==========
+
+The detailed router kept the sound wires and connected the 452 nets whose wires had been removed
+in 2.5 s, with no violation and no antenna violation. The routed repair found nothing to repair,
+and the final stage filled the rows again. On the flow's extraction the final database has setup
++24.7 ps at SS and hold +5.9 ps at FF in ``clk`` (release 1.1: +24.4 and +5.9).
+
+
+Sign-off
+--------
+
+``signoff run signoff/fde_engine_restart.toml --only slack,electrical -j 8`` passed both checks
+(setup and hold in both modes at SS, TT and FF; in shift mode setup +5.23 ns at SS and hold
++5.7 ps at FF). ``--only frozen`` passed all seven items, with the
+32 removed cells and the 5 new clock tree sinks excepted by ``make eco-frozen-except``.
+
+=========================================  ==============  ==============
+figure                                     release 1.1     ECO
+=========================================  ==============  ==============
+setup, func, SS (ps)                       +30.1           +30.3
+hold, func, FF (ps)                        +5.7            +5.7
+cells (no fill, decap or taps)             59,193          59,606
+cell area (um2)                            9,005.7         9,043.9
+cells added / removed / moved / resized    -               445 / 32 / 0 / 0
+nets rerouted                              -               1,015
+=========================================  ==============  ==============
+
+The goals allow 700 cells added, 100 removed, 100 moved and 1,500 nets rerouted. structure,
+equiv and crossings passed on a copy with ``rtl.patch`` alone (``build/eco/real``), whose
+netlist and final DEF are byte-identical to these. The whole sign-off of the restart configuration
+was not run.
+
+``make eco-checks`` (6 min 38 s) passed on the ECO layout: the scan shift through all 16 chains
+(chain 15 holds 187 flops, two more than before), the four-state reset on the patched RTL and the
+final netlist, the floorplan and layout checks (SLVT 11.59% of 59,606 cells), the port register
+clocks, the hand-off views read back and held against the final DEF, the 2 x 2 tiling, and the gate
+bench on the ECO's synthesized and final netlists, each with the failing cases of its check.
+
+
+Findings on the way
+-------------------
+
+Trial patches of the same kind (not committed) and the first runs of the RTL patch shaped the
+stages:
+
+=====================================================  ==========================  ==========================
+finding                                                before                      after
+=====================================================  ==========================  ==========================
+cones copied from the patched netlist (trial)          298 added, 275 removed      109 added, 1 removed
+                                                                                   (one gate on the old data)
+routed repair started by new slew violations (trial)   876 hold buffers at ends    no round: limits repaired
+                                                       that met hold               before routing, and the
+                                                                                   hook keeps no padding at
+                                                                                   ends that meet the margin
+repair_design sizing a start cell's driver (trial)     2 start cells moved         0 (start cells locked)
+conditions matched by chance (RTL patch)               3 registers differ in the   refused on a second set
+                                                       final simulation            of 32,768 patterns
+decodes that the start design lacks (RTL patch)        437 added, 69 removed       445 added, 32 removed
+=====================================================  ==========================  ==========================
+
+Unchecked: a new register whose enable no start register has would take the ungated clock and
+hold its value through its data input; no patch so far needed that, so that path of
+``eco_patch.py`` has not run.
