@@ -9,6 +9,8 @@ from collections import Counter, defaultdict
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
+# the check of a small cone's conditions and the final simulation run on eight times as many patterns
+CHECK_WIDTH = 8 * WIDTH
 # a third of the patterns uniform, the others with ones at 1/8 and at 7/8, so that wide decodes toggle
 SEGMENTS = ((0, 2048, "uniform"), (2048, 3072, "sparse"), (3072, 4096, "dense"))
 HELD = {"scan_en": 0}
@@ -208,11 +210,12 @@ def register_base(name):
     return REGISTER_SUFFIX.sub("", name)
 
 
-def pattern(key):
-    streams = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(WIDTH // 8), "little") for index in range(3)]
+def pattern(key, width=WIDTH):
+    streams = [int.from_bytes(hashlib.shake_256(f"{key}/{index}".encode()).digest(width // 8), "little") for index in range(3)]
     value = 0
+    scale = width // WIDTH
     for low, high, kind in SEGMENTS:
-        segment = ((1 << (high - low)) - 1) << low
+        segment = ((1 << ((high - low) * scale)) - 1) << (low * scale)
         if kind == "uniform":
             bits = streams[0]
         elif kind == "sparse":
@@ -224,16 +227,17 @@ def pattern(key):
 
 
 class Simulation:
-    def __init__(self, netlist, seed, extra_leaves=None):
+    def __init__(self, netlist, seed, width=WIDTH):
         self.netlist = netlist
         self.seed = seed
+        self.width = width
+        self.mask = (1 << width) - 1
         self.values = {}
         self.cache = {}
-        self.extra = extra_leaves or {}
 
     def leaf(self, key):
         if key not in self.cache:
-            self.cache[key] = pattern(f"{self.seed}:{key}")
+            self.cache[key] = pattern(f"{self.seed}:{key}", self.width)
         return self.cache[key]
 
     def state(self, register):
@@ -253,7 +257,7 @@ class Simulation:
                 stack.pop()
                 continue
             if current == "const1":
-                values[current] = MASK
+                values[current] = self.mask
                 stack.pop()
                 continue
             driver = netlist.driver.get(current)
@@ -263,7 +267,7 @@ class Simulation:
                 continue
             inst, pin = driver
             if inst == "port":
-                values[current] = HELD.get(pin, 1) * MASK if pin in HELD else self.leaf(f"port:{pin}")
+                values[current] = HELD.get(pin, 1) * self.mask if pin in HELD else self.leaf(f"port:{pin}")
                 stack.pop()
                 continue
             if inst == "assign":
@@ -275,7 +279,7 @@ class Simulation:
                 continue
             kind = netlist.kind(inst)
             if kind == "flop":
-                values[current] = ~self.state(inst) & MASK
+                values[current] = ~self.state(inst) & self.mask
                 stack.pop()
                 continue
             if kind in ("macro", "gate", "latch"):
@@ -296,8 +300,8 @@ class Simulation:
             if missing:
                 stack.extend(missing)
                 continue
-            inputs["M"] = MASK
-            values[current] = eval(cell["compiled"][pin], {}, {"v": inputs, "M": MASK})
+            inputs["M"] = self.mask
+            values[current] = eval(cell["compiled"][pin], {}, {"v": inputs, "M": self.mask})
             stack.pop()
         return values[net]
 
@@ -305,7 +309,7 @@ class Simulation:
     def enable(self, inst, pin="CLK"):
         netlist = self.netlist
         net = netlist.pin_net(inst, pin)
-        enable = MASK
+        enable = self.mask
         while True:
             driver = netlist.driver.get(net)
             if driver is None:
@@ -351,7 +355,7 @@ class Simulation:
     def next_state(self, inst):
         enable, clock = self.enable(inst)
         data = self.value(self.netlist.pin_net(inst, "D"))
-        return (enable & data) | (~enable & self.state(inst) & MASK), enable, clock
+        return (enable & data) | (~enable & self.state(inst) & self.mask), enable, clock
 
 
 def flops(netlist):
@@ -388,6 +392,9 @@ class Patch:
         self.prefix = prefix
         self.old = Simulation(start, seed)
         self.new = Simulation(target, seed)
+        self.check_old = Simulation(start, f"{seed}-check", CHECK_WIDTH)
+        self.check_new = Simulation(target, f"{seed}-check", CHECK_WIDTH)
+        self.rejected = 0
         self.cells = []
         self.reconnects = []
         self.registers = []
@@ -479,7 +486,7 @@ class Patch:
                         level.add(source)
         for _ in range(2):
             following = set()
-            for net in level:
+            for net in sorted(level):
                 value = self.new.value(net)
                 if value in self.table and value not in (0, MASK):
                     partners.setdefault(value, self.table[value])
@@ -580,7 +587,12 @@ class Patch:
         if choice == "one":
             return None
         if isinstance(choice, tuple):
-            return self.inverter(choice[1])
+            kind, net = choice
+            if kind == "build":
+                return self.build(net)
+            if kind == "build_not":
+                return self.inverter(self.build(net))
+            return self.inverter(net)
         return choice
 
     # nets of the target's cone of a net, a few levels deep, that the start design has too, with complements
@@ -603,38 +615,67 @@ class Patch:
             level = following
         for current in sorted(seen):
             value = self.new.value(current)
-            if value in self.table and value not in (0, MASK):
+            if value in (0, MASK):
+                continue
+            if value in self.table:
                 found.setdefault(value, self.table[value])
                 found.setdefault(~value & MASK, ("not", self.table[value]))
+            elif self.cost(current, limit=6) <= 4:
+                # a decode that the start design lacks (such as k0 from a new source) is built from a few gates
+                found.setdefault(value, ("build", current))
+                found.setdefault(~value & MASK, ("build_not", current))
         return found
 
-    # a condition of the start design that covers every bit of must and none of must_not: one net, two nets
-    # ORed, or two nets ANDed; "one" stands for a condition that is always true
+    # conditions of the start design that cover every bit of must and none of must_not: one net, two nets
+    # ORed, or two or three nets ANDed; "one" stands for a condition that is always true
     @staticmethod
-    def covering(cone, must, must_not, limit=16):
+    def coverings(cone, must, must_not, limit=16):
         allowed = [(value, choice) for value, choice in cone.items() if not (value & must_not)]
         for value, choice in allowed:
             if not (must & ~value):
-                return ("single", [choice], value)
+                yield ("single", [choice], value)
         partial = sorted(allowed, key=lambda item: -(item[0] & must).bit_count())[:limit]
         for index, (first, choice) in enumerate(partial):
             for second, other in partial[index + 1:]:
                 if not (must & ~(first | second)):
-                    return ("or", [choice, other], first | second)
+                    yield ("or", [choice, other], first | second)
         covers = [(value, choice) for value, choice in cone.items() if not (must & ~value)]
         covers = sorted(covers, key=lambda item: (item[0] & must_not).bit_count())[:limit * 4]
         for index, (first, choice) in enumerate(covers):
             for second, other in covers[index + 1:]:
                 if not (first & second & must_not):
-                    return ("and", [choice, other], first & second)
+                    yield ("and", [choice, other], first & second)
         covers = covers[:limit * 2]
         for index, (first, choice) in enumerate(covers):
             for middle, (second, other) in enumerate(covers[index + 1:], index + 1):
                 both = first & second
                 for third, last in covers[middle + 1:]:
                     if not (both & third & must_not):
-                        return ("and3", [choice, other, last], both & third)
-        return None
+                        yield ("and3", [choice, other, last], both & third)
+
+    # the value of a condition on the second set of patterns
+    def checked(self, form):
+        if form is None:
+            return 0
+        kind, choices, _ = form
+        values = []
+        for choice in choices:
+            if choice == "one":
+                values.append(self.check_old.mask)
+            elif isinstance(choice, tuple) and choice[0] == "build":
+                values.append(self.check_new.value(choice[1]))
+            elif isinstance(choice, tuple) and choice[0] == "build_not":
+                values.append(~self.check_new.value(choice[1]) & self.check_old.mask)
+            elif isinstance(choice, tuple):
+                values.append(~self.check_old.value(choice[1]) & self.check_old.mask)
+            else:
+                values.append(self.check_old.value(choice))
+        if kind == "or":
+            return values[0] | values[1]
+        result = self.check_old.mask
+        for value in values:
+            result &= value
+        return result
 
     def condition_term(self, form):
         kind, choices, _ = form
@@ -650,11 +691,15 @@ class Patch:
     # a condition that the new registers alone decide, one gate on the old net keeps or forces it, with
     # conditions taken from the start design's own cone of that net: (old & ~(g & clear)) | (g & force).
     # Otherwise, or where that costs more, the target's cone is built. Only cycles in care count.
-    def patch_value(self, old_net, target_net, care):
+    # A condition is taken only if the small cone also gives the target's value on a second, independent set
+    # of patterns: on the first alone, a decode of several control bits can match a rare condition by chance.
+    def patch_value(self, old_net, target_net, care, check_care):
         wanted = self.new.value(target_net)
         if wanted in self.table:
             return self.build(target_net)
         old = self.old.value(old_net)
+        check_wanted = self.check_new.value(target_net)
+        check_old = self.check_old.value(old_net)
         copy_cost = self.cost(target_net, limit=1000)
         best = None
         cone = None
@@ -668,18 +713,30 @@ class Patch:
             region = care & value
             clears = old & ~wanted & region
             sets = ~old & wanted & region
+            restart = self.check_new.value(condition[2])
+            if condition[1]:
+                restart = ~restart & self.check_new.mask
             # the forced ones are found first, since the bits that they hold at one may be cleared as well
-            clear = force = None
-            forced_value = 0
-            if sets:
-                force = self.covering(cone, sets, ~wanted & region)
-                if force is None:
-                    continue
-                forced_value = force[2]
-            if clears:
-                clear = self.covering(cone, clears, old & wanted & region & ~forced_value)
-                if clear is None:
-                    continue
+            found = None
+            tries = 0
+            forces = self.coverings(cone, sets, ~wanted & region) if sets else [None]
+            for force in forces:
+                forced_value = force[2] if force else 0
+                clears_found = self.coverings(cone, clears, old & wanted & region & ~forced_value) if clears else [None]
+                for clear in clears_found:
+                    tries += 1
+                    if tries > 400:
+                        break
+                    result = (check_old & ~(restart & (self.checked(clear) if clear else 0))) | (restart & self.checked(force) if force else 0)
+                    if not ((result ^ check_wanted) & check_care):
+                        found = (force, clear)
+                        break
+                    self.rejected += 1
+                if found or tries > 400:
+                    break
+            if found is None:
+                continue
+            force, clear = found
             cost = self.template_cost(condition, clear, force)
             if best is None or cost < best[0]:
                 best = (cost, condition, clear, force)
@@ -722,7 +779,11 @@ class Patch:
             if choices == ["one"]:
                 continue
             nets = [choice[1] if isinstance(choice, tuple) else choice for choice in choices]
-            cost += sum(1 for choice in choices if isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built)
+            for choice in choices:
+                if isinstance(choice, tuple) and choice[0] in ("build", "build_not"):
+                    cost += self.cost(choice[1]) + (choice[0] == "build_not")
+                elif isinstance(choice, tuple) and ("inverter", choice[1]) not in self.built:
+                    cost += 1
             term = nets[0] if shape == "single" else (shape,) + tuple(nets)
             if shape != "single" and term not in self.built:
                 cost += 1
@@ -840,7 +901,8 @@ def make_patch(start, target, prefix, seed):
             raise Failure(f"clock gate {gate} serves registers whose new enables differ, such as {new_flops.get(bases[0], bases[0])}")
         source = patch.new.gate_enable_net(new_flops[bases[0]])
         root_enable = patch.old.enable(gate, "CLK")[0]
-        patch.reconnects.append((gate, "ENA", patch.patch_value(start.pin_net(gate, "ENA"), source, root_enable)))
+        check_enable = patch.check_old.enable(gate, "CLK")[0]
+        patch.reconnects.append((gate, "ENA", patch.patch_value(start.pin_net(gate, "ENA"), source, root_enable, check_enable)))
         patched_gates.append(gate)
         for base in bases:
             old_state, new_state, old_enable, new_enable = states[base]
@@ -852,7 +914,8 @@ def make_patch(start, target, prefix, seed):
             continue
         name = new_flops[base]
         changed.append(old_flops[base])
-        patch.reconnects.append((old_flops[base], "D", patch.patch_value(start.pin_net(old_flops[base], "D"), target.pin_net(name, "D"), new_enable)))
+        check_enable = patch.check_new.enable(name)[0]
+        patch.reconnects.append((old_flops[base], "D", patch.patch_value(start.pin_net(old_flops[base], "D"), target.pin_net(name, "D"), new_enable, check_enable)))
     patch.patched_gates = patched_gates
 
     # new registers: data cone, the clock of a start register with the same port and enable, scan next to their unit
@@ -982,8 +1045,8 @@ def confirm(patch, dead, seed):
         clock = start.pin_net(clock_like, "CLK")
         netlist.insts[name] = (master, {"D": [data], "QN": [output], "CLK": [clock], "SE": ["scan_en"], "SI": ["const0"]})
     netlist.connect(start.library)
-    old = Simulation(netlist, seed)
-    new = Simulation(patch.target, seed)
+    old = Simulation(netlist, seed, CHECK_WIDTH)
+    new = Simulation(patch.target, seed, CHECK_WIDTH)
     failures = []
     patched_flops = flops(netlist)
     for base, name in flops(patch.target).items():
@@ -1055,6 +1118,7 @@ def main():
         for name in patch.patched_gates:
             report.write(f"  {name}\n")
         report.write(f"data inputs patched by one gate on the old data: {patch.small_cones}\n")
+        report.write(f"conditions refused on the second set of patterns: {patch.rejected}\n")
         report.write(f"macro pins and ports with a new value: {len(patched_sinks)}\n")
         for inst, pin in patched_sinks:
             report.write(f"  {inst}/{pin}\n")
