@@ -201,10 +201,11 @@ GATE_DIR := $(CHECKS_DIR)/gate
 
 SYNTH ?= $(FLOW_DIR)/1_synth/netlist.v
 GATE_CONFIG ?= signoff/fde_engine.toml
+GATE_RUNS ?= workload core_reset
 
 check-gate: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
-	CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(SYNTH) $(CHECKS_DIR)/cells.v
-	CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/final $(FINAL).v $(CHECKS_DIR)/cells.v
+	RUNS="$(GATE_RUNS)" CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(SYNTH) $(CHECKS_DIR)/cells.v
+	RUNS="$(GATE_RUNS)" CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/final $(FINAL).v $(CHECKS_DIR)/cells.v
 	sed 's/\\u_datapath_gate\.u_icg /\\u_slot_gate.u_icg /' $(SYNTH) > $(GATE_DIR)/renamed.v
 	! cmp -s $(SYNTH) $(GATE_DIR)/renamed.v
 	! RUNS=workload CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/renamed $(GATE_DIR)/renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/renamed.log 2>&1
@@ -491,7 +492,8 @@ eco-frozen-except:
 
 # the project's checks and the hand-off views on the ECO's layout, in folders of its own
 ECO_CHECKS := FINAL=$(ECO_FLOW)/5_final PLACED=$(ECO_FLOW)/2_place CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
-  RESET_DESIGN=$(ECO_SRC)/design.json SYNTH=$(ECO_DIR)/1_synth/netlist.v GATE_CONFIG=signoff/fde_engine_restart.toml
+  RESET_DESIGN=$(ECO_SRC)/design.json SYNTH=$(ECO_DIR)/1_synth/netlist.v GATE_CONFIG=signoff/fde_engine_restart.toml \
+  GATE_RUNS="workload core_reset restart restart_requests"
 .PHONY: eco-checks
 
 eco-checks: eco
