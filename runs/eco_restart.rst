@@ -124,3 +124,36 @@ decodes that the start design lacks (RTL patch)        437 added, 69 removed    
 Unchecked: a new register whose enable no start register has would take the ungated clock and
 hold its value through its data input; no patch so far needed that, so that path of
 ``eco_patch.py`` has not run.
+
+
+First whole run from a clean checkout
+-------------------------------------
+
+``make signoff`` from a clean checkout of commit ``27e8996`` with an empty build folder rebuilt
+release 1.1, ran its configuration and the project's checks, built the ECO on it and ran the
+restart configuration and the checks on the ECO layout. It took about 1 h 40 min on 8 cores. The
+final database of release 1.1 came out byte for byte as that of release 1.1 (``10_final.odb``
+``8fb3ca9d2856``, ``10_final.def`` ``0c309e9aa092``), and its run ended ``SIGNOFF OPEN`` with 27
+checks passed and the window period open, the mutants now passing with the gate bench. The restart
+configuration ended ``SIGNOFF FAIL`` on one check::
+
+  PASS  frozen       7 of 7 items passed, 239 s
+  PASS  slack        36 of 36 items passed, 288 s
+  PASS  bench        16 of 16 items passed, 306 s
+  FAIL  clocks       14 of 16 items passed, 613 s
+          fail slew/func/TT: 70.858 ps (at most 60), u_config_cdc.restart_request$_SDFFE_PP0P_/CLK; 1 of 8986 pins over
+          fail slew/shift/TT: 70.858 ps (at most 60), u_config_cdc.restart_request$_SDFFE_PP0P_/CLK; 1 of 8986 pins over
+  PASS  gatesim      24 of 24 items passed, 1384 s
+  PASS  mutants      2 of 2 items passed, 1662 s
+  PASS  rtl          7 of 7 items passed, 2243 s
+  OPEN  goals        6 of 7 items passed, 0 s
+  SIGNOFF FAIL fde_engine_restart (not signed off): 27 passed; failed: clocks; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The patch had hung ``restart_request`` on the clock leaf of ``u_config_cdc.reload_req``, the start
+register with the same enable, and that leaf had no room for another sink: the new pin's slew at
+the typical corner was 70.9 ps against 60. The ECO's slack and electrical runs had not shown it,
+because the clock pin slew is judged by the clocks check alone. Every other check of the
+configuration passed, among them frozen (445 cells added, 32 removed, none moved or resized,
+1,015 nets rerouted), slack (setup +30.3 ps at SS, hold +5.7 ps at FF, shift setup +5.23 ns),
+ir (VDD 1.48%, VSS 1.28%), coverage (99.5% of lines, 98.9% of branches) and mutants (26 of 30
+and 19 of 20, the new logic in the draw; 25 of 30 by the main testbench alone).

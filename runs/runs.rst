@@ -53,6 +53,9 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 5e63441     6       59606  ECO routed  +24.7     0         +5.9       -         0      9,043.9     runs/eco_restart.rst
 5e63441     6       59606  ECO sign-   +30.3     0         +5.7       -         -      9,043.9     runs/eco_restart.rst
                            off
+27e8996     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/eco_restart.rst
+27e8996     6       59606  ECO sign-   +30.3     0         +5.7       -         0      9,043.9     runs/eco_restart.rst
+                           off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
