@@ -13,7 +13,7 @@ export ECO_REPAIR := tools/hooks/eco_repair.tcl
 # laypnr runs each ECO stage from the repository root, on the database of the stage before
 define run_eco_stage
 	@mkdir -p $(ECO_FLOW)/logs
-	RESULTS_DIR=$(ECO_FLOW) START_DB=$(ECO_START).odb PATCH=$(ECO_FLOW)/patch.txt $(LAYPNR) -threads $(THREADS) -exit $(1) \
+	RESULTS_DIR=$(ECO_FLOW) START_DB=$(ECO_START).odb START_SPEF=$(ECO_START).spef PATCH=$(ECO_FLOW)/patch.txt $(LAYPNR) -threads $(THREADS) -exit $(1) \
 	  > $(ECO_FLOW)/logs/$(2).log 2>&1 || (tail -20 $(ECO_FLOW)/logs/$(2).log; exit 1)
 endef
 
@@ -50,3 +50,4 @@ $(ECO_FLOW)/4_repair.odb: $(ECO_FLOW)/4_repair.inputs
 $(ECO_FLOW)/5_final.odb: $(ECO_FLOW)/5_final.inputs
 	$(call run_eco_stage,flow/eco_restart_5_final.tcl,5_final)
 	cat $(ECO_FLOW)/reports/5_final_timing.txt
+	tail -1 $(ECO_FLOW)/reports/5_final_clock_pins.txt
