@@ -514,7 +514,7 @@ $(ECO_FLOW)/equivalence.inputs: FORCE | $(ECO_FLOW)/1_patch.odb
 	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(ECO_RTL) tools/eqcheck.yaml tools/eco.mk)
 
 $(ECO_FLOW)/2_place.inputs: FORCE | $(ECO_FLOW)/equivalence.pass
-	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_2_place.tcl)
+	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(ECO_START).spef $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_timing.tcl flow/eco_restart_2_place.tcl)
 
 $(ECO_FLOW)/3_route.inputs: FORCE | $(ECO_FLOW)/2_place.odb
 	$(call hash_inputs,$(ECO_FLOW)/2_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_3_route.tcl)

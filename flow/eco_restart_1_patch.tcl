@@ -95,7 +95,9 @@ proc scan_successor {inst} {
 }
 
 # new registers take the clock of a start register with the same enable, and go into the chain of their
-# clock behind a register of their unit; every hop of the chain inverts, as SDFH has QN only
+# clock behind a register of their unit; every hop of the chain inverts, as SDFH has QN only. The clock net
+# stands in for the proof, and placement hangs the register on a leaf of that clock with room for it, so
+# the clock net is not touched here.
 set registers 0
 foreach line $lines {
   if {[lindex $line 0] ne "register"} continue
@@ -124,7 +126,7 @@ foreach line $lines {
     [lindex $port 0] disconnect
     [lindex $port 0] connect $output
   }
-  foreach net [list [net_named $data] $clock $enable $chain $output] {
+  foreach net [list [net_named $data] $enable $chain $output] {
     touch $net
   }
   lappend new_insts $inst

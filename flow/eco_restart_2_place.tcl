@@ -1,8 +1,7 @@
 set results $::env(RESULTS_DIR)
 set reports $results/reports
 file mkdir $reports
-set corners {slow fast}
-source [file join [file dirname [info script]] platform.tcl]
+source [file join [file dirname [info script]] eco_restart_timing.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 read_db $results/1_patch.odb
 source [file join [file dirname [info script]] clocked_timing.tcl]
@@ -222,12 +221,131 @@ foreach distance $distances {
   set displacement [expr {max($displacement, $distance)}]
 }
 
+# clock leaf of each new register. The leaves that carry the same clock and gating are those below the same
+# clock gate, or below the clock port where no gate stands between, through buffers only. Of the eight
+# nearest to the register's place, it takes the one whose worst pin slew at the typical corner, where
+# sign-off judges clock slew, stays lowest with the register added. That slew is the start's extracted
+# one plus the rise that the placement estimate gives for the new load, because the estimate alone read
+# 20 to 40 ps above the extraction on a routed clock leaf.
+set leaf_reach 8
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_source {net} {
+  while 1 {
+    set driver [clock_driver $net]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+proc clock_leaves {source} {
+  set leaves {}
+  set nets [list $source]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} continue
+      if {[regexp {^BUF} [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![regexp {^ICG} [$master getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_distance {inst net} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest Inf
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set pin_box [[$iterm getInst] getBBox]
+    set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2.0 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2.0 - $y)}]
+    set nearest [expr {min($nearest, $distance)}]
+  }
+  return [expr {$nearest / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# the new registers leave their stand-in clock nets, so that the leaves are timed as the start has them
+set new_registers [patch_registers]
+set candidates [dict create]
+foreach inst $new_registers {
+  set clock_pin [$inst findITerm CLK]
+  set source [clock_source [$clock_pin getNet]]
+  $clock_pin disconnect
+  set nearest [lsort -real -index 1 [lmap net [clock_leaves $source] {list $net [leaf_distance $inst $net]}]]
+  dict set candidates $inst [list $source [lrange $nearest 0 [expr {$leaf_reach - 1}]]]
+}
+
+read_spef $::env(START_SPEF)
+set extracted [dict create]
+dict for {inst choice} $candidates {
+  foreach pair [lindex $choice 1] {
+    set net [lindex $pair 0]
+    dict set extracted $net [worst_slew $net typical]
+  }
+}
+
+set leaf_trials {}
+set clock_leaves_taken {}
+foreach inst $new_registers {
+  lassign [dict get $candidates $inst] source nearest
+  set clock_pin [$inst findITerm CLK]
+  set best {}
+  foreach pair $nearest {
+    lassign $pair net distance
+    estimate_parasitics -placement
+    set without [worst_slew $net typical]
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set rise [expr {[worst_slew $net typical] - $without}]
+    $clock_pin disconnect
+    set predicted [expr {[dict get $extracted $net] + $rise}]
+    lappend leaf_trials [format "%-48s %-24s %7.2f %8.1f %6.1f %8.1f" [$inst getName] [$net getName] $distance [dict get $extracted $net] $rise $predicted]
+    if {![llength $best] || $predicted < [lindex $best 1]} {
+      set best [list $net $predicted]
+    }
+  }
+  lassign $best net predicted
+  if {$predicted > $clock_slew_limit} {
+    error "eco place: no clock leaf below [$source getName] near [$inst getName] stays within $clock_slew_limit ps at the typical corner, the best being [$net getName] at $predicted ps"
+  }
+  $clock_pin connect $net
+  lappend clock_leaves_taken [$net getName]
+  dict set extracted $net $predicted
+  puts [format "eco place: %s on %s below %s, %.1f ps at the typical corner" [$inst getName] [$net getName] [$source getName] $predicted]
+}
+
 # nets whose pins changed lose their wires, and a pin of each is connected again so that the incremental
 # global route, which needs every cell placed before it starts, takes the net up
 global_route -start_incremental
 set channel [open $results/1_patch_nets.txt]
 set touched [split [string trim [read $channel]] "\n"]
 close $channel
+foreach name $clock_leaves_taken {
+  if {$name ni $touched} {
+    lappend touched $name
+  }
+}
 set rewired 0
 foreach name $touched {
   set net [$block findNet $name]
@@ -309,6 +427,9 @@ puts $channel "global route overflow: [expr {[llength $overflow] ? [join $overfl
 puts $channel "pins over slew, capacitance or fanout limits: $limit_pins, then $limit_pins_after after repair_design added $design_cells cells"
 puts $channel "worst setup slack through the new cells, slow corner, global routes: [dict get $worst max]"
 puts $channel "worst hold slack through the new cells, fast corner, global routes: [dict get $worst min]"
+puts $channel "\nclock leaves tried for the new registers, nearest first (um, ps at the typical corner):"
+puts $channel [format "%-48s %-24s %7s %8s %6s %8s" register leaf distance start rise with]
+puts $channel [join $leaf_trials "\n"]
 foreach {title file} [list "start, global routes" $reports/1_patch_start_timing.txt "patched and placed, global routes" $reports/2_place_timing.txt] {
   set summary [open $file]
   puts $channel "\n$title:\n[string trim [read $summary]]"
