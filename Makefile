@@ -523,7 +523,7 @@ $(ECO_FLOW)/4_repair.inputs: FORCE | $(ECO_FLOW)/3_route.odb
 	$(call hash_inputs,$(ECO_FLOW)/3_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_4_repair.tcl $(ECO_REPAIR))
 
 $(ECO_FLOW)/5_final.inputs: FORCE | $(ECO_FLOW)/4_repair.odb
-	$(call hash_inputs,$(ECO_FLOW)/4_repair.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_5_final.tcl)
+	$(call hash_inputs,$(ECO_FLOW)/4_repair.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_timing.tcl flow/eco_restart_5_final.tcl)
 
 $(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_FLOW)/5_final.def $@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/gds.log; exit 1)
