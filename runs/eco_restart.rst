@@ -100,6 +100,64 @@ clocks, the hand-off views read back and held against the final DEF, the 2 x 2 t
 bench on the ECO's synthesized and final netlists, each with the failing cases of its check.
 
 
+Clock slew of the new registers
+-------------------------------
+
+The whole sign-off of the restart configuration, from a clean checkout of commit ``27e8996``,
+failed the clocks check::
+
+  FAIL  clocks       14 of 16 items passed, 613 s
+          fail slew/func/TT: 70.858 ps (at most 60), u_config_cdc.restart_request$_SDFFE_PP0P_/CLK; 1 of 8986 pins over
+          fail slew/shift/TT: 70.858 ps (at most 60), u_config_cdc.restart_request$_SDFFE_PP0P_/CLK; 1 of 8986 pins over
+
+The patch had hung ``restart_request`` on the clock net of ``reload_req``
+(``clknet_leaf_113_clk``, a BUFx4 driving 19 registers), and the patch stage counted that net as
+touched. Placement therefore removed its wires, and the router connected it again with the new
+register, which was placed more than 22 um from every pin of the leaf. On the flow's extraction the
+leaf's sinks went from 29.5 ps at TT in the start database to about 58 ps, and the new pin reached
+67.2 ps. The leaves that took ``in_force[50]`` and ``staging[50]`` were rerouted in the same way and
+reached 59.0 and 52.1 ps at sign-off.
+
+The clock net chosen by the patch now only stands in for the proof, and the patch stage leaves it
+untouched. Placement collects the leaves that carry the same clock and gating as that net, which
+are the nets reached through buffers alone from the same clock gate output, or from the clock port
+where no gate stands between. Of the eight leaves nearest to the placed register it takes the one
+whose worst pin slew at TT stays lowest with the register added, counted as the start's extracted
+slew plus the rise that the placement estimate gives for the new load. The stage fails if no
+candidate stays within 60 ps. The final stage reports every clock pin on the leaves that took a
+new register at TT, SS and FF, and fails when one is over 60 ps at TT. All 73 pins were at most
+32.5 ps at TT on the flow's extraction. Run alone on the repaired database of commit ``27e8996``,
+the final stage failed as it should, with its outputs removed::
+
+  u_config_cdc.restart_request$_SDFFE_PP0P_/CLK        clknet_leaf_113_clk          67.2     92.0     55.1
+  pins over 60.0 ps at the typical corner: 1
+
+``make eco`` at commit ``82c8dba`` (7 threads) then ran
+``signoff run signoff/fde_engine_restart.toml --only clocks,slack,electrical,frozen,structure,crossings -j 7``,
+and all six checks passed. The before column is the sign-off run of commit ``27e8996``.
+
+===============================================  ==========================  ==========================
+figure                                           before                      after
+===============================================  ==========================  ==========================
+``restart_request`` clock pin, TT (ps)           70.9 (leaf 113)             23.8 (leaf 140)
+``in_force[50]`` clock pin, TT (ps)              59.0 (leaf 107)             27.4 (leaf 152)
+``staging[50]`` clock pin, TT (ps)               52.1 (leaf 111)             25.0 (leaf 137)
+``config_data[50]`` clock pin, TT (ps)           40.2 (ring leaf 2)          31.0 (ring leaf 4)
+``held[50]`` clock pin, TT (ps)                  39.7 (ring leaf 3)          29.4 (ring leaf 5)
+worst clock pin slew, TT (ps)                    70.9                        49.3 (register file)
+setup, func, SS (ps)                             +30.3                       +30.1
+hold, func, FF (ps)                              +5.7                        +5.0
+clock skew (ps)                                  66.9                        66.9
+cells added / removed / moved / resized          445 / 32 / 0 / 0            445 / 32 / 0 / 0
+nets rerouted                                    1,015                       999
+===============================================  ==========================  ==========================
+
+The worst hold path is now a scan hop into ``u_coef_store.distributed[3]``, whose leaf took
+``in_force[50]``. The added load delays that leaf's capture edge, and the choice of leaf does not
+weigh this. The frozen except list did not change. Not run after the fix: equiv, bench and the
+rest of the whole sign-off.
+
+
 Findings on the way
 -------------------
 

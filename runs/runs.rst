@@ -53,12 +53,17 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 5e63441     6       59606  ECO routed  +24.7     0         +5.9       -         0      9,043.9     runs/eco_restart.rst
 5e63441     6       59606  ECO sign-   +30.3     0         +5.7       -         -      9,043.9     runs/eco_restart.rst
                            off
+82c8dba     6       59606  ECO placed  +19.3     0         +4.8       0         -      -           runs/eco_restart.rst
+82c8dba     6       59606  ECO routed  +24.5     0         +5.4       -         0      9,043.9     runs/eco_restart.rst
+82c8dba     6       59606  ECO sign-   +30.1     0         +5.0       -         -      9,043.9     runs/eco_restart.rst
+                           off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
-alone, without the DRC deck. The rows of commit 5e63441 are the restart ECO on the routed database
-of release 1.1: its placement row is on global-route estimates, and its sign-off row comes from the
-checks slack and electrical alone.
+alone, without the DRC deck. The rows of commits 5e63441 and 82c8dba are the restart ECO on the
+routed database of release 1.1, before and after the new registers were moved to clock leaves with
+room: their placement rows are on global-route estimates, and their sign-off rows come from the
+checks slack and electrical alone (82c8dba: also clocks, frozen, structure and crossings).
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
