@@ -101,7 +101,12 @@ works in this order.
    beside the registers that they serve. Every cell of release 1.1 is locked
    during legalization, so no start cell moves; a start cell that repair
    resizes keeps its origin, and one for which the larger size has no room
-   is left at its size.
+   is left at its size. Each new register then joins a leaf of its clock
+   below the same clock gate, or below the clock port where its group has
+   no gate. Of the eight leaves nearest to it, the one whose worst pin slew
+   at the typical corner stays lowest with the register added is taken, so
+   that every pin of the leaf keeps within the clock-pin slew limit of the
+   sign-off.
 4. The placement is judged by setup slack, congestion and the moved cells
    before routing. Routing is incremental: the global route is reopened,
    the wires of each net whose pins changed are removed, and the detailed
