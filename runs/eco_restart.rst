@@ -154,8 +154,11 @@ nets rerouted                                    1,015                       999
 
 The worst hold path is now a scan hop into ``u_coef_store.distributed[3]``, whose leaf took
 ``in_force[50]``. The added load delays that leaf's capture edge, and the choice of leaf does not
-weigh this. The frozen except list did not change. Not run after the fix: equiv, bench and the
-rest of the whole sign-off.
+weigh this. The frozen except list did not change. ``--only equiv`` passed too: the final
+netlist's 8,986 registers (next states, clocks and edges, resets) and 44 outputs were proved equal
+to the resynthesized netlist. ``make eco-checks``
+passed again (16 min 10 s beside another run). Not run after the fix: bench and the rest of the
+whole sign-off.
 
 
 Findings on the way
