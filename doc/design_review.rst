@@ -723,7 +723,10 @@ before any RTL work, by a reviewer who had no part in it and was given only the 
 those documents. The plan was then fixed as listed. The bench runs named here are those of the
 patched testbench in ``eco/restart/``, ``restart`` (restarts at the shortest and a long spacing,
 held for one and for two periods, set and cleared while the windows have stopped, readback) and
-``restart_requests`` (resets and updates that meet a restarting adaptation).
+``restart_requests`` (resets and updates that meet a restarting adaptation). The status column
+gives the outcome in the whole run of the restart configuration at commit ``1b7a49a`` (``make
+signoff`` from a clean checkout) with the project's checks on the ECO layout, and, for row 51, the
+lockstep run of the patched engine against the frozen one (``tests/eco_restart/lockstep.sh``).
 
 .. list-table::
    :header-rows: 1
@@ -747,7 +750,7 @@ held for one and for two periods, set and cleared while the windows have stopped
        ``a = 0``.
      - ``restart``, restart held for exactly one period with the clearing update staged before
        window ``8p + 8``.
-     - Not yet run.
+     - Passed: ``restart`` bit-exact on the patched RTL and both netlists (bench and gatesim of the restart configuration); a wrong measured filter fails it (model test).
    * - 50
      - A push decided on the computed length would miss a restart from a steady ``L`` below 32
        whose recomputed length equals the old one, and the ring side would read the old ``L``
@@ -757,7 +760,7 @@ held for one and for two periods, set and cleared while the windows have stopped
        forced 32 is pushed. Stated in the plan.
      - ``restart``, restart from a steady ``L = 20`` whose recomputed length is 20, with a
        readback.
-     - Not yet run.
+     - Passed: the readback after the restart from ``L = 20`` returns 32.
    * - 51
      - A kept address of the last coefficient read gave the step's reset value. Another
        coefficient read between a step's read and its write changes it, and the word gets the
@@ -767,7 +770,7 @@ held for one and for two periods, set and cleared while the windows have stopped
        job, since every word of a step job has ``w mod 4 = k0``.
      - ``restart`` bit-exact in the accumulators that the next adaptation's output shows; the
        model test of the restart state.
-     - Not yet run.
+     - Passed: ``restart`` bit-exact; the k0 of every one of 15,152 step writes matched its address in the lockstep run.
    * - 52
      - A restart that the controller sets and clears again before any adapting window, as while
        the windows have stopped after a loss of signal, never reached an adaptation, and no port
@@ -776,14 +779,14 @@ held for one and for two periods, set and cleared while the windows have stopped
      - A restart request in the core, set by a transfer with ``restart``, held until an adapting
        window takes the configuration into force and ORed into its ``restart``.
      - ``restart``, set and cleared while the windows have stopped, then windows again.
-     - Not yet run.
+     - Passed: ``restart`` bit-exact through the set-and-clear while the windows stopped.
    * - 53
      - The routed database is filled, so new cells find no free site, and legalization can only
        move locked start cells.
      - serious
      - The ECO removes the fill before it places new cells, and fills again after routing.
      - ECO stage, placement report; sign-off placement and frozen checks.
-     - Not yet run.
+     - Passed: 445 cells added, no start cell moved (frozen check).
    * - 54
      - The plan let start cells move while it locked them, and its net bound did not follow from
        its cell bounds; it counted the energy bits twice (about 320 bits).
@@ -791,7 +794,7 @@ held for one and for two periods, set and cleared while the windows have stopped
      - Start cells are locked; the bounds are derived from 256 forced bits, five new registers
        and four nets a moved cell, and are the goals of the ECO configuration.
      - Frozen check figures against the goals.
-     - Not yet run.
+     - Passed: 445 added, 32 removed, 0 moved, 999 nets rerouted against 700, 100, 100 and 1,500.
    * - 55
      - The Slots section put the steps in chunks 1 to 5 and the energy writes in chunk 6, where
        the program has steps in chunks 2, 3, 5 and 6 and an energy job in chunk 5, so the tail's
@@ -809,14 +812,14 @@ held for one and for two periods, set and cleared while the windows have stopped
      - The sign-off proves the routed netlist against the patched RTL (rtl) and the
        resynthesized netlist (equiv); new flops take synthesis's names.
      - Sign-off of the ECO configuration: rtl, equiv, crossings.
-     - Not yet run.
+     - Passed: rtl, equiv and crossings of the restart configuration.
    * - 57
      - Scan flops inserted by the ECO broke the rule that only the scan swap's twins stand in the
        netlist.
      - minor
      - The rule now names the ECO's scan twins, put in as the scan swap would.
      - Floorplan check on the ECO layout; scan shift simulation through every chain.
-     - Not yet run.
+     - Passed: floorplan check and scan shift through all 16 chains on the ECO layout.
    * - 58
      - A ring reset right after the update that clears ``restart`` withdraws it, and the core
        restarts every adaptation while a capture reads zero; the outcome table had no row.
@@ -824,14 +827,14 @@ held for one and for two periods, set and cleared while the windows have stopped
      - Row added; the controller writes the configuration again after a ring reset, as for any
        field.
      - ``restart_requests``, ring reset right after the clearing update.
-     - Not yet run.
+     - Passed: ``restart_requests`` bit-exact.
    * - 59
      - The row on a capture during a restarting adaptation did not say when the new ``L`` lands,
        or that nothing is pushed when ``L`` was 32.
      - minor
      - Row reworded.
      - ``restart`` readbacks.
-     - Not yet run.
+     - Passed: every readback of ``restart`` and ``restart_requests``.
    * - 60
      - The specification's and the plan's lists of changed registers differed, and the plan's
        cones did not name the write kind, filter and ``k0`` that they read.
@@ -846,7 +849,7 @@ held for one and for two periods, set and cleared while the windows have stopped
      - It specifies the gate of releases 1.0 and 1.1, which release 1.2 keeps; the names are
        gone, and the gate's check runs on the ECO's netlists as on release 1.1.
      - Gate check of the extra bench on the RTL and the netlists.
-     - Not yet run.
+     - Passed: the gate bench on the patched RTL (twelve runs, both simulators) and on the ECO's netlists (four runs, four states).
    * - 62
      - The specification gave 57,000 cells after routing (59,193 routed) and the core as
        22,829.0 um^2, which is its rows' area, not 172.935 x 132.030 um.
@@ -862,4 +865,4 @@ held for one and for two periods, set and cleared while the windows have stopped
      - minor
      - All added to the plan's verification list, with the sign-off bars named.
      - ``restart_requests``; ``make checks`` on the ECO layout.
-     - Not yet run.
+     - Passed: ``restart_requests`` bit-exact; ``make checks`` on the ECO layout passed.

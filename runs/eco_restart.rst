@@ -217,3 +217,84 @@ configuration passed, among them frozen (445 cells added, 32 removed, none moved
 1,015 nets rerouted), slack (setup +30.3 ps at SS, hold +5.7 ps at FF, shift setup +5.23 ns),
 ir (VDD 1.48%, VSS 1.28%), coverage (99.5% of lines, 98.9% of branches) and mutants (26 of 30
 and 19 of 20, the new logic in the draw; 25 of 30 by the main testbench alone).
+
+
+Whole run of release 1.2
+------------------------
+
+``make signoff`` from a clean checkout of commit ``1b7a49a`` with an empty build folder, on 8
+threads, took 108 min 3 s and exited 0. It rebuilt release 1.1, ran its configuration and the checks, built the ECO with the clock
+leaf rule and ran the restart configuration and the checks on the ECO layout. The final database
+of release 1.1 came out byte for byte as before (``10_final.odb`` ``8fb3ca9d2856``, ``10_final.def``
+``0c309e9aa092``), and so did the ECO's final DEF as that of the build of commit ``82c8dba``
+(``5_final.def`` ``533de15775c5``). Release 1.1's configuration ended ``SIGNOFF OPEN`` with 27
+checks passed, and the restart configuration::
+
+  PASS  frozen       7 of 7 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed, 892 s
+  PASS  bench        16 of 16 items passed, 938 s
+  PASS  gatesim      24 of 24 items passed, 1460 s
+  PASS  mutants      2 of 2 items passed, 1683 s
+  OPEN  goals        6 of 7 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256) [open: ...]
+  SIGNOFF OPEN fde_engine_restart (not signed off): 28 passed; open: goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The window period is its only open item, listed under the ECO's name with the figure and cause of
+release 1.1. ``--record`` wrote the restart configuration's 16 figures into ``runs/signoff.csv``
+beside those of release 1.1, which were rewritten unchanged.
+
+=========================================  ==============  ==============
+figure                                     release 1.1     release 1.2
+=========================================  ==============  ==============
+setup, func, SS (ps)                       +30.1           +30.1
+setup, shift, SS (ns)                      +5.25           +5.22
+hold, both modes, FF (ps)                  +5.7            +5.0
+port register skew, func, SS (ps)          12.2            12.3
+clock pin slew, TT (ps)                    49.3            49.3
+drop, VDD / VSS                            1.48% / 1.28%   1.48% / 1.28%
+power, workload (mW)                       39.42           39.45
+synthesized cells                          51,622          52,138
+routed cells (no fill, decap or taps)      59,193          59,606
+cell area (um2)                            9,005.7         9,043.9
+utilization, routed                        50.79%          50.96%
+registers                                  8,983           8,986
+lines, branches covered                    99.5%, 98.9%    99.5%, 98.9%
+mutants, all and control                   26/30, 19/20    26/30, 19/20
+cells added / removed / moved / resized    -               445 / 32 / 0 / 0
+nets rerouted                              -               999
+=========================================  ==============  ==============
+
+The worst path through the new logic was read on the final DEF and SPEF of this build in
+OpenROAD, with the functional constraints and one corner at a time (``report_checks -through`` the
+424 cells named ``eco_restart*``; the script was not kept). At SS it is the step's subtraction
+into ``u_coef_store.write_data[203]``, which ends in the new AND gate ``eco_restart_cell_323``
+(29.7 ps) and meets setup by 32.7 ps, 2.6 ps above the block's worst path. At FF the worst hold
+through new cells is +26.9 ps, into ``u_coef_store.write_data[240]``. The crossing path into
+``staging[50]`` has 712 ps left of its bound. The worst hold path is the scan hop into ``u_coef_store.distributed[3]`` noted under Clock
+slew of the new registers, at the block's hold figure of +5.0 ps.
+
+The project's checks passed on both layouts: scan shift through 16 chains, the four-state reset on
+the RTL and the final netlist, the floorplan and layout checks (SLVT 11.59% of 59,606 cells on
+the ECO layout), the port register clocks, the gate bench on the synthesized and final netlists
+(four runs, among them ``restart`` and ``restart_requests``, on the ECO), the hand-off views with
+their read-back, and the tiling, each with its failing cases.
+
+A release run started beside the clean-checkout run on the build of commit ``27e8996`` with the
+ECO rebuilt at ``1b7a49a`` was stopped by hand when the machine's free memory fell to 2 GB, since
+two whole sign-off runs do not fit in 48 GB together. It decided nothing.
+
+``signoff run signoff/fde_engine_restart.toml --release -j 8 --out build/signoff/release_restart``
+then ran on the same build (38 min 42 s) and ended ``SIGNOFF FAIL``::
+
+  FAIL  mutants      1 of 2 items passed, 1768 s
+          fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent, 1 set aside)
+  PASS  rtl          7 of 7 items passed, 2270 s
+  FAIL  goals        6 of 7 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256)
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL fde_engine_restart (not signed off): 28 passed; failed: mutants, goals; not applicable: antenna, rebuilt, levels, faults
+
+The release bars count the main testbench alone for mutants, which cannot see the three mutants
+of the datapath clock gate (runs/mutants.rst), so they read 25 of 30 where the whole run, with the
+gate bench, reads 26. Release 1.2 (doc/release-1.2.rst) is made on this build.

@@ -427,3 +427,34 @@ Not checked
   CI, and in the one pass of all ten runs above. It was not run on the netlists in Verilator.
 - The testbench's ``+window_cycles`` option is refused by the gate bench, whose spans hold for the
   period of the bench data.
+
+
+Draw on the patched copy of release 1.2
+---------------------------------------
+
+The restart configuration (``signoff/fde_engine_restart.toml``) draws its mutants from the patched
+copy under ``build/eco/restart/src``, with the new logic in the draw, and counts the patched
+testbench (twelve runs) and the gate bench. In the whole runs of commits ``27e8996`` and
+``1b7a49a`` its mutants check passed, with the same draw and the same verdicts::
+
+  PASS  mutants      2 of 2 items passed, 1662 s
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+
+============================ ============ ==========================================
+item                         bar          27e8996 and 1b7a49a
+============================ ============ ==========================================
+mutants, all modules         26 of 30     26 (86.7%); 25 by the main testbench alone
+mutants, control logic       14 of 20     19 (95.0%)
+lines covered                90%          99.5%
+branches covered             90%          98.9%
+============================ ============ ==========================================
+
+Three mutants fell in the restart's logic. 4 (the sequencer's measured filter inverted, now taken
+from the adaptation count) and 94 (the apply that takes staging and the restart request into
+force, inverted) were caught, by ``workload`` and ``ring_reset`` in the first run and by
+``updates`` in the second; the runs of a mutant go in parallel, so the run named first differs. 5 (bit 0 of the ``load_k0`` decode of
+the drain job stuck at 0) was set aside by the check's rule, without proof, as a change of a RAM's
+pins or word order alone. By reading the decode, it acts only while ``restart`` is in force, where
+it can give the step of a word with odd ``k0`` the reset value of an even one. It was not made by
+hand, so whether the run ``restart`` catches it was not seen. The five survivors are those of the
+frozen RTL under new numbers (6, 11, 19, 21, 101), with the reasons above.

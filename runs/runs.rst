@@ -60,6 +60,9 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 82c8dba     6       59606  ECO routed  +24.5     0         +5.4       -         0      9,043.9     runs/eco_restart.rst
 82c8dba     6       59606  ECO sign-   +30.1     0         +5.0       -         -      9,043.9     runs/eco_restart.rst
                            off
+1b7a49a     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/eco_restart.rst
+1b7a49a     6       59606  ECO sign-   +30.1     0         +5.0       -         0      9,043.9     runs/eco_restart.rst
+                           off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
