@@ -76,9 +76,9 @@ $(FLOW_DIR)/10_final.gds: $(FLOW_DIR)/10_final.odb scripts/merge_gds.py
 	$(PYTHON_EXE) scripts/merge_gds.py $(FLOW_DIR)/10_final.def $@ > $(FLOW_DIR)/logs/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/logs/gds.log; exit 1)
 	tail -3 $(FLOW_DIR)/logs/gds.log
 
-# layout picture of the routed block of release 1.1; the README shows the picture by unit of the ECO below
+# layout picture of the routed block
 picture: $(FLOW_DIR)/10_final.odb
-	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout_1_1.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/10_final.def PNG=runs/layout_routing.png openroad -exit -no_init -threads $(THREADS) scripts/layout_picture.tcl
 
 # worst path of every path group in each mode, setup at SS and hold at FF, on the final DEF and SPEF as they
 # stand, so that this does not start a layout run; a missing file fails the script
@@ -136,13 +136,11 @@ clock-figures-fails:
 # the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
 # an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.
-signoff: gds eco
+signoff: gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/*.failed
 	signoff run signoff/fde_engine.toml -j $(THREADS) --out build/signoff/full --record || touch build/signoff/full.failed
 	$(MAKE) checks || touch build/signoff/checks.failed
-	signoff run signoff/fde_engine_restart.toml -j $(THREADS) --out build/signoff/restart --record || touch build/signoff/restart.failed
-	$(MAKE) checks $(ECO_CHECKS) || touch build/signoff/restart_checks.failed
 	ls build/signoff/*.failed 2>/dev/null; test -z "$$(ls build/signoff/*.failed 2>/dev/null)"
 
 # floorplan and scan targets held against the placed design
@@ -162,9 +160,9 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	@echo "check_floorplan rejects the bad floorplan, the dont-use inverter and the die off the frozen outline"
 
 # the project's tests, as CI runs them
-.PHONY: test test-model test-units test-bench signoff-function signoff-early signoff-restart-function
+.PHONY: test test-model test-units test-bench signoff-function signoff-early
 
-test: test-model test-units test-units-restart test-bench check-gate-fails signoff-function ci-flow signoff-early signoff-restart-function
+test: test-model test-units test-bench check-gate-fails signoff-function ci-flow signoff-early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
@@ -201,7 +199,7 @@ GATE_DIR := $(CHECKS_DIR)/gate
 
 SYNTH ?= $(FLOW_DIR)/1_synth/netlist.v
 GATE_CONFIG ?= signoff/fde_engine.toml
-GATE_RUNS ?= workload core_reset
+GATE_RUNS ?= workload core_reset restart restart_requests
 
 check-gate: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
 	RUNS="$(GATE_RUNS)" CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/synth $(SYNTH) $(CHECKS_DIR)/cells.v
@@ -408,134 +406,13 @@ checks: check-tiling check-tiling-fails
 .PHONY: power-sources
 
 power-sources:
-	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.common.toml
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
 
-# adaptation restart of release 1.2, an ECO on the routed database of release 1.1: the RTL and bench
-# changes are patches that go onto a copy of rtl/, tb/ and design.json, and the copy is synthesized with
-# the script of release 1.1
-.PHONY: eco-source eco-synth
-
-ECO_DIR := build/eco/restart
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/restart/*.patch))
-ECO_RTL := $(addprefix $(ECO_SRC)/,rtl/fde_pkg.sv $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv))))
-# files outside rtl/ and tb/ that a patch changes (such as a test script) are copied too, so that it applies
-ECO_TOUCHED := $(filter-out rtl/% tb/% design.json,$(sort $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(ECO_PATCHES) /dev/null)))
-ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*) $(wildcard $(ECO_TOUCHED))) design.json
-
-eco-source: $(ECO_SRC)/design.json
-eco-synth: $(ECO_DIR)/1_synth/netlist.v
-
-$(ECO_DIR)/src.inputs: FORCE
-	$(call hash_inputs,$(ECO_COPIED) $(ECO_PATCHES) scripts/point_design.py,patches=$(ECO_PATCHES))
-
-# a patch that leaves a reject or needs fuzz fails; the copy must keep the RTL files that synthesis reads
-$(ECO_SRC)/design.json: $(ECO_DIR)/src.inputs
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/rtl
-	cp -r rtl/*.sv rtl/macros $(ECO_SRC)/rtl/
-	cp -r tb design.json $(ECO_SRC)/
-	for file in $(ECO_TOUCHED); do \
-	  if [ -e $$file ]; then mkdir -p $(ECO_SRC)/$$(dirname $$file) && cp $$file $(ECO_SRC)/$$file || exit 1; fi; \
-	done
-	for patch in $(ECO_PATCHES); do \
-	  echo "applying $$patch"; \
-	  patch -p1 -d $(ECO_SRC) --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	test -z "$$(find $(ECO_SRC) -name '*.rej' -o -name '*.orig')"
-	test "$$(cd $(ECO_SRC) && ls rtl/*.sv | sort)" = "$$(ls rtl/*.sv | sort)"
-	python3 scripts/point_design.py $(ECO_SRC)
-
-# design and bench of the patched copy, in CI
-# unit tests of the patched RTL, in a copy of the RTL, the model and the unit tests with the RTL and unit patches
-ECO_UNITS := $(ECO_DIR)/units
-
-.PHONY: test-units-restart
-
-test-units-restart:
-	rm -rf $(ECO_UNITS)
-	mkdir -p $(ECO_UNITS)/tests/cases
-	cp -r rtl model $(ECO_UNITS)/
-	cp -r tests/units $(ECO_UNITS)/tests/
-	cp -r tests/cases/units $(ECO_UNITS)/tests/cases/
-	patch -p1 -d $(ECO_UNITS) --fuzz=0 --batch --no-backup-if-mismatch -s < eco/restart/rtl.patch
-	patch -p1 -d $(ECO_UNITS) --fuzz=0 --batch --no-backup-if-mismatch -s < eco/restart/units.patch
-	sh $(ECO_UNITS)/tests/units/core/run.sh
-	sh $(ECO_UNITS)/tests/units/periph/run.sh
-
-signoff-restart-function: $(ECO_SRC)/design.json
-	signoff run signoff/fde_engine_restart.toml --only design,bench --out build/signoff/restart_function
-
-$(ECO_DIR)/1_synth.inputs: FORCE | $(ECO_SRC)/design.json
-	$(call hash_inputs,$(ECO_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
-
-# the ECO's stages start from the routed database of release 1.1 as make rebuilds it; the patch is found
-# register by register between its netlist and the copy's, and is proved before it is placed
-.PHONY: eco-patch eco-equivalence eco-place eco-route eco
-
-ECO_FLOW := $(ECO_DIR)/flow
-ECO_START := $(FLOW_DIR)/10_final
-ECO_PATCH_LIBS := $(EQ_LIBS)
-
-eco-patch: $(ECO_FLOW)/1_patch.odb
-eco-equivalence: $(ECO_FLOW)/equivalence.pass
-eco-place: $(ECO_FLOW)/2_place.odb
-eco-route: $(ECO_FLOW)/3_route.odb
-eco: $(ECO_FLOW)/5_final.gds
-
-# the removed and added cells that the frozen check of the ECO's sign-off lets pass, from its patch as it
-# stands, so that this does not start a layout run
-.PHONY: eco-frozen-except
-
-eco-frozen-except:
-	python3 scripts/frozen_except.py $(ECO_FLOW)/patch.txt signoff/fde_engine_restart.toml
-
-# the project's checks and the hand-off views on the ECO's layout, in folders of its own
-ECO_CHECKS := FINAL=$(ECO_FLOW)/5_final PLACED=$(ECO_FLOW)/2_place CHECKS_DIR=$(ECO_DIR)/checks VIEWS_DIR=$(ECO_DIR)/views \
-  RESET_DESIGN=$(ECO_SRC)/design.json SYNTH=$(ECO_DIR)/1_synth/netlist.v GATE_CONFIG=signoff/fde_engine_restart.toml \
-  GATE_RUNS="workload core_reset restart restart_requests"
-.PHONY: eco-checks
-
-eco-checks: eco
-	$(MAKE) checks $(ECO_CHECKS)
-
-$(ECO_FLOW)/patch.inputs: FORCE | $(ECO_START).odb $(ECO_DIR)/1_synth/netlist.v
-	$(call hash_inputs,$(ECO_START).v $(ECO_DIR)/1_synth/netlist.v scripts/eco_patch.py)
-
-$(ECO_FLOW)/patch.txt: $(ECO_FLOW)/patch.inputs
-	@mkdir -p $(ECO_FLOW)/reports
-	python3 scripts/eco_patch.py --start $(ECO_START).v --target $(ECO_DIR)/1_synth/netlist.v --liberty $(ECO_PATCH_LIBS) \
-	  --prefix eco_restart --out $@ --report $(ECO_FLOW)/reports/patch.txt
-
-$(ECO_FLOW)/1_patch.inputs: FORCE | $(ECO_FLOW)/patch.txt
-	$(call hash_inputs,$(ECO_START).odb $(ECO_FLOW)/patch.txt $(FLOW_COMMON) flow/eco_restart_1_patch.tcl)
-
-$(ECO_FLOW)/equivalence.inputs: FORCE | $(ECO_FLOW)/1_patch.odb
-	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(ECO_RTL) tools/eqcheck.yaml tools/eco.mk)
-
-$(ECO_FLOW)/2_place.inputs: FORCE | $(ECO_FLOW)/equivalence.pass
-	$(call hash_inputs,$(ECO_FLOW)/1_patch.odb $(ECO_START).spef $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_timing.tcl flow/eco_restart_2_place.tcl)
-
-$(ECO_FLOW)/3_route.inputs: FORCE | $(ECO_FLOW)/2_place.odb
-	$(call hash_inputs,$(ECO_FLOW)/2_place.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_3_route.tcl)
-
-$(ECO_FLOW)/4_repair.inputs: FORCE | $(ECO_FLOW)/3_route.odb
-	$(call hash_inputs,$(ECO_FLOW)/3_route.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_4_repair.tcl $(ECO_REPAIR))
-
-$(ECO_FLOW)/5_final.inputs: FORCE | $(ECO_FLOW)/4_repair.odb
-	$(call hash_inputs,$(ECO_FLOW)/4_repair.odb $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_restart_timing.tcl flow/eco_restart_5_final.tcl)
-
-$(ECO_FLOW)/5_final.gds: $(ECO_FLOW)/5_final.odb scripts/merge_gds.py
-	$(PYTHON_EXE) scripts/merge_gds.py $(ECO_FLOW)/5_final.def $@ > $(ECO_FLOW)/logs/gds.log 2>&1 || (tail -20 $(ECO_FLOW)/logs/gds.log; exit 1)
-	tail -3 $(ECO_FLOW)/logs/gds.log
-
-include tools/eco.mk
-
-# layout picture by unit over the routing, of the restart ECO's final DEF unless DEF names another
+# layout picture by unit over the routing, of the final DEF unless DEF names another
 .PHONY: picture-units
 
-UNIT_DEF := $(or $(DEF),$(ECO_FLOW)/5_final.def)
+UNIT_DEF := $(or $(DEF),$(FINAL).def)
 UNIT_PNG := $(or $(PNG),runs/layout.png)
 
-picture-units: $(or $(DEF),$(ECO_FLOW)/5_final.odb)
+picture-units: $(or $(DEF),$(FINAL).odb)
 	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG)

@@ -69,7 +69,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench",
+      "tests/cases/restart"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -83,7 +84,9 @@
       "+test=window_errors",
       "+test=saturation",
       "+test=active_length",
-      "+test=step_size"
+      "+test=step_size",
+      "+test=restart",
+      "+test=restart_requests"
     ]
   },
   "spec": "doc/specification.rst",

@@ -938,6 +938,12 @@ tail store and the butterfly, and the RTL was frozen a third time at commit
 bf858db. The outline was kept, so the placement of this RTL starts at about
 47.7% where the outline was derived for 46%.
 
+For release 2.0 the freeze was reopened a second time. The restart of
+release 1.2, which was built as a functional ECO from patches, was applied
+to the RTL, which then equals the patched copy of release 1.2 byte for byte,
+and the RTL was opened for the power revision. The outline and the pins stay
+as released.
+
 The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
 utilization. The die is 1.3 times as wide as it is tall, the core is inset

@@ -8,6 +8,8 @@ module fde_coef_store
   input  control_t control,
   input  logic [2*LANE_RESULT_W-1:0] step_low,
   input  logic [2*LANE_RESULT_W-1:0] lane_result,
+  input  logic restart,
+  input  logic [1:0] load_k0,
 
   output logic [255:0] distributed,
   output logic [255:0] kept,
@@ -121,6 +123,12 @@ module fde_coef_store
     return word;
   endfunction
 
+  // a restarting adaptation writes the reset state in place of its update: the reset
+  // accumulators of the step's filter, whose rotation is k0 of the step job, and zero energies
+  logic [255:0] restart_word;
+
+  assign restart_word = reset_word(load_k0, 1'b0);
+
   // write data
   always_ff @(posedge clk) begin
     if (control.coef_load) begin
@@ -134,6 +142,9 @@ module fde_coef_store
               write_data[ACC_FIELD*field+ACC_W +: ACC_W] <=
                 subtract(captured[ACC_FIELD*field+ACC_W +: ACC_W],
                          field % 2 == 0 ? step_low[2*LANE_RESULT_W-1:LANE_RESULT_W] : lane_result[2*LANE_RESULT_W-1:LANE_RESULT_W]);
+              if (restart) begin
+                write_data[ACC_FIELD*field +: ACC_FIELD] <= restart_word[ACC_FIELD*field +: ACC_FIELD];
+              end
             end else begin
               write_data[ACC_FIELD*field +: ACC_FIELD] <= captured[ACC_FIELD*field +: ACC_FIELD];
             end
@@ -147,6 +158,9 @@ module fde_coef_store
             end else begin
               write_data[ENERGY_BASE+ENERGY_W*f +: ENERGY_W] <= captured[ENERGY_BASE+ENERGY_W*f +: ENERGY_W];
             end
+          end
+          if (restart) begin
+            write_data[255:ENERGY_BASE] <= '0;
           end
         end
         COEF_ROUND: begin

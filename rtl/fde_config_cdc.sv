@@ -5,7 +5,7 @@ module fde_config_cdc
   input  logic rst_n,
 
   input  logic config_req,
-  input  logic [MU_W+R2_W+THRESHOLD_W-1:0] config_data,
+  input  logic [CONFIG_W-1:0] config_data,
   output logic config_ack,
   output logic reload_req,
 
@@ -19,10 +19,10 @@ module fde_config_cdc
   output logic config_valid,
   output logic [MU_W-1:0] mu,
   output logic [R2_W-1:0] r2,
-  output logic [THRESHOLD_W-1:0] threshold
+  output logic [THRESHOLD_W-1:0] threshold,
+  output logic restart
 );
 
-  localparam int CONFIG_W = MU_W + R2_W + THRESHOLD_W;
   localparam int SETTLE_W = 6;
 
   logic config_req_sync;
@@ -31,6 +31,7 @@ module fde_config_cdc
   logic take;
   logic [CONFIG_W-1:0] staging;
   logic [CONFIG_W-1:0] in_force;
+  logic restart_request;
   logic [SETTLE_W-1:0] settle_count;
   logic settled;
   logic length_stale;
@@ -72,18 +73,30 @@ module fde_config_cdc
     end
   end
 
+  // a restart that was taken holds until the next adapting window, even if a later update clears it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_request <= 1'b0;
+    end else if (take && config_data[CONFIG_W-1]) begin
+      restart_request <= 1'b1;
+    end else if (apply) begin
+      restart_request <= 1'b0;
+    end
+  end
+
   // configuration in force
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_force <= '0;
     end else if (apply) begin
-      in_force <= staging;
+      in_force <= {staging[CONFIG_W-1] || restart_request, staging[CONFIG_W-2:0]};
     end
   end
 
   assign mu = in_force[MU_W-1:0];
   assign r2 = in_force[MU_W+R2_W-1:MU_W];
-  assign threshold = in_force[CONFIG_W-1:MU_W+R2_W];
+  assign threshold = in_force[CONFIG_W-2:MU_W+R2_W];
+  assign restart = in_force[CONFIG_W-1];
 
   // active length to the ring side
   fde_sync u_length_ack_sync (

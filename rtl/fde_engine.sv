@@ -68,7 +68,7 @@ module fde_engine
 
   // configuration ring and its crossings
   logic config_req;
-  logic [MU_W+R2_W+THRESHOLD_W-1:0] config_data;
+  logic [CONFIG_W-1:0] config_data;
   logic config_ack;
   logic reload_req;
   logic length_req;
@@ -80,7 +80,9 @@ module fde_engine
   logic [MU_W-1:0] mu;
   logic [R2_W-1:0] r2;
   logic [THRESHOLD_W-1:0] threshold;
+  logic restart;
   logic [LENGTH_W-1:0] active_length;
+  logic [1:0] measured_filter;
 
   fde_ring u_ring (
     .ring_clk      (ring_clk),
@@ -115,7 +117,8 @@ module fde_engine
     .config_valid  (config_valid),
     .mu            (mu),
     .r2            (r2),
-    .threshold     (threshold)
+    .threshold     (threshold),
+    .restart       (restart)
   );
 
   // program
@@ -125,6 +128,7 @@ module fde_engine
   logic busy;
   logic window_done;
   logic window_bank;
+  logic [1:0] load_k0;
 
   fde_sequencer u_sequencer (
     .clk           (clk),
@@ -133,11 +137,13 @@ module fde_engine
     .window_bank   (window_bank),
     .config_valid  (config_valid),
     .active_length (active_length),
+    .measured_filter (measured_filter),
     .ready         (ready),
     .apply         (apply),
     .symbols_begin (symbols_begin),
     .busy          (busy),
-    .control       (control)
+    .control       (control),
+    .load_k0       (load_k0)
   );
 
   // the operand and fold registers hold no state between slots, so their clock stops
@@ -197,6 +203,8 @@ module fde_engine
     .control     (control),
     .step_low    (lane_result[LANES-2]),
     .lane_result (lane_result[LANES-1]),
+    .restart     (restart),
+    .load_k0     (load_k0),
     .distributed (coef_distributed),
     .kept        (coef_kept),
     .energy      (energy)
@@ -239,6 +247,7 @@ module fde_engine
     .filter     (control.tail_filter),
     .write_data (rf_read_data[5:4]),
     .mu_high    (mu[MU_W-1 -: 4]),
+    .restart    (restart),
     .tail       (tail)
   );
 
@@ -335,8 +344,10 @@ module fde_engine
     .lag_index   (control.lag_index),
     .energy      (energy),
     .threshold   (threshold),
+    .restart     (restart),
     .length      (active_length),
-    .length_done ()
+    .length_done (),
+    .measured_filter (measured_filter)
   );
 
   // symbols

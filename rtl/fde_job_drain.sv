@@ -10,7 +10,8 @@ module fde_job_drain
   input  logic [1:0] filter,
   input  logic [1:0] k0,
 
-  output control_t control
+  output control_t control,
+  output logic [1:0] load_k0
 );
 
   // forward (step) or energy sub-transform k0 in one register block, drained by the
@@ -193,6 +194,17 @@ module fde_job_drain
             control.lag_last = j == 3 && item == 7;
           end
         end
+      end
+    end
+  end
+
+  // No control field carries k0 to the coefficient unit, so the job's k0 is taken from the
+  // token whose load, set one cycle ago, is in this cycle. Loads never meet, so one token matches.
+  always_comb begin
+    load_k0 = '0;
+    for (int p = LEAD + 19; p < DEPTH; p += 2) begin
+      if (token[p].valid) begin
+        load_k0 = load_k0 | token[p].k0;
       end
     end
   end

@@ -89,4 +89,8 @@ package fde_pkg;
   parameter int LENGTH_W = 6;
   parameter int RING_W = 64;
 
+  // held fields, with restart above mu, R2 and T
+  parameter int CONFIG_W = MU_W + R2_W + THRESHOLD_W + 1;
+  parameter int RESTART_BIT = 56;
+
 endpackage

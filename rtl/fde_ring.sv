@@ -10,7 +10,7 @@ module fde_ring
   output logic [1:0] ring_out_cmd,
 
   output logic config_req,
-  output logic [MU_W+R2_W+THRESHOLD_W-1:0] config_data,
+  output logic [CONFIG_W-1:0] config_data,
   input  logic config_ack,
   input  logic reload_req,
 
@@ -20,7 +20,6 @@ module fde_ring
   output logic length_valid
 );
 
-  localparam int CONFIG_W = MU_W + R2_W + THRESHOLD_W;
   localparam int PAD_W = RING_W - LENGTH_W - CONFIG_W;
 
   logic shift;
@@ -46,7 +45,7 @@ module fde_ring
     if (!ring_rst_n) begin
       shift_reg <= '0;
     end else if (capture) begin
-      shift_reg <= {{PAD_W{1'b0}}, length_copy, held};
+      shift_reg <= {{PAD_W{1'b0}}, held[CONFIG_W-1], length_copy, held[CONFIG_W-2:0]};
     end else if (shift) begin
       shift_reg <= {shift_reg[RING_W-2:0], ring_in_data};
     end
@@ -68,7 +67,7 @@ module fde_ring
     if (!ring_rst_n) begin
       held <= '0;
     end else if (update) begin
-      held <= shift_reg[CONFIG_W-1:0];
+      held <= {shift_reg[RESTART_BIT], shift_reg[CONFIG_W-2:0]};
     end
   end
 

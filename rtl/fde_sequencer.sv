@@ -10,12 +10,14 @@ module fde_sequencer
   input  logic window_bank,
   input  logic config_valid,
   input  logic [LENGTH_W-1:0] active_length,
+  input  logic [1:0] measured_filter,
 
   output logic ready,
   output logic apply,
   output logic symbols_begin,
   output logic busy,
-  output control_t control
+  output control_t control,
+  output logic [1:0] load_k0
 );
 
   localparam logic [3:0] NO_CHUNK = 4'd8;
@@ -87,7 +89,6 @@ module fde_sequencer
 
   // window and adaptation cadence
   logic [2:0] window_phase;
-  logic [1:0] period;
   logic slot_window;
   logic slot_bank;
   logic slot_adapting;
@@ -111,7 +112,6 @@ module fde_sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_phase <= '0;
-      period <= '0;
       slot_window <= 1'b0;
       slot_chunk <= NO_CHUNK;
       next_chunk <= NO_CHUNK;
@@ -127,11 +127,10 @@ module fde_sequencer
           window_phase <= window_phase + 3'd1;
         end
         if (start_window && window_phase == 3'd0) begin
-          period <= period + 2'd1;
           next_chunk <= 4'd1;
           apply <= 1'b1;
           length_in_force <= active_length;
-          energy_filter <= period;
+          energy_filter <= measured_filter;
         end else if (chunk_now != NO_CHUNK) begin
           next_chunk <= chunk_now == 4'd7 ? NO_CHUNK : chunk_now + 4'd1;
         end
@@ -287,7 +286,8 @@ module fde_sequencer
     .energy  (entry.kind == JOB_ENERGY),
     .filter  (entry.kind == JOB_ENERGY ? energy_filter : entry.filter),
     .k0      (entry.index[1:0]),
-    .control (drain_control)
+    .control (drain_control),
+    .load_k0 (load_k0)
   );
 
   fde_job_energy_pass u_energy_pass (

@@ -10,6 +10,7 @@ module fde_tail_store
   input  logic [1:0] filter,
   input  logic [1:0][2*DATA_W-1:0] write_data,
   input  logic [3:0] mu_high,
+  input  logic restart,
 
   output logic [1:0][2*DATA_W-1:0] tail
 );
@@ -35,7 +36,8 @@ module fde_tail_store
       valid <= 1'b0;
       stored_filter <= '0;
     end else if (write) begin
-      valid <= 1'b1;
+      // a restarting adaptation stores no tail
+      valid <= !restart;
       stored_filter <= filter;
     end
   end
@@ -70,7 +72,7 @@ module fde_tail_store
     return wide[DATA_W-1:0];
   endfunction
 
-  // scaled read, a cycle ahead of the operand cycle; zero for the other filters or before the first write
+  // scaled read, a cycle ahead of the operand cycle; zero for the other filters or while no tail is stored
   always_ff @(posedge clk) begin
     if (read) begin
       for (int bank = 0; bank < 2; bank++) begin

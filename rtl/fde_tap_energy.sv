@@ -10,9 +10,11 @@ module fde_tap_energy
   input  logic [LAG_W-1:0] lag_index,
   input  logic [3:0][ENERGY_W-1:0] energy,
   input  logic [THRESHOLD_W-1:0] threshold,
+  input  logic restart,
 
   output logic [LENGTH_W-1:0] length,
-  output logic length_done
+  output logic length_done,
+  output logic [1:0] measured_filter
 );
 
   localparam int NEED_W = 5;
@@ -81,7 +83,7 @@ module fde_tap_energy
 
   assign clamped = widest < NEED_W'(4) ? NEED_W'(4) : widest > NEED_W'(16) ? NEED_W'(16) : widest;
 
-  // adaptations since reset, counted modulo 64
+  // adaptations since reset or restart, counted modulo 64
   logic [ADAPTATION_W-1:0] adaptations;
   logic [ADAPTATION_W-1:0] adaptations_next;
 
@@ -99,8 +101,15 @@ module fde_tap_energy
       if (done_2) begin
         adaptations <= adaptations_next;
         length <= adaptations_next[5:3] == 3'd0 ? LENGTH_W'(32) : {clamped, 1'b0};
+        if (restart) begin
+          adaptations <= '0;
+          length <= LENGTH_W'(32);
+        end
       end
     end
   end
+
+  // the next adaptation measures filter a mod 4
+  assign measured_filter = adaptations[1:0];
 
 endmodule

@@ -30,12 +30,10 @@ UNITS = [
 ]
 TREES = len(UNITS)
 MACROS = TREES + 1
-ECO = TREES + 2
-LOOSE = TREES + 3
+LOOSE = TREES + 2
 CLASSES = UNITS + [
     ("clock, scan_en trees", "#848482", r"^(clkbuf_|scan_en_buffer_)"),
     ("SRAM macros", "#d5d9e0", None),
-    ("ECO cells", "#ff00ff", r"^eco_restart"),
     ("not assigned", "#c8c8c8", None),
 ]
 
@@ -115,7 +113,7 @@ def read_def(path):
 
 
 def classify(cells, nets, blocks):
-    patterns = [(index, re.compile(CLASSES[index][2])) for index in [ECO, TREES] + list(range(len(UNITS)))]
+    patterns = [(index, re.compile(CLASSES[index][2])) for index in [TREES] + list(range(len(UNITS)))]
     label = {}
     for name, master, *_ in cells:
         if PHYSICAL.match(name):
@@ -126,7 +124,7 @@ def classify(cells, nets, blocks):
     # Synthesis flattens the design, so that only registers keep the name of their unit. Every other cell
     # joins the unit of the named cells nearest to it in the netlist, wave by wave, by the majority of its
     # nets, each net giving one vote shared among its other cells. Scan and clock pins cross units and give
-    # none, and trees, macros and ECO cells do not vote.
+    # none, and trees and macros do not vote.
     skipped_pins = {"SI", "SE", "CLK", "GCLK"}
     members = []
     neighbours = defaultdict(list)
@@ -292,12 +290,6 @@ def main():
         right, top = to_pixel(int(x2), int(y2))
         colour = next(colour for name, colour, _ in UNITS if name == "register file")
         frame(image, int(left), int(top), int(right) + 1, int(bottom) + 1, rgb(colour))
-
-    # ECO cells are few, so each is marked by a square of 5 pixels with a dark border
-    for left, top, right, bottom in boxes[ECO]:
-        x, y = int((left + right) / 2), int((top + bottom) / 2)
-        image[max(y - 3, 0):y + 4, max(x - 3, 0):x + 4] = 0
-        image[max(y - 2, 0):y + 3, max(x - 2, 0):x + 3] = rgb(CLASSES[ECO][1])
 
     frame(image, 0, 0, shape[1], shape[0], 0)
 

@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_OUT:-$root/build/bench}
-runs=${*:-workload core_reset ring_reset ring_drop updates spacing window_errors saturation active_length step_size}
+runs=${*:-workload core_reset ring_reset ring_drop updates spacing window_errors saturation active_length step_size restart restart_requests}
 cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 cd "$root" || exit 1
 mkdir -p "$out/gate"

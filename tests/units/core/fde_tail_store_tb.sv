@@ -12,6 +12,7 @@ module fde_tail_store_tb;
   logic [1:0] filter;
   logic [1:0][2*DATA_W-1:0] write_data;
   logic [3:0] mu_high;
+  logic restart;
   logic [1:0][2*DATA_W-1:0] tail;
 
   logic [VECTOR_W-1:0] vectors [DEPTH];
@@ -28,8 +29,8 @@ module fde_tail_store_tb;
       checked++;
       if (tail !== vector[47:0]) begin
         if (errors < 20) begin
-          $display("FAIL cycle %0d read %b address %0d filter %0d: %h, expected %h",
-                   count - 1, vector[118], vector[117:114], vector[113:112], tail, vector[47:0]);
+          $display("FAIL cycle %0d read %b address %0d filter %0d restart %b: %h, expected %h",
+                   count - 1, vector[118], vector[117:114], vector[113:112], vector[121], tail, vector[47:0]);
         end
         errors++;
       end
@@ -48,6 +49,7 @@ module fde_tail_store_tb;
         check(vectors[count-1]);
       end
       rst_n = !vectors[count][120];
+      restart = vectors[count][121];
       write = vectors[count][119];
       read = vectors[count][118];
       address = vectors[count][117:114];

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors for the tap-energy unit: summed profiles, threshold and active length."""
+"""Vectors for the tap-energy unit: summed profiles, threshold, active length, adaptation count and restart."""
 
 import random
 
@@ -22,23 +22,36 @@ def main():
     words = []
     length = 32
     adaptations = 0
+    restarts = 0
 
-    def cycle(valid, first, last, lag, energy, threshold, done, reset=0):
-        words.append(pack([(1, 4), (reset, 4), (valid, 4), (first, 4), (last, 4), (lag, 8)]
+    # the unit samples restart two cycles after the last lag
+    held_restart = []
+
+    def cycle(valid, first, last, lag, energy, threshold, done, reset=0, restart=0):
+        if held_restart:
+            restart = held_restart.pop(0)
+        words.append(pack([(1, 4), (restart, 4), (adaptations % 4, 4), (reset, 4), (valid, 4), (first, 4), (last, 4),
+                           (lag, 8)]
                           + [(e, 16) for e in reversed(energy)]
                           + [(threshold, 16), (done, 4), (length, 8)]))
 
-    def sweep(profiles, threshold, gaps=0.0):
-        nonlocal length, adaptations
+    def sweep(profiles, threshold, gaps=0.0, restart=0, restart_before=0):
+        nonlocal length, adaptations, restarts
         sums = [sum(p[lag] for p in profiles) for lag in range(32)]
         for lag in range(32):
             while rng.random() < gaps:
-                cycle(0, 0, 0, 0, [0] * 4, threshold, 0)
+                cycle(0, 0, 0, 0, [0] * 4, threshold, 0, restart=restart_before)
             last = lag == 31
             if last:
                 adaptations += 1
                 length = length_in_force(adaptations, active_length(sums, threshold))
-            cycle(1, int(lag == 0), int(last), lag, [p[lag] for p in profiles], threshold, int(last))
+                if restart:
+                    adaptations = 0
+                    length = 32
+                    restarts += 1
+            cycle(1, int(lag == 0), int(last), lag, [p[lag] for p in profiles], threshold, int(last),
+                  restart=restart_before)
+        held_restart[:] = [restart_before, restart]
 
     def flat(value):
         return [[value] * 32 for _ in range(4)]
@@ -57,16 +70,16 @@ def main():
             short_sweep()
         sweep(profiles, threshold, gaps)
 
-    def reset():
+    def reset(restart=0):
         nonlocal length, adaptations
         for _ in range(2):
-            cycle(0, 0, 0, 0, [0] * 4, 0, 0)
+            cycle(0, 0, 0, 0, [0] * 4, 0, 0, restart=restart)
         length = 32
         adaptations = 0
         for _ in range(2):
-            cycle(0, 0, 0, 0, [0] * 4, 0, 0)
+            cycle(0, 0, 0, 0, [0] * 4, 0, 0, restart=restart)
         for _ in range(2):
-            cycle(0, 0, 0, 0, [0] * 4, 0, 0, reset=1)
+            cycle(0, 0, 0, 0, [0] * 4, 0, 0, reset=1, restart=restart)
 
     # after reset only a unit tap at lag 16 holds energy: computed 8, in force 32
     unit = flat(0)
@@ -117,8 +130,41 @@ def main():
     for _ in range(4):
         cycle(0, 0, 0, 0, [0] * 4, 0, 0)
 
-    write_vectors("tap_energy.hex", "gen_tap_energy.py", words, 120)
-    print(f"tap_energy: {len(words)} cycles, {adaptations} sweeps since the last reset")
+    # restarts: high only in the sampled cycle, from a short length, with a computed length of 32, twice
+    # in a row, at the wrap of the count and from every count modulo 4; high in every cycle but the
+    # sampled one does nothing
+    while not 10 <= (adaptations + 1) % 64 <= 60:
+        short_sweep()
+    short_sweep()
+    sweep(flat(0), 1, restart=1)
+    for _ in range(9):
+        short_sweep()
+    sweep(flat(65535), 0, restart=1, gaps=0.2)
+    sweep(flat(0), 1, restart=1, restart_before=1)
+    for _ in range(7):
+        short_sweep()
+    sweep(flat(0), 1, restart_before=1)
+    short_sweep()
+    for _ in range(9):
+        short_sweep()
+    while (adaptations + 1) % 64 != 0:
+        short_sweep()
+    sweep(flat(0), 1, restart=1)
+    for offset in range(4):
+        for _ in range(8 + offset):
+            short_sweep()
+        sweep(flat(0), 1, restart=1)
+    for _ in range(9):
+        short_sweep()
+
+    # a reset while restart is high
+    reset(restart=1)
+    sweep(unit, 1000, restart_before=1)
+    for _ in range(4):
+        cycle(0, 0, 0, 0, [0] * 4, 0, 0)
+
+    write_vectors("tap_energy.hex", "gen_tap_energy.py", words, 128)
+    print(f"tap_energy: {len(words)} cycles, {adaptations} sweeps since the last reset, {restarts} restarts")
 
 
 if __name__ == "__main__":

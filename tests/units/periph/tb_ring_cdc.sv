@@ -2,8 +2,6 @@ module tb_ring_cdc;
 
   import fde_pkg::*;
 
-  localparam int CONFIG_W = MU_W + R2_W + THRESHOLD_W;
-
   logic clk;
   logic ring_clk;
   logic rst_pin_n;
@@ -31,6 +29,7 @@ module tb_ring_cdc;
   logic [MU_W-1:0] mu;
   logic [R2_W-1:0] r2;
   logic [THRESHOLD_W-1:0] threshold;
+  logic restart;
 
   int errors;
   int phase_ps;
@@ -101,7 +100,8 @@ module tb_ring_cdc;
     .config_valid(config_valid),
     .mu(mu),
     .r2(r2),
-    .threshold(threshold)
+    .threshold(threshold),
+    .restart(restart)
   );
 
   // the core side of the length, as the tap-energy unit drives it
@@ -177,8 +177,14 @@ module tb_ring_cdc;
 
   function automatic logic [RING_W-1:0] ring_word(logic [MU_W-1:0] word_mu, logic [R2_W-1:0] word_r2,
                                                   logic [THRESHOLD_W-1:0] word_t,
-                                                  logic [LENGTH_W-1:0] word_length);
-    return {8'b0, word_length, word_t, word_r2, word_mu};
+                                                  logic [LENGTH_W-1:0] word_length,
+                                                  logic word_restart = 1'b0);
+    return {7'b0, word_restart, word_length, word_t, word_r2, word_mu};
+  endfunction
+
+  // held fields as the ring word carries them, restart in bit 56
+  function automatic logic [RING_W-1:0] ring_config(logic [CONFIG_W-1:0] fields);
+    return {7'b0, fields[CONFIG_W-1], 6'b0, fields[CONFIG_W-2:0]};
   endfunction
 
   task automatic check(string what, logic [RING_W-1:0] seen, logic [RING_W-1:0] expected);
@@ -290,7 +296,7 @@ module tb_ring_cdc;
   endtask
 
   task automatic check_in_force(string what, logic [CONFIG_W-1:0] expected);
-    check({what, " in force"}, RING_W'({threshold, r2, mu}), RING_W'(expected));
+    check({what, " in force"}, RING_W'({restart, threshold, r2, mu}), RING_W'(expected));
   endtask
 
   task automatic core_reset_pulse(int tenths_ns);
@@ -301,11 +307,13 @@ module tb_ring_cdc;
     rst_pin_n = 1'b1;
   endtask
 
-  localparam logic [CONFIG_W-1:0] CONFIG_A = {16'h0456, 18'h2abcd, 16'h1234};
-  localparam logic [CONFIG_W-1:0] CONFIG_B = {16'h7001, 18'h00e11, 16'h0042};
-  localparam logic [CONFIG_W-1:0] CONFIG_C = {16'h0200, 18'h3ffff, 16'hffff};
-  localparam logic [CONFIG_W-1:0] CONFIG_D = {16'h0011, 18'h10000, 16'h0100};
-  localparam logic [CONFIG_W-1:0] CONFIG_E = {16'h0c0c, 18'h0a0a0, 16'h5555};
+  localparam logic [CONFIG_W-1:0] CONFIG_A = {1'b0, 16'h0456, 18'h2abcd, 16'h1234};
+  localparam logic [CONFIG_W-1:0] CONFIG_B = {1'b0, 16'h7001, 18'h00e11, 16'h0042};
+  localparam logic [CONFIG_W-1:0] CONFIG_C = {1'b0, 16'h0200, 18'h3ffff, 16'hffff};
+  localparam logic [CONFIG_W-1:0] CONFIG_D = {1'b0, 16'h0011, 18'h10000, 16'h0100};
+  localparam logic [CONFIG_W-1:0] CONFIG_E = {1'b0, 16'h0c0c, 18'h0a0a0, 16'h5555};
+  localparam logic [CONFIG_W-1:0] CONFIG_R = {1'b1, 16'h0101, 18'h00202, 16'h0303};
+  localparam logic [CONFIG_W-1:0] CONFIG_S = {1'b0, 16'h0101, 18'h00202, 16'h0303};
 
   initial begin
     logic [RING_W-1:0] word;
@@ -377,8 +385,8 @@ module tb_ring_cdc;
     check("readback with L 20", word, ring_word(16'h1234, 18'h2abcd, 16'h0456, 20));
 
     // update while a transfer is in flight: the last one arrives
-    shifted = {CONFIG_B[CONFIG_W-2:0], 1'b1};
-    ring_write(RING_W'(CONFIG_B));
+    shifted = {1'b0, CONFIG_B[CONFIG_W-3:0], 1'b1};
+    ring_write(ring_config(CONFIG_B));
     ring_command(RING_SHIFT, 1'b1);
     ring_command(RING_UPDATE, 1'b0);
     ring_idle(1);
@@ -391,7 +399,7 @@ module tb_ring_cdc;
 
     // update at the edge where a ring reset takes effect: ignored, the core keeps its fields
     kept = u_cdc.staging;
-    ring_write_reset(RING_W'(CONFIG_C), 2);
+    ring_write_reset(ring_config(CONFIG_C), 2);
     ring_read(word);
     check("capture in the first cycle after ring reset", word, '0);
     ring_idle(20);
@@ -399,12 +407,12 @@ module tb_ring_cdc;
     check("config_valid after ring reset", RING_W'(config_valid), 1);
 
     // update one cycle before a ring reset takes effect: the reset clears it before its request
-    ring_write_reset(RING_W'(CONFIG_E), 1);
+    ring_write_reset(ring_config(CONFIG_E), 1);
     ring_idle(20);
     check("staging after an update one cycle before a ring reset", RING_W'(u_cdc.staging), RING_W'(kept));
 
     // update two cycles before: its request is up when the reset takes effect, and the core takes it
-    ring_write_reset(RING_W'(CONFIG_A), 0);
+    ring_write_reset(ring_config(CONFIG_A), 0);
     ring_idle(20);
     check("staging after an update two cycles before a ring reset", RING_W'(u_cdc.staging), RING_W'(CONFIG_A));
     kept = CONFIG_A;
@@ -435,7 +443,7 @@ module tb_ring_cdc;
     end
 
     // ring reset with the request up and the core running: taken whole or not at all
-    ring_write(RING_W'(CONFIG_C));
+    ring_write(ring_config(CONFIG_C));
     wait (config_req === 1'b1);
     @(negedge ring_clk);
     #0.4;
@@ -454,7 +462,7 @@ module tb_ring_cdc;
     end
 
     // core reset after one update, then the reload
-    ring_write(RING_W'(CONFIG_D));
+    ring_write(ring_config(CONFIG_D));
     wait_staging("update D", CONFIG_D, 100);
     apply_config();
     core_reset_pulse(30);
@@ -476,9 +484,9 @@ module tb_ring_cdc;
     wait_ring_length("L after core reset", 6'd32, 400);
 
     // core reset after two updates
-    ring_write(RING_W'(CONFIG_E));
+    ring_write(ring_config(CONFIG_E));
     wait_staging("update E", CONFIG_E, 100);
-    ring_write(RING_W'(CONFIG_A));
+    ring_write(ring_config(CONFIG_A));
     wait_staging("update A again", CONFIG_A, 100);
     @(negedge clk);
     active_length = 6'd14;
@@ -493,7 +501,7 @@ module tb_ring_cdc;
     // update during a core reset
     @(negedge clk);
     rst_pin_n = 1'b0;
-    ring_write(RING_W'(CONFIG_B));
+    ring_write(ring_config(CONFIG_B));
     ring_idle(10);
     check("held during core reset", RING_W'(u_ring.held), RING_W'(CONFIG_B));
     check("request waits for the core", RING_W'(config_req), 1);
@@ -506,7 +514,7 @@ module tb_ring_cdc;
     // ring reset withdraws a request that a core in reset could not take
     @(negedge clk);
     rst_pin_n = 1'b0;
-    ring_write(RING_W'(CONFIG_E));
+    ring_write(ring_config(CONFIG_E));
     ring_idle(3);
     check("request up during core reset", RING_W'(config_req), 1);
     ring_rst_pin_n = 1'b0;
@@ -545,6 +553,107 @@ module tb_ring_cdc;
         wait_ring_length("L after the abandoned push of 32", 6'd32, 400);
       end
     end
+
+    // restart: bit 56 of an update, with the other spare bits and L ignored, held, read back,
+    // requested by the transfer and put in force by the next apply, which clears the request
+    wait_length_idle();
+    ring_write(ring_config(CONFIG_R) | {7'h7f, 1'b0, 6'h2a, 50'b0});
+    wait_staging("update with restart", CONFIG_R, 100);
+    check("held restart", RING_W'(u_ring.held), RING_W'(CONFIG_R));
+    check("restart request after its transfer", RING_W'(u_cdc.restart_request), 1);
+    check("restart before its apply", RING_W'(restart), 0);
+    ring_read(word);
+    check("readback of restart", word, ring_word(16'h0303, 18'h00202, 16'h0101, 32, 1'b1));
+    apply_config();
+    check_in_force("restart", CONFIG_R);
+    check("restart request after its apply", RING_W'(u_cdc.restart_request), 0);
+    apply_config();
+    check_in_force("restart still in staging", CONFIG_R);
+
+    // an update that clears restart sets no request and takes effect at the next apply
+    ring_write(ring_config(CONFIG_S));
+    wait_staging("update that clears restart", CONFIG_S, 100);
+    check("no request from a cleared restart", RING_W'(u_cdc.restart_request), 0);
+    check_in_force("restart until the next apply", CONFIG_R);
+    apply_config();
+    check_in_force("cleared restart", CONFIG_S);
+    ring_read(word);
+    check("readback of a cleared restart", word, ring_word(16'h0303, 18'h00202, 16'h0101, 32));
+
+    // set and cleared again before an apply: the request restarts that one adaptation
+    ring_write(ring_config(CONFIG_R));
+    wait_staging("set before the apply", CONFIG_R, 100);
+    ring_write(ring_config(CONFIG_S));
+    wait_staging("cleared before the apply", CONFIG_S, 100);
+    check("request after a set and a clear", RING_W'(u_cdc.restart_request), 1);
+    apply_config();
+    check_in_force("set and cleared before the apply", {1'b1, CONFIG_S[CONFIG_W-2:0]});
+    apply_config();
+    check_in_force("apply after the restarting one", CONFIG_S);
+
+    // a transfer with restart taken at the edge of an apply waits for the next apply
+    ring_write(ring_config(CONFIG_R));
+    @(negedge clk);
+    while (!u_cdc.take) @(negedge clk);
+    apply = 1'b1;
+    @(negedge clk);
+    apply = 1'b0;
+    check_in_force("apply at the edge that takes restart", CONFIG_S);
+    check("request after a restart taken at an apply", RING_W'(u_cdc.restart_request), 1);
+    apply_config();
+    check_in_force("restart taken at an apply", CONFIG_R);
+
+    // a clearing transfer taken at the edge of an apply leaves that apply restarting
+    ring_write(ring_config(CONFIG_S));
+    wait_staging("clear before a set", CONFIG_S, 100);
+    apply_config();
+    ring_write(ring_config(CONFIG_R));
+    wait_staging("set before a clear at an apply", CONFIG_R, 100);
+    ring_write(ring_config(CONFIG_S));
+    @(negedge clk);
+    while (!u_cdc.take) @(negedge clk);
+    apply = 1'b1;
+    @(negedge clk);
+    apply = 1'b0;
+    check_in_force("clear taken at an apply", CONFIG_R);
+    check("request after a clear taken at an apply", RING_W'(u_cdc.restart_request), 0);
+    check("staging after a clear taken at an apply", RING_W'(u_cdc.staging), RING_W'(CONFIG_S));
+    apply_config();
+    check_in_force("after a clear taken at an apply", CONFIG_S);
+
+    // a core reset clears the request and the restart in force, and the reload brings the held restart
+    ring_write(ring_config(CONFIG_R));
+    wait_staging("restart before a core reset", CONFIG_R, 100);
+    core_reset_pulse(30);
+    wait (rst_n === 1'b0);
+    @(negedge clk);
+    check("request in core reset", RING_W'(u_cdc.restart_request), 0);
+    check("restart in force in core reset", RING_W'(restart), 0);
+    wait (rst_n === 1'b1);
+    wait_staging("reload with restart held", CONFIG_R, 200);
+    check("request after the reload", RING_W'(u_cdc.restart_request), 1);
+    apply_config();
+    check_in_force("reload with restart held", CONFIG_R);
+    wait_ring_length("L after the core reset with restart", 6'd32, 400);
+    wait_length_idle();
+
+    // a ring reset that withdraws the clearing update leaves restart in staging and reads zero
+    ring_write_reset(ring_config(CONFIG_S), 2);
+    ring_idle(20);
+    check("staging after a withdrawn clear", RING_W'(u_cdc.staging), RING_W'(CONFIG_R));
+    ring_read(word);
+    check("readback after a withdrawn clear", word, ring_word(0, 0, 0, 32));
+    apply_config();
+    check_in_force("restart after a withdrawn clear", CONFIG_R);
+
+    // the 32 that a restart forces is pushed when it differs from the last pushed length
+    @(negedge clk);
+    active_length = 6'd20;
+    wait_ring_length("L of 20 before a restart", 6'd20, 200);
+    wait_length_idle();
+    @(negedge clk);
+    active_length = 6'd32;
+    wait_ring_length("L of 32 after a restart", 6'd32, 200);
 
     ring_idle(5);
     if (errors == 0) begin
