@@ -215,3 +215,8 @@ scheme = "qualified"
 from = ["u_ring.config_data"]
 to = ["u_config_cdc.restart_request"]
 reason = "the configuration copy is held stable from the request until the acknowledge returns, and the core sets its restart request from its top bit only while its synchronized request is high, in the cycle that loads staging"
+
+# the workload's power that the power plan of release 2.0 predicts with the SRAM clock gates
+[[goal]]
+figure = "power_mw"
+max = 28.4
