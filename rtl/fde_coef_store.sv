@@ -4,6 +4,7 @@ module fde_coef_store
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  control_t control,
   input  logic [2*LANE_RESULT_W-1:0] step_low,
@@ -28,6 +29,7 @@ module fde_coef_store
 
   fde_sram_1p_64x256 u_coef_sram (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (control.coef_enable),
     .write_enable (control.coef_write),
     .address      (control.coef_address),

@@ -174,6 +174,7 @@ module fde_engine
   fde_input_buffer u_input_buffer (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .sample_data  (sample_data),
     .sample_valid (sample_valid),
     .sample_start (sample_start),
@@ -187,6 +188,7 @@ module fde_engine
   fde_spectrum_store u_spectrum_store (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .control    (control),
     .history    (history),
     .fold_low   (fold_low),
@@ -200,6 +202,7 @@ module fde_engine
   fde_coef_store u_coef_store (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .control     (control),
     .step_low    (lane_result[LANES-2]),
     .lane_result (lane_result[LANES-1]),

@@ -5,6 +5,7 @@ module fde_input_buffer
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  logic [4*SAMPLE_W-1:0] sample_data,
   input  logic sample_valid,
@@ -90,6 +91,7 @@ module fde_input_buffer
 
   fde_sram_2clk_64x64 u_input_sram (
     .clk           (clk),
+    .test_enable   (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

@@ -4,6 +4,7 @@ module fde_spectrum_store
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  control_t control,
   input  logic [7:0][3:0][2*DATA_W-1:0] history,
@@ -59,6 +60,7 @@ module fde_spectrum_store
 
   fde_sram_1p_128x64 u_spec_sram_a (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (control.sp_enable[0]),
     .write_enable (control.sp_write[0]),
     .address      (control.sp_address[0]),
@@ -68,6 +70,7 @@ module fde_spectrum_store
 
   fde_sram_1p_128x64 u_spec_sram_b (
     .clk          (clk),
+    .test_enable  (scan_en),
     .enable       (control.sp_enable[1]),
     .write_enable (control.sp_write[1]),
     .address      (control.sp_address[1]),

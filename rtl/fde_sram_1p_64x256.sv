@@ -1,5 +1,6 @@
 module fde_sram_1p_64x256 (
   input  logic clk,
+  input  logic test_enable,
   input  logic enable,
   input  logic write_enable,
   input  logic [5:0] address,
@@ -7,8 +8,18 @@ module fde_sram_1p_64x256 (
   output logic [255:0] read_data
 );
 
+  // the macro's clock runs only in the cycles that access it
+  logic macro_clk;
+
+  fde_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk(clk),
+    .clk(macro_clk),
     .ce_in(enable),
     .we_in(write_enable),
     .addr_in(address),

@@ -1,5 +1,6 @@
 module fde_sram_2clk_64x64 (
   input  logic clk,
+  input  logic test_enable,
   input  logic write_enable,
   input  logic [5:0] write_address,
   input  logic [63:0] write_data,
@@ -9,13 +10,31 @@ module fde_sram_2clk_64x64 (
   output logic [63:0] read_data
 );
 
+  // each port's clock runs only in the cycles that use that port
+  logic write_clk;
+  logic read_clk;
+
+  fde_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  fde_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
     .wmask_in(write_mask),
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data)
