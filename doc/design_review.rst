@@ -866,3 +866,118 @@ lockstep run of the patched engine against the frozen one (``tests/eco_restart/l
      - All added to the plan's verification list, with the sign-off bars named.
      - ``restart_requests``; ``make checks`` on the ECO layout.
      - Passed: ``restart_requests`` bit-exact; ``make checks`` on the ECO layout passed.
+
+Update from window 8p + 16
+--------------------------
+
+A sixth direction for the window period was weighed as an update rule, by reading the requirements,
+the specification and the Schedule record, without a placement in the checker. Under it the active
+set of the adaptation of period ``p`` is used from the bin stage of window ``8p + 16`` in place of
+``8p + 8``, so that the chain of one adaptation gets two periods while the next one starts. Each
+row below is a case in which the rule fails. The counts are made on the specification's word maps
+and stand in the Schedule record, Update from window 8p + 16. The rule is not taken, and the window
+period stays in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 64
+     - With the chain of period ``p`` spread over slots ``8p`` to ``8p + 15``, the gradients of Hyy
+       (and, near the boundary, of Hyx) read window ``8p``'s spectra after the first pass of window
+       ``8p + 8`` has written words 32 to 63. The error spectrum, gradient and constrained-gradient
+       words of ``p + 1`` meet those of ``p`` in words 80 to 127. Each spectrum SRAM would need 208
+       words against 128, and still 160 with only the y half held over and the scratch regions
+       shared.
+     - serious
+     - None: the two 128x64 macros are fixed by the requirements.
+     - Word count on the Spectrum word map. No checker run.
+     - Closed: the rule is not taken.
+   * - 65
+     - The coefficient SRAM has no free bit (accumulators in words 0 to 31, active set and energies
+       in 32 to 63). The set of ``p``, waiting beside the set of ``p - 1`` until window ``8p + 16``,
+       is a third set of 32 words with no room, so the set used from ``8p + 16`` would carry the
+       steps of ``p + 1`` that land before the rounding of ``p``.
+     - serious
+     - None: the 64x256 macro is fixed by the requirements.
+     - Bit count on the Coefficient words map. No checker run.
+     - Closed: the rule is not taken.
+   * - 66
+     - The constraint jobs of ``p + 1`` run early in its chain, before the energy jobs at the end of
+       the chain of ``p`` write the tail that they read, and one tail store cannot serve two
+       adaptations in flight.
+     - serious
+     - None. The rule would need a second store and a constraint fed from the tail of two
+       adaptations back, a change of the Adaptation section.
+     - None: not placed.
+     - Closed: the rule is not taken.
+   * - 67
+     - After a restart of adaptation ``p`` the reset set is used from window ``8p + 16``, but
+       ``p + 1`` has taken its error from window ``8p + 8``, filtered with the old set, so one
+       update learned from the old solution is added to the reset accumulators.
+     - minor
+     - None. The Restart section starts the next adaptation from the reset set.
+     - None: not placed.
+     - Closed: the rule is not taken.
+
+
+Findings on release 1.2
+-----------------------
+
+Release 1.2 was read back as built, from its documents, its Makefile and its run records. The four
+findings below are answered in the revision that becomes release 2.0. The runs named are the release
+run of the restart configuration on the build of commit ``1b7a49a`` (runs/eco_restart.rst, Whole
+run of release 1.2), the Path record and a search of the Makefile at commit ``368a1c2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 68
+     - A release run counts mutants on the main testbench alone, which cannot see the three mutants
+       of the datapath clock gate. Release 1.2 therefore ends SIGNOFF FAIL on 25 of 30 as well as on
+       the window period, while its whole runs pass at 26 of 30 with the gate bench. The bar is 26
+       of 30 over all modules and 14 of 20 in control, counted on the main testbench alone at a
+       release.
+     - serious
+     - The release run of the revision is recorded with its figure, and each survivor of the main
+       testbench that changes no port is listed with its reason (runs/mutants.rst).
+     - Release run of release 2.0, mutants check.
+     - Open until that run: 25 of 30 at release 1.2.
+   * - 69
+     - The register file's region makes its registers the latest clock leaves (tree skew 66.9 ps),
+       and the worst ``rf_read`` path starts at a read address register whose clock arrives at
+       281.5 ps at SS, about 50 ps after its capture register's at 231.2 ps (Path record). The
+       clock tree of the region was never planned (row 44).
+     - minor
+     - The clock tree of the region is planned at the clock-tree stage of the revision.
+     - The clock-tree stage's skew, insertion delay and worst ``rf_read`` figures before and after,
+       in a run record.
+     - Open.
+   * - 70
+     - The Makefile named a file of the equivalence tool, outside tools/, in the recipes of the
+       restart ECO.
+     - minor
+     - Fixed: the ECO recipes left main, and the file is named only in tools/, by its make include
+       and its README.
+     - Search of the Makefile for the names of the four tools and their files.
+     - Passed at commit ``368a1c2``: no match. The Makefile reaches tools/ only through its include
+       and the inputs of two stamps.
+   * - 71
+     - The README ran to 161 lines, with long lists of what is closed.
+     - minor
+     - Fixed by the short README of the revision.
+     - The README at the release.
+     - Closed by the text: 53 lines in the revision.
