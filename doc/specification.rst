@@ -655,10 +655,11 @@ u_spec_sram_b           fakeram7_128x64     as u_spec_sram_a
 u_coef_sram             fakeram7_64x256     accumulators, active set, energy profiles
 ======================= =================== ============================================
 
-The input buffer macro has two clock pins, both tied to ``clk``, and a write
-mask. The fakeram7 macros have no write mask, so every partial update of a
-coefficient word is a read-modify-write, and two read-modify-writes of one
-word are never interleaved. Every SRAM read is captured in a register one
+The input buffer macro has two clock pins, each behind its own gate from
+``clk`` (Clocks, resets and modes), and a write mask. The fakeram7 macros
+have no write mask, so every partial update of a coefficient word is a
+read-modify-write, and two read-modify-writes of one word are never
+interleaved. Every SRAM read is captured in a register one
 cycle after the address, and the coefficient word is passed on to the lanes
 from a second register in the next cycle. A write to a fakeram7 macro also
 reads the old word of its address, and a read of the input buffer in the
@@ -803,6 +804,39 @@ slot's distance from it is counted from there.
 Any other edge is an error, and so is a missing one. The registers behind
 the gate would not show an extra edge at any port, because each slot fills
 them before their first use, so the testbench checks the gated clock itself.
+
+Each SRAM macro has a clock gate of its own between ``clk`` and its clock
+pin, and the input buffer macro has one for each of its two clock pins. Each
+gate is an instantiated fde_clock_gate with its test enable on ``scan_en``,
+and its enable is the enable pin of the macro port that it clocks.
+
+============================== ============== ============ ==========
+gate                           macro          clock pin    enable pin
+============================== ============== ============ ==========
+u_spec_sram_a.u_clock_gate     u_spec_sram_a  ``clk``      ``ce_in``
+u_spec_sram_b.u_clock_gate     u_spec_sram_b  ``clk``      ``ce_in``
+u_coef_sram.u_clock_gate       u_coef_sram    ``clk``      ``ce_in``
+u_input_sram.u_write_gate      u_input_sram   ``wclk``     ``wen_in``
+u_input_sram.u_read_gate       u_input_sram   ``rclk``     ``ren_in``
+============================== ============== ============ ==========
+
+Each of these clocks gives a rising edge of ``clk`` exactly at the edges that
+sample its enable pin high, and at every edge that samples ``scan_en`` high.
+It gives no other edge. The macros hold no reset state, so the gates take no
+reset term. The enables come from flops that first clear at the third rising
+edge after ``rst_n`` falls, and the gated clocks are undefined before the
+edge after it. A macro's outputs hold while its clock is stopped, as they do
+while its enable is low, so a stopped clock cannot be seen at any port.
+
+The gate testbench checks each of the five clocks at the gate cell's output
+and at the macro's clock pin. At each falling edge of ``clk`` it samples the
+enable at the macro's pin and ``scan_en`` at the engine's port, which gives
+the edge that the next rising edge of ``clk`` must pass or block. The gate
+cell's own enable and test enable pins are not used, so a gate whose enable
+is tied or taken from another net fails. Sampling at the falling edge holds
+because every enable comes from a flop of the rising edge. The testbench
+holds ``scan_en`` low, so the edges that the test enable gives are not
+checked.
 
 The configuration and readback crossings need ``clk`` at least four times as
 fast as ``ring_clk``. They are not functional in the shift mode, where both
