@@ -6,11 +6,12 @@ synth = "build/flow/1_synth/netlist.v"
 def = "build/flow/10_final.def"
 gds = "build/flow/10_final.gds"
 
-# The gate check watches datapath_clk inside the design, which the main testbench may not reach, so
-# it is a testbench of its own: the same runs with a checker bound to the clock gate cell.
+# The gate checks watch datapath_clk and the SRAM clocks inside the design, which the main testbench
+# may not reach, so they are a testbench of their own: the same runs with checkers bound to the clock
+# gate cell.
 [[extra_bench]]
 top = "fde_tb"
-files = ["tb/fde_tb.sv", "tb/fde_gate_check.sv"]
+files = ["tb/fde_tb.sv", "tb/fde_gate_check.sv", "tb/fde_sram_gate_check.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=workload",

@@ -10,7 +10,7 @@ cd "$root" || exit 1
 mkdir -p "$out/gate"
 
 # SRAM models as the sign-off configuration names them, the RTL in design order,
-# then the clock gate cell and the testbench; the gate bench adds its checker
+# then the clock gate cell and the testbench; the gate bench adds its checkers
 macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
 bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
@@ -34,7 +34,7 @@ for folder in "$out" "$out/gate"; do
   label=
   if [ "$folder" != "$out" ]; then
     label="gate "
-    echo "gate bench: the testbench with the checker of datapath_clk"
+    echo "gate bench: the testbench with the checkers of datapath_clk and the SRAM clocks"
   fi
 
   # Verilator, as the sign-off builds and runs the testbench
