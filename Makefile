@@ -191,8 +191,9 @@ CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 checks: check-scan check-scan-fails check-reset check-reset-fails check-layout check-layout-fails
 
-# datapath clock gate: the gate bench in four states on both netlists, and on a copy of the synthesized
-# netlist whose gate instance is renamed, which must fail because the checker finds the gate by name
+# datapath and SRAM clock gates: the gate bench in four states on both netlists, and on copies of the
+# synthesized netlist with the datapath gate or the coefficient gate renamed, which must fail because
+# the checkers find the gates by name
 .PHONY: check-gate check-gate-fails
 
 GATE_DIR := $(CHECKS_DIR)/gate
@@ -208,11 +209,17 @@ check-gate: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
 	! cmp -s $(SYNTH) $(GATE_DIR)/renamed.v
 	! RUNS=workload CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/renamed $(GATE_DIR)/renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/renamed.log 2>&1
 	grep -q 'ERROR cycle 0: 0 clock gate cells under u_datapath_gate' $(GATE_DIR)/renamed/workload.log
-	@echo "the gate bench passes on both netlists and fails on a netlist whose gate has another name"
+	sed 's/u_coef_sram\.u_clock_gate\.u_icg /u_coef_sram.u_macro_gate.u_icg /' $(SYNTH) > $(GATE_DIR)/sram_renamed.v
+	! cmp -s $(SYNTH) $(GATE_DIR)/sram_renamed.v
+	! RUNS=workload CONFIG=$(GATE_CONFIG) sh scripts/check_gate.sh netlist $(GATE_DIR)/sram_renamed $(GATE_DIR)/sram_renamed.v $(CHECKS_DIR)/cells.v > $(GATE_DIR)/sram_renamed.log 2>&1
+	grep -q 'ERROR cycle 0: 4 SRAM clock gate cells found, five expected, missing or repeated: u_coef_sram.u_clock_gate' $(GATE_DIR)/sram_renamed/workload.log
+	@echo "the gate bench passes on both netlists and fails on a netlist whose datapath or coefficient gate has another name"
 
-# the gate bench must pass on the RTL and fail with the gate's test enable inverted, busy stuck at 1,
-# the reset term inverted, the busy window one cycle longer or shorter, the expected edges one cycle
-# early or late, and the gate under another name
+# the gate bench must pass on the RTL and fail with the datapath gate's test enable inverted, busy
+# stuck at 1, the reset term inverted, the busy window one cycle longer or shorter, the expected edges
+# one cycle early or late, and the gate under another name; and with each SRAM gate held open, the
+# spectrum macros' clock taken around their gate, an unknown coefficient gate enable, the SRAM spans
+# one cycle late or early, the coefficient gate and the input buffer macro under other names
 check-gate-fails:
 	@mkdir -p $(GATE_DIR)
 	sh scripts/check_gate.sh rtl $(GATE_DIR)/rtl
@@ -237,7 +244,36 @@ check-gate-fails:
 	grep -q 'ERROR cycle 1265: datapath_clk gave 1 edge outside its span, cycles 1265 to 1265' $(GATE_DIR)/late/workload.log
 	! sh scripts/check_gate.sh rtl $(GATE_DIR)/gate_renamed tests/gate/gate_renamed.patch > $(GATE_DIR)/gate_renamed.log 2>&1
 	grep -q 'ERROR cycle 0: 0 clock gate cells under u_datapath_gate' $(GATE_DIR)/gate_renamed/workload.log
-	@echo "the gate bench rejects the three open gates, the busy window one cycle off at its end, the spans one cycle off and the renamed gate"
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/spectrum_gate_open tests/gate/spectrum_gate_open.patch > $(GATE_DIR)/spectrum_gate_open.log 2>&1
+	grep -q 'ERROR cycle 1278: u_spec_sram_a.u_clock_gate gave 1275 edges outside its span, cycles 4 to 1278' $(GATE_DIR)/spectrum_gate_open/workload.log
+	grep -q 'ERROR cycle 1278: u_spec_sram_b.u_clock_gate gave 1275 edges outside its span, cycles 4 to 1278' $(GATE_DIR)/spectrum_gate_open/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/coefficient_gate_open tests/gate/coefficient_gate_open.patch > $(GATE_DIR)/coefficient_gate_open.log 2>&1
+	grep -q 'ERROR cycle 44: u_coef_sram.u_clock_gate gave 41 edges outside its span, cycles 4 to 44' $(GATE_DIR)/coefficient_gate_open/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/write_gate_open tests/gate/write_gate_open.patch > $(GATE_DIR)/write_gate_open.log 2>&1
+	grep -q 'ERROR cycle 1202: u_input_sram.u_write_gate gave 1199 edges outside its span, cycles 4 to 1202' $(GATE_DIR)/write_gate_open/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/read_gate_open tests/gate/read_gate_open.patch > $(GATE_DIR)/read_gate_open.log 2>&1
+	grep -q 'ERROR cycle 1267: u_input_sram.u_read_gate gave 1264 edges outside its span, cycles 4 to 1267' $(GATE_DIR)/read_gate_open/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/spectrum_gate_bypassed tests/gate/spectrum_gate_bypassed.patch > $(GATE_DIR)/spectrum_gate_bypassed.log 2>&1
+	grep -q 'ERROR cycle 1278: u_spec_sram_a.u_clock_gate differed from the clock at the macro at 1275 edges, cycles 4 to 1278' $(GATE_DIR)/spectrum_gate_bypassed/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/coefficient_gate_unknown tests/gate/coefficient_gate_unknown.patch > $(GATE_DIR)/coefficient_gate_unknown.log 2>&1
+	grep -q 'ERROR cycle 13977: u_coef_sram.u_clock_gate was unknown at 13974 edges, cycles 4 to 13977' $(GATE_DIR)/coefficient_gate_unknown/workload.log
+	! PLUSARGS=+sram_gate_shift=1 sh scripts/check_gate.sh rtl $(GATE_DIR)/sram_late > $(GATE_DIR)/sram_late.log 2>&1
+	grep -q 'ERROR cycle 1279: u_spec_sram_a.u_clock_gate gave 1 edge outside its span, cycles 1279 to 1279' $(GATE_DIR)/sram_late/workload.log
+	grep -q 'ERROR cycle 1279: u_spec_sram_b.u_clock_gate gave 1 edge outside its span, cycles 1279 to 1279' $(GATE_DIR)/sram_late/workload.log
+	grep -q 'ERROR cycle 45: u_coef_sram.u_clock_gate gave 1 edge outside its span, cycles 45 to 45' $(GATE_DIR)/sram_late/workload.log
+	grep -q 'ERROR cycle 1203: u_input_sram.u_write_gate gave 1 edge outside its span, cycles 1203 to 1203' $(GATE_DIR)/sram_late/workload.log
+	grep -q 'ERROR cycle 1268: u_input_sram.u_read_gate gave 1 edge outside its span, cycles 1268 to 1268' $(GATE_DIR)/sram_late/workload.log
+	! PLUSARGS=+sram_gate_shift=-1 sh scripts/check_gate.sh rtl $(GATE_DIR)/sram_early > $(GATE_DIR)/sram_early.log 2>&1
+	grep -q 'ERROR cycle 1278: u_spec_sram_a.u_clock_gate missed 1 edge of its span, cycles 1278 to 1278' $(GATE_DIR)/sram_early/workload.log
+	grep -q 'ERROR cycle 1278: u_spec_sram_b.u_clock_gate missed 1 edge of its span, cycles 1278 to 1278' $(GATE_DIR)/sram_early/workload.log
+	grep -q 'ERROR cycle 44: u_coef_sram.u_clock_gate missed 1 edge of its span, cycles 44 to 44' $(GATE_DIR)/sram_early/workload.log
+	grep -q 'ERROR cycle 1202: u_input_sram.u_write_gate missed 1 edge of its span, cycles 1202 to 1202' $(GATE_DIR)/sram_early/workload.log
+	grep -q 'ERROR cycle 1267: u_input_sram.u_read_gate missed 1 edge of its span, cycles 1267 to 1267' $(GATE_DIR)/sram_early/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/sram_gate_renamed tests/gate/sram_gate_renamed.patch > $(GATE_DIR)/sram_gate_renamed.log 2>&1
+	grep -q 'ERROR cycle 0: 4 SRAM clock gate cells found, five expected, missing or repeated: u_coef_sram.u_clock_gate' $(GATE_DIR)/sram_gate_renamed/workload.log
+	! sh scripts/check_gate.sh rtl $(GATE_DIR)/input_macro_renamed tests/gate/input_macro_renamed.patch > $(GATE_DIR)/input_macro_renamed.log 2>&1
+	grep -q 'ERROR cycle 0: 3 SRAM macro ports found, five expected, missing or repeated: u_input_sram.u_macro write port u_input_sram.u_macro read port' $(GATE_DIR)/input_macro_renamed/workload.log
+	@echo "the gate bench rejects the three open datapath gates, the busy window one cycle off at its end, the spans one cycle off and the renamed gate, and each open SRAM gate, the bypassed and the unknown SRAM gate, the SRAM spans one cycle off and the renamed SRAM gate and macro"
 
 checks: check-gate check-gate-fails
 

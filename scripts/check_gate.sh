@@ -1,7 +1,8 @@
 #!/bin/sh
 # usage: scripts/check_gate.sh rtl OUT [PATCH]
 #        scripts/check_gate.sh netlist OUT NETLIST CELLS
-# RUNS names the testbench runs (workload and core_reset), SPANS another folder of expected edges.
+# RUNS names the testbench runs (workload and core_reset), SPANS another folder of expected edges,
+# PLUSARGS more plusargs for every run.
 set -u
 
 kind=$1
@@ -58,10 +59,15 @@ if [ -n "${SPANS:-}" ]; then
   source="$source, spans of $SPANS"
 fi
 
+extra=${PLUSARGS:-}
+if [ -n "$extra" ]; then
+  source="$source, $extra"
+fi
+
 failed=0
 for run in $runs; do
   start=$(date +%s)
-  tools/check_sim.sh "$out/files.f" fde_tb "$out/$run.log" "+test=$run" +period_ns=1.0 $spans
+  tools/check_sim.sh "$out/files.f" fde_tb "$out/$run.log" "+test=$run" +period_ns=1.0 $spans $extra
   status=$?
   seconds=$(($(date +%s) - start))
   if [ $status -eq 0 ] && [ "$(tail -n 1 "$out/$run.log")" = "BENCH PASS" ]; then
