@@ -26,8 +26,11 @@ module fde_job_error
     end
   end
 
+  // the polarity follows the valid bits, and holds still between jobs as they do
   always_ff @(posedge clk) begin
-    job_pol <= {job_pol[DEPTH-2:0], pol};
+    if (fire || valid != '0) begin
+      job_pol <= {job_pol[DEPTH-2:0], pol};
+    end
   end
 
   int o;

@@ -24,10 +24,20 @@ module fde_job_gradient
 
   token_t [DEPTH-1:0] token;
 
+  // the pipeline shifts only while a token is in flight, so that it holds still between jobs
+  logic shifting;
+
+  always_comb begin
+    shifting = fire;
+    for (int p = 0; p < DEPTH; p++) begin
+      shifting = shifting | token[p].valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       token <= '0;
-    end else begin
+    end else if (shifting) begin
       token[0] <= '{fire, filter, group};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
