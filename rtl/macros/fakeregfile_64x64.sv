@@ -19,7 +19,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // with both clocks on one net, a read of the word being written returns the old word
+  // with both clocks taken from one clock, a read of the word being written returns the old word
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
