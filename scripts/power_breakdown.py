@@ -324,6 +324,23 @@ def main():
                 return clock, port_rate
         fail("%s.%s toggles %.4g times a second, which matches no clock port" % (top, pin, rate))
 
+    # gates above each register and macro
+    driver = {sink: name for name in clock_cells for sink in loads[name]}
+    paths = {}
+    for name in sinks_all:
+        above = set()
+        cell = driver.get(name)
+        while cell:
+            if kinds[cell] == "gate":
+                above.add("named" if not cell.startswith("clockgate") else "inferred")
+            cell = parent.get(cell)
+        if name not in driver:
+            paths[name] = ("none", "no clock cell")
+        elif not above:
+            paths[name] = (source(driver[name])[0], "free-running")
+        else:
+            paths[name] = (source(driver[name])[0], " and ".join(sorted(above, reverse=True)) + " gate")
+
     # units
     def unit_of(name):
         index = label.get(name, LOOSE)
@@ -335,6 +352,7 @@ def main():
     no_sink = len(titles)
     titles.append("clock, no sinks")
     parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    free = defaultdict(int)
     for name, (_, values) in instances.items():
         key = kinds[name]
         if key == "physical":
@@ -351,6 +369,7 @@ def main():
         unit = unit_of(name)
         if key == "register":
             parts[unit][0] += 1
+            free[unit] += paths[name][1] == "free-running"
             parts[unit][1] += values[3]
         elif key == "logic":
             parts[unit][2] += values[3]
@@ -362,15 +381,15 @@ def main():
             continue
         registers, register_mw, logic_mw, clock_mw, macro_mw_liberty = parts[unit]
         total = register_mw + logic_mw + clock_mw + macro_mw_liberty
-        rows.append([titles[unit], registers, mw(register_mw), mw(logic_mw), mw(clock_mw),
+        rows.append([titles[unit], registers, free[unit], mw(register_mw), mw(logic_mw), mw(clock_mw),
                      mw(macro_mw_liberty) if macro_mw_liberty else "", mw(total),
                      "%.1f" % (100 * total / figures["power_mw"])])
-    rows.append(["SRAM macro_mw", "", "", "", "", mw(added), mw(added), "%.1f" % (100 * added / figures["power_mw"])])
-    rows.append(["total", sum(part[0] for part in parts.values()), mw(totals["register"][3]),
+    rows.append(["SRAM macro_mw", "", "", "", "", "", mw(added), mw(added), "%.1f" % (100 * added / figures["power_mw"])])
+    rows.append(["total", sum(part[0] for part in parts.values()), sum(free.values()), mw(totals["register"][3]),
                  mw(totals["logic"][3]), mw(totals["buffer"][3] + totals["gate"][3]),
                  mw(totals["macro"][3] + added), mw(everything[3] + added), "100.0"])
     table("by unit (mW; clock cells shared out by the registers and macros below them)",
-          ["unit", "registers", "register", "logic", "clock", "macro", "total", "%"], rows)
+          ["unit", "registers", "free-running", "register", "logic", "clock", "macro", "total", "%"], rows)
 
     # by threshold voltage
     vt = defaultdict(lambda: [0, 0.0, 0.0])
@@ -440,23 +459,9 @@ def main():
         largest = sorted(inferred, key=lambda name: -gate_rows[name][7])[:10]
         table("inferred clock gates, ten largest by power", header, [gate_row(name) for name in largest])
 
-    # registers by the gates above them
-    driver = {sink: name for name in clock_cells for sink in loads[name]}
     gating = defaultdict(lambda: [0, 0])
     for name in sinks_all:
-        above = set()
-        cell = driver.get(name)
-        while cell:
-            if kinds[cell] == "gate":
-                above.add("named" if not cell.startswith("clockgate") else "inferred")
-            cell = parent.get(cell)
-        if name not in driver:
-            path = ("none", "no clock cell")
-        elif not above:
-            path = (source(driver[name])[0], "free-running")
-        else:
-            path = (source(driver[name])[0], " and ".join(sorted(above, reverse=True)) + " gate")
-        gating[path][0 if kinds[name] == "register" else 1] += 1
+        gating[paths[name]][0 if kinds[name] == "register" else 1] += 1
     table("registers and macros by the gates above them", ["clock", "path", "registers", "macros"],
           [[*path, registers, macro_count] for path, (registers, macro_count) in sorted(gating.items())], "llrr")
 
