@@ -437,6 +437,39 @@ check-tiling-fails: views
 
 checks: check-tiling check-tiling-fails
 
+# workload power of a sign-off folder by kind, unit, threshold voltage, clock gate and SRAM macro
+.PHONY: power-breakdown power-breakdown-fails
+
+POWER_OUT := $(or $(OUT),build/signoff/full)
+POWER_DEF := $(or $(DEF),$(FINAL).def)
+POWER_FAULTS := $(CHECKS_DIR)/power_faults
+
+power-breakdown:
+	$(PYTHON_EXE) scripts/power_breakdown.py $(POWER_OUT) $(POWER_DEF)
+
+# the script must reject an instance table cut off inside a line, a report whose power_mw is not the
+# instances' sum and a folder without the activity file
+power-breakdown-fails:
+	rm -rf $(POWER_FAULTS)
+	mkdir -p $(POWER_FAULTS)/truncated/power $(POWER_FAULTS)/total/power $(POWER_FAULTS)/missing/power
+	ln -s $(abspath $(POWER_OUT))/report.json $(abspath $(POWER_OUT))/activity $(POWER_FAULTS)/truncated/
+	ln -s $(abspath $(POWER_OUT))/power/clocks.log $(POWER_FAULTS)/truncated/power/
+	head -n 40000 $(POWER_OUT)/power/instances.tsv | sed '$$ s/\t[^\t]*$$//' > $(POWER_FAULTS)/truncated/power/instances.tsv
+	ln -s $(abspath $(POWER_OUT))/activity $(POWER_FAULTS)/total/
+	ln -s $(abspath $(POWER_OUT))/power/clocks.log $(abspath $(POWER_OUT))/power/instances.tsv $(POWER_FAULTS)/total/power/
+	sed 's/"power_mw": \([0-9]\)/"power_mw": 1\1/' $(POWER_OUT)/report.json > $(POWER_FAULTS)/total/report.json
+	ln -s $(abspath $(POWER_OUT))/report.json $(POWER_FAULTS)/missing/
+	ln -s $(abspath $(POWER_OUT))/power/clocks.log $(abspath $(POWER_OUT))/power/instances.tsv $(POWER_FAULTS)/missing/power/
+	! $(PYTHON_EXE) scripts/power_breakdown.py $(POWER_FAULTS)/truncated $(POWER_DEF) > $(POWER_FAULTS)/truncated.log 2>&1
+	grep -q '^FAIL $(POWER_FAULTS)/truncated/power/instances.tsv:40000 does not parse' $(POWER_FAULTS)/truncated.log
+	! $(PYTHON_EXE) scripts/power_breakdown.py $(POWER_FAULTS)/total $(POWER_DEF) > $(POWER_FAULTS)/total.log 2>&1
+	grep -q "^FAIL the instances add up to [0-9.]* mW, the report's power_mw is 1[0-9.]* mW" $(POWER_FAULTS)/total.log
+	! $(PYTHON_EXE) scripts/power_breakdown.py $(POWER_FAULTS)/missing $(POWER_DEF) > $(POWER_FAULTS)/missing.log 2>&1
+	grep -q '^FAIL no file $(POWER_FAULTS)/missing/activity/activity.tcl' $(POWER_FAULTS)/missing.log
+	@echo "power_breakdown rejects the cut instance table, the report's power_mw off the sum and the missing activity file"
+
+checks: power-breakdown power-breakdown-fails
+
 # feed points of the sign-off drop analysis, from the final DEF's M7 straps and the chip's M8 pitch; the
 # DEF is taken as it stands, so this does not start a layout run
 .PHONY: power-sources
