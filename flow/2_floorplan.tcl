@@ -206,12 +206,16 @@ dict for {name inst} $file_cells {
 puts [format "register file: %d cells (%d read logic, %d address registers), %.1f um2 in %.3f x %.3f um at (%.3f, %.3f)" \
   [dict size $file_cells] $read_logic $address_registers $file_area [expr {$file_ux - $file_lx}] [expr {$file_uy - $file_ly}] $file_lx $file_ly]
 
-# pins by edge, kept clear of the macros that stand on an edge
-set input_box [[$block findInst $input_sram] getBBox]
-set coef_box [[$block findInst $coef_sram] getBBox]
-set west_skip [format "left:%.3f-%.3f" [expr {double([$input_box yMin]) / $dbu - $macro_halo}] [expr {double([$input_box yMax]) / $dbu + $macro_halo}]]
-set east_skip [format "right:%.3f-%.3f" [expr {double([$coef_box yMin]) / $dbu - $macro_halo}] $die_h]
-set north_skip [format "top:%.3f-%.3f" [expr {double([$coef_box xMin]) / $dbu - $macro_halo}] $die_w]
+# pins where the released block has them, read from flow/pins_released.txt, so that the pins and the pin
+# order that the chip was given stay as they are when the netlist changes
+set released {}
+set table [open [file join [file dirname [info script]] pins_released.txt]]
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  lassign $line name layer x y width height
+  dict set released $name [list $layer $x $y $width $height]
+}
+close $table
 
 set west_pins {}
 set east_pins {}
@@ -219,20 +223,21 @@ set north_pins {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $released $name]} {
+    error "floorplan: pin $name is not in the released pin table"
+  }
   switch -glob -- $name {
     win_* { lappend west_pins $name }
     sym_* { lappend east_pins $name }
     default { lappend north_pins $name }
   }
 }
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $north_pins -region top:*
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary $west_pins]
-set_io_pin_constraint -group -order -pin_names [lsort -dictionary $east_pins]
+if {[dict size $released] != [llength $west_pins] + [llength $east_pins] + [llength $north_pins]} {
+  error "floorplan: the released pin table names [dict size $released] pins, the block has [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins]}]"
+}
 
-# the north pins in one fixed order, ring inputs beside ring outputs, so that the pin order handed to the
-# chip does not move with the netlist and a ring hop to the next engine is about one array pitch
+# each edge's pins as the specification places them: window on the west, symbols on the east, the rest
+# on the north in one fixed order, ring inputs beside ring outputs
 set north_order {clk rst_n ring_clk ring_rst_n ring_in_data ring_in_cmd[0] ring_in_cmd[1] ring_out_data ring_out_cmd[0]
   ring_out_cmd[1] test_mode scan_en}
 foreach bus {scan_in scan_out} {
@@ -240,11 +245,31 @@ foreach bus {scan_in scan_out} {
     lappend north_order "$bus\[$bit\]"
   }
 }
-if {[lsort $north_order] ne [lsort $north_pins]} {
-  error "floorplan: the north pin order names [llength $north_order] pins, the block has [llength $north_pins]"
+proc pin_position {released name axis} {
+  lindex [dict get $released $name] [expr {$axis eq "x" ? 1 : 2}]
 }
-set_io_pin_constraint -group -order -pin_names $north_order
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.16 -exclude $west_skip -exclude $east_skip -exclude $north_skip
+foreach {edge names axis bound} [list west $west_pins x 1.0 east $east_pins x [expr {$die_w - 1.0}] north $north_pins y [expr {$die_h - 1.0}]] {
+  foreach name $names {
+    set position [pin_position $released $name $axis]
+    if {($edge eq "west" && $position > $bound) || ($edge ne "west" && $position < $bound)} {
+      error "floorplan: released pin $name is not on the $edge edge"
+    }
+  }
+}
+set north_placed [lsort -command [list apply {{released a b} {
+  set xa [lindex [dict get $released $a] 1]
+  set xb [lindex [dict get $released $b] 1]
+  expr {$xa < $xb ? -1 : ($xa > $xb ? 1 : 0)}
+}} $released] $north_pins]
+if {$north_placed ne $north_order} {
+  error "floorplan: the released north pins do not stand in the north pin order"
+}
+
+dict for {name shape} $released {
+  lassign $shape layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+puts "pins: [dict size $released] placed as released"
 
 # chip spine: every third of M7 blocked in vertical bands
 set m7 [[$db getTech] findLayer M7]
