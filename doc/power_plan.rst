@@ -53,8 +53,9 @@ means                                            estimate, mW   decision
 ================================================ ============== ===============================
 clock gate in front of each SRAM clock pin,      -10.6          built
 opened by the macro's own enable
-clock gates on the job engines' token            -0.6           not built
-pipelines, opened while a token is in flight
+enables on the job engines' token pipelines,     -0.6           built after the first build
+so that they load only while a token is in                      missed the prediction
+flight
 clock gate on the butterfly history,             -0.4           not built
 opened while a valid operand is in flight
 register file write enables as gated clocks      0              already inferred by synthesis
@@ -76,8 +77,19 @@ they do with the enable low. The figure rests on the macros' Liberty, which char
 whether the macro is enabled or not, so it is an estimate of the model. A macro whose clock pin
 draws little with the enable low would save less.
 
-The other means would save at most 1.4 mW together, each with its own gate, span and checker, and
-are left for a later revision.
+The butterfly history and the remaining means would save at most 0.8 mW together, each with
+its own gate, span and checker, and are left for a later revision.
+
+First build
+-----------
+
+The first build with the SRAM gates (commit 368a1c2, ``make gds`` and the power check) drew
+28.59 mW, 0.19 mW above the prediction. The SRAMs' Liberty power fell from 14.05 to 3.31 mW, as
+estimated, but the new layout's clock tree had 650 buffers where the starting point had 581
+(+0.22 mW), and its combinational logic drew 0.18 mW more. The second means was therefore built
+as well. Its pipelines load under an enable of their own valid bits, so synthesis gates them like
+any other enabled register group and no instantiated gate is added. The build of both means
+(commit 93c74ac) drew 28.21 mW, with 563 clock buffers (run record Power breakdown).
 
 Goal
 ----

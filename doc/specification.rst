@@ -776,7 +776,11 @@ and not by the next in the same cycle, and the ring command register would
 then pass on a valid command that was never sent. Clock gates are
 inferred by synthesis on the enabled register groups, with the synchronized
 reset ORed into their enable so that gated registers also see the edge that
-clears them, and with their test enable on ``scan_en``. With ``test_mode`` high the synchronizers are bypassed and the
+clears them, and with their test enable on ``scan_en``. The token pipelines
+of the sequencer's job engines shift only while a token is in flight or
+enters, so they are gated in the same way between jobs. A pipeline's
+outputs read valid tokens alone, so a held pipeline cannot be seen at any
+port. With ``test_mode`` high the synchronizers are bypassed and the
 reset pins reach the flops directly.
 
 The operand, fold and error registers (fde_operands, fde_fold, fde_error)
