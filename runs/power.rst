@@ -10,7 +10,7 @@ within 0.1%. Combinational cells take their unit from the net vote of
 ``scripts/unit_picture.py``, and each clock buffer or gate is shared out among the units of the
 registers and macros below it in the DEF.
 
-The figures come from three runs:
+The figures come from four runs:
 
 =====================  ===================================  ==========================  ========
 run                    build                                sign-off                    power
@@ -20,6 +20,8 @@ restart in the RTL     commit 554a4a0, ``make gds           ``signoff run       
                                                             --only power``
 release 1.2            commit 1b7a49a, ``make signoff``     the whole run               39.42 mW
 SRAM clock gates       commit 368a1c2, ``make gds           ``--only power``            28.59 mW
+                       THREADS=4``
+token enables          commit 93c74ac, ``make gds           ``--only power``            28.21 mW
                        THREADS=4``
 =====================  ===================================  ==========================  ========
 
@@ -205,6 +207,30 @@ to 3.31 mW. The standard cells of the new layout draw 0.35 mW more, 0.19 mW of i
 network with five more gates and 69 more buffers. The total falls by 10.39 mW to 28.59 mW.
 Release 1.2 draws 0.45 mW more than the restart RTL, nearly all of it in the clock buffers and
 combinational logic of another netlist and layout.
+
+Means judged
+------------
+
+Each means was judged on a build through routing and the power check, since a build to the
+routed block takes about three minutes here. The slack figures are the flow's own at the final
+stage (build/flow/reports/10_final_timing.txt), setup of ``clk`` and ``rf_read`` at SS and hold
+of ``clk`` at FF, and the tree figures are those of the final tree report.
+
+=========================  ==========  ==========  ========  ========  =========  ======  ======
+build                      power, mW   setup clk   rf_read   hold clk  clock      tree    hold
+                                       SS, ps      SS, ps    FF, ps    buffers    skew    buffers
+=========================  ==========  ==========  ========  ========  =========  ======  ======
+554a4a0, restart in RTL    38.97       +13.1       +94.1     +6.2      581        137.2   2,641
+368a1c2, SRAM gates        28.59       +40.7       +95.7     +7.0      650        91.6    2,453
+93c74ac, token enables     28.21       +24.6       +94.2     +6.1      563        73.7    2,963
+=========================  ==========  ==========  ========  ========  =========  ======  ======
+
+The SRAM gates cost no slack. Each gate's enable comes from a register and reaches the gate with
+several hundred picoseconds to spare, and the tree builder drives each macro's clock pin from a
+BUFx12 beside it behind the gate. The token enables take the job pipelines off the free-running
+clock, 86 clock buffers fewer, and their setup slack of +24.6 ps stays within the spread that a
+new netlist gives at this stage. The hold buffer count moves by several hundred between netlists
+with no change in hold slack.
 
 Failing inputs
 --------------

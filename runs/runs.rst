@@ -63,7 +63,17 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 1b7a49a     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/eco_restart.rst
 1b7a49a     6       59606  ECO sign-   +30.1     0         +5.0       -         0      9,043.9     runs/eco_restart.rst
                            off
+554a4a0     6       58468  routed,     +13.1     0         +6.2       -         -      -           runs/power.rst
+                           power
+368a1c2     6       58963  routed,     +40.7     0         +7.0       -         -      -           runs/power.rst
+                           power
+93c74ac     6       59031  routed,     +24.6     0         +6.1       -         -      -           runs/power.rst
+                           power
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
+
+The rows marked routed, power are builds through routing with the flow's own final timing and the
+sign-off's power check alone (``--only power``); their cells are the standard cells of the power
+check's instance table without fill and taps.
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
 alone, without the DRC deck. The rows of commits 5e63441 and 82c8dba are the restart ECO on the
