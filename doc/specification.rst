@@ -979,8 +979,11 @@ bf858db. The outline was kept, so the placement of this RTL starts at about
 For release 2.0 the freeze was reopened a second time. The restart of
 release 1.2, which was built as a functional ECO from patches, was applied
 to the RTL, which then equals the patched copy of release 1.2 byte for byte,
-and the RTL was opened for the power revision. The outline and the pins stay
-as released.
+and the RTL was opened for the power revision (Power recovery of release
+2.0). The revision puts a clock gate in front of every SRAM clock pin and
+enables on the job engines' token pipelines, and the RTL was frozen a fourth
+time at commit cdba0f1. The outline and the pins stay as released, the pins
+from a table of release 1.2's positions that the floorplan places.
 
 The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
