@@ -89,7 +89,7 @@ estimated, but the new layout's clock tree had 650 buffers where the starting po
 (+0.22 mW), and its combinational logic drew 0.18 mW more. The second means was therefore built
 as well. Its pipelines load under an enable of their own valid bits, so synthesis gates them like
 any other enabled register group and no instantiated gate is added. The build of both means
-(commit 93c74ac) drew 28.21 mW, with 563 clock buffers (run record Power breakdown).
+(commit 890f53c) drew 28.21 mW, with 563 clock buffers (run record Power breakdown).
 
 Goal
 ----

@@ -21,7 +21,7 @@ restart in the RTL     commit 554a4a0, ``make gds           ``signoff run       
 release 1.2            commit 1b7a49a, ``make signoff``     the whole run               39.42 mW
 SRAM clock gates       commit 368a1c2, ``make gds           ``--only power``            28.59 mW
                        THREADS=4``
-token enables          commit 93c74ac, ``make gds           ``--only power``            28.21 mW
+token enables          commit 890f53c, ``make gds           ``--only power``            28.21 mW
                        THREADS=4``
 =====================  ===================================  ==========================  ========
 
@@ -222,7 +222,7 @@ build                      power, mW   setup clk   rf_read   hold clk  clock    
 =========================  ==========  ==========  ========  ========  =========  ======  ======
 554a4a0, restart in RTL    38.97       +13.1       +94.1     +6.2      581        137.2   2,641
 368a1c2, SRAM gates        28.59       +40.7       +95.7     +7.0      650        91.6    2,453
-93c74ac, token enables     28.21       +24.6       +94.2     +6.1      563        73.7    2,963
+890f53c, token enables     28.21       +24.6       +94.2     +6.1      563        73.7    2,963
 =========================  ==========  ==========  ========  ========  =========  ======  ======
 
 The SRAM gates cost no slack. Each gate's enable comes from a register and reaches the gate with

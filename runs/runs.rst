@@ -67,7 +67,7 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
                            power
 368a1c2     6       58963  routed,     +40.7     0         +7.0       -         -      -           runs/power.rst
                            power
-93c74ac     6       59031  routed,     +24.6     0         +6.1       -         -      -           runs/power.rst
+890f53c     6       59031  routed,     +24.6     0         +6.1       -         -      -           runs/power.rst
                            power
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
