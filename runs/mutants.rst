@@ -458,3 +458,121 @@ pins or word order alone. By reading the decode, it acts only while ``restart`` 
 it can give the step of a word with odd ``k0`` the reset value of an even one. It was not made by
 hand, so whether the run ``restart`` catches it was not seen. The five survivors are those of the
 frozen RTL under new numbers (6, 11, 19, 21, 101), with the reasons above.
+
+
+Draw on the token pipeline enables
+----------------------------------
+
+Commit ``cdba0f1`` adds an enable to the token pipeline of each job engine (and to the error job's
+polarity bits), so that a pipeline holds still between jobs, on top of the SRAM clock gates. The
+enables are new logic in the draw. On that commit the function items were run as
+
+::
+
+  signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
+
+in 14 min. Lines from the run::
+
+  PASS  bench        16 of 16 items passed, 83 s
+  PASS  coverage     3 of 3 items passed, 86 s
+  FAIL  mutants      1 of 2 items passed, 686 s
+          fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent)
+          note: all: 80.0% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The gate bench adds nothing over all modules. In control logic it catches two more
+(``fde_tb.test=window_errors`` in ``mutants.csv``), which gives 19 of 20. The earlier figures are
+those of the CI run of the function items on the RTL with the SRAM clock gates and without the
+enables, which was not repeated here.
+
+================================ ============ ===================== ==================
+item                             bar          before the enables    cdba0f1
+================================ ============ ===================== ==================
+all modules, both testbenches    26 of 30     25 (83.3%)            24 (80.0%)
+all modules, main testbench      26 of 30     24 (80.0%)            24 (80.0%)
+control, both testbenches        14 of 20     not in the CI lines   19 (95.0%)
+control, main testbench          14 of 20     17 (85.0%)            17 (85.0%)
+lines covered                    90%          not in the CI lines   99.5%
+branches covered                 90%          not in the CI lines   98.9%
+bench runs, together             40 s         not in the CI lines   3.7 s, twelve runs
+================================ ============ ===================== ==================
+
+Over all modules the main testbench catches 24 of 30 before and after the enables, two below the
+bar that binds at a release. Five survivors are those of the earlier draws under new numbers. One
+is new and sits in an enable (1).
+
+Survivors
+^^^^^^^^^
+
+Survivors 1, 6 and 12 were made by hand in a scratch copy of the RTL, and all twelve runs were
+compared with the unchanged RTL in Verilator. Every run passed. The copy of 6 also printed every
+cycle in which more than one drain token stands at a load position, and that of 12 every cycle in
+which a valid bit is set during a core reset. Neither copy is kept. The check's proof decided none
+of the six.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 30 34
+
+   * - number
+     - change
+     - what differs inside
+     - why no port shows it
+   * - 1
+     - constraint job, bit 0 of ``k0`` of token 10 inverted on the hold path of the pipeline
+       enable
+     - The bit toggles in every cycle in which the pipeline holds, and is carried down the
+       pipeline as part of an empty token once it shifts.
+     - The pipeline holds only while no valid bit is set, since its enable is the OR of ``fire``
+       and every valid bit. The control reads ``k0`` only under the token's own valid bit.
+   * - 6
+     - drain job, ``load_k0``: the last OR of the decode (position 37) takes bit 0 of the OR of
+       positions 23 to 35 as 0
+     - Nothing in any run. No cycle of the twelve runs had two tokens at load positions.
+     - The change acts only while token 37 and a token at an odd position from 23 to 35 are
+       valid together, that is for two step or energy jobs fired 2 to 14 cycles apart. The
+       program fires them at least 16 cycles apart (for example offsets 179, 195, 211, 227, 243
+       and 259), a slot's jobs are at least 160 cycles after those of the slot before for every
+       window pattern, and a core reset clears the tokens. So ``load_k0`` never changes, with or
+       without a restart, and the reset word of every step write is the intended one.
+   * - 7
+     - gradient job, ``n >= 8`` read as ``n >= 12`` in the operand swap of the second butterfly
+     - not probed
+     - The second butterfly has ``n = 8h + 4 + c``, which is never 8 to 11, so both compares
+       agree for every group.
+   * - 12
+     - error job, ``valid`` without its reset
+     - The core reset at cycle 22051 of ``core_reset`` falls in an error job, which goes on for
+       11 cycles and writes into the error region of both spectrum SRAMs. No other run has a
+       valid bit set during a reset.
+     - The next error jobs rewrite all 16 words of the region before any read, and no job runs
+       until the reset filter writes are done, 64 cycles after the reset. The polarity bits
+       follow the valid bits under their new enable, so the reason of the earlier draws holds.
+   * - 19
+     - output buffer, bit 15 of one symbol inverted at the flop output
+     - not probed
+     - As survivor 19 of the draw on the streamed program. The module is unchanged.
+   * - 22
+     - ring side takes ``L`` while its acknowledge is high
+     - not probed
+     - As survivor 20 of the first draw. The module is unchanged.
+
+Survivor 101 in control logic is the input buffer's write data loaded in every cycle, as survivor
+99 of the first draw.
+
+Survivor 6 was the likeliest to need a run, because its decode feeds the reset word of the restart.
+The runs ``restart`` and ``restart_requests`` restart adaptations whose step jobs have every
+``k0``, but the changed OR never receives a second token, so no sequence of windows, resets or ring
+commands that the interface manual allows makes a port show it. No survivor of this draw has such
+a sequence, so no run was added. The bench holds twelve runs, which is the most that the bench
+check accepts, so a later run would have to go into the data of an existing one.
+
+Not checked
+^^^^^^^^^^^
+
+- Survivors 7, 19, 22 and 101 were not made by hand on ``cdba0f1``. Their modules, or the lines
+  concerned, are unchanged, and their reasons rest on reading the RTL.
+- The hand copies ran in Verilator only, not in the four-state simulator.
+- The argument for 6 rests on the fire offsets of the program and the slot rules of the sequencer
+  as read from the RTL. Only the twelve runs were probed.
+- The draw with seed 2, the netlist simulations and every item after mutants were not run.
