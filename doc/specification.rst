@@ -774,11 +774,13 @@ behind the synchronizer must see the reset as a timed signal. A reset that
 reached them without a clock edge could be taken by one flop of a register
 and not by the next in the same cycle, and the ring command register would
 then pass on a valid command that was never sent. Clock gates are
-inferred by synthesis on the enabled register groups, with the synchronized
-reset ORed into their enable so that gated registers also see the edge that
-clears them, and with their test enable on ``scan_en``. The token pipelines
-of the sequencer's job engines shift only while a token is in flight or
-enters, so they are gated in the same way between jobs. A pipeline's
+inferred by synthesis on the enabled register groups that have no reset,
+with their test enable on ``scan_en``. A register with a synchronous reset
+keeps the free clock, so no inferred gate needs a reset term, and the
+instantiated datapath gate takes the synchronized reset in its enable. The
+token pipelines of the sequencer's job engines shift only while a token is
+in flight or enters. Their valid bits keep the reset, and their other fields
+have none, so synthesis gates those fields between jobs. A pipeline's
 outputs read valid tokens alone, so a held pipeline cannot be seen at any
 port. With ``test_mode`` high the synchronizers are bypassed and the
 reset pins reach the flops directly.

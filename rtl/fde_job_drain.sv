@@ -19,29 +19,32 @@ module fde_job_drain
   localparam int DEPTH = 38;
 
   typedef struct packed {
-    logic valid;
     logic energy;
     logic [1:0] filter;
     logic [1:0] k0;
   } token_t;
 
+  logic [DEPTH-1:0] valid;
   token_t [DEPTH-1:0] token;
 
   // the pipeline shifts only while a token is in flight, so that it holds still between jobs
   logic shifting;
 
-  always_comb begin
-    shifting = fire;
-    for (int p = 0; p < DEPTH; p++) begin
-      shifting = shifting | token[p].valid;
-    end
-  end
+  assign shifting = fire || valid != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token <= '0;
+      valid <= '0;
     end else if (shifting) begin
-      token[0] <= '{fire, energy, filter, k0};
+      valid <= {valid[DEPTH-2:0], fire};
+    end
+  end
+
+  // The fields have no reset, because they are read only under their valid bit, and an enable free
+  // of the reset lets synthesis gate their clock.
+  always_ff @(posedge clk) begin
+    if (shifting) begin
+      token[0] <= '{energy, filter, k0};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
       end
@@ -74,7 +77,7 @@ module fde_job_drain
     inverse = '0;
     source = '0;
     for (int p = 0; p < DEPTH; p++) begin
-      if (token[p].valid) begin
+      if (valid[p]) begin
         o = p + 1 - LEAD;
         j = int'(token[p].k0);
         block = 16 * (j % 2);
@@ -213,7 +216,7 @@ module fde_job_drain
   always_comb begin
     load_k0 = '0;
     for (int p = LEAD + 19; p < DEPTH; p += 2) begin
-      if (token[p].valid) begin
+      if (valid[p]) begin
         load_k0 = load_k0 | token[p].k0;
       end
     end

@@ -16,27 +16,30 @@ module fde_job_round
   localparam int DEPTH = 18;
 
   typedef struct packed {
-    logic valid;
     logic [2:0] group;
   } token_t;
 
+  logic [DEPTH-1:0] valid;
   token_t [DEPTH-1:0] token;
 
   // the pipeline shifts only while a token is in flight, so that it holds still between jobs
   logic shifting;
 
-  always_comb begin
-    shifting = fire;
-    for (int p = 0; p < DEPTH; p++) begin
-      shifting = shifting | token[p].valid;
-    end
-  end
+  assign shifting = fire || valid != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token <= '0;
+      valid <= '0;
     end else if (shifting) begin
-      token[0] <= '{fire, group};
+      valid <= {valid[DEPTH-2:0], fire};
+    end
+  end
+
+  // The fields have no reset, because they are read only under their valid bit, and an enable free
+  // of the reset lets synthesis gate their clock.
+  always_ff @(posedge clk) begin
+    if (shifting) begin
+      token[0] <= '{group};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
       end
@@ -53,7 +56,7 @@ module fde_job_round
     a = '0;
     word = '0;
     for (int p = 0; p < DEPTH; p++) begin
-      if (token[p].valid) begin
+      if (valid[p]) begin
         o = p + 1 - LEAD;
         for (int i = 0; i < 4; i++) begin
           a = o - 3 * i;

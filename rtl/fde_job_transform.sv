@@ -21,30 +21,33 @@ module fde_job_transform
   localparam int DEPTH = 25;
 
   typedef struct packed {
-    logic valid;
     transform_t kind;
     logic [1:0] k0;
     logic pol;
     logic odd;
   } token_t;
 
+  logic [DEPTH-1:0] valid;
   token_t [DEPTH-1:0] token;
 
   // the pipeline shifts only while a token is in flight, so that it holds still between jobs
   logic shifting;
 
-  always_comb begin
-    shifting = fire;
-    for (int p = 0; p < DEPTH; p++) begin
-      shifting = shifting | token[p].valid;
-    end
-  end
+  assign shifting = fire || valid != '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      token <= '0;
+      valid <= '0;
     end else if (shifting) begin
-      token[0] <= '{fire, kind, k0, pol, odd};
+      valid <= {valid[DEPTH-2:0], fire};
+    end
+  end
+
+  // The fields have no reset, because they are read only under their valid bit, and an enable free
+  // of the reset lets synthesis gate their clock.
+  always_ff @(posedge clk) begin
+    if (shifting) begin
+      token[0] <= '{kind, k0, pol, odd};
       for (int p = 1; p < DEPTH; p++) begin
         token[p] <= token[p-1];
       end
@@ -73,7 +76,7 @@ module fde_job_transform
     twiddled = '0;
     sram = 0;
     for (int p = 0; p < DEPTH; p++) begin
-      if (token[p].valid) begin
+      if (valid[p]) begin
         o = p + 1 - LEAD;
         inverse = token[p].kind == TRANSFORM_INVERSE;
         source = (inverse ? REGION_ZFOLD : REGION_ERROR) + 7'(8 * int'(token[p].pol));

@@ -28,9 +28,9 @@ run() {
 
 cd "$root" || exit 1
 
-if build tb_macros rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram7_64x256.sv \
-    rtl/macros/fakeregfile_64x64.sv rtl/fde_sram_1p_128x64.sv rtl/fde_sram_1p_64x256.sv \
-    rtl/fde_sram_2clk_64x64.sv tests/units/periph/tb_macros.sv; then
+if build tb_macros tests/units/periph/platform_cells.vlt rtl/macros/fakeram7_128x64.sv rtl/macros/fakeram7_64x256.sv \
+    rtl/macros/fakeregfile_64x64.sv rtl/fde_clock_gate.sv tests/units/periph/ICGx1_ASAP7_75t_L.sv -v "$cells" \
+    rtl/fde_sram_1p_128x64.sv rtl/fde_sram_1p_64x256.sv rtl/fde_sram_2clk_64x64.sv tests/units/periph/tb_macros.sv; then
   run tb_macros
 else
   echo "FAIL tb_macros (build, see $out/tb_macros.build.log)"

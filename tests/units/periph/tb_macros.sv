@@ -17,6 +17,7 @@ module tb_macros;
 
   fde_sram_1p_64x256 u_coef (
     .clk(clk),
+    .test_enable(1'b0),
     .enable(coef_enable),
     .write_enable(coef_write),
     .address(coef_address),
@@ -33,6 +34,7 @@ module tb_macros;
 
   fde_sram_1p_128x64 u_spec (
     .clk(clk),
+    .test_enable(1'b0),
     .enable(spec_enable),
     .write_enable(spec_write),
     .address(spec_address),
@@ -51,6 +53,7 @@ module tb_macros;
 
   fde_sram_2clk_64x64 u_input (
     .clk(clk),
+    .test_enable(1'b0),
     .write_enable(input_write),
     .write_address(input_write_address),
     .write_data(input_write_data),
