@@ -49,23 +49,6 @@ if {[llength $port_buffers]} {
 }
 puts "cts: [llength $port_buffers] port buffers held"
 
-# SRAM clock pins leave the tree while it is built, or the builder gives them a tree of their own
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in {clk ring_clk}} {
-        lappend macro_clock_pins [list $iterm [$bterm getName]]
-        $iterm disconnect
-      }
-    }
-  }
-}
-puts "cts: [llength $macro_clock_pins] SRAM clock pins held off the tree"
-
 # CTS_ARGS carries the bounds on skew and slew, in the tree builder's own options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -apply_ndr none {*}$::env(CTS_ARGS)
 
@@ -94,43 +77,6 @@ proc tree_levels {block port} {
   return $levels
 }
 
-# each SRAM clock pin gets a leaf buffer of its own beside the nearest register leaf, on the net that
-# feeds that leaf, so the macro is clocked with its neighbours. Hung on a leaf itself, the macro's
-# pin slowed the leaf's edge at its registers beyond the clock slew limit.
-foreach entry $macro_clock_pins {
-  lassign $entry iterm port
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 1e30
-  foreach level [tree_levels $block $port] {
-    foreach net $level {
-      set registers 0
-      set driver ""
-      foreach load [$net getITerms] {
-        if {[$load isOutputSignal]} {
-          set driver [$load getInst]
-        } elseif {[[[$load getInst] getMaster] isSequential] && ![[[$load getInst] getMaster] isBlock]} {
-          incr registers
-        }
-      }
-      if {!$registers || $driver eq ""} continue
-      lassign [$driver getLocation] x y
-      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-      if {$distance < $best_distance} {
-        set best $driver
-        set best_distance $distance
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no register leaf on $port for [[$iterm getInst] getName]"
-  }
-  set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  $iterm connect [[$best findITerm A] getNet]
-  insert_buffer -load_pins [list $pin] -buffer_cell [[$best getMaster] getName] -buffer_name clkbuf_macro -net_name clknet_macro
-  puts [format "cts: %s on a buffer beside %s, %.1f um away" $pin [$best getName] [expr {$best_distance / $dbu}]]
-}
-
 # double width and spacing on the top of each tree
 create_ndr -name clock_root -width *2 -spacing *2
 set root_nets 0
@@ -146,6 +92,19 @@ puts "cts: clock_root rule on $root_nets nets"
 
 source [file join [file dirname [info script]] clocked_timing.tcl]
 estimate_parasitics -placement
+
+# every SRAM clock pin behind its own clock gate, whose net the tree buffers at the pin
+set macro_pins [macro_clock_pins]
+if {![llength $macro_pins]} {
+  error "cts: no SRAM clock pin found"
+}
+foreach entry $macro_pins {
+  lassign $entry pin gate slew
+  puts [format "cts: %s behind %s, slew %.1f ps at SS" $pin $gate $slew]
+  if {$gate eq "" || $slew > $clock_pin_slew} {
+    error "cts: $pin is not behind a clock gate or its slew is over $clock_pin_slew ps"
+  }
+}
 
 tree_report $reports/6_cts_tree.txt
 

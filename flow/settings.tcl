@@ -39,5 +39,6 @@ set dont_use_placed {SDFHx1_* SDFHx2_* SDFHx3_* ICGx1_*}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_root_levels 2
+set clock_pin_slew 60
 set hold_margin 5
 
