@@ -108,8 +108,68 @@ foreach entry $macro_pins {
 
 tree_report $reports/6_cts_tree.txt
 
-# repair: setup at the slow corner, then hold with a margin at both
+# setup repair at the slow corner
 repair_timing -setup
+
+# register file clock cells into its region
+# The region keeps out every cell that is not its own, so the file's clock gates and the tree's buffers
+# stood on its edge and made its registers the latest leaves of clk. Each gate or buffer that clocks only
+# members joins the group at the centre of its loads. Setup repair runs first, since this only brings the
+# file's clocks earlier, and done ahead of it the move sent the repair on another course outside the file.
+set file_group [$block findGroup regfile]
+set members [dict create]
+foreach inst [$file_group getInsts] {
+  dict set members [$inst getName] 1
+}
+set file_gates 0
+set file_buffers 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $members [$inst getName]] || ![regexp {^(BUF|ICG)} $master]} continue
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set loads {}
+    set outside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+        if {![dict exists $members [[$iterm getInst] getName]]} {
+          set outside 1
+        }
+      }
+    }
+    if {![llength $loads] || $outside} continue
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set x [expr {$x + $load_x}]
+      set y [expr {$y + $load_y}]
+    }
+    $inst setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
+    $file_group addInst $inst
+    dict set members [$inst getName] 1
+    if {[string match ICG* $master]} {
+      incr file_gates
+    } else {
+      incr file_buffers
+    }
+    set found 1
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $file_gates clock gates and $file_buffers tree buffers moved among the register file's cells"
+
+# hold repair with a margin at both corners
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
