@@ -63,13 +63,23 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 1b7a49a     6       59193  sign-off    +30.1     0         +5.7       -         0      9,005.7     runs/eco_restart.rst
 1b7a49a     6       59606  ECO sign-   +30.1     0         +5.0       -         0      9,043.9     runs/eco_restart.rst
                            off
+368a1c2     6       58135  tree        +40.6     0         +5.1       -         -      8,916.3     runs/clock_tree_regfile.rst
+368a1c2     6       58959  global      +29.9     0         +8.1       0         -      8,985.2     runs/clock_tree_regfile.rst
+368a1c2     6       58959  routed      +40.7     0         +7.0       0         0      8,985.2     runs/clock_tree_regfile.rst
+368a1c2     6       58959  sign-off    +45.5     0         +7.1       -         -      8,985.2     runs/clock_tree_regfile.rst
+82d4232     6       58116  tree        +40.6     0         +5.1       -         -      8,915.0     runs/clock_tree_regfile.rst
+82d4232     6       58944  global      +30.1     0         +8.1       0         -      8,984.3     runs/clock_tree_regfile.rst
+82d4232     6       58944  routed      +40.6     0         +6.8       0         0      8,984.3     runs/clock_tree_regfile.rst
+82d4232     6       58944  sign-off    +46.0     0         +4.1       -         -      8,984.3     runs/clock_tree_regfile.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The sign-off row of commit 3a1608b comes from the checks slack, electrical, clocks and routing
 alone, without the DRC deck. The rows of commits 5e63441 and 82c8dba are the restart ECO on the
 routed database of release 1.1, before and after the new registers were moved to clock leaves with
 room: their placement rows are on global-route estimates, and their sign-off rows come from the
-checks slack and electrical alone (82c8dba: also clocks, frozen, structure and crossings).
+checks slack and electrical alone (82c8dba: also clocks, frozen, structure and crossings). The rows
+of commits 368a1c2 and 82d4232 are the clock tree of the register file region before and after,
+and their sign-off rows come from the checks slack, clocks and electrical alone.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
