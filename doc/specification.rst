@@ -984,7 +984,7 @@ to the RTL, which then equals the patched copy of release 1.2 byte for byte,
 and the RTL was opened for the power revision (Power recovery of release
 2.0). The revision puts a clock gate in front of every SRAM clock pin and
 enables on the job engines' token pipelines, and the RTL was frozen a fourth
-time at commit cdba0f1. The outline and the pins stay as released, the pins
+time at commit a76c738. The outline and the pins stay as released, the pins
 from a table of release 1.2's positions that the floorplan places.
 
 The flow sizes the core from the synthesized cell area, the area that the
