@@ -80,16 +80,22 @@ draws little with the enable low would save less.
 The butterfly history and the remaining means would save at most 0.8 mW together, each with
 its own gate, span and checker, and are left for a later revision.
 
-First build
------------
+First builds
+------------
 
 The first build with the SRAM gates (commit 368a1c2, ``make gds`` and the power check) drew
 28.59 mW, 0.19 mW above the prediction. The SRAMs' Liberty power fell from 14.05 to 3.31 mW, as
 estimated, but the new layout's clock tree had 650 buffers where the starting point had 581
 (+0.22 mW), and its combinational logic drew 0.18 mW more. The second means was therefore built
-as well. Its pipelines load under an enable of their own valid bits, so synthesis gates them like
-any other enabled register group and no instantiated gate is added. The build of both means
-(commit 890f53c) drew 28.21 mW, with 563 clock buffers (run record Power breakdown).
+as well. Its first form (commit 890f53c) put the enable under the pipelines' synchronous reset,
+and synthesis gates no register whose reset stands over its enable, so none of the pipelines'
+registers was gated. That build drew 28.21 mW, but only 0.05 mW of the fall was in the registers,
+and the rest was the spread of another netlist and tree. A whole-run candidate of the same RTL
+with the released pins drew 28.46 mW. In the second form (commit a76c738) the valid bits keep the
+reset and the other fields shift under an enable free of it. Synthesis then gates 6,535 register
+bits behind 983 gates, against 5,912 behind 892, and the build (commit 0d726ab, the same RTL
+before the clock tree change of the register file's region) drew 27.82 mW, with 0.63 mW less in
+the registers than the candidate (run record Power breakdown).
 
 Goal
 ----

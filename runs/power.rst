@@ -10,7 +10,7 @@ within 0.1%. Combinational cells take their unit from the net vote of
 ``scripts/unit_picture.py``, and each clock buffer or gate is shared out among the units of the
 registers and macros below it in the DEF.
 
-The figures come from four runs:
+The figures come from five runs:
 
 =====================  ===================================  ==========================  ========
 run                    build                                sign-off                    power
@@ -21,8 +21,10 @@ restart in the RTL     commit 554a4a0, ``make gds           ``signoff run       
 release 1.2            commit 1b7a49a, ``make signoff``     the whole run               39.42 mW
 SRAM clock gates       commit 368a1c2, ``make gds           ``--only power``            28.59 mW
                        THREADS=4``
-token enables          commit 890f53c, ``make gds           ``--only power``            28.21 mW
+token enables, first   commit 890f53c, ``make gds           ``--only power``            28.21 mW
                        THREADS=4``
+token enables, second  commit 0d726ab, ``make gds           ``--only power``            27.82 mW
+                       THREADS=8``
 =====================  ===================================  ==========================  ========
 
 The tables below are those of the restart RTL (commit 554a4a0), the start of the current
@@ -223,7 +225,15 @@ build                      power, mW   setup clk   rf_read   hold clk  clock    
 554a4a0, restart in RTL    38.97       +13.1       +94.1     +6.2      581        137.2   2,641
 368a1c2, SRAM gates        28.59       +40.7       +95.7     +7.0      650        91.6    2,453
 890f53c, token enables     28.21       +24.6       +94.2     +6.1      563        73.7    2,963
+0d726ab, second form       27.82       +24.9       +96.9     +6.3      646        91.6    2,286
 =========================  ==========  ==========  ========  ========  =========  ======  ======
+
+The first form of the token enables gated nothing. The pipelines' registers kept a synchronous
+reset over their enable, and synthesis gates no such register (SEQ-011 of both builds counts 892
+gates for 5,912 bits), so its 0.37 mW are the spread of a new netlist and tree, 0.05 mW of it in
+the registers. In the second form the valid bits alone keep the reset. Synthesis then counts 983
+gates for 6,535 bits, and the registers draw 0.63 mW less than in a whole-run candidate of the
+first form with the released pins (28.46 mW, build of commit 8d0e2c2 at six threads).
 
 The SRAM gates cost no slack. Each gate's enable comes from a register and reaches the gate with
 several hundred picoseconds to spare, and the tree builder drives each macro's clock pin from a
