@@ -233,7 +233,12 @@ reset over their enable, and synthesis gates no such register (SEQ-011 of both b
 gates for 5,912 bits), so its 0.37 mW are the spread of a new netlist and tree, 0.05 mW of it in
 the registers. In the second form the valid bits alone keep the reset. Synthesis then counts 983
 gates for 6,535 bits, and the registers draw 0.63 mW less than in a whole-run candidate of the
-first form with the released pins (28.46 mW, build of commit 8d0e2c2 at six threads).
+first form with the released pins (28.46 mW, build of commit 8d0e2c2 at six threads). That
+candidate ran the whole sign-off (``make gds THREADS=6`` and ``signoff run
+signoff/fde_engine.toml -j 6``) and ended SIGNOFF FAIL with 26 checks passed: the goal
+``power_mw`` (28.456 against 28.4), the window period, the mutants (24 of 30, not yet in the
+pending list) and the record, whose figures were those of release 1.2. Its setup slack was +52.4
+ps at SS and its hold slack +4.7 ps at FF, with no DRC marker and every other check passed.
 
 The SRAM gates cost no slack. Each gate's enable comes from a register and reaches the gate with
 several hundred picoseconds to spare, and the tree builder drives each macro's clock pin from a
