@@ -704,7 +704,8 @@ the Register file region record.
        of ``9af4cc7`` (release 1.1) drew the same 57 mutants with the same verdicts, and the
        survivors' reasons stand.
      - Whole sign-off, mutants check.
-     - Open: 25 of 30 (control 17 of 20), pending list.
+     - Open: 24 of 30 (control 17 of 20 by the main testbench) on the draw of release 2.0's RTL,
+       pending list (runs/mutants.rst, Draw on the token pipeline enables).
    * - 48
      - The README named the port-register skew of 9.5 ps as the ``clocks`` figure, which is
        13.6 ps, and called 52,179 the synthesized cells, which is ``logic_cells``.
@@ -962,10 +963,14 @@ run of release 1.2), the Path record and a search of the Makefile at commit ``36
        281.5 ps at SS, about 50 ps after its capture register's at 231.2 ps (Path record). The
        clock tree of the region was never planned (row 44).
      - minor
-     - The clock tree of the region is planned at the clock-tree stage of the revision.
-     - The clock-tree stage's skew, insertion delay and worst ``rf_read`` figures before and after,
-       in a run record.
-     - Open.
+     - The clock tree of the region is planned at the clock-tree stage of the revision: the file's
+       clock gates and tree buffers join its region after setup repair, so that its leaves are
+       balanced with the lanes'. The read address registers keep their clocks, because their own
+       paths leave the reads at most 2 ps to gain.
+     - The clock-tree stage's skew, insertion delay and worst ``rf_read`` figures before and after
+       (runs/clock_tree_regfile.rst).
+     - Passed at commit ``82d4232``: final skew 91.6 to 72.1 ps, latest file leaf 304.7 to
+       282.6 ps, ``rf_read`` +95.7 to +102.3 ps.
    * - 70
      - The Makefile named a file of the equivalence tool, outside tools/, in the recipes of the
        restart ECO.
