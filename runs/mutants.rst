@@ -576,3 +576,39 @@ Not checked
 - The argument for 6 rests on the fire offsets of the program and the slot rules of the sequencer
   as read from the RTL. Only the twelve runs were probed.
 - The draw with seed 2, the netlist simulations and every item after mutants were not run.
+
+
+Draw on the RTL of release 2.0
+------------------------------
+
+The second form of the token enables (commit ``a76c738``, the RTL that release 2.0 freezes) gives
+the pipelines' fields an enable without a reset, so their registers and the lines that hold them
+changed again, and with them the draw. The CI rehearsal of commit ``4c25541`` ran
+``signoff run signoff/fde_engine.toml --only lock,design,bench,mutants`` (442 s on seven cores)::
+
+  FAIL  mutants      2 of 3 items passed, 442 s
+          fail pending/*: nothing fails under the pending row fde_engine:mutants: remove the row
+          note: all: 86.7% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+The main testbench alone catches 26 of 30 over all modules and 17 of 20 in control, so both bars
+are met as a release run counts them, and the row left the pending list. The four survivors over
+all modules and the one in control are changes of earlier draws under new numbers, in lines that
+the revision did not change:
+
+======== ========================================================== ==============================
+number   change                                                     reason, as above
+======== ========================================================== ==============================
+5        gradient job, ``n >= 8`` read as ``n >= 12``               survivor 7 of the draw on the
+                                                                    token pipeline enables
+11       error job, ``valid`` without its reset                     survivor 12
+18       output buffer, bit 15 of one symbol inverted at the flop   survivor 19
+         output
+22       ring side takes ``L`` while its acknowledge is high        survivor 22
+102      input buffer, write data loaded in every cycle (control)   survivor 101
+======== ========================================================== ==============================
+
+The held token bit (survivor 1) and the ``load_k0`` term (survivor 6) of the first form are not in
+this draw. Neither was caught by a new run; the draw moved with the text of the pipelines. The
+whole run of the release build gives the figures with the gate bench (run record Release 2.0).
+None of the five was made by hand again.
