@@ -437,6 +437,22 @@ check-tiling-fails: views
 
 checks: check-tiling check-tiling-fails
 
+# the final pins against the released table, and a copy of the final DEF with win_data[0] one track up
+.PHONY: check-pins check-pins-fails
+
+check-pins: $(FINAL).odb
+	python3 scripts/check_pins.py $(FINAL).def flow/pins_released.txt
+
+check-pins-fails: $(FINAL).odb
+	@mkdir -p $(CHECKS_DIR)/pins
+	sed 's/+ FIXED ( 42 48780 ) N ;/+ FIXED ( 42 48972 ) N ;/' $(FINAL).def > $(CHECKS_DIR)/pins/moved.def
+	! cmp -s $(FINAL).def $(CHECKS_DIR)/pins/moved.def
+	! python3 scripts/check_pins.py $(CHECKS_DIR)/pins/moved.def flow/pins_released.txt > $(CHECKS_DIR)/pins/moved.log 2>&1
+	grep -q '^FAIL pin win_data\[0\] on M4 at (0.042, 48.972) um, released on M4 at (0.042, 48.780) um' $(CHECKS_DIR)/pins/moved.log
+	@echo "check_pins rejects the window pin moved by one track"
+
+checks: check-pins check-pins-fails
+
 # workload power of a sign-off folder by kind, unit, threshold voltage, clock gate and SRAM macro
 .PHONY: power-breakdown power-breakdown-fails
 
