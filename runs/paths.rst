@@ -1,6 +1,153 @@
 Worst path of each path group
 =============================
 
+The first section gives the layout of release 2.0, and the sections after it that of commit
+``3a1608b``.
+
+
+Release 2.0
+-----------
+
+The release 2.0 layout is the build of commit ``09a0bf2`` by ``make signoff`` from a clean
+checkout, in the build folder ``/var/cache/fde_final``. Its final DEF and SPEF were reported by
+the same script, ``scripts/report_paths.tcl`` as at commit ``817a29b``, from a checkout of commit
+``1fdce8d``, whose scripts equal those of ``09a0bf2``::
+
+  make paths FINAL=/var/cache/fde_final/flow/10_final PATHS_DIR=/var/cache/fde_scratch/paths_final THREADS=4
+
+Both modes ended with ``report_paths: 0 failures``. The flow's own figures for this layout at its
+final stage are +27.3 ps for ``clk`` and +97.7 ps for ``rf_read`` at SS, and a ``clk`` hold slack
+of +5.8 ps at FF. Registers are named without the suffix that synthesis gives them.
+
+Functional mode, setup at SS, 1.0 ns:
+
+==================  ================================  ================================  ==========  =====================================
+group               start                             end                               slack (ps)  limiting stage
+==================  ================================  ================================  ==========  =====================================
+clk                 g_lane[1].u_lane.result[18]       u_fold.folded[43]                 +28.0       35 cells into the fold, CLK to QN
+                                                                                                    62.3 ps
+ring_clk            ring_in_cmd[1]                    u_ring.held[44]                   +5322.0     4.0 ns input delay, then an OR2x2,
+                                                                                                    65.0 ps
+rf_read             u_sequencer.control[193]          g_lane[0].u_lane.a_q[6]           +107.3      last stage into lane 0, AO221x2,
+                                                                                                    89.3 ps
+rf_write            u_sequencer.control[178]          u_regfile.entries[750]            +272.8      CLK to QN, 103.1 ps
+sram_read           spectrum SRAM b rd_out[44]        u_spectrum_store.captured[92]     +678.9      SRAM read, 239.8 ps (estimate)
+path delay          rst_n                             u_core_reset.stage1_q             +688.9      BUFx2 port buffer, 24.8 ps
+coef from capture   u_coef_store.captured[0]          u_coef_store.write_data[12]       +122.5      22 cells of the accumulator update,
+                                                                                                    CLK to QN 97.1 ps
+coef to lanes       u_coef_store.distributed[23]      g_lane[0].u_lane.a_q[11]          +322.9      INVx1, 100.2 ps
+==================  ================================  ================================  ==========  =====================================
+
+Functional mode, hold at FF:
+
+==================  ================================  ================================  ==========  =====================================
+group               start                             end                               slack (ps)  limiting stage
+==================  ================================  ================================  ==========  =====================================
+clk                 scan_in[13]                       u_tail_store.entries[24]          +5.8        hold buffer BUFx4, 18.4 ps
+                                                      (scan input)
+ring_clk            scan_in[15]                       u_ring.config_data[5]             +5.8        hold buffer BUFx2, 11.8 ps
+                                                      (scan input)
+rf_read             u_regfile.entries[278]            u_operands.delayed[86]            +70.8       CLK to QN, 44.4 ps
+rf_write            u_butterfly.c[48]                 u_regfile.entries[288]            +48.7       CLK to QN, 31.7 ps
+sram_read           coefficient SRAM rd_out[197]      u_coef_store.captured[197]        +160.9      SRAM read, 196.2 ps (estimate)
+coef from capture   u_coef_store.captured[175]        u_coef_store.round_word[106]      +9.0        CLK to QN, 29.5 ps
+                                                      (scan input)
+coef to lanes       u_coef_store.distributed[46]      g_lane[0].u_lane.result[9]        +15.4       CLK to QN, 39.6 ps
+                                                      (scan input)
+==================  ================================  ================================  ==========  =====================================
+
+Shift mode, setup at SS, with the core clock at 10 ns:
+
+==================  ================================  ================================  ==========  =====================================
+group               start                             end                               slack (ps)  limiting stage
+==================  ================================  ================================  ==========  =====================================
+clk                 scan_en                           u_datapath_gate.u_icg (SE)        +8374.0     1.0 ns input delay, then 3 levels
+                                                                                                    of the enable tree and a BUFx6f
+                                                                                                    rebuffer, leaf BUFx4 82.0 ps
+ring_clk            ring_in_cmd[1]                    u_ring.held[44]                   +5322.0     as in functional mode
+rf_read             u_sequencer.control[193]          g_lane[0].u_lane.a_q[6]           +9107.0     as in functional mode
+rf_write            u_sequencer.control[178]          u_regfile.entries[750]            +9273.0     as in functional mode
+sram_read           spectrum SRAM b rd_out[44]        u_spectrum_store.captured[92]     +9679.0     SRAM read, 239.8 ps (estimate)
+path delay          scan_en                           u_ring.config_data[44] (SE)       +8375.0     1.0 ns input delay, then the enable
+                                                                                                    tree, leaf BUFx4 104.0 ps
+coef from capture   u_coef_store.captured[0]          u_coef_store.write_data[12]       +9122.0     as in functional mode
+coef to lanes       u_coef_store.distributed[23]      g_lane[0].u_lane.a_q[11]          +9323.0     as in functional mode
+==================  ================================  ================================  ==========  =====================================
+
+Hold at FF in shift mode gives the same paths and slacks as in functional mode, and the two FF
+reports differ only in their first line and in the name of the constraints file. As on the older layout, the
+``path delay`` group has no hold check and the ``asynchronous`` group has no path. The enable
+tree is reported as::
+
+  scan_en tree: 271 buffers, depth 4, 9976 enable pins; port to pin at SS 221.8 to 287.1 ps (early), 258.1 to 342.2 ps (late)
+
+``make regfile-figures`` on the same build gave the worst read of each port at SS:
+
+=====  ==========================  ================================  ==========  ==========
+port   start                       end                               slack (ps)  3a1608b
+                                                                                 (ps)
+=====  ==========================  ================================  ==========  ==========
+0      u_sequencer.control[189]    u_operands.delayed[6]             +160.5      +105.0
+1      u_sequencer.control[193]    g_lane[0].u_lane.a_q[6]           +107.3      +102.3
+2      u_sequencer.control[200]    g_lane[1].u_lane.a_q[6]           +230.3      +116.2
+3      u_sequencer.control[203]    g_lane[2].u_lane.a_q[9]           +125.7      +136.6
+4      u_sequencer.control[207]    u_tail_store.entries[86]          +227.0      +278.1
+5      u_sequencer.control[215]    u_tail_store.entries[495]         +260.0      +247.8
+6      u_sequencer.control[217]    g_lane[4].u_lane.a_q[3]           +220.0      +198.8
+7      u_sequencer.control[225]    g_lane[5].u_lane.a_i[7]           +128.4      +151.5
+=====  ==========================  ================================  ==========  ==========
+
+On the placed DEF, with wires estimated from placement, the same report gave +173.1 ps for the
+worst read.
+
+Against the older layout, ``clk`` setup rose from +25.6 to +28.0 ps on a path of the same kind,
+from a lane's result into the fold. ``rf_read`` rose from +102.3 to +107.3 ps on the same read of
+port 1 into ``g_lane[0].u_lane.a_q[6]``, now launched by ``control[193]``. Its launching clock
+arrives at 260.0 ps against 281.5 ps and its capturing clock at 225.5 ps against 231.2 ps, which
+gains 15.8 ps. The data takes 15.5 ps longer, with 55.5 ps of wire against 30.7 ps, and the
+remainder lies in the setup time and the reconvergence pessimism. The release flow moves the
+file's clock gates and tree buffers into its region after setup repair (run record Clock tree of
+the register file region, section Fix), which the older layout did not do. The read address
+registers keep their own leaves under that move, so it does not explain the earlier launch, whose
+cause was not sought. The flow's final tree report gives the file 256.3 to 282.8 ps at SS
+and the read address registers 258.8 to 279.1 ps, and a file register
+(``u_regfile.entries[473]``) is again the latest leaf of ``clk``, with a skew of 73.3 ps.
+
+Among the other groups, ``rf_write`` rose from +197.1 to +272.8 ps, ``sram_read`` from +611.1 to
++678.9 ps and ``coef from capture`` from +84.9 to +122.5 ps. ``coef to lanes`` fell from +401.9 to
++322.9 ps, with 40.9 ps of wire against 18.4 ps. The hold slacks of ``clk`` and ``ring_clk`` are
+both +5.8 ps (were +5.9 and +8.6 ps), each on a scan input port through two hold buffers, and
+``rf_write`` holds by +48.7 ps (was +55.6 ps). The enable tree is one level shallower, and its
+latest pin is reached 342.2 ps after the port against 444.4 ps.
+
+Every SRAM clock pin now stands behind its own clock gate, and the flow's final tree report names
+the gate of each of the five. On the worst ``sram_read`` path at SS the gate of spectrum SRAM b
+switches at 213.6 ps, and through a BUFx12 the macro's pin at 255.7 ps (late arrival). The read delay rests on the macros' typical-only view with
+a 10% derate, so it is an estimate. ``make clock-figures`` on the same build gave the clock
+arrival at each macro pin, midway between early and late:
+
+=============================================  ==========  ==========
+clock pin                                      SS (ps)     FF (ps)
+=============================================  ==========  ==========
+u_spectrum_store.u_spec_sram_a.u_macro/clk     240.0       140.0
+u_spectrum_store.u_spec_sram_b.u_macro/clk     239.4       138.8
+u_coef_store.u_coef_sram.u_macro/clk           227.6       127.9
+u_input_buffer.u_input_sram.u_macro/wclk       229.5       133.2
+u_input_buffer.u_input_sram.u_macro/rclk       230.0       133.5
+registers of clk, mean of 8,800                243.9       139.9
+=============================================  ==========  ==========
+
+The five pins thus arrive 3.9 to 16.3 ps ahead of the registers' mean at SS, where the
+coefficient SRAM's pin on the older layout came 35.3 ps after it (289.7 ps). The flow's final
+tree report gives their slew as 27.6 to 29.1 ps at SS.
+
+Not run: the typical corner and the sign-off's own extraction. The logs of both modes and of the
+clock report carry one warning that an object ``NULL`` was not found, whose source was not traced.
+
+
+Commit 3a1608b
+--------------
+
 The worst path of every path group was reported in both modes, setup at SS and hold at FF, on the
 layout of commit ``3a1608b``: the released RTL with the ``rf_read`` group over all eight read
 ports, the dont-use list applied at placement, the register file's region at the centre and the
