@@ -247,6 +247,17 @@ clock, 86 clock buffers fewer, and their setup slack of +24.6 ps stays within th
 new netlist gives at this stage. The hold buffer count moves by several hundred between netlists
 with no change in hold slack.
 
+Release build
+-------------
+
+The release build of release 2.0 (``make signoff`` from a clean checkout of commit ``09a0bf2``,
+which runs ``make power-breakdown`` on its whole run) drew 27.81 mW: 3.28 mW in the SRAMs' Liberty
+power, 12.00 mW of the drop analysis' allowance, 4.19 mW in the clock network, 4.41 mW in the
+registers and 3.94 mW in the combinational logic. Of the sequencer's 1,201 registers 550 take
+every edge of ``clk``, against 1,167 before the second form of the token enables, and the
+sequencer draws 1.71 mW against 2.37 mW. The operand select is now the largest unit outside the
+SRAMs, at 2.28 mW, 1.28 mW of it in its 960 registers behind the datapath gate alone.
+
 Failing inputs
 --------------
 

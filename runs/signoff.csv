@@ -2,19 +2,19 @@ name,figure,value
 fde_engine,bench_lanes,6
 fde_engine,bench_latency_cycles,390
 fde_engine,bench_window_cycles,312
-fde_engine,cell_area_um2,9005.75
+fde_engine,cell_area_um2,8952.63
 fde_engine,core_area_um2,22829
 fde_engine,die_area_um2,24168.7
-fde_engine,excepted_endpoints,23116
+fde_engine,excepted_endpoints,22108
 fde_engine,exceptions,9
-fde_engine,hold_slack_ns,0.005706
+fde_engine,hold_slack_ns,0.00561
 fde_engine,max_delays_ns,11
 fde_engine,period_ns,1
-fde_engine,power_mw,39.4193
-fde_engine,setup_slack_ns,0.030062
-fde_engine,synth_cells,51622
-fde_engine,timed_endpoints,48602
-fde_engine,wire_length_um,420108
+fde_engine,power_mw,27.8071
+fde_engine,setup_slack_ns,0.030831
+fde_engine,synth_cells,52545
+fde_engine,timed_endpoints,48922
+fde_engine,wire_length_um,417913
 fde_engine_restart,bench_lanes,6
 fde_engine_restart,bench_latency_cycles,390
 fde_engine_restart,bench_window_cycles,312

@@ -379,3 +379,56 @@ period and the mutants::
   SIGNOFF FAIL fde_engine (not signed off): 27 passed; failed: mutants, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.1 (doc/release-1.1.rst) is made on this build, as release 1.0 was on its own.
+
+
+Release 2.0
+-----------
+
+The revision of release 2.0 takes the restart into the RTL, gates the SRAM clocks and the job
+engines' token pipelines (Power recovery of release 2.0), plans the clock tree of the register
+file's region (run record Clock tree of the register file's region) and places the pins from the
+table of release 1.2's positions. ``make signoff THREADS=8`` from a clean checkout of commit
+``09a0bf2`` with an empty build folder built the block from the RTL to the GDS, ran the whole
+sign-off with ``--record`` and the project's checks, and exited 0 after 58 min 55 s. Lines from
+the run::
+
+  PASS  slack        36 of 36 items passed, 221 s
+  PASS  power        4 of 4 items passed, 854 s
+  PASS  clocks       16 of 16 items passed, 972 s
+  PASS  ir           2 of 2 items passed, 1288 s
+  PASS  gatesim      24 of 24 items passed, 1293 s
+  PASS  mutants      2 of 2 items passed, 1475 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN fde_engine (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals item is open on the window period alone (312 against 256); ``power_mw`` is 27.807
+against the goal of 28.4. The record's figures moved with the revision, so the run wrote them
+afresh and compared none.
+
+=========================== ======================== ========================
+figure                      release 1.2 (1b7a49a)    release 2.0 (09a0bf2)
+=========================== ======================== ========================
+setup at SS, func           +30.1 ps                 +30.8 ps
+setup at SS, shift          +5.22 ns                 +5.33 ns
+hold at FF                  +5.0 ps                  +5.6 ps
+power, workload             39.45 mW                 27.81 mW
+static drop, VDD / VSS      1.48% / 1.28%            0.64% / 0.56%
+port skew, func SS          12.3 ps                  7.9 ps
+port skew, shift            53.4 ps                  19.5 ps
+clock pin slew at TT        49.3 ps                  48.0 ps
+synthesized / routed cells  52,138 / 59,606          52,545 / 58,850
+mutants, whole run          26 of 30, 19 of 20       26 of 30, 19 of 20
+coverage, lines / branches  99.5% / 98.9%            99.5% / 98.9%
+=========================== ======================== ========================
+
+The release 1.2 column is the restart configuration's, on its ECO layout. Every check of the
+project passed: the scan shift through all 16 chains, the four-state reset check on the RTL and
+the final netlist, the floorplan and layout checks (SLVT share 9.07% of 58,850 routed cells, 920
+of 2,770 M7 tracks free), the gate testbench on both netlists in four states for the runs
+``workload``, ``core_reset``, ``restart`` and ``restart_requests`` with every fault case, the
+views, their check and the tiling check (2 x 2 copies at 179.712 x 139.860 um), and the power
+breakdown with its fault cases. The other eight runs of the gate testbench were run on both
+netlists in four states after the build (``scripts/check_gate.sh`` with the eight run names), and
+all passed. ``scripts/check_pins.py``, which came after the build's commit, passed on the final DEF
+with all 119 pins as released.
