@@ -704,8 +704,9 @@ the Register file region record.
        of ``9af4cc7`` (release 1.1) drew the same 57 mutants with the same verdicts, and the
        survivors' reasons stand.
      - Whole sign-off, mutants check.
-     - Open: 24 of 30 (control 17 of 20 by the main testbench) on the draw of release 2.0's RTL,
-       pending list (runs/mutants.rst, Draw on the token pipeline enables).
+     - Passed on the RTL of release 2.0 (commit ``a76c738``): 26 of 30 and 17 of 20 by the main
+       testbench alone, in the whole run and the release run of its build (runs/mutants.rst, Draw on
+       the RTL of release 2.0).
    * - 48
      - The README named the port-register skew of 9.5 ps as the ``clocks`` figure, which is
        13.6 ps, and called 52,179 the synthesized cells, which is ``logic_cells``.
@@ -956,7 +957,8 @@ run of release 1.2), the Path record and a search of the Makefile at commit ``36
      - The release run of the revision is recorded with its figure, and each survivor of the main
        testbench that changes no port is listed with its reason (runs/mutants.rst).
      - Release run of release 2.0, mutants check.
-     - Open until that run: 25 of 30 at release 1.2.
+     - Passed: the release run on the build of commit ``09a0bf2`` counts 26 of 30 and 17 of 20 by
+       the main testbench alone (runs/signoff.rst, Release 2.0).
    * - 69
      - The register file's region makes its registers the latest clock leaves (tree skew 66.9 ps),
        and the worst ``rf_read`` path starts at a read address register whose clock arrives at

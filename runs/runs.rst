@@ -73,6 +73,7 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 0d726ab     6       -      routed,     +24.9     0         +6.3       -         -      -           runs/power.rst
                            power
 09a0bf2     6       58850  sign-off    +30.8     0         +5.6       -         0      8,952.6     runs/signoff.rst
+09a0bf2     6       58850  release     +30.8     0         +5.6       -         0      8,952.6     runs/signoff.rst
 368a1c2     6       58135  tree        +40.6     0         +5.1       -         -      8,916.3     runs/clock_tree_regfile.rst
 368a1c2     6       58959  global      +29.9     0         +8.1       0         -      8,985.2     runs/clock_tree_regfile.rst
 368a1c2     6       58959  routed      +40.7     0         +7.0       0         0      8,985.2     runs/clock_tree_regfile.rst

@@ -432,3 +432,17 @@ breakdown with its fault cases. The other eight runs of the gate testbench were 
 netlists in four states after the build (``scripts/check_gate.sh`` with the eight run names), and
 all passed. ``scripts/check_pins.py``, which came after the build's commit, passed on the final DEF
 with all 119 pins as released.
+
+``signoff run signoff/fde_engine.toml --release -j 8 --out build/signoff/release`` then ran on the
+same build (about 35 min) and ended ``SIGNOFF FAIL``: 28 checks passed, the record among them (the
+18 figures of ``runs/signoff.csv`` agree with the build), and the release bars refused the window
+period alone. The mutants passed as a release counts them, by the main testbench alone::
+
+  PASS  mutants      2 of 2 items passed, 1603 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256)
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL fde_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants items read ``all: 86.667 % (at least 85), 26 of 30 caught`` and ``control: 85 % (at
+least 70), 17 of 20 caught``. Release 2.0 (doc/release-2.0.rst) is made on this build.
