@@ -25,7 +25,7 @@ RTL to the GDS, ran ``signoff run signoff/fde_engine.toml --record`` and the
 project's checks. The whole run ended ``SIGNOFF OPEN`` with 27 checks
 passed and the goals open on the window period alone; the record wrote its
 16 figures to ``runs/signoff.csv``. ``signoff run signoff/fde_engine.toml
---release`` then ran on the same build (about 35 min) and ended ``SIGNOFF
+--release`` then ran on the same build (35 min 50 s) and ended ``SIGNOFF
 FAIL``: 28 checks passed, the record among them (18 figures within 2% of
 ``runs/signoff.csv``) and the mutants as a release counts them, by the main
 testbench alone (26 of 30 and 17 of 20), and the release bars refused the

@@ -434,7 +434,7 @@ all passed. ``scripts/check_pins.py``, which came after the build's commit, pass
 with all 119 pins as released.
 
 ``signoff run signoff/fde_engine.toml --release -j 8 --out build/signoff/release`` then ran on the
-same build (about 35 min) and ended ``SIGNOFF FAIL``: 28 checks passed, the record among them (the
+same build (35 min 50 s) and ended ``SIGNOFF FAIL``: 28 checks passed, the record among them (the
 18 figures of ``runs/signoff.csv`` agree with the build), and the release bars refused the window
 period alone. The mutants passed as a release counts them, by the main testbench alone::
 
