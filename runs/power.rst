@@ -229,8 +229,8 @@ build                      power, mW   setup clk   rf_read   hold clk  clock    
 =========================  ==========  ==========  ========  ========  =========  ======  ======
 
 The first form of the token enables gated nothing. The pipelines' registers kept a synchronous
-reset over their enable, and synthesis gates no such register (SEQ-011 of both builds counts 892
-gates for 5,912 bits), so its 0.37 mW are the spread of a new netlist and tree, 0.05 mW of it in
+reset over their enable, and synthesis gates no such register (the synthesis log of both builds counts
+892 gates for 5,912 bits; tools/README.rst), so its 0.37 mW are the spread of a new netlist and tree, 0.05 mW of it in
 the registers. In the second form the valid bits alone keep the reset. Synthesis then counts 983
 gates for 6,535 bits, and the registers draw 0.63 mW less than in a whole-run candidate of the
 first form with the released pins (28.46 mW, build of commit 8d0e2c2 at six threads). That
