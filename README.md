@@ -39,11 +39,13 @@ script, that gave the figure. SRAM path figures rest on a typical-only view and 
 | coverage | 90% lines and branches | 99.5%, 98.9% | coverage |
 | DRC, LVS | clean | pass | drc, lvs |
 
-## What is open
+## What is closed and what is open
 
 The block is not signed off. The whole run ended SIGNOFF OPEN with 27 checks passed and one item
 open, the window period (312 cycles against 256), which stands in `signoff/pending` with its cause
-(runs/schedule.rst). `signoff run signoff/fde_engine.toml --release` on the same build is recorded
+(runs/schedule.rst). Every other target of the table is met, and so are the project's own checks:
+scan shift, four-state reset, the clock gates' spans on the RTL and both netlists, floorplan,
+pins, views and tiling (runs/signoff.rst, Release 2.0). `signoff run signoff/fde_engine.toml --release` on the same build is recorded
 in doc/release-2.0.rst.
 
 ## Building
