@@ -532,8 +532,9 @@ sub-transforms give them, and sends each beat once both symbols of it are
 in. A window's symbols therefore never wait for a later window.
 
 The adaptation of period ``p`` is split into 90 jobs in eight chunks.
-Chunk 0 forms the error and its transform and starts the gradients. Chunks
-1 to 6 hold the other gradients, the constraint jobs with the lag mask, the
+Chunk 0 forms the error of both polarizations, runs the two sub-transforms
+of the x error and the eight gradient jobs of Hxx. Chunk 1 runs the two
+sub-transforms of the y error. Chunks 1 to 6 hold the other gradients, the constraint jobs with the lag mask, the
 accumulator updates (steps) of Hxx, Hxy, Hyx and Hyy in chunks 2, 3, 5 and 6,
 the energy transform in chunk 4 and its energy read-modify-writes in chunks 5
 and 6. Chunk 7 holds the rounding into the active set. The slot
@@ -692,12 +693,16 @@ split between them by the schedule program.
 words     contents
 ========= ========================================================================
 0-31      stage-1 words of a window that does not adapt, x in 0-15 and y in 16-31
-32-63     stage-1 words of the adapting window ``8p``, then its spectra as pairs
-          ``(X[k], X[k + 32])``, read by the gradients of period ``p`` until the
-          first pass of window ``8p + 8`` replaces them
-64-79     Z, the radix-2 first stage of the inverse transform, x in 64-71
-80-95     error stage-1 words, then the stage-1 words of each constrained gradient
-96-111    error spectrum, then the stage-1 words of the energy transform
+32-63     stage-1 words of the adapting window ``8p``, x in 32-47 and y in 48-63,
+          then its spectra as pairs ``(X[k], X[k + 32])`` in the same halves,
+          read by the gradients of period ``p`` until the first pass of window
+          ``8p + 8`` replaces them
+64-79     Z, the radix-2 first stage of the inverse transform, x in 64-71 and y
+          in 72-79
+80-95     error stage-1 words, x in 80-87 and y in 88-95, then the stage-1 words
+          of each constrained gradient
+96-111    error spectrum, x in 96-103 and y in 104-111, then the stage-1 words of
+          the energy transform
 112-127   stage-1 words of each gradient
 ========= ========================================================================
 
@@ -911,8 +916,10 @@ it, because its eight read ports fan out to every lane. The floorplan gives
 it an inclusive region, a square at the centre of the core sized for 55%
 density. The region holds the file's 768 registers, the read select and
 decode found behind the ``rf_read_data`` nets, and the read address registers
-where that logic starts. Buffers of repair and of the clock tree may stand in
-it as well. The coefficient SRAM stands in the north-east corner against the
+where that logic starts. Only members of the region may stand in it, so
+buffers of repair and of the clock tree are kept out unless the flow adds them
+to it. The clock tree stage adds the file's clock gates and tree buffers after
+setup repair. The coefficient SRAM stands in the north-east corner against the
 east edge, unmirrored, with its pins facing west onto the lanes. The two spectrum SRAMs stand against the
 south edge below the register file, one mirrored, with their pin edges facing
 each other across a channel that holds their address and data registers. The
@@ -952,6 +959,125 @@ registers route 1.5 um and 15.7 um on M7 of 2,448 um and 16,294 um in all.
 built at placement, in which the enable pins are halved by location into
 groups of at most 48 with a buffer at each group's centre, level by level up
 to one buffer at the port.
+
+
+Spare cells and revision
+------------------------
+
+Once the chip's base layers are made, a change to the engine can be built
+only in metal. The block therefore carries spare cells for the kinds of
+change that control logic commonly gets (a qualifying term, an inverted
+condition, a register added to a control path, a delay for hold), and a
+read-only revision in the ring's capture word that metal sets. The spares
+are standard cells of the LVT flavour, placed and powered like any other
+cell, and a change connects them by wires and vias alone.
+
+Spare groups
+^^^^^^^^^^^^
+
+Spares stand in groups, each with its own tie-high and tie-low cells. A
+lattice group stands at every point of a regular lattice over the
+standard-cell area. A control group stands at each cluster of the control
+units' registers, which the spare stage finds in the global placement: the
+sequencer, the ring unit, the configuration crossings, the input unit and
+the output unit. The groups near the ring unit also hold ``ring_clk`` flops.
+
+================ ============= ============== ===================================
+kind             cell          lattice group  control group
+================ ============= ============== ===================================
+scan flop        SDFHx1        1              2, and 2 on ``ring_clk`` at the ring
+NAND2            NAND2x1       2              3
+NOR2             NOR2x1        2              3
+AOI21            AOI21x1       1              1
+AOI22            AOI22x1       1              1
+OAI21            OAI21x1       1              1
+OAI22            OAI22x1       1              1
+XOR2             XOR2x1        1              2
+inverter         INVx1         2              3
+buffer           BUFx2         2              3
+tie-high         TIEHIx1       1              1
+tie-low          TIELOx1       1              1
+================ ============= ============== ===================================
+
+BUFx2 also serves as the hold buffer of a change, since the flow's own hold
+buffers are not among the spares. The counts of the release build are
+given in the integration notes (Spare cells).
+
+The spare stage runs after global placement. It places each group's cells
+on free sites next to its point, outside the register file's region, the
+macro halos and the M7 spine bands, and fixes them before scan stitching and
+detailed placement, so that the other cells are legalized around them.
+Every spare gate input is tied to its group's tie-low cell and every spare
+gate output is left open. No tie cell drives more than 16 pins.
+
+A spare flop is a scan flop like every other. Its clock pin is on the root
+net of its domain before the clock tree is built, so the tree drives it
+like any register, its scan enable is on ``scan_en`` through the enable's
+buffer tree, and scan stitching puts it into a chain of its domain by
+location. Only its data input is tied. A change that uses a spare flop
+therefore keeps its clock and its place in the chain, and reconnects the
+data input alone. A spare flop with its scan enable tied low would load its
+tied data input in shift and lose every bit behind it in the chain.
+
+The spare check (``scripts/check_spares.py``, in ``make checks``) holds the
+final layout to the following, with distances between cell centres.
+
+================================================= =========================
+rule                                              limit
+================================================= =========================
+standard-cell site to a spare of each gate kind   25 um
+standard-cell site to a ``clk`` spare flop        25 um
+control unit register to a spare of each gate     15 um
+kind and to a spare flop of its own domain
+``ring_clk`` register to a ``ring_clk`` spare     15 um
+flop
+spare cells                                       1 to 2% of the routed cells
+================================================= =========================
+
+It also checks the ties, the open outputs, each spare flop's clock, scan
+enable and chain, and the revision cells.
+
+Revision
+^^^^^^^^
+
+Bits 63:60 of the capture word carry the revision, a 4-bit constant of the
+RTL wrapper fde_revision, 0 in release 2.1 (Interface manual, Register
+ring). Each bit comes from its own tie-high and tie-low pair and a BUFx2
+behind them, all three kept by synthesis and repair. The spare stage places
+the three cells of each bit abutted in one row beside the ring unit, tie-low,
+tie-high and buffer from west to east, so that the short net from the
+selected tie to the buffer runs on M2 over the other tie's pin. The tie pins
+are on M1 and signals route from M2, so a revision change moves the V1 via
+from one tie pin to the other and cuts the M2 wire, and touches V1 and M2
+alone. Every metal-only change that uses spares touches those layers
+anyway. The project's checks take the expected revision from the wrapper's
+constant, and a later change sets the constant in its RTL patch.
+
+A change in metal
+^^^^^^^^^^^^^^^^^
+
+A metal-only change is a script on the routed database that connects spares
+and cuts wires, with its RTL and testbench changes as patches applied to a
+copy, and a sign-off configuration of its own whose frozen check keeps the
+base layers, the pins, the pin order, the outline and the ports. The revision
+change of run record Metal-only trial is the first such script.
+
+As an example in the ``clk`` domain, a window start that must also be
+refused for one cycle after the configuration is applied takes a spare flop
+near the sequencer for the delayed apply pulse, whose data input moves from
+the tie to the pulse's net, and a NAND2 and an inverter of the same group for
+the new qualifying term, cut into the start net. The spare flop's clock comes
+from the tree, so its hold is met as that of any register next to it, and
+the new gates only add delay to the start path. Where the new path from a
+register to the spare flop is short, hold at FF is mended with the group's
+buffers. Each BUFx2 adds about 10 ps at FF, and two of them cover the 8 ps
+hold uncertainty and the largest local skew of a leaf.
+
+As an example in the ``ring_clk`` domain, a read-only status bit in the
+capture word takes a ``ring_clk`` spare flop of a ring group for the bit and
+an AOI22 of the same group for the capture multiplexer of one shift register
+bit. The ring runs at 10 ns, so only hold needs a look, and it is mended the
+same way with the group's buffers.
 
 
 Sizes and margins

@@ -195,7 +195,8 @@ set file_ly [expr {round((($core_ly + $core_uy - $side) / 2.0 - $core_ly) / $row
 set file_ux [expr {$file_lx + round($side / $site_width) * $site_width}]
 set file_uy [expr {$file_ly + round($side / $row_height) * $row_height}]
 
-# an inclusive region, so that buffers of repair and the clock tree can stand among the file's cells
+# an inclusive region: only its members may stand in it, so the clock tree stage adds the file's gates and tree
+# buffers to the group itself
 set region [odb::dbRegion_create $block regfile]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($file_lx * $dbu)}] [expr {round($file_ly * $dbu)}] [expr {round($file_ux * $dbu)}] [expr {round($file_uy * $dbu)}]
