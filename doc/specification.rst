@@ -948,8 +948,8 @@ the router writes them at the least width, so the rule is not realised.
 SLVT cells are at most 32% of all cells and LVT is the base flavour. No
 stage inserts or sizes to a cell of the flow's dont-use list (the xp and
 x1p sizes, scan flops, clock gates and DFFHQx4), and only the scan twins and
-the clock gates that the scan swap and synthesis put in may stand in the
-netlist. A functional ECO puts in the scan twin of each register that it
+the clock gates that the scan swap and synthesis put in, and the spare
+flops of the spare stage, may stand in the netlist. A functional ECO puts in the scan twin of each register that it
 adds, as the scan swap would, and stitches it into a chain of its clock.
 
 The file's wires escape under the spine bands on M2 to M6, and the few on M7
@@ -996,7 +996,7 @@ XOR2             XOR2x1        1              2
 inverter         INVx1         2              3
 buffer           BUFx2         2              3
 tie-high         TIEHIx1       1              1
-tie-low          TIELOx1       1              1
+tie-low          TIELOx1       1 per 16 pins  1 per 16 pins
 ================ ============= ============== ===================================
 
 BUFx2 also serves as the hold buffer of a change, since the flow's own hold
@@ -1007,8 +1007,10 @@ The spare stage runs after global placement. It places each group's cells
 on free sites next to its point, outside the register file's region, the
 macro halos and the M7 spine bands, and fixes them before scan stitching and
 detailed placement, so that the other cells are legalized around them.
-Every spare gate input is tied to its group's tie-low cell and every spare
-gate output is left open. No tie cell drives more than 16 pins.
+Every spare gate input and every spare flop's data input is tied to one of
+its group's tie-low cells, which drive 16 pins at most, and every spare gate
+output is left open. The group's tie-high cell has no load and stands ready
+for a change.
 
 A spare flop is a scan flop like every other. Its clock pin is on the root
 net of its domain before the clock tree is built, so the tree drives it
@@ -1017,7 +1019,16 @@ buffer tree, and scan stitching puts it into a chain of its domain by
 location. Only its data input is tied. A change that uses a spare flop
 therefore keeps its clock and its place in the chain, and reconnects the
 data input alone. A spare flop with its scan enable tied low would load its
-tied data input in shift and lose every bit behind it in the chain.
+tied data input in shift and lose every bit behind it in the chain. No chain
+ends on a spare flop, so that a change may use any spare flop as the first
+stage of a synchronizer.
+
+A spare flop has no reset, unlike every other flop but the synchronizers'.
+A change that uses one takes the synchronized reset of its domain into the
+data input (a NOR2 of the new data and the reset, for example), unless the
+new data is 0 throughout a reset of that domain. Spare flops are the one
+exception to the rule that only the scan swap's twins are scan flops
+(Floorplan).
 
 The spare check (``scripts/check_spares.py``, in ``make checks``) holds the
 final layout to the following, with distances between cell centres.
@@ -1068,16 +1079,26 @@ near the sequencer for the delayed apply pulse, whose data input moves from
 the tie to the pulse's net, and a NAND2 and an inverter of the same group for
 the new qualifying term, cut into the start net. The spare flop's clock comes
 from the tree, so its hold is met as that of any register next to it, and
-the new gates only add delay to the start path. Where the new path from a
-register to the spare flop is short, hold at FF is mended with the group's
-buffers. Each BUFx2 adds about 10 ps at FF, and two of them cover the 8 ps
-hold uncertainty and the largest local skew of a leaf.
+the new gates only add delay to the start path. The apply pulse is 0
+throughout a core reset, so the spare flop needs no reset term. At FF the
+spare flop's clock-to-QN is about 27 ps and its data hold under 3 ps, so a
+connection from a register beside it meets hold against the 8 ps
+uncertainty and the skew of one leaf. A connection across the die meets clock
+arrivals that spread from 119 to 143 ps at FF (release 2.0), about 48 ps with
+the 5% OCV, and may need buffers of the group, each BUFx2 adding 10 to 12 ps
+at FF. The change's own hold run at FF in both modes decides.
 
-As an example in the ``ring_clk`` domain, a read-only status bit in the
-capture word takes a ``ring_clk`` spare flop of a ring group for the bit and
-an AOI22 of the same group for the capture multiplexer of one shift register
-bit. The ring runs at 10 ns, so only hold needs a look, and it is mended the
-same way with the group's buffers.
+As an example in the ``ring_clk`` domain, a copy of the ring side's pending
+update flag may be read in bit 59 of the capture word. That bit's shift
+register flop loads the reset-masked shift value, which is 0 at a capture.
+The change builds ``t = NOR2(NAND2(capture, pending), reset)`` and ORs it
+into the flop's data input with a NOR2 and an inverter, all four gates from
+the ring group next to the flop, and moves the readers' mask to leave bit 59
+out. ``pending`` is a ``ring_clk`` register, so the change makes no crossing.
+A status bit from the core would cross into ``ring_clk`` and needs two spare
+flops of a ring group as a synchronizer and a crossing entry in the change's
+sign-off configuration. The ring runs at 10 ns, so only hold needs a look,
+as above.
 
 
 Sizes and margins
