@@ -988,3 +988,116 @@ run of release 1.2), the Path record and a search of the Makefile at commit ``36
      - Fixed by the short README of the revision.
      - The README at the release.
      - Closed by the text: 53 lines in the revision.
+
+Review of the spare plan and the revision field
+-----------------------------------------------
+
+The plan for release 2.1 (specification, Spare cells and revision, with the interface manual's revision
+field) was reviewed by one reviewer with no part in it, who read it against the requirements and worked
+scan shift through a spare, a reset of each domain, hold on a spare connection at FF, the power goal and
+the frozen check of a metal-only change. Rows 72 to 76 come from the first reading of the plan, rows 77 to
+82 from the review of the written plan. The reviewer's own timing run at FF gave SDFHx1 a clock-to-QN of
+27.3 ps and a data hold of 1.8 to 2.7 ps, and BUFx2 9.6 to 12.0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 72
+     - A revision field breaks every reader at its first non-zero value. With revision 1, bit 60
+       leaves the ring at the fourth shift after a capture, where the testbench expects 0, and the
+       four-state reset check requires bits 63:56 to read 0.
+     - serious
+     - The revision is one constant of the wrapper fde_revision, read-only and masked by readers. The
+       project's checks take the expected value from that constant, and a later change's testbench
+       patch gives its value.
+     - Bench and four-state reset check at revision 0; the trial of revision 1 on a copy, with the
+       reset check and the patched bench.
+     - Not yet run.
+   * - 73
+     - Spare flops stitched into chains with every input tied would load their tied data input in
+       shift if their scan enable were tied low, and every bit behind them is lost, while a trace of
+       the chains' scan pins still passes.
+     - serious
+     - Only a spare flop's data input is tied. Its scan enable is on ``scan_en``, its clock on the tree
+       and its scan pins in a chain of its domain.
+     - Scan shift simulation through every chain with the spares in; the spare check on the flops'
+       pins, seen to fail on a spare flop with its scan enable tied.
+     - Not yet run.
+   * - 74
+     - A distance rule to the nearest spare flop of any domain passes a sequencer site that has only
+       ``ring_clk`` spares nearby.
+     - minor
+     - Distances are measured to a spare flop of each domain.
+     - The spare check, seen to fail on a layout without ``clk`` spare flops near the sequencer.
+     - Not yet run.
+   * - 75
+     - A revision cannot change by the lowest metal alone, since the tie pins are on M1 and signals
+       route from M2.
+     - minor
+     - The layers are named, V1 and M2, and the change is drawn by script.
+     - Trial of revision 1 with the frozen check holding the base layers.
+     - Not yet run.
+   * - 76
+     - Spares fixed before global placement cannot be dense where control logic lands, since only the
+       register file has a region.
+     - minor
+     - Spares are placed after global placement, from the positions of the control units' registers.
+     - The spare check's distances on the final layout.
+     - Not yet run.
+   * - 77
+     - The locked testbench expects 0 in bits 63:57 of every capture, so a metal-only release with
+       revision 1 fails its bench unless the bench is patched, and a patched bench is not the locked
+       one.
+     - serious
+     - None within the project: the trial runs the bench of a patched copy, and a release with a
+       revision other than 0 needs a locked bench that masks bits 63:60 or takes the expected value.
+       Listed as a limitation of release 2.1.
+     - Trial of revision 1 with the patched bench.
+     - Not yet run.
+   * - 78
+     - One tie-low per group drives 29 pins in a lattice group and 38 to 40 in a control group, 34 to
+       45 fF at FF against the tie's limit of 46 fF, and breaks the plan's own 16-pin rule.
+     - serious
+     - Each group has one tie-low for every 16 tied pins.
+     - The spare check's tie fanout; sign-off electrical.
+     - Not yet run.
+   * - 79
+     - The trial's frozen check keeps the base layers, which hold cells and fill only, so a revision
+       script that rerouted wires on M3 to M7 would still pass.
+     - minor
+     - The trial's configuration also holds every layer but V1 and M2.
+     - The trial's frozen check.
+     - Not yet run.
+   * - 80
+     - The ring example of the plan (one spare flop and an AOI22) cannot be built: the shift register
+       bit's data input must also be masked by the ring reset, and a status bit from the core is a
+       crossing.
+     - minor
+     - The example is given gate by gate with the reset mask, and the crossing case names two spare
+       flops as a synchronizer and a crossing entry. No chain ends on a spare flop.
+     - A change's own gate-level bench and crossings check.
+     - Fixed in the text.
+   * - 81
+     - The hold argument left out the spare flop's clock-to-QN and the die's clock spread: across the
+       die the FF arrivals spread 119 to 143 ps, about 48 ps with OCV, where 26 ps of clock-to-QN and
+       two buffers give 47.6 ps.
+     - minor
+     - The argument is restated with clock-to-QN and the spread, and the change's own hold run at FF
+       decides.
+     - Hold at FF in both modes on the change's layout.
+     - Fixed in the text.
+   * - 82
+     - A spare flop has no reset, against the rule that every flop but the synchronizers' has one, and
+       the floorplan's rule that only scan twins are scan flops did not admit spare flops.
+     - minor
+     - A change takes the reset into a used spare flop's data input unless its data is 0 through the
+       reset; spare flops are named as the exception.
+     - Four-state reset check on the change's netlist; the floorplan check on the layout with spares.
+     - Fixed in the text.
