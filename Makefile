@@ -171,6 +171,14 @@ test-units:
 	sh tests/units/core/run.sh
 	sh tests/units/periph/run.sh
 
+# the ring unit test must reject a capture whose revision is not the one expected
+.PHONY: test-units-fails
+
+test-units-fails: test-units
+	! build/periph/obj_tb_ring_cdc/Vtb_ring_cdc +phase_ps=3142 +revision=1 > build/periph/wrong_revision.log 2>&1
+	grep -q '^mismatch .*: capture in the first cycle after ring reset is 0000000000000000, expected 1000000000000000' build/periph/wrong_revision.log
+	@echo "the ring unit test rejects revision 0 where 1 is expected"
+
 test-bench:
 	sh tests/run_bench.sh
 

@@ -10,6 +10,7 @@
     "rtl/fde_reset_sync.sv",
     "rtl/fde_sync.sv",
     "rtl/fde_clock_gate.sv",
+    "rtl/fde_revision.sv",
     "rtl/fde_ring.sv",
     "rtl/fde_config_cdc.sv",
     "rtl/fde_regfile.sv",

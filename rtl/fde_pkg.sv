@@ -93,4 +93,7 @@ package fde_pkg;
   parameter int CONFIG_W = MU_W + R2_W + THRESHOLD_W + 1;
   parameter int RESTART_BIT = 56;
 
+  // read-only revision in the top bits of a capture
+  parameter int REVISION_W = 4;
+
 endpackage

@@ -20,7 +20,7 @@ module fde_ring
   output logic length_valid
 );
 
-  localparam int PAD_W = RING_W - LENGTH_W - CONFIG_W;
+  localparam int PAD_W = RING_W - REVISION_W - LENGTH_W - CONFIG_W;
 
   logic shift;
   logic update;
@@ -34,18 +34,24 @@ module fde_ring
   logic length_req_sync;
   logic start;
   logic length_take;
+  logic [REVISION_W-1:0] revision;
 
   // command decode
   assign shift = ring_in_cmd == RING_SHIFT;
   assign update = ring_in_cmd == RING_UPDATE;
   assign capture = ring_in_cmd == RING_CAPTURE;
 
+  // metal revision
+  fde_revision u_revision (
+    .revision(revision)
+  );
+
   // shift register
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       shift_reg <= '0;
     end else if (capture) begin
-      shift_reg <= {{PAD_W{1'b0}}, held[CONFIG_W-1], length_copy, held[CONFIG_W-2:0]};
+      shift_reg <= {revision, {PAD_W{1'b0}}, held[CONFIG_W-1], length_copy, held[CONFIG_W-2:0]};
     end else if (shift) begin
       shift_reg <= {shift_reg[RING_W-2:0], ring_in_data};
     end

@@ -35,7 +35,7 @@ case $kind in
       rtl=$(printf '%s\n' $rtl | sed "s|^|$out/copy/|")
       source="RTL with $(basename "$3")"
     fi
-    printf '%s\n' $macros $rtl tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv $bench >"$out/files.f"
+    printf '%s\n' $macros $rtl tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv tests/units/periph/TIELOx1_ASAP7_75t_L.sv tests/units/periph/TIEHIx1_ASAP7_75t_L.sv tests/units/periph/BUFx2_ASAP7_75t_L.sv $bench >"$out/files.f"
     ;;
   netlist)
     for file in "$3" "$4"; do

@@ -19,6 +19,7 @@ for folder in "$out" "$out/gate"; do
   {
     printf '%s\n' $macros $rtl
     echo tests/units/periph/ICGx1_ASAP7_75t_L.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv
+    echo tests/units/periph/TIELOx1_ASAP7_75t_L.sv tests/units/periph/TIEHIx1_ASAP7_75t_L.sv tests/units/periph/BUFx2_ASAP7_75t_L.sv
     echo "-v $cells"
     if [ "$folder" = "$out" ]; then printf '%s\n' $bench; else printf '%s\n' $gate; fi
   } >"$folder/files.f"

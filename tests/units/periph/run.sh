@@ -52,10 +52,17 @@ else
   failed=1
 fi
 
-if build tb_ring_cdc rtl/fde_pkg.sv rtl/fde_sync.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv rtl/fde_reset_sync.sv rtl/fde_ring.sv \
-    rtl/fde_config_cdc.sv tests/units/periph/tb_ring_cdc.sv; then
-  run tb_ring_cdc +phase_ps=3142
-  run tb_ring_cdc +phase_ps=707
+# the expected revision is the wrapper's one constant line
+revision=$(sed -n -E "s/^\s*localparam logic \[3:0\] REVISION = 4'd([0-9]+);.*/\1/p" rtl/fde_revision.sv)
+constants=$(printf '%s' "$revision" | grep -c .)
+if [ "$constants" -ne 1 ]; then
+  echo "FAIL tb_ring_cdc: $constants revision constants in rtl/fde_revision.sv, one expected"
+  failed=1
+elif build tb_ring_cdc rtl/fde_pkg.sv rtl/fde_sync.sv tests/units/periph/AO22x1_ASAP7_75t_L.sv rtl/fde_reset_sync.sv \
+    tests/units/periph/TIELOx1_ASAP7_75t_L.sv tests/units/periph/TIEHIx1_ASAP7_75t_L.sv tests/units/periph/BUFx2_ASAP7_75t_L.sv \
+    rtl/fde_revision.sv rtl/fde_ring.sv rtl/fde_config_cdc.sv tests/units/periph/tb_ring_cdc.sv; then
+  run tb_ring_cdc +phase_ps=3142 +revision="$revision"
+  run tb_ring_cdc +phase_ps=707 +revision="$revision"
 else
   echo "FAIL tb_ring_cdc (build, see $out/tb_ring_cdc.build.log)"
   failed=1

@@ -33,6 +33,7 @@ module tb_ring_cdc;
 
   int errors;
   int phase_ps;
+  logic [REVISION_W-1:0] revision;
   realtime config_data_changed;
   realtime length_data_changed;
   realtime update_edge;
@@ -179,7 +180,7 @@ module tb_ring_cdc;
                                                   logic [THRESHOLD_W-1:0] word_t,
                                                   logic [LENGTH_W-1:0] word_length,
                                                   logic word_restart = 1'b0);
-    return {7'b0, word_restart, word_length, word_t, word_r2, word_mu};
+    return {revision, 3'b0, word_restart, word_length, word_t, word_r2, word_mu};
   endfunction
 
   // held fields as the ring word carries them, restart in bit 56
@@ -321,6 +322,10 @@ module tb_ring_cdc;
     logic [CONFIG_W-1:0] shifted;
 
     errors = 0;
+    if (!$value$plusargs("revision=%d", revision)) begin
+      $display("FAIL tb_ring_cdc: no expected revision given");
+      $fatal(1);
+    end
     config_data_changed = 0.0;
     length_data_changed = 0.0;
     apply = 1'b0;
@@ -354,7 +359,7 @@ module tb_ring_cdc;
     ring_rst_pin_n = 1'b1;
     wait (ring_rst_n === 1'b1);
     ring_read(word);
-    check("capture in the first cycle after ring reset", word, '0);
+    check("capture in the first cycle after ring reset", word, ring_word(0, 0, 0, 0));
     check("held after commands in reset", RING_W'(u_ring.held), '0);
 
     // the ring side answers the reload with its cleared fields, and L arrives after the settle time
@@ -401,7 +406,7 @@ module tb_ring_cdc;
     kept = u_cdc.staging;
     ring_write_reset(ring_config(CONFIG_C), 2);
     ring_read(word);
-    check("capture in the first cycle after ring reset", word, '0);
+    check("capture in the first cycle after ring reset", word, ring_word(0, 0, 0, 0));
     ring_idle(20);
     check("staging after an update met by a ring reset", RING_W'(u_cdc.staging), RING_W'(kept));
     check("config_valid after ring reset", RING_W'(config_valid), 1);

@@ -1,0 +1,8 @@
+// behavioural model of the kit's LVT tie-high cell for simulation
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+
+  assign H = 1'b1;
+
+endmodule
