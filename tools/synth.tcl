@@ -39,6 +39,14 @@ read_rtl -top $::env(TOP) $::env(RTL_FILES)
 set synthesis 1
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# the revision's ties and buffers stay as the RTL places them, open high ties included, so that a
+# later revision is a change of metal alone; gatesyn would fold the constants and drop the open ties
+set revision_cells [get_cells u_ring.u_revision.g_bit*]
+if {[llength $revision_cells] != 12} {
+  error "revision cells: [llength $revision_cells] found, 12 expected"
+}
+set_dont_touch $revision_cells
+
 synthesize -stages $out/stages
 write_hints $out/hints
 write_netlist $out/netlist.v
