@@ -47,6 +47,7 @@ R2_WIDTH = 18
 THRESHOLD_WIDTH = 16
 LENGTH_WIDTH = 6
 RESTART_BIT = 56
+REVISION_BIT = 60
 
 
 # reset filter
@@ -255,9 +256,9 @@ def unpack_symbol_word(word):
     return tuple(fields)
 
 
-def pack_ring_word(mu, r2, threshold, length=0, restart=0):
+def pack_ring_word(mu, r2, threshold, length=0, restart=0, revision=0):
     return ((mu & 0xFFFF) | ((r2 & 0x3FFFF) << 16) | ((threshold & 0xFFFF) << 34) | ((length & 0x3F) << 50)
-            | ((restart & 1) << RESTART_BIT))
+            | ((restart & 1) << RESTART_BIT) | ((revision & 0xF) << REVISION_BIT))
 
 
 def unpack_ring_word(word):
@@ -267,6 +268,7 @@ def unpack_ring_word(word):
         "threshold": (word >> 34) & 0xFFFF,
         "length": (word >> 50) & 0x3F,
         "restart": (word >> RESTART_BIT) & 1,
+        "revision": (word >> REVISION_BIT) & 0xF,
     }
 
 

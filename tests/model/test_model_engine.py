@@ -198,11 +198,15 @@ def test_word_packing():
     assert word == (511 << 30) | (512 << 20) | (1023 << 10) | 1
     assert unpack_symbol_word(word) == (1, -1, -512, 511)
     word = pack_ring_word(0xABCD, 0x3FFFF, 0x1234, 32)
-    assert unpack_ring_word(word) == {"mu": 0xABCD, "r2": 0x3FFFF, "threshold": 0x1234, "length": 32, "restart": 0}
+    assert unpack_ring_word(word) == {"mu": 0xABCD, "r2": 0x3FFFF, "threshold": 0x1234, "length": 32, "restart": 0,
+                                      "revision": 0}
     assert word >> 56 == 0
     word = pack_ring_word(0, 0, 0, 0, restart=1)
     assert word == 1 << 56
     assert unpack_ring_word(word | (0x7F << 57) | (0x3F << 50))["restart"] == 1
+    word = pack_ring_word(0, 0, 0, 0, revision=0xA)
+    assert word == 0xA << 60
+    assert unpack_ring_word(word | (0x7 << 57))["revision"] == 0xA
 
 
 def test_energy_transform_rotates_over_filters():
