@@ -123,8 +123,8 @@ code command   action
                (``sr[63]``) goes out on ``ring_out_data``
 2    update    the held fields ``mu``, ``R2``, ``T`` and ``restart`` are loaded from
                the shift register, and a transfer to the core is requested
-3    capture   ``sr <= {7'b0, restart, L, T, R2, mu}`` from the held fields and the
-               ring-side copy of ``L``
+3    capture   ``sr <= {revision, 3'b0, restart, L, T, R2, mu}`` from the revision,
+               the held fields and the ring-side copy of ``L``
 ==== ========= =====================================================================
 
 The bit shifted in first ends in bit 63, so a word is sent and returned most
@@ -146,7 +146,8 @@ field    bits       reset value     access
 ``T``    49:34      0               written by update, read by capture
 ``L``    55:50      0, see below    read by capture, ignored by update
 restart  56         0               written by update, read by capture (release 1.2)
-zero     63:57      0               read as zero by capture, ignored by update
+zero     59:57      0               read as zero by capture, ignored by update
+revision 63:60      see below       read-only, read by capture (release 2.1)
 ======== ========== =============== ========================================================
 
 ``mu`` is the unsigned step size in units of 2^-16, ``R2`` the unsigned
@@ -160,6 +161,12 @@ adaptations. A controller must write bit 56 as zero unless it means a
 restart, and bits 63:57 as zero. The reset value is that of the ring side
 after a ring reset. ``L`` is read from the ring-side copy, which the core
 refreshes.
+
+``revision`` is the metal revision of the die. It is a constant of the
+design, 0 in release 2.1, and no reset or update changes it. Readers must
+mask it, since a reader that expects bits 63:57 to be zero fails at the
+first non-zero value. A later change that is made in metal alone sets a new
+value, which its release gives.
 
 Crossings
 ^^^^^^^^^

@@ -380,6 +380,27 @@ configuration has arrived from the ring side, so every period adapts.
 A ring side that has never received an update delivers zeros, which leave the
 coefficients unchanged (``mu = 0``) and give ``L = 32`` (``T = 0``).
 
+Revision
+^^^^^^^^
+
+Added in release 2.1. A capture puts the metal revision of the die into bits
+63:60 of the ring word, so that chip integration can read which metal revision
+a die carries. The value is one constant of the wrapper ``fde_revision`` in
+the ring unit (``REVISION``, 0 in release 2.1), and the project's own checks
+that expect a revision take it from that line. Behind the wrapper each bit has
+its own tie-low cell, tie-high cell and buffer (``g_bit[i]``). The buffer
+input is wired to the tie of the bit's value, and the other tie's output is
+left open. The buffer is there so that the node that a change moves is a short
+net between three cells that abut in one row, not the capture logic's input
+somewhere in the ring unit.
+
+Synthesis and every repair of the layout keep the twelve cells as written,
+and the layout places each trio fixed beside the ring unit, near the
+registers that capture bits 60 to 63. A later revision wires a buffer input
+to the other tie. The tie pins are on M1 and signals route from M2, so the
+change touches V1 and M2 alone, which every metal-only change that uses
+spare cells touches anyway.
+
 
 Schedule
 --------
@@ -986,6 +1007,13 @@ and the RTL was opened for the power revision (Power recovery of release
 enables on the job engines' token pipelines, and the RTL was frozen a fourth
 time at commit a76c738. The outline and the pins stay as released, the pins
 from a table of release 1.2's positions that the floorplan places.
+
+For release 2.1 the freeze was reopened for the revision wrapper alone,
+because chip integration needs to read on the ring which metal revision a
+die carries (Revision, under Adaptation). The wrapper, its instance in the
+ring unit and the field in bits 63:60 of a capture are the whole change, and
+the RTL was frozen a fifth time at the commit that adds the revision
+wrapper.
 
 The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
