@@ -174,9 +174,9 @@ test-units:
 test-bench:
 	sh tests/run_bench.sh
 
-# bench and mutants on the RTL; each signoff run gets its own folder, which it empties
+# bench, coverage and mutants on the RTL; each signoff run gets its own folder, which it empties
 signoff-function:
-	signoff run signoff/fde_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(FLOW_DIR)/5_place.odb
 	signoff run signoff/fde_engine.toml --early $(FLOW_DIR)/5_place.def --out build/signoff/early

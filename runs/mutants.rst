@@ -612,3 +612,38 @@ The held token bit (survivor 1) and the ``load_k0`` term (survivor 6) of the fir
 this draw. Neither was caught by a new run; the draw moved with the text of the pipelines. The
 whole run of the release build gives the figures with the gate bench (run record Release 2.0).
 None of the five was made by hand again.
+
+
+Coverage in CI
+--------------
+
+The RTL is frozen (commit ``a76c738`` for release 2.0), so ``make signoff-function``, which CI
+runs as part of ``make test``, now takes the coverage check with the bench and the mutants. It was
+run alone on the RTL of release 2.0 (commit ``fbcecc6``) with the target's new command
+``signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants``, in 6 min 29 s
+of wall time (35 min of processor time)::
+
+  PASS  bench        16 of 16 items passed, 23 s
+  PASS  coverage     3 of 3 items passed, 30 s
+          note: lines: 99.5% by the design's own bench alone, which is what binds at a release
+          note: branches: 98.9% by the design's own bench alone, which is what binds at a release
+  PASS  mutants      2 of 2 items passed, 387 s
+          note: all: 86.7% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+  SIGNOFF PARTIAL fde_engine (not signed off): 5 passed; not run: gatesim, size, ...
+
+========================  ==========  ==========================================
+figure                    bar         this run
+========================  ==========  ==========================================
+lines covered             90%         99.48% (1,541 of 1,549)
+branches covered          90%         98.91% (636 of 643)
+mutants, all modules      26 of 30    26 of 30 by the main testbench alone
+mutants, control          14 of 20    17 of 20 by the main testbench alone
+coverage check time                   30 s
+========================  ==========  ==========================================
+
+The lines and branches not reached are the saturation arms of the lane's rounding
+(``fde_lane.sv`` lines 277 to 288) and three operand selections of ``fde_operands``
+(``coverage/uncovered.txt`` of the run). The survivors are the five of the draw above, under the
+same numbers. The coverage check adds about 30 s to CI, whose last landing took 1,081 s, so
+``make test`` stays near 18.5 minutes. The whole ``make test`` was not run here.
