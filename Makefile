@@ -296,7 +296,10 @@ $(CHECKS_DIR)/scan/chains.txt: $(FINAL).odb scripts/check_scan.tcl
 check-scan: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	sh scripts/check_scan.sh $(FINAL).v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/final
 
-# the shift must reject two swapped scan inputs, a chain broken open and a chain left out of the table
+# the shift must reject two swapped scan inputs, a chain broken open, a chain left out of the table and
+# the five SRAM clock gates with their test enable tied low
+SRAM_GATES := u_(spec_sram_[ab]\.u_clock_gate|coef_sram\.u_clock_gate|input_sram\.u_write_gate|input_sram\.u_read_gate)\.u_icg
+
 check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	python3 scripts/check_scan_faults.py swap $(FINAL).v $< $(CHECKS_DIR)/scan/swap.v
 	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/swap.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/swap > $(CHECKS_DIR)/scan/swap.log 2>&1
@@ -307,7 +310,15 @@ check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	grep -v '^15 ' $< > $(CHECKS_DIR)/scan/missing.txt
 	! sh scripts/check_scan.sh $(FINAL).v $(CHECKS_DIR)/scan/missing.txt $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/missing > $(CHECKS_DIR)/scan/missing.log 2>&1
 	grep -q 'chain 15 is missing' $(CHECKS_DIR)/scan/missing/scan.log
-	@echo "check_scan rejects swapped scan inputs, a broken chain and a missing chain"
+	sed -E "/$(SRAM_GATES) /,/;/ s/\.SE\([^)]*\)/.SE(1'b0)/" $(FINAL).v > $(CHECKS_DIR)/scan/test_enable_low.v
+	test "$$(grep -c "\.SE(1'b0)" $(CHECKS_DIR)/scan/test_enable_low.v)" -eq 5
+	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/test_enable_low.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/test_enable_low > $(CHECKS_DIR)/scan/test_enable_low.log 2>&1
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	@echo "check_scan rejects swapped scan inputs, a broken chain, a missing chain and the SRAM gates with their test enable tied low"
 
 RESET_DESIGN ?= design.json
 

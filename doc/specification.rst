@@ -841,8 +841,9 @@ the edge that the next rising edge of ``clk`` must pass or block. The gate
 cell's own enable and test enable pins are not used, so a gate whose enable
 is tied or taken from another net fails. Sampling at the falling edge holds
 because every enable comes from a flop of the rising edge. The testbench
-holds ``scan_en`` low, so the edges that the test enable gives are not
-checked.
+holds ``scan_en`` low. The edges that the test enable gives are checked by
+the scan shift simulation of the final netlist, in which each of the five
+macro clock pins must rise exactly once in every shift cycle.
 
 The configuration and readback crossings need ``clk`` at least four times as
 fast as ``ring_clk``. They are not functional in the shift mode, where both

@@ -279,3 +279,41 @@ The failing case, on a copy of this DEF and with the SPEF left out, gave::
 Not checked on this layout, as before: the shift timing of the chains in simulation (the sign-off
 times the shift mode, setup +5.32 ns at SS and hold +8.8 ps at FF) and the failing reset case on
 the netlist.
+
+
+SRAM clocks in the shift
+------------------------
+
+The gate testbench holds ``scan_en`` low, so until now no run showed the edges that the test
+enable of the five SRAM clock gates gives. The scan shift simulation now watches the macro clock
+pins as well. A checker bound to the three macro models, once for each clock pin, finds every pin
+of the netlist by the model it belongs to and counts its rising edges and unknown values. Each pin
+must rise exactly once in every cycle of the shift and never be unknown, and the testbench fails
+unless it has found exactly five pins. This holds in the shift whatever the gate's own enable does,
+because every SRAM gate takes ``scan_en`` on its test enable.
+
+``make check-scan check-scan-fails FINAL=/var/cache/fde_final/flow/10_final`` was run on the final
+netlist of release 2.0 (the build of commit ``09a0bf2``), read in place, in 16 s. The chains
+passed as before, and each macro clock rose in all 843 cycles of the shift::
+
+  macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  PASS scan shift of /var/cache/fde_final/flow/10_final.v through 16 chains, with every SRAM macro clock running (1 s)
+
+The failing case is a copy of the final netlist in which the test enable pin of each of the five
+SRAM gate cells is tied low, found by the gate's instance name. The gates then follow their own
+enables, which the shifted pattern drives, and every pin lost its edge in most cycles::
+
+  ERROR macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin missed its shift edge in 600 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin missed its shift edge in 665 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin missed its shift edge in 620 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin missed its shift edge in 618 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin missed its shift edge in 631 of 843 cycles, first in cycle 0
+
+The counts depend on the pattern and the chains, so ``make check-scan-fails`` matches each line
+with any count. Not checked: the synthesized netlist, which has no chains and does not go through
+this simulation, and the timing of the test enable path, which the sign-off times in the shift
+mode.

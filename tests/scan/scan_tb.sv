@@ -1,5 +1,17 @@
 `timescale 1ns / 1ps
 
+package scan_macro_clock_pkg;
+
+  localparam int PINS = 5;
+  localparam int MOST_PINS = 8;
+
+  int found = 0;
+  string names [MOST_PINS];
+  int rises [MOST_PINS] = '{default: 0};
+  int unknowns [MOST_PINS] = '{default: 0};
+
+endpackage
+
 module scan_tb;
 
   localparam int CHAINS = 16;
@@ -44,6 +56,11 @@ module scan_tb;
   int mismatches [CHAINS];
   logic [CHAINS-1:0] pattern [$];
 
+  int rises_seen [scan_macro_clock_pkg::MOST_PINS] = '{default: 0};
+  int unknowns_seen [scan_macro_clock_pkg::MOST_PINS] = '{default: 0};
+  int bad_cycles [scan_macro_clock_pkg::MOST_PINS] = '{default: 0};
+  int first_bad [scan_macro_clock_pkg::MOST_PINS] = '{default: -1};
+
   // chain table: index, flops, inversions, first flop, last flop
   task automatic read_chains();
     string path;
@@ -72,6 +89,44 @@ module scan_tb;
     $fclose(file);
   endtask
 
+  // Every SRAM clock gate has its test enable on scan_en, so each macro clock pin must rise exactly
+  // once in every shift cycle, whatever the gate's own enable holds.
+  task automatic judge_macro_clocks(input int cycle);
+    int pins;
+    pins = scan_macro_clock_pkg::found < scan_macro_clock_pkg::MOST_PINS ? scan_macro_clock_pkg::found : scan_macro_clock_pkg::MOST_PINS;
+    for (int pin = 0; pin < pins; pin++) begin
+      if (scan_macro_clock_pkg::rises[pin] - rises_seen[pin] != 1 || scan_macro_clock_pkg::unknowns[pin] != unknowns_seen[pin]) begin
+        if (first_bad[pin] < 0) begin
+          first_bad[pin] = cycle;
+        end
+        bad_cycles[pin]++;
+      end
+      rises_seen[pin] = scan_macro_clock_pkg::rises[pin];
+      unknowns_seen[pin] = scan_macro_clock_pkg::unknowns[pin];
+    end
+  endtask
+
+  function automatic int report_macro_clocks(input int cycles);
+    int failures;
+    int pins;
+    failures = 0;
+    pins = scan_macro_clock_pkg::found < scan_macro_clock_pkg::MOST_PINS ? scan_macro_clock_pkg::found : scan_macro_clock_pkg::MOST_PINS;
+    for (int pin = 0; pin < pins; pin++) begin
+      $display("macro clock %s: %0d shift cycles, %0d without exactly one rising edge",
+               scan_macro_clock_pkg::names[pin], cycles, bad_cycles[pin]);
+      if (bad_cycles[pin] != 0) begin
+        $display("ERROR macro clock %s missed its shift edge in %0d of %0d cycles, first in cycle %0d",
+                 scan_macro_clock_pkg::names[pin], bad_cycles[pin], cycles, first_bad[pin]);
+        failures++;
+      end
+    end
+    if (scan_macro_clock_pkg::found != scan_macro_clock_pkg::PINS) begin
+      $display("ERROR %0d SRAM macro clock pins found, %0d expected", scan_macro_clock_pkg::found, scan_macro_clock_pkg::PINS);
+      failures++;
+    end
+    return failures;
+  endfunction
+
   initial begin
     int longest;
     int seed;
@@ -98,6 +153,7 @@ module scan_tb;
     // scan_out is sampled and the next bit driven while the clock is low
     for (int cycle = 0; cycle < longest + TAIL_BITS; cycle++) begin
       @(negedge clk);
+      judge_macro_clocks(cycle);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (!listed[chain] || cycle < length[chain] || cycle >= length[chain] + TAIL_BITS) continue;
         expected[chain] = pattern[cycle - length[chain]][chain] ^ inversions[chain][0];
@@ -121,8 +177,9 @@ module scan_tb;
         failed++;
       end
     end
+    failed += report_macro_clocks(longest + TAIL_BITS);
     if (failed != 0) begin
-      $error("%0d chains fail", failed);
+      $error("%0d chains or macro clocks fail", failed);
       $display("SCAN FAIL");
     end else begin
       $display("SCAN PASS");
@@ -131,3 +188,37 @@ module scan_tb;
   end
 
 endmodule
+
+// bound to every macro clock pin of the netlist
+module scan_macro_clock (
+  input logic clock
+);
+
+  import scan_macro_clock_pkg::*;
+
+  int pin = -1;
+
+  initial begin
+    pin = found;
+    found++;
+    if (pin < MOST_PINS) begin
+      names[pin] = $sformatf("%m");
+    end
+  end
+
+  always @(clock) begin
+    if (pin >= 0 && pin < MOST_PINS) begin
+      if (clock === 1'b1) begin
+        rises[pin]++;
+      end else if (clock !== 1'b0) begin
+        unknowns[pin]++;
+      end
+    end
+  end
+
+endmodule
+
+bind fakeram7_128x64 scan_macro_clock clk_pin (.clock(clk));
+bind fakeram7_64x256 scan_macro_clock clk_pin (.clock(clk));
+bind fakeregfile_64x64 scan_macro_clock wclk_pin (.clock(wclk));
+bind fakeregfile_64x64 scan_macro_clock rclk_pin (.clock(rclk));
