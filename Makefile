@@ -330,16 +330,36 @@ check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 
 RESET_DESIGN ?= design.json
 
-check-reset: $(FINAL).odb $(CHECKS_DIR)/cells.v
+# the expected revision comes from the constant of the RTL named by RESET_DESIGN, for the netlists too
+check-reset: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
 	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/rtl
-	sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/synth $(SYNTH) $(CHECKS_DIR)/cells.v
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
 
-# the RTL with the symbol order state of the output unit left without its reset must fail
-check-reset-fails:
-	@mkdir -p $(CHECKS_DIR)/reset
-	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/bad tests/reset/output_order_without_reset.patch > $(CHECKS_DIR)/reset/bad.log 2>&1
-	grep -q 'sym_valid is unknown' $(CHECKS_DIR)/reset/bad.log
-	@echo "check_reset rejects the output unit without its reset"
+# the RTL with the symbol order state of the output unit left without its reset must fail, and so must
+# another expected revision than the constant, the constant's line missing, repeated or unreadable, and
+# the final netlist with revision bit 0 set in metal alone; a copy with the constant at 1 must pass
+RESET_FAULTS := $(CHECKS_DIR)/reset
+
+check-reset-fails: $(FINAL).odb $(CHECKS_DIR)/cells.v
+	@mkdir -p $(RESET_FAULTS)
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/bad tests/reset/output_order_without_reset.patch > $(RESET_FAULTS)/bad.log 2>&1
+	grep -q 'sym_valid is unknown' $(RESET_FAULTS)/bad.log
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_one tests/reset/revision_one.patch > $(RESET_FAULTS)/revision_one.log 2>&1
+	grep -q '^PASS four-state reset on .*, expecting revision 1 from $(RESET_FAULTS)/revision_one/copy/rtl/fde_revision.sv ' $(RESET_FAULTS)/revision_one.log
+	! DESIGN=$(RESET_DESIGN) REVISION=15 sh scripts/check_reset.sh rtl $(RESET_FAULTS)/wrong_revision > $(RESET_FAULTS)/wrong_revision.log 2>&1
+	grep -Eq '^ERROR at [0-9.]+ ns: ring word [0-9a-f]{16} after the resets: revision [0-9]+, expected 15$$' $(RESET_FAULTS)/wrong_revision.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_missing tests/reset/revision_missing.patch > $(RESET_FAULTS)/revision_missing.log 2>&1
+	grep -q '^FAIL reset: no line sets REVISION in $(RESET_FAULTS)/revision_missing/copy/rtl/fde_revision.sv$$' $(RESET_FAULTS)/revision_missing.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_repeated tests/reset/revision_repeated.patch > $(RESET_FAULTS)/revision_repeated.log 2>&1
+	grep -q '^FAIL reset: 2 lines set REVISION in $(RESET_FAULTS)/revision_repeated/copy/rtl/fde_revision.sv, one expected$$' $(RESET_FAULTS)/revision_repeated.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_unreadable tests/reset/revision_unreadable.patch > $(RESET_FAULTS)/revision_unreadable.log 2>&1
+	grep -q "^FAIL reset: cannot read the revision in $(RESET_FAULTS)/revision_unreadable/copy/rtl/fde_revision.sv from: localparam logic \[3:0\] REVISION = 4'h1;$$" $(RESET_FAULTS)/revision_unreadable.log
+	sed "/u_revision\.g_bit\[0\]\.u_buffer /,/;/ s/\.A([^)]*)/.A(1'b1)/" $(FINAL).v > $(RESET_FAULTS)/revision_metal.v
+	! cmp -s $(FINAL).v $(RESET_FAULTS)/revision_metal.v
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(RESET_FAULTS)/revision_metal $(RESET_FAULTS)/revision_metal.v $(CHECKS_DIR)/cells.v > $(RESET_FAULTS)/revision_metal.log 2>&1
+	grep -Eq '^ERROR at [0-9.]+ ns: ring word [0-9a-f]{16} after the resets: revision 1, expected 0$$' $(RESET_FAULTS)/revision_metal.log
+	@echo "check_reset rejects the output unit without its reset, a revision other than the constant, the constant's line missing, repeated or unreadable, and revision bit 0 set in metal alone, and passes the copy with revision 1"
 
 # floorplan targets at placement and on the final block, and the clocks of the port registers
 check-layout: $(PLACED).odb $(FINAL).odb

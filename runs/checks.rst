@@ -68,6 +68,7 @@ domain's clock after its reset pin falls, the checks are:
   ``ring_out_cmd`` is idle and ``ring_out_data`` zero.
 - After a core reset ``sym_data`` stays zero until the next symbol.
 - The first readback gives ``L`` = 32 and zero fields, and the window gives 16 symbol beats.
+- From release 2.1 both readbacks give the revision in bits 63:60 and zero in bits 59:57.
 
 The last item reaches the control state behind the ports: the length pushed by the core after
 its reset, the ring-side copy, the configuration crossing and the sequencer. The RTL and the final
@@ -317,3 +318,49 @@ The counts depend on the pattern and the chains, so ``make check-scan-fails`` ma
 with any count. Not checked: the synthesized netlist, which has no chains and does not go through
 this simulation, and the timing of the test enable path, which the sign-off times in the shift
 mode.
+
+
+Revision in the reset check
+---------------------------
+
+From release 2.1 a capture gives the metal revision in bits 63:60, where the reset check used to
+require zero. ``scripts/check_reset.sh`` now takes the expected value from the one line of
+``fde_revision.sv`` that sets ``REVISION``, in the RTL that the run simulates: the file that the
+design.json (``DESIGN``) lists, or its copy when a patch is applied. A netlist is held to the
+constant of the RTL that ``DESIGN`` names, because it was built from that RTL. The script fails
+before the simulation when the design lists no such file or when the line is missing, repeated or
+not of the form ``localparam logic [3:0] REVISION = 4'dN;``, and it passes the value to the
+testbench, which requires it in bits 63:60 at both readbacks and zero in bits 59:57. ``REVISION``
+in the environment overrides the expected value, for the failing case alone. ``make check-reset``
+now also runs the synthesized netlist.
+
+No routed netlist of release 2.1 existed yet, so ``make check-reset check-reset-fails`` ran on the
+RTL of the revision wrapper merged at commit ``afa9914``, with its synthesized netlist
+(``make synth``, 51,644 cells) standing in as ``FINAL``, in 11 s::
+
+  PASS four-state reset on RTL of design.json, expecting revision 0 from rtl/fde_revision.sv (0 s)
+  PASS four-state reset on build/flow/1_synth/netlist.v, expecting revision 0 from rtl/fde_revision.sv (2 s)
+
+Both readbacks gave ``0080000000000000`` and the window 16 symbol beats. The failing cases:
+
+==================================================  =============================================
+case                                                result
+==================================================  =============================================
+``tests/reset/revision_one.patch`` (constant 1)     passes, word ``1080000000000000``, expecting
+                                                    revision 1 from the copy
+``REVISION=15`` on the RTL                          ``ring word 0080000000000000 after the
+                                                    resets: revision 0, expected 15``
+``tests/reset/revision_missing.patch``              ``FAIL reset: no line sets REVISION in ...``
+``tests/reset/revision_repeated.patch``             ``FAIL reset: 2 lines set REVISION in ...,
+                                                    one expected``
+``tests/reset/revision_unreadable.patch`` (4'h1)    ``FAIL reset: cannot read the revision in ...
+                                                    from: localparam logic [3:0] REVISION =
+                                                    4'h1;``
+netlist with ``g_bit[0].u_buffer`` on 1'b1, the     ``ring word 1080000000000000 after the
+constant left at 0                                  resets: revision 1, expected 0``
+==================================================  =============================================
+
+A run with ``DESIGN`` naming a copy of the RTL whose constant is 1 also passed with the word
+``1080000000000000``. Not checked: the netlist kind on a routed netlist of release 2.1, which must
+be run once the layout has one, and the patched failing cases with a ``DESIGN`` whose constant is
+not 0, since their patches hold the line of release 2.1.

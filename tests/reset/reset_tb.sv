@@ -185,6 +185,24 @@ module reset_tb;
     win_data = '0;
   endtask
 
+  // the read-only revision that the capture word must give in bits 63:60
+  int revision;
+
+  initial begin
+    if (!$value$plusargs("revision=%d", revision) || revision < 0 || revision > 15) begin
+      $fatal(1, "no +revision=N from 0 to 15");
+    end
+  end
+
+  task automatic check_capture(input string when, input logic [63:0] word);
+    if (word[63:60] !== 4'(revision)) begin
+      fail($sformatf("ring word %h %s: revision %0d, expected %0d", word, when, word[63:60], revision));
+    end
+    if (word[59:57] !== 3'b000) begin
+      fail($sformatf("ring word %h %s: bits 59:57 are %b, not zero", word, when, word[59:57]));
+    end
+  endtask
+
   initial begin
     logic [63:0] word;
 
@@ -205,7 +223,8 @@ module reset_tb;
     core_cycles(400);
     read_ring(word);
     $display("ring word after the resets: %h", word);
-    if ($isunknown(word) || word[55:50] !== 6'd32 || word[49:0] !== '0 || word[63:56] !== '0) begin
+    check_capture("after the resets", word);
+    if ($isunknown(word) || word[55:50] !== 6'd32 || word[49:0] !== '0 || word[56] !== 1'b0) begin
       fail($sformatf("ring word %h after the resets, expected L = 32 and zero fields", word));
     end
 
@@ -236,6 +255,7 @@ module reset_tb;
     repeat (5) @(negedge ring_clk);
     read_ring(word);
     $display("ring word after the ring reset: %h", word);
+    check_capture("after the ring reset", word);
     if ($isunknown(word)) begin
       fail($sformatf("ring word %h after the ring reset has unknown bits", word));
     end
