@@ -647,3 +647,10 @@ The lines and branches not reached are the saturation arms of the lane's roundin
 (``coverage/uncovered.txt`` of the run). The survivors are the five of the draw above, under the
 same numbers. The coverage check adds about 30 s to CI, whose last landing took 1,081 s, so
 ``make test`` stays near 18.5 minutes. The whole ``make test`` was not run here.
+
+The same target ran again after the revision wrapper was merged (RTL of commit ``afa9914``). The
+figures did not move: 99.48% of lines, 98.91% of branches, 26 of 30 and 17 of 20 by the main
+testbench alone, with the same five survivors (survivor 22 now at ``fde_ring.sv`` line 129). The
+wrapper has no procedure or branch of its own. This run took 11 min 26 s, the coverage check 74 s
+of it and the mutants 679 s, because the machine carried a load of about 28 on 15 cores from
+other runs at the time, so the first run's times are the ones to compare with CI.
