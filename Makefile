@@ -182,9 +182,9 @@ test-units-fails: test-units
 test-bench:
 	sh tests/run_bench.sh
 
-# bench and mutants on the RTL; each signoff run gets its own folder, which it empties
+# bench, coverage and mutants on the RTL; each signoff run gets its own folder, which it empties
 signoff-function:
-	signoff run signoff/fde_engine.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/fde_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff-early: $(FLOW_DIR)/5_place.odb
 	signoff run signoff/fde_engine.toml --early $(FLOW_DIR)/5_place.def --out build/signoff/early
@@ -304,7 +304,10 @@ $(CHECKS_DIR)/scan/chains.txt: $(FINAL).odb scripts/check_scan.tcl
 check-scan: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	sh scripts/check_scan.sh $(FINAL).v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/final
 
-# the shift must reject two swapped scan inputs, a chain broken open and a chain left out of the table
+# the shift must reject two swapped scan inputs, a chain broken open, a chain left out of the table and
+# the five SRAM clock gates with their test enable tied low
+SRAM_GATES := u_(spec_sram_[ab]\.u_clock_gate|coef_sram\.u_clock_gate|input_sram\.u_write_gate|input_sram\.u_read_gate)\.u_icg
+
 check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	python3 scripts/check_scan_faults.py swap $(FINAL).v $< $(CHECKS_DIR)/scan/swap.v
 	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/swap.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/swap > $(CHECKS_DIR)/scan/swap.log 2>&1
@@ -315,20 +318,48 @@ check-scan-fails: $(CHECKS_DIR)/scan/chains.txt $(CHECKS_DIR)/cells.v
 	grep -v '^15 ' $< > $(CHECKS_DIR)/scan/missing.txt
 	! sh scripts/check_scan.sh $(FINAL).v $(CHECKS_DIR)/scan/missing.txt $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/missing > $(CHECKS_DIR)/scan/missing.log 2>&1
 	grep -q 'chain 15 is missing' $(CHECKS_DIR)/scan/missing/scan.log
-	@echo "check_scan rejects swapped scan inputs, a broken chain and a missing chain"
+	sed -E "/$(SRAM_GATES) /,/;/ s/\.SE\([^)]*\)/.SE(1'b0)/" $(FINAL).v > $(CHECKS_DIR)/scan/test_enable_low.v
+	test "$$(grep -c "\.SE(1'b0)" $(CHECKS_DIR)/scan/test_enable_low.v)" -eq 5
+	! sh scripts/check_scan.sh $(CHECKS_DIR)/scan/test_enable_low.v $< $(CHECKS_DIR)/cells.v $(CHECKS_DIR)/scan/test_enable_low > $(CHECKS_DIR)/scan/test_enable_low.log 2>&1
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	grep -Eq '^ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin missed its shift edge in [1-9][0-9]* of [0-9]+ cycles, first in cycle [0-9]+$$' $(CHECKS_DIR)/scan/test_enable_low.log
+	@echo "check_scan rejects swapped scan inputs, a broken chain, a missing chain and the SRAM gates with their test enable tied low"
 
 RESET_DESIGN ?= design.json
 
-check-reset: $(FINAL).odb $(CHECKS_DIR)/cells.v
+# the expected revision comes from the constant of the RTL named by RESET_DESIGN, for the netlists too
+check-reset: $(SYNTH) $(FINAL).odb $(CHECKS_DIR)/cells.v
 	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/rtl
-	sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/synth $(SYNTH) $(CHECKS_DIR)/cells.v
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(CHECKS_DIR)/reset/netlist $(FINAL).v $(CHECKS_DIR)/cells.v
 
-# the RTL with the symbol order state of the output unit left without its reset must fail
-check-reset-fails:
-	@mkdir -p $(CHECKS_DIR)/reset
-	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(CHECKS_DIR)/reset/bad tests/reset/output_order_without_reset.patch > $(CHECKS_DIR)/reset/bad.log 2>&1
-	grep -q 'sym_valid is unknown' $(CHECKS_DIR)/reset/bad.log
-	@echo "check_reset rejects the output unit without its reset"
+# the RTL with the symbol order state of the output unit left without its reset must fail, and so must
+# another expected revision than the constant, the constant's line missing, repeated or unreadable, and
+# the final netlist with revision bit 0 set in metal alone; a copy with the constant at 1 must pass
+RESET_FAULTS := $(CHECKS_DIR)/reset
+
+check-reset-fails: $(FINAL).odb $(CHECKS_DIR)/cells.v
+	@mkdir -p $(RESET_FAULTS)
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/bad tests/reset/output_order_without_reset.patch > $(RESET_FAULTS)/bad.log 2>&1
+	grep -q 'sym_valid is unknown' $(RESET_FAULTS)/bad.log
+	DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_one tests/reset/revision_one.patch > $(RESET_FAULTS)/revision_one.log 2>&1
+	grep -q '^PASS four-state reset on .*, expecting revision 1 from $(RESET_FAULTS)/revision_one/copy/rtl/fde_revision.sv ' $(RESET_FAULTS)/revision_one.log
+	! DESIGN=$(RESET_DESIGN) REVISION=15 sh scripts/check_reset.sh rtl $(RESET_FAULTS)/wrong_revision > $(RESET_FAULTS)/wrong_revision.log 2>&1
+	grep -Eq '^ERROR at [0-9.]+ ns: ring word [0-9a-f]{16} after the resets: revision [0-9]+, expected 15$$' $(RESET_FAULTS)/wrong_revision.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_missing tests/reset/revision_missing.patch > $(RESET_FAULTS)/revision_missing.log 2>&1
+	grep -q '^FAIL reset: no line sets REVISION in $(RESET_FAULTS)/revision_missing/copy/rtl/fde_revision.sv$$' $(RESET_FAULTS)/revision_missing.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_repeated tests/reset/revision_repeated.patch > $(RESET_FAULTS)/revision_repeated.log 2>&1
+	grep -q '^FAIL reset: 2 lines set REVISION in $(RESET_FAULTS)/revision_repeated/copy/rtl/fde_revision.sv, one expected$$' $(RESET_FAULTS)/revision_repeated.log
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh rtl $(RESET_FAULTS)/revision_unreadable tests/reset/revision_unreadable.patch > $(RESET_FAULTS)/revision_unreadable.log 2>&1
+	grep -q "^FAIL reset: cannot read the revision in $(RESET_FAULTS)/revision_unreadable/copy/rtl/fde_revision.sv from: localparam logic \[3:0\] REVISION = 4'h1;$$" $(RESET_FAULTS)/revision_unreadable.log
+	sed "/u_revision\.g_bit\[0\]\.u_buffer /,/;/ s/\.A([^)]*)/.A(1'b1)/" $(FINAL).v > $(RESET_FAULTS)/revision_metal.v
+	! cmp -s $(FINAL).v $(RESET_FAULTS)/revision_metal.v
+	! DESIGN=$(RESET_DESIGN) sh scripts/check_reset.sh netlist $(RESET_FAULTS)/revision_metal $(RESET_FAULTS)/revision_metal.v $(CHECKS_DIR)/cells.v > $(RESET_FAULTS)/revision_metal.log 2>&1
+	grep -Eq '^ERROR at [0-9.]+ ns: ring word [0-9a-f]{16} after the resets: revision 1, expected 0$$' $(RESET_FAULTS)/revision_metal.log
+	@echo "check_reset rejects the output unit without its reset, a revision other than the constant, the constant's line missing, repeated or unreadable, and revision bit 0 set in metal alone, and passes the copy with revision 1"
 
 # floorplan targets at placement and on the final block, and the clocks of the port registers
 check-layout: $(PLACED).odb $(FINAL).odb

@@ -68,6 +68,7 @@ domain's clock after its reset pin falls, the checks are:
   ``ring_out_cmd`` is idle and ``ring_out_data`` zero.
 - After a core reset ``sym_data`` stays zero until the next symbol.
 - The first readback gives ``L`` = 32 and zero fields, and the window gives 16 symbol beats.
+- From release 2.1 both readbacks give the revision in bits 63:60 and zero in bits 59:57.
 
 The last item reaches the control state behind the ports: the length pushed by the core after
 its reset, the ring-side copy, the configuration crossing and the sequencer. The RTL and the final
@@ -279,3 +280,87 @@ The failing case, on a copy of this DEF and with the SPEF left out, gave::
 Not checked on this layout, as before: the shift timing of the chains in simulation (the sign-off
 times the shift mode, setup +5.32 ns at SS and hold +8.8 ps at FF) and the failing reset case on
 the netlist.
+
+
+SRAM clocks in the shift
+------------------------
+
+The gate testbench holds ``scan_en`` low, so until now no run showed the edges that the test
+enable of the five SRAM clock gates gives. The scan shift simulation now watches the macro clock
+pins as well. A checker bound to the three macro models, once for each clock pin, finds every pin
+of the netlist by the model it belongs to and counts its rising edges and unknown values. Each pin
+must rise exactly once in every cycle of the shift and never be unknown, and the testbench fails
+unless it has found exactly five pins. This holds in the shift whatever the gate's own enable does,
+because every SRAM gate takes ``scan_en`` on its test enable.
+
+``make check-scan check-scan-fails FINAL=/var/cache/fde_final/flow/10_final`` was run on the final
+netlist of release 2.0 (the build of commit ``09a0bf2``), read in place, in 16 s. The chains
+passed as before, and each macro clock rose in all 843 cycles of the shift::
+
+  macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin: 843 shift cycles, 0 without exactly one rising edge
+  PASS scan shift of /var/cache/fde_final/flow/10_final.v through 16 chains, with every SRAM macro clock running (1 s)
+
+The failing case is a copy of the final netlist in which the test enable pin of each of the five
+SRAM gate cells is tied low, found by the gate's instance name. The gates then follow their own
+enables, which the shifted pattern drives, and every pin lost its edge in most cycles::
+
+  ERROR macro clock scan_tb.dut.u_coef_store.u_coef_sram.u_macro.clk_pin missed its shift edge in 600 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.wclk_pin missed its shift edge in 665 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_input_buffer.u_input_sram.u_macro.rclk_pin missed its shift edge in 620 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_a.u_macro.clk_pin missed its shift edge in 618 of 843 cycles, first in cycle 0
+  ERROR macro clock scan_tb.dut.u_spectrum_store.u_spec_sram_b.u_macro.clk_pin missed its shift edge in 631 of 843 cycles, first in cycle 0
+
+The counts depend on the pattern and the chains, so ``make check-scan-fails`` matches each line
+with any count. Not checked: the synthesized netlist, which has no chains and does not go through
+this simulation, and the timing of the test enable path, which the sign-off times in the shift
+mode.
+
+
+Revision in the reset check
+---------------------------
+
+From release 2.1 a capture gives the metal revision in bits 63:60, where the reset check used to
+require zero. ``scripts/check_reset.sh`` now takes the expected value from the one line of
+``fde_revision.sv`` that sets ``REVISION``, in the RTL that the run simulates: the file that the
+design.json (``DESIGN``) lists, or its copy when a patch is applied. A netlist is held to the
+constant of the RTL that ``DESIGN`` names, because it was built from that RTL. The script fails
+before the simulation when the design lists no such file or when the line is missing, repeated or
+not of the form ``localparam logic [3:0] REVISION = 4'dN;``, and it passes the value to the
+testbench, which requires it in bits 63:60 at both readbacks and zero in bits 59:57. ``REVISION``
+in the environment overrides the expected value, for the failing case alone. ``make check-reset``
+now also runs the synthesized netlist.
+
+No routed netlist of release 2.1 existed yet, so ``make check-reset check-reset-fails`` ran on the
+RTL of the revision wrapper merged at commit ``afa9914``, with its synthesized netlist
+(``make synth``, 51,644 cells) standing in as ``FINAL``, in 11 s::
+
+  PASS four-state reset on RTL of design.json, expecting revision 0 from rtl/fde_revision.sv (0 s)
+  PASS four-state reset on build/flow/1_synth/netlist.v, expecting revision 0 from rtl/fde_revision.sv (2 s)
+
+Both readbacks gave ``0080000000000000`` and the window 16 symbol beats. The failing cases:
+
+==================================================  =============================================
+case                                                result
+==================================================  =============================================
+``tests/reset/revision_one.patch`` (constant 1)     passes, word ``1080000000000000``, expecting
+                                                    revision 1 from the copy
+``REVISION=15`` on the RTL                          ``ring word 0080000000000000 after the
+                                                    resets: revision 0, expected 15``
+``tests/reset/revision_missing.patch``              ``FAIL reset: no line sets REVISION in ...``
+``tests/reset/revision_repeated.patch``             ``FAIL reset: 2 lines set REVISION in ...,
+                                                    one expected``
+``tests/reset/revision_unreadable.patch`` (4'h1)    ``FAIL reset: cannot read the revision in ...
+                                                    from: localparam logic [3:0] REVISION =
+                                                    4'h1;``
+netlist with ``g_bit[0].u_buffer`` on 1'b1, the     ``ring word 1080000000000000 after the
+constant left at 0                                  resets: revision 1, expected 0``
+==================================================  =============================================
+
+A run with ``DESIGN`` naming a copy of the RTL whose constant is 1 also passed with the word
+``1080000000000000``. Not checked: the netlist kind on a routed netlist of release 2.1, which must
+be run once the layout has one, and the patched failing cases with a ``DESIGN`` whose constant is
+not 0, since their patches hold the line of release 2.1.
