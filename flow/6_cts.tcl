@@ -77,8 +77,11 @@ proc tree_levels {block port} {
   return $levels
 }
 
-# double width and spacing on the top of each tree
-create_ndr -name clock_root -width *2 -spacing *2
+# double spacing on the top of each tree
+# The wires keep the least width. The kit forbids an even multiple of it on M4 to M7, and a wider legal
+# width needs cuts as wide as the metal, which the router does not make, so a double-width rule came out
+# tapered on every layout.
+create_ndr -name clock_root -spacing *2
 set root_nets 0
 foreach port {clk ring_clk} {
   foreach level [lrange [tree_levels $block $port] 0 [expr {$clock_root_levels - 1}]] {
