@@ -222,6 +222,60 @@ foreach pin $sram_pins {
   puts $report $line
 }
 
+# the root nets of each tree, the port's net and the root buffer's, with the worst slew at their loads
+proc worst_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 1 $pin]
+  set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+  if {![llength $values]} {
+    return {}
+  }
+  return [tcl::mathfunc::max {*}$values]
+}
+
+puts $report ""
+puts $report "clock root nets: routing rule and worst slew at the loads in ps, late at SS and FF"
+set block [ord::get_db_block]
+foreach port {clk ring_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set roots [list $net]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend roots [$output getNet]
+        }
+      }
+    }
+  }
+  if {[llength $roots] != 2} {
+    fail "$port: [llength $roots] root nets found, the port's net and one root buffer's expected"
+    continue
+  }
+  foreach net $roots {
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+    set line [format "%-22s %-11s" [$net getName] $rule_name]
+    set loads 0
+    foreach corner $corners {
+      set worst {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [worst_slew [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] $corner]
+        if {$slew eq ""} {
+          fail "no slew at a load of [$net getName] ($corner)"
+          continue
+        }
+        lappend worst $slew
+      }
+      set loads [llength $worst]
+      append line [format " %s %6.1f" [dict get $labels $corner] [tcl::mathfunc::max 0 {*}$worst]]
+    }
+    append line [format " loads %d" $loads]
+    puts $report $line
+    puts $line
+  }
+}
+
 # worst path of a port group as {slack external uncertainty start end}
 proc port_path {selection check corner} {
   set paths [find_timing_paths {*}$selection -path_delay $check -scenes $corner]
