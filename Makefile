@@ -333,20 +333,25 @@ check-layout: $(PLACED).odb $(FINAL).odb
 	cat $(CHECKS_DIR)/layout/port_clocks.txt
 
 # the final checks must reject an SLVT share of 40%, two window pins out of order, an M7 wire in a spine
-# band, a window pin without its register and missing parasitics
+# band, a clock root net without its rule and another routed tapered, a window pin without its register and
+# missing parasitics
 check-layout-fails: $(FINAL).odb
 	@mkdir -p $(CHECKS_DIR)/layout
 	DEF=$(FINAL).def OUT=$(CHECKS_DIR)/layout/bad_final.def openroad -exit -no_init scripts/check_layout_faults.tcl > $(CHECKS_DIR)/layout/bad_final_make.log 2>&1
+	sed -i -e 's/^\(    - ring_clk .*\) + NONDEFAULTRULE clock_root$$/\1/' \
+	  -e '/^    - clknet_0_clk /,/;$$/ s/\(ROUTED\|NEW\) \(M[0-9]\) (/\1 \2 TAPER (/' $(CHECKS_DIR)/layout/bad_final.def
 	! STAGE=final DEF=$(CHECKS_DIR)/layout/bad_final.def openroad -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/layout/bad_final.log 2>&1
 	grep -q 'FAIL SLVT share' $(CHECKS_DIR)/layout/bad_final.log
 	grep -q 'FAIL pin order on the west edge' $(CHECKS_DIR)/layout/bad_final.log
 	grep -q 'FAIL M7 spine bands with fewer' $(CHECKS_DIR)/layout/bad_final.log
 	grep -q 'FAIL M7 nets inside the spine bands: 1 VSS' $(CHECKS_DIR)/layout/bad_final.log
+	grep -q 'FAIL clock root ring_clk carries no routing rule' $(CHECKS_DIR)/layout/bad_final.log
+	grep -q 'FAIL clock root clknet_0_clk: 0.0 um of wire under the rule' $(CHECKS_DIR)/layout/bad_final.log
 	! DEF=$(CHECKS_DIR)/layout/bad_final.def SPEF=$(FINAL).spef REPORT=$(CHECKS_DIR)/layout/bad_port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/bad_port_clocks.log 2>&1
 	grep -q 'FAIL window: no register behind win_data\[3\]' $(CHECKS_DIR)/layout/bad_port_clocks.log
 	! DEF=$(FINAL).def SPEF=$(CHECKS_DIR)/layout/missing.spef REPORT=$(CHECKS_DIR)/layout/bad_port_clocks.txt openroad -exit -no_init scripts/check_port_clocks.tcl > $(CHECKS_DIR)/layout/missing_spef.log 2>&1
 	grep -q 'FAIL no parasitics' $(CHECKS_DIR)/layout/missing_spef.log
-	@echo "the layout checks reject the SLVT share, the pin order, the spine band, the unregistered pin and the missing parasitics"
+	@echo "the layout checks reject the SLVT share, the pin order, the spine band, the clock root rule, the unregistered pin and the missing parasitics"
 
 # hand-off views of the final block: abstract, timing models at SS and FF, copies of the netlist, parasitics,
 # stream and constraints, and the pin order

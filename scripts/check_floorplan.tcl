@@ -456,6 +456,64 @@ set missing [dict size [dict filter $scan_flops value 0]]
 set twice [dict size [dict filter $scan_flops script {name count} {expr {$count > 1}}]]
 verdict [expr {$missing == 0 && $twice == 0}] "scan flops: [dict size $scan_flops], $missing in no chain, $twice in two"
 
+# clock root rule: the port's net and the root buffer's net of each clock carry it, at twice the spacing
+# of M4 to M7 and their least width, and the router keeps it on their wires, pin stubs aside
+if {$stage eq "final"} {
+  set tech [[ord::get_db] getTech]
+  foreach port {clk ring_clk} {
+    set net [[$block findBTerm $port] getNet]
+    set roots [list $net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend roots [$output getNet]
+          }
+        }
+      }
+    }
+    verdict [expr {[llength $roots] == 2}] "$port: [llength $roots] root nets, the port's and the root buffer's"
+    foreach net $roots {
+      set rule [$net getNonDefaultRule]
+      set name [$net getName]
+      if {$rule eq "NULL"} {
+        verdict 0 "clock root $name carries no routing rule"
+        continue
+      }
+      set doubled 1
+      foreach layer {M4 M5 M6 M7} {
+        set tech_layer [$tech findLayer $layer]
+        set layer_rule [$rule getLayerRule $tech_layer]
+        if {$layer_rule eq "NULL" || [$layer_rule getWidth] != [$tech_layer getWidth] \
+              || [$layer_rule getSpacing] != 2 * [$tech_layer getSpacing]} {
+          set doubled 0
+        }
+      }
+      verdict $doubled "clock root $name: rule [$rule getName] at the least width and twice the spacing on M4 to M7"
+      set ruled 0
+      set tapered 0
+      if {[$net getWire] ne "NULL"} {
+        $paths begin [$net getWire]
+        while {[$paths getNextPath $path]} {
+          set layer_rule [$path cget -rule]
+          while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} continue
+            set length [expr {max([$shape getDX], [$shape getDY])}]
+            if {$layer_rule eq "NULL"} {
+              incr tapered $length
+            } else {
+              incr ruled $length
+            }
+          }
+        }
+      }
+      verdict [expr {$ruled > 0 && $tapered <= 0.02 * ($ruled + $tapered)}] \
+        [format "clock root %s: %.1f um of wire under the rule, %.1f um tapered (2%% at most)" $name [um $ruled] [um $tapered]]
+    }
+  }
+}
+
 puts "check_floorplan: $failures failures"
 if {$failures} {
   exit 1
