@@ -936,8 +936,17 @@ block, and the block's own M7 wires and straps use the other two thirds. The
 power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry
 the supply pins where the chip's M8 and M9 grid lands. The clock enters on
 the north edge, and each SRAM clock pin hangs on the nearest leaf of the
-register tree. The root nets carry a double-width, double-spacing rule, but
-the router writes them at the least width, so the rule is not realised.
+register tree. The root nets of each tree, the clock pin's net and the root
+buffer's net, are routed at twice the least spacing and at the least width,
+so that no signal wire runs at the least spacing beside the wire that every
+register shares. A double width cannot be drawn in this kit. On M4 to M7 a
+width may not be an even multiple of the least one, and a wider wire needs
+cuts as wide as its metal, which the router does not make. The least width
+serves because the roots are short (on ``clk`` 80 um to the BUFx12 root
+buffer and 172 um from it) and the root buffer is strong. On the layout of
+run record Clock root rule the worst slew at a load of a root net is
+52.8 ps at SS and 38.0 ps at FF, at the loads of ``clknet_0_clk``, where the
+tree's aim is 60 ps at SS.
 SLVT cells are at most 32% of all cells and LVT is the base flavour. No
 stage inserts or sizes to a cell of the flow's dont-use list (the xp and
 x1p sizes, scan flops, clock gates and DFFHQx4), and only the scan twins and

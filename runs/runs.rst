@@ -82,6 +82,8 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 82d4232     6       58944  global      +30.1     0         +8.1       0         -      8,984.3     runs/clock_tree_regfile.rst
 82d4232     6       58944  routed      +40.6     0         +6.8       0         0      8,984.3     runs/clock_tree_regfile.rst
 82d4232     6       58944  sign-off    +46.0     0         +4.1       -         -      8,984.3     runs/clock_tree_regfile.rst
+f9ec327     6       59158  routed      +9.4      0         +6.7       0         0      8,984.3     runs/clock_root_rule.rst
+f9ec327     6       59158  sign-off    +18.2     0         +6.2       -         0      8,984.3     runs/clock_root_rule.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The rows marked routed, power are builds through routing with the flow's own final timing and the
@@ -94,7 +96,9 @@ routed database of release 1.1, before and after the new registers were moved to
 room: their placement rows are on global-route estimates, and their sign-off rows come from the
 checks slack and electrical alone (82c8dba: also clocks, frozen, structure and crossings). The rows
 of commits 368a1c2 and 82d4232 are the clock tree of the register file region before and after,
-and their sign-off rows come from the checks slack, clocks and electrical alone.
+and their sign-off rows come from the checks slack, clocks and electrical alone. The sign-off row
+of commit f9ec327, the clock root rule at double spacing alone, comes from the checks slack,
+electrical and drc alone.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
