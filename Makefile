@@ -12,10 +12,11 @@ CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/platform.tcl flow/settings.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts global-route route gds picture signoff ci-flow equivalence check-floorplan check-floorplan-fails FORCE
+.PHONY: synth floorplan spares place cts global-route route gds picture signoff ci-flow equivalence check-floorplan check-floorplan-fails FORCE
 
 synth: $(FLOW_DIR)/1_synth/netlist.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
+spares: $(FLOW_DIR)/5_spares.odb
 place: $(FLOW_DIR)/5_place.odb
 cts: $(FLOW_DIR)/6_cts.odb
 global-route: $(FLOW_DIR)/7_global_route.odb
@@ -49,8 +50,14 @@ $(FLOW_DIR)/3_scan_swap.inputs: FORCE | $(FLOW_DIR)/2_floorplan.odb
 $(FLOW_DIR)/4_pdn.inputs: FORCE | $(FLOW_DIR)/3_scan_swap.odb
 	$(call hash_inputs,$(FLOW_DIR)/3_scan_swap.odb $(FLOW_COMMON) flow/4_pdn.tcl)
 
-$(FLOW_DIR)/5_place.inputs: FORCE | $(FLOW_DIR)/4_pdn.odb
-	$(call hash_inputs,$(FLOW_DIR)/4_pdn.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/5_place.tcl)
+$(FLOW_DIR)/5_global_place.inputs: FORCE | $(FLOW_DIR)/4_pdn.odb
+	$(call hash_inputs,$(FLOW_DIR)/4_pdn.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/5_global_place.tcl)
+
+$(FLOW_DIR)/5_spares.inputs: FORCE | $(FLOW_DIR)/5_global_place.odb
+	$(call hash_inputs,$(FLOW_DIR)/5_global_place.odb $(FLOW_COMMON) flow/5_spares.tcl)
+
+$(FLOW_DIR)/5_place.inputs: FORCE | $(FLOW_DIR)/5_spares.odb
+	$(call hash_inputs,$(FLOW_DIR)/5_spares.odb $(CONSTRAINTS) $(FLOW_COMMON) flow/5_place.tcl)
 
 FLOW_CLOCKED := $(FLOW_COMMON) flow/clocked_timing.tcl
 

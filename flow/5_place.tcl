@@ -3,19 +3,11 @@ set reports $results/reports
 file mkdir $reports
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-read_db $results/4_pdn.odb
-
-# a warning while reading the constraints means a name that matches nothing
-with_output_to_variable sdc_log { read_sdc constraints/fde_engine.func.sdc }
-puts -nonewline $sdc_log
-if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log line]} {
-  error "constraints: $line"
-}
+read_db $results/5_spares.odb
+read_sdc constraints/fde_engine.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
-global_placement -timing_driven -density 0.60
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
