@@ -37,6 +37,13 @@ $(FLOW_DIR)/3_scan_swap.odb: $(FLOW_DIR)/3_scan_swap.inputs
 $(FLOW_DIR)/4_pdn.odb: $(FLOW_DIR)/4_pdn.inputs
 	$(call run_stage,flow/4_pdn.tcl,4_pdn)
 
+$(FLOW_DIR)/5_global_place.odb: $(FLOW_DIR)/5_global_place.inputs
+	$(call run_stage,flow/5_global_place.tcl,5_global_place)
+
+$(FLOW_DIR)/5_spares.odb: $(FLOW_DIR)/5_spares.inputs
+	$(call run_stage,flow/5_spares.tcl,5_spares)
+	cat $(FLOW_DIR)/reports/5_spares.txt
+
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/5_place.inputs
 	$(call run_stage,flow/5_place.tcl,5_place)
 	cat $(FLOW_DIR)/reports/5_place_cells.txt $(FLOW_DIR)/reports/5_place_timing.txt
