@@ -332,8 +332,10 @@ proc add_group {name cx cy counts} {
     if {[llength $pins] > $::spare_tie_fanout * [llength $ties]} {
       error "spares: group $name has [llength $pins] $value inputs for [llength $ties] ties"
     }
+    set count 0
     set nets [lmap tie $ties {
-      set net [odb::dbNet_create $::block [$tie getName]]
+      set net [odb::dbNet_create $::block spare_${name}_${value}_$count]
+      incr count
       [$tie findITerm [expr {$kind eq "tiehi" ? "H" : "L"}]] connect $net
       set net
     }]
