@@ -31,11 +31,16 @@ UNITS = [
 TREES = len(UNITS)
 MACROS = TREES + 1
 LOOSE = TREES + 2
+SPARES = TREES + 3
+REVISION = TREES + 4
 CLASSES = UNITS + [
     ("clock, scan_en trees", "#848482", r"^(clkbuf_|scan_en_buffer_)"),
     ("SRAM macros", "#d5d9e0", None),
     ("not assigned", "#c8c8c8", None),
+    ("spare cells", "#ff00ff", r"^spare_"),
+    ("revision cells", "#00ff00", r"^u_ring\.u_revision\."),
 ]
+SPARE_GROUP = re.compile(r"^spare_([a-z]\d+)_")
 
 PHYSICAL = re.compile(r"^(FILLER_|TAP_|PHY_)")
 ROUTING = "#8a93a6"
@@ -113,7 +118,7 @@ def read_def(path):
 
 
 def classify(cells, nets, blocks):
-    patterns = [(index, re.compile(CLASSES[index][2])) for index in [TREES] + list(range(len(UNITS)))]
+    patterns = [(index, re.compile(CLASSES[index][2])) for index in [SPARES, REVISION, TREES] + list(range(len(UNITS)))]
     label = {}
     for name, master, *_ in cells:
         if PHYSICAL.match(name):
@@ -248,6 +253,7 @@ def main():
 
     boxes = [[] for _ in CLASSES]
     macros = []
+    outlines = defaultdict(list)
     for name, master, x, y, orient in cells:
         if name not in label:
             continue
@@ -260,6 +266,10 @@ def main():
         boxes[label[name]].append((left, bottom - height / pixel, left + width / pixel, bottom))
         if label[name] == MACROS:
             macros.append(name)
+        elif label[name] == SPARES:
+            outlines[SPARE_GROUP.match(name).group(1)].append(boxes[SPARES][-1])
+        elif label[name] == REVISION:
+            outlines["revision"].append(boxes[REVISION][-1])
     boxes = [np.array(group, dtype=float).reshape(-1, 4) for group in boxes]
 
     # faint routing under the cells, its shade rising with the log of the wires per pixel so that a lone
@@ -290,6 +300,16 @@ def main():
         right, top = to_pixel(int(x2), int(y2))
         colour = next(colour for name, colour, _ in UNITS if name == "register file")
         frame(image, int(left), int(top), int(right) + 1, int(bottom) + 1, rgb(colour))
+
+    # spare and revision cells in full colour over the units, each group in a frame that shows at this scale
+    for index in (SPARES, REVISION):
+        for left, top, right, bottom in boxes[index]:
+            image[int(top):int(np.ceil(bottom)), int(left):int(np.ceil(right))] = rgb(CLASSES[index][1])
+    for group, members in outlines.items():
+        members = np.array(members)
+        left, top = (np.floor(members[:, :2].min(axis=0)) - 2).astype(int)
+        right, bottom = (np.ceil(members[:, 2:].max(axis=0)) + 3).astype(int)
+        frame(image, max(left, 0), max(top, 0), min(right, shape[1]), min(bottom, shape[0]), 0)
 
     frame(image, 0, 0, shape[1], shape[0], 0)
 
