@@ -22,9 +22,7 @@ foreach inst [$block getInsts] {
     lappend revision $inst
   }
 }
-if {[info exists ::env(SPARES_WITHOUT_REVISION)]} {
-  set revision {}
-} elseif {[llength $revision] != 12} {
+if {[llength $revision] != 12} {
   error "revision: [llength $revision] cells under $revision_cells, 12 expected"
 }
 foreach inst $revision {

@@ -213,12 +213,7 @@ foreach inst [$block getInsts] {
 }
 set revision_rows {}
 set revision_insts {}
-set revision_bits {0 1 2 3}
-# the RTL has no revision wrapper yet: SPARES_WITHOUT_REVISION=1 leaves the trios out until it comes
-if {[info exists ::env(SPARES_WITHOUT_REVISION)]} {
-  set revision_bits {}
-}
-foreach bit $revision_bits {
+foreach bit {0 1 2 3} {
   foreach role {u_tie_low u_tie_high u_buffer} {
     if {![dict exists $trios $bit $role]} {
       error "revision: no cell $revision_cells.g_bit\[$bit\].$role"
