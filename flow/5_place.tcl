@@ -98,7 +98,8 @@ proc serpentine {insts band_height} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
 }
 
-# units of one flop, or a synchronizer's two stages
+# units of one flop, or a synchronizer's two stages. Spare flops join the unit after them, or lead the last
+# unit, so that no chain ends on a spare that a change may take as a synchronizer's first stage.
 proc units_of {clock domain second_of second_stages band_height} {
   set heads {}
   dict for {inst flop_clock} $domain {
@@ -107,12 +108,22 @@ proc units_of {clock domain second_of second_stages band_height} {
     }
   }
   set units {}
+  set spares {}
   foreach inst [serpentine $heads $band_height] {
     if {[dict exists $second_of $inst]} {
-      lappend units [list $inst [dict get $second_of $inst]]
+      set unit [list $inst [dict get $second_of $inst]]
     } else {
-      lappend units [list $inst]
+      set unit [list $inst]
     }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares {*}$unit
+    } else {
+      lappend units [concat $spares $unit]
+      set spares {}
+    }
+  }
+  if {[llength $spares]} {
+    lset units end [concat $spares [lindex $units end]]
   }
   return $units
 }
