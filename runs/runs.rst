@@ -82,6 +82,14 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 82d4232     6       58944  global      +30.1     0         +8.1       0         -      8,984.3     runs/clock_tree_regfile.rst
 82d4232     6       58944  routed      +40.6     0         +6.8       0         0      8,984.3     runs/clock_tree_regfile.rst
 82d4232     6       58944  sign-off    +46.0     0         +4.1       -         -      8,984.3     runs/clock_tree_regfile.rst
+4f4b64a     6       55588  placement   -29.1     -186.5    -          -         -      -           runs/spares_placement.rst
+4f4b64a     6       -      tree        +24.1     0         +5.5       -         -      -           runs/spares_placement.rst
+4f4b64a     6       -      routed      +31.8     0         +6.6       -         0      -           runs/spares_placement.rst
+4f4b64a     6       -      sign-off    +37.8     0         +3.4       -         -      -           runs/spares_placement.rst
+81f6ada     6       54764  placement   -15.6     -101.3    -          -         -      -           runs/spares_placement.rst
+81f6ada     6       -      tree        +3.4      0         +5.2       -         -      -           runs/spares_placement.rst
+81f6ada     6       60940  routed      +10.0     0         +8.3       -         0      -           runs/spares_placement.rst
+81f6ada     6       60940  sign-off    +16.1     0         +7.5       -         -      -           runs/spares_placement.rst
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The rows marked routed, power are builds through routing with the flow's own final timing and the
@@ -95,6 +103,9 @@ room: their placement rows are on global-route estimates, and their sign-off row
 checks slack and electrical alone (82c8dba: also clocks, frozen, structure and crossings). The rows
 of commits 368a1c2 and 82d4232 are the clock tree of the register file region before and after,
 and their sign-off rows come from the checks slack, clocks and electrical alone.
+
+The rows of commits 4f4b64a and 81f6ada are the spare cells without and with the revision field.
+Their sign-off rows come from the checks slack, electrical and power alone.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
