@@ -81,34 +81,34 @@ to 0.51 um from the registers that capture bits 60 to 63 on the final layout.
 Timing, hold buffers and power
 ------------------------------
 
-=====================================  ============  ============  ============
-figure                                 release 2.0   spares alone  spares and
-                                       (09a0bf2)     (4f4b64a)     revision
-                                                                   (81f6ada)
-=====================================  ============  ============  ============
-placed cells                           54,595        55,588        54,764
-utilization at placement (%)           48.59         49.08         48.88
-placed ``clk`` WNS / TNS (ps)          -28.7 /       -29.1 /       -15.6 /
-                                       -176.2        -186.5        -101.3
-placed ``rf_read`` / ``rf_write``      +169.6 /      +169.5 /      +166.6 /
-WNS (ps)                               +373.0        +371.5        +279.4
-placed ``sram_read`` / ``ring_clk``    +687.5 /      +687.4 /      +674.0 /
-WNS (ps)                               +5,338.6      +5,339.1      +5,328.6
-hold buffers, tree stage               2,281         3,020         3,579
-hold buffers in the final layout       3,161         -             5,322
-final ``clk`` setup / hold (ps)        +27.3 / +5.8  +31.8 / +6.6  +10.0 / +8.3
-final ``rf_read`` setup (ps)           +97.7         +82.9         +65.5
-final ``ring_clk`` hold (ps)           +5.8          +6.0          +11.9
-sign-off setup / hold (ps)             +30.8 / +5.6  +37.8 / +3.4  +16.1 / +7.5
-workload power (mW)                    27.807        28.004        27.888
-=====================================  ============  ============  ============
+==============================================  ============  ============  ============
+figure                                          release 2.0   spares alone  spares and
+                                                (09a0bf2)     (4f4b64a)     revision
+                                                                            (81f6ada)
+==============================================  ============  ============  ============
+placed cells                                    54,595        55,588        54,764
+utilization at placement (%)                    48.59         49.08         48.88
+placed ``clk`` WNS / TNS (ps)                   -28.7 /       -29.1 /       -15.6 /
+                                                -176.2        -186.5        -101.3
+placed ``rf_read`` / ``rf_write`` WNS (ps)      +169.6 /      +169.5 /      +166.6 /
+                                                +373.0        +371.5        +279.4
+placed ``sram_read`` / ``ring_clk`` WNS (ps)    +687.5 /      +687.4 /      +674.0 /
+                                                +5,338.6      +5,339.1      +5,328.6
+hold buffers, tree stage                        2,281         3,020         3,579
+hold buffers in the final layout                3,161         -             5,322
+final ``clk`` setup / hold (ps)                 +27.3 / +5.8  +31.8 / +6.6  +10.0 / +8.3
+final ``rf_read`` setup (ps)                    +97.7         +82.9         +65.5
+final ``ring_clk`` hold (ps)                    +5.8          +6.0          +11.9
+sign-off setup / hold (ps)                      +30.8 / +5.6  +37.8 / +3.4  +16.1 / +7.5
+workload power (mW)                             27.807        28.004        27.888
+==============================================  ============  ============  ============
 
-On the netlist of release 2.0 the spares moved the placed WNS of every group by 1.5 ps at most. The build with the
-revision field has a new netlist (51,644 cells from synthesis against 52,549 for the RTL of release
-2.0) and its own placement, so its figures differ from both columns by more than the spares do. Its
-worst final ``clk`` path runs from ``g_lane[0].u_lane.product_i_1[0]`` through a lane's multiplier,
-and its worst read from ``u_sequencer.control[195]`` to ``g_lane[0].u_lane.a_q[5]``. Neither touches
-a spare group.
+On the netlist of release 2.0 the spares moved the placed WNS of the groups in the table by 1.5 ps
+at most. The build with the revision field has a new netlist (51,644 cells from synthesis against
+52,549 for the RTL of release 2.0) and its own placement, so its figures differ from both columns
+by more than the spares do. Its worst final ``clk`` path runs from
+``g_lane[0].u_lane.product_i_1[0]`` through a lane's multiplier, and its worst read from
+``u_sequencer.control[195]`` to ``g_lane[0].u_lane.a_q[5]``. Neither touches a spare group.
 
 The power check's instance table puts the 82 spare flops at 0.095 mW and the 957 tied gates and
 ties at 0.7 uW. The power breakdown (``make power-breakdown``), which counts the spare flops in its
