@@ -108,7 +108,9 @@ at most. The build with the revision field has a new netlist (51,644 cells from 
 52,549 for the RTL of release 2.0) and its own placement, so its figures differ from both columns
 by more than the spares do. Its worst final ``clk`` path runs from
 ``g_lane[0].u_lane.product_i_1[0]`` through a lane's multiplier, and its worst read from
-``u_sequencer.control[195]`` to ``g_lane[0].u_lane.a_q[5]``. Neither touches a spare group.
+``u_sequencer.control[195]`` to ``g_lane[0].u_lane.a_q[5]``. Each has cells within 4 um of a spare
+(3.8 and 3.5 um), and the share of the spares in these figures was not told apart from that of the
+netlist.
 
 The power check's instance table puts the 82 spare flops at 0.095 mW and the 957 tied gates and
 ties at 0.7 uW. The power breakdown (``make power-breakdown``), which counts the spare flops in its
