@@ -3,19 +3,11 @@ set reports $results/reports
 file mkdir $reports
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] settings.tcl]
-read_db $results/4_pdn.odb
-
-# a warning while reading the constraints means a name that matches nothing
-with_output_to_variable sdc_log { read_sdc constraints/fde_engine.func.sdc }
-puts -nonewline $sdc_log
-if {[regexp -line {^\[WARNING STA-\d+\].*$} $sdc_log line]} {
-  error "constraints: $line"
-}
+read_db $results/5_spares.odb
+read_sdc constraints/fde_engine.func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
-global_placement -timing_driven -density 0.60
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -106,7 +98,8 @@ proc serpentine {insts band_height} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {lindex $item 3}]
 }
 
-# units of one flop, or a synchronizer's two stages
+# units of one flop, or a synchronizer's two stages. Spare flops join the unit after them, or lead the last
+# unit, so that no chain ends on a spare that a change may take as a synchronizer's first stage.
 proc units_of {clock domain second_of second_stages band_height} {
   set heads {}
   dict for {inst flop_clock} $domain {
@@ -115,12 +108,22 @@ proc units_of {clock domain second_of second_stages band_height} {
     }
   }
   set units {}
+  set spares {}
   foreach inst [serpentine $heads $band_height] {
     if {[dict exists $second_of $inst]} {
-      lappend units [list $inst [dict get $second_of $inst]]
+      set unit [list $inst [dict get $second_of $inst]]
     } else {
-      lappend units [list $inst]
+      set unit [list $inst]
     }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares {*}$unit
+    } else {
+      lappend units [concat $spares $unit]
+      set spares {}
+    }
+  }
+  if {[llength $spares]} {
+    lset units end [concat $spares [lindex $units end]]
   }
   return $units
 }
