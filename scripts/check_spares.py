@@ -598,7 +598,7 @@ def describe_driver(netlist, net):
 
 def check_ties(netlist, spares):
     faults = []
-    inputs = outputs = 0
+    inputs = outputs = high = 0
     ties = set()
     for inst, (group, kind) in sorted(spares.items()):
         if kind in ("tiehi", "tielo"):
@@ -614,6 +614,7 @@ def check_ties(netlist, spares):
                 faults.append(f"{inst}: input {pin} is tied by {tie}, not by a tie of group {group}")
             else:
                 ties.add(tie)
+                high += netlist.master(tie).startswith("TIEHI")
         if kind not in FLOP_CLOCKS:
             outputs += 1
             loads = netlist.output_loads(inst)
@@ -622,8 +623,8 @@ def check_ties(netlist, spares):
     fanouts = {tie: len(netlist.output_loads(tie)) for tie in ties}
     for tie in sorted(tie for tie, count in fanouts.items() if count > TIE_FANOUT):
         faults.append(f"{tie} drives {fanouts[tie]} pins, more than {TIE_FANOUT}")
-    report(inputs > 0, f"spare ties: {inputs} gate and flop data inputs on a tie of their group, {outputs} gate "
-           f"outputs open, {len(fanouts)} ties with at most {max(fanouts.values(), default=0)} pins each "
+    report(inputs > 0, f"spare ties: {inputs} gate and flop data inputs on a tie of their group ({high} of them on "
+           f"tie-highs), {outputs} gate outputs open, {len(fanouts)} ties with at most {max(fanouts.values(), default=0)} pins each "
            f"({TIE_FANOUT}), {plural(len(faults), 'fault')}", faults)
 
 
@@ -647,6 +648,7 @@ def trace_scan_enable(netlist, inst):
 def trace_chains(netlist, chains):
     member = defaultdict(list)
     broken = {}
+    last = {}
     for index in range(chains):
         net = netlist.layout.pin_net.get(("PIN", f"scan_in[{index}]"))
         end = f"scan_out[{index}]"
@@ -682,12 +684,15 @@ def trace_chains(netlist, chains):
                 broken[index] = f"breaks at {found[0]}, whose QN is on no net"
         for inst in flops:
             member[inst].append(index)
-    return broken, member
+        if flops and index not in broken:
+            last[index] = flops[-1]
+    return broken, member, last
 
 
 def check_flops(netlist, spares, chains, ring_chain):
-    broken, member = trace_chains(netlist, chains)
+    broken, member, last = trace_chains(netlist, chains)
     faults = [f"scan chain {index} {problem}" for index, problem in sorted(broken.items())]
+    faults += [f"scan chain {index} ends on {inst}" for index, inst in sorted(last.items()) if inst in spares]
     flops = sorted(inst for inst, (group, kind) in spares.items() if kind in FLOP_CLOCKS)
     for inst in flops:
         clock = FLOP_CLOCKS[spares[inst][1]]
@@ -705,8 +710,8 @@ def check_flops(netlist, spares, chains, ring_chain):
             faults.append(f"{inst}: in chain {indexes[0]}, which is not a {clock} chain")
     counts = [sum(1 for inst in flops if FLOP_CLOCKS[spares[inst][1]] == clock) for clock in ("clk", "ring_clk")]
     report(bool(flops), f"spare flops: {counts[0]} clk and {counts[1]} ring_clk, each on its clock tree without a "
-           f"gate, on the scan_en tree and in one chain of its clock ({chains - len(broken)} of {chains} chains "
-           f"traced), {plural(len(faults), 'fault')}", faults)
+           f"gate, on the scan_en tree and in one chain of its clock, none at a chain's end ({chains - len(broken)} "
+           f"of {chains} chains traced), {plural(len(faults), 'fault')}", faults)
 
 
 def check_places(layout, masters, spares):
