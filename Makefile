@@ -467,8 +467,8 @@ check-spares: $(FINAL).odb
 	cat $(SPARES_DIR)/final.log
 
 # the check must reject copies of the final DEF without the clk spare flops of the sequencer's control groups,
-# with a spare flop's scan enable on its tie, without the open tie of revision bit 2 and with a spare gate
-# input on a logic net, and the final DEF itself must not give those lines
+# with a spare flop's scan enable on its tie, without the open tie of revision bit 2, with a spare gate input
+# on a logic net and with a spare gate in a spine band, and the final DEF itself must not give those lines
 SPARE_FAULTS := $(SPARES_DIR)/faults
 
 check-spares-fails: $(FINAL).odb
@@ -476,7 +476,7 @@ check-spares-fails: $(FINAL).odb
 	python3 scripts/check_spares_faults.py $(FINAL).def $(SPARE_FAULTS)
 	python3 scripts/check_spares.py $(FINAL).def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/final.log 2>&1 || true
 	grep -q '^check_spares: ' $(SPARE_FAULTS)/final.log
-	! grep -E '^FAIL (sequencer registers on clk|spare_[gc][0-9]+_flop_[0-9]+: SE|revision bit 2|spare_[gc][0-9]+_nand2_[0-9]+: input A)' $(SPARE_FAULTS)/final.log
+	! grep -E '^FAIL (sequencer registers on clk|spare_[gc][0-9]+_flop_[0-9]+: SE|revision bit 2|spare_[gc][0-9]+_nand2_[0-9]+: input A|spare_.* spine band)' $(SPARE_FAULTS)/final.log
 	! python3 scripts/check_spares.py $(SPARE_FAULTS)/sequencer_flops.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/sequencer_flops.log 2>&1
 	grep -Eq '^FAIL sequencer registers on clk: [0-9]+ of [0-9]+ farther than 15 um from a clk spare flop' $(SPARE_FAULTS)/sequencer_flops.log
 	! python3 scripts/check_spares.py $(SPARE_FAULTS)/tied_scan_enable.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/tied_scan_enable.log 2>&1
@@ -485,7 +485,9 @@ check-spares-fails: $(FINAL).odb
 	grep -q '^FAIL revision bit 2: u_ring.u_revision.g_bit\[2\].u_tie_high is missing' $(SPARE_FAULTS)/revision_cell.log
 	! python3 scripts/check_spares.py $(SPARE_FAULTS)/logic_input.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/logic_input.log 2>&1
 	grep -Eq '^FAIL spare_[gc][0-9]+_nand2_[0-9]+: input A on net \S+ driven by INVx[0-9]+_ASAP7_75t_[A-Z]+ \S+, not a tie' $(SPARE_FAULTS)/logic_input.log
-	@echo "check_spares rejects the sequencer without clk spare flops, the tied scan enable, the missing revision tie and the spare input on logic"
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/spine_band.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/spine_band.log 2>&1
+	grep -Eq '^FAIL spare_[gc][0-9]+_nand2_[0-9]+ is in the M7 spine band at x = [0-9.]+ um' $(SPARE_FAULTS)/spine_band.log
+	@echo "check_spares rejects the sequencer without clk spare flops, the tied scan enable, the missing revision tie, the spare input on logic and the spare in a spine band"
 
 checks: check-spares check-spares-fails
 

@@ -101,6 +101,19 @@ def main():
         handle.writelines(spoil(lines, removed=revision))
     print(f"revision_cell.def: {revision[0]} removed")
 
+    # the same spare gate moved into the first spine band east of it, on a site of its row
+    start = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS "))
+    inst_line = next(index for index in range(start, len(lines)) if lines[index].split()[1:2] == [gates[0]])
+    master, status, x, y, orient = layout.cells[gates[0]]
+    row = next(row for row in layout.rows if row[3] == y and row[2] <= x < row[2] + row[4] * row[5])
+    band = min(band for band in layout.bands if band[0] > x)
+    moved = row[2] + -(-(band[0] - row[2]) // row[5]) * row[5]
+    spoiled = list(lines)
+    spoiled[inst_line] = lines[inst_line].replace(f"( {x} {y} )", f"( {moved} {y} )")
+    with open(os.path.join(out, "spine_band.def"), "w") as handle:
+        handle.writelines(spoiled)
+    print(f"spine_band.def: {gates[0]} moved from x = {x / layout.dbu:.3f} to {moved / layout.dbu:.3f} um")
+
     # a spare gate input on the output net of the nearest inverter of the design
     gate = gates[0]
     point = centre(layout, masters, gate)
