@@ -399,6 +399,11 @@ def box(layout, masters, inst):
     return x, y, x + width, y + height
 
 
+def inside_box(layout, point, box):
+    x, y = point[0] * layout.dbu, point[1] * layout.dbu
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
 def nearest(point, candidates):
     best = (math.inf, None)
     for name, x, y in candidates:
@@ -552,7 +557,7 @@ def check_registers(layout, masters, spares, registers):
             verdict(False, f"{unit}: none found")
             continue
         farthest = []
-        ok = True
+        far = set()
         for kind, label, pool, clock in pools:
             if kind in GATES and not gates:
                 continue
@@ -563,17 +568,25 @@ def check_registers(layout, masters, spares, registers):
             worst = (-1.0, None, None)
             for inst in checked:
                 distance, spare = nearest(centre(layout, masters, inst), pool)
-                beyond += distance > REGISTER_REACH
+                if distance > REGISTER_REACH:
+                    beyond += 1
+                    far.add(inst)
                 if distance > worst[0]:
                     worst = (distance, inst, spare)
             if beyond:
-                ok = False
                 figure = f"{worst[0]:.2f} um from {worst[2]}" if worst[2] else "with none in the layout"
                 scope = f" on {clock}" if clock and gates else ""
                 verdict(False, f"{unit}{scope}: {beyond} of {len(checked)} farther than {REGISTER_REACH:.0f} um "
                         f"from {label}, the farthest {worst[1]} {figure}")
             farthest.append(f"{kind} {worst[0]:.1f}")
-        if ok:
+        if far:
+            names = sorted(far)
+            more = f" and {len(names) - LISTED} more" if len(names) > LISTED else ""
+            inside = [f", {count} of them inside region {name}" for name, count in
+                      ((name, sum(inside_box(layout, centre(layout, masters, inst), box) for inst in names))
+                       for name, *box in layout.regions) if count]
+            verdict(False, f"{unit} out of reach{''.join(inside)}: {', '.join(names[:LISTED])}{more}")
+        else:
             verdict(True, f"{unit}: all {len(members)} within {REGISTER_REACH:.0f} um, the farthest in um: "
                     f"{', '.join(farthest)}")
 
