@@ -1007,11 +1007,14 @@ Spare groups
 ^^^^^^^^^^^^
 
 Spares stand in groups, each with its own tie-high and tie-low cells. A
-lattice group stands at every point of a regular lattice over the
-standard-cell area. A control group stands at each cluster of the control
-units' registers, which the spare stage finds in the global placement: the
-sequencer, the ring unit, the configuration crossings, the input unit and
-the output unit. The groups near the ring unit also hold ``ring_clk`` flops.
+lattice group stands at the centre of each cell of a lattice that cuts the
+core into equal cells of at most 26 um a side. Control groups cover the
+registers of the control units, which the spare stage finds in the global
+placement: the sequencer, the ring unit, the configuration crossings, the
+input unit and the output unit. Each control group goes to the register
+that has the most uncovered registers within 10 um, until every such
+register is covered. A group that serves a ``ring_clk`` register also holds
+two ``ring_clk`` flops.
 
 ================ ============= ============== ===================================
 kind             cell          lattice group  control group
@@ -1027,21 +1030,22 @@ XOR2             XOR2x1        1              2
 inverter         INVx1         2              3
 buffer           BUFx2         2              3
 tie-high         TIEHIx1       1              1
-tie-low          TIELOx1       1 per 16 pins  1 per 16 pins
+tie-low          TIELOx1       1              2
 ================ ============= ============== ===================================
 
-BUFx2 also serves as the hold buffer of a change, since the flow's own hold
-buffers are not among the spares. The counts of the release build are
-given in the integration notes (Spare cells).
+BUFx2 is the cell that the flow's hold repair inserts, because the kit's
+hold buffers are on the dont-use list, so a change mends hold with the same
+cell. The counts of the release build are given in the integration notes
+(Spare cells).
 
 The spare stage runs after global placement. It places each group's cells
 on free sites next to its point, outside the register file's region, the
 macro halos and the M7 spine bands, and fixes them before scan stitching and
 detailed placement, so that the other cells are legalized around them.
-Every spare gate input and every spare flop's data input is tied to one of
-its group's tie-low cells, which drive 16 pins at most, and every spare gate
-output is left open. The group's tie-high cell has no load and stands ready
-for a change.
+The inputs of the AOI and OAI gates are tied to the group's tie-high cell,
+and every other spare gate input and every spare flop's data input to its
+tie-low cells, so that the ties share the load and none drives more than 16
+pins. Every spare gate output is left open.
 
 A spare flop is a scan flop like every other. Its clock pin is on the root
 net of its domain before the clock tree is built, so the tree drives it
@@ -1070,14 +1074,19 @@ rule                                              limit
 standard-cell site to a spare of each gate kind   25 um
 standard-cell site to a ``clk`` spare flop        25 um
 control unit register to a spare of each gate     15 um
-kind and to a spare flop of its own domain
+kind and to a spare flop of its own domain,
+outside the register file's region
 ``ring_clk`` register to a ``ring_clk`` spare     15 um
 flop
 spare cells                                       1 to 2% of the routed cells
 ================================================= =========================
 
-It also checks the ties, the open outputs, each spare flop's clock, scan
-enable and chain, and the revision cells.
+The register file's read address registers belong to the sequencer but
+stand in the file's region, where no spare may stand and where global
+placement can put them up to about 19 um from the nearest place open to
+spares, so they are held to the site rule. The check also holds the ties,
+the open outputs, each spare flop's clock, scan enable and chain, the places
+of the spares and the revision cells.
 
 Revision
 ^^^^^^^^

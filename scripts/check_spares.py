@@ -556,6 +556,15 @@ def check_registers(layout, masters, spares, registers):
         if not members:
             verdict(False, f"{unit}: none found")
             continue
+        # no spare may stand in the register file's region, so its members are held to the site rule alone
+        held = [inst for inst in members
+                if any(inside_box(layout, centre(layout, masters, inst), box) for name, *box in layout.regions)]
+        members = [inst for inst in members if inst not in held]
+        if held:
+            print(f"NOTE {unit}: {len(held)} inside the register file's region, held to the site rule")
+        if not members:
+            verdict(False, f"{unit}: none outside the register file's region")
+            continue
         farthest = []
         far = set()
         for kind, label, pool, clock in pools:
@@ -582,10 +591,7 @@ def check_registers(layout, masters, spares, registers):
         if far:
             names = sorted(far)
             more = f" and {len(names) - LISTED} more" if len(names) > LISTED else ""
-            inside = [f", {count} of them inside region {name}" for name, count in
-                      ((name, sum(inside_box(layout, centre(layout, masters, inst), box) for inst in names))
-                       for name, *box in layout.regions) if count]
-            verdict(False, f"{unit} out of reach{''.join(inside)}: {', '.join(names[:LISTED])}{more}")
+            verdict(False, f"{unit} out of reach: {', '.join(names[:LISTED])}{more}")
         else:
             verdict(True, f"{unit}: all {len(members)} within {REGISTER_REACH:.0f} um, the farthest in um: "
                     f"{', '.join(farthest)}")
