@@ -394,13 +394,9 @@ left open. The buffer is there so that the node that a change moves is a short
 net between three cells that abut in one row, not the capture logic's input
 somewhere in the ring unit.
 
-Synthesis and every repair of the layout keep the twelve cells as written,
-and the layout places each trio fixed beside the ring unit, near the
-registers that capture bits 60 to 63. A later revision wires a buffer input
-to the other tie. The tie pins are on M1 and signals route from M2, so the
-change touches V1 and M2 alone, which every metal-only change that uses
-spare cells touches anyway.
-
+Synthesis and every repair of the layout keep the twelve cells as written.
+Their places and the layers that a change touches are given under Spare
+cells and revision.
 
 Schedule
 --------
@@ -1088,21 +1084,17 @@ spares, so they are held to the site rule. The check also holds the ties,
 the open outputs, each spare flop's clock, scan enable and chain, the places
 of the spares and the revision cells.
 
-Revision
-^^^^^^^^
+Revision cells
+^^^^^^^^^^^^^^
 
-Bits 63:60 of the capture word carry the revision, a 4-bit constant of the
-RTL wrapper fde_revision, 0 in release 2.1 (Interface manual, Register
-ring). Each bit comes from its own tie-high and tie-low pair and a BUFx2
-behind them, all three kept by synthesis and repair. The spare stage places
-the three cells of each bit abutted in one row beside the ring unit, tie-low,
-tie-high and buffer from west to east, so that the short net from the
-selected tie to the buffer runs on M2 over the other tie's pin. The tie pins
-are on M1 and signals route from M2, so a revision change moves the V1 via
-from one tie pin to the other and cuts the M2 wire, and touches V1 and M2
-alone. Every metal-only change that uses spares touches those layers
-anyway. The project's checks take the expected revision from the wrapper's
-constant, and a later change sets the constant in its RTL patch.
+The spare stage places the three cells of each revision bit (Configuration,
+Revision) abutted in one row beside the register that captures the bit,
+tie-low, tie-high and buffer from west to east, and fixes them. The short net
+from the selected tie to the buffer then runs on M2 over the other tie's pin.
+The tie pins are on M1 and signals route from M2, so a revision change moves
+the V1 via from one tie pin to the other and cuts the M2 wire back, and
+touches V1 and M2 alone. Every metal-only change that uses spares touches
+those layers anyway.
 
 A change in metal
 ^^^^^^^^^^^^^^^^^
