@@ -1170,8 +1170,8 @@ For release 2.1 the freeze was reopened for the revision wrapper alone,
 because chip integration needs to read on the ring which metal revision a
 die carries (Revision, under Adaptation). The wrapper, its instance in the
 ring unit and the field in bits 63:60 of a capture are the whole change, and
-the RTL was frozen a fifth time at the commit that adds the revision
-wrapper.
+the RTL was frozen a fifth time at commit bddf320. The outline and the pins
+stay as released.
 
 The flow sizes the core from the synthesized cell area, the area that the
 scan swap adds to every flop, the macros and the taps, divided by the 46%
