@@ -491,7 +491,7 @@ checks: power-breakdown power-breakdown-fails
 .PHONY: power-sources
 
 power-sources:
-	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.common.toml
 
 # layout picture by unit over the routing, of the final DEF unless DEF names another
 .PHONY: picture-units

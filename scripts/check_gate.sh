@@ -17,7 +17,7 @@ mkdir -p "$out"
 # those of a patched copy
 config=${CONFIG:-signoff/fde_engine.toml}
 design=${DESIGN:-design.json}
-macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 bench=$(python3 -c 'import tomllib, sys; print("\n".join(tomllib.load(open(sys.argv[1], "rb"))["extra_bench"][0]["files"]))' "$config") || exit 1
 case $kind in
   rtl)

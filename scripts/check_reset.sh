@@ -10,7 +10,7 @@ cd "$root" || exit 1
 rm -rf "$out"
 mkdir -p "$out"
 
-macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 case $kind in
   rtl)
     # DESIGN names another design.json, such as that of a patched copy

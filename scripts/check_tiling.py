@@ -721,7 +721,7 @@ def main():
     parser.add_argument("--rows", type=int, default=2)
     parser.add_argument("--pitch", nargs=2, metavar=("X", "Y"))
     parser.add_argument("--notes", default=os.path.join(REPOSITORY, "doc", "integration.rst"))
-    parser.add_argument("--signoff", default=os.path.join(REPOSITORY, "signoff", "fde_engine.toml"))
+    parser.add_argument("--signoff", default=os.path.join(REPOSITORY, "signoff", "fde_engine.common.toml"))
     parser.add_argument("--settings", default=os.path.join(REPOSITORY, "flow", "settings.tcl"))
     parser.add_argument("--platform", default=os.path.join(REPOSITORY, "flow", "platform.tcl"))
     parser.add_argument("--constraints", default=os.path.join(REPOSITORY, "constraints"))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: scripts/power_breakdown.py SIGNOFF_FOLDER FINAL.def [--config signoff/fde_engine.toml]
+# usage: scripts/power_breakdown.py SIGNOFF_FOLDER FINAL.def [--config signoff/fde_engine.common.toml]
 import argparse
 import json
 import os
@@ -181,7 +181,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
     parser.add_argument("def_path")
-    parser.add_argument("--config", default=os.path.join(REPOSITORY, "signoff/fde_engine.toml"))
+    parser.add_argument("--config", default=os.path.join(REPOSITORY, "signoff/fde_engine.common.toml"))
     arguments = parser.parse_args()
     folder = arguments.folder
 

@@ -11,7 +11,7 @@ mkdir -p "$out/gate"
 
 # SRAM models as the sign-off configuration names them, the RTL in design order,
 # then the clock gate cell and the testbench; the gate bench adds its checkers
-macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
+macros=$(python3 -c 'import tomllib; print("\n".join(m for macro in tomllib.load(open("signoff/fde_engine.common.toml", "rb"))["macro"] for m in macro["model"]))') || exit 1
 rtl=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))') || exit 1
 bench=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))') || exit 1
 gate=$(python3 -c 'import tomllib; print("\n".join(tomllib.load(open("signoff/fde_engine.toml", "rb"))["extra_bench"][0]["files"]))') || exit 1
