@@ -501,3 +501,73 @@ UNIT_PNG := $(or $(PNG),runs/layout.png)
 
 picture-units: $(or $(DEF),$(FINAL).odb)
 	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG)
+
+# metal-only change of the revision on a copy of the routed database: the RTL and bench patches of
+# eco/revision go onto a copy of rtl/, tb/ and design.json, the copy is synthesized for the sign-off's
+# equivalence, and one stage moves the revision ties' vias on the base layers as make builds them
+.PHONY: metal-trial metal-trial-source metal-trial-synth metal-trial-fails signoff-metal-trial
+
+REVISION_DIR := build/eco/revision
+REVISION_SRC := $(REVISION_DIR)/src
+REVISION_FLOW := $(REVISION_DIR)/flow
+REVISION_PATCHES := $(sort $(wildcard eco/revision/*.patch))
+REVISION_RTL := $(addprefix $(REVISION_SRC)/,rtl/fde_pkg.sv $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv))))
+REVISION_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) design.json
+REVISION_START := $(FLOW_DIR)/10_final
+
+metal-trial-source: $(REVISION_SRC)/design.json
+metal-trial-synth: $(REVISION_DIR)/1_synth/netlist.v
+metal-trial: $(REVISION_DIR)/1_synth/netlist.v $(REVISION_FLOW)/revision.gds
+
+$(REVISION_DIR)/src.inputs: FORCE
+	$(call hash_inputs,$(REVISION_COPIED) $(REVISION_PATCHES) scripts/point_design.py)
+
+# a patch that leaves a reject or needs fuzz fails
+$(REVISION_SRC)/design.json: $(REVISION_DIR)/src.inputs
+	rm -rf $(REVISION_SRC)
+	mkdir -p $(REVISION_SRC)/rtl
+	cp -r rtl/*.sv rtl/macros $(REVISION_SRC)/rtl/
+	cp -r tb design.json $(REVISION_SRC)/
+	for patch in $(REVISION_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(REVISION_SRC) --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	test -z "$$(find $(REVISION_SRC) -name '*.rej' -o -name '*.orig')"
+	python3 scripts/point_design.py $(REVISION_SRC)
+
+$(REVISION_DIR)/1_synth.inputs: FORCE | $(REVISION_SRC)/design.json
+	$(call hash_inputs,$(REVISION_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
+
+# the stage reads the base's final database and writes its own, so the base stays as it is
+$(REVISION_FLOW)/revision.inputs: FORCE | $(REVISION_START).odb $(REVISION_SRC)/design.json
+	$(call hash_inputs,$(REVISION_START).odb $(REVISION_SRC)/rtl/fde_revision.sv $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_revision.tcl)
+
+include tools/eco.mk
+
+$(REVISION_FLOW)/revision.gds: $(REVISION_FLOW)/revision.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(REVISION_FLOW)/revision.def $@ > $(REVISION_FLOW)/logs/gds.log 2>&1 || (tail -20 $(REVISION_FLOW)/logs/gds.log; exit 1)
+	tail -3 $(REVISION_FLOW)/logs/gds.log
+
+# the stage must refuse a constant given twice, and a change of bit 0 back to 0 on its own output, where
+# the M2 wire no longer passes over the low tie's pin
+REVISION_FAULTS := $(REVISION_DIR)/faults
+
+metal-trial-fails: $(REVISION_FLOW)/revision.odb
+	@mkdir -p $(REVISION_FAULTS)/twice/logs $(REVISION_FAULTS)/zero/logs
+	sed 's/^\(\s*localparam logic \[3:0\] REVISION = .*\)$$/\1\n\1/' $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/twice.sv
+	! $(call revision_stage,$(REVISION_START).odb,$(REVISION_FAULTS)/twice.sv,$(REVISION_FAULTS)/twice)
+	grep -q 'revision: .*twice.sv has 2 lines that set REVISION, one expected' $(REVISION_FAULTS)/twice/logs/revision.log
+	sed "s/^\(\s*localparam logic \[3:0\] REVISION = \)4'd[0-9]*;/\14'd0;/" $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/zero.sv
+	! $(call revision_stage,$(REVISION_FLOW)/revision.odb,$(REVISION_FAULTS)/zero.sv,$(REVISION_FAULTS)/zero)
+	grep -q 'revision: bit 0, the M2 wire of net .* passes over no place on the pin of .*u_tie_low' $(REVISION_FAULTS)/zero/logs/revision.log
+	@echo "the revision stage refuses the constant given twice and the return of bit 0 on its own output"
+
+# the trial's sign-off and the four-state reset check on the copy's RTL and the trial's netlist; the
+# checks run even when the sign-off fails
+signoff-metal-trial: metal-trial $(CHECKS_DIR)/cells.v
+	@mkdir -p build/signoff
+	rm -f build/signoff/revision.failed $(REVISION_DIR)/reset.failed
+	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,goals -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
+	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh rtl $(REVISION_DIR)/checks/reset/rtl || touch $(REVISION_DIR)/reset.failed
+	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh netlist $(REVISION_DIR)/checks/reset/netlist $(REVISION_FLOW)/revision.v $(CHECKS_DIR)/cells.v || touch $(REVISION_DIR)/reset.failed
+	ls build/signoff/revision.failed $(REVISION_DIR)/reset.failed 2>/dev/null; test -z "$$(ls build/signoff/revision.failed $(REVISION_DIR)/reset.failed 2>/dev/null)"
