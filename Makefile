@@ -552,7 +552,7 @@ $(REVISION_FLOW)/revision.gds: $(REVISION_FLOW)/revision.odb scripts/merge_gds.p
 # the M2 wire no longer passes over the low tie's pin
 REVISION_FAULTS := $(REVISION_DIR)/faults
 
-metal-trial-fails: $(REVISION_FLOW)/revision.odb
+metal-trial-fails: $(REVISION_FLOW)/revision.odb metal-trial-masks-fails
 	@mkdir -p $(REVISION_FAULTS)/twice/logs $(REVISION_FAULTS)/zero/logs
 	sed 's/^\(\s*localparam logic \[3:0\] REVISION = .*\)$$/\1\n\1/' $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/twice.sv
 	! $(call revision_stage,$(REVISION_START).odb,$(REVISION_FAULTS)/twice.sv,$(REVISION_FAULTS)/twice)
@@ -562,12 +562,26 @@ metal-trial-fails: $(REVISION_FLOW)/revision.odb
 	grep -q 'revision: bit 0, the M2 wire of net .* passes over no place on the pin of .*u_tie_low' $(REVISION_FAULTS)/zero/logs/revision.log
 	@echo "the revision stage refuses the constant given twice and the return of bit 0 on its own output"
 
-# the trial's sign-off and the four-state reset check on the copy's RTL and the trial's netlist; the
-# checks run even when the sign-off fails
+# the base and trial streams compared layer by layer, V1 and M2 alone allowed to differ; with V1 alone the
+# comparison must fail on M2
+.PHONY: metal-trial-masks metal-trial-masks-fails
+
+metal-trial-masks: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
+	$(PYTHON_EXE) scripts/compare_masks.py $(REVISION_START).gds $(REVISION_FLOW)/revision.gds V1 M2
+
+metal-trial-masks-fails: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
+	@mkdir -p $(REVISION_FAULTS)
+	! $(PYTHON_EXE) scripts/compare_masks.py $(REVISION_START).gds $(REVISION_FLOW)/revision.gds V1 > $(REVISION_FAULTS)/masks.log 2>&1
+	grep -q '^FAIL layers changed outside V1: M2$$' $(REVISION_FAULTS)/masks.log
+	@echo "compare_masks rejects the M2 change where only V1 may differ"
+
+# the trial's sign-off, the masks compared with the base, and the four-state reset check on the copy's RTL
+# and the trial's netlist; the checks run even when the sign-off fails
 signoff-metal-trial: metal-trial $(CHECKS_DIR)/cells.v
 	@mkdir -p build/signoff
-	rm -f build/signoff/revision.failed $(REVISION_DIR)/reset.failed
+	rm -f build/signoff/revision.failed $(REVISION_DIR)/*.failed
 	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,goals -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
+	$(MAKE) metal-trial-masks || touch $(REVISION_DIR)/masks.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh rtl $(REVISION_DIR)/checks/reset/rtl || touch $(REVISION_DIR)/reset.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh netlist $(REVISION_DIR)/checks/reset/netlist $(REVISION_FLOW)/revision.v $(CHECKS_DIR)/cells.v || touch $(REVISION_DIR)/reset.failed
-	ls build/signoff/revision.failed $(REVISION_DIR)/reset.failed 2>/dev/null; test -z "$$(ls build/signoff/revision.failed $(REVISION_DIR)/reset.failed 2>/dev/null)"
+	ls build/signoff/revision.failed $(REVISION_DIR)/*.failed 2>/dev/null; test -z "$$(ls build/signoff/revision.failed $(REVISION_DIR)/*.failed 2>/dev/null)"
