@@ -544,7 +544,7 @@ picture-units: $(or $(DEF),$(FINAL).odb)
 # metal-only change of the revision on a copy of the routed database: the RTL and bench patches of
 # eco/revision go onto a copy of rtl/, tb/ and design.json, the copy is synthesized for the sign-off's
 # equivalence, and one stage moves the revision ties' vias on the base layers as make builds them
-.PHONY: metal-trial metal-trial-source metal-trial-synth metal-trial-fails signoff-metal-trial
+.PHONY: metal-trial metal-trial-source metal-trial-synth metal-trial-fails metal-trial-bench-fails signoff-metal-trial
 
 REVISION_DIR := build/eco/revision
 REVISION_SRC := $(REVISION_DIR)/src
@@ -591,7 +591,7 @@ $(REVISION_FLOW)/revision.gds: $(REVISION_FLOW)/revision.odb scripts/merge_gds.p
 # the M2 wire no longer passes over the low tie's pin
 REVISION_FAULTS := $(REVISION_DIR)/faults
 
-metal-trial-fails: $(REVISION_FLOW)/revision.odb metal-trial-masks-fails
+metal-trial-fails: $(REVISION_FLOW)/revision.odb metal-trial-masks-fails metal-trial-bench-fails
 	@mkdir -p $(REVISION_FAULTS)/twice/logs $(REVISION_FAULTS)/zero/logs
 	sed 's/^\(\s*localparam logic \[3:0\] REVISION = .*\)$$/\1\n\1/' $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/twice.sv
 	! $(call revision_stage,$(REVISION_START).odb,$(REVISION_FAULTS)/twice.sv,$(REVISION_FAULTS)/twice)
@@ -600,6 +600,16 @@ metal-trial-fails: $(REVISION_FLOW)/revision.odb metal-trial-masks-fails
 	! $(call revision_stage,$(REVISION_FLOW)/revision.odb,$(REVISION_FAULTS)/zero.sv,$(REVISION_FAULTS)/zero)
 	grep -q 'revision: bit 0, the M2 wire of net .* passes over no place on the pin of .*u_tie_low' $(REVISION_FAULTS)/zero/logs/revision.log
 	@echo "the revision stage refuses the constant given twice and the return of bit 0 on its own output"
+
+# the patched testbench must fail on the base RTL, whose revision is 0
+metal-trial-bench-fails: $(REVISION_SRC)/design.json
+	@mkdir -p $(REVISION_FAULTS)/bench
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["bench"]["files"] = [sys.argv[1]]; print(json.dumps(design, indent=2))' \
+	  $(REVISION_SRC)/tb/fde_tb.sv > $(REVISION_FAULTS)/bench/design.json
+	printf 'include = ["signoff/fde_engine.limits.toml", "signoff/fde_engine.common.toml"]\ndesign = "%s"\n' $(REVISION_FAULTS)/bench/design.json > $(REVISION_FAULTS)/bench/base_rtl.toml
+	! signoff run $(REVISION_FAULTS)/bench/base_rtl.toml --only bench -j $(THREADS) --out $(REVISION_FAULTS)/bench/signoff > $(REVISION_FAULTS)/bench/signoff.log 2>&1
+	grep -q 'readback: expected 1080[0-9a-f]* got 0080' $(REVISION_FAULTS)/bench/signoff/bench/run.test=updates.log
+	@echo "the patched testbench fails on the base RTL, reading revision 0 where it expects 1"
 
 # the base and trial streams compared layer by layer, V1 and M2 alone allowed to differ; with V1 alone the
 # comparison must fail on M2
