@@ -250,8 +250,17 @@ dict for {bit trio} $trios {
   if {[$to_net getWire] ne "NULL" || [llength [$to_net getITerms]] != 1} {
     error "revision: bit $bit, net [plain $to_net] of $to_name is wired or has loads already"
   }
+  # the trio and its nets are under dont_touch, which is lifted for the reconnection and put back after it
+  set held {}
+  foreach object [list $buffer $net $to_net] {
+    lappend held [$object isDoNotTouch]
+    $object setDoNotTouch 0
+  }
   $input disconnect
   $input connect $to_net
+  foreach object [list $buffer $net $to_net] state $held {
+    $object setDoNotTouch $state
+  }
 
   # wire: the old net keeps only its tie, and the new one gets the cut-back M2 and both vias
   odb::dbWire_destroy [$net getWire]
