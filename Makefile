@@ -636,7 +636,7 @@ metal-trial-masks-fails: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
 signoff-metal-trial: metal-trial $(CHECKS_DIR)/cells.v
 	@mkdir -p build/signoff
 	rm -f build/signoff/revision.failed $(REVISION_DIR)/*.failed
-	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,goals -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
+	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,placement,goals -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
 	$(MAKE) metal-trial-masks || touch $(REVISION_DIR)/masks.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh rtl $(REVISION_DIR)/checks/reset/rtl || touch $(REVISION_DIR)/reset.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh netlist $(REVISION_DIR)/checks/reset/netlist $(REVISION_FLOW)/revision.v $(CHECKS_DIR)/cells.v || touch $(REVISION_DIR)/reset.failed
