@@ -632,11 +632,15 @@ metal-trial-masks-fails: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
 	@echo "compare_masks rejects the M2 change where only V1 may differ"
 
 # the trial's sign-off, the masks compared with the base, and the four-state reset check on the copy's RTL
-# and the trial's netlist; the checks run even when the sign-off fails
+# and the trial's netlist; the checks run even when the sign-off fails. The sign-off's DRC runs on a fifth
+# of the die's windows, and its default draw on the base of release 2.1 left out the revision trios, so the
+# trial takes the draw of seed 3, whose windows hold them; a change on another base must pick its seed again.
+REVISION_SEED ?= 3
+
 signoff-metal-trial: metal-trial $(CHECKS_DIR)/cells.v
 	@mkdir -p build/signoff
 	rm -f build/signoff/revision.failed $(REVISION_DIR)/*.failed
-	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,placement,goals -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
+	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,placement,goals --seed $(REVISION_SEED) -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
 	$(MAKE) metal-trial-masks || touch $(REVISION_DIR)/masks.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh rtl $(REVISION_DIR)/checks/reset/rtl || touch $(REVISION_DIR)/reset.failed
 	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh netlist $(REVISION_DIR)/checks/reset/netlist $(REVISION_FLOW)/revision.v $(CHECKS_DIR)/cells.v || touch $(REVISION_DIR)/reset.failed
