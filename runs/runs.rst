@@ -90,6 +90,9 @@ adb3149     6       -      sign-off    +41.1     0         +9.4       -         
 81f6ada     6       -      tree        +3.4      0         +5.2       -         -      -           runs/spares_placement.rst
 81f6ada     6       60940  routed      +10.0     0         +8.3       -         0      -           runs/spares_placement.rst
 81f6ada     6       60940  sign-off    +16.1     0         +7.5       -         -      -           runs/spares_placement.rst
+6f03428     6       60940  revision    +10.0     0         +8.3       -         -      -           runs/metal_trial.rst
+cd95a7a     6       60940  revision    +16.1     0         +7.5       -         0      9,168.6     runs/metal_trial.rst
+                           sign-off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The rows marked routed, power are builds through routing with the flow's own final timing and the
@@ -106,6 +109,9 @@ and their sign-off rows come from the checks slack, clocks and electrical alone.
 
 The rows of commits 4f4b64a and 81f6ada are the spare cells without and with the revision field.
 Their sign-off rows come from the checks slack, electrical and power alone.
+The rows of commits 6f03428 and cd95a7a are the metal-only trial of revision 1 on the routed
+database that commit 81f6ada builds: the stage's own timing on the flow's extraction, and the
+trial's sign-off with the checks frozen, equiv, rtl, lvs, drc, slack, bench, placement and goals.
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.
