@@ -580,7 +580,7 @@ checks: power-breakdown power-breakdown-fails
 .PHONY: power-sources
 
 power-sources:
-	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.toml
+	python3 scripts/power_sources.py $(FINAL).def signoff/fde_engine.common.toml
 
 # layout picture by unit over the routing, of the final DEF unless DEF names another
 .PHONY: picture-units
@@ -590,3 +590,101 @@ UNIT_PNG := $(or $(PNG),runs/layout.png)
 
 picture-units: $(or $(DEF),$(FINAL).odb)
 	$(PYTHON_EXE) scripts/unit_picture.py $(UNIT_DEF) $(UNIT_PNG)
+
+# metal-only change of the revision on a copy of the routed database: the RTL and bench patches of
+# eco/revision go onto a copy of rtl/, tb/ and design.json, the copy is synthesized for the sign-off's
+# equivalence, and one stage moves the revision ties' vias on the base layers as make builds them
+.PHONY: metal-trial metal-trial-source metal-trial-synth metal-trial-fails metal-trial-bench-fails signoff-metal-trial
+
+REVISION_DIR := build/eco/revision
+REVISION_SRC := $(REVISION_DIR)/src
+REVISION_FLOW := $(REVISION_DIR)/flow
+REVISION_PATCHES := $(sort $(wildcard eco/revision/*.patch))
+REVISION_RTL := $(addprefix $(REVISION_SRC)/,rtl/fde_pkg.sv $(PACKAGES) $(filter-out rtl/fde_pkg.sv $(PACKAGES),$(sort $(wildcard rtl/*.sv))))
+REVISION_COPIED := $(sort $(wildcard rtl/*.sv rtl/macros/*.sv tb/*)) design.json
+REVISION_START := $(FLOW_DIR)/10_final
+
+metal-trial-source: $(REVISION_SRC)/design.json
+metal-trial-synth: $(REVISION_DIR)/1_synth/netlist.v
+metal-trial: $(REVISION_DIR)/1_synth/netlist.v $(REVISION_FLOW)/revision.gds
+
+$(REVISION_DIR)/src.inputs: FORCE
+	$(call hash_inputs,$(REVISION_COPIED) $(REVISION_PATCHES) scripts/point_design.py)
+
+# a patch that leaves a reject or needs fuzz fails
+$(REVISION_SRC)/design.json: $(REVISION_DIR)/src.inputs
+	rm -rf $(REVISION_SRC)
+	mkdir -p $(REVISION_SRC)/rtl
+	cp -r rtl/*.sv rtl/macros $(REVISION_SRC)/rtl/
+	cp -r tb design.json $(REVISION_SRC)/
+	for patch in $(REVISION_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -d $(REVISION_SRC) --fuzz=0 --batch --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	test -z "$$(find $(REVISION_SRC) -name '*.rej' -o -name '*.orig')"
+	python3 scripts/point_design.py $(REVISION_SRC)
+
+$(REVISION_DIR)/1_synth.inputs: FORCE | $(REVISION_SRC)/design.json
+	$(call hash_inputs,$(REVISION_RTL) $(CONSTRAINTS) flow/settings.tcl tools/synth.tcl tools/eco.mk)
+
+# the stage reads the base's final database and writes its own, so the base stays as it is
+$(REVISION_FLOW)/revision.inputs: FORCE | $(REVISION_START).odb $(REVISION_SRC)/design.json
+	$(call hash_inputs,$(REVISION_START).odb $(REVISION_SRC)/rtl/fde_revision.sv $(CONSTRAINTS) $(FLOW_CLOCKED) flow/eco_revision.tcl)
+
+include tools/eco.mk
+
+$(REVISION_FLOW)/revision.gds: $(REVISION_FLOW)/revision.odb scripts/merge_gds.py
+	$(PYTHON_EXE) scripts/merge_gds.py $(REVISION_FLOW)/revision.def $@ > $(REVISION_FLOW)/logs/gds.log 2>&1 || (tail -20 $(REVISION_FLOW)/logs/gds.log; exit 1)
+	tail -3 $(REVISION_FLOW)/logs/gds.log
+
+# the stage must refuse a constant given twice, and a change of bit 0 back to 0 on its own output, where
+# the M2 wire no longer passes over the low tie's pin
+REVISION_FAULTS := $(REVISION_DIR)/faults
+
+metal-trial-fails: $(REVISION_FLOW)/revision.odb metal-trial-masks-fails metal-trial-bench-fails
+	@mkdir -p $(REVISION_FAULTS)/twice/logs $(REVISION_FAULTS)/zero/logs
+	sed 's/^\(\s*localparam logic \[3:0\] REVISION = .*\)$$/\1\n\1/' $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/twice.sv
+	! $(call revision_stage,$(REVISION_START).odb,$(REVISION_FAULTS)/twice.sv,$(REVISION_FAULTS)/twice)
+	grep -q 'revision: .*twice.sv has 2 lines that set REVISION, one expected' $(REVISION_FAULTS)/twice/logs/revision.log
+	sed "s/^\(\s*localparam logic \[3:0\] REVISION = \)4'd[0-9]*;/\14'd0;/" $(REVISION_SRC)/rtl/fde_revision.sv > $(REVISION_FAULTS)/zero.sv
+	! $(call revision_stage,$(REVISION_FLOW)/revision.odb,$(REVISION_FAULTS)/zero.sv,$(REVISION_FAULTS)/zero)
+	grep -q 'revision: bit 0, the M2 wire of net .* passes over no place on the pin of .*u_tie_low' $(REVISION_FAULTS)/zero/logs/revision.log
+	@echo "the revision stage refuses the constant given twice and the return of bit 0 on its own output"
+
+# the patched testbench must fail on the base RTL, whose revision is 0
+metal-trial-bench-fails: $(REVISION_SRC)/design.json
+	@mkdir -p $(REVISION_FAULTS)/bench
+	python3 -c 'import json, sys; design = json.load(open("design.json")); design["bench"]["files"] = [sys.argv[1]]; print(json.dumps(design, indent=2))' \
+	  $(REVISION_SRC)/tb/fde_tb.sv > $(REVISION_FAULTS)/bench/design.json
+	printf 'include = ["signoff/fde_engine.limits.toml", "signoff/fde_engine.common.toml"]\ndesign = "%s"\n' $(REVISION_FAULTS)/bench/design.json > $(REVISION_FAULTS)/bench/base_rtl.toml
+	! signoff run $(REVISION_FAULTS)/bench/base_rtl.toml --only bench -j $(THREADS) --out $(REVISION_FAULTS)/bench/signoff > $(REVISION_FAULTS)/bench/signoff.log 2>&1
+	grep -q 'readback: expected 1080[0-9a-f]* got 0080' $(REVISION_FAULTS)/bench/signoff/bench/run.test=updates.log
+	@echo "the patched testbench fails on the base RTL, reading revision 0 where it expects 1"
+
+# the base and trial streams compared layer by layer, V1 and M2 alone allowed to differ; with V1 alone the
+# comparison must fail on M2
+.PHONY: metal-trial-masks metal-trial-masks-fails
+
+metal-trial-masks: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
+	$(PYTHON_EXE) scripts/compare_masks.py $(REVISION_START).gds $(REVISION_FLOW)/revision.gds V1 M2
+
+metal-trial-masks-fails: $(REVISION_FLOW)/revision.gds $(REVISION_START).gds
+	@mkdir -p $(REVISION_FAULTS)
+	! $(PYTHON_EXE) scripts/compare_masks.py $(REVISION_START).gds $(REVISION_FLOW)/revision.gds V1 > $(REVISION_FAULTS)/masks.log 2>&1
+	grep -q '^FAIL layers changed outside V1: M2$$' $(REVISION_FAULTS)/masks.log
+	@echo "compare_masks rejects the M2 change where only V1 may differ"
+
+# the trial's sign-off, the masks compared with the base, and the four-state reset check on the copy's RTL
+# and the trial's netlist; the checks run even when the sign-off fails. The sign-off's DRC runs on a fifth
+# of the die's windows, and its default draw on the base of release 2.1 left out the revision trios, so the
+# trial takes the draw of seed 3, whose windows hold them; a change on another base must pick its seed again.
+REVISION_SEED ?= 3
+
+signoff-metal-trial: metal-trial $(CHECKS_DIR)/cells.v
+	@mkdir -p build/signoff
+	rm -f build/signoff/revision.failed $(REVISION_DIR)/*.failed
+	signoff run signoff/fde_engine_revision.toml --only frozen,equiv,rtl,lvs,drc,slack,bench,placement,goals --seed $(REVISION_SEED) -j $(THREADS) --out build/signoff/revision || touch build/signoff/revision.failed
+	$(MAKE) metal-trial-masks || touch $(REVISION_DIR)/masks.failed
+	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh rtl $(REVISION_DIR)/checks/reset/rtl || touch $(REVISION_DIR)/reset.failed
+	DESIGN=$(REVISION_SRC)/design.json sh scripts/check_reset.sh netlist $(REVISION_DIR)/checks/reset/netlist $(REVISION_FLOW)/revision.v $(CHECKS_DIR)/cells.v || touch $(REVISION_DIR)/reset.failed
+	ls build/signoff/revision.failed $(REVISION_DIR)/*.failed 2>/dev/null; test -z "$$(ls build/signoff/revision.failed $(REVISION_DIR)/*.failed 2>/dev/null)"
