@@ -140,14 +140,16 @@ clock-figures-fails:
 	grep -q '^FAIL clock ring_clk has no register' $(CLOCK_FAULTS)/no_register.log
 	@echo "report_clocks rejects the missing parasitics and the clock without registers"
 
-# the whole sign-off on the routed block and the project's own checks, outside CI; the sign-off can take
-# an hour and 36 GB, and the checks run even when it fails. The sign-off stays on a line of its own, since
+# the whole sign-off on the routed block, the project's own checks and the metal-only trial of revision 1 on
+# a copy of the routed block, outside CI; the sign-off can take an hour and 36 GB, and the checks and the trial
+# run even when it fails. The sign-off stays on a line of its own, since
 # make runs every line that holds $(MAKE) even under -n.
 signoff: gds
 	@mkdir -p build/signoff
 	rm -f build/signoff/*.failed
 	signoff run signoff/fde_engine.toml -j $(THREADS) --out build/signoff/full --record || touch build/signoff/full.failed
 	$(MAKE) checks || touch build/signoff/checks.failed
+	$(MAKE) signoff-metal-trial metal-trial-fails || touch build/signoff/metal_trial.failed
 	ls build/signoff/*.failed 2>/dev/null; test -z "$$(ls build/signoff/*.failed 2>/dev/null)"
 
 # floorplan and scan targets held against the placed design
@@ -169,7 +171,7 @@ check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 # the project's tests, as CI runs them
 .PHONY: test test-model test-units test-bench signoff-function signoff-early
 
-test: test-model test-units test-bench check-gate-fails signoff-function ci-flow signoff-early
+test: test-model test-units test-units-fails test-bench check-gate-fails signoff-function ci-flow signoff-early
 
 test-model:
 	python3 -m pytest -q -p no:cacheprovider tests/model tests/schedule
