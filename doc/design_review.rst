@@ -1101,3 +1101,60 @@ the frozen check of a metal-only change. Rows 72 to 76 come from the first readi
        reset; spare flops are named as the exception.
      - Four-state reset check on the change's netlist; the floorplan check on the layout with spares.
      - Fixed in the text.
+
+Findings on release 2.0
+-----------------------
+
+Release 2.0 was read back as built, at commit ``fbcecc6``. Its findings 6 and 7 are rows 72 and 73
+above. The runs named are those of the release 2.1 build unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 27 7 23 20 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+     - status
+   * - 83
+     - CI ran the function checks without coverage, although the RTL has been frozen since the first
+       full pass.
+     - minor
+     - ``make test`` runs the coverage check with the bench and mutants.
+     - ``make signoff-function`` (runs/mutants.rst, Coverage in CI); CI rehearsal.
+     - Passed: 99.48% of lines and 98.91% of branches, 30 s of the run.
+   * - 84
+     - The README gave the workload power without saying that the fakeram Liberty's clock pin charge
+       makes most of the saving.
+     - minor
+     - The README's table and the integration notes mark the power as an estimate and say why.
+     - The README and the integration notes at the release.
+     - Not yet run.
+   * - 85
+     - The clock roots' double-width, double-spacing rule was never built: the router wrote every
+       segment tapered.
+     - minor
+     - The kit allows no even multiple of the least width on M4 to M7 and wants cuts as wide as the
+       wire, so the rule keeps the least width and doubles the spacing alone, which the router
+       builds. The final layout check holds the roots to it.
+     - runs/clock_root_rule.rst; ``make check-layout`` and ``check-layout-fails``.
+     - Not yet run.
+   * - 86
+     - The SRAM clock gates' test-enable half was checked nowhere: the gate testbench holds
+       ``scan_en`` low and the scan shift simulation did not watch the macro clocks.
+     - minor
+     - The scan shift simulation requires each of the five SRAM clock pins to rise in every shift
+       cycle, and fails on a netlist with the gates' test enables tied low.
+     - ``make check-scan`` and ``check-scan-fails`` (runs/checks.rst).
+     - Not yet run.
+   * - 87
+     - The specification's spectrum word map lacked the x and y halves of words 32 to 111 and put
+       the y error transform in chunk 0; the floorplan said that the register file's region admits
+       repair and tree buffers.
+     - minor
+     - Corrected in the specification (Memories, Schedule, Floorplan) and the floorplan script's
+       comment, from the schedule model's regions and the program's chunks.
+     - Reading of the model's region constants and ``fde_program_pkg``.
+     - Closed by the text.
