@@ -960,8 +960,9 @@ spine by routing blockages in evenly pitched vertical bands over the whole
 block, and the block's own M7 wires and straps use the other two thirds. The
 power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry
 the supply pins where the chip's M8 and M9 grid lands. The clock enters on
-the north edge, and each SRAM clock pin hangs on the nearest leaf of the
-register tree. The root nets of each tree, the clock pin's net and the root
+the north edge, and each SRAM clock pin is driven by its own clock gate,
+which the register tree clocks and whose output net the tree buffers at the
+pin. The root nets of each tree, the clock pin's net and the root
 buffer's net, are routed at twice the least spacing and at the least width,
 so that no signal wire runs at the least spacing beside the wire that every
 register shares. A double width cannot be drawn in this kit. On M4 to M7 a
