@@ -507,15 +507,15 @@ check-pins-fails: $(FINAL).odb
 checks: check-pins check-pins-fails
 
 # spare cells and revision cells of the final layout held to the spare plan, with the revision taken from the
-# RTL constant unless REVISION_RTL names a patched copy
+# RTL constant unless SPARE_REVISION names a patched copy
 .PHONY: check-spares check-spares-fails
 
 SPARES_DIR := $(CHECKS_DIR)/spares
-REVISION_RTL ?= rtl/fde_revision.sv
+SPARE_REVISION ?= rtl/fde_revision.sv
 
 check-spares: $(FINAL).odb
 	@mkdir -p $(SPARES_DIR)
-	python3 scripts/check_spares.py $(FINAL).def --revision $(REVISION_RTL) > $(SPARES_DIR)/final.log 2>&1 \
+	python3 scripts/check_spares.py $(FINAL).def --revision $(SPARE_REVISION) > $(SPARES_DIR)/final.log 2>&1 \
 	  || (cat $(SPARES_DIR)/final.log; exit 1)
 	cat $(SPARES_DIR)/final.log
 
@@ -527,18 +527,18 @@ SPARE_FAULTS := $(SPARES_DIR)/faults
 check-spares-fails: $(FINAL).odb
 	@mkdir -p $(SPARE_FAULTS)
 	python3 scripts/check_spares_faults.py $(FINAL).def $(SPARE_FAULTS)
-	python3 scripts/check_spares.py $(FINAL).def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/final.log 2>&1 || true
+	python3 scripts/check_spares.py $(FINAL).def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/final.log 2>&1 || true
 	grep -q '^check_spares: ' $(SPARE_FAULTS)/final.log
 	! grep -E '^FAIL (sequencer registers on clk|spare_[gc][0-9]+_flop_[0-9]+: SE|revision bit 2|spare_[gc][0-9]+_nand2_[0-9]+: input A|spare_.* spine band)' $(SPARE_FAULTS)/final.log
-	! python3 scripts/check_spares.py $(SPARE_FAULTS)/sequencer_flops.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/sequencer_flops.log 2>&1
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/sequencer_flops.def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/sequencer_flops.log 2>&1
 	grep -Eq '^FAIL sequencer registers on clk: [0-9]+ of [0-9]+ farther than 15 um from a clk spare flop' $(SPARE_FAULTS)/sequencer_flops.log
-	! python3 scripts/check_spares.py $(SPARE_FAULTS)/tied_scan_enable.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/tied_scan_enable.log 2>&1
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/tied_scan_enable.def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/tied_scan_enable.log 2>&1
 	grep -Eq '^FAIL spare_[gc][0-9]+_flop_[0-9]+: SE on net \S+ driven by TIELOx1_ASAP7_75t_L spare_[gc][0-9]+_tielo_[0-9]+, not on the scan_en tree' $(SPARE_FAULTS)/tied_scan_enable.log
-	! python3 scripts/check_spares.py $(SPARE_FAULTS)/revision_cell.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/revision_cell.log 2>&1
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/revision_cell.def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/revision_cell.log 2>&1
 	grep -q '^FAIL revision bit 2: u_ring.u_revision.g_bit\[2\].u_tie_high is missing' $(SPARE_FAULTS)/revision_cell.log
-	! python3 scripts/check_spares.py $(SPARE_FAULTS)/logic_input.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/logic_input.log 2>&1
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/logic_input.def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/logic_input.log 2>&1
 	grep -Eq '^FAIL spare_[gc][0-9]+_nand2_[0-9]+: input A on net \S+ driven by INVx[0-9]+_ASAP7_75t_[A-Z]+ \S+, not a tie' $(SPARE_FAULTS)/logic_input.log
-	! python3 scripts/check_spares.py $(SPARE_FAULTS)/spine_band.def --revision $(REVISION_RTL) > $(SPARE_FAULTS)/spine_band.log 2>&1
+	! python3 scripts/check_spares.py $(SPARE_FAULTS)/spine_band.def --revision $(SPARE_REVISION) > $(SPARE_FAULTS)/spine_band.log 2>&1
 	grep -Eq '^FAIL spare_[gc][0-9]+_nand2_[0-9]+ is in the M7 spine band at x = [0-9.]+ um' $(SPARE_FAULTS)/spine_band.log
 	@echo "check_spares rejects the sequencer without clk spare flops, the tied scan enable, the missing revision tie, the spare input on logic and the spare in a spine band"
 
