@@ -111,6 +111,32 @@ The four-state reset check passed on the copy's RTL and on the trial's netlist, 
 word ``1080000000000000`` after the resets, revision 1 being read from the copy's constant.
 
 
+In the release build
+--------------------
+
+``make signoff`` now runs the trial on the database that it builds. In the release build of
+release 2.1 (``make signoff THREADS=8`` from a clean checkout of commit ``0b51581``) the stage
+moved the same via of bit 0 to the same place (x = 56.349 um on the M2 track at y = 131.409 um),
+and the trial's sign-off ended ``SIGNOFF PARTIAL`` with eight checks passed and the goals open on
+the period alone::
+
+  PASS  placement    4 of 4 items passed, 83 s
+  PASS  bench        16 of 16 items passed, 141 s
+  PASS  equiv        6 of 6 items passed, 238 s
+  PASS  frozen       21 of 21 items passed, 279 s
+  PASS  slack        36 of 36 items passed, 382 s
+  PASS  lvs          7 of 7 items passed, 396 s
+  PASS  drc          3 of 3 items passed, 1006 s
+  PASS  rtl          7 of 7 items passed, 2670 s
+  OPEN  goals        6 of 7 items passed, 0 s
+
+Setup is +37.0 ps at SS and hold +8.2 ps at FF, equal to the release build's own sign-off. The
+goals read 0 cells added, removed or moved and 2 nets rerouted. The mask comparison found V1 and
+M2 changed in the same two shapes each and every other layer unchanged, the four-state reset check
+passed on the copy's RTL and netlist with the ring word ``1080000000000000``, and
+``make metal-trial-fails`` passed. The first build of commit ``fc48a06`` gave the same figures. The DRC ran on the draw of seed 3, as before. That this draw
+holds the window of the moved via on this build was not checked again.
+
 First run
 ---------
 

@@ -95,6 +95,13 @@ f9ec327     6       59158  sign-off    +18.2     0         +6.2       -         
 6f03428     6       60940  revision    +10.0     0         +8.3       -         -      -           runs/metal_trial.rst
 cd95a7a     6       60940  revision    +16.1     0         +7.5       -         0      9,168.6     runs/metal_trial.rst
                            sign-off
+fc48a06     6       54764  placement   -15.6     -101.3    -          -         -      8,570.0     runs/signoff.rst
+fc48a06     6       -      tree        +4.0      0         +5.2       -         -      -           runs/signoff.rst
+fc48a06     6       -      global      +30.8     0         +7.3       0         -      -           runs/signoff.rst
+fc48a06     6       61488  routed      +25.3     0         +8.9       0         0      9,234.7     runs/signoff.rst
+fc48a06     6       61488  sign-off    +37.0     0         +8.2       -         0      9,234.7     runs/signoff.rst
+fc48a06     6       61488  revision    +37.0     0         +8.2       -         0      9,234.7     runs/metal_trial.rst
+                           sign-off
 ==========  ======  =====  ==========  ========  ========  =========  ========  =====  ==========  =========================
 
 The rows marked routed, power are builds through routing with the flow's own final timing and the
@@ -116,6 +123,9 @@ Their sign-off rows come from the checks slack, electrical and power alone.
 The rows of commits 6f03428 and cd95a7a are the metal-only trial of revision 1 on the routed
 database that commit 81f6ada builds: the stage's own timing on the flow's extraction, and the
 trial's sign-off with the checks frozen, equiv, rtl, lvs, drc, slack, bench, placement and goals.
+The rows of commit fc48a06 are the first release build of release 2.1 (``make signoff``), whose
+checks stopped on a fault of the Makefile. The release build of commit 0b51581 gave the same final
+database byte for byte and the same sign-off figures (runs/signoff.rst, Release 2.1).
 
 The schedule's own runs (period and latency per lane count, bit-exact data checks) are recorded in
 runs/schedule.rst.

@@ -2,19 +2,19 @@ name,figure,value
 fde_engine,bench_lanes,6
 fde_engine,bench_latency_cycles,390
 fde_engine,bench_window_cycles,312
-fde_engine,cell_area_um2,8952.63
+fde_engine,cell_area_um2,9234.69
 fde_engine,core_area_um2,22829
 fde_engine,die_area_um2,24168.7
-fde_engine,excepted_endpoints,22108
+fde_engine,excepted_endpoints,22280
 fde_engine,exceptions,9
-fde_engine,hold_slack_ns,0.00561
+fde_engine,hold_slack_ns,0.008211
 fde_engine,max_delays_ns,11
 fde_engine,period_ns,1
-fde_engine,power_mw,27.8071
-fde_engine,setup_slack_ns,0.030831
-fde_engine,synth_cells,52545
-fde_engine,timed_endpoints,48922
-fde_engine,wire_length_um,417913
+fde_engine,power_mw,27.9279
+fde_engine,setup_slack_ns,0.037049
+fde_engine,synth_cells,51640
+fde_engine,timed_endpoints,49172
+fde_engine,wire_length_um,417664
 fde_engine_restart,bench_lanes,6
 fde_engine_restart,bench_latency_cycles,390
 fde_engine_restart,bench_window_cycles,312

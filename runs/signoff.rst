@@ -450,3 +450,104 @@ period alone. The mutants passed as a release counts them, by the main testbench
 
 The mutants items read ``all: 86.667 % (at least 85), 26 of 30 caught`` and ``control: 85 % (at
 least 70), 17 of 20 caught``. Release 2.0 (doc/release-2.0.rst) is made on this build.
+
+
+Release 2.1
+-----------
+
+Release 2.1 adds the spare cells and the revision field to release 2.0 (run records Spare cells at
+placement and Metal-only revision trial). A first ``make signoff THREADS=8`` from a clean checkout
+of commit ``fc48a06`` with an empty build folder built the block, ran the whole sign-off with
+``--record`` and the metal-only trial, and exited 2 after 2 h 30 min 28 s (peak 24.0 GB), because
+``make checks`` had stopped at the spare check. The make target of the spare check named its
+revision file by a variable that the metal trial's part of the Makefile defines again, as the list
+of the copy's RTL files, so the check was handed 36 files and refused them::
+
+  check_spares.py: error: unrecognized arguments: build/eco/revision/src/rtl/fde_control_pkg.sv ...
+  make[1]: *** [Makefile:518: check-spares] Error 1
+
+Every check of that run before it had passed. The variable was renamed (commit ``0b51581``), and
+the spare check, its failing cases and the power breakdown then passed on that build's files.
+``make signoff THREADS=8`` from a clean checkout of commit ``0b51581`` with an empty build folder
+then built the same final database byte for byte (``10_final.odb`` ``9e9dcb3af83c``,
+``10_final.def`` ``8038aca15681``, ``10_final.v`` ``97141986d82a``, ``10_final.spef``
+``1e3de3895f80``) and the same sign-off figures, and exited 0 after 2 h 58 min 16 s (peak 24.1 GB), a time that holds the release run below beside its checks and a hold of 4 min 30 s. Lines from its sign-off::
+
+  PASS  slack        36 of 36 items passed, 900 s
+  PASS  power        4 of 4 items passed, 1776 s
+  PASS  routing      6 of 6 items passed, 1858 s
+  PASS  drc          3 of 3 items passed, 2333 s
+  PASS  ir           2 of 2 items passed, 2353 s
+  PASS  mutants      2 of 2 items passed, 2558 s
+  PASS  rtl          7 of 7 items passed, 3634 s
+  OPEN  goals        3 of 4 items passed, 0 s
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN fde_engine (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The goals item is open on the window period alone (312 against 256), and ``signoff/pending`` holds
+that row alone. ``power_mw`` is 27.928 against the goal of 28.4, an estimate that rests on the
+fakeram Liberty power. The record's figures moved with the spares and the new netlist, so the run
+wrote them afresh and compared none.
+
+=========================== ======================== ========================
+figure                      release 2.0 (09a0bf2)    release 2.1 (0b51581)
+=========================== ======================== ========================
+setup at SS, func           +30.8 ps                 +37.0 ps
+setup at SS, shift          +5.33 ns                 +5.32 ns
+hold at FF                  +5.6 ps                  +8.2 ps
+power, workload (estimate)  27.81 mW                 27.93 mW
+static drop, VDD / VSS      0.64% / 0.56%            0.64% / 0.56%
+port skew, func SS          7.9 ps                   10.6 ps
+port skew, shift            19.5 ps                  23.0 ps
+clock pin slew at TT        48.0 ps                  58.6 ps
+synthesized / routed cells  52,545 / 58,850          51,640 / 61,488
+utilization, final          50.56%                   51.79%
+hold buffers, final         3,161                    5,519
+mutants, whole run          26 of 30, 19 of 20       26 of 30, 19 of 20
+coverage, lines / branches  99.5% / 98.9%            99.5% / 98.9%
+=========================== ======================== ========================
+
+The worst setup path runs inside lane 5's multiplier
+(``g_lane[5].u_lane.product_q_1[29]`` to ``g_lane[5].u_lane.result[22]``), and the worst hold
+path is a scan hop in the input unit (``u_input_buffer.write_mask[39]`` to ``write_mask[49]``,
+SI). The slowest clock pin, ``u_fold.acc_q[9]``, is one of seven loads of a synthesized ICGx1
+clock gate that stand within 30 by 2.7 um, 1.4 ps under the limit of 60 ps. Its cause was not
+examined further. The hold buffers rose as in the spare placement record, and the cause is still
+open there.
+
+The project's checks passed on the build: the scan shift through all 16 chains with the 82 spare
+flops in and every SRAM clock rising in each of the 848 shift cycles, the four-state reset check
+on the RTL and both netlists at revision 0 (ring word ``0080000000000000``), the floorplan and
+layout checks (SLVT share 8.26% of 54,764 cells placed and 6.09% of 61,488 routed, 920 of 2,770
+M7 tracks free, the clock root rule on 474.5 um of root wire with 1.5 um tapered), the gate
+testbench for the runs ``workload``, ``core_reset``, ``restart`` and ``restart_requests`` on both
+netlists and ``workload`` and ``core_reset`` on the RTL, the views and their check, the tiling check
+(2 x 2 copies at 179.712 x 139.860 um), the pin check (all 119 pins as released), the spare check
+and the power breakdown, and each of them failed on its spoiled inputs. The spare check read
+every site within 20.8 um of each gate kind and of a ``clk`` spare flop, and every control
+register outside the file's region within 12.4 um.
+
+The metal-only trial of revision 1 then ran on a copy of the build's routed database (run record
+Metal-only revision trial, In the release build). Its sign-off ended ``SIGNOFF PARTIAL`` with
+frozen, equiv, rtl, lvs, drc, slack, bench and placement passed and the goals open on the period
+alone, with 0 cells added, removed or moved and 2 nets rerouted, and its failing cases passed.
+
+``signoff run signoff/fde_engine.toml --release -j 8 --out build/signoff/release`` then ran on the
+same build (57 min 54 s, peak 23.3 GB) and ended ``SIGNOFF FAIL``: 28 checks passed, the record
+among them (the 18 figures of ``runs/signoff.csv`` agree with the build), and the release bars
+refused the window period alone. The mutants passed as a release counts them, by the main testbench
+alone::
+
+  PASS  mutants      2 of 2 items passed, 2521 s
+  PASS  rtl          7 of 7 items passed, 3414 s
+  FAIL  goals        3 of 4 items passed, 0 s
+          fail bench_window_cycles: 312 (at most 256)
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF FAIL fde_engine (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The mutants items read ``all: 86.667 % (at least 85), 26 of 30 caught`` and ``control: 85 % (at
+least 70), 17 of 20 caught``. The release run started once the build's sign-off had ended, beside
+its project's checks, and the build's ``make`` was held (SIGSTOP) for 4 min 30 s after the checks
+so that the metal trial's sign-off started only when the release run had ended, since two whole
+sign-off runs do not fit in memory together. Release 2.1 (doc/release-2.1.rst) is made on this
+build.
