@@ -997,7 +997,8 @@ field) was reviewed by one reviewer with no part in it, who read it against the 
 scan shift through a spare, a reset of each domain, hold on a spare connection at FF, the power goal and
 the frozen check of a metal-only change. Rows 72 to 76 come from the first reading of the plan, rows 77 to
 82 from the review of the written plan. The reviewer's own timing run at FF gave SDFHx1 a clock-to-QN of
-27.3 ps and a data hold of 1.8 to 2.7 ps, and BUFx2 9.6 to 12.0 ps.
+27.3 ps and a data hold of 1.8 to 2.7 ps, and BUFx2 9.6 to 12.0 ps. The release build named in the
+status column is ``make signoff`` from a clean checkout of commit 0b51581 (runs/signoff.rst, Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -1019,7 +1020,9 @@ the frozen check of a metal-only change. Rows 72 to 76 come from the first readi
        patch gives its value.
      - Bench and four-state reset check at revision 0; the trial of revision 1 on a copy, with the
        reset check and the patched bench.
-     - Not yet run.
+     - Passed in the release build: the bench's 12 runs at revision 0, and the reset check on the RTL
+       and both netlists (ring word ``0080000000000000``). The trial of revision 1 passed its patched
+       bench and the reset check (``1080000000000000``).
    * - 73
      - Spare flops stitched into chains with every input tied would load their tied data input in
        shift if their scan enable were tied low, and every bit behind them is lost, while a trace of
@@ -1029,28 +1032,33 @@ the frozen check of a metal-only change. Rows 72 to 76 come from the first readi
        and its scan pins in a chain of its domain.
      - Scan shift simulation through every chain with the spares in; the spare check on the flops'
        pins, seen to fail on a spare flop with its scan enable tied.
-     - Not yet run.
+     - Passed in the release build: the scan shift through all 16 chains with the 82 spare flops in, and
+       the spare check on their pins, which failed on a spare flop with its scan enable on a tie.
    * - 74
      - A distance rule to the nearest spare flop of any domain passes a sequencer site that has only
        ``ring_clk`` spares nearby.
      - minor
      - Distances are measured to a spare flop of each domain.
      - The spare check, seen to fail on a layout without ``clk`` spare flops near the sequencer.
-     - Not yet run.
+     - Passed in the release build: the spare check failed on a copy without the 14 ``clk`` spare flops
+       of seven control groups near the sequencer.
    * - 75
      - A revision cannot change by the lowest metal alone, since the tie pins are on M1 and signals
        route from M2.
      - minor
      - The layers are named, V1 and M2, and the change is drawn by script.
      - Trial of revision 1 with the frozen check holding the base layers.
-     - Not yet run.
+     - Passed in the release build's trial: V1 and M2 changed alone, and the frozen check kept the base
+       layers.
    * - 76
      - Spares fixed before global placement cannot be dense where control logic lands, since only the
        register file has a region.
      - minor
      - Spares are placed after global placement, from the positions of the control units' registers.
      - The spare check's distances on the final layout.
-     - Not yet run.
+     - Passed in the release build for the 2,502 control registers outside the file's region, at most
+       12.4 um from each gate kind and 11.9 um from a spare flop of their domain. The 40 read address
+       registers are held to the site rule.
    * - 77
      - The locked testbench expects 0 in bits 63:57 of every capture, so a metal-only release with
        revision 1 fails its bench unless the bench is patched, and a patched bench is not the locked
@@ -1060,21 +1068,22 @@ the frozen check of a metal-only change. Rows 72 to 76 come from the first readi
        revision other than 0 needs a locked bench that masks bits 63:60 or takes the expected value.
        Listed as a limitation of release 2.1.
      - Trial of revision 1 with the patched bench.
-     - Not yet run.
+     - Passed on the trial with the patched bench. The limitation stands for a release at a revision
+       other than 0.
    * - 78
      - One tie-low per group drives 29 pins in a lattice group and 38 to 40 in a control group, 34 to
        45 fF at FF against the tie's limit of 46 fF, and breaks the plan's own 16-pin rule.
      - serious
      - Each group has one tie-low for every 16 tied pins.
      - The spare check's tie fanout; sign-off electrical.
-     - Not yet run.
+     - Passed in the release build: 131 ties with at most 15 pins each, and sign-off electrical.
    * - 79
      - The trial's frozen check keeps the base layers, which hold cells and fill only, so a revision
        script that rerouted wires on M3 to M7 would still pass.
      - minor
      - The trial's configuration also holds every layer but V1 and M2.
      - The trial's frozen check.
-     - Not yet run.
+     - Passed in the release build's trial: every layer from V2 up unchanged.
    * - 80
      - The ring example of the plan (one spare flop and an AOI22) cannot be built: the shift register
        bit's data input must also be masked by the ring reset, and a status bit from the core is a
@@ -1131,7 +1140,8 @@ above. The runs named are those of the release 2.1 build unless the row says oth
      - minor
      - The README's table and the integration notes mark the power as an estimate and say why.
      - The README and the integration notes at the release.
-     - Not yet run.
+     - Closed by the text: the README's table and the integration notes (Power) mark it as an estimate
+       and give the reason.
    * - 85
      - The clock roots' double-width, double-spacing rule was never built: the router wrote every
        segment tapered.
@@ -1140,7 +1150,9 @@ above. The runs named are those of the release 2.1 build unless the row says oth
        wire, so the rule keeps the least width and doubles the spacing alone, which the router
        builds. The final layout check holds the roots to it.
      - runs/clock_root_rule.rst; ``make check-layout`` and ``check-layout-fails``.
-     - Not yet run.
+     - Passed in the release build: 474.5 um of root wire under the rule with 1.5 um tapered, and
+       ``check-layout-fails``. The slew at the loads of the ``clk`` root buffer rose to 87.5 ps at SS on
+       that layout (specification, Floorplan).
    * - 86
      - The SRAM clock gates' test-enable half was checked nowhere: the gate testbench holds
        ``scan_en`` low and the scan shift simulation did not watch the macro clocks.
@@ -1148,7 +1160,8 @@ above. The runs named are those of the release 2.1 build unless the row says oth
      - The scan shift simulation requires each of the five SRAM clock pins to rise in every shift
        cycle, and fails on a netlist with the gates' test enables tied low.
      - ``make check-scan`` and ``check-scan-fails`` (runs/checks.rst).
-     - Not yet run.
+     - Passed in the release build: 848 shift cycles with each SRAM clock rising once in each, and the
+       check failed on the five gates with their test enable tied low.
    * - 87
      - The specification's spectrum word map lacked the x and y halves of words 32 to 111 and put
        the y error transform in chunk 0; the floorplan said that the register file's region admits

@@ -967,12 +967,14 @@ buffer's net, are routed at twice the least spacing and at the least width,
 so that no signal wire runs at the least spacing beside the wire that every
 register shares. A double width cannot be drawn in this kit. On M4 to M7 a
 width may not be an even multiple of the least one, and a wider wire needs
-cuts as wide as its metal, which the router does not make. The least width
-serves because the roots are short (on ``clk`` 80 um to the BUFx12 root
-buffer and 172 um from it) and the root buffer is strong. On the layout of
-run record Clock root rule the worst slew at a load of a root net is
-52.8 ps at SS and 38.0 ps at FF, at the loads of ``clknet_0_clk``, where the
-tree's aim is 60 ps at SS.
+cuts as wide as its metal, which the router does not make. On the layout of run record
+Clock root rule the ``clk`` root buffer (BUFx12) drove its loads over 172
+um of wire, and the worst slew at a load of a root net was 52.8 ps at SS
+and 38.0 ps at FF, under the tree's aim of 60 ps at SS. In the release 2.1
+build the same buffer drives 11 loads over about 306 um, and the worst slew
+at its loads is 87.5 ps at SS and 66.9 ps at FF, over that aim, while every
+register clock pin stays within the limit of 60 ps at TT (58.6 ps). The
+cause of the longer root net was not isolated.
 SLVT cells are at most 32% of all cells and LVT is the base flavour. No
 stage inserts or sizes to a cell of the flow's dont-use list (the xp and
 x1p sizes, scan flops, clock gates and DFFHQx4), and only the scan twins and
