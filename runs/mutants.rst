@@ -654,3 +654,18 @@ testbench alone, with the same five survivors (survivor 22 now at ``fde_ring.sv`
 wrapper has no procedure or branch of its own. This run took 11 min 26 s, the coverage check 74 s
 of it and the mutants 679 s, because the machine carried a load of about 28 on 15 cores from
 other runs at the time, so the first run's times are the ones to compare with CI.
+
+CI was rehearsed three times for release 2.1, each from a clean clone with an empty HOME as
+``env -i PATH="$PATH" HOME= CI=true taskset -c 8-14 bash .ci/run`` on 7 of the 15 cores, and each
+passed (exit 0). No rehearsal had the machine to itself, because a release build ran beside each:
+
+==========  ===========  ==================================================  ==========
+commit      wall time    beside it                                           mutants
+==========  ===========  ==================================================  ==========
+fc48a06     28 min 16 s  the sign-off of the first release build             577 s
+b56654a     35 min 55 s  the release run and the release build's checks       678 s
+b56654a     29 min 45 s  the metal trial's sign-off of the release build     564 s
+==========  ===========  ==================================================  ==========
+
+The model tests took 4 min 46 s to 7 min 26 s of each, against about 3 min on an idle machine
+before. The time of CI alone on an idle machine was not measured for this release.
