@@ -667,5 +667,5 @@ b56654a     35 min 55 s  the release run and the release build's checks       67
 b56654a     29 min 45 s  the metal trial's sign-off of the release build     564 s
 ==========  ===========  ==================================================  ==========
 
-The model tests took 4 min 46 s to 7 min 26 s of each, against about 3 min on an idle machine
-before. The time of CI alone on an idle machine was not measured for this release.
+The model tests took 4 min 46 s to 7 min 26 s of each. The time of CI alone on an idle machine
+was not measured for this release.
