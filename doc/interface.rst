@@ -85,8 +85,10 @@ reset. The core asks for the configuration in the first cycle after the
 reset, so the two overlap. The whole interval must not exceed 200 cycles of
 ``clk`` from the release of ``rst_n``, with ``ring_clk`` running and the ring
 side out of reset, and a window that starts 200 cycles after the release
-must be accepted. A window that starts in the first cycle after a core reset
-is dropped. A ring reset has no effect on the window input.
+must be accepted. When ``ring_rst_n`` is released after ``rst_n``, the 200
+cycles count from the release of ``ring_rst_n``. A window that starts in the
+first cycle after a core reset is dropped. A ring reset has no effect on the
+window input.
 
 
 Symbol output
@@ -178,9 +180,9 @@ crossing when the transfer starts, and that copy stays stable while the
 request is high, even if a later update changes the held fields. The core
 copies it into its staging registers and
 acknowledges at once, whether or not it is busy, and the staging copy becomes
-the configuration in force at the start of the next adapting window. Because
-the request is a level, a reset of either side can never be taken for a new
-update.
+the configuration in force at the start of the next adapting window's slot
+(specification, Configuration). Because the request is a level, a reset of
+either side can never be taken for a new update.
 
 The active length travels the other way by the same scheme, with its value
 held in the core until it is acknowledged. The core pushes it whenever it
@@ -188,16 +190,24 @@ changes, after every core reset and after every ring reset.
 
 After a core reset the core raises a reload request as soon as the reset is
 released, and the ring side answers it with a transfer of its held fields,
-as for an update. The core makes no push for 63 ``clk`` cycles after the
-release and then pushes ``L = 32``. The wait keeps the pushed value stable
-while the ring side may still be taking a request from before the reset.
+as for an update. The core makes no push in the 63 cycles from the first
+cycle after the reset, and its push of ``L = 32`` raises the request at the
+64th rising edge of ``clk``, counting that first cycle as the first. The
+wait keeps the pushed value stable while the ring side may still be taking a
+request from before the reset.
 
 An update reaches the staging registers one ``ring_clk`` cycle after the
 update edge plus two to three ``clk`` cycles, and the crossing's unit test
 requires it within 15 ns at the functional clocks. A whole four-phase cycle
-takes five to six ``ring_clk`` cycles. The scheme needs ``clk`` at least four
-times as fast as ``ring_clk``. In the shift mode both clocks run at 10 ns and
-the crossings are not functional.
+takes five to six ``ring_clk`` cycles. The ``ring_clk`` period must lie
+between four and sixteen ``clk`` periods, so that the core's wait before its
+first push spans a few ``ring_clk`` cycles. In the shift mode both clocks run
+at 10 ns and the crossings are not functional.
+
+``ring_clk`` may stop, except during a ring reset and from a core reset
+until the engine is ready. A transfer or an ``L`` push waits while it is
+stopped, the core goes on, and the ring side's ``L`` is refreshed once the
+clock runs again.
 
 
 Requests that meet
@@ -222,8 +232,9 @@ allowed and the order is free, and the testbench must accept either.
    * - update while the core adapts
      - The fields wait in staging, and the running adaptation keeps the
        configuration that it started with.
-   * - update near the start of an adapting window
-     - The new fields apply to that period or to the next. The order is free.
+   * - update near the start of an adapting window's slot
+     - An update that reaches staging within ten cycles of that slot's start
+       applies to that period or to the next. The order is free.
    * - update during a core reset
      - The request stays up without an acknowledge, and the core takes it in
        the first cycles after the release in place of the reload. The core
@@ -238,9 +249,10 @@ allowed and the order is free, and the testbench must accept either.
        been pushed, so a capture near an adapting window may return either
        value.
    * - update that sets or clears ``restart`` near the start of an adapting
-       window
-     - As any update: the adaptation of that period or of the next is the
-       first to restart, or the first to adapt again. The order is free.
+       window's slot
+     - As any update: within ten cycles of that slot's start, the adaptation
+       of that period or of the next is the first to restart, or the first
+       to adapt again. The order is free.
    * - update while a restarting adaptation runs
      - The fields wait in staging, and the running adaptation writes the
        reset state to its end. A cleared ``restart`` takes effect at the next
@@ -255,7 +267,9 @@ allowed and the order is free, and the testbench must accept either.
        next adapting window
      - The core's restart request, set by the first transfer, holds, and the
        next adapting window's adaptation restarts once. The adaptations after
-       it follow the cleared field.
+       it follow the cleared field. During a core reset, behind an earlier
+       update whose transfer waits for the core, the restart may be dropped,
+       because the core takes that update and then the last.
    * - core reset during a restarting adaptation
      - The adaptation is abandoned, and the core reset writes the same reset
        state. The reload brings the held fields, so with ``restart`` still
@@ -377,6 +391,7 @@ ports                clock        mode      delay outside the block
 The minimum external delay is 0 on every port. The scan ports take the
 budgets of the interface whose clock they shift on, because the
 specification gives them none. In the constraints every input is driven by
-a BUFx4 cell. The ring outputs are loaded with 33 fF, the longest hop to the
-next engine (integration notes, Tiling in the array), and every other output
-with 10 fF. The internal budgets are derived in the specification.
+a BUFx4 cell. The ring outputs are loaded with 34 fF, which covers the
+longest hop to the next engine (integration notes, Tiling in the array), and
+every other output with 10 fF. The internal budgets are derived in the
+specification.

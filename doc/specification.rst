@@ -192,7 +192,8 @@ Windows are numbered 0, 1, 2 and onward in the order in which they are
 accepted and completed after a core reset. A dropped or abandoned window gets
 no number. Period ``p`` holds windows ``8p`` to ``8p + 7``, and window ``8p`` is
 its adapting window. The adaptation of period ``p`` uses the configuration in
-force at the start of window ``8p`` and the spectra and symbols of that window.
+force at the start of the slot of window ``8p`` and the spectra and symbols of
+that window.
 Its new active set is used from the bin stage of window ``8p + 8`` on, and
 windows ``8p + 1`` to ``8p + 7`` use the set in force before. This holds at any
 window spacing. The accumulators, the energy profile and ``L`` of an
@@ -326,9 +327,11 @@ A transfer that carries ``restart`` set also sets the core's restart request,
 which holds until the next adapting window takes the configuration into
 force, and that window's adaptation restarts whether or not the staging copy
 still has ``restart``. A restart that the controller sets and clears again
-before any adapting window, for example while the windows have stopped after
-a loss of signal, therefore restarts one adaptation and is never lost. A core
-reset clears the request with the rest of the core.
+before any adapting window while the core is out of reset, for example while
+the windows have stopped after a loss of signal, therefore restarts one
+adaptation and is never lost. A core reset clears the request with the rest
+of the core, and during a core reset a restart may be dropped (interface
+manual, Requests that meet).
 
 The state is written by the jobs and at the offsets of the program (see
 Slots), in the slots after window ``8p``:
@@ -372,11 +375,15 @@ Configuration
 ^^^^^^^^^^^^^
 
 The step size ``mu``, the radius squared ``R2``, the threshold ``T`` and,
-from release 1.2, the ``restart`` flag are written over the ring. A new configuration is copied into the core's staging
-registers as soon as it crosses, and becomes the configuration in force at
-the start of the next adapting window, so one adaptation always uses one
-configuration. After a core reset the engine accepts no window until a
-configuration has arrived from the ring side, so every period adapts.
+from release 1.2, the ``restart`` flag are written over the ring. A new
+configuration is copied into the core's staging registers as soon as it
+crosses, and becomes the configuration in force at the start of the next
+adapting window's slot, so one adaptation always uses one configuration.
+The sequencer applies it in the cycle in which its count for that slot is 0
+(Clocks, resets and modes), two cycles after the window's last sample when
+the slot is not delayed. After a core reset the engine accepts no window
+until a configuration has arrived from the ring side, so every period
+adapts.
 A ring side that has never received an update delivers zeros, which leave the
 coefficients unchanged (``mu = 0``) and give ``L = 32`` (``T = 0``).
 
@@ -529,10 +536,13 @@ wins, and the schedule checker rejects a program that does so.
 Slots
 ^^^^^
 
-Each accepted window is processed in a slot that starts 7 cycles after its
-last sample. A window's slot starts exactly ``P`` cycles after the previous
-slot or, when the window arrives later, once the previous slot has ended.
-Every slot runs the filtering path at fixed offsets from its start:
+Each accepted window is processed in a slot, and the offsets below count
+cycles from the slot's offset 0. A window arrives 7 cycles after its last
+sample. Its slot has offset 0 ``P`` cycles after the offset 0 of the
+previous slot if the window has arrived by then. Otherwise offset 0 is the
+later of its arrival and the end of the previous slot, 320 cycles after that
+slot's offset 0, and with no previous slot it is the arrival. Every slot
+runs the filtering path at fixed offsets:
 
 ======== =========================================================================
 offset   operation
@@ -586,22 +596,25 @@ breaks.
 
 When windows stop, the engine starts slots without a window to finish
 chunks 1 to 6, so an accumulator update always completes. Such a slot runs
-only its chunk and starts its count at ``E = 132``, the earliest offset of
-any job of chunks 1 to 6. It starts once the previous slot has ended and no
-earlier than ``P + E = 444`` cycles after the previous slot's start, so its
-jobs keep at least the distance from the previous chunk that the checker
-placed. A window that arrives while it runs starts its own slot when the
-count reaches ``P - 1``, so it waits at most ``P - E = 180`` cycles. A window
-that arrives before such a slot has started starts its own slot at once.
+only its chunk. Its offset 0 lies ``P`` cycles after that of the previous
+slot, and it starts at its offset ``E = 132``, the earliest offset of any job
+of chunks 1 to 6, so its jobs keep at least the distance from the previous
+chunk that the checker placed. A window that has arrived by that cycle
+starts its own slot in its place. A window that arrives later follows the
+rule above with the slot without a window as the previous slot, so it waits
+at most ``P - E = 180`` cycles.
 
 Window period and latency
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The window period ``P`` has a target of 256 cycles at four lanes, and the
 latency from a window's last sample to its last symbol a limit of 512
-cycles. The schedule checker steps every cycle of the program, checks every
-unit, port, register entry, memory word, fold register and read-modify-write
-order, and moves the data through the same timeline against the model at the
+cycles. The latency counts the cycles from the cycle that carries the
+window's last sample to the cycle in which its last symbol is on the port
+with ``sym_valid`` high, so a symbol in the next cycle would count 1. The
+schedule checker steps every cycle of the program, checks every unit, port,
+register entry, memory word, fold register and read-modify-write order, and
+moves the data through the same timeline against the model at the
 shortest spacing. The directed engine simulation and the testbench cover
 late windows and slots without a window. The program at six lanes gives:
 
@@ -867,9 +880,9 @@ holds ``scan_en`` low. The edges that the test enable gives are checked by
 the scan shift simulation of the final netlist, in which each of the five
 macro clock pins must rise exactly once in every shift cycle.
 
-The configuration and readback crossings need ``clk`` at least four times as
-fast as ``ring_clk``. They are not functional in the shift mode, where both
-clocks run at 10 ns.
+The configuration and readback crossings hold for the range of the
+``ring_clk`` period that the interface manual gives under Crossings. They
+are not functional in the shift mode, where both clocks run at 10 ns.
 
 Core reset alone
 ^^^^^^^^^^^^^^^^
@@ -884,10 +897,11 @@ the reset. In the first cycle after the reset the core also raises its
 reload request, and the ring side answers with a transfer of the held
 fields, which takes about three ``ring_clk`` cycles. The engine accepts
 windows only when both are done, and the interface manual gives the limit
-on that interval. The core pushes ``L = 32`` to the ring side 63 cycles after
-the reset. Window numbering restarts at 0. The ring side is untouched. Its
-shift register, held fields and commands go on, and an update during the
-core reset is taken by the core once it is out of reset.
+on that interval. The core pushes ``L = 32`` to the ring side after the
+wait that the interface manual gives under Crossings. Window numbering
+restarts at 0. The ring side is untouched. Its shift register, held fields
+and commands go on, and an update during the core reset is taken by the core
+once it is out of reset.
 
 Ring reset alone
 ^^^^^^^^^^^^^^^^
@@ -1208,7 +1222,8 @@ account for most of the growth of about 5,400 cells after placement.
 Each macro has a 2.16 um halo, and the channel between the two spectrum
 SRAMs is 14.04 um wide. The spine reservation is a band 3.2 um wide every
 9.6 um, starting 3.2 um from the west edge, which blocks 50 of every 150 M7
-tracks at the 64 nm pitch. The die holds 18 bands.
+tracks at the 64 nm pitch. The die holds 19 bands, the last one 1.255 um
+wide at x = 176.0 um.
 
 Timing budgets
 ^^^^^^^^^^^^^^
