@@ -669,3 +669,9 @@ b56654a     29 min 45 s  the metal trial's sign-off of the release build     564
 
 The model tests took 4 min 46 s to 7 min 26 s of each. The time of CI alone on an idle machine
 was not measured for this release.
+
+After the document corrections of commit ``c64cfbb`` CI was rehearsed once more from a clean clone
+with an empty HOME, as ``env -i PATH="$PATH" HOME= bash .ci/run`` on an idle machine with all 15
+cores free. It passed (exit 0) in 12 min 38 s, of which the model tests took 2 min 32 s and the
+mutants 268 s, with the same figures: 26 of 30 and 17 of 20 by the main testbench alone, 99.5% of
+lines and 98.9% of branches. This is the first measured time of CI alone.
